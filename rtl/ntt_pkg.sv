@@ -1,0 +1,51 @@
+// Shared widths, bus layouts and schedule constants of the NTT engine.
+
+`ifndef NTT_BUTTERFLIES
+`define NTT_BUTTERFLIES 2
+`endif
+
+package ntt_pkg;
+
+  // SIZE
+  localparam int BUTTERFLIES = `NTT_BUTTERFLIES;  // butterflies per stage, 1 or 2
+  localparam int LANES = 2 * BUTTERFLIES;
+  localparam int STAGES = 8;
+  localparam int COEF_W = 28;
+  localparam int BEATS_PER_BLOCK = 256 / LANES;   // one frame
+  localparam int FRAME = BEATS_PER_BLOCK;
+  localparam int PHASE_W = $clog2(FRAME);
+
+  // CHAIN BUS
+  localparam int CHAIN_LANES_LSB = 0;
+  localparam int CHAIN_Q_LSB = LANES * COEF_W;
+  localparam int CHAIN_VALID = CHAIN_Q_LSB + COEF_W;
+  localparam int CHAIN_BLOCK_START = CHAIN_VALID + 1;
+  localparam int CHAIN_INVERSE = CHAIN_VALID + 2;
+  localparam int CHAIN_FINAL = CHAIN_VALID + 3;
+  localparam int CHAIN_MODE_LSB = CHAIN_VALID + 4;  // 8 bits, one per chain stage
+  localparam int CHAIN_LAST_BLOCK = CHAIN_MODE_LSB + STAGES;
+  localparam int CHAIN_W = CHAIN_LAST_BLOCK + 1;
+
+  // TWIDDLE BUS
+  localparam int TWID_SLOTS = 4;
+  localparam int TWID_PAIR_W = 64;
+  localparam int TWID_DATA_W = TWID_SLOTS * TWID_PAIR_W;
+  localparam int TWID_FRAME_START = TWID_DATA_W;
+  localparam int TWID_INVERSE = TWID_DATA_W + 1;
+  localparam int TWID_BUS_W = TWID_DATA_W + 2;
+
+  // SCRATCHPAD
+  localparam int BANKS = 32;
+  localparam int BANK_ROWS = 2048;
+  localparam int BANK_ADDR_W = 11;
+  localparam int BANK_DATA_W = 32;
+  localparam int BANK_CHECK_W = 7;
+  localparam int BANK_WORD_W = BANK_DATA_W + BANK_CHECK_W;
+
+  // SCAN
+  localparam int SCAN_CHAINS_STAGE = 8;
+  localparam int SCAN_CHAINS_ENTRY = 4;
+  localparam int SCAN_CHAINS_TOP = 2;
+  localparam int SCAN_CHAINS_TOTAL = 4 * SCAN_CHAINS_STAGE + SCAN_CHAINS_ENTRY + SCAN_CHAINS_TOP;
+
+endpackage

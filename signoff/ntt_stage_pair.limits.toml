@@ -1,0 +1,26 @@
+kind = "block"
+kit = "asap7"
+cells = 130000                      # twice the estimate of 65,000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeregfile_128x64 = 1.5
+fakeregfile_64x64 = 1.5
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.714
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.020]
