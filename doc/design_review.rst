@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started. Each review
+worked concrete cases through the plan and reported only faults it could show. The plan
+was fixed for every finding below, and each finding has the test or run that covers it.
+A second review of the plan added cases S1 to S3.
+
+Severity: *blocks* means the design computes wrong results or stops; *costs a target*
+means a locked target would be missed; *costs margin* means a target holds with less
+margin than planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 10 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A forward 65,536-point transform followed at once by an inverse one. Inverse
+       stage 0 and forward stage 7 need 128 pairs a block each in the same windows,
+       about 6 page writes a beat against the stream's 4.
+     - blocks
+     - A direction gap of whole frames before a transform whose direction differs from
+       the previous one. Its length follows from the stage read offsets.
+     - Bench run of alternating directions at several lengths; the second throughput
+       figure of the workload run.
+   * - R2
+     - Inverse pass-2 blocks were defined for N = 65,536 only. At N = 1,024 block 0 read
+       252 elements outside the transform.
+     - blocks
+     - Block j holds j + (N/256)w + 256u at position rev8(u + (N/256)w).
+     - The model's exhaustive order and bank check; bench inverse runs at 512 and at
+       middle lengths.
+   * - R3
+     - Reset, then a forward 256-point transform. Block 0 reaches stage 0 before its
+       early-stage pages could have been written.
+     - blocks
+     - A lead-in of whole frames before a transform that starts after reset or a flush.
+     - Bench runs: reset then a 256-point transform of each direction, a flush then a
+       transform.
+   * - R4
+     - The kit's bank model ORs each write into the old word, so pass 1 leaves wrong
+       words and check bits.
+     - blocks
+     - Our own simulation models for all three macro types, named in each level's
+       sign-off configuration.
+     - Two back-to-back two-pass transforms in the bench, on RTL and at gate level.
+   * - R5
+     - Four active banks in two neighbouring pairs draw 12 mW where an averaged load
+       gives 1.5 mW.
+     - costs a target
+     - Every bank is taken as active at 3.0 mW in the static IR analysis.
+     - The top's IR check.
+   * - R6
+     - Engine idle with a tail in the chain and every clock gate closed. A 16-cycle reset
+       never reaches the gated registers.
+     - blocks
+     - Clock-gate enable is advance OR reset.
+     - Bench: reset while idle with a tail, reset during a long output back-pressure
+       hold; the four-state run after reset.
+   * - R7
+     - A double error in one pass-2 coefficient corrupts all outputs of its block, but
+       was flagged on one beat.
+     - costs a target
+     - Sticky per-block flags, set on every output beat of the block.
+     - Bench run with single and double errors injected through the bank model.
+   * - R8
+     - At one butterfly per stage, forward stage 7 needs 128 pairs a block in a
+       64-entry page.
+     - blocks at size 1
+     - That butterfly swaps its pages every 64 beats.
+     - The size-1 build's short bench run.
+   * - R9
+     - West-to-east wires over the field reached 85% of the M6 tracks with the entry at
+       the field's east side.
+     - costs a target
+     - Entry in the middle of the field, no M6 power over the banks, buses past the
+       stage pairs in the north and south channels.
+     - The top's first global route and its congestion map.
+   * - R10
+     - A field 333.2 um tall in a 370 um outline leaves 18.4 um channels.
+     - costs a target
+     - Partitions as tall as the field, outline about 758 x 357 um.
+     - The floorplan target script in CI (channel widths).
+   * - R11
+     - The return-bus count started one register late, so 6 planned was 7 of 7.
+     - costs margin
+     - Entry mid-field and no mid-row station: 5 of 7 from stage 7's output register.
+     - The latency script on the netlist; flat timing per station segment.
+   * - R12
+     - A tagged twiddle bus needed about 305 wires east of the entry in one 12 um channel
+       with the clock trunk.
+     - costs margin
+     - Page writes derived in each stage pair from its strap, the stream phase and the
+       direction, so the bus carries 256 data bits and two control bits, split between
+       the north and south channels.
+     - The top's first global route.
+   * - S1
+     - Transform A is the last one known. While its last block enters, the twiddle beats
+       for the next transform's early stages must be sent, but it is not chosen yet.
+       A later transform B of the same direction gets no lead-in and its first block
+       uses filler twiddles.
+     - blocks
+     - A transform that is not fixed when those beats are sent must be preceded by a
+       flush, which gives it a lead-in. The interface states the rule.
+     - Bench run with a transform chosen late, preceded by a flush.
+   * - S2
+     - The top's IR check loaded only the banks, so the drop that the partitions' own
+       current causes in the top mesh was budgeted nowhere.
+     - costs a target
+     - The top's IR analysis loads every partition with the power of its own sign-off
+       run on the sustained workload, which is how the sign-off command treats a hardened
+       block unless told otherwise. The mesh is sized with these loads.
+     - The top's IR check with partition loads.
+   * - S3
+     - A flush flag read as part of a transform's configuration beat waits for N/4 data
+       beats, so the last results never leave, and a following 256-point transform
+       advances only 64 cycles where the chain needs more.
+     - blocks
+     - A flush is a stand-alone configuration beat with no data beats. It runs a fixed
+       number of empty frames, and s_twid_tlast marks its last twiddle beat.
+     - Bench run in which a flush alone drains the previous transform's results.
+
+Also noted, not faults of the plan: the forward's exit order is not the inverse's entry
+order, so the interface gives both as element indices and leaves reordering to the
+system. After a reset of the block alone both sources restart at a batch.
