@@ -48,4 +48,12 @@ package ntt_pkg;
   localparam int SCAN_CHAINS_TOP = 2;
   localparam int SCAN_CHAINS_TOTAL = 4 * SCAN_CHAINS_STAGE + SCAN_CHAINS_ENTRY + SCAN_CHAINS_TOP;
 
+  // STAGE PAIR SCHEDULE
+  // In advance cycles. Pair latency runs from a pair's input register to its output
+  // register, the other figures from a beat in the entry's chain output register.
+  localparam int BFLY_LATENCY = 8;
+  localparam int PAIR_LATENCY [4] = '{52, 37, 31, 17};
+  localparam int TWID_READ_OFFSET [8] = '{2, 10, 55, 63, 93, 101, 125, 133};
+  localparam int CHAIN_EXIT_LATENCY = 141;
+
 endpackage
