@@ -1,0 +1,687 @@
+// Self-checking top-level testbench of the NTT engine.
+`timescale 1ns/1ps
+
+module falaise_ntt_tb;
+
+  localparam int SCAN_CHAINS = 38;
+  localparam int RESET_CYCLES = 16;           // minimum length of rst_n low
+  localparam int RESET_ACT = 4;               // rst_n low to every port closed
+  localparam int COEF_DEPTH = 1 << 17;
+  localparam int TWID_DEPTH = 1 << 18;
+  localparam int OUT_DEPTH = 1 << 17;
+  localparam int QUIET_CYCLES = 1500;         // silence that ends a finished case
+  localparam int STALL_LIMIT = 20000;         // cycles without any transfer
+  localparam int MAX_REPORTS = 12;
+
+  // END OF A STEP
+  localparam int END_COMPLETE = 0;            // every beat in and out, then quiet
+  localparam int END_AFTER_COEF = 1;          // reset once this many coefficient beats went in
+  localparam int END_AFTER_OUT = 2;           // reset once this many beats came out
+  localparam int END_HOLD = 3;                // after this many beats out, hold tready low, reset inside the hold
+  localparam int END_IDLE = 4;                // complete, then idle for a while before the reset
+
+  // CLOCK AND RESET
+  logic clk;
+  logic rst_n;
+  real  period_ns;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.714;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // DUT
+  logic [127:0]             s_coef_tdata;
+  logic                     s_coef_tvalid;
+  logic                     s_coef_tlast;
+  logic                     s_coef_tuser;
+  logic                     s_coef_tready;
+  logic [255:0]             s_twid_tdata;
+  logic                     s_twid_tvalid;
+  logic                     s_twid_tlast;
+  logic                     s_twid_tready;
+  logic [127:0]             m_coef_tdata;
+  logic                     m_coef_tvalid;
+  logic                     m_coef_tlast;
+  logic [2:0]               m_coef_tuser;
+  logic                     m_coef_tready;
+  logic                     scan_en;
+  logic [SCAN_CHAINS-1:0]   scan_in;
+  logic [SCAN_CHAINS-1:0]   scan_out;
+
+  falaise_ntt dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_coef_tdata  (s_coef_tdata),
+    .s_coef_tvalid (s_coef_tvalid),
+    .s_coef_tlast  (s_coef_tlast),
+    .s_coef_tuser  (s_coef_tuser),
+    .s_coef_tready (s_coef_tready),
+    .s_twid_tdata  (s_twid_tdata),
+    .s_twid_tvalid (s_twid_tvalid),
+    .s_twid_tlast  (s_twid_tlast),
+    .s_twid_tready (s_twid_tready),
+    .m_coef_tdata  (m_coef_tdata),
+    .m_coef_tvalid (m_coef_tvalid),
+    .m_coef_tlast  (m_coef_tlast),
+    .m_coef_tuser  (m_coef_tuser),
+    .m_coef_tready (m_coef_tready),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // VECTORS
+  // The top bit of every word marks an entry that the file did not fill.
+  logic [130:0] coef_mem [COEF_DEPTH];        // {tlast, tuser, tdata}
+  logic [257:0] twid_mem [TWID_DEPTH];        // {tlast, tdata}
+  logic [132:0] out_mem  [OUT_DEPTH];         // {tlast, tuser, tdata}
+  int           coef_count;
+  int           twid_count;
+  int           out_count;
+  logic [82:0]  fault_mem [4];                // {row, data, flip}
+  int           fault_count;
+
+  // transforms of the loaded case, from its configuration beats
+  int           xform_first_out [$];
+  int           xform_log_length [$];
+  bit           xform_inverse [$];
+  longint       xform_first_cycle [$];
+
+  // RUN SETTINGS
+  string        test_name;
+  string        case_dir;
+  int unsigned  seed;
+  int           coef_gap;                     // percent of cycles a source idles
+  int           twid_gap;
+  int           sink_gap;
+  int           burst_chance;                 // per mille, start of a long stall
+  int           burst_max;
+  int           corrupt_beat;                 // self-test: expected beat to damage
+  longint       cycle_limit;
+
+  string        step_case [$];
+  int           step_reset_length [$];
+  int           step_end [$];
+  int           step_end_arg [$];
+  int           step_hold [$];
+  int           step_pause_config [$];        // configuration beat to delay, or -1
+  int           step_pause_cycles [$];
+  bit           step_tail_held [$];           // the delayed beat must find beats still inside
+  bit           step_faults [$];              // case has SEC-DED errors to inject
+
+  // STATE
+  // Every process waits for this key, because a random start state also fills the bench's own variables.
+  int unsigned  ready_key;
+  localparam int unsigned READY = 32'ha5c3_0f96;
+  longint       cycle;
+  int           errors;
+  int           reports;
+  bit           started;                      // first reset has acted
+  bit           reset_window;                 // logic behind the ports is in reset
+  int           reset_low_cycles;
+  bit           source_enable;
+  bit           sink_enable;
+  bit           sink_hold;
+  int           coef_index;
+  int           twid_index;
+  int           out_index;
+  int           config_index;
+  int           pause_beat;                   // coefficient beat held back, or -1
+  int           pause_left;
+  int           out_at_pause;
+  bit           coef_fire;
+  bit           twid_fire;
+  longint       last_progress;
+  string        current_case;
+
+  int unsigned  coef_random;
+  int unsigned  twid_random;
+  int unsigned  sink_random;
+  int           coef_burst;
+  int           twid_burst;
+  int           sink_burst;
+
+  // HELPERS
+  function automatic int unsigned xorshift(inout int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic bit stall(inout int unsigned state, inout int burst, input int gap);
+    int unsigned draw;
+    if (burst > 0) begin
+      burst--;
+      return 1'b1;
+    end
+    draw = xorshift(state);
+    if (burst_max > 1 && (draw % 1000) < burst_chance) begin
+      burst = 1 + int'((draw >> 10) % (burst_max - 1));
+      return 1'b1;
+    end
+    return ((draw >> 20) % 100) < gap;
+  endfunction
+
+  function automatic string case_file(string name, string kind);
+    return {case_dir, name, ".", kind, ".hex"};
+  endfunction
+
+  task automatic fail(string message);
+    errors++;
+    if (reports < MAX_REPORTS) begin
+      $display("BENCH FAIL cycle %0d case %s: %s", cycle, current_case, message);
+    end
+    reports++;
+  endtask
+
+  // LOADING
+  task automatic load_case(int step);
+    string name;
+    int log_length;
+    int out_total;
+
+    name = step_case[step];
+    current_case = name;
+    for (int i = 0; i < COEF_DEPTH; i++) coef_mem[i] = {1'b1, 130'd0};
+    for (int i = 0; i < TWID_DEPTH; i++) twid_mem[i] = {1'b1, 257'd0};
+    for (int i = 0; i < OUT_DEPTH; i++) out_mem[i] = {1'b1, 132'd0};
+    $readmemh(case_file(name, "coef"), coef_mem);
+    $readmemh(case_file(name, "twid"), twid_mem);
+    $readmemh(case_file(name, "out"), out_mem);
+    coef_count = 0;
+    while (coef_count < COEF_DEPTH && !coef_mem[coef_count][130]) coef_count++;
+    twid_count = 0;
+    while (twid_count < TWID_DEPTH && !twid_mem[twid_count][257]) twid_count++;
+    out_count = 0;
+    while (out_count < OUT_DEPTH && !out_mem[out_count][132]) out_count++;
+    if (coef_count == 0 || twid_count == 0) begin
+      fail($sformatf("no input vectors in %s or %s", case_file(name, "coef"), case_file(name, "twid")));
+    end
+
+    // transforms and their first output beats
+    xform_first_out.delete();
+    xform_log_length.delete();
+    xform_inverse.delete();
+    xform_first_cycle.delete();
+    out_total = 0;
+    for (int i = 0; i < coef_count; i++) begin
+      if (coef_mem[i][128] && !coef_mem[i][9]) begin
+        log_length = int'(coef_mem[i][4:0]);
+        xform_first_out.push_back(out_total);
+        xform_log_length.push_back(log_length);
+        xform_inverse.push_back(coef_mem[i][8]);
+        xform_first_cycle.push_back(-1);
+        if (log_length >= 8 && log_length <= 16) out_total += (1 << log_length) / 4;
+      end
+    end
+
+    // SEC-DED errors, armed in the bank model before any traffic
+    for (int i = 0; i < 4; i++) fault_mem[i] = {1'b1, 82'd0};
+    if (step_faults[step]) begin
+      $readmemh(case_file(name, "fault"), fault_mem);
+    end
+    fault_count = 0;
+    while (fault_count < 4 && !fault_mem[fault_count][82]) fault_count++;
+    if (step_faults[step] && fault_count == 0) fail($sformatf("no error vectors in %s", case_file(name, "fault")));
+    for (int i = 0; i < 4; i++) begin
+      ram_fault_pkg::armed[i] = i < fault_count;
+      ram_fault_pkg::row[i] = fault_mem[i][81:71];
+      ram_fault_pkg::data[i] = fault_mem[i][70:39];
+      ram_fault_pkg::flip[i] = fault_mem[i][38:0];
+    end
+
+    if (corrupt_beat >= 0 && corrupt_beat < out_count) begin
+      out_mem[corrupt_beat][0] = ~out_mem[corrupt_beat][0];
+      $display("self-test: expected beat %0d of case %s altered", corrupt_beat, name);
+    end
+    $display("case %s: %0d coefficient beats, %0d twiddle beats, %0d output beats, %0d transforms",
+             name, coef_count, twid_count, out_count, xform_first_out.size());
+  endtask
+
+  function automatic string beat_place(int index);
+    int k;
+    k = 0;
+    for (int i = 0; i < xform_first_out.size(); i++) begin
+      if (xform_first_out[i] <= index) k = i;
+    end
+    if (xform_first_out.size() == 0) return $sformatf("beat %0d", index);
+    return $sformatf("beat %0d (transform %0d, N=%0d %s, beat %0d)", index, k,
+                     1 << xform_log_length[k], xform_inverse[k] ? "inverse" : "forward",
+                     index - xform_first_out[k]);
+  endfunction
+
+  // MONITOR
+  logic coef_hold_error;
+  logic twid_hold_error;
+  logic out_hold_error;
+
+  axis_hold_check coef_hold (
+    .clk       (clk),
+    .enable    (rst_n && started),
+    .tvalid    (s_coef_tvalid),
+    .tready    (s_coef_tready),
+    .payload   ({134'd0, s_coef_tlast, s_coef_tuser, s_coef_tdata}),
+    .violation (coef_hold_error)
+  );
+
+  axis_hold_check twid_hold (
+    .clk       (clk),
+    .enable    (rst_n && started),
+    .tvalid    (s_twid_tvalid),
+    .tready    (s_twid_tready),
+    .payload   ({7'd0, s_twid_tlast, s_twid_tdata}),
+    .violation (twid_hold_error)
+  );
+
+  axis_hold_check out_hold (
+    .clk       (clk),
+    .enable    (rst_n && started),
+    .tvalid    (m_coef_tvalid),
+    .tready    (m_coef_tready),
+    .payload   ({132'd0, m_coef_tlast, m_coef_tuser, m_coef_tdata}),
+    .violation (out_hold_error)
+  );
+
+  always @(posedge clk) begin
+    if (ready_key == READY) monitor_edge();
+  end
+
+  task automatic monitor_edge();
+    logic [132:0] expected;
+
+    cycle++;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run exceeds %0d cycles", cycle_limit));
+      finish_run();
+    end
+
+    // reset window
+    if (rst_n === 1'b0) begin
+      reset_low_cycles++;
+      if (reset_low_cycles >= RESET_ACT) begin
+        reset_window = 1'b1;
+        started = 1'b1;
+      end
+    end else begin
+      reset_low_cycles = 0;
+      reset_window = 1'b0;
+    end
+
+    // control outputs known once reset has acted
+    if (started) begin
+      if ($isunknown(s_coef_tready)) fail("s_coef_tready is unknown");
+      if ($isunknown(s_twid_tready)) fail("s_twid_tready is unknown");
+      if ($isunknown(m_coef_tvalid)) fail("m_coef_tvalid is unknown");
+      if (m_coef_tvalid === 1'b1 && $isunknown({m_coef_tlast, m_coef_tuser, m_coef_tdata})) begin
+        fail("m_coef_tdata, tuser or tlast unknown in a valid beat");
+      end
+    end
+
+    coef_fire = started && s_coef_tvalid === 1'b1 && s_coef_tready === 1'b1;
+    twid_fire = started && s_twid_tvalid === 1'b1 && s_twid_tready === 1'b1;
+
+    if (reset_window) begin
+      if (coef_fire) fail("s_coef transfer accepted in reset");
+      if (twid_fire) fail("s_twid transfer accepted in reset");
+      if (m_coef_tvalid === 1'b1) fail("m_coef_tvalid asserted in reset");
+      coef_fire = 1'b0;
+      twid_fire = 1'b0;
+    end
+
+    if (coef_fire || twid_fire) last_progress = cycle;
+
+    // output beats
+    if (started && !reset_window && m_coef_tvalid === 1'b1 && m_coef_tready === 1'b1) begin
+      last_progress = cycle;
+      if (out_index >= out_count) begin
+        fail($sformatf("extra output beat %0d: tuser %h tlast %b tdata %h", out_index,
+                       m_coef_tuser, m_coef_tlast, m_coef_tdata));
+      end else begin
+        expected = out_mem[out_index];
+        if ({m_coef_tlast, m_coef_tuser, m_coef_tdata} !== expected[131:0]) begin
+          fail($sformatf("%s: expected tlast %b tuser %h tdata %h, seen tlast %b tuser %h tdata %h",
+                         beat_place(out_index), expected[131], expected[130:128], expected[127:0],
+                         m_coef_tlast, m_coef_tuser, m_coef_tdata));
+        end
+        for (int i = 0; i < xform_first_out.size(); i++) begin
+          if (xform_first_out[i] == out_index && xform_first_cycle[i] < 0) xform_first_cycle[i] = cycle;
+        end
+      end
+      out_index++;
+    end
+  endtask
+
+  // AXI hold rules, seen one cycle after the edge that broke them
+  always @(negedge clk) begin
+    if (ready_key == READY) begin
+      if (coef_hold_error) fail("s_coef beat changed while waiting for tready (bench source)");
+      if (twid_hold_error) fail("s_twid beat changed while waiting for tready (bench source)");
+      if (out_hold_error) fail("m_coef beat changed or dropped while waiting for m_coef_tready");
+    end
+  end
+
+  // SOURCES AND SINK
+  // Driven on the falling edge, so the design samples stable inputs whatever its clock tree does.
+  always @(negedge clk) begin
+    if (ready_key == READY) drive_edge();
+  end
+
+  task automatic drive_edge();
+    bit coef_taken;
+    bit twid_taken;
+
+    coef_taken = coef_fire;
+    twid_taken = twid_fire;
+    coef_fire = 1'b0;
+    twid_fire = 1'b0;
+    if (coef_taken) coef_index++;
+    if (twid_taken) twid_index++;
+
+    // coefficients, with one configuration beat that may be held back
+    if (!source_enable || coef_index >= coef_count) begin
+      s_coef_tvalid <= 1'b0;
+    end else if (s_coef_tvalid !== 1'b1 || coef_taken || !rst_n) begin
+      if (coef_index == pause_beat && pause_left > 0) begin
+        pause_left--;
+        s_coef_tvalid <= 1'b0;
+        if (pause_left == 0) out_at_pause = out_index;
+      end else if (stall(coef_random, coef_burst, coef_gap)) begin
+        s_coef_tvalid <= 1'b0;
+      end else begin
+        s_coef_tvalid <= 1'b1;
+        s_coef_tlast  <= coef_mem[coef_index][129];
+        s_coef_tuser  <= coef_mem[coef_index][128];
+        s_coef_tdata  <= coef_mem[coef_index][127:0];
+      end
+    end
+
+    // twiddles
+    if (!source_enable || twid_index >= twid_count) begin
+      s_twid_tvalid <= 1'b0;
+    end else if (s_twid_tvalid !== 1'b1 || twid_taken || !rst_n) begin
+      if (stall(twid_random, twid_burst, twid_gap)) begin
+        s_twid_tvalid <= 1'b0;
+      end else begin
+        s_twid_tvalid <= 1'b1;
+        s_twid_tlast  <= twid_mem[twid_index][256];
+        s_twid_tdata  <= twid_mem[twid_index][255:0];
+      end
+    end
+
+    // sink
+    if (!sink_enable || sink_hold) begin
+      m_coef_tready <= 1'b0;
+    end else begin
+      m_coef_tready <= !stall(sink_random, sink_burst, sink_gap);
+    end
+  endtask
+
+  // SCENARIOS
+  task automatic add_step(string name, int reset_length, int end_kind, int end_arg, int hold,
+                          int pause_cfg, int pause_cycles, bit tail_held, bit faults = 1'b0);
+    step_case.push_back(name);
+    step_reset_length.push_back(reset_length);
+    step_end.push_back(end_kind);
+    step_end_arg.push_back(end_arg);
+    step_hold.push_back(hold);
+    step_pause_config.push_back(pause_cfg);
+    step_pause_cycles.push_back(pause_cycles);
+    step_tail_held.push_back(tail_held);
+    step_faults.push_back(faults);
+  endtask
+
+  task automatic plan_run();
+    coef_gap = 20;
+    twid_gap = 10;
+    sink_gap = 20;
+    burst_chance = 4;
+    burst_max = 40;
+    cycle_limit = 400000;
+    case (test_name)
+      "workload": begin
+        coef_gap = 0;
+        twid_gap = 0;
+        sink_gap = 0;
+        burst_chance = 0;
+        add_step("workload", RESET_CYCLES, END_COMPLETE, 0, 0, -1, 0, 1'b0);
+      end
+      "smoke": begin
+        add_step("smoke", RESET_CYCLES, END_COMPLETE, 0, 0, -1, 0, 1'b0);
+      end
+      "resets": begin
+        add_step("smoke", RESET_CYCLES, END_AFTER_COEF, 100, 0, -1, 0, 1'b0);
+        add_step("smoke", RESET_CYCLES, END_AFTER_OUT, 50, 0, -1, 0, 1'b0);
+        add_step("smoke", RESET_CYCLES, END_HOLD, 20, 3000, -1, 0, 1'b0);
+        add_step("smoke", RESET_CYCLES, END_IDLE, 500, 0, -1, 0, 1'b0);
+        add_step("smoke", RESET_CYCLES, END_COMPLETE, 0, 0, 1, 2000, 1'b0);
+      end
+      default: begin
+        fail($sformatf("unknown test '%s'", test_name));
+      end
+    endcase
+  endtask
+
+  // STEPS
+  function automatic bit case_done();
+    return coef_index >= coef_count && twid_index >= twid_count && out_index >= out_count;
+  endfunction
+
+  // The sequence acts a quarter cycle after the rising edge, clear of the monitor and the drivers.
+  task automatic tick();
+    @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) tick();
+  endtask
+
+  task automatic run_step(int step);
+    int reset_length;
+    int pause_cfg;
+    int configs;
+
+    // reset, with the next case's first beats presented once every port must be closed
+    tick();
+    rst_n = 1'b0;
+    source_enable = 1'b0;
+    sink_enable = 1'b0;
+    sink_hold = 1'b0;
+    load_case(step);
+    coef_index = 0;
+    twid_index = 0;
+    out_index = 0;
+    coef_fire = 1'b0;
+    twid_fire = 1'b0;
+
+    pause_cfg = step_pause_config[step];
+    pause_beat = -1;
+    pause_left = 0;
+    out_at_pause = -1;
+    configs = 0;
+    for (int i = 0; i < coef_count && pause_cfg >= 0; i++) begin
+      if (coef_mem[i][128]) begin
+        if (configs == pause_cfg) begin
+          pause_beat = i;
+          pause_left = step_pause_cycles[step];
+          break;
+        end
+        configs++;
+      end
+    end
+
+    reset_length = step_reset_length[step];
+    wait_cycles(RESET_ACT + 1);
+    source_enable = 1'b1;
+    wait_cycles(reset_length - RESET_ACT - 1);
+    rst_n = 1'b1;
+    sink_enable = 1'b1;
+    last_progress = cycle;
+
+    // traffic
+    case (step_end[step])
+      END_AFTER_COEF: begin
+        while (coef_index < step_end_arg[step] && coef_index < coef_count) begin
+          tick();
+          check_watchdog();
+        end
+      end
+      END_AFTER_OUT: begin
+        wait_for_out(step_end_arg[step]);
+      end
+      END_HOLD: begin
+        wait_for_out(step_end_arg[step]);
+        sink_hold = 1'b1;
+        wait_cycles(step_hold[step]);
+      end
+      default: begin
+        wait_complete();
+        if (step_end[step] == END_IDLE) wait_cycles(step_end_arg[step]);
+      end
+    endcase
+
+    if (pause_beat >= 0) begin
+      $display("case %s: %0d of %0d output beats out before the delayed configuration beat",
+               current_case, out_at_pause, out_count);
+      if (step_tail_held[step] && out_at_pause >= out_count) begin
+        fail("every output beat left before the delayed configuration beat, so it drained nothing");
+      end
+    end
+    $display("case %s: step %0d ended at cycle %0d with %0d/%0d coefficient, %0d/%0d twiddle, %0d/%0d output beats",
+             current_case, step, cycle, coef_index, coef_count, twid_index, twid_count, out_index, out_count);
+  endtask
+
+  task automatic wait_for_out(int beats);
+    while (out_index < beats && out_index < out_count) begin
+      tick();
+      check_watchdog();
+    end
+  endtask
+
+  task automatic wait_complete();
+    longint quiet_start;
+    while (!case_done()) begin
+      tick();
+      check_watchdog();
+      if (errors > 0 && reports >= MAX_REPORTS) break;
+    end
+    quiet_start = cycle;
+    while (cycle - quiet_start < QUIET_CYCLES) begin
+      tick();
+    end
+  endtask
+
+  task automatic check_watchdog();
+    if (cycle - last_progress > STALL_LIMIT) begin
+      fail($sformatf("watchdog: no transfer for %0d cycles, %0d/%0d coefficient, %0d/%0d twiddle, %0d/%0d output beats",
+                     cycle - last_progress, coef_index, coef_count, twid_index, twid_count, out_index, out_count));
+      finish_run();
+    end
+  endtask
+
+  // FIGURES
+  task automatic print_figures();
+    longint same_direction;
+    longint alternating;
+    longint span;
+    same_direction = 0;
+    alternating = 0;
+    for (int i = 1; i < xform_first_cycle.size(); i++) begin
+      if (xform_first_cycle[i] < 0 || xform_first_cycle[i - 1] < 0) continue;
+      span = xform_first_cycle[i] - xform_first_cycle[i - 1];
+      $display("transform %0d to %0d: %0d cycles between first output beats", i - 1, i, span);
+      if (xform_log_length[i] != 16 || xform_log_length[i - 1] != 16) continue;
+      if (xform_inverse[i] == xform_inverse[i - 1]) begin
+        if (span > same_direction) same_direction = span;
+      end else if (span > alternating) begin
+        alternating = span;
+      end
+    end
+    if (same_direction == 0) fail("no pair of 65,536-point transforms of one direction to measure");
+    else $display("FIGURE transform_cycles %0d", same_direction);
+    if (alternating == 0) fail("no pair of 65,536-point transforms of alternating directions to measure");
+    else $display("FIGURE transform_cycles_alternating %0d", alternating);
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // MAIN
+  initial begin
+    ready_key = 0;
+    cycle = 0;
+    cycle_limit = 400000;
+    errors = 0;
+    reports = 0;
+    started = 1'b0;
+    reset_window = 1'b0;
+    reset_low_cycles = 0;
+    source_enable = 1'b0;
+    sink_enable = 1'b0;
+    sink_hold = 1'b0;
+    coef_index = 0;
+    twid_index = 0;
+    out_index = 0;
+    coef_count = 0;
+    twid_count = 0;
+    out_count = 0;
+    coef_fire = 1'b0;
+    twid_fire = 1'b0;
+    pause_beat = -1;
+    pause_left = 0;
+    coef_burst = 0;
+    twid_burst = 0;
+    sink_burst = 0;
+    current_case = "none";
+    rst_n = 1'b0;
+    s_coef_tvalid = 1'b0;
+    s_coef_tdata = '0;
+    s_coef_tlast = 1'b0;
+    s_coef_tuser = 1'b0;
+    s_twid_tvalid = 1'b0;
+    s_twid_tdata = '0;
+    s_twid_tlast = 1'b0;
+    m_coef_tready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases/";
+    if (!$value$plusargs("corrupt_beat=%d", corrupt_beat)) corrupt_beat = -1;
+    coef_random = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
+    twid_random = 32'h7f4a_7c15 ^ (seed * 32'hc2b2_ae35);
+    sink_random = 32'h1656_67b1 ^ (seed * 32'h27d4_eb2f);
+    if (coef_random == 0) coef_random = 1;
+    if (twid_random == 0) twid_random = 1;
+    if (sink_random == 0) sink_random = 1;
+
+    ready_key = READY;
+    plan_run();
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    if (errors > 0) finish_run();
+
+    for (int step = 0; step < step_case.size(); step++) begin
+      run_step(step);
+      if (errors > 0) break;
+    end
+    if (test_name == "workload" && errors == 0) print_figures();
+    finish_run();
+  end
+
+endmodule
