@@ -1,0 +1,481 @@
+Interface
+=========
+
+Falaise-NTT takes a stream of configuration and coefficient beats, a stream of twiddle pairs, and
+returns transformed coefficients. A transform of N = 2^n points (n = 8 to 16) is either a negacyclic
+forward transform (Cooley-Tukey, natural order in, bit-reversed order out) or a negacyclic inverse
+transform (Gentleman-Sande, bit-reversed order in, natural order out, without the 1/N scaling). All
+ports are AXI4-Stream on the single clock ``clk``. The reference model in ``model/`` is the authority
+for every value and order given here, and ``tests/cases/`` holds vectors generated from it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - clock, 1.4 GHz in the functional mode, 200 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, at least 16 cycles
+   * - ``s_coef_tdata``
+     - in
+     - 128
+     - configuration beat, or four coefficients (lane i in bits 32i+27 to 32i)
+   * - ``s_coef_tuser``
+     - in
+     - 1
+     - 1 marks a configuration beat
+   * - ``s_coef_tlast``
+     - in
+     - 1
+     - last data beat of a transform, or the flush beat
+   * - ``s_coef_tvalid``, ``s_coef_tready``
+     - in, out
+     - 1, 1
+     - handshake
+   * - ``s_twid_tdata``
+     - in
+     - 256
+     - four twiddle pairs, slot s in bits 64s+63 to 64s
+   * - ``s_twid_tlast``
+     - in
+     - 1
+     - last twiddle beat of each flush
+   * - ``s_twid_tvalid``, ``s_twid_tready``
+     - in, out
+     - 1, 1
+     - handshake
+   * - ``m_coef_tdata``
+     - out
+     - 128
+     - four results, lane i in bits 32i+27 to 32i, bits 32i+31 to 32i+28 zero
+   * - ``m_coef_tuser``
+     - out
+     - 3
+     - per-block flags: [0] corrected, [1] uncorrectable, [2] protocol error
+   * - ``m_coef_tlast``
+     - out
+     - 1
+     - last beat of a transform
+   * - ``m_coef_tvalid``, ``m_coef_tready``
+     - out, in
+     - 1, 1
+     - handshake
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in the functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 38, 38
+     - scan chains (see Scan)
+
+A transfer happens in a cycle where tvalid and tready are both 1. The engine never lowers
+``m_coef_tvalid`` or changes ``m_coef_tdata``, ``m_coef_tuser`` or ``m_coef_tlast`` while a beat waits
+for ``m_coef_tready``. Its inputs may see tvalid fall without a transfer.
+
+Coefficient input
+-----------------
+
+A transform is sent as one configuration beat followed by N/4 data beats, with ``s_coef_tlast`` on the
+last data beat. A flush is a single configuration beat with the flush flag and ``s_coef_tlast`` = 1,
+without data beats.
+
+.. list-table:: Configuration beat (``s_coef_tuser`` = 1)
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - bits
+     - field
+     - meaning
+   * - 4:0
+     - log2 N
+     - 8 to 16
+   * - 8
+     - inverse
+     - 0 forward, 1 inverse
+   * - 9
+     - flush
+     - 1 for a flush; the other fields are then ignored
+   * - 59:32
+     - q
+     - modulus, a 28-bit odd value with bit 27 set (2^27 < q < 2^28)
+   * - others
+     -
+     - ignored
+
+Lane i of a data beat holds one coefficient in bits 32i+27 to 32i; bits 32i+31 to 32i+28 are ignored.
+Every coefficient must be below q. A larger one gives unspecified results for its transform and is not
+flagged. The engine uses the modulus as given and does not check that it is prime. The twiddle stream
+must carry the pairs of that modulus (see Twiddle input).
+
+Data orders
+-----------
+
+A transform travels in blocks of 256 coefficients, 64 beats of four lanes. Inside a block a coefficient
+has a position p = p7..p0. Beat c = c5..c0 of a block and lane l = l1 l0 hold these position bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - lane bits l1 l0
+     - beat bits c5 c4 c3 c2 c1 c0
+   * - coefficient input (entry)
+     - p6 p7
+     - p4 p2 p0 p1 p3 p5
+   * - coefficient output (exit)
+     - p1 p0
+     - p7 p5 p3 p2 p4 p6
+
+Data beat t of a transform (t = 0 to N/4 - 1) is beat c = t mod 64 of block b = t div 64. With
+entry(c, l) and exit(c, l) the positions given by the table, rev8 the reversal of eight bits and
+B = N/256, the element index e of each lane is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - stream
+     - element index e (0 to N - 1)
+   * - forward input
+     - e = b + B p, with p = entry(c, l)
+   * - forward output
+     - e = 256 b + p, with p = exit(c, l)
+   * - inverse input
+     - e = 256 b + rev8(p), with p = entry(c, l)
+   * - inverse output
+     - e = b + B (x div B) + 256 (x mod B), with x = rev8(exit(c, l))
+
+The forward input and inverse output index the coefficients in natural order. The forward output and
+inverse input index the spectrum in bit-reversed order, element e holding the evaluation at
+psi^(2 rev_n(e) + 1), where psi is the primitive 2N-th root of unity of the twiddle stream.
+
+The forward output order is not the inverse input order. In terms of the spectrum index e of block b,
+the forward output beat is c5..c0 = e7 e5 e3 e2 e4 e6 and the inverse input beat is
+c5..c0 = e3 e5 e7 e6 e4 e2, with lanes l1 l0 = e1 e0 in both. The system reorders between them.
+
+For example, the first beats of a 256-point transform carry these elements, lanes 0 to 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - forward input
+     - forward output
+     - inverse input
+     - inverse output
+   * - 0
+     - 0, 128, 64, 192
+     - 0, 1, 2, 3
+     - 0, 1, 2, 3
+     - 0, 128, 64, 192
+   * - 1
+     - 32, 160, 96, 224
+     - 64, 65, 66, 67
+     - 4, 5, 6, 7
+     - 2, 130, 66, 194
+   * - 2
+     - 8, 136, 72, 200
+     - 16, 17, 18, 19
+     - 16, 17, 18, 19
+     - 8, 136, 72, 200
+
+Transforms leave in the order of their configuration beats. The N/4 output beats of a transform
+leave as N/256 blocks of 64 beats in block order, with ``m_coef_tlast`` on the last beat.
+
+Frames and advance cycles
+-------------------------
+
+The engine moves as a whole. In an advance cycle every stage takes one step and the engine consumes
+exactly one twiddle beat. It holds (no advance) when a source it needs is empty, when the output side
+has no room, or when it has no configuration to run. A frame is 64 advance cycles, and every
+configuration taken fills a fixed number of frames:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - configuration
+     - frames, in order
+   * - transform on an empty chain
+     - LEAD_IN_FRAMES, then its passes
+   * - transform of the other direction
+     - DIR_GAP_FRAMES, then its passes
+   * - other transform
+     - its passes
+   * - passes, N = 256
+     - one block frame (pass 1)
+   * - passes, N > 256
+     - N/256 block frames (pass 1), LOOP_GAP_FRAMES, N/256 block frames (pass 2)
+   * - flush
+     - FLUSH_FRAMES
+
+The chain is empty after a reset and after a flush. Pass-1 frames take one data beat each advance
+cycle, so the coefficient input can hold the engine only there. The frame counts are the constants
+of the ``SEQUENCER SCHEDULE`` section of ``rtl/ntt_pkg.sv``. The sequence of frames, and so the
+twiddle stream, depends only on the sequence of configurations taken, never on the timing of the
+inputs or the output.
+
+After a transform the engine holds until the next configuration arrives, and the transform's last
+blocks wait in the chain until then. A flush drains them, so a flush is the only way to make sure that
+every earlier result leaves.
+
+Twiddle input
+-------------
+
+Each slot carries one Shoup pair {w', 4'b0, w}: w (28 bits) in bits 27:0 and w' = floor(w 2^32 / q)
+in bits 63:32. Beat u of the twiddle stream is consumed in advance cycle u after the reset, whatever
+the frames hold. Filler slots and beats are zero.
+
+Chain stage k (k = 0 to 7) reads its pair for beat i of a block launched in advance cycle L
+(a multiple of 64) in cycle L + TWID_READ_OFFSET[k] + i, from a page that was written from stream
+beats u in the window L + TWID_READ_OFFSET[k] - 66 <= u < L + TWID_READ_OFFSET[k] - 2. A stage takes
+from each window the 2^k (forward) or 2^(7-k) (inverse) pairs of its groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - forward
+     - inverse
+   * - 0
+     - stage 7, groups 0, 2, 4, ..., one a beat
+     - stage 0, groups 0, 2, 4, ...
+   * - 1
+     - stage 7, groups 1, 3, 5, ...
+     - stage 0, groups 1, 3, 5, ...
+   * - 2
+     - stage 6, groups 0 to 63
+     - stage 1, groups 0 to 63
+   * - 3
+     - stages 5, 4, 3, 2, 1, 0 packed
+     - stages 2, 3, 4, 5, 6, 7 packed
+
+Slots 0 to 2 give group j, or 2j and 2j + 1, on beat j of the window. Slot 3 is shared by the packing
+rule: the stages are taken in the order of the table, and each walks its window from its first beat,
+taking every stream phase (u mod 64) that no earlier stage took until it has all its groups, in
+increasing group order. 63 of the 64 phases are used. ``python3 -m model.check --tables`` prints the
+resulting phase table for the package's offsets.
+
+The group g of a pair and its value are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - stage k, pass
+     - group g (position bits)
+     - w, with psi^e the powers of psi and rev_n the n-bit reversal
+   * - forward, pass 1
+     - p7 .. p(8-k)
+     - psi^rev_n(2^k + g)
+   * - forward, pass 2
+     - p7 .. p(8-k)
+     - psi^rev_n(2^s + 2^k b + g), s = n - 8 + k, for k >= 16 - n
+   * - inverse, pass 1
+     - (rev8(p)) >> (k + 1)
+     - psi^-rev_n(N/2^(k+1) + 2^(7-k) b + g)
+   * - inverse, pass 2
+     - (rev8(p)) >> (k + 1)
+     - psi^-rev_n(N/2^(k+9) + (g mod 2^(n-9-k))), for k < n - 8
+
+Here b is the block number within the pass, and a 256-point transform has only pass 1. In swap-mode
+stages (forward pass 2 below stage 16 - n, inverse pass 2 from stage n - 8 on) the pairs are not used
+and are sent as zero, as are slots whose window holds no block. The model takes psi as
+g^((q-1)/2^17) raised to the power 65,536/N, with g the smallest primitive root of q, and the vectors
+use that choice. The engine itself works with any psi for which the stream is consistent.
+
+Each window serves the block that enters the stage next. Because the windows of a block's early
+stages open before the block is launched, the last frames of a transform carry pairs of the first
+blocks of the configuration after it. The twiddle source must therefore know the next configuration
+before it sends the last LEAD_IN_FRAMES frames of the previous transform. A transform that is not
+known by then must be preceded by a flush. The flush gives it a lead-in, and the stream positions that
+would have served it carry zero.
+
+``s_twid_tlast`` must be 1 on the last beat of the FLUSH_FRAMES x 64 twiddle beats of each flush and 0
+on every other beat. A mismatch is a twiddle alignment error (see Protocol errors).
+
+Output and flags
+----------------
+
+The engine applies per-block flags to every output beat of a block. ``m_coef_tuser[0]`` is set when at
+least one scratchpad word read by the block's pass 2 had a corrected single-bit error, and
+``m_coef_tuser[1]`` when at least one had an uncorrectable error. Both can be set. The values of a block
+with ``m_coef_tuser[1]`` = 1 are not specified. A 256-point transform does not use the scratchpad and
+never sets them. ``m_coef_tuser[2]`` marks a protocol error, for the whole transform or from a block on
+(see below).
+
+Latency and throughput
+----------------------
+
+In advance cycles, a final-pass block launched in cycle L leaves the chain at L + CHAIN_EXIT_LATENCY
+and enters the output FIFO a fixed number of clock cycles later. Its beats then leave as
+``m_coef_tready`` allows. The block launches follow from the frame table above.
+
+Back to back in one direction, with both sources and the sink always ready, a transform of N > 256
+points takes (2N/256 + LOOP_GAP_FRAMES) x 64 cycles, so 32,768 + 64 x LOOP_GAP_FRAMES cycles at
+65,536 points. Alternating directions add DIR_GAP_FRAMES x 64 cycles a transform. A 256-point
+transform takes 64 cycles.
+
+Protocol errors
+---------------
+
+The entry keeps its schedule aligned with the twiddle stream whatever the coefficient input carries.
+After a valid transform configuration it takes exactly N/4 beats as data. When it expects a
+configuration it discards data beats, and it discards configuration beats whose fields are out of range.
+The twiddle stream must follow the configurations that the engine takes, as listed in the second
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - input
+     - engine
+     - flag (``m_coef_tuser[2]``)
+   * - tlast on a data beat before the last one
+     - takes N/4 data beats as usual
+     - every beat of the transform
+   * - tlast missing on the last data beat
+     - takes N/4 data beats; later beats up to the next configuration are discarded
+     - every beat of the transform, and of the next one if a beat was discarded
+   * - tlast on a transform's configuration beat
+     - runs the transform
+     - every beat of the transform
+   * - data beat while a configuration is expected
+     - discards it
+     - every beat of the next transform taken
+   * - configuration beat among the N/4 data beats
+     - takes it as a data beat (its lanes are coefficients)
+     - every beat of the transform
+   * - log2 N outside 8 to 16, or q even or outside 2^27 to 2^28
+     - discards the configuration beat (no frames); its data beats are discarded as above
+     - every beat of the next transform taken
+   * - flush beat with tlast = 0
+     - runs the flush
+     - every beat of the next transform taken
+   * - ``s_twid_tlast`` differs from the rule above
+     - runs on
+     - every beat of every final-pass block launched in a frame that ends at or after the mismatch, until reset
+
+A flag owed to the next transform survives flushes. Data of a flagged transform are computed from the
+beats taken and are still specified, except where a coefficient is not below q.
+
+Hold
+----
+
+The hold stops every pipeline register, delay line, twiddle page and scratchpad port of the data path
+in the same cycle. It does not stop the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - during a hold
+   * - ``s_coef_tready``
+     - 1 while the input FIFO has room
+   * - ``s_twid_tready``
+     - 1 while the twiddle FIFO has room
+   * - ``m_coef_tvalid``
+     - 1 while the output FIFO holds a beat
+
+The engine holds in a cycle when the twiddle FIFO is empty, when it is in a pass-1 frame and the
+coefficient FIFO is empty, when the output FIFO may not have room for what the chain can still
+deliver, or when it waits for a configuration at a frame boundary.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - resource
+     - outcome
+   * - coefficient input
+     - configuration and data beats share one ordered stream; the rules above decide their roles
+   * - scratchpad banks
+     - the four accesses of a beat go to four different banks (see the specification's bank map); all
+       pass-1 writes of a transform precede its first pass-2 read, and its last pass-2 read precedes the
+       next transform's first pass-1 write, so a bank never sees a read and a write in one cycle
+   * - twiddle pages
+     - a stage writes the page that it does not read; the pages swap at the window boundary
+   * - delay lines
+     - one write and one read a cycle, never to the same word
+   * - output
+     - blocks leave in launch order and transforms in configuration order; flags travel with their
+       block
+   * - reset and hold
+     - reset wins; it reaches every register during a hold
+   * - reset and a transfer
+     - no transfer is taken or presented while the logic behind the port is in reset
+
+Reset
+-----
+
+``rst_n`` is sampled on the rising edge of ``clk``. It must stay low for at least 16 cycles. It is
+registered at the pin and passes through a distribution pipeline of RESET_DEPTH cycles (planned 3:
+pin, top and partition registers) that reaches every level in the same cycle. The 16 cycles cover
+that pipeline, the hold distribution and the edge FIFOs. Reset clears the FIFOs, the sequencer, the
+frame phase, every valid bit and flag of the chain and the output, and the sticky twiddle alignment
+error. It leaves the contents of the scratchpad, twiddle pages and delay lines, which are never read
+for a result before they are written again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - in reset
+     - after reset
+   * - ``s_coef_tready``
+     - 0 from the second cycle with rst_n low
+     - 1 (input FIFO empty) at most RESET_DEPTH + 2 cycles after rst_n is first sampled high
+   * - ``s_twid_tready``
+     - 0 from the second cycle with rst_n low
+     - 1 (twiddle FIFO empty), as ``s_coef_tready``
+   * - ``m_coef_tvalid``
+     - 0 from the second cycle with rst_n low
+     - 0 until a block leaves
+   * - ``scan_out``
+     - 0 in the functional mode
+     - 0 in the functional mode
+
+Beats that were accepted before the ports closed, and all results not yet delivered, are lost. Both
+sources must restart at the beginning of a batch: the coefficient source with a configuration beat,
+the twiddle source at beat 0 of the stream for that configuration sequence. The first transform after
+a reset gets a lead-in. A transfer may be offered in the first cycle after reset ends, and is taken in
+the first cycle in which tready is 1.
+
+Scan
+----
+
+``scan_en`` = 1 selects the shift mode. Each level has its own chains, stitched by location, with at
+most 2,500 flops each. ``scan_en`` also drives the test enable of every clock gate and keeps every RAM
+enable off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - ``scan_in`` / ``scan_out`` bits
+   * - ``u_stage_pair0`` to ``u_stage_pair3``
+     - 8 each
+     - 7:0, 15:8, 23:16, 31:24
+   * - ``u_entry``
+     - 4
+     - 35:32
+   * - ``falaise_ntt`` (top)
+     - 2
+     - 37:36
