@@ -1,0 +1,79 @@
+set mode flow
+if {[info exists ::env(TIMING_MODE)]} {
+  set mode $::env(TIMING_MODE)
+}
+
+# CLOCK
+set period [dict get {flow 714 func 714 shift 5000} $mode]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+if {$mode eq "func"} {
+  # Scan is off in functional mode.
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+  # Every flop shifts and the RAM enables are off in shift mode.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The scratchpad banks have only a typical view, so they take twice the derate.
+set banks [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -early -cell_delay 0.90 $banks
+set_timing_derate -late -cell_delay 1.10 $banks
+set_timing_derate -early -cell_check 0.90 $banks
+set_timing_derate -late -cell_check 1.10 $banks
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max 1000 [all_inputs -no_clocks]
+  set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+  set_output_delay {*}$outside -max 1000 [all_outputs]
+  set_output_delay {*}$outside -min 0 [all_outputs]
+} else {
+  # COEFFICIENTS IN
+  set coefficients_in [get_ports {s_coef_tdata* s_coef_tvalid s_coef_tlast s_coef_tuser}]
+  set_input_delay {*}$outside -max 320 $coefficients_in
+  set_input_delay {*}$outside -min 0 $coefficients_in
+  set_output_delay {*}$outside -max 250 [get_ports s_coef_tready]
+  set_output_delay {*}$outside -min 0 [get_ports s_coef_tready]
+
+  # TWIDDLES IN
+  set twiddles_in [get_ports {s_twid_tdata* s_twid_tvalid s_twid_tlast}]
+  set_input_delay {*}$outside -max 390 $twiddles_in
+  set_input_delay {*}$outside -min 0 $twiddles_in
+  set_output_delay {*}$outside -max 250 [get_ports s_twid_tready]
+  set_output_delay {*}$outside -min 0 [get_ports s_twid_tready]
+
+  # COEFFICIENTS OUT
+  set coefficients_out [get_ports {m_coef_tdata* m_coef_tvalid m_coef_tlast m_coef_tuser*}]
+  set_output_delay {*}$outside -max 250 $coefficients_out
+  set_output_delay {*}$outside -min 0 $coefficients_out
+  set_input_delay {*}$outside -max 320 [get_ports m_coef_tready]
+  set_input_delay {*}$outside -min 0 [get_ports m_coef_tready]
+
+  # RESET
+  set_input_delay {*}$outside -max 320 [get_ports rst_n]
+  set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+  # SCAN
+  set_input_delay {*}$outside -max 320 [get_ports {scan_en scan_in*}]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+  set_output_delay {*}$outside -max 250 [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+}

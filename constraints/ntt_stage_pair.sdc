@@ -1,0 +1,72 @@
+set mode flow
+if {[info exists ::env(TIMING_MODE)]} {
+  set mode $::env(TIMING_MODE)
+}
+
+# CLOCK
+set period [dict get {flow 714 func 714 shift 5000} $mode]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+if {$mode eq "func"} {
+  # Scan is off in functional mode.
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+  # Every flop shifts and the RAM enables are off in shift mode.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The register files have only a typical view, so they take twice the derate.
+set register_files [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $register_files
+set_timing_derate -late -cell_delay 1.10 $register_files
+set_timing_derate -early -cell_check 0.90 $register_files
+set_timing_derate -late -cell_check 1.10 $register_files
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max [expr {0.40 * $period}] [all_inputs -no_clocks]
+  set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+  set_output_delay {*}$outside -max [expr {0.40 * $period}] [all_outputs]
+  set_output_delay {*}$outside -min 0 [all_outputs]
+} else {
+  # CHAIN BUS
+  set_input_delay {*}$outside -max [expr {0.82 * $period}] [get_ports chain_in*]
+  set_input_delay {*}$outside -min 0 [get_ports chain_in*]
+  set_output_delay {*}$outside -max [expr {0.77 * $period}] [get_ports chain_out*]
+  set_output_delay {*}$outside -min 0 [get_ports chain_out*]
+
+  # TWIDDLE BUS
+  set_input_delay {*}$outside -max [expr {0.82 * $period}] [get_ports twid_in*]
+  set_input_delay {*}$outside -min 0 [get_ports twid_in*]
+
+  # HOLD AND RESET
+  set_input_delay {*}$outside -max [expr {0.82 * $period}] [get_ports {advance rst_n}]
+  set_input_delay {*}$outside -min 0 [get_ports {advance rst_n}]
+
+  # POSITION STRAP
+  set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports position*]
+  set_input_delay {*}$outside -min 0 [get_ports position*]
+
+  # SCAN
+  set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {scan_en scan_in*}]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+  set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+}
