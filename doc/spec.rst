@@ -1,0 +1,393 @@
+Falaise-NTT specification
+=========================
+
+Falaise-NTT is the number-theoretic transform engine of one HBM3 pseudo-channel of the accelerator.
+It computes negacyclic forward (Cooley-Tukey) and inverse (Gentleman-Sande) transforms of 256 to
+65,536 points on 28-bit prime moduli, four coefficients a cycle at 1.4 GHz in ASAP7. The inverse is
+not scaled by 1/N; that happens downstream. We follow the hybrid dataflow of "Hermes: A Unified
+High-Performance NTT Architecture with Hybrid Dataflow" (sections 4.1 and 4.2): a pipelined 256-point
+partial transform of eight stages with two butterflies a stage, used once for 256 points and twice
+for longer transforms, with an on-chip scratchpad between the passes. What is seen at the ports is
+specified in ``interface.rst``.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - level
+     - instances
+     - cells (estimate)
+     - contents
+   * - ``falaise_ntt``
+     - 1
+     - 20,000 of its own
+     - 32 scratchpad banks, bus stations, edge FIFOs, hold and reset distribution
+   * - ``ntt_stage_pair``
+     - 4 (``u_stage_pair0`` to ``u_stage_pair3``, west to east)
+     - 65,000 each
+     - two stages, four butterflies, two delay lines (64x64 two-port), four twiddle RAMs (128x64 two-port)
+   * - ``ntt_entry``
+     - 1 (``u_entry``)
+     - 30,000
+     - sequencer, bank map, bank switches, SEC-DED, input FIFO
+
+There are 56 macros: 32 ``fakeram7_2048x39``, 16 ``fakeregfile_128x64`` and 8 ``fakeregfile_64x64``.
+Each sits behind a wrapper (``ntt_ram_bank``, ``ntt_ram_twiddle``, ``ntt_ram_delay``), as do the clock
+gates (``ntt_clock_gate``). We use our own simulation model for each macro, because the kit's regfile
+models have other ports and its bank model ORs each write into the old word.
+
+The size parameter ``BUTTERFLIES`` (butterflies per stage) is 2. At 1 the streams run at half rate, a
+block takes 128 beats, and the one butterfly of forward stage 7 (inverse stage 0) swaps its two pages
+every 64 beats because it needs 128 pairs a block.
+
+Data flow
+---------
+
+A pass streams blocks of 256 coefficients, 64 beats of four 28-bit lanes, through the chain of eight
+stages. Each stage pair holds two stages. Stage k of the chain always pairs the block positions that
+differ in bit 7 - k, so the same chain serves both directions and both passes. A per-block mode mask
+puts the stages that a pass does not need into swap mode, which passes both inputs unchanged with the
+same latency.
+
+* Forward, pass 1: block j holds elements j + (N/256) m at position m and runs all eight stages, which
+  are the transform's first eight stages.
+* Forward, pass 2: block b holds elements 256 b + m at position m. The last n - 8 chain stages do the
+  transform's remaining stages, the others swap.
+* Inverse, pass 1: block b holds elements 256 b + m at position rev8(m) and runs all eight stages.
+* Inverse, pass 2: block j holds elements j + (N/256) w + 256 u (u < N/256, w < 65,536/N) at position
+  rev8(u + (N/256) w). The first n - 8 chain stages pair element bits 8 and up, the others swap.
+* A 256-point transform is pass 1 alone, and its results leave at once.
+
+Pass-1 results of a longer transform return from the chain's east end to the scratchpad, and pass 2
+reads them back. The reference model (``model/engine.py``) runs every length in both directions this
+way, block by block, and matches the plain transform.
+
+Butterfly
+~~~~~~~~~
+
+The butterfly is Shoup's modular multiplier with the precomputed pair (w, w' = floor(w 2^32 / q)).
+The forward computes (a + t, a - t) with t = w b mod q, and the inverse (a + b, w (a - b) mod q).
+The Shoup product w b - floor(w' b / 2^32) q lies in [0, 2q) and takes one conditional subtraction.
+Outputs are fully reduced into [0, q), so every correct implementation gives the same bits. The
+pipeline is BFLY_LATENCY = 8 cycles in every mode, with the three products over three stages.
+
+Stream order and reorder
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Within a stage pair the first stage's butterflies take lanes (0, 1) and (2, 3). Lanes 1 and 2 are
+exchanged by wiring, which gives the second stage its pairs. Between pairs q and q + 1
+(q = 0, 1, 2) two position bits move from the beat count into the lanes: lane bit l0 is exchanged with
+beat bit c_q in flops (a delay of 2^q beats), and lane bit l1 with beat bit c_(5-q) in a delay
+commutator of two 64x64 two-port RAMs (32, 16 or 8 words). Stage 2q's line delays lanes 2 and 3
+before the switch and stage 2q + 1's delays lanes 0 and 1 after it. The last pair does no exchange.
+
+.. list-table:: Position bits held by the lane and beat bits at each stage's input
+   :header-rows: 1
+
+   * - stage
+     - l1 l0
+     - c5 c4 c3 c2 c1 c0
+   * - 0
+     - p6 p7
+     - p4 p2 p0 p1 p3 p5
+   * - 1
+     - p7 p6
+     - p4 p2 p0 p1 p3 p5
+   * - 2
+     - p4 p5
+     - p7 p2 p0 p1 p3 p6
+   * - 3
+     - p5 p4
+     - p7 p2 p0 p1 p3 p6
+   * - 4
+     - p2 p3
+     - p7 p5 p0 p1 p4 p6
+   * - 5
+     - p3 p2
+     - p7 p5 p0 p1 p4 p6
+   * - 6
+     - p0 p1
+     - p7 p5 p3 p2 p4 p6
+   * - 7
+     - p1 p0
+     - p7 p5 p3 p2 p4 p6
+
+The chain's exit order is the stage 7 row. Lane l0 is always the bit that the stage pairs, and lane
+l1 is the butterfly number b.
+
+Twiddle pages and the stream
+----------------------------
+
+Each butterfly owns a 128x64 two-port RAM with two 64-entry pages. A stage reads one page for the
+current block and writes the other from the stream for the next one, and the pages swap every frame
+at the stage's own window boundary. Following the twiddle arrangement of the reference paper
+(section 4.4), pairs that both butterflies need are written to both pages, and the others only to the
+page of the butterfly that uses them.
+
+Forward stage k needs 2^k pairs a block and inverse stage k needs 2^(7-k). The group g of a butterfly
+is p7..p(8-k) in the forward and rev8(p) >> (k + 1) in the inverse. At forward odd k and inverse even
+k the group's lowest bit is l1, so butterfly b takes only groups with g mod 2 = b, at page address
+g >> 1; otherwise both butterflies take every group at address g. The read address is then a fixed
+selection of beat bits:
+
+.. list-table:: Page read address, most significant bit first
+   :header-rows: 1
+
+   * - stage
+     - forward
+     - inverse
+   * - 0
+     - 0 (one pair)
+     - c3 c2 c4 c1 c5 c0, split
+   * - 1
+     - 0, split (one pair each)
+     - c3 c2 c4 c1 c5 c0
+   * - 2
+     - c5 c0
+     - c3 c2 c4 c1, split
+   * - 3
+     - c5 c0, split
+     - c3 c2 c4 c1
+   * - 4
+     - c5 c0 c4 c1
+     - c3 c2, split
+   * - 5
+     - c5 c0 c4 c1, split
+     - c3 c2
+   * - 6
+     - c5 c0 c4 c1 c3 c2
+     - 0, split (one pair each)
+   * - 7
+     - c5 c0 c4 c1 c3 c2, split
+     - 0 (one pair)
+
+A block needs 255 pairs, so the 256-bit stream of four pairs a beat delivers a block's pairs in 64
+beats. Slots 0 and 1 feed the 128-pair stage (forward 7, inverse 0), slot 2 the 64-pair stage
+(forward 6, inverse 1), and slot 3 the other six stages (63 pairs) by a fixed packing table. Each RAM
+takes at most one write a beat. ``interface.rst`` gives the stream order, and
+``model/schedule.py`` generates it.
+
+The stream is consumed in lockstep, one beat for every advance cycle. Each stage pair registers it
+once at its input and writes its pages one cycle later, and it derives the page writes from its
+position strap, the direction bit of the twiddle bus and the frame-start bit. The read offsets of the
+stages (TWID_READ_OFFSET, from the entry's chain output register) fix the windows.
+
+Sequencer and frames
+--------------------
+
+The entry launches a block only at a frame boundary (every 64 advance cycles) and takes configuration
+beats only there. The frame sequence follows from the configurations alone:
+
+* A transform on an empty chain (after reset or a flush) gets LEAD_IN_FRAMES empty frames, so that its
+  first block's early-stage pages are loaded.
+* A transform whose direction differs from the previous one gets DIR_GAP_FRAMES empty frames, because
+  the stream cannot carry forward stage 7 and inverse stage 0 (128 pairs a block each) in one window.
+* Pass 1 takes N/256 frames. Longer transforms then wait LOOP_GAP_FRAMES, so that every pass-1 result
+  is in the scratchpad, and run pass 2 in N/256 frames.
+* A flush is FLUSH_FRAMES empty frames, long enough for every block in the chain to leave.
+
+Empty frames still consume the twiddle stream. With no next configuration the engine holds, and the
+last blocks wait in the chain. The sequencer sends with each beat the modulus, direction, final-pass
+flag, mode mask, block-start and last-block bits, which travel through every stage.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - derivation
+   * - clock
+     - a pseudo-channel moves 5.6 Gb/s on 32 pins, 179.2 Gb/s, which is one 128-bit beat at 1.4 GHz
+   * - transform time
+     - 2 x 65,536 coefficients / 4 a cycle = 32,768 cycles, plus the loop gap of 64 x LOOP_GAP_FRAMES;
+       with 4 frames 33,024 cycles, 23.6 us, against the limit of 33,280 cycles (8 frames)
+   * - chain exit latency
+     - CHAIN_EXIT_LATENCY = 141 advance cycles from the entry's chain output register to stage pair 3's
+       output register (pair latencies 52, 37, 31 and 17, and the four links)
+   * - lead-in
+     - ceil((66 - min TWID_READ_OFFSET) / 64) = ceil(64 / 64) = 1 frame
+   * - direction gap
+     - ceil((max - min TWID_READ_OFFSET) / 64) = ceil(131 / 64) = 3 frames (192 cycles)
+   * - flush
+     - ceil(CHAIN_EXIT_LATENCY / 64) + 1 = 4 frames
+   * - loop gap
+     - the last pass-1 write lands at launch + 63 + 141 + 5 and the first pass-2 read is issued about
+       R = 6 cycles before its launch, so 64 x gap > 145 + R needs 3 frames; we plan 4
+   * - scratchpad
+     - 32 banks x 2,048 words = 65,536 words, one transform; 4 banks active a cycle
+   * - twiddle stream
+     - 255 pairs a block in 64 beats of 4 slots, one slot phase spare
+   * - return bus
+     - 5 registers from stage 7's output register to the bank write, against a limit of 7
+   * - twiddle bus
+     - page write at the fifth edge from the west pin, against a limit of 6
+
+The values above use the package's present stage-pair schedule. The frame counts are provisional
+until the ``SEQUENCER SCHEDULE`` section of ``rtl/ntt_pkg.sv`` holds them; the model prints the
+source of every constant it uses.
+
+Scratchpad and bank map
+-----------------------
+
+The scratchpad has 32 single-port banks of 2,048 words of 39 bits: 32 data bits (the coefficient,
+zero-extended) and a 7-bit Hsiao SEC-DED code. Pass 1 writes the four lanes of each exit beat into four
+banks, and pass 2 reads four banks a beat in entry order. The conflict-free placement follows the idea
+of the reference paper's on-chip fragmentation (section 4.3): one map for every length and direction,
+
+* bank[4:2] = e[4:2],
+* bank[1:0] = e[1:0] xor e[3:2] xor e[5:4] xor ... xor e[15:14] (all eight two-bit fields of e),
+* row = e[15:5].
+
+The map is a bijection, because e[1:0] follows from the bank bits and the other fields. In every beat
+the four accesses differ in exactly two element bits, one even and one odd: the forward writes bits
+n - 7 and n - 8 and reads bits 7 and 6, the inverse writes bits 7 and 6 and reads bits 9 and 8 (bits 8
+and 1 at N = 512). The even bit changes bank bit 0 and the odd one bank bit 1 through the fold, so the
+four banks differ. The model checks every beat of every length, direction and pass, and shows that the
+check fails for bank = e[4:0]. The RTL asserts it.
+
+Bank switches are 4-to-32 write and 32-to-4 read crossbars in the entry, with registered per-bank
+ports. The loop gap keeps a transform's pass-2 reads after all its pass-1 writes, and the next
+transform's pass-1 writes arrive after its last pass-2 read, so a bank never sees two requests in a
+cycle.
+
+SEC-DED
+~~~~~~~
+
+The code is Hsiao (39,32): each data bit has a distinct weight-3 column of the 7 check bits (the 35
+weight-3 columns in lexicographic order without 0-1-2, 0-3-4 and 1-5-6, which balances the rows to 13
+or 14 ones), and each check bit a unit column. ``model/secded.py`` holds the matrix. A zero syndrome is
+clean; a unit or data column is corrected; anything else is uncorrectable. A pass-2 coefficient feeds
+every output of its block, so the flags are sticky per block: the entry ORs them over the block's 256
+reads and sends them, with the transform's protocol flag, to the output station, which sets them on
+all 64 output beats of the block.
+
+Hold and advance
+----------------
+
+One engine-wide advance enable moves the data path. The entry derives it from the input FIFOs
+(coefficients in pass-1 frames, twiddles always), the output FIFO's credit and the sequencer, and sends
+it registered to the top, which registers it again for every partition; each partition registers it
+once more, and the entry delays its own copy to the same depth, so every register and RAM port stops in
+the same cycle. Clock gates apply it with enable = advance or reset, so that a reset reaches registers
+during a hold. A RAM read issued in the last cycle before a hold lands in a capture register that the
+hold does not stop. The edge FIFOs and the handshakes are not gated. The output FIFO is sized so that
+everything that the chain can deliver after the hold is raised still fits.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is registered at the south pin and pipelined with equal
+depth to every level, and it must last at least 16 cycles. Reset clears every FIFO, the sequencer, the
+frame phase and the valid bits of the chain, and leaves RAM contents. No port accepts or presents a
+transfer while the logic behind it is in reset. After a reset both sources start at the beginning of a
+batch, and the first transform gets a lead-in. ``s_twid_tlast`` on the last beat of each flush lets
+the entry flag a twiddle stream that has lost its alignment.
+
+Scan
+----
+
+Full scan with mux-D flops, stitched by location, with at most 2,500 flops a chain. Each level has its
+own chains and ports: 8 per stage pair, 4 in the entry and 2 in the top, 38 in all. The counts come
+from about 15,000 flops a stage pair, 6,000 in the entry and 4,000 in the top (estimates before
+synthesis, fixed at first synthesis). ``scan_en`` drives the clock gates' test enable and keeps RAM
+enables off.
+
+Clocking
+--------
+
+One clock, ``clk``, enters at the south edge and drives one tree. The top balances the partitions by
+the insertion delay of their views, and our own script measures skew and insertion delay flat. The
+functional mode runs at 714 ps with 20 ps setup and 8 ps hold uncertainty, and the shift mode at 5 ns
+with ``scan_en`` = 1. There are no other clocks and no asynchronous crossings.
+
+Power grid
+----------
+
+The top has an M8 and M9 mesh fed from VDD and VSS bump rows at a 50 um pitch, which are the sources
+for the IR check. Partitions have their grid up to M6, with pins on M6, joined from the top through M7.
+Over the scratchpad field the banks' M4 rails are reached by M5 straps and via stacks from M7. M6
+carries no power there, because it is the only west-to-east signal layer over the field. The 3% static
+IR limit is shared as 2.5% at the top and 0.5% in the partitions. For the static analysis every bank
+draws 3.0 mW, which covers any four active ones, and every two-port RAM 1.5 mW.
+
+Floorplan
+---------
+
+The outline is about 758 x 357 um (2.1:1), fixed at RTL freeze from the synthesized areas at 62%
+utilization in the stage pairs and 60% in the entry. Every partition is as tall as the bank field
+(333.2 um), so the channels north and south are 12 um.
+
+* The bank field holds 16 mirrored bank pairs in a west and an east half of four pairs by two rows.
+  Each pair is 20.33 + 12 + 20.33 um wide, with both banks' pins facing the shared 12 um channel, where
+  the bank-side registers sit. The north row is mirrored so that address and control pins meet at the
+  field's centre line.
+* The entry is a slice of about 24 x 333 um in the middle of the field, so its bank ports fan out 16 to
+  each side and the farthest bank is about 380 um away.
+* The four stage pairs are slices of about 54 x 333 um east of the field, chained west to east with
+  12 um channels, inputs on their west edge and outputs on their east edge, and their six RAMs in a
+  column along one edge with pins facing the logic.
+* Inputs are on the west edge, the output on the east, clock and scan on the south.
+
+Bus plan
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 40 34
+
+   * - bus
+     - width
+     - route
+     - stations
+   * - coefficients in
+     - 131
+     - west pins, over the west half-field on M6 with repeaters in the pair channels, to the entry
+     - west edge register, entry input register
+   * - twiddles
+     - 256 + 2
+     - west pins to the entry, over the east half-field, then split between the north and south
+       channels and up each channel between the stage pairs
+     - west register (1), entry FIFO (2), entry output (3), stage-pair input (4), page write at edge 5
+   * - chain
+     - 152
+     - entry over the east half-field to stage pair 0, then across the abutting channels
+     - each partition's input and output register
+   * - return
+     - 128 + control
+     - stage pair 3's east edge, north channel, over the east half-field to the entry
+     - pair 3 output (1), entry input (2), switch (3), bank side (4), write at edge 5
+   * - bank ports
+     - 32 x 91
+     - the entry's west and east edges, over each half-field on M6 into the pair channels
+     - entry register, bank-side register
+   * - coefficients out
+     - 132
+     - stage pair 3's east edge to the output FIFO and the east pins
+     - output station, FIFO
+   * - hold, reset
+     - few
+     - hold from the entry, reset from the south pin, equal depth to every level
+     -
+
+Partitions use M1 to M6, the top signals go up to M7, and M8 and M9 carry power only. M7 is vertical,
+so top-level buses cross the stage pairs only north to south, and every west-to-east bus past a stage
+pair runs in the north or south channel. A 12 um channel has about 437 tracks on M4 and on M6 for
+about 210 wires, and M6 over a half-field about 5,200 tracks for about 1,900 wires.
+
+Reference model and vectors
+---------------------------
+
+The model in ``model/`` is written in Python with the standard library only.
+
+* ``python3 -m model.check`` checks the transforms against a plain and a recursive reference for every
+  length, runs the block decomposition through the cycle-free chain for every length and direction,
+  checks the bank map exhaustively, shows that a conflicting map fails, checks the moduli and checks
+  the twiddle stream by rebuilding each block's pages from it. It exits non-zero on any failure.
+* ``python3 -m model.selftest`` runs the quick subset in a few seconds.
+* ``python3 -m model.vectors`` writes the testbench scenarios into ``tests/cases/``.
+
+The moduli are the largest and the smallest 28-bit primes with q = 1 mod 2^17 (268,042,241 and
+134,348,801), and 265,420,801 and 263,454,721. Each has a primitive 2^17-th root of unity, so every
+length works with each.
