@@ -5,7 +5,10 @@ module falaise_ntt_tb;
 
   localparam int SCAN_CHAINS = 38;
   localparam int RESET_CYCLES = 16;           // minimum length of rst_n low
-  localparam int RESET_ACT = 4;               // rst_n low to every port closed
+  localparam int RESET_DEPTH = 3;             // reset distribution pipeline
+  // Ports must be closed from the second cycle with rst_n low. The check starts one edge later,
+  // because the specification does not say whether that count starts before or at the first edge.
+  localparam int RESET_ACT = 3;
   localparam int COEF_DEPTH = 1 << 17;
   localparam int TWID_DEPTH = 1 << 18;
   localparam int OUT_DEPTH = 1 << 17;
@@ -18,7 +21,8 @@ module falaise_ntt_tb;
   localparam int END_AFTER_COEF = 1;          // reset once this many coefficient beats went in
   localparam int END_AFTER_OUT = 2;           // reset once this many beats came out
   localparam int END_HOLD = 3;                // after this many beats out, hold tready low, reset inside the hold
-  localparam int END_IDLE = 4;                // complete, then idle for a while before the reset
+  localparam int END_PAUSED = 4;              // reset this many cycles into a held-back configuration beat
+  localparam int END_AT_TRANSFORM = 5;        // reset at the first output beat of this transform
 
   // CLOCK AND RESET
   logic clk;
@@ -78,17 +82,19 @@ module falaise_ntt_tb;
   );
 
   // VECTORS
-  // The top bit of every word marks an entry that the file did not fill.
-  logic [130:0] coef_mem [COEF_DEPTH];        // {tlast, tuser, tdata}
-  logic [257:0] twid_mem [TWID_DEPTH];        // {tlast, tdata}
-  logic [132:0] out_mem  [OUT_DEPTH];         // {tlast, tuser, tdata}
+  // Memories are one bit wider than the files, and that bit marks an entry that the file did not fill.
+  logic [132:0] coef_mem [COEF_DEPTH];        // [129] tlast, [128] tuser, [127:0] tdata
+  logic [260:0] twid_mem [TWID_DEPTH];        // [256] tlast, [255:0] tdata
+  logic [136:0] out_mem  [OUT_DEPTH];         // [132] compare data, [131] tlast, [130:128] tuser, [127:0] tdata
+  logic [39:0]  fault_mem [12];               // row, data and flip of each slot
   int           coef_count;
   int           twid_count;
   int           out_count;
-  logic [82:0]  fault_mem [4];                // {row, data, flip}
   int           fault_count;
+  bit           provisional;
 
-  // transforms of the loaded case, from its configuration beats
+  // transforms that the engine takes in the loaded case
+  int           xform_item [$];                // configuration number in the case
   int           xform_first_out [$];
   int           xform_log_length [$];
   bit           xform_inverse [$];
@@ -114,7 +120,6 @@ module falaise_ntt_tb;
   int           step_pause_config [$];        // configuration beat to delay, or -1
   int           step_pause_cycles [$];
   bit           step_tail_held [$];           // the delayed beat must find beats still inside
-  bit           step_faults [$];              // case has SEC-DED errors to inject
 
   // STATE
   // Every process waits for this key, because a random start state also fills the bench's own variables.
@@ -126,6 +131,9 @@ module falaise_ntt_tb;
   bit           started;                      // first reset has acted
   bit           reset_window;                 // logic behind the ports is in reset
   int           reset_low_cycles;
+  int           reset_high_cycles;
+  bit           coef_reopened;
+  bit           twid_reopened;
   bit           source_enable;
   bit           sink_enable;
   bit           sink_hold;
@@ -140,6 +148,8 @@ module falaise_ntt_tb;
   bit           twid_fire;
   longint       last_progress;
   string        current_case;
+  longint       same_direction_cycles;
+  longint       alternating_cycles;
 
   int unsigned  coef_random;
   int unsigned  twid_random;
@@ -170,8 +180,8 @@ module falaise_ntt_tb;
     return ((draw >> 20) % 100) < gap;
   endfunction
 
-  function automatic string case_file(string name, string kind);
-    return {case_dir, name, ".", kind, ".hex"};
+  function automatic string case_file(string name, string file);
+    return {case_dir, "/", name, "/", file};
   endfunction
 
   task automatic fail(string message);
@@ -183,67 +193,108 @@ module falaise_ntt_tb;
   endtask
 
   // LOADING
-  task automatic load_case(int step);
-    string name;
-    int log_length;
-    int out_total;
-
-    name = step_case[step];
-    current_case = name;
-    for (int i = 0; i < COEF_DEPTH; i++) coef_mem[i] = {1'b1, 130'd0};
-    for (int i = 0; i < TWID_DEPTH; i++) twid_mem[i] = {1'b1, 257'd0};
-    for (int i = 0; i < OUT_DEPTH; i++) out_mem[i] = {1'b1, 132'd0};
-    $readmemh(case_file(name, "coef"), coef_mem);
-    $readmemh(case_file(name, "twid"), twid_mem);
-    $readmemh(case_file(name, "out"), out_mem);
-    coef_count = 0;
-    while (coef_count < COEF_DEPTH && !coef_mem[coef_count][130]) coef_count++;
-    twid_count = 0;
-    while (twid_count < TWID_DEPTH && !twid_mem[twid_count][257]) twid_count++;
-    out_count = 0;
-    while (out_count < OUT_DEPTH && !out_mem[out_count][132]) out_count++;
-    if (coef_count == 0 || twid_count == 0) begin
-      fail($sformatf("no input vectors in %s or %s", case_file(name, "coef"), case_file(name, "twid")));
+  function automatic int read_index(string name, string key);
+    int    fd;
+    int    value;
+    int    found;
+    string line;
+    string word;
+    found = -1;
+    fd = $fopen(case_file(name, "index.txt"), "r");
+    if (fd == 0) return -1;
+    while ($fgets(line, fd) > 0) begin
+      if ($sscanf(line, "%s %d", word, value) == 2 && word == key) found = value;
     end
+    $fclose(fd);
+    return found;
+  endfunction
 
-    // transforms and their first output beats
+  task automatic read_items(string name);
+    int    fd;
+    int    item;
+    int    log_length;
+    int    modulus;
+    int    flag;
+    int    out_total;
+    string line;
+    string kind;
+    string word1;
+    string word2;
+    string word3;
+    string direction;
+
+    xform_item.delete();
     xform_first_out.delete();
     xform_log_length.delete();
     xform_inverse.delete();
     xform_first_cycle.delete();
     out_total = 0;
-    for (int i = 0; i < coef_count; i++) begin
-      if (coef_mem[i][128] && !coef_mem[i][9]) begin
-        log_length = int'(coef_mem[i][4:0]);
+    fd = $fopen(case_file(name, "items.txt"), "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot read %s", case_file(name, "items.txt")));
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if ($sscanf(line, "%d %s %s %d %s %s %d %s %d", item, kind, word1, log_length, direction,
+                  word2, modulus, word3, flag) == 9 && kind == "transform") begin
+        xform_item.push_back(item);
         xform_first_out.push_back(out_total);
         xform_log_length.push_back(log_length);
-        xform_inverse.push_back(coef_mem[i][8]);
+        xform_inverse.push_back(direction == "inverse");
         xform_first_cycle.push_back(-1);
-        if (log_length >= 8 && log_length <= 16) out_total += (1 << log_length) / 4;
+        out_total += (1 << log_length) / 4;
       end
     end
+    $fclose(fd);
+  endtask
+
+  task automatic load_case(int step);
+    string name;
+
+    name = step_case[step];
+    current_case = name;
+    for (int i = 0; i < COEF_DEPTH; i++) coef_mem[i] = {1'b1, 132'd0};
+    for (int i = 0; i < TWID_DEPTH; i++) twid_mem[i] = {1'b1, 260'd0};
+    for (int i = 0; i < OUT_DEPTH; i++) out_mem[i] = {1'b1, 136'd0};
+    for (int i = 0; i < 12; i++) fault_mem[i] = {1'b1, 39'd0};
+    $readmemh(case_file(name, "coef_in.hex"), coef_mem);
+    $readmemh(case_file(name, "twid_in.hex"), twid_mem);
+    $readmemh(case_file(name, "coef_out.hex"), out_mem);
+    if (read_index(name, "faults") > 0) $readmemh(case_file(name, "faults.hex"), fault_mem);
+    coef_count = 0;
+    while (coef_count < COEF_DEPTH && !coef_mem[coef_count][132]) coef_count++;
+    twid_count = 0;
+    while (twid_count < TWID_DEPTH && !twid_mem[twid_count][260]) twid_count++;
+    out_count = 0;
+    while (out_count < OUT_DEPTH && !out_mem[out_count][136]) out_count++;
+    fault_count = 0;
+    while (fault_count < 4 && !fault_mem[3 * fault_count + 2][39]) fault_count++;
+
+    // the files must hold exactly what the index says
+    if (coef_count == 0 || twid_count == 0) fail($sformatf("no input vectors in %s", case_file(name, "")));
+    if (coef_count != read_index(name, "coef_in_beats")) fail($sformatf("coef_in.hex has %0d beats, index.txt says %0d", coef_count, read_index(name, "coef_in_beats")));
+    if (twid_count != read_index(name, "twid_in_beats")) fail($sformatf("twid_in.hex has %0d beats, index.txt says %0d", twid_count, read_index(name, "twid_in_beats")));
+    if (out_count != read_index(name, "coef_out_beats")) fail($sformatf("coef_out.hex has %0d beats, index.txt says %0d", out_count, read_index(name, "coef_out_beats")));
+    if (fault_count != read_index(name, "faults")) fail($sformatf("faults.hex has %0d faults, index.txt says %0d", fault_count, read_index(name, "faults")));
+    provisional = read_index(name, "schedule_provisional") != 0;
+    read_items(name);
 
     // SEC-DED errors, armed in the bank model before any traffic
-    for (int i = 0; i < 4; i++) fault_mem[i] = {1'b1, 82'd0};
-    if (step_faults[step]) begin
-      $readmemh(case_file(name, "fault"), fault_mem);
-    end
-    fault_count = 0;
-    while (fault_count < 4 && !fault_mem[fault_count][82]) fault_count++;
-    if (step_faults[step] && fault_count == 0) fail($sformatf("no error vectors in %s", case_file(name, "fault")));
     for (int i = 0; i < 4; i++) begin
       ram_fault_pkg::armed[i] = i < fault_count;
-      ram_fault_pkg::row[i] = fault_mem[i][81:71];
-      ram_fault_pkg::data[i] = fault_mem[i][70:39];
-      ram_fault_pkg::flip[i] = fault_mem[i][38:0];
+      ram_fault_pkg::row[i] = fault_mem[3 * i][10:0];
+      ram_fault_pkg::data[i] = fault_mem[3 * i + 1][31:0];
+      ram_fault_pkg::flip[i] = fault_mem[3 * i + 2][38:0];
     end
 
     if (corrupt_beat >= 0 && corrupt_beat < out_count) begin
       out_mem[corrupt_beat][0] = ~out_mem[corrupt_beat][0];
+      out_mem[corrupt_beat][132] = 1'b1;
       $display("self-test: expected beat %0d of case %s altered", corrupt_beat, name);
     end
-    $display("case %s: %0d coefficient beats, %0d twiddle beats, %0d output beats, %0d transforms",
-             name, coef_count, twid_count, out_count, xform_first_out.size());
+    $display("case %s: %0d coefficient beats, %0d twiddle beats, %0d output beats, %0d transforms, %0d faults",
+             name, coef_count, twid_count, out_count, xform_first_out.size(), fault_count);
+    if (provisional) $display("case %s: the vectors use a provisional schedule", name);
   endtask
 
   function automatic string beat_place(int index);
@@ -295,7 +346,8 @@ module falaise_ntt_tb;
   end
 
   task automatic monitor_edge();
-    logic [132:0] expected;
+    logic [136:0] expected;
+    logic [127:0] data_mask;
 
     cycle++;
     if (cycle > cycle_limit) begin
@@ -306,6 +358,9 @@ module falaise_ntt_tb;
     // reset window
     if (rst_n === 1'b0) begin
       reset_low_cycles++;
+      reset_high_cycles = 0;
+      coef_reopened = 1'b0;
+      twid_reopened = 1'b0;
       if (reset_low_cycles >= RESET_ACT) begin
         reset_window = 1'b1;
         started = 1'b1;
@@ -313,6 +368,17 @@ module falaise_ntt_tb;
     end else begin
       reset_low_cycles = 0;
       reset_window = 1'b0;
+      if (reset_high_cycles < 1000) reset_high_cycles++;
+    end
+
+    // both inputs open again at most RESET_DEPTH + 2 cycles after rst_n is sampled high
+    if (started && rst_n === 1'b1) begin
+      if (s_coef_tready === 1'b1) coef_reopened = 1'b1;
+      if (s_twid_tready === 1'b1) twid_reopened = 1'b1;
+      if (reset_high_cycles == RESET_DEPTH + 3) begin
+        if (!coef_reopened) fail($sformatf("s_coef_tready still 0 %0d cycles after reset", RESET_DEPTH + 2));
+        if (!twid_reopened) fail($sformatf("s_twid_tready still 0 %0d cycles after reset", RESET_DEPTH + 2));
+      end
     end
 
     // control outputs known once reset has acted
@@ -320,6 +386,7 @@ module falaise_ntt_tb;
       if ($isunknown(s_coef_tready)) fail("s_coef_tready is unknown");
       if ($isunknown(s_twid_tready)) fail("s_twid_tready is unknown");
       if ($isunknown(m_coef_tvalid)) fail("m_coef_tvalid is unknown");
+      if (scan_out !== '0) fail($sformatf("scan_out is %h in the functional mode", scan_out));
       if (m_coef_tvalid === 1'b1 && $isunknown({m_coef_tlast, m_coef_tuser, m_coef_tdata})) begin
         fail("m_coef_tdata, tuser or tlast unknown in a valid beat");
       end
@@ -346,9 +413,13 @@ module falaise_ntt_tb;
                        m_coef_tuser, m_coef_tlast, m_coef_tdata));
       end else begin
         expected = out_mem[out_index];
-        if ({m_coef_tlast, m_coef_tuser, m_coef_tdata} !== expected[131:0]) begin
-          fail($sformatf("%s: expected tlast %b tuser %h tdata %h, seen tlast %b tuser %h tdata %h",
-                         beat_place(out_index), expected[131], expected[130:128], expected[127:0],
+        // data of an uncorrectable block are unspecified, but bits 31:28 of each lane stay zero
+        data_mask = expected[132] ? '1 : {4{32'hf000_0000}};
+        if (m_coef_tlast !== expected[131] || m_coef_tuser !== expected[130:128] ||
+            (m_coef_tdata & data_mask) !== (expected[132] ? expected[127:0] : 128'd0)) begin
+          fail($sformatf("%s: expected tlast %b tuser %h tdata %s, seen tlast %b tuser %h tdata %h",
+                         beat_place(out_index), expected[131], expected[130:128],
+                         expected[132] ? $sformatf("%h", expected[127:0]) : "(not compared)",
                          m_coef_tlast, m_coef_tuser, m_coef_tdata));
         end
         for (int i = 0; i < xform_first_out.size(); i++) begin
@@ -425,17 +496,22 @@ module falaise_ntt_tb;
   endtask
 
   // SCENARIOS
-  task automatic add_step(string name, int reset_length, int end_kind, int end_arg, int hold,
-                          int pause_cfg, int pause_cycles, bit tail_held, bit faults = 1'b0);
+  task automatic add_step(string name, int end_kind, int end_arg);
     step_case.push_back(name);
-    step_reset_length.push_back(reset_length);
+    step_reset_length.push_back(RESET_CYCLES);
     step_end.push_back(end_kind);
     step_end_arg.push_back(end_arg);
-    step_hold.push_back(hold);
-    step_pause_config.push_back(pause_cfg);
-    step_pause_cycles.push_back(pause_cycles);
-    step_tail_held.push_back(tail_held);
-    step_faults.push_back(faults);
+    step_hold.push_back(0);
+    step_pause_config.push_back(-1);
+    step_pause_cycles.push_back(0);
+    step_tail_held.push_back(1'b0);
+  endtask
+
+  // Holds back configuration beat number index of the last step for cycles cycles.
+  task automatic add_pause(int index, int cycles, bit tail_held);
+    step_pause_config[step_case.size() - 1] = index;
+    step_pause_cycles[step_case.size() - 1] = cycles;
+    step_tail_held[step_case.size() - 1] = tail_held;
   endtask
 
   task automatic plan_run();
@@ -444,24 +520,69 @@ module falaise_ntt_tb;
     sink_gap = 20;
     burst_chance = 4;
     burst_max = 40;
-    cycle_limit = 400000;
+    cycle_limit = 300000;
     case (test_name)
       "workload": begin
         coef_gap = 0;
         twid_gap = 0;
         sink_gap = 0;
         burst_chance = 0;
-        add_step("workload", RESET_CYCLES, END_COMPLETE, 0, 0, -1, 0, 1'b0);
+        cycle_limit = 400000;
+        add_step("workload_fwd", END_AT_TRANSFORM, 1);
+        add_step("workload_alt", END_AT_TRANSFORM, 2);
       end
-      "smoke": begin
-        add_step("smoke", RESET_CYCLES, END_COMPLETE, 0, 0, -1, 0, 1'b0);
+      "start": begin
+        add_step("reset_fwd256", END_COMPLETE, 0);
+        add_step("reset_inv256", END_COMPLETE, 0);
+      end
+      "lengths_forward", "lengths_inverse": begin
+        for (int log_length = 8; log_length <= 15; log_length++) begin
+          add_step($sformatf("len%02d_%s", log_length, test_name == "lengths_forward" ? "fwd" : "inv"), END_COMPLETE, 0);
+        end
+      end
+      "mixed": begin
+        add_step("mixed_b2b", END_COMPLETE, 0);
+        add_step("two_pass_b2b", END_COMPLETE, 0);
+      end
+      "flush": begin
+        add_step("flush_first", END_COMPLETE, 0);
+        add_step("flush_between", END_COMPLETE, 0);
+        add_pause(1, 3000, 1'b1);
+        add_step("flush_between", END_COMPLETE, 0);
+        add_pause(5, 2000, 1'b0);
       end
       "resets": begin
-        add_step("smoke", RESET_CYCLES, END_AFTER_COEF, 100, 0, -1, 0, 1'b0);
-        add_step("smoke", RESET_CYCLES, END_AFTER_OUT, 50, 0, -1, 0, 1'b0);
-        add_step("smoke", RESET_CYCLES, END_HOLD, 20, 3000, -1, 0, 1'b0);
-        add_step("smoke", RESET_CYCLES, END_IDLE, 500, 0, -1, 0, 1'b0);
-        add_step("smoke", RESET_CYCLES, END_COMPLETE, 0, 0, 1, 2000, 1'b0);
+        add_step("reset_fwd256", END_AFTER_COEF, 30);
+        add_step("reset_inv256", END_COMPLETE, 0);
+        add_step("two_pass_b2b", END_AFTER_OUT, 100);
+        step_reset_length[step_case.size() - 1] = 40;
+        add_step("len09_fwd", END_PAUSED, 2500);
+        add_pause(3, 4000, 1'b1);
+        add_step("len10_inv", END_HOLD, 200);
+        step_hold[step_case.size() - 1] = 3000;
+        add_step("reset_fwd256", END_COMPLETE, 0);
+      end
+      "stalls": begin
+        coef_gap = 30;
+        twid_gap = 30;
+        sink_gap = 30;
+        burst_chance = 6;
+        burst_max = 400;
+        add_step("two_pass_b2b", END_COMPLETE, 0);
+        add_step("len11_inv", END_COMPLETE, 0);
+      end
+      "protocol": begin
+        add_step("err_tlast_early", END_COMPLETE, 0);
+        add_step("err_tlast_late", END_COMPLETE, 0);
+        add_step("err_data_without_config", END_COMPLETE, 0);
+        add_step("err_config_mid_transform", END_COMPLETE, 0);
+        add_step("err_length_range", END_COMPLETE, 0);
+        add_step("err_modulus_range", END_COMPLETE, 0);
+        add_step("err_flush_tlast", END_COMPLETE, 0);
+        add_step("err_twid_tlast", END_COMPLETE, 0);
+      end
+      "secded": begin
+        add_step("secded", END_COMPLETE, 0);
       end
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
@@ -485,11 +606,10 @@ module falaise_ntt_tb;
   endtask
 
   task automatic run_step(int step);
-    int reset_length;
-    int pause_cfg;
     int configs;
+    int earlier;
 
-    // reset, with the next case's first beats presented once every port must be closed
+    // reset, with the case's first beats presented once every port must be closed
     tick();
     rst_n = 1'b0;
     source_enable = 1'b0;
@@ -502,14 +622,13 @@ module falaise_ntt_tb;
     coef_fire = 1'b0;
     twid_fire = 1'b0;
 
-    pause_cfg = step_pause_config[step];
     pause_beat = -1;
     pause_left = 0;
     out_at_pause = -1;
     configs = 0;
-    for (int i = 0; i < coef_count && pause_cfg >= 0; i++) begin
+    for (int i = 0; i < coef_count && step_pause_config[step] >= 0; i++) begin
       if (coef_mem[i][128]) begin
-        if (configs == pause_cfg) begin
+        if (configs == step_pause_config[step]) begin
           pause_beat = i;
           pause_left = step_pause_cycles[step];
           break;
@@ -517,16 +636,16 @@ module falaise_ntt_tb;
         configs++;
       end
     end
+    if (step_pause_config[step] >= 0 && pause_beat < 0) fail("no configuration beat to hold back");
 
-    reset_length = step_reset_length[step];
     wait_cycles(RESET_ACT + 1);
     source_enable = 1'b1;
-    wait_cycles(reset_length - RESET_ACT - 1);
+    wait_cycles(step_reset_length[step] - RESET_ACT - 1);
     rst_n = 1'b1;
     sink_enable = 1'b1;
     last_progress = cycle;
 
-    // traffic
+    // traffic until the case ends or the next reset is due
     case (step_end[step])
       END_AFTER_COEF: begin
         while (coef_index < step_end_arg[step] && coef_index < coef_count) begin
@@ -537,26 +656,42 @@ module falaise_ntt_tb;
       END_AFTER_OUT: begin
         wait_for_out(step_end_arg[step]);
       end
+      END_AT_TRANSFORM: begin
+        if (step_end_arg[step] >= xform_first_out.size()) fail("the case has too few transforms");
+        else wait_for_out(xform_first_out[step_end_arg[step]] + 1);
+      end
       END_HOLD: begin
         wait_for_out(step_end_arg[step]);
         sink_hold = 1'b1;
         wait_cycles(step_hold[step]);
       end
+      END_PAUSED: begin
+        while (!(coef_index == pause_beat && pause_left <= step_pause_cycles[step] - step_end_arg[step])) begin
+          tick();
+          check_watchdog();
+        end
+        out_at_pause = out_index;
+      end
       default: begin
         wait_complete();
-        if (step_end[step] == END_IDLE) wait_cycles(step_end_arg[step]);
       end
     endcase
 
+    // the beats of earlier transforms must still be inside while the flush is held back
     if (pause_beat >= 0) begin
-      $display("case %s: %0d of %0d output beats out before the delayed configuration beat",
-               current_case, out_at_pause, out_count);
-      if (step_tail_held[step] && out_at_pause >= out_count) begin
-        fail("every output beat left before the delayed configuration beat, so it drained nothing");
+      earlier = out_count;
+      for (int i = xform_item.size() - 1; i >= 0; i--) begin
+        if (xform_item[i] >= step_pause_config[step]) earlier = xform_first_out[i];
+      end
+      $display("case %s: %0d of the %0d output beats of earlier transforms out while configuration %0d was held back",
+               current_case, out_at_pause, earlier, step_pause_config[step]);
+      if (step_tail_held[step] && out_at_pause >= earlier) begin
+        fail("every output beat of the earlier transforms left before the held-back flush, so it drained nothing");
       end
     end
     $display("case %s: step %0d ended at cycle %0d with %0d/%0d coefficient, %0d/%0d twiddle, %0d/%0d output beats",
              current_case, step, cycle, coef_index, coef_count, twid_index, twid_count, out_index, out_count);
+    collect_figures();
   endtask
 
   task automatic wait_for_out(int beats);
@@ -571,7 +706,6 @@ module falaise_ntt_tb;
     while (!case_done()) begin
       tick();
       check_watchdog();
-      if (errors > 0 && reports >= MAX_REPORTS) break;
     end
     quiet_start = cycle;
     while (cycle - quiet_start < QUIET_CYCLES) begin
@@ -588,27 +722,28 @@ module falaise_ntt_tb;
   endtask
 
   // FIGURES
-  task automatic print_figures();
-    longint same_direction;
-    longint alternating;
+  // A transform's period is taken between the first output beats of consecutive 65,536-point transforms.
+  task automatic collect_figures();
     longint span;
-    same_direction = 0;
-    alternating = 0;
     for (int i = 1; i < xform_first_cycle.size(); i++) begin
       if (xform_first_cycle[i] < 0 || xform_first_cycle[i - 1] < 0) continue;
-      span = xform_first_cycle[i] - xform_first_cycle[i - 1];
-      $display("transform %0d to %0d: %0d cycles between first output beats", i - 1, i, span);
       if (xform_log_length[i] != 16 || xform_log_length[i - 1] != 16) continue;
+      span = xform_first_cycle[i] - xform_first_cycle[i - 1];
+      $display("case %s: transform %0d to %0d (%s to %s): %0d cycles between first output beats", current_case,
+               i - 1, i, xform_inverse[i - 1] ? "inverse" : "forward", xform_inverse[i] ? "inverse" : "forward", span);
       if (xform_inverse[i] == xform_inverse[i - 1]) begin
-        if (span > same_direction) same_direction = span;
-      end else if (span > alternating) begin
-        alternating = span;
+        if (span > same_direction_cycles) same_direction_cycles = span;
+      end else if (span > alternating_cycles) begin
+        alternating_cycles = span;
       end
     end
-    if (same_direction == 0) fail("no pair of 65,536-point transforms of one direction to measure");
-    else $display("FIGURE transform_cycles %0d", same_direction);
-    if (alternating == 0) fail("no pair of 65,536-point transforms of alternating directions to measure");
-    else $display("FIGURE transform_cycles_alternating %0d", alternating);
+  endtask
+
+  task automatic print_figures();
+    if (same_direction_cycles == 0) fail("no pair of 65,536-point transforms of one direction was measured");
+    else $display("FIGURE transform_cycles %0d", same_direction_cycles);
+    if (alternating_cycles == 0) fail("no pair of 65,536-point transforms of alternating directions was measured");
+    else $display("FIGURE transform_cycles_alternating %0d", alternating_cycles);
   endtask
 
   task automatic finish_run();
@@ -631,6 +766,9 @@ module falaise_ntt_tb;
     started = 1'b0;
     reset_window = 1'b0;
     reset_low_cycles = 0;
+    reset_high_cycles = 0;
+    coef_reopened = 1'b0;
+    twid_reopened = 1'b0;
     source_enable = 1'b0;
     sink_enable = 1'b0;
     sink_hold = 1'b0;
@@ -648,6 +786,8 @@ module falaise_ntt_tb;
     twid_burst = 0;
     sink_burst = 0;
     current_case = "none";
+    same_direction_cycles = 0;
+    alternating_cycles = 0;
     rst_n = 1'b0;
     s_coef_tvalid = 1'b0;
     s_coef_tdata = '0;
@@ -660,9 +800,9 @@ module falaise_ntt_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+    if (!$value$plusargs("test=%s", test_name)) test_name = "start";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases/";
+    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
     if (!$value$plusargs("corrupt_beat=%d", corrupt_beat)) corrupt_beat = -1;
     coef_random = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
     twid_random = 32'h7f4a_7c15 ^ (seed * 32'hc2b2_ae35);
