@@ -29,11 +29,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The scratchpad banks have only a typical view, so they take twice the derate.
+# The scratchpad banks have only a typical view, so their delays and setup times take twice the derate.
 set banks [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -early -cell_delay 0.90 $banks
 set_timing_derate -late -cell_delay 1.10 $banks
-set_timing_derate -early -cell_check 0.90 $banks
 set_timing_derate -late -cell_check 1.10 $banks
 
 # PORT BUDGETS

@@ -29,11 +29,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The register files have only a typical view, so they take twice the derate.
+# The register files have only a typical view, so their delays and setup times take twice the derate.
 set register_files [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 set_timing_derate -early -cell_delay 0.90 $register_files
 set_timing_derate -late -cell_delay 1.10 $register_files
-set_timing_derate -early -cell_check 0.90 $register_files
 set_timing_derate -late -cell_check 1.10 $register_files
 
 # PORT BUDGETS
@@ -56,13 +55,9 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -max [expr {0.82 * $period}] [get_ports twid_in*]
   set_input_delay {*}$outside -min 0 [get_ports twid_in*]
 
-  # HOLD AND RESET
-  set_input_delay {*}$outside -max [expr {0.82 * $period}] [get_ports {advance rst_n}]
-  set_input_delay {*}$outside -min 0 [get_ports {advance rst_n}]
-
-  # POSITION STRAP
-  set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports position*]
-  set_input_delay {*}$outside -min 0 [get_ports position*]
+  # HOLD, RESET AND POSITION STRAP
+  set_input_delay {*}$outside -max [expr {0.82 * $period}] [get_ports {advance rst_n position*}]
+  set_input_delay {*}$outside -min 0 [get_ports {advance rst_n position*}]
 
   # SCAN
   set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {scan_en scan_in*}]

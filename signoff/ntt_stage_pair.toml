@@ -1,0 +1,74 @@
+include = "signoff/ntt_stage_pair.limits.toml"
+design = "designs/ntt_stage_pair.json"
+
+[files]
+synth = "build/ntt_stage_pair/synth.v"
+def = "build/ntt_stage_pair/final.def"
+gds = "build/ntt_stage_pair/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ntt_stage_pair.sdc"]
+vars = { TIMING_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ntt_stage_pair.sdc"]
+vars = { TIMING_MODE = "shift" }
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["chain_in*", "twid_in*", "advance", "rst_n", "position*"]
+modes = ["func"]
+input_pct = [0.0, 82.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["chain_out*"]
+modes = ["func"]
+output_pct = [0.0, 77.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["tests/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["tests/models/fakeregfile_64x64.sv"]
+
+# The scratchpad banks stand in the top's bench, which tests this level.
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tests/models/ram_fault_pkg.sv", "tests/models/fakeram7_2048x39.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, and scan_en low keeps them out of the functional mode"
