@@ -82,7 +82,7 @@ Ports
 
 A transfer happens in a cycle where tvalid and tready are both 1. The engine never lowers
 ``m_coef_tvalid`` or changes ``m_coef_tdata``, ``m_coef_tuser`` or ``m_coef_tlast`` while a beat waits
-for ``m_coef_tready``. Its inputs may see tvalid fall without a transfer.
+for ``m_coef_tready``. It also accepts inputs whose tvalid falls before a transfer.
 
 Coefficient input
 -----------------
@@ -303,8 +303,8 @@ before it sends the last LEAD_IN_FRAMES frames of the previous transform. A tran
 known by then must be preceded by a flush. The flush gives it a lead-in, and the stream positions that
 would have served it carry zero.
 
-``s_twid_tlast`` must be 1 on the last beat of the FLUSH_FRAMES x 64 twiddle beats of each flush and 0
-on every other beat. A mismatch is a twiddle alignment error (see Protocol errors).
+A flush consumes exactly FLUSH_FRAMES x 64 twiddle beats. ``s_twid_tlast`` must be 1 on the last of
+them and 0 on every other beat of the stream. A mismatch is a twiddle alignment error (see Protocol errors).
 
 Output and flags
 ----------------

@@ -186,7 +186,11 @@ beats only there. The frame sequence follows from the configurations alone:
 * A flush is FLUSH_FRAMES empty frames, long enough for every block in the chain to leave.
 
 Empty frames still consume the twiddle stream. With no next configuration the engine holds, and the
-last blocks wait in the chain. The sequencer sends with each beat the modulus, direction, final-pass
+last blocks wait in the chain until the next transform or a flush moves them out. Because the early
+stages' windows open before a block is launched, the last LEAD_IN_FRAMES frames of a transform already
+carry pairs for the configuration after it. The twiddle source must know that configuration by then,
+and where the system cannot decide in time it sends a flush first, which gives the next transform its
+own lead-in. The sequencer sends with each beat the modulus, direction, final-pass
 flag, mode mask, block-start and last-block bits, which travel through every stage.
 
 Sizes and margins
@@ -202,19 +206,23 @@ Sizes and margins
      - a pseudo-channel moves 5.6 Gb/s on 32 pins, 179.2 Gb/s, which is one 128-bit beat at 1.4 GHz
    * - transform time
      - 2 x 65,536 coefficients / 4 a cycle = 32,768 cycles, plus the loop gap of 64 x LOOP_GAP_FRAMES;
-       with 4 frames 33,024 cycles, 23.6 us, against the limit of 33,280 cycles (8 frames)
+       with 3 frames 32,960 cycles (23.5 us), against the limit of 33,280 cycles (8 frames)
    * - chain exit latency
      - CHAIN_EXIT_LATENCY = 141 advance cycles from the entry's chain output register to stage pair 3's
        output register (pair latencies 52, 37, 31 and 17, and the four links)
    * - lead-in
      - ceil((66 - min TWID_READ_OFFSET) / 64) = ceil(64 / 64) = 1 frame
    * - direction gap
-     - ceil((max - min TWID_READ_OFFSET) / 64) = ceil(131 / 64) = 3 frames (192 cycles)
+     - ceil((max - min TWID_READ_OFFSET) / 64) = ceil(131 / 64) = 3 frames (192 cycles); the twiddle
+       bus takes the new direction DIR_FLIP_OFFSET = 131 cycles after the old direction's last launch,
+       when stage 7's last window has closed and 61 cycles before the new direction's first one opens
    * - flush
-     - ceil(CHAIN_EXIT_LATENCY / 64) + 1 = 4 frames
+     - ceil(CHAIN_EXIT_LATENCY / 64) + 1 = 4 frames, 256 twiddle beats
    * - loop gap
-     - the last pass-1 write lands at launch + 63 + 141 + 5 and the first pass-2 read is issued about
-       R = 6 cycles before its launch, so 64 x gap > 145 + R needs 3 frames; we plan 4
+     - the last pass-1 beat is written RETURN_LATENCY = 4 cycles after it reaches stage pair 3's output
+       register, at launch + 63 + 145, and the first pass-2 read leaves the bank port register
+       READ_LATENCY = 6 cycles before its launch; ceil((141 + 4 + 6 - 2) / 64) = 3 frames, which leaves
+       42 cycles between the last write and the first read
    * - scratchpad
      - 32 banks x 2,048 words = 65,536 words, one transform; 4 banks active a cycle
    * - twiddle stream
@@ -224,9 +232,11 @@ Sizes and margins
    * - twiddle bus
      - page write at the fifth edge from the west pin, against a limit of 6
 
-The values above use the package's present stage-pair schedule. The frame counts are provisional
-until the ``SEQUENCER SCHEDULE`` section of ``rtl/ntt_pkg.sv`` holds them; the model prints the
-source of every constant it uses.
+The values above are those of the ``STAGE PAIR SCHEDULE`` and ``SEQUENCER SCHEDULE`` sections of
+``rtl/ntt_pkg.sv``. The model reads them from there, prints where each constant came from, and checks
+the frame counts against these formulas. It also replays the scratchpad's write and read edges for
+back-to-back transforms of mixed lengths and directions, and finds one access a bank an edge and every
+read after its write, while a loop gap one frame shorter fails.
 
 Scratchpad and bank map
 -----------------------
