@@ -166,6 +166,22 @@ beats. Slots 0 and 1 feed the 128-pair stage (forward 7, inverse 0), slot 2 the 
 takes at most one write a beat. ``interface.rst`` gives the stream order, and
 ``model/schedule.py`` generates it.
 
+With the present read offsets the packing rule gives this slot-3 table (stream phase u mod 64,
+then the stage and its groups in order). ``python3 -m model.check --tables`` prints it for the
+package's offsets.
+
+.. list-table:: Slot 3 by stream phase
+   :header-rows: 1
+
+   * - direction
+     - phases: stage, groups
+   * - forward
+     - 0-2: 5, 29-31; 3-10: 4, 8-15; 11-18: 3, 0-7; 19-22: 2, 0-3; 23-24: 1, 0-1; 25: 0, 0;
+       26: unused; 27-34: 4, 0-7; 35-63: 5, 0-28
+   * - inverse
+     - 0-20: 2, 11-31; 21-36: 3, 0-15; 37-44: 4, 0-7; 45-48: 5, 0-3; 49-50: 6, 0-1; 51: 7, 0;
+       52: unused; 53-63: 2, 0-10
+
 The stream is consumed in lockstep, one beat for every advance cycle. Each stage pair registers it
 once at its input and writes its pages one cycle later, and it derives the page writes from its
 position strap, the direction bit of the twiddle bus and the frame-start bit. The read offsets of the
