@@ -276,7 +276,7 @@ The group g of a pair and its value are:
 
    * - stage k, pass
      - group g (position bits)
-     - w, with psi^e the powers of psi and rev_n the n-bit reversal
+     - w (rev_n is the n-bit reversal)
    * - forward, pass 1
      - p7 .. p(8-k)
      - psi^rev_n(2^k + g)
