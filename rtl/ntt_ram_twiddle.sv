@@ -1,0 +1,48 @@
+// Wrapper of the twiddle page register file, with enables gated by the hold and a read capture register.
+module ntt_ram_twiddle (
+  input  logic        clk,
+  input  logic        advance,
+  input  logic        scan_en,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  logic        write_active;
+  logic        read_active;
+  logic        capture_clk;
+  logic [63:0] macro_data;
+
+  assign write_active = write_enable & advance & ~scan_en;
+  assign read_active = read_enable & advance & ~scan_en;
+
+  fakeregfile_128x64 u_macro (
+    .wclk      (clk),
+    .wen_in    (write_active),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (clk),
+    .ren_in    (read_active),
+    .raddr_in  (read_address),
+    .rdata_out (macro_data)
+  );
+
+  // READ CAPTURE
+  // The capture register advances with the pipeline. A read issued just before a hold is
+  // captured after the hold, from the macro's output, which holds until the next read.
+  ntt_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    read_data <= macro_data;
+  end
+
+endmodule

@@ -1,0 +1,332 @@
+// Stage pair of the NTT chain: two butterfly stages, their twiddle pages and the exchange towards the next pair.
+module ntt_stage_pair
+  import ntt_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         advance,
+  input  logic [1:0]                   position,
+  input  logic [CHAIN_W-1:0]           chain_in,
+  output logic [CHAIN_W-1:0]           chain_out,
+  input  logic [TWID_BUS_W-1:0]        twid_in,
+  input  logic                         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [SCAN_CHAINS_STAGE-1:0] scan_in,     // stitched after synthesis
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [SCAN_CHAINS_STAGE-1:0] scan_out
+);
+
+  localparam int LANES_W = LANES * COEF_W;
+  localparam int RECORD_W = CHAIN_W - CHAIN_Q_LSB;  // per-block sideband, q upwards
+  localparam int ADVANCE_COPIES = 4;
+  localparam int BEAT_W = PHASE_W;
+
+  // STRUCTURAL LATENCIES
+  // Input register to output register: two butterflies, then for positions 0 to 2 the
+  // short exchange (delay 2^p and its register), the long exchange (delay 32/2^p and the
+  // switch register) and the output register.
+  function automatic int structural_latency(int pair);
+    if (pair == 3) begin
+      return 2 * BFLY_LATENCY + 1;
+    end
+    return 2 * BFLY_LATENCY + (1 + (1 << pair)) + (1 + (32 >> pair)) + 1;
+  endfunction
+
+  function automatic int input_time(int pair);
+    int time_of_input;
+    time_of_input = 1;
+    for (int earlier = 0; earlier < pair; earlier++) begin
+      time_of_input += PAIR_LATENCY[earlier] + 1;
+    end
+    return time_of_input;
+  endfunction
+
+  // The butterfly takes its twiddle two cycles after its operands, and the page read
+  // lands in the capture register one cycle after the read, so a stage reads one cycle
+  // after its operands are in its input register.
+  localparam int TWIDDLE_LEAD = 1;
+
+  if (BUTTERFLIES == 2) begin : g_schedule_check
+    for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+      if (PAIR_LATENCY[pair] != structural_latency(pair)) begin : g_latency
+        $error("PAIR_LATENCY[%0d] is %0d, the pipeline gives %0d", pair, PAIR_LATENCY[pair], structural_latency(pair));
+      end
+      if (TWID_READ_OFFSET[2 * pair] != input_time(pair) + TWIDDLE_LEAD) begin : g_first_read
+        $error("TWID_READ_OFFSET[%0d] is %0d, the pipeline gives %0d", 2 * pair, TWID_READ_OFFSET[2 * pair], input_time(pair) + TWIDDLE_LEAD);
+      end
+      if (TWID_READ_OFFSET[2 * pair + 1] != input_time(pair) + BFLY_LATENCY + TWIDDLE_LEAD) begin : g_second_read
+        $error("TWID_READ_OFFSET[%0d] is %0d, the pipeline gives %0d", 2 * pair + 1, TWID_READ_OFFSET[2 * pair + 1], input_time(pair) + BFLY_LATENCY + TWIDDLE_LEAD);
+      end
+    end
+    if (CHAIN_EXIT_LATENCY != input_time(3) + PAIR_LATENCY[3]) begin : g_exit
+      $error("CHAIN_EXIT_LATENCY is %0d, the pipeline gives %0d", CHAIN_EXIT_LATENCY, input_time(3) + PAIR_LATENCY[3]);
+    end
+  end
+
+  // RESET, HOLD AND STRAP REGISTERS
+  logic                      reset_n_q;
+  logic                      reset;
+  logic [ADVANCE_COPIES-1:0] advance_q;         // equal copies, one per clock gate group
+  logic [ADVANCE_COPIES-1:0] gate_enable;
+  logic [1:0]                position_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+    advance_q <= {ADVANCE_COPIES{advance}};
+    position_q <= position;
+  end
+
+  assign reset = ~reset_n_q;
+  assign gate_enable = advance_q | {ADVANCE_COPIES{reset}};
+  assign scan_out = '0;
+
+  // CLOCKS
+  logic input_clk;
+  logic twiddle_clk;
+  logic control_clk;
+  logic output_clk;
+
+  ntt_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (gate_enable[0]),
+    .test_enable (scan_en),
+    .gclk        (input_clk)
+  );
+
+  ntt_clock_gate u_twiddle_gate (
+    .clk         (clk),
+    .enable      (gate_enable[3]),
+    .test_enable (scan_en),
+    .gclk        (twiddle_clk)
+  );
+
+  ntt_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (gate_enable[0]),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
+  ntt_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (gate_enable[0]),
+    .test_enable (scan_en),
+    .gclk        (output_clk)
+  );
+
+  // INPUT REGISTERS
+  logic [LANES_W-1:0]    lanes_q;
+  logic [RECORD_W-1:0]   record_q;
+  logic [TWID_BUS_W-1:0] twiddle_q;
+
+  always_ff @(posedge input_clk) begin
+    lanes_q <= chain_in[LANES_W-1:0];
+    if (reset) begin
+      record_q <= '0;
+    end else begin
+      record_q <= chain_in[CHAIN_W-1:CHAIN_Q_LSB];
+    end
+  end
+
+  always_ff @(posedge twiddle_clk) begin
+    twiddle_q[TWID_DATA_W-1:0] <= twid_in[TWID_DATA_W-1:0];
+    if (reset) begin
+      twiddle_q[TWID_BUS_W-1:TWID_DATA_W] <= '0;
+    end else begin
+      twiddle_q[TWID_BUS_W-1:TWID_DATA_W] <= twid_in[TWID_BUS_W-1:TWID_DATA_W];
+    end
+  end
+
+  // Record field positions, counted from q.
+  localparam int FIELD_BLOCK_START = CHAIN_BLOCK_START - CHAIN_Q_LSB;
+  localparam int FIELD_INVERSE = CHAIN_INVERSE - CHAIN_Q_LSB;
+  localparam int FIELD_MODE = CHAIN_MODE_LSB - CHAIN_Q_LSB;
+
+  // BEAT INDEX AT THE INPUT REGISTER
+  logic [BEAT_W-1:0] beat_count;
+  logic [BEAT_W-1:0] beat;
+
+  assign beat = record_q[FIELD_BLOCK_START] ? '0 : beat_count;
+
+  // Block starts leave the pair only once its beat index has been aligned to one.
+  logic aligned;
+
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      beat_count <= '0;
+      aligned <= 1'b0;
+    end else begin
+      beat_count <= beat + BEAT_W'(1);
+      aligned <= aligned | record_q[FIELD_BLOCK_START];
+    end
+  end
+
+  // BLOCK RECORDS
+  // The sideband is constant over a block, so the pair keeps the records of the block in
+  // its input register and of the one before, and looks up the record of a beat that
+  // entered k cycles ago from the current beat index.
+  logic [RECORD_W-1:0] record_current;
+  logic [RECORD_W-1:0] record_previous;
+
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      record_current <= '0;
+      record_previous <= '0;
+    end else if (record_q[FIELD_BLOCK_START]) begin
+      record_current <= record_q;
+      record_previous <= record_current;
+    end
+  end
+
+  function automatic logic [RECORD_W-1:0] record_before(logic [BEAT_W-1:0] cycles);
+    if (beat >= cycles || beat == '0) begin
+      return record_current;
+    end
+    return record_previous;
+  endfunction
+
+  // FIRST STAGE
+  logic [2:0]                         first_stage;
+  logic [STAGES-1:0]                  first_mode;
+  logic [BUTTERFLIES*TWID_PAIR_W-1:0] first_twiddle;
+  logic [BUTTERFLIES*TWID_PAIR_W-1:0] second_twiddle;
+  logic [LANES_W-1:0]                 first_lanes;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [COEF_W-1:0]                  first_q [BUTTERFLIES];   // the second stage takes q from butterfly 0
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign first_stage = {position_q, 1'b0};
+  assign first_mode = record_q[FIELD_MODE +: STAGES];
+
+  for (genvar butterfly = 0; butterfly < BUTTERFLIES; butterfly++) begin : g_first
+    ntt_butterfly u_butterfly (
+      .clk     (clk),
+      .enable  (gate_enable[1]),
+      .scan_en (scan_en),
+      .a       (lanes_q[2 * butterfly * COEF_W +: COEF_W]),
+      .b       (lanes_q[(2 * butterfly + 1) * COEF_W +: COEF_W]),
+      .q       (record_q[COEF_W-1:0]),
+      .active  (first_mode[first_stage]),
+      .inverse (record_q[FIELD_INVERSE]),
+      .twiddle (first_twiddle[butterfly * TWID_PAIR_W +: TWID_PAIR_W]),
+      .x       (first_lanes[2 * butterfly * COEF_W +: COEF_W]),
+      .y       (first_lanes[(2 * butterfly + 1) * COEF_W +: COEF_W]),
+      .q_out   (first_q[butterfly])
+    );
+  end
+
+  // SECOND STAGE
+  logic [2:0]          second_stage;
+  logic [RECORD_W-1:0] second_record;
+  logic [STAGES-1:0]   second_mode;
+  logic                second_active;
+  logic                second_inverse;
+  logic [LANES_W-1:0]  second_in;
+  logic [LANES_W-1:0]  second_lanes;
+  logic [BEAT_W-1:0]   second_beat;
+
+  assign second_stage = {position_q, 1'b1};
+  assign second_record = record_before(BEAT_W'(BFLY_LATENCY - 1));
+  assign second_mode = second_record[FIELD_MODE +: STAGES];
+
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      second_active <= 1'b0;
+      second_inverse <= 1'b0;
+    end else begin
+      second_active <= second_mode[second_stage];
+      second_inverse <= second_record[FIELD_INVERSE];
+    end
+  end
+
+  assign second_beat = beat - BEAT_W'(BFLY_LATENCY);
+
+  // Lanes 1 and 2 change places between the stages.
+  if (BUTTERFLIES == 2) begin : g_lane_swap
+    assign second_in = {first_lanes[3 * COEF_W +: COEF_W], first_lanes[COEF_W +: COEF_W], first_lanes[2 * COEF_W +: COEF_W], first_lanes[0 +: COEF_W]};
+  end else begin : g_lane_direct
+    assign second_in = first_lanes;
+  end
+
+  for (genvar butterfly = 0; butterfly < BUTTERFLIES; butterfly++) begin : g_second
+    ntt_butterfly u_butterfly (
+      .clk     (clk),
+      .enable  (gate_enable[2]),
+      .scan_en (scan_en),
+      .a       (second_in[2 * butterfly * COEF_W +: COEF_W]),
+      .b       (second_in[(2 * butterfly + 1) * COEF_W +: COEF_W]),
+      .q       (first_q[0]),
+      .active  (second_active),
+      .inverse (second_inverse),
+      .twiddle (second_twiddle[butterfly * TWID_PAIR_W +: TWID_PAIR_W]),
+      .x       (second_lanes[2 * butterfly * COEF_W +: COEF_W]),
+      .y       (second_lanes[(2 * butterfly + 1) * COEF_W +: COEF_W]),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .q_out   ()
+      /* verilator lint_on PINCONNECTEMPTY */
+    );
+  end
+
+  // TWIDDLE PAGES
+  ntt_twiddle_pages u_pages (
+    .clk            (clk),
+    .enable         (gate_enable[3]),
+    .reset          (reset),
+    .advance        (advance_q[3]),
+    .scan_en        (scan_en),
+    .position       (position_q),
+    .twiddle_bus    (twiddle_q),
+    .first_beat     (beat),
+    .first_inverse  (record_q[FIELD_INVERSE]),
+    .second_beat    (second_beat),
+    .second_inverse (second_inverse),
+    .first_twiddle  (first_twiddle),
+    .second_twiddle (second_twiddle)
+  );
+
+  // EXCHANGE TOWARDS THE NEXT PAIR
+  logic [LANES_W-1:0] exchange_lanes;
+
+  if (BUTTERFLIES == 2) begin : g_exchange
+    ntt_lane_exchange u_exchange (
+      .clk       (clk),
+      .enable    (gate_enable[3]),
+      .reset     (reset),
+      .advance   (advance_q[3]),
+      .scan_en   (scan_en),
+      .position  (position_q),
+      .beat      (beat - BEAT_W'(2 * BFLY_LATENCY)),
+      .lanes_in  (second_lanes),
+      .lanes_out (exchange_lanes)
+    );
+  end else begin : g_no_exchange
+    assign exchange_lanes = second_lanes;
+  end
+
+  // OUTPUT REGISTER
+  logic [BEAT_W-1:0]   output_lead;        // pair latency minus one
+  logic [LANES_W-1:0]  output_lanes;
+  logic [RECORD_W-1:0] output_record;
+
+  always_comb begin
+    case (position_q)
+      2'd0: output_lead = BEAT_W'(structural_latency(0) - 1);
+      2'd1: output_lead = BEAT_W'(structural_latency(1) - 1);
+      2'd2: output_lead = BEAT_W'(structural_latency(2) - 1);
+      default: output_lead = BEAT_W'(structural_latency(3) - 1);
+    endcase
+  end
+
+  always_ff @(posedge output_clk) begin
+    output_lanes <= position_q == 2'd3 ? second_lanes : exchange_lanes;
+    if (reset) begin
+      output_record <= '0;
+    end else begin
+      output_record <= record_before(output_lead);
+      output_record[FIELD_BLOCK_START] <= aligned && beat == output_lead;
+    end
+  end
+
+  assign chain_out = {output_record, output_lanes};
+
+endmodule

@@ -1,0 +1,221 @@
+// Twiddle pages of the two stages of a pair, loaded from the twiddle stream and read per beat.
+module ntt_twiddle_pages
+  import ntt_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              enable,           // advance or reset
+  input  logic                              reset,
+  input  logic                              advance,
+  input  logic                              scan_en,
+  input  logic [1:0]                        position,
+  input  logic [TWID_BUS_W-1:0]             twiddle_bus,      // pair input register
+  input  logic [PHASE_W-1:0]                first_beat,       // beat entering the first stage
+  input  logic                              first_inverse,
+  input  logic [PHASE_W-1:0]                second_beat,      // beat entering the second stage
+  input  logic                              second_inverse,
+  output logic [BUTTERFLIES*TWID_PAIR_W-1:0] first_twiddle,   // two cycles later
+  output logic [BUTTERFLIES*TWID_PAIR_W-1:0] second_twiddle
+);
+
+  localparam int PAGE_W = 6;                 // 64 pairs a page
+  localparam int ENTRY_W = 2 + PAGE_W;       // write enables of butterflies 1 and 0, page address
+  localparam int TABLE_ENTRIES = 4 * 2 * 2 * FRAME;
+  localparam int WRITE_LATENCY = 2;          // stream beat in the entry's output register to page write
+
+  // WRITE SCHEDULE
+  // Slots 0 and 1 feed forward stage 7 (inverse stage 0), slot 2 feeds forward stage 6
+  // (inverse stage 1) and slot 3 the other six stages, packed into the free stream phases
+  // from each stage's window start in order of decreasing need.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic int window_start(int stage);
+    return ((TWID_READ_OFFSET[stage] - WRITE_LATENCY) % FRAME + FRAME) % FRAME;
+  endfunction
+
+  function automatic int table_index(int pair, int direction, int half, int phase);
+    return ((pair * 2 + direction) * 2 + half) * FRAME + phase;
+  endfunction
+
+  function automatic logic [TABLE_ENTRIES*ENTRY_W-1:0] write_schedule();
+    logic [TABLE_ENTRIES*ENTRY_W-1:0] schedule;
+    int owner [FRAME];
+    int group [FRAME];
+    int stage;
+    int need;
+    int count;
+    int phase;
+    int offset;
+    logic [ENTRY_W-1:0] entry;
+    logic split;
+    schedule = '0;
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int index = 0; index < FRAME; index++) begin
+        owner[index] = -1;
+        group[index] = 0;
+      end
+      for (int rank = 0; rank < 6; rank++) begin
+        stage = direction == 1 ? 2 + rank : 5 - rank;
+        need = direction == 1 ? 1 << (7 - stage) : 1 << stage;
+        count = 0;
+        for (int step = 0; step < FRAME; step++) begin
+          phase = (window_start(stage) + step) % FRAME;
+          if (owner[phase] < 0 && count < need) begin
+            owner[phase] = stage;
+            group[phase] = count;
+            count++;
+          end
+        end
+      end
+      for (int pair = 0; pair < 4; pair++) begin
+        for (int half = 0; half < 2; half++) begin
+          stage = 2 * pair + half;
+          split = direction == 1 ? stage % 2 == 0 : stage % 2 == 1;
+          for (int index = 0; index < FRAME; index++) begin
+            offset = (index - window_start(stage) + FRAME) % FRAME;
+            entry = '0;
+            if (stage == (direction == 1 ? 0 : 7) || stage == (direction == 1 ? 1 : 6)) begin
+              entry = {2'b11, PAGE_W'(offset)};
+            end else if (owner[index] == stage && split) begin
+              entry = {group[index] % 2 == 1, group[index] % 2 == 0, PAGE_W'(group[index] / 2)};
+            end else if (owner[index] == stage) begin
+              entry = {2'b11, PAGE_W'(group[index])};
+            end
+            schedule[table_index(pair, direction, half, index) * ENTRY_W +: ENTRY_W] = entry;
+          end
+        end
+      end
+    end
+    return schedule;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  localparam logic [TABLE_ENTRIES*ENTRY_W-1:0] WRITE_SCHEDULE = write_schedule();
+
+  // CONTROL CLOCK
+  logic control_clk;
+
+  ntt_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
+  // STREAM PHASE
+  logic [PHASE_W-1:0] phase_count;
+  logic [PHASE_W-1:0] stream_phase;
+  logic [PHASE_W-1:0] next_phase;
+  logic               stream_inverse;
+
+  assign stream_phase = twiddle_bus[TWID_FRAME_START] ? '0 : phase_count;
+  assign next_phase = stream_phase + PHASE_W'(1);
+  assign stream_inverse = twiddle_bus[TWID_INVERSE];
+
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      phase_count <= '0;
+    end else begin
+      phase_count <= next_phase;
+    end
+  end
+
+  // PAGE SELECT
+  // The select of a stage toggles as its write window starts, so that the page just
+  // loaded is read from then on while the other one is loaded.
+  logic               page [2];
+  logic [PHASE_W-1:0] window_first [2];
+
+  for (genvar half = 0; half < 2; half++) begin : g_control
+    always_comb begin
+      case (position)
+        2'd0: window_first[half] = PHASE_W'(window_start(half));
+        2'd1: window_first[half] = PHASE_W'(window_start(2 + half));
+        2'd2: window_first[half] = PHASE_W'(window_start(4 + half));
+        default: window_first[half] = PHASE_W'(window_start(6 + half));
+      endcase
+    end
+
+    always_ff @(posedge control_clk) begin
+      if (reset) begin
+        page[half] <= 1'b0;
+      end else begin
+        page[half] <= page[half] ^ (next_phase == window_first[half]);
+      end
+    end
+  end
+
+  // READ ADDRESSES
+  // The pair of a beat is found from the position bits that its beat index carries at this
+  // pair's input, which differ by position and direction.
+  function automatic logic [PAGE_W-1:0] read_group(logic [1:0] pair, logic inverse, logic [5:0] beat);
+    logic [PAGE_W-1:0] group;
+    case ({inverse, pair})
+      3'b001: group = {4'b0, beat[5], beat[0]};
+      3'b010: group = {2'b0, beat[5], beat[0], beat[4], beat[1]};
+      3'b011: group = {beat[5], beat[0], beat[4], beat[1], beat[3], beat[2]};
+      3'b100: group = {beat[3], beat[2], beat[4], beat[1], beat[5], beat[0]};
+      3'b101: group = {2'b0, beat[3], beat[2], beat[4], beat[1]};
+      3'b110: group = {4'b0, beat[3], beat[2]};
+      default: group = '0;
+    endcase
+    return group;
+  endfunction
+
+  logic [PAGE_W-1:0] first_group;
+  logic [PAGE_W-1:0] second_group;
+
+  assign first_group = read_group(position, first_inverse, 6'(first_beat));
+  assign second_group = read_group(position, second_inverse, 6'(second_beat));
+
+  // WRITE CONTROL
+  // Looked up from the phase of the beat in the input register itself, so that the first
+  // beat after a reset or a resynchronisation is written to the right place.
+  logic [ENTRY_W-1:0] write_control [2];
+
+  assign write_control[0] = WRITE_SCHEDULE[{position, stream_inverse, 1'b0, stream_phase} * ENTRY_W +: ENTRY_W];
+  assign write_control[1] = WRITE_SCHEDULE[{position, stream_inverse, 1'b1, stream_phase} * ENTRY_W +: ENTRY_W];
+
+  // PAGE RAMS
+
+  for (genvar half = 0; half < 2; half++) begin : g_stage
+    for (genvar butterfly = 0; butterfly < BUTTERFLIES; butterfly++) begin : g_butterfly
+      logic [1:0]             slot;
+      logic [TWID_PAIR_W-1:0] write_data;
+      logic [6:0]             read_address;
+      logic [TWID_PAIR_W-1:0] read_data;
+
+      // Source slot: the split stage of the direction at the chain's end takes slots 0
+      // and 1, its neighbour slot 2, all other stages slot 3.
+      always_comb begin
+        if (position == (stream_inverse ? 2'd0 : 2'd3) && half == (stream_inverse ? 0 : 1)) begin
+          slot = 2'(butterfly);
+        end else if (position == (stream_inverse ? 2'd0 : 2'd3)) begin
+          slot = 2'd2;
+        end else begin
+          slot = 2'd3;
+        end
+      end
+
+      assign write_data = twiddle_bus[slot * TWID_PAIR_W +: TWID_PAIR_W];
+      assign read_address = {page[half], half == 0 ? first_group : second_group};
+
+      ntt_ram_twiddle u_ram (
+        .clk           (clk),
+        .advance       (advance),
+        .scan_en       (scan_en),
+        .write_enable  (write_control[half][PAGE_W + butterfly]),
+        .write_address ({~page[half], write_control[half][PAGE_W-1:0]}),
+        .write_data    (write_data),
+        .read_enable   (1'b1),
+        .read_address  (read_address),
+        .read_data     (read_data)
+      );
+
+      if (half == 0) begin : g_first
+        assign first_twiddle[butterfly * TWID_PAIR_W +: TWID_PAIR_W] = read_data;
+      end else begin : g_second
+        assign second_twiddle[butterfly * TWID_PAIR_W +: TWID_PAIR_W] = read_data;
+      end
+    end
+  end
+
+endmodule
