@@ -36,8 +36,18 @@ set_timing_derate -late -cell_delay 1.10 $banks
 set_timing_derate -late -cell_check 1.10 $banks
 
 # PORT BUDGETS
+# Before the tree is built the budgets go on a virtual clock of the same period, because
+# synthesis counts port delays on the real clock from its source and would charge the
+# whole tree to the ports.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set outside [at_mean_arrival clk]
+} else {
+  create_clock -name clk_ports -period $period
+  set_clock_uncertainty -setup 20 [get_clocks clk_ports]
+  set_clock_uncertainty -hold 8 [get_clocks clk_ports]
+  set outside [list -clock clk_ports]
+}
 
 if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 1000 [all_inputs -no_clocks]

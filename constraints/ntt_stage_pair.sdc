@@ -36,8 +36,18 @@ set_timing_derate -late -cell_delay 1.10 $register_files
 set_timing_derate -late -cell_check 1.10 $register_files
 
 # PORT BUDGETS
+# Before the tree is built the budgets go on a virtual clock of the same period, because
+# synthesis counts port delays on the real clock from its source and would charge the
+# whole tree to the ports.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set outside [at_mean_arrival clk]
+} else {
+  create_clock -name clk_ports -period $period
+  set_clock_uncertainty -setup 20 [get_clocks clk_ports]
+  set_clock_uncertainty -hold 8 [get_clocks clk_ports]
+  set outside [list -clock clk_ports]
+}
 
 if {$mode eq "shift"} {
   set_input_delay {*}$outside -max [expr {0.40 * $period}] [all_inputs -no_clocks]
@@ -46,17 +56,17 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0 [all_outputs]
 } else {
   # CHAIN BUS
-  set_input_delay {*}$outside -max [expr {0.82 * $period}] [get_ports chain_in*]
+  set_input_delay {*}$outside -max [expr {0.78 * $period}] [get_ports chain_in*]
   set_input_delay {*}$outside -min 0 [get_ports chain_in*]
-  set_output_delay {*}$outside -max [expr {0.77 * $period}] [get_ports chain_out*]
+  set_output_delay {*}$outside -max [expr {0.75 * $period}] [get_ports chain_out*]
   set_output_delay {*}$outside -min 0 [get_ports chain_out*]
 
   # TWIDDLE BUS
-  set_input_delay {*}$outside -max [expr {0.82 * $period}] [get_ports twid_in*]
+  set_input_delay {*}$outside -max [expr {0.78 * $period}] [get_ports twid_in*]
   set_input_delay {*}$outside -min 0 [get_ports twid_in*]
 
   # HOLD, RESET AND POSITION STRAP
-  set_input_delay {*}$outside -max [expr {0.82 * $period}] [get_ports {advance rst_n position*}]
+  set_input_delay {*}$outside -max [expr {0.78 * $period}] [get_ports {advance rst_n position*}]
   set_input_delay {*}$outside -min 0 [get_ports {advance rst_n position*}]
 
   # SCAN

@@ -18,11 +18,13 @@
     "top": "falaise_ntt_tb",
     "files": [
       "rtl/ntt_secded_pkg.sv",
+      "rtl/ntt_entry_pkg.sv",
+      "rtl/ntt_stream_fifo.sv",
       "rtl/ntt_secded_encoder.sv",
       "rtl/ntt_secded_decoder.sv",
-      "rtl/ntt_stream_fifo.sv",
-      "rtl/ntt_ram_bank.sv",
+      "rtl/ntt_sequencer.sv",
       "rtl/ntt_entry.sv",
+      "rtl/ntt_ram_bank.sv",
       "rtl/falaise_ntt.sv",
       "tb/axis_hold_check.sv",
       "tb/falaise_ntt_tb.sv"
@@ -33,10 +35,10 @@
     "plusargs": ["+test=workload", "+test=smoke", "+test=resets"]
   },
   "spec": "doc/spec.rst",
-  "model": "model/engine.py",
+  "model": "model/chain.py",
   "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {"config": "flow/ntt_stage_pair/config.mk", "sdc": ["constraints/ntt_stage_pair.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
+  "goal": {"figure": "core_area_um2", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

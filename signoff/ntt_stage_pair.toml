@@ -2,9 +2,9 @@ include = "signoff/ntt_stage_pair.limits.toml"
 design = "designs/ntt_stage_pair.json"
 
 [files]
-synth = "build/ntt_stage_pair/synth.v"
-def = "build/ntt_stage_pair/final.def"
-gds = "build/ntt_stage_pair/final.gds"
+synth = "build/ntt_stage_pair/synth/synth.v"
+def = "build/ntt_stage_pair/results/asap7/ntt_stage_pair/base/6_final.def"
+gds = "build/ntt_stage_pair/results/asap7/ntt_stage_pair/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -21,14 +21,14 @@ vars = { TIMING_MODE = "shift" }
 [[timing.port]]
 name = ["chain_in*", "twid_in*", "advance", "rst_n", "position*"]
 modes = ["func"]
-input_pct = [0.0, 82.0]
+input_pct = [0.0, 78.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = ["chain_out*"]
 modes = ["func"]
-output_pct = [0.0, 77.0]
+output_pct = [0.0, 75.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

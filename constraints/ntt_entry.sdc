@@ -1,0 +1,91 @@
+set mode flow
+if {[info exists ::env(TIMING_MODE)]} {
+  set mode $::env(TIMING_MODE)
+}
+
+# CLOCK
+set period [dict get {flow 714 func 714 shift 5000} $mode]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+if {$mode eq "func"} {
+  # Scan is off in functional mode.
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+  # Every flop shifts and the RAM enables are off in shift mode.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# PORT BUDGETS
+# Before the tree is built the budgets go on a virtual clock of the same period, because
+# synthesis counts port delays on the real clock from its source and would charge the
+# whole tree to the ports.
+source /opt/signoff/sdc.tcl
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set outside [at_mean_arrival clk]
+} else {
+  create_clock -name clk_ports -period $period
+  set_clock_uncertainty -setup 20 [get_clocks clk_ports]
+  set_clock_uncertainty -hold 8 [get_clocks clk_ports]
+  set outside [list -clock clk_ports]
+}
+
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max [expr {0.40 * $period}] [all_inputs -no_clocks]
+  set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+  set_output_delay {*}$outside -max [expr {0.40 * $period}] [all_outputs]
+  set_output_delay {*}$outside -min 0 [all_outputs]
+} else {
+  # WEST STATION
+  # The twiddle valid feeds the buffer's clock gates and count, so the west inputs keep
+  # over half of the period inside the entry.
+  set west_in [get_ports {coef_in_valid coef_in_lanes* coef_in_user coef_in_last twid_in_valid twid_in_data* twid_in_last}]
+  set_input_delay {*}$outside -max [expr {0.45 * $period}] $west_in
+  set_input_delay {*}$outside -min 0 $west_in
+  set_output_delay {*}$outside -max [expr {0.75 * $period}] [get_ports {coef_in_ready twid_in_ready}]
+  set_output_delay {*}$outside -min 0 [get_ports {coef_in_ready twid_in_ready}]
+
+  # CHAIN AND TWIDDLE LAUNCH
+  set_output_delay {*}$outside -max [expr {0.75 * $period}] [get_ports {chain_out* twid_out*}]
+  set_output_delay {*}$outside -min 0 [get_ports {chain_out* twid_out*}]
+
+  # RETURN BUS
+  set_input_delay {*}$outside -max [expr {0.78 * $period}] [get_ports ret_in*]
+  set_input_delay {*}$outside -min 0 [get_ports ret_in*]
+
+  # BANK PORTS
+  set bank_out [get_ports {bank_enable* bank_write bank_write[*] bank_address* bank_write_data*}]
+  set_output_delay {*}$outside -max [expr {0.75 * $period}] $bank_out
+  set_output_delay {*}$outside -min 0 $bank_out
+  set_input_delay {*}$outside -max [expr {0.78 * $period}] [get_ports bank_read_data*]
+  set_input_delay {*}$outside -min 0 [get_ports bank_read_data*]
+
+  # HOLD, OUTPUT ROOM AND STATUS
+  set_output_delay {*}$outside -max [expr {0.75 * $period}] [get_ports {advance_out status*}]
+  set_output_delay {*}$outside -min 0 [get_ports {advance_out status*}]
+  set_input_delay {*}$outside -max [expr {0.78 * $period}] [get_ports out_room]
+  set_input_delay {*}$outside -min 0 [get_ports out_room]
+
+  # RESET
+  set_input_delay {*}$outside -max [expr {0.78 * $period}] [get_ports rst_n]
+  set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+  # SCAN
+  set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {scan_en scan_in*}]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+  set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+}

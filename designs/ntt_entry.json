@@ -1,0 +1,44 @@
+{
+  "top": "ntt_entry",
+  "files": [
+    "rtl/ntt_pkg.sv",
+    "rtl/ntt_secded_pkg.sv",
+    "rtl/ntt_entry_pkg.sv",
+    "rtl/ntt_clock_gate.sv",
+    "rtl/ntt_stream_fifo.sv",
+    "rtl/ntt_secded_encoder.sv",
+    "rtl/ntt_secded_decoder.sv",
+    "rtl/ntt_sequencer.sv",
+    "rtl/ntt_entry.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.714, "target_ns": 0.714}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "falaise_ntt_tb",
+    "files": [
+      "rtl/ntt_ram_twiddle.sv",
+      "rtl/ntt_ram_delay.sv",
+      "rtl/ntt_delay_line.sv",
+      "rtl/ntt_lane_exchange.sv",
+      "rtl/ntt_butterfly.sv",
+      "rtl/ntt_twiddle_pages.sv",
+      "rtl/ntt_stage_pair.sv",
+      "rtl/ntt_ram_bank.sv",
+      "rtl/falaise_ntt.sv",
+      "tb/axis_hold_check.sv",
+      "tb/falaise_ntt_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "instance": "dut.u_entry",
+    "plusargs": ["+test=workload", "+test=smoke", "+test=resets"]
+  },
+  "spec": "doc/spec.rst",
+  "model": ["model/schedule.py", "model/bankmap.py", "model/secded.py", "model/protocol.py"],
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/ntt_entry/config.mk", "sdc": ["constraints/ntt_entry.sdc"]},
+  "goal": {"figure": "core_area_um2", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

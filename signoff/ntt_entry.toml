@@ -1,0 +1,77 @@
+include = "signoff/ntt_entry.limits.toml"
+design = "designs/ntt_entry.json"
+
+[files]
+synth = "build/ntt_entry/synth/synth.v"
+def = "build/ntt_entry/results/asap7/ntt_entry/base/6_final.def"
+gds = "build/ntt_entry/results/asap7/ntt_entry/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ntt_entry.sdc"]
+vars = { TIMING_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ntt_entry.sdc"]
+vars = { TIMING_MODE = "shift" }
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["ret_in*", "bank_read_data*", "out_room", "rst_n"]
+modes = ["func"]
+input_pct = [0.0, 78.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["coef_in_valid", "coef_in_lanes*", "coef_in_user", "coef_in_last", "twid_in_valid", "twid_in_data*", "twid_in_last"]
+modes = ["func"]
+input_pct = [0.0, 45.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["coef_in_ready", "twid_in_ready", "chain_out*", "twid_out*", "bank_enable*", "bank_write", "bank_address*", "bank_write_data*", "advance_out", "status*"]
+modes = ["func"]
+output_pct = [0.0, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# MACROS
+# The entry holds no macro. The top's bench, which tests it, holds all three.
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tests/models/ram_fault_pkg.sv", "tests/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tests/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tests/models/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, and scan_en low keeps them out of the functional mode"
