@@ -40,11 +40,6 @@ read_rtl {*}$rtl_options {*}[env_list SYNTH_FILES]
 # The constraints source the sign-off helper for their port budgets.
 read_sdc -read_dir $::env(SYNTH_SDC_READ_DIR) $::env(SYNTH_SDC)
 
-# Port budgets count from the mean clock arrival at the registers, which the
-# constraints name only once the tree is built. A zero latency keeps the
-# tree's depth out of the port paths here.
-set_clock_latency 0 [all_clocks]
-
 # Figures of the layout estimate, such as the price of leaky cells
 if {[env_list SYNTH_FIGURES] ne ""} {
   set_layout_estimate -figures $::env(SYNTH_FIGURES)
