@@ -77,18 +77,20 @@ module ntt_butterfly
   end
 
   // STAGE 2: TWIDDLE READ WAIT
-  logic [COEF_W-1:0] stage2_multiplicand;
-  logic [COEF_W-1:0] stage2_carry;
-  logic [COEF_W-1:0] stage2_q;
-  logic              stage2_forward;
-  logic              stage2_swap;
+  localparam int SWAP_COPIES = 4;              // the swap flag gates 60 twiddle bits
+
+  logic [COEF_W-1:0]      stage2_multiplicand;
+  logic [COEF_W-1:0]      stage2_carry;
+  logic [COEF_W-1:0]      stage2_q;
+  logic                   stage2_forward;
+  logic [SWAP_COPIES-1:0] stage2_swap;
 
   always_ff @(posedge stage_clk[2]) begin
     stage2_multiplicand <= stage1_multiplicand;
     stage2_carry <= stage1_carry;
     stage2_q <= stage1_q;
     stage2_forward <= stage1_forward;
-    stage2_swap <= stage1_swap;
+    stage2_swap <= {SWAP_COPIES{stage1_swap}};
   end
 
   // STAGE 3: PARTIAL PRODUCTS
@@ -97,8 +99,10 @@ module ntt_butterfly
   logic [SHOUP_W-1:0] shoup_factor;
   logic [COEF_W-1:0]  factor;
 
-  assign shoup_factor = stage2_swap ? '0 : twiddle[TWID_PAIR_W-1 -: SHOUP_W];
-  assign factor = stage2_swap ? COEF_W'(1) : twiddle[COEF_W-1:0];
+  assign shoup_factor[15:0] = stage2_swap[0] ? '0 : twiddle[32 +: 16];
+  assign shoup_factor[31:16] = stage2_swap[1] ? '0 : twiddle[48 +: 16];
+  assign factor[13:0] = stage2_swap[2] ? 14'd1 : twiddle[0 +: 14];
+  assign factor[27:14] = stage2_swap[3] ? 14'd0 : twiddle[14 +: 14];
 
   logic [CHUNK_W-1:0] chunk0;
   logic [CHUNK_W-1:0] chunk1;

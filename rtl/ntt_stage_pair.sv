@@ -178,11 +178,12 @@ module ntt_stage_pair
     end
   end
 
-  function automatic logic [RECORD_W-1:0] record_before(logic [BEAT_W-1:0] cycles);
-    if (beat >= cycles || beat == '0) begin
-      return record_current;
+  function automatic logic [RECORD_W-1:0] record_before(logic [BEAT_W-1:0] beat_now, logic [RECORD_W-1:0] current,
+                                                       logic [RECORD_W-1:0] previous, logic [BEAT_W-1:0] cycles);
+    if (beat_now >= cycles || beat_now == '0) begin
+      return current;
     end
-    return record_previous;
+    return previous;
   endfunction
 
   // FIRST STAGE
@@ -226,7 +227,7 @@ module ntt_stage_pair
   logic [BEAT_W-1:0]   second_beat;
 
   assign second_stage = {position_q, 1'b1};
-  assign second_record = record_before(BEAT_W'(BFLY_LATENCY - 1));
+  assign second_record = record_before(beat, record_current, record_previous, BEAT_W'(BFLY_LATENCY - 1));
   assign second_mode = second_record[FIELD_MODE +: STAGES];
 
   always_ff @(posedge control_clk) begin
@@ -322,7 +323,7 @@ module ntt_stage_pair
     if (reset) begin
       output_record <= '0;
     end else begin
-      output_record <= record_before(output_lead);
+      output_record <= record_before(beat, record_current, record_previous, output_lead);
       output_record[FIELD_BLOCK_START] <= aligned && beat == output_lead;
     end
   end
