@@ -1,0 +1,40 @@
+{
+  "top": "falaise_ntt",
+  "files": [
+    "rtl/ntt_pkg.sv",
+    "rtl/ntt_secded_pkg.sv",
+    "rtl/ntt_entry_pkg.sv",
+    "rtl/ntt_clock_gate.sv",
+    "rtl/ntt_stream_fifo.sv",
+    "rtl/ntt_secded_encoder.sv",
+    "rtl/ntt_secded_decoder.sv",
+    "rtl/ntt_sequencer.sv",
+    "rtl/ntt_entry.sv",
+    "rtl/ntt_ram_twiddle.sv",
+    "rtl/ntt_ram_delay.sv",
+    "rtl/ntt_delay_line.sv",
+    "rtl/ntt_lane_exchange.sv",
+    "rtl/ntt_butterfly.sv",
+    "rtl/ntt_twiddle_pages.sv",
+    "rtl/ntt_stage_pair.sv",
+    "rtl/ntt_ram_bank.sv",
+    "rtl/falaise_ntt.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.714, "target_ns": 0.714}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "falaise_ntt_tb",
+    "files": ["tb/axis_hold_check.sv", "tb/falaise_ntt_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "plusargs": ["+test=workload", "+test=smoke", "+test=resets"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/engine.py",
+  "macros": ["fakeram7_2048x39", "fakeregfile_128x64", "fakeregfile_64x64", "ntt_stage_pair", "ntt_entry"],
+  "platform": "asap7",
+  "flow": {"config": "flow/falaise_ntt/config.mk", "sdc": ["constraints/falaise_ntt.sdc"]},
+  "goal": {"figure": "bench_transform_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

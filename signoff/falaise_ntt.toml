@@ -1,0 +1,59 @@
+include = ["signoff/falaise_ntt.limits.toml", "signoff/falaise_ntt.bumps.toml"]
+design = "designs/falaise_ntt.json"
+patience = 2.0
+
+[files]
+synth = "build/falaise_ntt/synth/synth.v"
+def = "build/falaise_ntt/results/asap7/falaise_ntt/base/6_final.def"
+gds = "build/falaise_ntt/results/asap7/falaise_ntt/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/falaise_ntt.sdc"]
+vars = { TIMING_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/falaise_ntt.sdc"]
+vars = { TIMING_MODE = "shift" }
+
+# MACROS
+[[macro]]
+name = "fakeram7_2048x39"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_2048x39.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib"
+model = ["tests/models/ram_fault_pkg.sv", "tests/models/fakeram7_2048x39.sv"]
+
+# The register files sit inside the stage pairs, whose RTL the top's bench runs.
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["tests/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["tests/models/fakeregfile_64x64.sv"]
+
+# PARTITIONS
+[[macro]]
+name = "ntt_stage_pair"
+lef = "build/ntt_stage_pair/views/ntt_stage_pair.lef"
+gds = "build/ntt_stage_pair/results/asap7/ntt_stage_pair/base/6_final.gds"
+lib = { slow = "build/ntt_stage_pair/views/ntt_stage_pair_slow.lib", fast = "build/ntt_stage_pair/views/ntt_stage_pair_fast.lib" }
+
+[[macro]]
+name = "ntt_entry"
+lef = "build/ntt_entry/views/ntt_entry.lef"
+gds = "build/ntt_entry/results/asap7/ntt_entry/base/6_final.gds"
+lib = { slow = "build/ntt_entry/views/ntt_entry_slow.lib", fast = "build/ntt_entry/views/ntt_entry_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, and scan_en low keeps them out of the functional mode"
