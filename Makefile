@@ -1,0 +1,23 @@
+# Falaise-NTT build. `make` rebuilds every result from the committed files.
+
+PYTHON ?= python3
+SHELL  := /bin/bash
+
+all: model lint
+
+include tools/tools.mk
+include flow/flow.mk
+-include flow/falaise_ntt/top.mk
+
+# REFERENCE MODEL AND VECTORS
+# The larger scenarios (4,096 points and up, and the workloads) are not
+# committed; this target writes them into tests/cases before any bench run.
+model:
+	$(PYTHON) -m model.vectors --set all
+	$(PYTHON) -m model.check --cases tests/cases
+
+model-quick:
+	$(PYTHON) -m model.selftest
+	$(PYTHON) -m model.check --quick --cases tests/cases
+
+.PHONY: all model model-quick
