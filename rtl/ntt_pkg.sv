@@ -56,4 +56,44 @@ package ntt_pkg;
   localparam int TWID_READ_OFFSET [8] = '{2, 10, 55, 63, 93, 101, 125, 133};
   localparam int CHAIN_EXIT_LATENCY = 141;
 
+  // SEQUENCER SCHEDULE
+  // Frame counts follow from the stage pair schedule above; the entry checks them when it elaborates.
+  // Return latency runs from a beat in S3's output register to its bank write edge, read latency
+  // from the entry's bank port register to its chain output register, both in advance cycles.
+  // The twiddle stream takes a new direction this many advance cycles after the old direction's
+  // last block launched.
+  localparam int LEAD_IN_FRAMES = 1;
+  localparam int DIR_GAP_FRAMES = 3;
+  localparam int LOOP_GAP_FRAMES = 3;
+  localparam int FLUSH_FRAMES = 4;
+  localparam int RETURN_LATENCY = 4;
+  localparam int READ_LATENCY = 6;
+  localparam int DIR_FLIP_OFFSET = 131;
+
+  function automatic int frames_for(int cycles);
+    return (cycles + FRAME - 1) / FRAME;
+  endfunction
+
+  function automatic int lead_in_formula();
+    int frames;
+    frames = frames_for(FRAME + 2 - TWID_READ_OFFSET[0]);
+    return (frames < 1) ? 1 : frames;
+  endfunction
+
+  function automatic int dir_gap_formula();
+    return frames_for(TWID_READ_OFFSET[STAGES-1] - TWID_READ_OFFSET[0]);
+  endfunction
+
+  function automatic int loop_gap_formula();
+    return frames_for(CHAIN_EXIT_LATENCY + RETURN_LATENCY + READ_LATENCY - 2);
+  endfunction
+
+  function automatic int flush_formula();
+    return frames_for(CHAIN_EXIT_LATENCY) + 1;
+  endfunction
+
+  function automatic int dir_flip_formula();
+    return TWID_READ_OFFSET[STAGES-1] - 2;
+  endfunction
+
 endpackage
