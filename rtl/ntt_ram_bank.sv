@@ -1,0 +1,92 @@
+// Scratchpad bank with its bank-side station: registered port, hold-gated enable and read capture.
+module ntt_ram_bank
+  import ntt_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,          // second stage of the top's reset pipeline
+  input  logic                   advance,        // second stage of the advance pipeline
+  input  logic                   scan_en,
+  input  logic                   enable,
+  input  logic                   write,
+  input  logic [BANK_ADDR_W-1:0] address,
+  input  logic [BANK_WORD_W-1:0] write_data,
+  output logic [BANK_WORD_W-1:0] read_data
+);
+
+  logic                   reset_n_local;
+  logic                   advance_local;
+  logic                   port_clk;
+  logic                   capture_clk;
+  logic                   enable_q;
+  logic                   write_q;
+  logic [BANK_ADDR_W-1:0] address_q;
+  logic [BANK_WORD_W-1:0] write_data_q;
+  logic                   macro_enable;
+  logic [BANK_WORD_W-1:0] macro_data;
+
+  // LOCAL RESET AND ADVANCE
+  always_ff @(posedge clk) begin
+    reset_n_local <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_local) begin
+      advance_local <= 1'b0;
+    end else begin
+      advance_local <= advance;
+    end
+  end
+
+  // BANK-SIDE PORT REGISTERS
+  ntt_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (advance_local | ~reset_n_local),
+    .test_enable (scan_en),
+    .gclk        (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (!reset_n_local) begin
+      enable_q <= 1'b0;
+      write_q <= 1'b0;
+    end else begin
+      enable_q <= enable;
+      write_q <= write;
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    address_q <= address;
+    write_data_q <= write_data;
+  end
+
+  // MACRO
+  // The port registers hold through a hold, so the macro is enabled only in advance cycles.
+  assign macro_enable = enable_q & advance_local & ~scan_en;
+
+  fakeram7_2048x39 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_enable),
+    .we_in   (write_q),
+    .addr_in (address_q),
+    .wd_in   (write_data_q),
+    .rd_out  (macro_data)
+  );
+
+  // READ CAPTURE
+  // The macro holds its read data until its next read, so the capture register is an
+  // ordinary stage of the hold like the port registers. Clocking it in the cycle after each
+  // read as well would be wrong: two reads in a row followed by a hold would let the second
+  // word overwrite the first before the entry takes it.
+  ntt_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (advance_local | ~reset_n_local),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    read_data <= macro_data;
+  end
+
+endmodule
