@@ -1,0 +1,397 @@
+// Top of the NTT engine: edge stations, scratchpad banks, stage pair chain, hold and reset distribution.
+module falaise_ntt
+  import ntt_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  input  logic [127:0]                 s_coef_tdata,
+  input  logic                         s_coef_tvalid,
+  input  logic                         s_coef_tlast,
+  input  logic                         s_coef_tuser,
+  output logic                         s_coef_tready,
+
+  input  logic [TWID_DATA_W-1:0]       s_twid_tdata,
+  input  logic                         s_twid_tvalid,
+  input  logic                         s_twid_tlast,
+  output logic                         s_twid_tready,
+
+  output logic [127:0]                 m_coef_tdata,
+  output logic                         m_coef_tvalid,
+  output logic                         m_coef_tlast,
+  output logic [2:0]                   m_coef_tuser,
+  input  logic                         m_coef_tready,
+
+  input  logic                         scan_en,
+  input  logic [SCAN_CHAINS_TOTAL-1:0] scan_in,
+  output logic [SCAN_CHAINS_TOTAL-1:0] scan_out
+);
+
+  localparam int LANE_DATA_W = LANES * COEF_W;
+  localparam int OUT_WORD_W = LANE_DATA_W + 4;          // lanes, tlast, tuser
+  localparam int OUT_DEPTH = 16;
+  localparam int OUT_IN_FLIGHT = 8;
+  localparam int STATUS_DEPTH = 8;
+  localparam int SCAN_ENTRY_LSB = 4 * SCAN_CHAINS_STAGE;
+  localparam int SCAN_TOP_LSB = SCAN_ENTRY_LSB + SCAN_CHAINS_ENTRY;
+
+  // RESET PIPELINE
+  // rst_n is registered at the pin and once more before it fans out. Every partition and
+  // every bank station registers it a third time, and so does the top's own logic here.
+  logic reset_n_pin;
+  logic reset_n_fanout;
+  logic reset_n_local;
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    reset_n_pin <= rst_n;
+    reset_n_fanout <= reset_n_pin;
+    reset_n_local <= reset_n_fanout;
+  end
+
+  assign reset = ~reset_n_local;
+
+  // ADVANCE DISTRIBUTION
+  // The entry registers its decision once, the top once here, and every partition and bank
+  // station once at its input.
+  logic advance_entry;
+  logic advance_fanout;
+  logic advance_local;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      advance_fanout <= 1'b0;
+      advance_local <= 1'b0;
+    end else begin
+      advance_fanout <= advance_entry;
+      advance_local <= advance_fanout;
+    end
+  end
+
+  // WEST STATIONS
+  // Only transfers are registered. The ready outputs come straight from registers and fall
+  // one cycle after rst_n is seen at the pin, before any logic behind them is in reset.
+  logic                   coef_west_valid;
+  logic [LANE_DATA_W-1:0] coef_west_lanes;
+  logic                   coef_west_user;
+  logic                   coef_west_last;
+  logic                   coef_entry_ready;
+  logic                   coef_west_clk;
+  logic                   coef_transfer;
+  logic                   twid_west_valid;
+  logic [TWID_DATA_W-1:0] twid_west_data;
+  logic                   twid_west_last;
+  logic                   twid_entry_ready;
+  logic                   twid_west_clk;
+  logic                   twid_transfer;
+
+  assign coef_transfer = s_coef_tvalid & s_coef_tready;
+  assign twid_transfer = s_twid_tvalid & s_twid_tready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_pin) begin
+      s_coef_tready <= 1'b0;
+      s_twid_tready <= 1'b0;
+    end else begin
+      s_coef_tready <= coef_entry_ready;
+      s_twid_tready <= twid_entry_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      coef_west_valid <= 1'b0;
+      twid_west_valid <= 1'b0;
+    end else begin
+      coef_west_valid <= coef_transfer;
+      twid_west_valid <= twid_transfer;
+    end
+  end
+
+  ntt_clock_gate u_coef_west_gate (
+    .clk         (clk),
+    .enable      (coef_transfer),
+    .test_enable (scan_en),
+    .gclk        (coef_west_clk)
+  );
+
+  // Bits 31:28 of every lane carry nothing and are not registered.
+  always_ff @(posedge coef_west_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      coef_west_lanes[lane*COEF_W +: COEF_W] <= s_coef_tdata[lane*32 +: COEF_W];
+    end
+    coef_west_user <= s_coef_tuser;
+    coef_west_last <= s_coef_tlast;
+  end
+
+  ntt_clock_gate u_twid_west_gate (
+    .clk         (clk),
+    .enable      (twid_transfer),
+    .test_enable (scan_en),
+    .gclk        (twid_west_clk)
+  );
+
+  always_ff @(posedge twid_west_clk) begin
+    twid_west_data <= s_twid_tdata;
+    twid_west_last <= s_twid_tlast;
+  end
+
+  // ENTRY
+  logic [CHAIN_W-1:0]           entry_chain;
+  logic [TWID_BUS_W-1:0]        twid_bus;
+  logic [LANE_DATA_W:0]         return_bus;
+  logic [BANKS-1:0]             bank_enable;
+  logic [BANKS-1:0]             bank_write;
+  logic [BANKS*BANK_ADDR_W-1:0] bank_address;
+  logic [BANKS*BANK_WORD_W-1:0] bank_write_data;
+  logic [BANKS*BANK_WORD_W-1:0] bank_read_data;
+  logic                         out_room;
+  logic [3:0]                   entry_status;
+
+  ntt_entry u_entry (
+    .clk             (clk),
+    .rst_n           (reset_n_fanout),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[SCAN_ENTRY_LSB +: SCAN_CHAINS_ENTRY]),
+    .scan_out        (scan_out[SCAN_ENTRY_LSB +: SCAN_CHAINS_ENTRY]),
+    .coef_in_valid   (coef_west_valid),
+    .coef_in_lanes   (coef_west_lanes),
+    .coef_in_user    (coef_west_user),
+    .coef_in_last    (coef_west_last),
+    .coef_in_ready   (coef_entry_ready),
+    .twid_in_valid   (twid_west_valid),
+    .twid_in_data    (twid_west_data),
+    .twid_in_last    (twid_west_last),
+    .twid_in_ready   (twid_entry_ready),
+    .chain_out       (entry_chain),
+    .twid_out        (twid_bus),
+    .ret_in          (return_bus),
+    .bank_enable     (bank_enable),
+    .bank_write      (bank_write),
+    .bank_address    (bank_address),
+    .bank_write_data (bank_write_data),
+    .bank_read_data  (bank_read_data),
+    .advance_out     (advance_entry),
+    .out_room        (out_room),
+    .status          (entry_status)
+  );
+
+  // SCRATCHPAD
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    ntt_ram_bank u_bank (
+      .clk        (clk),
+      .rst_n      (reset_n_fanout),
+      .advance    (advance_fanout),
+      .scan_en    (scan_en),
+      .enable     (bank_enable[bank]),
+      .write      (bank_write[bank]),
+      .address    (bank_address[bank*BANK_ADDR_W +: BANK_ADDR_W]),
+      .write_data (bank_write_data[bank*BANK_WORD_W +: BANK_WORD_W]),
+      .read_data  (bank_read_data[bank*BANK_WORD_W +: BANK_WORD_W])
+    );
+  end
+
+  // STAGE PAIR CHAIN
+  logic [CHAIN_W-1:0] chain [5];
+
+  assign chain[0] = entry_chain;
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    ntt_stage_pair u_stage_pair (
+      .clk       (clk),
+      .rst_n     (reset_n_fanout),
+      .advance   (advance_fanout),
+      .position  (2'(pair)),
+      .chain_in  (chain[pair]),
+      .chain_out (chain[pair+1]),
+      .twid_in   (twid_bus),
+      .scan_en   (scan_en),
+      .scan_in   (scan_in[pair*SCAN_CHAINS_STAGE +: SCAN_CHAINS_STAGE]),
+      .scan_out  (scan_out[pair*SCAN_CHAINS_STAGE +: SCAN_CHAINS_STAGE])
+    );
+  end
+
+  // RETURN BUS
+  // Pass-1 beats go back to the scratchpad: S3's output register counts as the first of the
+  // five registers up to the bank write, the entry's input register as the second.
+  logic [CHAIN_W-1:0] chain_exit;
+
+  assign chain_exit = chain[4];
+  assign return_bus = {chain_exit[CHAIN_VALID] & ~chain_exit[CHAIN_FINAL],
+                       chain_exit[CHAIN_LANES_LSB +: LANE_DATA_W]};
+
+  // EAST STATION
+  // S3's output register changes only at the end of an advance cycle, so a new beat is there
+  // in the cycle after one.
+  logic                   advance_seen;
+  logic                   east_valid;
+  logic [LANE_DATA_W-1:0] east_lanes;
+  logic                   east_block_start;
+  logic                   east_last_block;
+  logic                   east_clk;
+  logic                   east_capture;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      advance_seen <= 1'b0;
+    end else begin
+      advance_seen <= advance_local;
+    end
+  end
+
+  assign east_capture = advance_seen & chain_exit[CHAIN_VALID] & chain_exit[CHAIN_FINAL];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      east_valid <= 1'b0;
+    end else begin
+      east_valid <= east_capture;
+    end
+  end
+
+  ntt_clock_gate u_east_gate (
+    .clk         (clk),
+    .enable      (east_capture),
+    .test_enable (scan_en),
+    .gclk        (east_clk)
+  );
+
+  always_ff @(posedge east_clk) begin
+    east_lanes <= chain_exit[CHAIN_LANES_LSB +: LANE_DATA_W];
+    east_block_start <= chain_exit[CHAIN_BLOCK_START];
+    east_last_block <= chain_exit[CHAIN_LAST_BLOCK];
+  end
+
+  // BLOCK STATUS
+  // One entry per final block, pushed by the entry once the block has launched and applied
+  // to every output beat of the block.
+  logic [3:0] status_q;
+  logic [2:0] status_head;
+  logic [$clog2(STATUS_DEPTH+1)-1:0] status_count;
+  logic [PHASE_W-1:0] beat_count;
+  logic [PHASE_W-1:0] beat_index;
+  logic block_done;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      status_q <= '0;
+    end else begin
+      status_q <= entry_status;
+    end
+  end
+
+  assign beat_index = east_block_start ? '0 : beat_count;
+  assign block_done = east_valid && (beat_index == PHASE_W'(FRAME - 1));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_count <= '0;
+    end else if (east_valid) begin
+      beat_count <= beat_index + 1'b1;
+    end
+  end
+
+  ntt_stream_fifo #(
+    .WIDTH (3),
+    .DEPTH (STATUS_DEPTH)
+  ) u_status_buffer (
+    .clk       (clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .push      (status_q[3]),
+    .push_data (status_q[2:0]),
+    .pop       (block_done),
+    .head      (status_head),
+    .count     (status_count)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset && east_valid) begin
+      assert (status_count != '0) else $error("an output beat arrived before its block status");
+    end
+  end
+
+  // OUTPUT BUFFER
+  // From an advance decision in the entry to the write here takes six cycles, and the room
+  // flag takes two more to act there, so up to OUT_IN_FLIGHT beats arrive after the count
+  // that cleared it was taken.
+  logic [OUT_WORD_W-1:0]              out_push_word;
+  logic [OUT_WORD_W-1:0]              out_head;
+  logic [$clog2(OUT_DEPTH+1)-1:0]     out_count;
+  logic                               out_pop;
+  logic                               out_valid_q;
+  logic [OUT_WORD_W-1:0]              out_word_q;
+  logic                               out_word_clk;
+  logic                               out_load;
+  logic                               out_room_q;
+
+  assign out_push_word = {east_last_block & (beat_index == PHASE_W'(FRAME - 1)), status_head, east_lanes};
+
+  ntt_stream_fifo #(
+    .WIDTH (OUT_WORD_W),
+    .DEPTH (OUT_DEPTH)
+  ) u_out_buffer (
+    .clk       (clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .push      (east_valid),
+    .push_data (out_push_word),
+    .pop       (out_pop),
+    .head      (out_head),
+    .count     (out_count)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_room_q <= 1'b0;
+    end else begin
+      out_room_q <= (out_count <= ($clog2(OUT_DEPTH+1))'(OUT_DEPTH - OUT_IN_FLIGHT));
+    end
+  end
+
+  assign out_room = out_room_q;
+
+  // OUTPUT REGISTER
+  assign out_load = (out_count != '0) && (!out_valid_q || m_coef_tready);
+  assign out_pop = out_load;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid_q <= 1'b0;
+    end else if (out_load) begin
+      out_valid_q <= 1'b1;
+    end else if (m_coef_tready) begin
+      out_valid_q <= 1'b0;
+    end
+  end
+
+  ntt_clock_gate u_out_word_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gclk        (out_word_clk)
+  );
+
+  always_ff @(posedge out_word_clk) begin
+    out_word_q <= out_head;
+  end
+
+  // The output is closed as soon as rst_n is seen at the pin.
+  assign m_coef_tvalid = out_valid_q & reset_n_pin;
+  assign m_coef_tlast = out_word_q[OUT_WORD_W-1];
+  assign m_coef_tuser = out_word_q[LANE_DATA_W +: 3];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      m_coef_tdata[lane*32 +: 32] = 32'(out_word_q[lane*COEF_W +: COEF_W]);
+    end
+  end
+
+  // SCAN
+  // Chains are stitched after synthesis; in RTL the top's own scan inputs go nowhere.
+  logic [SCAN_CHAINS_TOP-1:0] unused_scan_in;
+
+  assign unused_scan_in = scan_in[SCAN_TOP_LSB +: SCAN_CHAINS_TOP];
+  assign scan_out[SCAN_TOP_LSB +: SCAN_CHAINS_TOP] = '0;
+
+endmodule
