@@ -32,7 +32,19 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_stage_pair0",
-    "plusargs": ["+test=workload", "+test=smoke", "+test=resets"]
+    "plusargs": [
+      "+test=workload",
+      "+test=start +seed=1",
+      "+test=lengths_forward +seed=2",
+      "+test=lengths_inverse +seed=3",
+      "+test=mixed +seed=4",
+      "+test=flush +seed=5",
+      "+test=resets +seed=6",
+      "+test=random_start +seed=10 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=stalls +seed=7",
+      "+test=protocol +seed=8",
+      "+test=secded +seed=9"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/chain.py",
