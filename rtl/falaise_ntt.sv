@@ -124,9 +124,11 @@ module falaise_ntt
     coef_west_last <= s_coef_tlast;
   end
 
+  // The twiddle valid arrives late, so its data register loads whenever ready is high and
+  // only the valid bit marks a transfer.
   ntt_clock_gate u_twid_west_gate (
     .clk         (clk),
-    .enable      (twid_transfer),
+    .enable      (s_twid_tready),
     .test_enable (scan_en),
     .gclk        (twid_west_clk)
   );

@@ -86,7 +86,6 @@ module ntt_sequencer
   logic               last_data_beat;
   logic               beat_error;
 
-  assign last_block_index = BLOCK_W'((9'd1 << shift) - 9'd1);
   assign last_block = (block == last_block_index);
   assign frame_has_block = (segment == SEGMENT_PASS1) || (segment == SEGMENT_PASS2);
   assign final_pass = (segment == SEGMENT_PASS2) || ((segment == SEGMENT_PASS1) && (shift == '0));
@@ -131,6 +130,7 @@ module ntt_sequencer
       pending_error <= 1'b0;
       chain_empty <= 1'b1;
       previous_inverse <= 1'b0;
+      last_block_index <= '0;
     end else if (take) begin
       if (head_flush) begin
         segment <= SEGMENT_FLUSH;
@@ -138,6 +138,7 @@ module ntt_sequencer
         pending_error <= pending_error | ~head_last;
       end else begin
         shift <= SHIFT_W'(head_log2n - 5'd8);
+        last_block_index <= BLOCK_W'((9'd1 << (head_log2n - 5'd8)) - 9'd1);
         inverse <= head_inverse;
         modulus <= head_modulus;
         protocol_error <= pending_error | head_last;
