@@ -23,6 +23,10 @@ module ntt_ram_bank
   logic [BANK_WORD_W-1:0] write_data_q;
   logic                   macro_enable;
   logic [BANK_WORD_W-1:0] macro_data;
+  logic                   read_done;
+  logic                   hold_clk;
+  logic [BANK_WORD_W-1:0] read_hold;
+  logic [BANK_WORD_W-1:0] read_word;
 
   // LOCAL RESET AND ADVANCE
   always_ff @(posedge clk) begin
@@ -73,11 +77,28 @@ module ntt_ram_bank
     .rd_out  (macro_data)
   );
 
+  // READ HOLD
+  // The macro's read data is valid only in the cycle after an enabled read. A read issued just
+  // before a hold is kept here, outside the hold, so the capture stage below still finds it when
+  // the engine advances again.
+  always_ff @(posedge clk) begin
+    read_done <= macro_enable & ~write_q;
+  end
+
+  ntt_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    read_hold <= macro_data;
+  end
+
+  assign read_word = read_done ? macro_data : read_hold;
+
   // READ CAPTURE
-  // The macro holds its read data until its next read, so the capture register is an
-  // ordinary stage of the hold like the port registers. Clocking it in the cycle after each
-  // read as well would be wrong: two reads in a row followed by a hold would let the second
-  // word overwrite the first before the entry takes it.
   ntt_clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (advance_local | ~reset_n_local),
@@ -86,7 +107,7 @@ module ntt_ram_bank
   );
 
   always_ff @(posedge capture_clk) begin
-    read_data <= macro_data;
+    read_data <= read_word;
   end
 
 endmodule

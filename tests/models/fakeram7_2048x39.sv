@@ -1,4 +1,5 @@
 // Simulation model of the 2048x39 single-port scratchpad macro, with error injection on write.
+// Read data is valid only in the cycle after an enabled read, as in the kit's own model.
 module fakeram7_2048x39 (
   input  logic        clk,
   input  logic        ce_in,
@@ -31,7 +32,7 @@ module fakeram7_2048x39 (
       end
     end else if (ce_in === 1'b1 && we_in === 1'b0) begin
       rd_out <= $isunknown(addr_in) ? 'x : memory[addr_in];
-    end else if (ce_in !== 1'b0) begin
+    end else begin
       rd_out <= 'x;
     end
   end
