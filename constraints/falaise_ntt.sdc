@@ -41,6 +41,11 @@ set_timing_derate -late -cell_check 1.10 $banks
 # whole tree to the ports.
 source /opt/signoff/sdc.tcl
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  # A flow reads this file again after the tree. The virtual clock of the first reading
+  # goes, and its port delays with it.
+  if {[llength [get_clocks -quiet clk_ports]]} {
+    delete_clock [get_clocks clk_ports]
+  }
   set outside [at_mean_arrival clk]
 } else {
   create_clock -name clk_ports -period $period
