@@ -103,6 +103,7 @@ module falaise_ntt_tb;
   // RUN SETTINGS
   string        test_name;
   string        case_dir;
+  string        single_case;
   int unsigned  seed;
   int           coef_gap;                     // percent of cycles a source idles
   int           twid_gap;
@@ -143,6 +144,8 @@ module falaise_ntt_tb;
   int           config_index;
   int           pause_beat;                   // coefficient beat held back, or -1
   int           pause_left;
+  int           twid_pause_at;                // twiddle beat held back once, or -1
+  int           twid_pause_left;
   int           out_at_pause;
   bit           coef_fire;
   bit           twid_fire;
@@ -151,30 +154,24 @@ module falaise_ntt_tb;
   longint       same_direction_cycles;
   longint       alternating_cycles;
 
-  int unsigned  coef_random;
-  int unsigned  twid_random;
-  int unsigned  sink_random;
-  int           coef_burst;
-  int           twid_burst;
-  int           sink_burst;
+  int unsigned  random_state [3];             // xorshift state of each stream's stalls
+  int           burst_left [3];
 
   // HELPERS
-  function automatic int unsigned xorshift(inout int unsigned state);
-    state ^= state << 13;
-    state ^= state >> 17;
-    state ^= state << 5;
-    return state;
-  endfunction
-
-  function automatic bit stall(inout int unsigned state, inout int burst, input int gap);
+  // Stream 0 is the coefficient source, 1 the twiddle source, 2 the sink.
+  function automatic bit stall(int stream, int gap);
     int unsigned draw;
-    if (burst > 0) begin
-      burst--;
+    if (burst_left[stream] > 0) begin
+      burst_left[stream]--;
       return 1'b1;
     end
-    draw = xorshift(state);
+    draw = random_state[stream];
+    draw ^= draw << 13;
+    draw ^= draw >> 17;
+    draw ^= draw << 5;
+    random_state[stream] = draw;
     if (burst_max > 1 && (draw % 1000) < burst_chance) begin
-      burst = 1 + int'((draw >> 10) % (burst_max - 1));
+      burst_left[stream] = 1 + int'((draw >> 10) % (burst_max - 1));
       return 1'b1;
     end
     return ((draw >> 20) % 100) < gap;
@@ -464,7 +461,7 @@ module falaise_ntt_tb;
         pause_left--;
         s_coef_tvalid <= 1'b0;
         if (pause_left == 0) out_at_pause = out_index;
-      end else if (stall(coef_random, coef_burst, coef_gap)) begin
+      end else if (stall(0, coef_gap)) begin
         s_coef_tvalid <= 1'b0;
       end else begin
         s_coef_tvalid <= 1'b1;
@@ -474,11 +471,14 @@ module falaise_ntt_tb;
       end
     end
 
-    // twiddles
-    if (!source_enable || twid_index >= twid_count) begin
+    // twiddles, with one optional stall at a chosen stream beat
+    if (twid_index == twid_pause_at && twid_pause_left > 0 && source_enable && (s_twid_tvalid !== 1'b1 || twid_taken)) begin
+      twid_pause_left--;
+      s_twid_tvalid <= 1'b0;
+    end else if (!source_enable || twid_index >= twid_count) begin
       s_twid_tvalid <= 1'b0;
     end else if (s_twid_tvalid !== 1'b1 || twid_taken || !rst_n) begin
-      if (stall(twid_random, twid_burst, twid_gap)) begin
+      if (stall(1, twid_gap)) begin
         s_twid_tvalid <= 1'b0;
       end else begin
         s_twid_tvalid <= 1'b1;
@@ -491,7 +491,7 @@ module falaise_ntt_tb;
     if (!sink_enable || sink_hold) begin
       m_coef_tready <= 1'b0;
     end else begin
-      m_coef_tready <= !stall(sink_random, sink_burst, sink_gap);
+      m_coef_tready <= !stall(2, sink_gap);
     end
   endtask
 
@@ -531,7 +531,7 @@ module falaise_ntt_tb;
         add_step("workload_fwd", END_AT_TRANSFORM, 1);
         add_step("workload_alt", END_AT_TRANSFORM, 2);
       end
-      "start": begin
+      "start", "random_start": begin
         add_step("reset_fwd256", END_COMPLETE, 0);
         add_step("reset_inv256", END_COMPLETE, 0);
       end
@@ -583,6 +583,10 @@ module falaise_ntt_tb;
       end
       "secded": begin
         add_step("secded", END_COMPLETE, 0);
+      end
+      "case": begin
+        if (!$value$plusargs("case=%s", single_case)) fail("+test=case needs +case=NAME");
+        add_step(single_case, END_COMPLETE, 0);
       end
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
@@ -782,9 +786,9 @@ module falaise_ntt_tb;
     twid_fire = 1'b0;
     pause_beat = -1;
     pause_left = 0;
-    coef_burst = 0;
-    twid_burst = 0;
-    sink_burst = 0;
+    burst_left[0] = 0;
+    burst_left[1] = 0;
+    burst_left[2] = 0;
     current_case = "none";
     same_direction_cycles = 0;
     alternating_cycles = 0;
@@ -804,16 +808,23 @@ module falaise_ntt_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
     if (!$value$plusargs("corrupt_beat=%d", corrupt_beat)) corrupt_beat = -1;
-    coef_random = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
-    twid_random = 32'h7f4a_7c15 ^ (seed * 32'hc2b2_ae35);
-    sink_random = 32'h1656_67b1 ^ (seed * 32'h27d4_eb2f);
-    if (coef_random == 0) coef_random = 1;
-    if (twid_random == 0) twid_random = 1;
-    if (sink_random == 0) sink_random = 1;
+    random_state[0] = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
+    random_state[1] = 32'h7f4a_7c15 ^ (seed * 32'hc2b2_ae35);
+    random_state[2] = 32'h1656_67b1 ^ (seed * 32'h27d4_eb2f);
+    for (int i = 0; i < 3; i++) begin
+      if (random_state[i] == 0) random_state[i] = 1;
+    end
 
     ready_key = READY;
     plan_run();
-    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    void'($value$plusargs("coef_gap=%d", coef_gap));
+    void'($value$plusargs("twid_gap=%d", twid_gap));
+    void'($value$plusargs("sink_gap=%d", sink_gap));
+    void'($value$plusargs("burst_max=%d", burst_max));
+    if (!$value$plusargs("twid_pause_at=%d", twid_pause_at)) twid_pause_at = -1;
+    if (!$value$plusargs("twid_pause_cycles=%d", twid_pause_left)) twid_pause_left = 0;
+    $display("test %s seed %0d period %0.3f ns, gaps %0d%% %0d%% %0d%%, bursts up to %0d cycles",
+             test_name, seed, period_ns, coef_gap, twid_gap, sink_gap, burst_max);
     if (errors > 0) finish_run();
 
     for (int step = 0; step < step_case.size(); step++) begin

@@ -5,7 +5,9 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 work=${BENCH_WORK:-build/bench/selftest}
 test_args=${SELFTEST_ARGS:-+test=start +seed=1}
-files=${BENCH_DUT_FILES:-"rtl/ntt_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/ntt_pkg.sv$') $(ls tests/models/*.sv)"}
+models="tests/models/ram_fault_pkg.sv $(ls tests/models/*.sv | grep -v ram_fault_pkg)"
+design=$(python3 -c 'import json; print(" ".join(json.load(open("designs/falaise_ntt.json"))["files"]))')
+files=${BENCH_DUT_FILES:-"$models $design"}
 
 mkdir -p "$work"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 \
