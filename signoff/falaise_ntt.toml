@@ -2,6 +2,11 @@ include = ["signoff/falaise_ntt.limits.toml", "signoff/falaise_ntt.bumps.toml"]
 design = "designs/falaise_ntt.json"
 patience = 2.0
 
+# Where the partitions' timing views are read; an early run of the top may point it at
+# views of placed partitions (-D views=FOLDER).
+[vars]
+views = "build"
+
 [files]
 synth = "build/falaise_ntt/synth/synth.v"
 def = "build/falaise_ntt/results/asap7/falaise_ntt/base/6_final.def"
@@ -43,13 +48,13 @@ model = ["tests/models/fakeregfile_64x64.sv"]
 name = "ntt_stage_pair"
 lef = "build/ntt_stage_pair/views/ntt_stage_pair.lef"
 gds = "build/ntt_stage_pair/results/asap7/ntt_stage_pair/base/6_final.gds"
-lib = { slow = "build/ntt_stage_pair/views/ntt_stage_pair_slow.lib", fast = "build/ntt_stage_pair/views/ntt_stage_pair_fast.lib" }
+lib = { slow = "$views/ntt_stage_pair/views/ntt_stage_pair_slow.lib", fast = "$views/ntt_stage_pair/views/ntt_stage_pair_fast.lib", typical = "$views/ntt_stage_pair/views/ntt_stage_pair_typical.lib" }
 
 [[macro]]
 name = "ntt_entry"
 lef = "build/ntt_entry/views/ntt_entry.lef"
 gds = "build/ntt_entry/results/asap7/ntt_entry/base/6_final.gds"
-lib = { slow = "build/ntt_entry/views/ntt_entry_slow.lib", fast = "build/ntt_entry/views/ntt_entry_fast.lib" }
+lib = { slow = "$views/ntt_entry/views/ntt_entry_slow.lib", fast = "$views/ntt_entry/views/ntt_entry_fast.lib", typical = "$views/ntt_entry/views/ntt_entry_typical.lib" }
 
 # SCAN
 [[inserted]]
