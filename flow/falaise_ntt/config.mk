@@ -1,0 +1,77 @@
+# DESIGN
+LEVEL_DIR  := $(abspath $(dir $(DESIGN_CONFIG)))
+REPO_DIR   := $(abspath $(LEVEL_DIR)/../..)
+COMMON_DIR := $(REPO_DIR)/flow/common
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = falaise_ntt
+export DESIGN_NICKNAME = falaise_ntt
+export LEVEL_SDC      ?= $(REPO_DIR)/constraints/falaise_ntt.sdc
+export SDC_FILE        = $(LEVEL_SDC)
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/synth.v
+
+# LIBRARIES
+# The partitions come in as the views that their own flows write. Until a
+# partition has views, the placeholder abstract from its planned size in
+# build/falaise_ntt/estimate stands in, with no timing.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+PARTITIONS          = ntt_stage_pair ntt_entry
+partition_view      = $(REPO_DIR)/build/$(1)/views/$(1)$(2)
+partition_lef       = $(if $(wildcard $(call partition_view,$(1),.lef)),$(call partition_view,$(1),.lef),$(REPO_DIR)/build/falaise_ntt/estimate/$(1).lef)
+partition_lib       = $(wildcard $(call partition_view,$(1),_$(2).lib))
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(foreach p,$(PARTITIONS),$(call partition_lef,$(p)))
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(foreach p,$(PARTITIONS),$(call partition_lib,$(p),slow))
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(foreach p,$(PARTITIONS),$(call partition_lib,$(p),fast))
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+export SYNTH_FIGURES    = leak_price 0.3
+export SYNTH_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQNx1*
+export SYNTH_BLACKBOXES = $(PARTITIONS)
+
+# FLOORPLAN
+# flow/falaise_ntt/field.tcl places every column from the masters' sizes.
+# The bump columns and rows start at TOP_BUMP_X and TOP_BUMP_Y (VDD; VSS
+# rows are 25 um north of them), 50 um apart; these centre 14 columns and
+# 7 rows of each rail on the 713.66 x 356.94 um die.
+export TOP_CHANNEL       = 12
+export TOP_BANK_MASTER   = fakeram7_2048x39
+export TOP_STAGE_MASTER  = ntt_stage_pair
+export TOP_ENTRY_MASTER  = ntt_entry
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
+export FOOTPRINT_TCL     = $(LEVEL_DIR)/footprint.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export SCAN_ENABLE_PORT  = scan_en
+export MACRO_PLACE_HALO  = 1.08 1.08
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/fences.tcl
+export TAPCELL_TCL       = $(COMMON_DIR)/taps.tcl
+export PDN_TCL           = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL      = $(LEVEL_DIR)/pdn_done.tcl
+export TOP_PIN_STRIP     = 1.5
+export TOP_BUMP_X        = 31.832
+export TOP_BUMP_Y        = 15.97
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+# The top's own chains are scan_in[37:36]. The stitching step numbers its
+# chains from scan_in[0], which belongs to stage pair 0, so it stays off
+# until it takes a first chain (SCAN_FIRST_CHAIN).
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL =
+export SCAN_FIRST_CHAIN  = 36
+export SCAN_CHAINS       = 2
+export SCAN_MAX_LENGTH   = 2500
+export SCAN_IN_PORT      = scan_in
+export SCAN_OUT_PORT     = scan_out
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = $(COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export SKIP_INCREMENTAL_REPAIR = 0
