@@ -4,7 +4,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${UNIT_BUILD_DIR:-$root/build/unit}
 models="$root/tests/models/fakeregfile_128x64.sv $root/tests/models/fakeregfile_64x64.sv $root/tests/models/ICGx1_ASAP7_75t_R.sv"
 stage_pair="$root/rtl/ntt_pkg.sv $root/rtl/ntt_clock_gate.sv $root/rtl/ntt_ram_twiddle.sv $root/rtl/ntt_ram_delay.sv
-  $root/rtl/ntt_butterfly.sv $root/rtl/ntt_delay_line.sv $root/rtl/ntt_lane_exchange.sv $root/rtl/ntt_twiddle_pages.sv
+  $root/rtl/ntt_carry_save_pkg.sv $root/rtl/ntt_carry_save.sv $root/rtl/ntt_sparse_register.sv $root/rtl/ntt_butterfly.sv $root/rtl/ntt_delay_line.sv $root/rtl/ntt_lane_exchange.sv $root/rtl/ntt_twiddle_pages.sv
   $root/rtl/ntt_stage_pair.sv"
 failed=0
 for bench in ntt_butterfly_tb ntt_stage_pair_tb; do
