@@ -307,8 +307,18 @@ module falaise_ntt
     .count     (status_count)
   );
 
+  // A random start state means nothing to the checks below, so they begin once a reset has
+  // been seen. The flag loads nothing else and is removed by synthesis.
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && east_valid) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && checks_armed && east_valid) begin
       assert (status_count != '0) else $error("an output beat arrived before its block status");
     end
   end

@@ -239,8 +239,18 @@ module ntt_entry
 
   assign twiddle_ready = (twid_credit != '0);
 
+  // A random start state means nothing to the checks below, so they begin once a reset has
+  // been seen. The flag loads nothing else and is removed by synthesis.
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && checks_armed) begin
       assert (twid_credit == twid_count - TWID_COUNT_W'(advance_first) - TWID_COUNT_W'(advance_middle)
                              - TWID_COUNT_W'(advance_local))
         else $error("twiddle credit out of step with the buffer");
@@ -375,7 +385,7 @@ module ntt_entry
   // BANK CONFLICT CHECK
   // The bank map must give the four accesses of a beat four different banks.
   always_ff @(posedge clk) begin
-    if (!reset && advance_middle) begin
+    if (!reset && checks_armed && advance_middle) begin
       for (int a = 0; a < LANES; a++) begin
         for (int b = a + 1; b < LANES; b++) begin
           assert (!folded.read_enable
@@ -435,7 +445,7 @@ module ntt_entry
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && advance_local) begin
+    if (!reset && checks_armed && advance_local) begin
       assert (return_write_q == write_expected_q)
         else $error("a returning beat does not match the pass 1 schedule");
     end
@@ -512,7 +522,7 @@ module ntt_entry
     assign read_data_q[bank*BANK_WORD_W +: BANK_WORD_W] = read_q;
 
     always_ff @(posedge clk) begin
-      if (!reset && advance_local) begin
+      if (!reset && checks_armed && advance_local) begin
         assert (!((|write_hit) && (|read_hit)))
           else $error("bank %0d is read and written in one cycle", bank);
       end
@@ -656,7 +666,7 @@ module ntt_entry
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && advance_local) begin
+    if (!reset && checks_armed && advance_local) begin
       assert (twid_count != '0) else $error("twiddle buffer empty in an advance cycle");
     end
   end

@@ -72,9 +72,19 @@ module ntt_stream_fifo #(
 
   assign head = storage[read_pointer];
 
+  // A random start state means nothing to the checks below, so they begin once a reset has
+  // been seen. The flag loads nothing else and is removed by synthesis.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (!(push && !pop && count == COUNT_W'(DEPTH - int'(WRITE_AHEAD)))) else $error("push into a full buffer");
       assert (!(pop && count == '0)) else $error("pop from an empty buffer");
     end
