@@ -198,20 +198,57 @@ module falaise_ntt
 
   assign chain[0] = entry_chain;
 
-  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
-    ntt_stage_pair u_stage_pair (
-      .clk       (clk),
-      .rst_n     (reset_n_fanout),
-      .advance   (advance_fanout),
-      .position  (2'(pair)),
-      .chain_in  (chain[pair]),
-      .chain_out (chain[pair+1]),
-      .twid_in   (twid_bus),
-      .scan_en   (scan_en),
-      .scan_in   (scan_in[pair*SCAN_CHAINS_STAGE +: SCAN_CHAINS_STAGE]),
-      .scan_out  (scan_out[pair*SCAN_CHAINS_STAGE +: SCAN_CHAINS_STAGE])
-    );
-  end
+  ntt_stage_pair u_stage_pair0 (
+    .clk       (clk),
+    .rst_n     (reset_n_fanout),
+    .advance   (advance_fanout),
+    .position  (2'd0),
+    .chain_in  (chain[0]),
+    .chain_out (chain[1]),
+    .twid_in   (twid_bus),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[0*SCAN_CHAINS_STAGE +: SCAN_CHAINS_STAGE]),
+    .scan_out  (scan_out[0*SCAN_CHAINS_STAGE +: SCAN_CHAINS_STAGE])
+  );
+
+  ntt_stage_pair u_stage_pair1 (
+    .clk       (clk),
+    .rst_n     (reset_n_fanout),
+    .advance   (advance_fanout),
+    .position  (2'd1),
+    .chain_in  (chain[1]),
+    .chain_out (chain[2]),
+    .twid_in   (twid_bus),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[1*SCAN_CHAINS_STAGE +: SCAN_CHAINS_STAGE]),
+    .scan_out  (scan_out[1*SCAN_CHAINS_STAGE +: SCAN_CHAINS_STAGE])
+  );
+
+  ntt_stage_pair u_stage_pair2 (
+    .clk       (clk),
+    .rst_n     (reset_n_fanout),
+    .advance   (advance_fanout),
+    .position  (2'd2),
+    .chain_in  (chain[2]),
+    .chain_out (chain[3]),
+    .twid_in   (twid_bus),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[2*SCAN_CHAINS_STAGE +: SCAN_CHAINS_STAGE]),
+    .scan_out  (scan_out[2*SCAN_CHAINS_STAGE +: SCAN_CHAINS_STAGE])
+  );
+
+  ntt_stage_pair u_stage_pair3 (
+    .clk       (clk),
+    .rst_n     (reset_n_fanout),
+    .advance   (advance_fanout),
+    .position  (2'd3),
+    .chain_in  (chain[3]),
+    .chain_out (chain[4]),
+    .twid_in   (twid_bus),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[3*SCAN_CHAINS_STAGE +: SCAN_CHAINS_STAGE]),
+    .scan_out  (scan_out[3*SCAN_CHAINS_STAGE +: SCAN_CHAINS_STAGE])
+  );
 
   // RETURN BUS
   // Pass-1 beats go back to the scratchpad: S3's output register counts as the first of the
