@@ -2,6 +2,7 @@
   "top": "falaise_ntt",
   "files": [
     "rtl/ntt_pkg.sv",
+    "rtl/ntt_carry_save_pkg.sv",
     "rtl/ntt_secded_pkg.sv",
     "rtl/ntt_entry_pkg.sv",
     "rtl/ntt_clock_gate.sv",
@@ -14,6 +15,8 @@
     "rtl/ntt_ram_delay.sv",
     "rtl/ntt_delay_line.sv",
     "rtl/ntt_lane_exchange.sv",
+    "rtl/ntt_carry_save.sv",
+    "rtl/ntt_sparse_register.sv",
     "rtl/ntt_butterfly.sv",
     "rtl/ntt_twiddle_pages.sv",
     "rtl/ntt_stage_pair.sv",

@@ -21,6 +21,9 @@
       "rtl/ntt_ram_delay.sv",
       "rtl/ntt_delay_line.sv",
       "rtl/ntt_lane_exchange.sv",
+      "rtl/ntt_carry_save_pkg.sv",
+      "rtl/ntt_carry_save.sv",
+      "rtl/ntt_sparse_register.sv",
       "rtl/ntt_butterfly.sv",
       "rtl/ntt_twiddle_pages.sv",
       "rtl/ntt_stage_pair.sv",
