@@ -1,0 +1,86 @@
+# SCAN CHAINS
+# Sourced after global placement. The scan flops are cut into vertical
+# stripes of equal count, one chain a stripe. SDFH has only QN, so every flop
+# inverts the shifted value; scan_chains.txt lists the order for the shift
+# simulation.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+
+set chains $::env(SCAN_CHAINS)
+set flop_count [llength $flops]
+set chain_length [expr {($flop_count + $chains - 1) / $chains}]
+if {$chain_length > $::env(SCAN_MAX_LENGTH)} {
+  utl::error FLW 911 "$flop_count scan flops need chains of $chain_length, over $::env(SCAN_MAX_LENGTH)"
+}
+
+set band [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set flops [lsort -integer -index 1 $flops]
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report "# chain position instance"
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set stripe [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+
+  # The chain climbs the west half of its stripe and comes back down the east
+  # half, in rows of two cell heights, so that both of its ends are near the
+  # scan pins on the south edge.
+  set half [expr {[llength $stripe] / 2}]
+  set stripe [lsort -integer -index 1 $stripe]
+  set ordered {}
+  foreach part [list [lrange $stripe 0 [expr {$half - 1}]] [lrange $stripe $half end]] direction {1 -1} {
+    set keyed {}
+    foreach flop $part {
+      lassign $flop inst x y
+      set row [expr {$direction * ($y / $band)}]
+      set along [expr {$row % 2 ? -$x : $x}]
+      lappend keyed [list $inst $row $along]
+    }
+    set keyed [lsort -integer -index 2 $keyed]
+    lappend ordered {*}[lsort -integer -index 1 $keyed]
+  }
+
+  set scan_in [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
+  set scan_out [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
+  if {$scan_in == "NULL" || $scan_out == "NULL"} {
+    utl::error FLW 912 "scan ports of chain $chain not found"
+  }
+
+  set previous [$scan_in getNet]
+  if {$previous == "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in_${chain}"]
+    $scan_in connect $previous
+  }
+  set position 0
+  foreach entry $ordered {
+    set inst [lindex $entry 0]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous == "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain${chain}_$position"]
+      [$inst findITerm QN] connect $previous
+    }
+    puts $report "$chain $position [$inst getName]"
+    incr position
+  }
+
+  # The output port leaves its tie cell for the last flop of the chain.
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if {$tie_net != "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+  puts "scan: chain $chain has $position flops"
+}
+close $report

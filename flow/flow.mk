@@ -1,0 +1,47 @@
+# LAYOUT FLOW OF THE PARTITIONS
+# Needs the tool commands of tools/tools.mk. Each stage keeps its database in
+# build/LEVEL/results/asap7/LEVEL/base and reruns only when a key of the
+# content that it reads has changed (flow/stage.sh).
+#   make place-ntt_stage_pair
+#   make abstract-ntt_entry ABSTRACT_STAGE=floorplan
+# The targets are pattern rules, which make never applies to phony targets,
+# so none is declared phony.
+
+FLOW_LEVELS    := ntt_stage_pair ntt_entry
+REPORT_STAGE   ?= place
+ABSTRACT_STAGE ?= place
+
+flow_env = PNR_ORFS_ARGS='$(PNR_ORFS_ARGS)' SYNTH_CMD='$(SYNTH_CMD)' \
+           SYNTH_VERSION='$(SYNTH_VERSION)' PNR_VERSION='$(PNR_VERSION)' \
+           PNR_CMD='$(PNR_CMD)' PNR_VIEW_EXE='$(PNR_VIEW_EXE)' \
+           $(if $(LEVEL_SDC),LEVEL_SDC='$(abspath $(LEVEL_SDC))')
+
+# STAGES
+synth-%:
+	$(flow_env) bash flow/stage.sh $* synth
+
+floorplan-%: synth-%
+	$(flow_env) bash flow/stage.sh $* floorplan
+
+place-%: floorplan-%
+	$(flow_env) bash flow/stage.sh $* place
+
+cts-%: place-%
+	$(flow_env) bash flow/stage.sh $* cts
+
+grt-%: cts-%
+	$(flow_env) bash flow/stage.sh $* grt
+
+route-%: grt-%
+	$(flow_env) bash flow/stage.sh $* route
+
+# REPORTS
+# Timing at the slow corner with the level's constraints, area, cell counts,
+# the SLVT share and a picture of the layout of REPORT_STAGE.
+report-%: $(REPORT_STAGE)-%
+	$(flow_env) bash flow/stage.sh $* report $(REPORT_STAGE)
+
+# VIEWS
+# LEF and one Liberty view a corner, each corner in a session of its own.
+abstract-%: $(ABSTRACT_STAGE)-%
+	$(flow_env) bash flow/stage.sh $* abstract $(ABSTRACT_STAGE)

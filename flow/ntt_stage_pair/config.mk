@@ -1,0 +1,70 @@
+# DESIGN
+LEVEL_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+REPO_DIR  := $(abspath $(LEVEL_DIR)/../..)
+COMMON_DIR := $(REPO_DIR)/flow/common
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = ntt_stage_pair
+export DESIGN_NICKNAME = ntt_stage_pair
+export LEVEL_SDC      ?= $(REPO_DIR)/constraints/ntt_stage_pair.sdc
+export SDC_FILE        = $(LEVEL_SDC)
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/synth.v
+
+# LIBRARIES
+# RVT is the primary Vt; LVT and SLVT are allowed. The RAMs have a typical
+# view only, which stands in both corners.
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+RAM_NAMES              = fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lef/$(ram).lef)
+export ADDITIONAL_LIBS = $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+# Leaky cells are priced up so that SLVT stays well under its cap of a
+# quarter of the cells, with room for repair (6% SLVT at 0.3, 39% stock).
+# Paths between registers get 5% more delay than the constraints give,
+# because the scan flops that replace the plain ones after the floorplan
+# are slower to QN and need more setup time.
+export SYNTH_FIGURES   = leak_price 0.3 derate 0.05
+export SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQNx1*
+
+# FLOORPLAN
+# The slice is as tall as the scratchpad field. flow/common/floorplan.tcl
+# derives its width and sets DIE_AREA and CORE_AREA.
+export SLICE_HEIGHT      = 333.2
+export SLICE_MARGIN      = 1.08
+export SLICE_UTILIZATION = 0.62
+export PRE_FLOORPLAN_TCL  = $(COMMON_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export SCAN_ENABLE_PORT   = scan_en
+export MACRO_PLACE_HALO   = 3 1.08
+export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
+export TAPCELL_TCL       = $(COMMON_DIR)/taps.tcl
+export PDN_TCL           = $(COMMON_DIR)/pdn.tcl
+export PDN_M5_PITCH      = 5.4
+export PDN_M6_PITCH      = 5.4
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.68
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
+export SCAN_CHAINS       = 8
+export SCAN_MAX_LENGTH   = 2500
+export SCAN_IN_PORT      = scan_in
+export SCAN_OUT_PORT     = scan_out
+
+# CLOCK TREE
+# The port budgets are read again once the tree is built, before repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = $(COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export SKIP_INCREMENTAL_REPAIR = 0

@@ -1,0 +1,73 @@
+# MACRO COLUMN
+# The six RAMs stand in one column along the east edge, next to the chain
+# output, with their pins turned west to the logic. From north to south:
+# the twiddle RAMs of butterfly 0, the two delay lines in the middle beside
+# the exchange, then the twiddle RAMs of butterfly 1.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+set twiddle {}
+set delay {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  switch -glob $master {
+    fakeregfile_128x64 { lappend twiddle [$inst getName] }
+    fakeregfile_64x64  { lappend delay [$inst getName] }
+    default {
+      if {[[$inst getMaster] isBlock]} {
+        utl::error FLW 921 "no place planned for macro [$inst getName] ($master)"
+      }
+    }
+  }
+}
+if {[llength $twiddle] != 4 || [llength $delay] != 2} {
+  utl::error FLW 922 "expected four twiddle RAMs and two delay lines, found [llength $twiddle] and [llength $delay]"
+}
+set twiddle [lsort -dictionary $twiddle]
+set column [concat [lrange $twiddle 0 1] [lsort -dictionary $delay] [lrange $twiddle 2 3]]
+
+# Orientation by pin side
+# The signal pins must face west. R0 keeps the master's own pin edge, MY
+# mirrors it.
+proc pin_edge_is_low_x {master} {
+  set sum 0
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        incr sum [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr count
+      }
+    }
+  }
+  return [expr {$sum / $count < [$master getWidth] / 2}]
+}
+
+# Even gaps over the core height, snapped to rows
+set total 0
+foreach name $column {
+  incr total [[[$block findInst $name] getMaster] getHeight]
+}
+set gap [expr {([$core dy] - $total) / ([llength $column] + 1)}]
+set y [expr {[$core yMax] - $gap}]
+
+foreach name $column {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  set orient [expr {[pin_edge_is_low_x $master] ? "R0" : "MY"}]
+  set x [expr {[$core xMax] - [$master getWidth]}]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+  set y [expr {$y - [$master getHeight]}]
+  set y_row [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+  place_macro -macro_name $name -orientation $orient \
+    -location [list [expr {$x / double($dbu)}] [expr {$y_row / double($dbu)}]]
+  puts [format "macro: %-40s %s at (%.3f, %.3f)" $name $orient [expr {$x / double($dbu)}] [expr {$y_row / double($dbu)}]]
+  set y [expr {$y - $gap}]
+}

@@ -1,0 +1,167 @@
+#!/usr/bin/env bash
+# Runs one stage of one level, unless its key is unchanged. A stage's key is
+# a hash of the previous stage's key, the stage's own scripts and inputs,
+# and its section of the level's config.mk, so a stage reruns when (and only
+# when) the content that it reads has changed.
+#   flow/stage.sh LEVEL STAGE
+set -euo pipefail
+
+level=$1
+stage=$2
+repo=$(pwd)
+build=$repo/build/$level
+config=$repo/flow/$level/config.mk
+results=$build/results/asap7/$level/base
+keys=$build/keys
+mkdir -p "$keys"
+
+orfs=(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$config"
+      WORK_HOME="$build" FLOW_VARIANT=base $PNR_ORFS_ARGS)
+if [ -n "${LEVEL_SDC:-}" ]; then
+  orfs+=(LEVEL_SDC="$LEVEL_SDC")
+fi
+
+# One value of the level's configuration, as the stock flow sees it
+setting() {
+  "${orfs[@]}" "print-$1" | sed -n "s/^$1: //p"
+}
+
+sdc=${LEVEL_SDC:-$repo/constraints/$level.sdc}
+orfs+=(DONT_USE_CELLS="$(setting SYNTH_DONT_USE)")
+
+section() {
+  awk -v name="$1" '/^# [A-Z][A-Z ]*$/ { on = ($0 == "# " name) } on' "$config"
+}
+
+hash_files() {
+  for file in "$@"; do
+    if [ ! -f "$file" ]; then
+      echo "stage $stage of $level: missing input $file" >&2
+      exit 1
+    fi
+    echo "$file"
+    cat "$file"
+  done
+}
+
+level_files() {
+  for name in "$@"; do
+    if [ -f "$repo/flow/$level/$name" ]; then
+      echo "$repo/flow/$level/$name"
+    fi
+  done
+}
+
+common=$repo/flow/common
+declare -A databases=([floorplan]=2_floorplan [place]=3_place [cts]=4_cts [grt]=5_1_grt [route]=5_route)
+
+# REPORTS AND VIEWS
+# These read a saved stage and always run.
+if [ "$stage" = report ] || [ "$stage" = abstract ]; then
+  from=$3
+  export LEVEL=$level STAGE=$from STAGE_DB=$results/${databases[$from]}.odb
+  export LEFS="$(setting TECH_LEF) $(setting SC_LEF) $(setting ADDITIONAL_LEFS)"
+  if [ "$stage" = report ]; then
+    export OUT_DIR=$build/reports LIBS="$(setting SLOW_LIB_FILES)" LEVEL_SDC=$sdc
+    mkdir -p "$OUT_DIR"
+    $PNR_CMD "$common/report.tcl" 2>&1 | tee "$OUT_DIR/${from}_report.log"
+    python3 "$repo/scripts/slvt_share.py" "$OUT_DIR/$from.v" | tee -a "$OUT_DIR/${from}_report.log"
+    DEF=$OUT_DIR/$from.def IMAGE=$OUT_DIR/$from.png QT_QPA_PLATFORM=offscreen \
+      $PNR_VIEW_EXE -no_init -exit "$common/image.tcl"
+  else
+    export OUT_DIR=$build/views
+    mkdir -p "$OUT_DIR"
+    # The views' constraints leave out the port drivers, whose delay the
+    # timing model would otherwise count into every arc.
+    grep -v '^[[:space:]]*set_driving_cell' "$sdc" > "$OUT_DIR/${level}_views.sdc"
+    for corner in slow fast; do
+      CORNER_NAME=$corner LEVEL_SDC=$OUT_DIR/${level}_views.sdc \
+        LIBS="$(setting "${corner^^}_LIB_FILES")" \
+        $PNR_CMD "$common/abstract.tcl" 2>&1 | tee "$OUT_DIR/abstract_$corner.log"
+    done
+  fi
+  exit 0
+fi
+
+case $stage in
+  synth)
+    previous=
+    files=("$repo"/rtl/*.sv "$sdc" "$repo/tools/synth.tcl" "$repo/tools/tools.mk")
+    sections=(DESIGN LIBRARIES SYNTHESIS)
+    output=$results/1_synth.odb ;;
+  floorplan)
+    previous=synth
+    files=("$sdc" "$common/floorplan.tcl" "$common/scan_swap.tcl" "$common/taps.tcl" "$common/pdn.tcl"
+           $(level_files macros.tcl pins.tcl))
+    sections=(DESIGN LIBRARIES FLOORPLAN)
+    output=$results/2_floorplan.odb ;;
+  place)
+    previous=floorplan
+    files=("$common/scan_stitch.tcl" "$common/place_repair.tcl")
+    sections=(PLACEMENT)
+    output=$results/3_place.odb ;;
+  cts)
+    previous=place
+    files=("$sdc" "$common/post_cts.tcl")
+    sections=(CLOCK\ TREE)
+    output=$results/4_cts.odb ;;
+  grt)
+    previous=cts
+    files=()
+    sections=(ROUTING)
+    output=$results/5_1_grt.odb ;;
+  route)
+    previous=grt
+    files=()
+    sections=(ROUTING)
+    output=$results/5_route.odb ;;
+  *)
+    echo "unknown stage $stage" >&2
+    exit 1 ;;
+esac
+
+key=$(
+  {
+    echo "$stage"
+    if [ -n "$previous" ]; then
+      cat "$keys/$previous.key"
+    fi
+    hash_files "${files[@]}"
+    for name in "${sections[@]}"; do
+      section "$name"
+    done
+    echo "$SYNTH_VERSION $PNR_VERSION"
+  } | sha256sum | cut -c1-64
+)
+
+if [ -f "$keys/$stage.key" ] && [ -f "$output" ] && [ "$(cat "$keys/$stage.key")" = "$key" ]; then
+  echo "$level $stage: up to date ($key)"
+  exit 0
+fi
+rm -f "$keys/$stage.key"
+
+case $stage in
+  synth)
+    mkdir -p "$build/synth" "$results"
+    libs=$(setting SLOW_LIB_FILES)
+    lefs="$(setting TECH_LEF) $(setting SC_LEF) $(setting ADDITIONAL_LEFS)"
+    SYNTH_TOP=$level SYNTH_OUT_DIR=$build/synth SYNTH_SDC=$sdc \
+      SYNTH_FILES="$repo/rtl/ntt_pkg.sv $(ls "$repo"/rtl/*.sv | grep -v '/ntt_pkg.sv$' | tr '\n' ' ')" \
+      SYNTH_INCLUDE_DIRS="$repo/rtl" SYNTH_LIBS="$libs" SYNTH_LEFS="$lefs" \
+      SYNTH_DONT_USE="$(setting SYNTH_DONT_USE)" SYNTH_FIGURES="$(setting SYNTH_FIGURES)" \
+      bash -c "$SYNTH_CMD" 2>&1 | tee "$build/synth/synth.log"
+    "${orfs[@]}" do-yosys do-1_synth ;;
+  floorplan)
+    "${orfs[@]}" do-floorplan ;;
+  place)
+    "${orfs[@]}" do-place ;;
+  cts)
+    "${orfs[@]}" do-cts ;;
+  grt)
+    "${orfs[@]}" do-grt ;;
+  route)
+    "${orfs[@]}" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc ;;
+esac
+
+echo "$key" > "$keys/$stage.key"
+echo "$level $stage: done ($key)"
