@@ -1,4 +1,4 @@
-// Wrapper of the delay line register file, with enables gated by the hold and a read capture register.
+// Wrapper of the delay line register file, with enables gated by the hold and a read capture register that the hold does not stop.
 module ntt_ram_delay (
   input  logic        clk,
   input  logic        advance,
@@ -13,7 +13,6 @@ module ntt_ram_delay (
 
   logic        write_active;
   logic        read_active;
-  logic        capture_clk;
   logic [63:0] macro_data;
 
   assign write_active = write_enable & advance & ~scan_en;
@@ -32,17 +31,38 @@ module ntt_ram_delay (
   );
 
   // READ CAPTURE
-  // The capture register advances with the pipeline. A read issued just before a hold is
-  // captured after the hold, from the macro's output, which holds until the next read.
+  // The macro's read data are valid only in the cycle after an enabled read. A read
+  // issued just before a hold is caught in the capture register, which the hold does not
+  // stop, and the pipeline register takes it from there when the engine advances again.
+  logic        read_issued;
+  logic        capture_clk;
+  logic        pipeline_clk;
+  logic [63:0] captured;
+
+  always_ff @(posedge clk) begin
+    read_issued <= read_active;
+  end
+
   ntt_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (read_issued),
     .test_enable (scan_en),
     .gclk        (capture_clk)
   );
 
   always_ff @(posedge capture_clk) begin
-    read_data <= macro_data;
+    captured <= macro_data;
+  end
+
+  ntt_clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gclk        (pipeline_clk)
+  );
+
+  always_ff @(posedge pipeline_clk) begin
+    read_data <= read_issued ? macro_data : captured;
   end
 
 endmodule

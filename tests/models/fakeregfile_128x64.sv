@@ -28,17 +28,24 @@ module fakeregfile_128x64 (
     end
   end
 
-  // Read data change only on an enabled read. A read of the word being written in the
-  // same cycle returns unknown data.
+  // Read data are valid only in the cycle after an enabled read, as with the kit's own
+  // models. Otherwise they are unknown, or in a two-state simulator a new random word
+  // every cycle, so that a design that relies on held read data fails either way.
+  logic unknown_probe;
+
+  initial begin
+    unknown_probe = 1'bx;
+  end
+
   always_ff @(posedge rclk) begin
-    if (ren_in === 1'b1) begin
-      if (wen_in === 1'b1 && waddr_in === raddr_in) begin
-        rdata_out <= 'x;
-      end else begin
-        rdata_out <= memory[raddr_in];
-      end
-    end else if (ren_in !== 1'b0) begin
+    if (ren_in === 1'b1 && wen_in === 1'b1 && waddr_in === raddr_in) begin
       rdata_out <= 'x;
+    end else if (ren_in === 1'b1) begin
+      rdata_out <= memory[raddr_in];
+    end else if ($isunknown(unknown_probe)) begin
+      rdata_out <= 'x;
+    end else begin
+      rdata_out <= {$urandom, $urandom};
     end
   end
 
