@@ -27,6 +27,7 @@ setting() {
 }
 
 sdc=${LEVEL_SDC:-$repo/constraints/$level.sdc}
+export TIMING_MODE=${TIMING_MODE:-$(setting TIMING_MODE)}
 orfs+=(DONT_USE_CELLS="$(setting SYNTH_DONT_USE)")
 
 section() {
@@ -130,7 +131,7 @@ key=$(
     for name in "${sections[@]}"; do
       section "$name"
     done
-    echo "$SYNTH_VERSION $PNR_VERSION"
+    echo "$SYNTH_VERSION $PNR_VERSION $(setting TIMING_MODE)"
   } | sha256sum | cut -c1-64
 )
 

@@ -8,6 +8,10 @@ export DESIGN_NAME     = ntt_entry
 export DESIGN_NICKNAME = ntt_entry
 export LEVEL_SDC      ?= $(REPO_DIR)/constraints/ntt_entry.sdc
 export SDC_FILE        = $(LEVEL_SDC)
+# The flow times the functional mode. With scan enable left free, repair
+# chased the scan enable's paths to every flop (a budget of half the period
+# at 714 ps) and the stage pair placed at -46.5 ps instead of +17.9 ps.
+export TIMING_MODE     = func
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/synth.v
 
 # LIBRARIES
@@ -48,6 +52,7 @@ export PLACE_DENSITY         = 0.68
 # hold, so its chains stay unstitched until it has five scan ports. The
 # flops are scan flops from the floorplan on.
 export SCAN_CHAINS       = 4
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 export SCAN_MAX_LENGTH   = 2500
 export SCAN_IN_PORT      = scan_in
 export SCAN_OUT_PORT     = scan_out

@@ -8,6 +8,10 @@ export DESIGN_NAME     = ntt_stage_pair
 export DESIGN_NICKNAME = ntt_stage_pair
 export LEVEL_SDC      ?= $(REPO_DIR)/constraints/ntt_stage_pair.sdc
 export SDC_FILE        = $(LEVEL_SDC)
+# The flow times the functional mode. With scan enable left free, repair
+# chased the scan enable's paths to every flop (a budget of half the period
+# at 714 ps) and the stage pair placed at -46.5 ps instead of +17.9 ps.
+export TIMING_MODE     = func
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/synth.v
 
 # LIBRARIES

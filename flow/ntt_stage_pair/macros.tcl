@@ -1,8 +1,8 @@
 # MACRO COLUMN
 # The six RAMs stand in one column along the east edge, next to the chain
 # output, with their pins turned west to the logic. From north to south:
-# the twiddle RAMs of butterfly 0, the two delay lines in the middle beside
-# the exchange, then the twiddle RAMs of butterfly 1.
+# the twiddle RAMs of the first stage, the two delay lines in the middle
+# beside the exchange, then the twiddle RAMs of the second stage.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
