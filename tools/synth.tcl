@@ -33,6 +33,10 @@ set rtl_options [list -top $top]
 foreach dir [env_list SYNTH_INCLUDE_DIRS] {
   lappend rtl_options -include $dir
 }
+# Hardened partitions stay instances at the top
+foreach box [env_list SYNTH_BLACKBOXES] {
+  lappend rtl_options -blackbox $box
+}
 foreach define [env_list SYNTH_DEFINES] {
   lappend rtl_options -define $define
 }
