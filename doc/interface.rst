@@ -77,7 +77,7 @@ Ports
      - scan shift enable, 0 in the functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 38, 38
+     - 42, 42
      - scan chains (see Scan)
 
 A transfer happens in a cycle where tvalid and tready are both 1. The engine never lowers
@@ -474,8 +474,8 @@ enable off.
      - 8 each
      - 7:0, 15:8, 23:16, 31:24
    * - ``u_entry``
-     - 4
-     - 35:32
+     - 6
+     - 37:32
    * - ``falaise_ntt`` (top)
-     - 2
-     - 37:36
+     - 4
+     - 41:38

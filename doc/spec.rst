@@ -315,9 +315,9 @@ Scan
 ----
 
 Full scan with mux-D flops, stitched by location, with at most 2,500 flops a chain. Each level has its
-own chains and ports: 8 per stage pair, 4 in the entry and 2 in the top, 38 in all. The counts come
-from about 15,000 flops a stage pair, 6,000 in the entry and 4,000 in the top (estimates before
-synthesis, fixed at first synthesis). ``scan_en`` drives the clock gates' test enable and keeps RAM
+own chains and ports: 8 per stage pair, 6 in the entry and 4 in the top, 42 in all. The counts were
+fixed at first synthesis, which gave about 6,500 flops a stage pair, 10,600 in the entry and 6,700 in
+the top, so the longest chains hold about 1,800 flops and leave room for growth. ``scan_en`` drives the clock gates' test enable and keeps RAM
 enables off.
 
 Clocking

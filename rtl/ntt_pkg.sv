@@ -44,8 +44,8 @@ package ntt_pkg;
 
   // SCAN
   localparam int SCAN_CHAINS_STAGE = 8;
-  localparam int SCAN_CHAINS_ENTRY = 4;
-  localparam int SCAN_CHAINS_TOP = 2;
+  localparam int SCAN_CHAINS_ENTRY = 6;
+  localparam int SCAN_CHAINS_TOP = 4;
   localparam int SCAN_CHAINS_TOTAL = 4 * SCAN_CHAINS_STAGE + SCAN_CHAINS_ENTRY + SCAN_CHAINS_TOP;
 
   // STAGE PAIR SCHEDULE

@@ -3,7 +3,7 @@
 
 module falaise_ntt_tb;
 
-  localparam int SCAN_CHAINS = 38;
+  localparam int SCAN_CHAINS = 42;
   localparam int RESET_CYCLES = 16;           // minimum length of rst_n low
   localparam int RESET_DEPTH = 3;             // reset distribution pipeline
   // Ports must be closed from the second cycle with rst_n low. The check starts one edge later,

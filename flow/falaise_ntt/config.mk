@@ -57,13 +57,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-# The top's own chains are scan_in[37:36]. The stitching step numbers its
+# The top's own chains are scan_in[41:38]. The stitching step numbers its
 # chains from scan_in[0], which belongs to stage pair 0, so it stays off
 # until it takes a first chain (SCAN_FIRST_CHAIN).
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL =
-export SCAN_FIRST_CHAIN  = 36
-export SCAN_CHAINS       = 2
+export SCAN_FIRST_CHAIN  = 38
+export SCAN_CHAINS       = 4
 export SCAN_MAX_LENGTH   = 2500
 export SCAN_IN_PORT      = scan_in
 export SCAN_OUT_PORT     = scan_out

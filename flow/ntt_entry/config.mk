@@ -51,7 +51,7 @@ export PLACE_DENSITY         = 0.68
 # The entry has 10,638 flops, which four chains of at most 2,500 cannot
 # hold, so its chains stay unstitched until it has five scan ports. The
 # flops are scan flops from the floorplan on.
-export SCAN_CHAINS       = 4
+export SCAN_CHAINS       = 6
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 export SCAN_MAX_LENGTH   = 2500
 export SCAN_IN_PORT      = scan_in
