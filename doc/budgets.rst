@@ -240,7 +240,10 @@ Scan and shift mode
 -------------------
 
 In the functional mode ``scan_en`` is held at 0, and the partitions' scan ports keep 50% of
-the period inside (the top's 320 ps plus the wire from a south pin). In shift mode every
+the period inside (the top's 320 ps plus the wire from a south pin). The flow mode times
+``scan_en`` as arriving at the clock edge, because it matters only in shift mode, and a
+budget of half of 714 ps made repair build its tree to every scan flop for the functional
+clock. In shift mode every
 partition port gets 40% of the 5 ns period in and out. The top's 1.0 ns at its pins plus
 750 um of wire from the farthest pin (560 ps) still fits in 2.0 ns, and the scan paths
 inside have 3 ns.
