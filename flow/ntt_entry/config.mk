@@ -48,20 +48,26 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.68
-# The entry has 10,638 flops, which four chains of at most 2,500 cannot
-# hold, so its chains stay unstitched until it has five scan ports. The
-# flops are scan flops from the floorplan on.
-export SCAN_CHAINS       = 6
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
+export SCAN_CHAINS       = 6
 export SCAN_MAX_LENGTH   = 2500
 export SCAN_IN_PORT      = scan_in
 export SCAN_OUT_PORT     = scan_out
 
 # CLOCK TREE
-# The port budgets are read again once the tree is built, before repair.
+# The port budgets are read again once the tree is built, before repair,
+# and hold is repaired in the shift mode too.
+export PRE_CTS_TCL       = $(COMMON_DIR)/pre_cts.tcl
+export CTS_BUF_LIST      = BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_grt.tcl
+
+# VIEWS
+# The typical view is written for the top's power and IR estimates only.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

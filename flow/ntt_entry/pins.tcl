@@ -1,46 +1,193 @@
 # PINS
-# The entry sits in the middle of the scratchpad field. Coefficients and
-# twiddles come in on the west edge. Banks 0 to 15 are reached over the west
-# half-field and banks 16 to 31 over the east half-field, so their ports are
-# split between the two edges. The chain launch, the twiddle bus and the
-# return from the chain's east end are on the east edge. Clock, reset, hold,
-# status and scan are on the south edge.
+# The entry sits in the middle of the scratchpad field. Banks 0 to 15 are
+# reached over the west half-field and banks 16 to 31 over the east one, so
+# their ports are split between the two edges. Bank 16h + 4p + 2r + s lies
+# in row r (1 north), and its ports sit in the same half of the edge as the
+# bank. The north row is mirrored, so that in both rows a bank's address
+# and controls are near the centre line and its read data near the field's
+# outer edge: the pins follow that order. The twiddle bus runs in the
+# north and south channels past the stage pairs and the return bus comes
+# back in the north channel, so these and the chain launch are at the ends
+# of the east edge. Coefficients enter in the middle of the west edge and
+# twiddles at its ends, as on the top's west edge. Clock, reset, hold,
+# status and scan are on the south edge. Every pin is placed by name on a
+# track of its layer.
 
 set block [ord::get_db_block]
-set bank_widths {bank_enable 1 bank_write 1 bank_address 11 bank_write_data 39 bank_read_data 39}
-set banks_west 16
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set ::die_width [expr {[$die xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set centre [expr {[$die yMax] / 2.0 / $dbu}]
 
-set west {}
-set east {}
-set south {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  regexp {^(\w+?)(\[(\d+)\])?$} $name -> base - index
-  if {[dict exists $bank_widths $base]} {
-    set bank [expr {$index / [dict get $bank_widths $base]}]
-    if {$bank < $banks_west} {
-      lappend west $name
-    } else {
-      lappend east $name
+# M4 runs west to east and M5 south to north, both on a 0.048 um pitch.
+set ::track_pitch 0.048
+set ::track_offset 0.012
+
+proc port_bits {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
     }
-    continue
   }
-  switch -glob $base {
-    coef_in_* - twid_in_* { lappend west $name }
-    chain_out - twid_out - ret_in { lappend east $name }
-    clk - rst_n - scan_* - advance_out - out_room - status { lappend south $name }
-    default { utl::error FLW 941 "no edge planned for port $name" }
+  return [lsort -dictionary $names]
+}
+
+proc bit_of {name} {
+  if {[regexp {\[(\d+)\]$} $name -> bit]} {
+    return $bit
+  }
+  return 0
+}
+
+proc snap {value} {
+  return [expr {$::track_offset + round(($value - $::track_offset) / $::track_pitch) * $::track_pitch}]
+}
+
+# Places pins on the west or east edge from a start height, one step apart,
+# going down (step < 0) or up (step > 0). Returns the height after the last.
+proc place_column {names edge start step} {
+  set y [snap $start]
+  set x [expr {$edge eq "west" ? 0 : $::die_width}]
+  foreach name $names {
+    place_pin -pin_name $name -layer M4 -location [list $x $y] -pin_size {0.24 0.024} -force_to_die_boundary
+    set y [expr {$y + $step}]
+  }
+  return $y
+}
+
+# BANK PORTS
+# Bank b's bits of each port, field by field from the centre line outward.
+set ::bank_fields {bank_enable 1 bank_write 1 bank_address 11 bank_write_data 39 bank_read_data 39}
+proc bank_ports {banks} {
+  set names {}
+  foreach {field width} $::bank_fields {
+    foreach bank $banks {
+      for {set bit 0} {$bit < $width} {incr bit} {
+        lappend names "$field\[[expr {$bank * $width + $bit}]\]"
+      }
+    }
+  }
+  return $names
+}
+
+set rows {}
+foreach half {0 1} {
+  foreach row {0 1} {
+    set banks {}
+    for {set bank [expr {16 * $half}]} {$bank < 16 * ($half + 1)} {incr bank} {
+      if {($bank >> 1) % 2 == $row} {
+        lappend banks $bank
+      }
+    }
+    dict set rows $half $row [bank_ports $banks]
   }
 }
 
-set_io_pin_constraint -pin_names [lsort -dictionary $west] -region left:*
-set_io_pin_constraint -pin_names [lsort -dictionary $east] -region right:*
-set_io_pin_constraint -pin_names $south -region bottom:*
+# OTHER PORT GROUPS
+# Twiddle bits as on the stage pairs: slots 0 and 1 north, 2 and 3 south,
+# the frame start north and the direction bit south.
+set twid_in_north {}
+set twid_in_south {}
+foreach name [port_bits twid_in_data*] {
+  if {[bit_of $name] < 128} {
+    lappend twid_in_north $name
+  } else {
+    lappend twid_in_south $name
+  }
+}
+lappend twid_in_south {*}[port_bits twid_in_valid] {*}[port_bits twid_in_last] {*}[port_bits twid_in_ready]
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+set twid_out_north {}
+set twid_out_south {}
+foreach name [port_bits twid_out*] {
+  set bit [bit_of $name]
+  if {$bit < 128 || $bit == 256} {
+    lappend twid_out_north $name
+  } else {
+    lappend twid_out_south $name
+  }
+}
+
+set coef [concat [port_bits coef_in_valid] [port_bits coef_in_lanes*] [port_bits coef_in_user] \
+  [port_bits coef_in_last] [port_bits coef_in_ready]]
+set south [concat [port_bits clk] [port_bits rst_n] [port_bits advance_out] [port_bits out_room] \
+  [port_bits status*] [port_bits scan_en] [port_bits scan_in*] [port_bits scan_out*]]
+
+set planned [concat [dict get $rows 0 0] [dict get $rows 0 1] [dict get $rows 1 0] [dict get $rows 1 1] \
+  $twid_in_north $twid_in_south $twid_out_north $twid_out_south $coef \
+  [port_bits chain_out*] [port_bits ret_in*] $south]
+set known [dict create]
+foreach name $planned {
+  if {[$block findBTerm $name] eq "NULL"} {
+    utl::error FLW 942 "planned port $name does not exist"
+  }
+  dict set known $name 1
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $known [$bterm getName]]} {
+    utl::error FLW 941 "no edge planned for port [$bterm getName]"
+  }
+}
+
+# EDGES
+# Each edge takes one step, the largest whole number of tracks (two at
+# least) at which all of its pins fit.
+proc edge_step {count span} {
+  set tracks [expr {max(2, int(floor($span / $count / $::track_pitch)))}]
+  return [expr {$tracks * $::track_pitch}]
+}
+set span [expr {$core_top - $core_bottom - 4.0}]
+
+# West: twiddles at the ends, banks next to them, coefficients centred on
+# the centre line.
+set west_north [concat [dict get $rows 0 1] [lreverse $twid_in_north]]
+set west_south [concat [dict get $rows 0 0] [lreverse $twid_in_south]]
+set step [edge_step [expr {[llength $west_north] + [llength $west_south] + [llength $coef]}] $span]
+set north_end [place_column [lreverse $west_north] west [expr {$core_top - 0.5}] -$step]
+set south_end [place_column [lreverse $west_south] west [expr {$core_bottom + 0.5}] $step]
+set coef_start [expr {$centre - $step * ([llength $coef] - 1) / 2.0}]
+set coef_end [place_column $coef west $coef_start $step]
+if {$coef_start < $south_end || $coef_end > $north_end} {
+  utl::error FLW 943 "west pins overlap: coefficients at $coef_start to $coef_end um"
+}
+puts [format "pins: west step %.3f um, south end %.2f, coefficients %.2f-%.2f, north end %.2f um" \
+  $step $south_end $coef_start $coef_end $north_end]
+
+# East: the return, the chain and the northern twiddle bits at the north
+# end, the southern twiddle bits at the south end, banks between them.
+set east_north [concat [dict get $rows 1 1] [port_bits chain_out*] [lreverse $twid_out_north] [port_bits ret_in*]]
+set east_south [concat [dict get $rows 1 0] [lreverse $twid_out_south]]
+set step [edge_step [expr {[llength $east_north] + [llength $east_south]}] $span]
+set north_end [place_column [lreverse $east_north] east [expr {$core_top - 0.5}] -$step]
+set south_end [place_column [lreverse $east_south] east [expr {$core_bottom + 0.5}] $step]
+if {$south_end > $north_end} {
+  utl::error FLW 944 "east pins overlap between $north_end and $south_end um"
+}
+puts [format "pins: east step %.3f um, south end %.2f, north end %.2f um" $step $south_end $north_end]
+
+# SOUTH EDGE
+# Pins on M5 tracks, kept off the tracks of the M5 straps, which start at
+# the core's west edge.
+set core_left [expr {[$core xMin] / double($dbu)}]
+set strap_offset 0.3
+set strap_band 0.312
+set x [snap [expr {$core_left + 1.0}]]
+set step [expr {4 * $::track_pitch}]
+foreach name $south {
+  while {1} {
+    set phase [expr {fmod($x - $core_left - $strap_offset + 5 * $::env(PDN_M5_PITCH), $::env(PDN_M5_PITCH))}]
+    if {$phase > $strap_band + 0.1 && $phase < $::env(PDN_M5_PITCH) - 0.1} {
+      break
+    }
+    set x [expr {$x + $::track_pitch}]
+  }
+  place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.24} -force_to_die_boundary
+  set x [expr {$x + $step}]
+}
 
 # Kept by the later pin placement step
 foreach bterm [$block getBTerms] {

@@ -46,6 +46,10 @@ export PRE_FLOORPLAN_TCL  = $(COMMON_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export SCAN_ENABLE_PORT   = scan_en
 export MACRO_PLACE_HALO   = 3 1.08
+# The band north of the macro column holds the northern twiddle pins
+# (129 at 0.144 um, 18.6 um), the chain pins (152, 21.9 um) and the chain's
+# output registers beside them.
+export MACRO_NORTH_BAND   = 48
 export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
 export TAPCELL_TCL       = $(COMMON_DIR)/taps.tcl
@@ -65,10 +69,18 @@ export SCAN_IN_PORT      = scan_in
 export SCAN_OUT_PORT     = scan_out
 
 # CLOCK TREE
-# The port budgets are read again once the tree is built, before repair.
+# The port budgets are read again once the tree is built, before repair,
+# and hold is repaired in the shift mode too.
+export PRE_CTS_TCL       = $(COMMON_DIR)/pre_cts.tcl
+export CTS_BUF_LIST      = BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_grt.tcl
+
+# VIEWS
+# The typical view is written for the top's power and IR estimates only.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -1,7 +1,7 @@
 # MACRO COLUMN
-# The six RAMs stand in one column along the east edge, next to the chain
-# output, with their pins turned west to the logic. From north to south:
-# the twiddle RAMs of the first stage, the two delay lines in the middle
+# The six RAMs stand in one column along the east edge, below the chain's
+# pins at the north end, with their pins turned west to the logic. From
+# north to south: the twiddle RAMs of the first stage, the two delay lines
 # beside the exchange, then the twiddle RAMs of the second stage.
 
 set block [ord::get_db_block]
@@ -50,13 +50,15 @@ proc pin_edge_is_low_x {master} {
   return [expr {$sum / $count < [$master getWidth] / 2}]
 }
 
-# Even gaps over the core height, snapped to rows
+# Even gaps below a band at the north end, snapped to rows. The band holds
+# the chain's east pins and the output registers behind them.
+set band [expr {round($::env(MACRO_NORTH_BAND) * $dbu)}]
 set total 0
 foreach name $column {
   incr total [[[$block findInst $name] getMaster] getHeight]
 }
-set gap [expr {([$core dy] - $total) / ([llength $column] + 1)}]
-set y [expr {[$core yMax] - $gap}]
+set gap [expr {([$core dy] - $band - $total) / [llength $column]}]
+set y [expr {[$core yMax] - $band}]
 
 foreach name $column {
   set inst [$block findInst $name]
