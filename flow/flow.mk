@@ -35,6 +35,9 @@ grt-%: cts-%
 route-%: grt-%
 	$(flow_env) bash flow/stage.sh $* route
 
+final-%: route-%
+	$(flow_env) bash flow/stage.sh $* final
+
 # REPORTS
 # Timing at the slow corner with the level's constraints, area, cell counts,
 # the SLVT share and a picture of the layout of REPORT_STAGE.
@@ -42,6 +45,7 @@ report-%: $(REPORT_STAGE)-%
 	$(flow_env) bash flow/stage.sh $* report $(REPORT_STAGE)
 
 # VIEWS
-# LEF and one Liberty view a corner, each corner in a session of its own.
+# LEF and one Liberty view a corner (slow, fast, typical), each corner in a
+# session of its own.
 abstract-%: $(ABSTRACT_STAGE)-%
 	$(flow_env) bash flow/stage.sh $* abstract $(ABSTRACT_STAGE)

@@ -40,7 +40,7 @@ hash_files() {
       echo "stage $stage of $level: missing input $file" >&2
       exit 1
     fi
-    echo "$file"
+    echo "${file#$repo/}"
     cat "$file"
   done
 }
@@ -54,7 +54,7 @@ level_files() {
 }
 
 common=$repo/flow/common
-declare -A databases=([floorplan]=2_floorplan [place]=3_place [cts]=4_cts [grt]=5_1_grt [route]=5_route)
+declare -A databases=([floorplan]=2_floorplan [place]=3_place [cts]=4_cts [grt]=5_1_grt [route]=5_route [final]=6_final)
 
 # REPORTS AND VIEWS
 # These read a saved stage and always run.
@@ -75,7 +75,8 @@ if [ "$stage" = report ] || [ "$stage" = abstract ]; then
     # The views' constraints leave out the port drivers, whose delay the
     # timing model would otherwise count into every arc.
     grep -v '^[[:space:]]*set_driving_cell' "$sdc" > "$OUT_DIR/${level}_views.sdc"
-    for corner in slow fast; do
+    export RCX_RULES="$(setting RCX_RULES)"
+    for corner in slow fast typical; do
       CORNER_NAME=$corner LEVEL_SDC=$OUT_DIR/${level}_views.sdc \
         LIBS="$(setting "${corner^^}_LIB_FILES")" \
         $PNR_CMD "$common/abstract.tcl" 2>&1 | tee "$OUT_DIR/abstract_$corner.log"
@@ -103,12 +104,12 @@ case $stage in
     output=$results/3_place.odb ;;
   cts)
     previous=place
-    files=("$sdc" "$common/post_cts.tcl")
+    files=("$sdc" "$common/pre_cts.tcl" "$common/post_cts.tcl" "$common/shift_hold.tcl")
     sections=(CLOCK\ TREE)
     output=$results/4_cts.odb ;;
   grt)
     previous=cts
-    files=()
+    files=("$common/post_grt.tcl" "$common/shift_hold.tcl")
     sections=(ROUTING)
     output=$results/5_1_grt.odb ;;
   route)
@@ -116,6 +117,11 @@ case $stage in
     files=()
     sections=(ROUTING)
     output=$results/5_route.odb ;;
+  final)
+    previous=route
+    files=()
+    sections=(ROUTING)
+    output=$results/6_final.odb ;;
   *)
     echo "unknown stage $stage" >&2
     exit 1 ;;
@@ -162,7 +168,14 @@ case $stage in
     "${orfs[@]}" do-grt ;;
   route)
     "${orfs[@]}" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc ;;
+  final)
+    "${orfs[@]}" do-finish do-gds ;;
 esac
+
+# Every stage but synthesis leaves its layout as DEF beside its database.
+if [ "$stage" != synth ] && [ "$stage" != final ]; then
+  STAGE_DB=$output STAGE_DEF=${output%.odb}.def $PNR_CMD "$common/write_def.tcl"
+fi
 
 echo "$key" > "$keys/$stage.key"
 echo "$level $stage: done ($key)"

@@ -11,10 +11,15 @@ foreach lib $::env(LIBS) {
 read_db $::env(STAGE_DB)
 read_sdc $::env(LEVEL_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-if {$::env(STAGE) in {cts grt route}} {
+if {$::env(STAGE) in {cts grt route final}} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$::env(STAGE) in {route final}} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name $::env(LEVEL)_$::env(CORNER_NAME) \
