@@ -21,3 +21,13 @@ model-quick:
 	$(PYTHON) -m model.check --quick --cases tests/cases
 
 .PHONY: all model model-quick
+
+# EARLY SIGN-OFF AND SLVT SHARE ON THE PLACED LEVELS
+# Both read the DEF written from a level's placed database.
+early-%: $(TOP_BUILD)/placed/%.def
+	signoff run signoff/$*.toml --early $< --out build/signoff/$*.early
+
+slvt-%: $(TOP_BUILD)/placed/%.def
+	$(PYTHON) scripts/slvt_share.py $<
+
+.PRECIOUS: $(TOP_BUILD)/placed/%.def
