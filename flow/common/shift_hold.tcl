@@ -1,13 +1,14 @@
 # HOLD IN SHIFT MODE
-# The flow times the functional mode, in which the scan inputs of the flops
-# are cut off. A second hold repair reads the shift mode's constraints, so
-# that the scan paths from flop to flop get their hold buffers too, and
-# then the functional constraints are read again for the later steps.
+# The flow times the functional mode. A second hold repair reads the shift
+# mode's constraints, with the scan ports' own budgets at the shift clock,
+# and then the functional constraints are read again for the later steps.
 # Scan enable is left free in this pass: held at 1, it stops the clock at
 # every clock gate's test enable in the timer, which would leave the gated
-# flops untimed.
-set mode $::env(TIMING_MODE)
+# flops untimed. The constraints set variables of their own (mode, period)
+# in this scope, so the mode to restore is kept under another name.
+set timing_mode $::env(TIMING_MODE)
 set ::env(TIMING_MODE) shift
+set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 set_propagated_clock [all_clocks]
@@ -21,6 +22,6 @@ report_worst_slack -min
 repair_timing_helper -hold
 report_worst_slack -min
 
-set ::env(TIMING_MODE) $mode
+set ::env(TIMING_MODE) $timing_mode
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
