@@ -44,6 +44,11 @@ final-%: route-%
 report-%: $(REPORT_STAGE)-%
 	$(flow_env) bash flow/stage.sh $* report $(REPORT_STAGE)
 
+# STATIC IR DROP
+# The grid of REPORT_STAGE at the typical corner, fed at its M6 pins.
+ir-%: $(REPORT_STAGE)-%
+	$(flow_env) bash flow/stage.sh $* ir $(REPORT_STAGE)
+
 # VIEWS
 # LEF and one Liberty view a corner (slow, fast, typical), each corner in a
 # session of its own.

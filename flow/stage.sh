@@ -58,14 +58,28 @@ declare -A databases=([floorplan]=2_floorplan [place]=3_place [cts]=4_cts [grt]=
 
 # REPORTS AND VIEWS
 # These read a saved stage and always run.
-if [ "$stage" = report ] || [ "$stage" = abstract ]; then
+if [ "$stage" = report ] || [ "$stage" = abstract ] || [ "$stage" = ir ]; then
   from=$3
   export LEVEL=$level STAGE=$from STAGE_DB=$results/${databases[$from]}.odb
   export LEFS="$(setting TECH_LEF) $(setting SC_LEF) $(setting ADDITIONAL_LEFS)"
-  if [ "$stage" = report ]; then
-    export OUT_DIR=$build/reports LIBS="$(setting SLOW_LIB_FILES)" LEVEL_SDC=$sdc
+  if [ "$stage" = ir ]; then
+    export OUT_DIR=$build/ir/$from LIBS="$(setting TYPICAL_LIB_FILES)" LEVEL_SDC=$sdc RCX_RULES="$(setting RCX_RULES)"
+    export IR_MACRO_WATTS="$(setting IR_MACRO_WATTS)" IR_SUPPLY_VOLTS="$(setting TC_VOLTAGE)"
     mkdir -p "$OUT_DIR"
-    $PNR_CMD "$common/report.tcl" 2>&1 | tee "$OUT_DIR/${from}_report.log"
+    $PNR_CMD "$common/ir.tcl" 2>&1 | tee "$OUT_DIR/ir.log"
+  elif [ "$stage" = report ]; then
+    export OUT_DIR=$build/reports LEVEL_SDC=$sdc RCX_RULES="$(setting RCX_RULES)"
+    mkdir -p "$OUT_DIR"
+    CORNER_NAME=slow LIBS="$(setting SLOW_LIB_FILES)" \
+      $PNR_CMD "$common/report.tcl" 2>&1 | tee "$OUT_DIR/${from}_report.log"
+    # Hold at the fast corner and the shift mode need the built tree.
+    if [ "$from" != floorplan ] && [ "$from" != place ]; then
+      for view in fast:func fast:shift slow:shift; do
+        corner=${view%:*}
+        CORNER_NAME=$corner TIMING_MODE=${view#*:} LIBS="$(setting "${corner^^}_LIB_FILES")" \
+          $PNR_CMD "$common/report.tcl" 2>&1 | tee -a "$OUT_DIR/${from}_report.log"
+      done
+    fi
     python3 "$repo/scripts/slvt_share.py" "$OUT_DIR/$from.v" | tee -a "$OUT_DIR/${from}_report.log"
     DEF=$OUT_DIR/$from.def IMAGE=$OUT_DIR/$from.png QT_QPA_PLATFORM=offscreen \
       $PNR_VIEW_EXE -no_init -exit "$common/image.tcl"

@@ -1,6 +1,7 @@
 # STAGE REPORT
-# Reads a saved stage at the slow corner with the level's constraints and
-# prints timing, area, cell counts and the global-route overflow. It also
+# Reads a saved stage at one corner in one mode with the level's
+# constraints and prints timing. At the slow corner in the functional mode
+# it also prints area, cell counts and the global-route overflow, and
 # writes the stage as DEF and Verilog for the picture and the Vt count.
 
 foreach lef $::env(LEFS) {
@@ -12,18 +13,29 @@ foreach lib $::env(LIBS) {
 read_db $::env(STAGE_DB)
 read_sdc $::env(LEVEL_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-if {$::env(STAGE) in {cts grt route}} {
+if {$::env(STAGE) in {cts grt route final}} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$::env(STAGE) in {route final}} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {$::env(STAGE) eq "grt"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # TIMING
-puts "\n== timing at the slow corner ($::env(STAGE))"
+puts "\n== timing at the $::env(CORNER_NAME) corner, mode $::env(TIMING_MODE) ($::env(STAGE))"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+report_tns -min -digits 1
 report_checks -path_delay max -group_path_count 5 -fields {fanout slew cap} -digits 1
-report_checks -path_delay min -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+if {$::env(CORNER_NAME) ne "slow" || $::env(TIMING_MODE) ne "func"} {
+  exit
+}
 
 # AREA AND CELLS
 puts "\n== area and cells"

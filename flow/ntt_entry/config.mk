@@ -71,3 +71,6 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_grt.tcl
 # VIEWS
 # The typical view is written for the top's power and IR estimates only.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# POWER
+export IR_MACRO_WATTS = 0

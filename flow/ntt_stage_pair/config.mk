@@ -84,3 +84,7 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_grt.tcl
 # VIEWS
 # The typical view is written for the top's power and IR estimates only.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# POWER
+# Static IR analysis takes each RAM at 1.5 mW, as the IR limits do.
+export IR_MACRO_WATTS = 1.5e-3
