@@ -237,8 +237,8 @@ Sizes and margins
    * - loop gap
      - the last pass-1 beat is written RETURN_LATENCY = 4 cycles after it reaches stage pair 3's output
        register, at launch + 63 + 145, and the first pass-2 read leaves the bank port register
-       READ_LATENCY = 6 cycles before its launch; ceil((141 + 4 + 6 - 2) / 64) = 3 frames, which leaves
-       42 cycles between the last write and the first read
+       READ_LATENCY = 7 cycles before its launch; ceil((141 + 4 + 7 - 2) / 64) = 3 frames, which leaves
+       41 cycles between the last write and the first read
    * - scratchpad
      - 32 banks x 2,048 words = 65,536 words, one transform; 4 banks active a cycle
    * - twiddle stream

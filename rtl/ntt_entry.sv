@@ -5,6 +5,7 @@ module ntt_entry
   import ntt_secded_pkg::CHECK_W;
   import ntt_secded_pkg::is_corrected;
   import ntt_secded_pkg::is_uncorrectable;
+  import ntt_secded_pkg::syndrome_of;
 (
   input  logic                         clk,
   input  logic                         rst_n,            // from the top's reset pipeline
@@ -573,15 +574,29 @@ module ntt_entry
     switch_q <= switch_next;
   end
 
-  // DECODERS
-  logic [LANES*BANK_DATA_W-1:0] decoded;
-  logic [LANES*CHECK_W-1:0]     syndrome;
+  // SYNDROME REGISTER
+  // Syndrome and correction together missed the clock into the chain output register, so
+  // the syndrome is registered first. Only the coefficient bits of the word go on.
+  logic [LANE_DATA_W-1:0]   read_lanes_q;
+  logic [LANES*CHECK_W-1:0] syndrome_q;
+
+  always_ff @(posedge select_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lanes_q[lane*COEF_W +: COEF_W] <= switch_q[lane*BANK_WORD_W +: COEF_W];
+      syndrome_q[lane*CHECK_W +: CHECK_W] <= syndrome_of(switch_q[lane*BANK_WORD_W +: BANK_WORD_W]);
+    end
+  end
+
+  // CORRECTION
+  logic [LANE_DATA_W-1:0] decoded;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_decoder
-    ntt_secded_decoder u_decoder (
-      .word          (switch_q[lane*BANK_WORD_W +: BANK_WORD_W]),
-      .data          (decoded[lane*BANK_DATA_W +: BANK_DATA_W]),
-      .syndrome      (syndrome[lane*CHECK_W +: CHECK_W])
+    ntt_secded_decoder #(
+      .WIDTH (COEF_W)
+    ) u_decoder (
+      .data_in  (read_lanes_q[lane*COEF_W +: COEF_W]),
+      .syndrome (syndrome_q[lane*CHECK_W +: CHECK_W]),
+      .data     (decoded[lane*COEF_W +: COEF_W])
     );
   end
 
@@ -592,7 +607,7 @@ module ntt_entry
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       chain_lanes[lane*COEF_W +: COEF_W] = launch_local.from_scratchpad
-                                         ? decoded[lane*BANK_DATA_W +: COEF_W]
+                                         ? decoded[lane*COEF_W +: COEF_W]
                                          : launch_local.lanes[lane*COEF_W +: COEF_W];
     end
   end
@@ -672,20 +687,28 @@ module ntt_entry
   end
 
   // BLOCK STATUS
-  // SEC-DED flags gather over a pass-2 block. A beat's syndromes are registered first and
-  // classified in the next advance cycle, so a block's status leaves one advance cycle after
-  // its last beat, long before the block reaches the east edge.
-  logic                     flags_clk;
-  logic [LANES*CHECK_W-1:0] beat_syndrome_q;
-  logic                     beat_block_start_q;
-  logic                     beat_status_push_q;
-  logic                     beat_protocol_q;
-  logic [LANES-1:0]         beat_corrected;
-  logic [LANES-1:0]         beat_uncorrectable;
-  logic                     corrected_q;
-  logic                     uncorrectable_q;
-  logic                     corrected_total;
-  logic                     uncorrectable_total;
+  // SEC-DED flags gather over a pass-2 block. A beat's flags are registered beside its chain
+  // output register and summed up in the next advance cycle, so a block's status leaves one
+  // advance cycle after its last beat, long before the block reaches the east edge.
+  logic             flags_clk;
+  logic [LANES-1:0] lane_corrected;
+  logic [LANES-1:0] lane_uncorrectable;
+  logic             beat_corrected_q;
+  logic             beat_uncorrectable_q;
+  logic             beat_block_start_q;
+  logic             beat_status_push_q;
+  logic             beat_protocol_q;
+  logic             corrected_q;
+  logic             uncorrectable_q;
+  logic             corrected_total;
+  logic             uncorrectable_total;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_corrected[lane] = is_corrected(syndrome_q[lane*CHECK_W +: CHECK_W]);
+      lane_uncorrectable[lane] = is_uncorrectable(syndrome_q[lane*CHECK_W +: CHECK_W]);
+    end
+  end
 
   ntt_clock_gate u_flags_gate (
     .clk         (clk),
@@ -696,14 +719,16 @@ module ntt_entry
 
   always_ff @(posedge flags_clk) begin
     if (reset) begin
-      beat_syndrome_q <= '0;
+      beat_corrected_q <= 1'b0;
+      beat_uncorrectable_q <= 1'b0;
       beat_block_start_q <= 1'b0;
       beat_status_push_q <= 1'b0;
       beat_protocol_q <= 1'b0;
       corrected_q <= 1'b0;
       uncorrectable_q <= 1'b0;
     end else begin
-      beat_syndrome_q <= syndrome & {LANES*CHECK_W{launch_local.from_scratchpad}};
+      beat_corrected_q <= launch_local.from_scratchpad & (|lane_corrected);
+      beat_uncorrectable_q <= launch_local.from_scratchpad & (|lane_uncorrectable);
       beat_block_start_q <= launch_local.block_start;
       beat_status_push_q <= launch_local.status_push;
       beat_protocol_q <= launch_local.protocol_error;
@@ -712,15 +737,8 @@ module ntt_entry
     end
   end
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      beat_corrected[lane] = is_corrected(beat_syndrome_q[lane*CHECK_W +: CHECK_W]);
-      beat_uncorrectable[lane] = is_uncorrectable(beat_syndrome_q[lane*CHECK_W +: CHECK_W]);
-    end
-  end
-
-  assign corrected_total = (~beat_block_start_q & corrected_q) | (|beat_corrected);
-  assign uncorrectable_total = (~beat_block_start_q & uncorrectable_q) | (|beat_uncorrectable);
+  assign corrected_total = (~beat_block_start_q & corrected_q) | beat_corrected_q;
+  assign uncorrectable_total = (~beat_block_start_q & uncorrectable_q) | beat_uncorrectable_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin

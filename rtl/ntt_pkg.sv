@@ -67,7 +67,7 @@ package ntt_pkg;
   localparam int LOOP_GAP_FRAMES = 3;
   localparam int FLUSH_FRAMES = 4;
   localparam int RETURN_LATENCY = 4;
-  localparam int READ_LATENCY = 6;
+  localparam int READ_LATENCY = 7;
   localparam int DIR_FLIP_OFFSET = 131;
 
   function automatic int frames_for(int cycles);

@@ -1,22 +1,22 @@
-// Scratchpad word decoder: corrects a single error and gives the syndrome that classifies it.
+// Scratchpad word correction: flips the data bit that a registered syndrome names.
 module ntt_secded_decoder
   import ntt_secded_pkg::*;
-(
-  input  logic [WORD_W-1:0]  word,
-  output logic [DATA_W-1:0]  data,
-  output logic [CHECK_W-1:0] syndrome
+#(
+  parameter int WIDTH = DATA_W                       // low data bits that are corrected
+) (
+  input  logic [WIDTH-1:0]   data_in,
+  input  logic [CHECK_W-1:0] syndrome,
+  output logic [WIDTH-1:0]   data
 );
 
-  logic [DATA_W-1:0] flip;
-
-  assign syndrome = check_bits(word[DATA_W-1:0]) ^ word[WORD_W-1:DATA_W];
+  logic [WIDTH-1:0] flip;
 
   always_comb begin
-    for (int i = 0; i < DATA_W; i++) begin
+    for (int i = 0; i < WIDTH; i++) begin
       flip[i] = (syndrome == H_COLUMNS[i*CHECK_W +: CHECK_W]);
     end
   end
 
-  assign data = word[DATA_W-1:0] ^ flip;
+  assign data = data_in ^ flip;
 
 endmodule

@@ -78,4 +78,8 @@ package ntt_secded_pkg;
     return check;
   endfunction
 
+  function automatic logic [CHECK_W-1:0] syndrome_of(logic [WORD_W-1:0] word);
+    return check_bits(word[DATA_W-1:0]) ^ word[WORD_W-1:DATA_W];
+  endfunction
+
 endpackage
