@@ -1,20 +1,29 @@
-set mode flow
+set timing_mode flow
 if {[info exists ::env(TIMING_MODE)]} {
-  set mode $::env(TIMING_MODE)
+  set timing_mode $::env(TIMING_MODE)
+}
+
+# A session after the tree that reads these constraints again, without clock_tree_built,
+# finds clk propagated. That counts as a built tree, or the ports would go back on the
+# ideal virtual clock.
+if {![info exists ::clock_tree_built] && [llength [get_clocks -quiet clk]]} {
+  if {[get_property [get_clocks clk] is_propagated]} {
+    set ::clock_tree_built 1
+  }
 }
 
 # CLOCK
-set period [dict get {flow 714 func 714 shift 5000} $mode]
-create_clock -name clk -period $period [get_ports clk]
+set clock_period [dict get {flow 714 func 714 shift 5000} $timing_mode]
+create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-if {$mode eq "func"} {
+if {$timing_mode eq "func"} {
   # Scan is off in functional mode.
   set_case_analysis 0 [get_ports scan_en]
 }
-if {$mode eq "shift"} {
+if {$timing_mode eq "shift"} {
   # Every flop shifts and the RAM enables are off in shift mode.
   set_case_analysis 1 [get_ports scan_en]
 }
@@ -30,10 +39,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The scratchpad banks have only a typical view, so their delays and setup times take twice the derate.
-set banks [get_lib_cells */fakeram7_2048x39]
-set_timing_derate -early -cell_delay 0.90 $banks
-set_timing_derate -late -cell_delay 1.10 $banks
-set_timing_derate -late -cell_check 1.10 $banks
+set bank_cells [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -early -cell_delay 0.90 $bank_cells
+set_timing_derate -late -cell_delay 1.10 $bank_cells
+set_timing_derate -late -cell_check 1.10 $bank_cells
 
 # PORT BUDGETS
 # Before the tree is built the budgets go on a virtual clock of the same period, because
@@ -46,57 +55,57 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   if {[llength [get_clocks -quiet clk_ports]]} {
     delete_clock [get_clocks clk_ports]
   }
-  set outside [at_mean_arrival clk]
+  set budget_clock [at_mean_arrival clk]
 } else {
-  create_clock -name clk_ports -period $period
+  create_clock -name clk_ports -period $clock_period
   set_clock_uncertainty -setup 20 [get_clocks clk_ports]
   set_clock_uncertainty -hold 8 [get_clocks clk_ports]
-  set outside [list -clock clk_ports]
+  set budget_clock [list -clock clk_ports]
 }
 
-if {$mode eq "shift"} {
-  set_input_delay {*}$outside -max 1000 [all_inputs -no_clocks]
-  set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-  set_output_delay {*}$outside -max 1000 [all_outputs]
-  set_output_delay {*}$outside -min 0 [all_outputs]
+if {$timing_mode eq "shift"} {
+  set_input_delay {*}$budget_clock -max 1000 [all_inputs -no_clocks]
+  set_input_delay {*}$budget_clock -min 0 [all_inputs -no_clocks]
+  set_output_delay {*}$budget_clock -max 1000 [all_outputs]
+  set_output_delay {*}$budget_clock -min 0 [all_outputs]
 } else {
   # COEFFICIENTS IN
   set coefficients_in [get_ports {s_coef_tdata* s_coef_tvalid s_coef_tlast s_coef_tuser}]
-  set_input_delay {*}$outside -max 320 $coefficients_in
-  set_input_delay {*}$outside -min 0 $coefficients_in
-  set_output_delay {*}$outside -max 250 [get_ports s_coef_tready]
-  set_output_delay {*}$outside -min 0 [get_ports s_coef_tready]
+  set_input_delay {*}$budget_clock -max 320 $coefficients_in
+  set_input_delay {*}$budget_clock -min 0 $coefficients_in
+  set_output_delay {*}$budget_clock -max 250 [get_ports s_coef_tready]
+  set_output_delay {*}$budget_clock -min 0 [get_ports s_coef_tready]
 
   # TWIDDLES IN
   set twiddles_in [get_ports {s_twid_tdata* s_twid_tvalid s_twid_tlast}]
-  set_input_delay {*}$outside -max 390 $twiddles_in
-  set_input_delay {*}$outside -min 0 $twiddles_in
-  set_output_delay {*}$outside -max 250 [get_ports s_twid_tready]
-  set_output_delay {*}$outside -min 0 [get_ports s_twid_tready]
+  set_input_delay {*}$budget_clock -max 390 $twiddles_in
+  set_input_delay {*}$budget_clock -min 0 $twiddles_in
+  set_output_delay {*}$budget_clock -max 250 [get_ports s_twid_tready]
+  set_output_delay {*}$budget_clock -min 0 [get_ports s_twid_tready]
 
   # COEFFICIENTS OUT
   set coefficients_out [get_ports {m_coef_tdata* m_coef_tvalid m_coef_tlast m_coef_tuser*}]
-  set_output_delay {*}$outside -max 250 $coefficients_out
-  set_output_delay {*}$outside -min 0 $coefficients_out
-  set_input_delay {*}$outside -max 320 [get_ports m_coef_tready]
-  set_input_delay {*}$outside -min 0 [get_ports m_coef_tready]
+  set_output_delay {*}$budget_clock -max 250 $coefficients_out
+  set_output_delay {*}$budget_clock -min 0 $coefficients_out
+  set_input_delay {*}$budget_clock -max 320 [get_ports m_coef_tready]
+  set_input_delay {*}$budget_clock -min 0 [get_ports m_coef_tready]
 
   # RESET
-  set_input_delay {*}$outside -max 320 [get_ports rst_n]
-  set_input_delay {*}$outside -min 0 [get_ports rst_n]
+  set_input_delay {*}$budget_clock -max 320 [get_ports rst_n]
+  set_input_delay {*}$budget_clock -min 0 [get_ports rst_n]
 
   # SCAN
-  set_input_delay {*}$outside -max 320 [get_ports scan_in*]
-  set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-  set_output_delay {*}$outside -max 250 [get_ports scan_out*]
-  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+  set_input_delay {*}$budget_clock -max 320 [get_ports scan_in*]
+  set_input_delay {*}$budget_clock -min 0 [get_ports scan_in*]
+  set_output_delay {*}$budget_clock -max 250 [get_ports scan_out*]
+  set_output_delay {*}$budget_clock -min 0 [get_ports scan_out*]
 
   # Only shift mode times scan_en, with most of 5 ns. The flow, which stands for both
   # modes, lets it arrive at the edge, so that repair does not build its tree for 714 ps.
-  if {$mode eq "flow"} {
-    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  if {$timing_mode eq "flow"} {
+    set_input_delay {*}$budget_clock -max 0 [get_ports scan_en]
   } else {
-    set_input_delay {*}$outside -max 320 [get_ports scan_en]
+    set_input_delay {*}$budget_clock -max 320 [get_ports scan_en]
   }
-  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+  set_input_delay {*}$budget_clock -min 0 [get_ports scan_en]
 }

@@ -1,20 +1,29 @@
-set mode flow
+set timing_mode flow
 if {[info exists ::env(TIMING_MODE)]} {
-  set mode $::env(TIMING_MODE)
+  set timing_mode $::env(TIMING_MODE)
+}
+
+# A session after the tree that reads these constraints again, without clock_tree_built,
+# finds clk propagated. That counts as a built tree, or the ports would go back on the
+# ideal virtual clock.
+if {![info exists ::clock_tree_built] && [llength [get_clocks -quiet clk]]} {
+  if {[get_property [get_clocks clk] is_propagated]} {
+    set ::clock_tree_built 1
+  }
 }
 
 # CLOCK
-set period [dict get {flow 714 func 714 shift 5000} $mode]
-create_clock -name clk -period $period [get_ports clk]
+set clock_period [dict get {flow 714 func 714 shift 5000} $timing_mode]
+create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-if {$mode eq "func"} {
+if {$timing_mode eq "func"} {
   # Scan is off in functional mode.
   set_case_analysis 0 [get_ports scan_en]
 }
-if {$mode eq "shift"} {
+if {$timing_mode eq "shift"} {
   # Every flop shifts and the RAM enables are off in shift mode.
   set_case_analysis 1 [get_ports scan_en]
 }
@@ -40,66 +49,66 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   if {[llength [get_clocks -quiet clk_ports]]} {
     delete_clock [get_clocks clk_ports]
   }
-  set outside [at_mean_arrival clk]
+  set budget_clock [at_mean_arrival clk]
 } else {
-  create_clock -name clk_ports -period $period
+  create_clock -name clk_ports -period $clock_period
   set_clock_uncertainty -setup 20 [get_clocks clk_ports]
   set_clock_uncertainty -hold 8 [get_clocks clk_ports]
-  set outside [list -clock clk_ports]
+  set budget_clock [list -clock clk_ports]
 }
 
-if {$mode eq "shift"} {
-  set_input_delay {*}$outside -max [expr {0.40 * $period}] [all_inputs -no_clocks]
-  set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-  set_output_delay {*}$outside -max [expr {0.40 * $period}] [all_outputs]
-  set_output_delay {*}$outside -min 0 [all_outputs]
+if {$timing_mode eq "shift"} {
+  set_input_delay {*}$budget_clock -max [expr {0.40 * $clock_period}] [all_inputs -no_clocks]
+  set_input_delay {*}$budget_clock -min 0 [all_inputs -no_clocks]
+  set_output_delay {*}$budget_clock -max [expr {0.40 * $clock_period}] [all_outputs]
+  set_output_delay {*}$budget_clock -min 0 [all_outputs]
 } else {
   # WEST STATION
   # The twiddle valid feeds the buffer's clock gates and count, so the west inputs keep
   # over half of the period inside the entry.
-  set west_in [get_ports {coef_in_valid coef_in_lanes* coef_in_user coef_in_last twid_in_valid twid_in_data* twid_in_last}]
-  set_input_delay {*}$outside -max [expr {0.45 * $period}] $west_in
-  set_input_delay {*}$outside -min 0 $west_in
-  set_output_delay {*}$outside -max [expr {0.75 * $period}] [get_ports {coef_in_ready twid_in_ready}]
-  set_output_delay {*}$outside -min 0 [get_ports {coef_in_ready twid_in_ready}]
+  set west_inputs [get_ports {coef_in_valid coef_in_lanes* coef_in_user coef_in_last twid_in_valid twid_in_data* twid_in_last}]
+  set_input_delay {*}$budget_clock -max [expr {0.45 * $clock_period}] $west_inputs
+  set_input_delay {*}$budget_clock -min 0 $west_inputs
+  set_output_delay {*}$budget_clock -max [expr {0.75 * $clock_period}] [get_ports {coef_in_ready twid_in_ready}]
+  set_output_delay {*}$budget_clock -min 0 [get_ports {coef_in_ready twid_in_ready}]
 
   # CHAIN AND TWIDDLE LAUNCH
-  set_output_delay {*}$outside -max [expr {0.75 * $period}] [get_ports {chain_out* twid_out*}]
-  set_output_delay {*}$outside -min 0 [get_ports {chain_out* twid_out*}]
+  set_output_delay {*}$budget_clock -max [expr {0.75 * $clock_period}] [get_ports {chain_out* twid_out*}]
+  set_output_delay {*}$budget_clock -min 0 [get_ports {chain_out* twid_out*}]
 
   # RETURN BUS
-  set_input_delay {*}$outside -max [expr {0.78 * $period}] [get_ports ret_in*]
-  set_input_delay {*}$outside -min 0 [get_ports ret_in*]
+  set_input_delay {*}$budget_clock -max [expr {0.78 * $clock_period}] [get_ports ret_in*]
+  set_input_delay {*}$budget_clock -min 0 [get_ports ret_in*]
 
   # BANK PORTS
-  set bank_out [get_ports {bank_enable* bank_write bank_write[*] bank_address* bank_write_data*}]
-  set_output_delay {*}$outside -max [expr {0.75 * $period}] $bank_out
-  set_output_delay {*}$outside -min 0 $bank_out
-  set_input_delay {*}$outside -max [expr {0.78 * $period}] [get_ports bank_read_data*]
-  set_input_delay {*}$outside -min 0 [get_ports bank_read_data*]
+  set bank_outputs [get_ports {bank_enable* bank_write bank_write[*] bank_address* bank_write_data*}]
+  set_output_delay {*}$budget_clock -max [expr {0.75 * $clock_period}] $bank_outputs
+  set_output_delay {*}$budget_clock -min 0 $bank_outputs
+  set_input_delay {*}$budget_clock -max [expr {0.78 * $clock_period}] [get_ports bank_read_data*]
+  set_input_delay {*}$budget_clock -min 0 [get_ports bank_read_data*]
 
   # HOLD, OUTPUT ROOM AND STATUS
-  set_output_delay {*}$outside -max [expr {0.75 * $period}] [get_ports {advance_out status*}]
-  set_output_delay {*}$outside -min 0 [get_ports {advance_out status*}]
-  set_input_delay {*}$outside -max [expr {0.78 * $period}] [get_ports out_room]
-  set_input_delay {*}$outside -min 0 [get_ports out_room]
+  set_output_delay {*}$budget_clock -max [expr {0.75 * $clock_period}] [get_ports {advance_out status*}]
+  set_output_delay {*}$budget_clock -min 0 [get_ports {advance_out status*}]
+  set_input_delay {*}$budget_clock -max [expr {0.78 * $clock_period}] [get_ports out_room]
+  set_input_delay {*}$budget_clock -min 0 [get_ports out_room]
 
   # RESET
-  set_input_delay {*}$outside -max [expr {0.78 * $period}] [get_ports rst_n]
-  set_input_delay {*}$outside -min 0 [get_ports rst_n]
+  set_input_delay {*}$budget_clock -max [expr {0.78 * $clock_period}] [get_ports rst_n]
+  set_input_delay {*}$budget_clock -min 0 [get_ports rst_n]
 
   # SCAN
-  set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports scan_in*]
-  set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-  set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports scan_out*]
-  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+  set_input_delay {*}$budget_clock -max [expr {0.50 * $clock_period}] [get_ports scan_in*]
+  set_input_delay {*}$budget_clock -min 0 [get_ports scan_in*]
+  set_output_delay {*}$budget_clock -max [expr {0.50 * $clock_period}] [get_ports scan_out*]
+  set_output_delay {*}$budget_clock -min 0 [get_ports scan_out*]
 
   # Only shift mode times scan_en, with most of 5 ns. The flow, which stands for both
   # modes, lets it arrive at the edge, so that repair does not build its tree for 714 ps.
-  if {$mode eq "flow"} {
-    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  if {$timing_mode eq "flow"} {
+    set_input_delay {*}$budget_clock -max 0 [get_ports scan_en]
   } else {
-    set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports scan_en]
+    set_input_delay {*}$budget_clock -max [expr {0.50 * $clock_period}] [get_ports scan_en]
   }
-  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+  set_input_delay {*}$budget_clock -min 0 [get_ports scan_en]
 }
