@@ -192,9 +192,6 @@ module ntt_stage_pair
   logic [BUTTERFLIES*TWID_PAIR_W-1:0] first_twiddle;
   logic [BUTTERFLIES*TWID_PAIR_W-1:0] second_twiddle;
   logic [LANES_W-1:0]                 first_lanes;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [COEF_W-1:0]                  first_q [BUTTERFLIES];   // the second stage takes q from butterfly 0
-  /* verilator lint_on UNUSEDSIGNAL */
 
   assign first_stage = {position_q, 1'b0};
   assign first_mode = record_q[FIELD_MODE +: STAGES];
@@ -211,17 +208,19 @@ module ntt_stage_pair
       .inverse (record_q[FIELD_INVERSE]),
       .twiddle (first_twiddle[butterfly * TWID_PAIR_W +: TWID_PAIR_W]),
       .x       (first_lanes[2 * butterfly * COEF_W +: COEF_W]),
-      .y       (first_lanes[(2 * butterfly + 1) * COEF_W +: COEF_W]),
-      .q_out   (first_q[butterfly])
+      .y       (first_lanes[(2 * butterfly + 1) * COEF_W +: COEF_W])
     );
   end
 
   // SECOND STAGE
+  // The mode, direction and modulus of the beat that leaves the first stage next are
+  // looked up from the block records and registered.
   logic [2:0]          second_stage;
   logic [RECORD_W-1:0] second_record;
   logic [STAGES-1:0]   second_mode;
   logic                second_active;
   logic                second_inverse;
+  logic [COEF_W-1:0]   second_q;
   logic [LANES_W-1:0]  second_in;
   logic [LANES_W-1:0]  second_lanes;
   logic [BEAT_W-1:0]   second_beat;
@@ -238,6 +237,7 @@ module ntt_stage_pair
       second_active <= second_mode[second_stage];
       second_inverse <= second_record[FIELD_INVERSE];
     end
+    second_q <= second_record[COEF_W-1:0];
   end
 
   assign second_beat = beat - BEAT_W'(BFLY_LATENCY);
@@ -256,15 +256,12 @@ module ntt_stage_pair
       .scan_en (scan_en),
       .a       (second_in[2 * butterfly * COEF_W +: COEF_W]),
       .b       (second_in[(2 * butterfly + 1) * COEF_W +: COEF_W]),
-      .q       (first_q[0]),
+      .q       (second_q),
       .active  (second_active),
       .inverse (second_inverse),
       .twiddle (second_twiddle[butterfly * TWID_PAIR_W +: TWID_PAIR_W]),
       .x       (second_lanes[2 * butterfly * COEF_W +: COEF_W]),
-      .y       (second_lanes[(2 * butterfly + 1) * COEF_W +: COEF_W]),
-      /* verilator lint_off PINCONNECTEMPTY */
-      .q_out   ()
-      /* verilator lint_on PINCONNECTEMPTY */
+      .y       (second_lanes[(2 * butterfly + 1) * COEF_W +: COEF_W])
     );
   end
 

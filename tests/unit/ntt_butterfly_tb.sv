@@ -14,7 +14,6 @@ module ntt_butterfly_tb;
   logic [TWID_PAIR_W-1:0] twiddle;
   logic [COEF_W-1:0]      x;
   logic [COEF_W-1:0]      y;
-  logic [COEF_W-1:0]      q_out;
 
   ntt_butterfly dut (
     .clk     (clk),
@@ -27,8 +26,7 @@ module ntt_butterfly_tb;
     .inverse (inverse),
     .twiddle (twiddle),
     .x       (x),
-    .y       (y),
-    .q_out   (q_out)
+    .y       (y)
   );
 
   always #5 clk = ~clk;
@@ -37,14 +35,12 @@ module ntt_butterfly_tb;
   typedef struct {
     longint unsigned x;
     longint unsigned y;
-    longint unsigned q;
   } result_t;
 
   function automatic result_t reference(longint unsigned a_value, longint unsigned b_value, longint unsigned w_value,
                                         longint unsigned q_value, bit active_value, bit inverse_value);
     result_t result;
     longint unsigned t;
-    result.q = q_value;
     if (!active_value) begin
       result.x = a_value;
       result.y = b_value;
@@ -134,10 +130,10 @@ module ntt_butterfly_tb;
       if (enable && issued >= BFLY_LATENCY) begin
         want = expected.pop_front();
         checked++;
-        if (x !== COEF_W'(want.x) || y !== COEF_W'(want.y) || q_out !== COEF_W'(want.q)) begin
+        if (x !== COEF_W'(want.x) || y !== COEF_W'(want.y)) begin
           errors++;
           if (errors < 10) begin
-            $display("MISMATCH beat %0d: got x=%0d y=%0d q=%0d, want x=%0d y=%0d q=%0d", checked, x, y, q_out, want.x, want.y, want.q);
+            $display("MISMATCH beat %0d: got x=%0d y=%0d, want x=%0d y=%0d", checked, x, y, want.x, want.y);
           end
         end
       end
