@@ -113,7 +113,7 @@ case $stage in
     output=$results/2_floorplan.odb ;;
   place)
     previous=floorplan
-    files=("$common/scan_stitch.tcl" "$common/place_repair.tcl")
+    files=("$common/global_place_done.tcl" "$common/port_registers.tcl" "$common/scan_stitch.tcl" "$common/place_repair.tcl")
     sections=(PLACEMENT)
     output=$results/3_place.odb ;;
   cts)
