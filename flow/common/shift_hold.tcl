@@ -4,14 +4,20 @@
 # and then the functional constraints are read again for the later steps.
 # Scan enable is left free in this pass: held at 1, it stops the clock at
 # every clock gate's test enable in the timer, which would leave the gated
-# flops untimed. The constraints set variables of their own (mode, period)
-# in this scope, so the mode to restore is kept under another name.
-set timing_mode $::env(TIMING_MODE)
-set ::env(TIMING_MODE) shift
-set ::clock_tree_built 1
-source $::env(LEVEL_SDC)
+# flops untimed.
+
+# The constraints set variables of their own, so they are read in a scope
+# apart from this script's.
+proc read_mode_constraints {mode} {
+  set ::env(TIMING_MODE) $mode
+  set ::clock_tree_built 1
+  source $::env(LEVEL_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+set functional_mode $::env(TIMING_MODE)
+read_mode_constraints shift
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
-set_propagated_clock [all_clocks]
 if {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
@@ -22,6 +28,4 @@ report_worst_slack -min
 repair_timing_helper -hold
 report_worst_slack -min
 
-set ::env(TIMING_MODE) $timing_mode
-source $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
+read_mode_constraints $functional_mode
