@@ -340,7 +340,6 @@ module ntt_entry
     addressed.status_push = sequence_q.status_push;
     addressed.protocol_error = sequence_q.protocol_error;
     addressed.read_enable = sequence_q.read_enable;
-    addressed.write_enable = sequence_q.write_enable;
     for (int lane = 0; lane < LANES; lane++) begin
       logic [ELEMENT_W-1:0] read_index;
       logic [ELEMENT_W-1:0] write_index;
@@ -384,7 +383,8 @@ module ntt_entry
   end
 
   // BANK CONFLICT CHECK
-  // The bank map must give the four accesses of a beat four different banks.
+  // The bank map must give the four accesses of a beat four different banks. Writes are
+  // checked at the return station, where their enable arrives with the beat.
   always_ff @(posedge clk) begin
     if (!reset && checks_armed && advance_middle) begin
       for (int a = 0; a < LANES; a++) begin
@@ -392,9 +392,6 @@ module ntt_entry
           assert (!folded.read_enable
                   || folded.read_bank[a*BANK_W +: BANK_W] != folded.read_bank[b*BANK_W +: BANK_W])
             else $error("pass 2 reads of lanes %0d and %0d share a bank", a, b);
-          assert (!folded.write_enable
-                  || folded.write_bank[a*BANK_W +: BANK_W] != folded.write_bank[b*BANK_W +: BANK_W])
-            else $error("pass 1 writes of lanes %0d and %0d share a bank", a, b);
         end
       end
     end
@@ -410,7 +407,6 @@ module ntt_entry
   logic                         return_clk;
   logic                         return_write_q;
   logic [LANE_DATA_W-1:0]       return_lanes_q;
-  logic                         write_expected_q;
   logic [LANES*BANKS-1:0]       write_select_q;
   logic [LANES*BANK_ADDR_W-1:0] write_row_q;
 
@@ -428,14 +424,6 @@ module ntt_entry
   end
 
   always_ff @(posedge return_clk) begin
-    if (reset) begin
-      write_expected_q <= 1'b0;
-    end else begin
-      write_expected_q <= launch_local.write_enable;
-    end
-  end
-
-  always_ff @(posedge return_clk) begin
     return_lanes_q <= ret_in[LANE_DATA_W-1:0];
     write_row_q <= launch_local.write_row;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -446,9 +434,13 @@ module ntt_entry
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && checks_armed && advance_local) begin
-      assert (return_write_q == write_expected_q)
-        else $error("a returning beat does not match the pass 1 schedule");
+    if (!reset && checks_armed && advance_local && return_write_q) begin
+      for (int a = 0; a < LANES; a++) begin
+        for (int b = a + 1; b < LANES; b++) begin
+          assert ((write_select_q[a*BANKS +: BANKS] & write_select_q[b*BANKS +: BANKS]) == '0)
+            else $error("pass 1 writes of lanes %0d and %0d share a bank", a, b);
+        end
+      end
     end
   end
 
@@ -464,7 +456,8 @@ module ntt_entry
 
   // BANK PORTS
   // Writes come from the return station, reads from the launch record. The loop gap keeps
-  // the two apart, so no bank sees both in one cycle.
+  // the two apart, so no bank sees both in one cycle. Data bits 31:28 of a word are always
+  // zero and leave the port without a register.
   logic [BANKS*BANK_WORD_W-1:0] read_data_q;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_port
@@ -476,7 +469,8 @@ module ntt_entry
     logic                   enable_q;
     logic                   write_q;
     logic [BANK_ADDR_W-1:0] address_q;
-    logic [BANK_WORD_W-1:0] data_q;
+    logic [COEF_W-1:0]      data_q;
+    logic [CHECK_W-1:0]     check_q;
     logic [BANK_WORD_W-1:0] read_q;
 
     always_comb begin
@@ -512,14 +506,15 @@ module ntt_entry
 
     always_ff @(posedge port_clk) begin
       address_q <= address_next;
-      data_q <= data_next;
+      data_q <= data_next[COEF_W-1:0];
+      check_q <= data_next[BANK_WORD_W-1:BANK_DATA_W];
       read_q <= bank_read_data[bank*BANK_WORD_W +: BANK_WORD_W];
     end
 
     assign bank_enable[bank] = enable_q;
     assign bank_write[bank] = write_q;
     assign bank_address[bank*BANK_ADDR_W +: BANK_ADDR_W] = address_q;
-    assign bank_write_data[bank*BANK_WORD_W +: BANK_WORD_W] = data_q;
+    assign bank_write_data[bank*BANK_WORD_W +: BANK_WORD_W] = {check_q, BANK_DATA_W'(data_q)};
     assign read_data_q[bank*BANK_WORD_W +: BANK_WORD_W] = read_q;
 
     always_ff @(posedge clk) begin

@@ -11,7 +11,8 @@ package ntt_entry_pkg;
 
   // SEQUENCER OUTPUT
   // One record per advance cycle, in launch order. The read request is for the launch
-  // READ_LATENCY cycles later, the write request for the launch CHAIN_EXIT_LATENCY + 1 earlier.
+  // READ_LATENCY cycles later, the write address for the launch CHAIN_EXIT_LATENCY + 1 earlier.
+  // The write enable itself comes back with the beat on the return bus.
   typedef struct packed {
     logic [LANE_DATA_W-1:0] lanes;
     logic [COEF_W-1:0]      modulus;
@@ -32,7 +33,6 @@ package ntt_entry_pkg;
     logic [PHASE_W-1:0]     read_beat;
     logic [SHIFT_W-1:0]     read_shift;
     logic                   read_inverse;
-    logic                   write_enable;
     logic [BLOCK_W-1:0]     write_block;
     logic [PHASE_W-1:0]     write_beat;
     logic [SHIFT_W-1:0]     write_shift;
@@ -58,7 +58,6 @@ package ntt_entry_pkg;
     logic                           read_enable;
     logic [LANES*BANK_W-1:0]        read_bank;
     logic [LANES*BANK_ADDR_W-1:0]   read_row;
-    logic                           write_enable;
     logic [LANES*BANK_W-1:0]        write_bank;
     logic [LANES*BANK_ADDR_W-1:0]   write_row;
   } launch_t;

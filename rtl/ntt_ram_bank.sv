@@ -13,20 +13,21 @@ module ntt_ram_bank
   output logic [BANK_WORD_W-1:0] read_data
 );
 
-  logic                   reset_n_local;
-  logic                   advance_local;
-  logic                   port_clk;
-  logic                   capture_clk;
-  logic                   enable_q;
-  logic                   write_q;
-  logic [BANK_ADDR_W-1:0] address_q;
-  logic [BANK_WORD_W-1:0] write_data_q;
-  logic                   macro_enable;
-  logic [BANK_WORD_W-1:0] macro_data;
-  logic                   read_done;
-  logic                   hold_clk;
-  logic [BANK_WORD_W-1:0] read_hold;
-  logic [BANK_WORD_W-1:0] read_word;
+  logic                    reset_n_local;
+  logic                    advance_local;
+  logic                    port_clk;
+  logic                    enable_q;
+  logic                    write_q;
+  logic [BANK_ADDR_W-1:0]  address_q;
+  logic [COEF_W-1:0]       write_data_q;         // bits 31:28 of a word are always zero
+  logic [BANK_CHECK_W-1:0] write_check_q;
+  logic                    macro_enable;
+  logic [BANK_WORD_W-1:0]  macro_data;
+  logic                    read_issued;
+  logic                    capture_clk;
+  logic [BANK_WORD_W-1:0]  captured;
+  logic [BANK_WORD_W-1:0]  read_word;
+  logic                    pipeline_clk;
 
   // LOCAL RESET AND ADVANCE
   always_ff @(posedge clk) begin
@@ -61,7 +62,8 @@ module ntt_ram_bank
 
   always_ff @(posedge port_clk) begin
     address_q <= address;
-    write_data_q <= write_data;
+    write_data_q <= write_data[COEF_W-1:0];
+    write_check_q <= write_data[BANK_WORD_W-1:BANK_DATA_W];
   end
 
   // MACRO
@@ -73,40 +75,40 @@ module ntt_ram_bank
     .ce_in   (macro_enable),
     .we_in   (write_q),
     .addr_in (address_q),
-    .wd_in   (write_data_q),
+    .wd_in   ({write_check_q, BANK_DATA_W'(write_data_q)}),
     .rd_out  (macro_data)
   );
 
-  // READ HOLD
-  // The macro's read data is valid only in the cycle after an enabled read. A read issued just
-  // before a hold is kept here, outside the hold, so the capture stage below still finds it when
-  // the engine advances again.
-  always_ff @(posedge clk) begin
-    read_done <= macro_enable & ~write_q;
-  end
-
-  ntt_clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (read_done),
-    .test_enable (scan_en),
-    .gclk        (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    read_hold <= macro_data;
-  end
-
-  assign read_word = read_done ? macro_data : read_hold;
-
   // READ CAPTURE
+  // The macro's read data are valid only in the cycle after an enabled read. A read issued
+  // just before a hold is kept in the capture register, which the hold does not stop, and the
+  // read register below takes it when the engine advances again.
+  always_ff @(posedge clk) begin
+    read_issued <= macro_enable & ~write_q;
+  end
+
   ntt_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (advance_local | ~reset_n_local),
+    .enable      (read_issued),
     .test_enable (scan_en),
     .gclk        (capture_clk)
   );
 
   always_ff @(posedge capture_clk) begin
+    captured <= macro_data;
+  end
+
+  assign read_word = read_issued ? macro_data : captured;
+
+  // READ REGISTER
+  ntt_clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (advance_local | ~reset_n_local),
+    .test_enable (scan_en),
+    .gclk        (pipeline_clk)
+  );
+
+  always_ff @(posedge pipeline_clk) begin
     read_data <= read_word;
   end
 

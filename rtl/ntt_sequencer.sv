@@ -33,7 +33,6 @@ module ntt_sequencer
   localparam int HISTORY = LAG_FRAMES + 1;
 
   typedef struct packed {
-    logic               writes;
     logic [BLOCK_W-1:0] block;
     logic [SHIFT_W-1:0] shift;
     logic               inverse;
@@ -49,7 +48,6 @@ module ntt_sequencer
   logic                   protocol_error;
   logic                   pending_error;
   logic                   chain_empty;
-  logic                   previous_inverse;
   logic                   stream_inverse;
   logic                   flip_pending;
   logic [SINCE_W-1:0]     since_launch;
@@ -129,7 +127,6 @@ module ntt_sequencer
       protocol_error <= 1'b0;
       pending_error <= 1'b0;
       chain_empty <= 1'b1;
-      previous_inverse <= 1'b0;
       last_block_index <= '0;
     end else if (take) begin
       if (head_flush) begin
@@ -145,11 +142,10 @@ module ntt_sequencer
         pending_error <= 1'b0;
         block <= '0;
         chain_empty <= 1'b0;
-        previous_inverse <= head_inverse;
         if (chain_empty || (segment == SEGMENT_FLUSH)) begin
           segment <= SEGMENT_GAP;
           frames_left <= FRAMES_W'(LEAD_IN_FRAMES);
-        end else if (head_inverse != previous_inverse) begin
+        end else if (head_inverse != inverse) begin
           segment <= SEGMENT_GAP;
           frames_left <= FRAMES_W'(DIR_GAP_FRAMES);
         end else begin
@@ -239,7 +235,6 @@ module ntt_sequencer
   frame_record_t recent_frames [0:HISTORY];
   frame_record_t returning;
 
-  assign current_frame.writes = (segment == SEGMENT_PASS1) && (shift != '0);
   assign current_frame.block = block;
   assign current_frame.shift = shift;
   assign current_frame.inverse = inverse;
@@ -321,7 +316,6 @@ module ntt_sequencer
   assign launch.read_beat = phase + PHASE_W'(READ_LATENCY);
   assign launch.read_shift = shift;
   assign launch.read_inverse = inverse;
-  assign launch.write_enable = returning.writes;
   assign launch.write_block = returning.block;
   assign launch.write_beat = phase - PHASE_W'(LAG_PHASE);
   assign launch.write_shift = returning.shift;
