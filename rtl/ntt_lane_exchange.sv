@@ -39,13 +39,19 @@ module ntt_lane_exchange
   );
 
   // DELAYS BY POSITION
+  // Decoded from a copy of the strap registered beside the switches.
+  logic [1:0] strap;
   logic [1:0] short_tap;          // lane bit 0 delay 1, 2 or 4, minus one
   logic [5:0] long_lag;           // lane bit 1 delay 32, 16 or 8, minus two
   logic [2:0] short_delay;
   logic       run;
 
+  always_ff @(posedge clk) begin
+    strap <= position;
+  end
+
   always_comb begin
-    case (position)
+    case (strap)
       2'd0: begin
         short_tap = 2'd0;
         short_delay = 3'd1;
@@ -64,7 +70,7 @@ module ntt_lane_exchange
     endcase
   end
 
-  assign run = position != 2'd3;
+  assign run = strap != 2'd3;
 
   // LANE BIT 0: SHORT COMMUTATOR IN FLOPS
   logic [HALF_W-1:0] lower_in;    // lanes 0 and 2
@@ -81,7 +87,7 @@ module ntt_lane_exchange
   logic              short_swap;
 
   assign short_upper = upper_delay[short_tap];
-  assign short_swap = beat[{1'b0, position}];
+  assign short_swap = beat[{1'b0, strap}];
   assign short_lower_next = short_swap ? short_upper : lower_in;
   assign short_upper_next = short_swap ? lower_in : short_upper;
 
@@ -131,7 +137,7 @@ module ntt_lane_exchange
   );
 
   assign long_upper = long_upper_word[HALF_W-1:0];
-  assign long_swap = short_beat[3'd5 - {1'b0, position}];
+  assign long_swap = short_beat[3'd5 - {1'b0, strap}];
   assign long_lower_next = long_swap ? long_upper : long_lower_in;
   assign long_upper_next = long_swap ? long_lower_in : long_upper;
 

@@ -63,17 +63,15 @@ module ntt_stage_pair
     end
   end
 
-  // RESET, HOLD AND STRAP REGISTERS
+  // RESET AND HOLD REGISTERS
   logic                      reset_n_q;
   logic                      reset;
   logic [ADVANCE_COPIES-1:0] advance_q;         // equal copies, one per clock gate group
   logic [ADVANCE_COPIES-1:0] gate_enable;
-  logic [1:0]                position_q;
 
   always_ff @(posedge clk) begin
     reset_n_q <= rst_n;
     advance_q <= {ADVANCE_COPIES{advance}};
-    position_q <= position;
   end
 
   assign reset = ~reset_n_q;
@@ -187,16 +185,27 @@ module ntt_stage_pair
   endfunction
 
   // FIRST STAGE
-  logic [2:0]                         first_stage;
-  logic [STAGES-1:0]                  first_mode;
+  // Each butterfly keeps its own registered one-hot copy of the strap's stage select, so
+  // that the mode bit reaches its first stage without a tree from one strap register.
+  logic [3:0]                         first_mode;
   logic [BUTTERFLIES*TWID_PAIR_W-1:0] first_twiddle;
   logic [BUTTERFLIES*TWID_PAIR_W-1:0] second_twiddle;
   logic [LANES_W-1:0]                 first_lanes;
 
-  assign first_stage = {position_q, 1'b0};
-  assign first_mode = record_q[FIELD_MODE +: STAGES];
+  for (genvar stage = 0; stage < 4; stage++) begin : g_first_mode
+    assign first_mode[stage] = record_q[FIELD_MODE + 2 * stage];
+  end
 
   for (genvar butterfly = 0; butterfly < BUTTERFLIES; butterfly++) begin : g_first
+    logic [3:0] select;
+    logic       active;
+
+    always_ff @(posedge clk) begin
+      select <= 4'b0001 << position;
+    end
+
+    assign active = |(select & first_mode);
+
     ntt_butterfly u_butterfly (
       .clk     (clk),
       .enable  (gate_enable[1]),
@@ -204,7 +213,7 @@ module ntt_stage_pair
       .a       (lanes_q[2 * butterfly * COEF_W +: COEF_W]),
       .b       (lanes_q[(2 * butterfly + 1) * COEF_W +: COEF_W]),
       .q       (record_q[COEF_W-1:0]),
-      .active  (first_mode[first_stage]),
+      .active  (active),
       .inverse (record_q[FIELD_INVERSE]),
       .twiddle (first_twiddle[butterfly * TWID_PAIR_W +: TWID_PAIR_W]),
       .x       (first_lanes[2 * butterfly * COEF_W +: COEF_W]),
@@ -215,7 +224,7 @@ module ntt_stage_pair
   // SECOND STAGE
   // The mode, direction and modulus of the beat that leaves the first stage next are
   // looked up from the block records and registered.
-  logic [2:0]          second_stage;
+  logic [1:0]          second_strap;
   logic [RECORD_W-1:0] second_record;
   logic [STAGES-1:0]   second_mode;
   logic                second_active;
@@ -225,7 +234,10 @@ module ntt_stage_pair
   logic [LANES_W-1:0]  second_lanes;
   logic [BEAT_W-1:0]   second_beat;
 
-  assign second_stage = {position_q, 1'b1};
+  always_ff @(posedge clk) begin
+    second_strap <= position;
+  end
+
   assign second_record = record_before(beat, record_current, record_previous, BEAT_W'(BFLY_LATENCY - 1));
   assign second_mode = second_record[FIELD_MODE +: STAGES];
 
@@ -234,7 +246,7 @@ module ntt_stage_pair
       second_active <= 1'b0;
       second_inverse <= 1'b0;
     end else begin
-      second_active <= second_mode[second_stage];
+      second_active <= second_mode[{second_strap, 1'b1}];
       second_inverse <= second_record[FIELD_INVERSE];
     end
     second_q <= second_record[COEF_W-1:0];
@@ -272,7 +284,7 @@ module ntt_stage_pair
     .reset          (reset),
     .advance        (advance_q[3]),
     .scan_en        (scan_en),
-    .position       (position_q),
+    .position       (position),
     .twiddle_bus    (twiddle_q),
     .first_beat     (beat),
     .first_inverse  (record_q[FIELD_INVERSE]),
@@ -292,7 +304,7 @@ module ntt_stage_pair
       .reset     (reset),
       .advance   (advance_q[3]),
       .scan_en   (scan_en),
-      .position  (position_q),
+      .position  (position),
       .beat      (beat - BEAT_W'(2 * BFLY_LATENCY)),
       .lanes_in  (second_lanes),
       .lanes_out (exchange_lanes)
@@ -302,12 +314,17 @@ module ntt_stage_pair
   end
 
   // OUTPUT REGISTER
+  logic [1:0]          output_strap;
   logic [BEAT_W-1:0]   output_lead;        // pair latency minus one
   logic [LANES_W-1:0]  output_lanes;
   logic [RECORD_W-1:0] output_record;
 
+  always_ff @(posedge clk) begin
+    output_strap <= position;
+  end
+
   always_comb begin
-    case (position_q)
+    case (output_strap)
       2'd0: output_lead = BEAT_W'(structural_latency(0) - 1);
       2'd1: output_lead = BEAT_W'(structural_latency(1) - 1);
       2'd2: output_lead = BEAT_W'(structural_latency(2) - 1);
@@ -316,7 +333,7 @@ module ntt_stage_pair
   end
 
   always_ff @(posedge output_clk) begin
-    output_lanes <= position_q == 2'd3 ? second_lanes : exchange_lanes;
+    output_lanes <= output_strap == 2'd3 ? second_lanes : exchange_lanes;
     if (reset) begin
       output_record <= '0;
     end else begin

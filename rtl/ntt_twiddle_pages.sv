@@ -118,22 +118,32 @@ module ntt_twiddle_pages
     end
   end
 
-  // PAGE SELECT
-  // The select of a stage toggles as its write window starts, so that the page just
-  // loaded is read from then on while the other one is loaded.
-  logic               page [2];
+  // STRAP
+  // A copy of the strap is registered here, beside the RAM controls that decode it.
+  logic [1:0]         strap;
   logic [PHASE_W-1:0] window_first [2];
 
-  for (genvar half = 0; half < 2; half++) begin : g_control
+  always_ff @(posedge clk) begin
+    strap <= position;
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_window
     always_comb begin
-      case (position)
+      case (strap)
         2'd0: window_first[half] = PHASE_W'(window_start(half));
         2'd1: window_first[half] = PHASE_W'(window_start(2 + half));
         2'd2: window_first[half] = PHASE_W'(window_start(4 + half));
         default: window_first[half] = PHASE_W'(window_start(6 + half));
       endcase
     end
+  end
 
+  // PAGE SELECT
+  // The select of a stage toggles as its write window starts, so that the page just
+  // loaded is read from then on while the other one is loaded.
+  logic page [2];
+
+  for (genvar half = 0; half < 2; half++) begin : g_control
     always_ff @(posedge control_clk) begin
       if (reset) begin
         page[half] <= 1'b0;
@@ -163,16 +173,16 @@ module ntt_twiddle_pages
   logic [PAGE_W-1:0] first_group;
   logic [PAGE_W-1:0] second_group;
 
-  assign first_group = read_group(position, first_inverse, 6'(first_beat));
-  assign second_group = read_group(position, second_inverse, 6'(second_beat));
+  assign first_group = read_group(strap, first_inverse, 6'(first_beat));
+  assign second_group = read_group(strap, second_inverse, 6'(second_beat));
 
   // WRITE CONTROL
   // Looked up from the phase of the beat in the input register itself, so that the first
   // beat after a reset or a resynchronisation is written to the right place.
   logic [ENTRY_W-1:0] write_control [2];
 
-  assign write_control[0] = WRITE_SCHEDULE[{position, stream_inverse, 1'b0, stream_phase} * ENTRY_W +: ENTRY_W];
-  assign write_control[1] = WRITE_SCHEDULE[{position, stream_inverse, 1'b1, stream_phase} * ENTRY_W +: ENTRY_W];
+  assign write_control[0] = WRITE_SCHEDULE[{strap, stream_inverse, 1'b0, stream_phase} * ENTRY_W +: ENTRY_W];
+  assign write_control[1] = WRITE_SCHEDULE[{strap, stream_inverse, 1'b1, stream_phase} * ENTRY_W +: ENTRY_W];
 
   // PAGE RAMS
 
@@ -186,9 +196,9 @@ module ntt_twiddle_pages
       // Source slot: the split stage of the direction at the chain's end takes slots 0
       // and 1, its neighbour slot 2, all other stages slot 3.
       always_comb begin
-        if (position == (stream_inverse ? 2'd0 : 2'd3) && half == (stream_inverse ? 0 : 1)) begin
+        if (strap == (stream_inverse ? 2'd0 : 2'd3) && half == (stream_inverse ? 0 : 1)) begin
           slot = 2'(butterfly);
-        end else if (position == (stream_inverse ? 2'd0 : 2'd3)) begin
+        end else if (strap == (stream_inverse ? 2'd0 : 2'd3)) begin
           slot = 2'd2;
         end else begin
           slot = 2'd3;
