@@ -30,7 +30,9 @@ module falaise_ntt
   localparam int LANE_DATA_W = LANES * COEF_W;
   localparam int OUT_WORD_W = LANE_DATA_W + 4;          // lanes, tlast, tuser
   localparam int OUT_DEPTH = 16;
-  localparam int OUT_IN_FLIGHT = 8;
+  localparam int ADVANCE_DEPTH = 3;                    // entry, top and partition registers
+  localparam int ROOM_DEPTH = 2;                       // room flag here and in the entry
+  localparam int OUT_IN_FLIGHT = ADVANCE_DEPTH + OUTPUT_LATENCY + ROOM_DEPTH;
   localparam int STATUS_DEPTH = 8;
   localparam int SCAN_ENTRY_LSB = 4 * SCAN_CHAINS_STAGE;
   localparam int SCAN_TOP_LSB = SCAN_ENTRY_LSB + SCAN_CHAINS_ENTRY;
@@ -38,6 +40,10 @@ module falaise_ntt
   // RESET PIPELINE
   // rst_n is registered at the pin and once more before it fans out. Every partition and
   // every bank station registers it a third time, and so does the top's own logic here.
+  // The ports close from the pin register, before the logic behind them is in reset.
+  if (RESET_DEPTH != 3) begin : g_reset_depth_check
+    $error("RESET_DEPTH does not match the pin, fan-out and local reset registers");
+  end
   logic reset_n_pin;
   logic reset_n_fanout;
   logic reset_n_local;
@@ -364,6 +370,13 @@ module falaise_ntt
   // From an advance decision in the entry to the write here takes six cycles, and the room
   // flag takes two more to act there, so up to OUT_IN_FLIGHT beats arrive after the count
   // that cleared it was taken.
+  if (OUTPUT_LATENCY != 3) begin : g_output_latency_check
+    $error("OUTPUT_LATENCY does not match the east station, output buffer and output register");
+  end
+
+  if (OUT_IN_FLIGHT >= OUT_DEPTH) begin : g_out_depth_check
+    $error("the output buffer cannot hold the beats in flight");
+  end
   logic [OUT_WORD_W-1:0]              out_push_word;
   logic [OUT_WORD_W-1:0]              out_head;
   logic [$clog2(OUT_DEPTH+1)-1:0]     out_count;

@@ -61,7 +61,10 @@ package ntt_pkg;
   // Return latency runs from a beat in S3's output register to its bank write edge, read latency
   // from the entry's bank port register to its chain output register, both in advance cycles.
   // The twiddle stream takes a new direction this many advance cycles after the old direction's
-  // last block launched.
+  // last block launched. Reset depth is the clock edge after which the logic behind the ports
+  // is in reset, counting the first edge that samples rst_n low as edge 1. Output latency counts
+  // clock edges from the one that loads a beat into S3's output register to the one that puts
+  // it on m_coef_tdata, with the output buffer empty.
   localparam int LEAD_IN_FRAMES = 1;
   localparam int DIR_GAP_FRAMES = 3;
   localparam int LOOP_GAP_FRAMES = 3;
@@ -69,6 +72,8 @@ package ntt_pkg;
   localparam int RETURN_LATENCY = 4;
   localparam int READ_LATENCY = 7;
   localparam int DIR_FLIP_OFFSET = 131;
+  localparam int RESET_DEPTH = 3;
+  localparam int OUTPUT_LATENCY = 3;
 
   function automatic int frames_for(int cycles);
     return (cycles + FRAME - 1) / FRAME;
