@@ -1,5 +1,7 @@
 // Delay of a 64-bit word stream by a set number of advance cycles in a two-port register file.
-module ntt_delay_line (
+module ntt_delay_line #(
+  parameter logic [63:0] READ_MASK = '1     // bits that the reader uses
+) (
   input  logic        clk,
   input  logic        enable,        // advance or reset
   input  logic        reset,
@@ -34,7 +36,9 @@ module ntt_delay_line (
   // captured one cycle after that. A lag of zero would read the word being written.
   assign read_pointer = write_pointer - read_lag;
 
-  ntt_ram_delay u_ram (
+  ntt_ram_delay #(
+    .READ_MASK (READ_MASK)
+  ) u_ram (
     .clk           (clk),
     .advance       (advance),
     .scan_en       (scan_en),

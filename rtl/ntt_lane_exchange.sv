@@ -15,6 +15,7 @@ module ntt_lane_exchange
 
   localparam int HALF_W = 2 * COEF_W;
   localparam int SHORT_DEPTH = 4;
+  localparam logic [63:0] LINE_MASK = {{64 - HALF_W{1'b0}}, {HALF_W{1'b1}}};   // two lanes of each word
 
   if (LANES != 4 || PHASE_W != 6) begin : g_size_check
     $error("ntt_lane_exchange is built for four lanes and 64-beat blocks");
@@ -124,7 +125,9 @@ module ntt_lane_exchange
 
   assign long_lower_in = short_lanes[0 +: HALF_W];
 
-  ntt_delay_line u_upper_line (
+  ntt_delay_line #(
+    .READ_MASK (LINE_MASK)
+  ) u_upper_line (
     .clk      (clk),
     .enable   (enable),
     .reset    (reset),
@@ -146,7 +149,9 @@ module ntt_lane_exchange
     switch_upper <= long_upper_next;
   end
 
-  ntt_delay_line u_lower_line (
+  ntt_delay_line #(
+    .READ_MASK (LINE_MASK)
+  ) u_lower_line (
     .clk      (clk),
     .enable   (enable),
     .reset    (reset),

@@ -1,5 +1,7 @@
 // Wrapper of the delay line register file, with enables gated by the hold and a read capture register that the hold does not stop.
-module ntt_ram_delay (
+module ntt_ram_delay #(
+  parameter logic [63:0] READ_MASK = '1     // bits that the reader uses
+) (
   input  logic        clk,
   input  logic        advance,
   input  logic        scan_en,
@@ -13,7 +15,9 @@ module ntt_ram_delay (
 
   logic        write_active;
   logic        read_active;
-  logic [63:0] macro_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] macro_data;                  // bits outside READ_MASK unused
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign write_active = write_enable & advance & ~scan_en;
   assign read_active = read_enable & advance & ~scan_en;
@@ -34,10 +38,9 @@ module ntt_ram_delay (
   // The macro's read data are valid only in the cycle after an enabled read. A read
   // issued just before a hold is caught in the capture register, which the hold does not
   // stop, and the pipeline register takes it from there when the engine advances again.
-  logic        read_issued;
-  logic        capture_clk;
-  logic        pipeline_clk;
-  logic [63:0] captured;
+  logic read_issued;
+  logic capture_clk;
+  logic pipeline_clk;
 
   always_ff @(posedge clk) begin
     read_issued <= read_active;
@@ -50,10 +53,6 @@ module ntt_ram_delay (
     .gclk        (capture_clk)
   );
 
-  always_ff @(posedge capture_clk) begin
-    captured <= macro_data;
-  end
-
   ntt_clock_gate u_pipeline_gate (
     .clk         (clk),
     .enable      (advance),
@@ -61,8 +60,20 @@ module ntt_ram_delay (
     .gclk        (pipeline_clk)
   );
 
-  always_ff @(posedge pipeline_clk) begin
-    read_data <= read_issued ? macro_data : captured;
+  for (genvar index = 0; index < 64; index++) begin : g_bit
+    if (READ_MASK[index]) begin : g_read
+      logic captured;
+
+      always_ff @(posedge capture_clk) begin
+        captured <= macro_data[index];
+      end
+
+      always_ff @(posedge pipeline_clk) begin
+        read_data[index] <= read_issued ? macro_data[index] : captured;
+      end
+    end else begin : g_unread
+      assign read_data[index] = 1'b0;
+    end
   end
 
 endmodule

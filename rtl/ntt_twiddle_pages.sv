@@ -21,6 +21,7 @@ module ntt_twiddle_pages
   localparam int ENTRY_W = 2 + PAGE_W;       // write enables of butterflies 1 and 0, page address
   localparam int TABLE_ENTRIES = 4 * 2 * 2 * FRAME;
   localparam int WRITE_LATENCY = 2;          // stream beat in the entry's output register to page write
+  localparam logic [63:0] TWIDDLE_MASK = 64'hFFFF_FFFF_0FFF_FFFF;   // w' and w, bits 31:28 are zero
 
   // WRITE SCHEDULE
   // Slots 0 and 1 feed forward stage 7 (inverse stage 0), slot 2 feeds forward stage 6
@@ -208,7 +209,9 @@ module ntt_twiddle_pages
       assign write_data = twiddle_bus[slot * TWID_PAIR_W +: TWID_PAIR_W];
       assign read_address = {page[half], half == 0 ? first_group : second_group};
 
-      ntt_ram_twiddle u_ram (
+      ntt_ram_twiddle #(
+        .READ_MASK (TWIDDLE_MASK)
+      ) u_ram (
         .clk           (clk),
         .advance       (advance),
         .scan_en       (scan_en),
