@@ -319,14 +319,17 @@ never sets them. ``m_coef_tuser[2]`` marks a protocol error, for the whole trans
 Latency and throughput
 ----------------------
 
-In advance cycles, a final-pass block launched in cycle L leaves the chain at L + CHAIN_EXIT_LATENCY
-and enters the output FIFO a fixed number of clock cycles later. Its beats then leave as
-``m_coef_tready`` allows. The block launches follow from the frame table above.
+In advance cycles, a final-pass block launched in cycle L leaves the chain at L + CHAIN_EXIT_LATENCY,
+when it is in stage pair 3's output register. A beat loaded there at a clock edge is on
+``m_coef_tdata`` OUTPUT_LATENCY (3) edges later if the output FIFO is empty, and the beats then leave
+as ``m_coef_tready`` allows. The block launches follow from the frame table above.
 
 Back to back in one direction, with both sources and the sink always ready, a transform of N > 256
 points takes (2N/256 + LOOP_GAP_FRAMES) x 64 cycles, so 32,768 + 64 x LOOP_GAP_FRAMES cycles at
 65,536 points. Alternating directions add DIR_GAP_FRAMES x 64 cycles a transform. A 256-point
-transform takes 64 cycles.
+transform takes 64 cycles, and the configuration after it is taken one cycle after its frame, because
+that configuration beat reaches the sequencer only behind the transform's last data beat. The engine
+holds for that cycle, so back to back a 256-point transform takes 65 cycles.
 
 Protocol errors
 ---------------
@@ -424,10 +427,11 @@ Where requests meet
 Reset
 -----
 
-``rst_n`` is sampled on the rising edge of ``clk``. It must stay low for at least 16 cycles. It is
-registered at the pin and passes through a distribution pipeline of RESET_DEPTH cycles (planned 3:
-pin, top and partition registers) that reaches every level in the same cycle. The 16 cycles cover
-that pipeline, the hold distribution and the edge FIFOs. Reset clears the FIFOs, the sequencer, the
+``rst_n`` is sampled on the rising edge of ``clk``. It must stay low for at least 16 cycles. Edges
+are counted here from the first one that samples rst_n low, which is edge 1. The pin register closes
+the ports, and the logic behind them is in reset after edge RESET_DEPTH (3: pin, fan-out and local
+registers) in every level. The 16 cycles cover that pipeline, the hold distribution and the edge
+FIFOs. Reset clears the FIFOs, the sequencer, the
 frame phase, every valid bit and flag of the chain and the output, and the sticky twiddle alignment
 error. It leaves the contents of the scratchpad, twiddle pages and delay lines, which are never read
 for a result before they are written again.
@@ -439,19 +443,19 @@ for a result before they are written again.
      - in reset
      - after reset
    * - ``s_coef_tready``
-     - 0 from the second cycle with rst_n low
-     - 1 (input FIFO empty) at most RESET_DEPTH + 2 cycles after rst_n is first sampled high
+     - 0 after edge 2, so the last beat can be taken at edge 2
+     - 1 (input FIFO empty) after the (RESET_DEPTH + 2)th edge that samples rst_n high
    * - ``s_twid_tready``
-     - 0 from the second cycle with rst_n low
+     - 0 after edge 2, as ``s_coef_tready``
      - 1 (twiddle FIFO empty), as ``s_coef_tready``
    * - ``m_coef_tvalid``
-     - 0 from the second cycle with rst_n low
+     - 0 after edge 1, so the last beat can be taken at edge 1
      - 0 until a block leaves
    * - ``scan_out``
      - 0 in the functional mode
      - 0 in the functional mode
 
-Beats that were accepted before the ports closed, and all results not yet delivered, are lost. Both
+Beats taken up to edge 2, and all results not yet delivered, are lost. Both
 sources must restart at the beginning of a batch: the coefficient source with a configuration beat,
 the twiddle source at beat 0 of the stream for that configuration sequence. The first transform after
 a reset gets a lead-in. A transfer may be offered in the first cycle after reset ends, and is taken in

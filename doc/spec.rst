@@ -15,19 +15,15 @@ specified in ``interface.rst``.
 
    * - level
      - instances
-     - cells (estimate)
      - contents
    * - ``falaise_ntt``
      - 1
-     - 20,000 of its own
      - 32 scratchpad banks, bus stations, edge FIFOs, hold and reset distribution
    * - ``ntt_stage_pair``
      - 4 (``u_stage_pair0`` to ``u_stage_pair3``, west to east)
-     - 65,000 each
      - two stages, four butterflies, two delay lines (64x64 two-port), four twiddle RAMs (128x64 two-port)
    * - ``ntt_entry``
      - 1 (``u_entry``)
-     - 30,000
      - sequencer, bank map, bank switches, SEC-DED, input FIFO
 
 There are 56 macros: 32 ``fakeram7_2048x39``, 16 ``fakeregfile_128x64`` and 8 ``fakeregfile_64x64``.
@@ -35,9 +31,77 @@ Each sits behind a wrapper (``ntt_ram_bank``, ``ntt_ram_twiddle``, ``ntt_ram_del
 gates (``ntt_clock_gate``). We use our own simulation model for each macro, because the kit's regfile
 models have other ports and its bank model ORs each write into the old word.
 
-The size parameter ``BUTTERFLIES`` (butterflies per stage) is 2. At 1 the streams run at half rate, a
-block takes 128 beats, and the one butterfly of forward stage 7 (inverse stage 0) swaps its two pages
-every 64 beats because it needs 128 pairs a block.
+Size
+----
+
+The size parameter ``BUTTERFLIES`` (butterflies per stage) is 2. It cannot go higher, because the
+ports carry four coefficients a cycle. The plan expected about 310,000 placed cells. The runs give far
+less, and we add no logic to reach a size.
+
+.. list-table:: Cells at BUTTERFLIES = 2
+   :header-rows: 1
+
+   * - level
+     - planned
+     - synthesized
+     - placed
+     - run
+   * - ``ntt_stage_pair``
+     - 65,000
+     - 36,505
+     - 39,114
+     - sp-place-5
+   * - ``ntt_entry``
+     - 30,000
+     - 25,946
+     - 32,215
+     - en-place-3
+   * - ``falaise_ntt``, own logic
+     - 20,000
+     - about 10,600
+     -
+     - top synthesis with the partitions as black boxes
+
+With four stage pairs the whole design is near 200,000 cells.
+
+BUTTERFLIES = 1 is planned and not built yet. The streams would run at half rate and a block would
+take 128 beats of two lanes. The orders at each stage input would be:
+
+.. list-table:: Position bits at each stage input, BUTTERFLIES = 1 (planned)
+   :header-rows: 1
+
+   * - stage
+     - l0
+     - c6 c5 c4 c3 c2 c1 c0
+   * - 0 (chain entry)
+     - p7
+     - p5 p3 p1 p0 p2 p4 p6
+   * - 1
+     - p6
+     - p5 p3 p1 p0 p2 p4 p7
+   * - 2
+     - p5
+     - p6 p3 p1 p0 p2 p4 p7
+   * - 3
+     - p4
+     - p6 p3 p1 p0 p2 p5 p7
+   * - 4
+     - p3
+     - p6 p4 p1 p0 p2 p5 p7
+   * - 5
+     - p2
+     - p6 p4 p1 p0 p3 p5 p7
+   * - 6
+     - p1
+     - p6 p4 p2 p0 p3 p5 p7
+   * - 7 (chain exit)
+     - p0
+     - p6 p4 p2 p1 p3 p5 p7
+
+Inside pair q, l0 is exchanged with c_q in flops (a delay of 1, 2, 4 or 8 beats). After pairs 0, 1
+and 2, l0 is exchanged with c_(6-q) through two 64x64 RAMs (64, 32 or 16 beats). Forward stage 7 and
+inverse stage 0 need 128 pairs a block, so their butterfly takes c6 as its page select and swaps
+pages every 64 beats.
 
 Data flow
 ---------
@@ -187,6 +251,11 @@ once at its input and writes its pages one cycle later, and it derives the page 
 position strap, the direction bit of the twiddle bus and the frame-start bit. The read offsets of the
 stages (TWID_READ_OFFSET, from the entry's chain output register) fix the windows.
 
+The direction bit of the twiddle bus flips DIR_FLIP_OFFSET advance cycles after the old direction's
+last block launched, that is after beat 0 of that block was in the entry's chain output register.
+When a flush or a reset lies between the two directions, it flips in the first advance cycle of the
+new transform's lead-in.
+
 Sequencer and frames
 --------------------
 
@@ -207,7 +276,9 @@ stages' windows open before a block is launched, the last LEAD_IN_FRAMES frames 
 carry pairs for the configuration after it. The twiddle source must know that configuration by then,
 and where the system cannot decide in time it sends a flush first, which gives the next transform its
 own lead-in. The sequencer sends with each beat the modulus, direction, final-pass
-flag, mode mask, block-start and last-block bits, which travel through every stage.
+flag, mode mask, block-start and last-block bits, which travel through every stage. All of them
+except block-start are constant over each frame, empty frames included, and block-start is 1 on beat 0
+of every frame.
 
 Sizes and margins
 -----------------
@@ -287,7 +358,9 @@ or 14 ones), and each check bit a unit column. ``model/secded.py`` holds the mat
 clean; a unit or data column is corrected; anything else is uncorrectable. A pass-2 coefficient feeds
 every output of its block, so the flags are sticky per block: the entry ORs them over the block's 256
 reads and sends them, with the transform's protocol flag, to the output station, which sets them on
-all 64 output beats of the block.
+all 64 output beats of the block. The status of a final-pass block is sent in the clock cycle after
+the first advance cycle that follows the one in which its last beat entered the entry's chain output
+register. The top queues it and pops it after the block's last output beat.
 
 Hold and advance
 ----------------
@@ -297,15 +370,20 @@ One engine-wide advance enable moves the data path. The entry derives it from th
 it registered to the top, which registers it again for every partition; each partition registers it
 once more, and the entry delays its own copy to the same depth, so every register and RAM port stops in
 the same cycle. Clock gates apply it with enable = advance or reset, so that a reset reaches registers
-during a hold. A RAM read issued in the last cycle before a hold lands in a capture register that the
-hold does not stop. The edge FIFOs and the handshakes are not gated. The output FIFO is sized so that
+during a hold. Every RAM's read data are valid only in the cycle after an enabled read, as the kit's
+models behave (the Liberty does not say otherwise). Each wrapper therefore keeps the word of a read
+issued just before a hold in a capture register that the hold does not stop, and the pipeline takes it
+from there when the engine advances again. The edge FIFOs and the handshakes are not gated. The output FIFO is sized so that
 everything that the chain can deliver after the hold is raised still fits.
 
 Reset
 -----
 
-``rst_n`` is synchronous and active low. It is registered at the south pin and pipelined with equal
-depth to every level, and it must last at least 16 cycles. Reset clears every FIFO, the sequencer, the
+``rst_n`` is synchronous and active low. It is registered at the south pin, once more before it fans
+out, and once in every level, so the logic of every level is in reset after the same edge
+(RESET_DEPTH = 3, counted from the first edge that samples rst_n low). It must last at least 16
+cycles. The ports close from the pin register, before the logic behind them is in reset, and
+``interface.rst`` gives their behaviour edge by edge. Reset clears every FIFO, the sequencer, the
 frame phase and the valid bits of the chain, and leaves RAM contents. No port accepts or presents a
 transfer while the logic behind it is in reset. After a reset both sources start at the beginning of a
 batch, and the first transform gets a lead-in. ``s_twid_tlast`` on the last beat of each flush lets
