@@ -16,6 +16,15 @@ module falaise_ntt_tb;
   localparam int STALL_LIMIT = 20000;         // cycles without any transfer
   localparam int MAX_REPORTS = 12;
 
+  // SCHEDULE
+  // Frame counts of the interface's frame table, in advance cycles of 64.
+  localparam int FRAME_CYCLES = 64;
+  localparam int LEAD_IN_FRAMES = ntt_pkg::LEAD_IN_FRAMES;
+  localparam int DIR_GAP_FRAMES = ntt_pkg::DIR_GAP_FRAMES;
+  localparam int LOOP_GAP_FRAMES = ntt_pkg::LOOP_GAP_FRAMES;
+  localparam int FLUSH_FRAMES = ntt_pkg::FLUSH_FRAMES;
+  localparam int HOLD_SLACK = 2;              // hold cycles that a frame-level check lets pass
+
   // END OF A STEP
   localparam int END_COMPLETE = 0;            // every beat in and out, then quiet
   localparam int END_AFTER_COEF = 1;          // reset once this many coefficient beats went in
@@ -99,6 +108,8 @@ module falaise_ntt_tb;
   int           xform_log_length [$];
   bit           xform_inverse [$];
   longint       xform_first_cycle [$];
+  longint       xform_final_frame [$];           // frame of its first final-pass launch
+  longint       case_frames;
 
   // RUN SETTINGS
   string        test_name;
@@ -111,6 +122,7 @@ module falaise_ntt_tb;
   int           burst_chance;                 // per mille, start of a long stall
   int           burst_max;
   int           corrupt_beat;                 // self-test: expected beat to damage
+  int           run_gaps [4];                 // the run's coefficient, twiddle and sink gaps and burst chance
   longint       cycle_limit;
 
   string        step_case [$];
@@ -121,6 +133,7 @@ module falaise_ntt_tb;
   int           step_pause_config [$];        // configuration beat to delay, or -1
   int           step_pause_cycles [$];
   bit           step_tail_held [$];           // the delayed beat must find beats still inside
+  bit           step_ready [$];               // sources and sink always ready, schedule checked
 
   // STATE
   // Every process waits for this key, because a random start state also fills the bench's own variables.
@@ -153,6 +166,11 @@ module falaise_ntt_tb;
   string        current_case;
   longint       same_direction_cycles;
   longint       alternating_cycles;
+  bit           step_timed;                   // this step's port timing is checked
+  bit           strict_timing;                // to the cycle, with no hold at all
+  longint       release_cycle;                // cycle in which rst_n was first seen high
+  longint       previous_out_cycle;
+  longint       start_latency;                // first output beat after reset, less the frames before it
 
   int unsigned  random_state [3];             // xorshift state of each stream's stalls
   int           burst_left [3];
@@ -219,13 +237,21 @@ module falaise_ntt_tb;
     string word2;
     string word3;
     string direction;
+    longint frame;
+    bit    chain_empty;
+    bit    last_inverse;
+    int    blocks;
 
     xform_item.delete();
     xform_first_out.delete();
     xform_log_length.delete();
     xform_inverse.delete();
     xform_first_cycle.delete();
+    xform_final_frame.delete();
     out_total = 0;
+    frame = 0;
+    chain_empty = 1'b1;
+    last_inverse = 1'b0;
     fd = $fopen(case_file(name, "items.txt"), "r");
     if (fd == 0) begin
       fail($sformatf("cannot read %s", case_file(name, "items.txt")));
@@ -240,9 +266,23 @@ module falaise_ntt_tb;
         xform_inverse.push_back(direction == "inverse");
         xform_first_cycle.push_back(-1);
         out_total += (1 << log_length) / 4;
+
+        // frames ahead of its final pass, by the frame table
+        if (chain_empty) frame += LEAD_IN_FRAMES;
+        else if ((direction == "inverse") != last_inverse) frame += DIR_GAP_FRAMES;
+        blocks = 1 << (log_length - 8);
+        if (log_length > 8) frame += blocks + LOOP_GAP_FRAMES;
+        xform_final_frame.push_back(frame);
+        frame += blocks;
+        chain_empty = 1'b0;
+        last_inverse = direction == "inverse";
+      end else if ($sscanf(line, "%d %s", item, kind) == 2 && kind == "flush") begin
+        frame += FLUSH_FRAMES;
+        chain_empty = 1'b1;
       end
     end
     $fclose(fd);
+    case_frames = frame;
   endtask
 
   task automatic load_case(int step);
@@ -275,6 +315,9 @@ module falaise_ntt_tb;
     if (fault_count != read_index(name, "faults")) fail($sformatf("faults.hex has %0d faults, index.txt says %0d", fault_count, read_index(name, "faults")));
     provisional = read_index(name, "schedule_provisional") != 0;
     read_items(name);
+    if (case_frames != read_index(name, "frames")) begin
+      fail($sformatf("the frame table gives %0d frames, index.txt says %0d", case_frames, read_index(name, "frames")));
+    end
 
     // SEC-DED errors, armed in the bank model before any traffic
     for (int i = 0; i < 4; i++) begin
@@ -345,6 +388,7 @@ module falaise_ntt_tb;
   task automatic monitor_edge();
     logic [136:0] expected;
     logic [127:0] data_mask;
+    bit           first_beat;
 
     cycle++;
     if (cycle > cycle_limit) begin
@@ -419,9 +463,20 @@ module falaise_ntt_tb;
                          expected[132] ? $sformatf("%h", expected[127:0]) : "(not compared)",
                          m_coef_tlast, m_coef_tuser, m_coef_tdata));
         end
+        first_beat = 1'b0;
         for (int i = 0; i < xform_first_out.size(); i++) begin
-          if (xform_first_out[i] == out_index && xform_first_cycle[i] < 0) xform_first_cycle[i] = cycle;
+          if (xform_first_out[i] == out_index) begin
+            first_beat = 1'b1;
+            if (xform_first_cycle[i] < 0) xform_first_cycle[i] = cycle;
+          end
         end
+
+        // blocks of one transform launch in consecutive frames, so its beats leave back to back
+        if (step_timed && !first_beat && cycle - previous_out_cycle > (strict_timing ? 1 : 1 + HOLD_SLACK)) begin
+          fail($sformatf("%s left %0d cycles after the beat before it, with the sink always ready",
+                         beat_place(out_index), cycle - previous_out_cycle));
+        end
+        previous_out_cycle = cycle;
       end
       out_index++;
     end
@@ -505,6 +560,13 @@ module falaise_ntt_tb;
     step_pause_config.push_back(-1);
     step_pause_cycles.push_back(0);
     step_tail_held.push_back(1'b0);
+    step_ready.push_back(1'b0);
+  endtask
+
+  // A complete case with both sources and the sink always ready, whose schedule is checked.
+  task automatic add_ready_step(string name);
+    add_step(name, END_COMPLETE, 0);
+    step_ready[step_case.size() - 1] = 1'b1;
   endtask
 
   // Holds back configuration beat number index of the last step for cycles cycles.
@@ -540,9 +602,23 @@ module falaise_ntt_tb;
           add_step($sformatf("len%02d_%s", log_length, test_name == "lengths_forward" ? "fwd" : "inv"), END_COMPLETE, 0);
         end
       end
+      "schedule": begin
+        strict_timing = 1'b1;
+        add_ready_step("reset_fwd256");
+        add_ready_step("flush_first");
+        add_ready_step("len08_fwd");
+        add_ready_step("mixed_b2b");
+        add_ready_step("flush_between");
+        add_ready_step("two_pass_b2b");
+      end
       "mixed": begin
         add_step("mixed_b2b", END_COMPLETE, 0);
         add_step("two_pass_b2b", END_COMPLETE, 0);
+        add_ready_step("mixed_b2b");
+        add_ready_step("two_pass_b2b");
+        add_ready_step("flush_first");
+        add_ready_step("flush_between");
+        add_ready_step("len08_inv");
       end
       "flush": begin
         add_step("flush_first", END_COMPLETE, 0);
@@ -619,6 +695,13 @@ module falaise_ntt_tb;
     source_enable = 1'b0;
     sink_enable = 1'b0;
     sink_hold = 1'b0;
+    coef_gap = step_ready[step] ? 0 : run_gaps[0];
+    twid_gap = step_ready[step] ? 0 : run_gaps[1];
+    sink_gap = step_ready[step] ? 0 : run_gaps[2];
+    burst_chance = step_ready[step] ? 0 : run_gaps[3];
+    for (int i = 0; i < 3; i++) burst_left[i] = 0;
+    step_timed = coef_gap == 0 && twid_gap == 0 && sink_gap == 0 && (burst_chance == 0 || burst_max <= 1)
+              && step_pause_config[step] < 0 && twid_pause_at < 0 && step_end[step] != END_HOLD;
     load_case(step);
     coef_index = 0;
     twid_index = 0;
@@ -648,6 +731,7 @@ module falaise_ntt_tb;
     rst_n = 1'b1;
     sink_enable = 1'b1;
     last_progress = cycle;
+    release_cycle = cycle + 1;
 
     // traffic until the case ends or the next reset is due
     case (step_end[step])
@@ -696,6 +780,7 @@ module falaise_ntt_tb;
     $display("case %s: step %0d ended at cycle %0d with %0d/%0d coefficient, %0d/%0d twiddle, %0d/%0d output beats",
              current_case, step, cycle, coef_index, coef_count, twid_index, twid_count, out_index, out_count);
     collect_figures();
+    if (step_timed) check_schedule();
   endtask
 
   task automatic wait_for_out(int beats);
@@ -743,11 +828,53 @@ module falaise_ntt_tb;
     end
   endtask
 
+  // With both sources and the sink always ready the engine holds only to take a configuration,
+  // so first output beats are apart by the frames of the frame table. The delay from reset to the
+  // first one, less its frames, must be the same in every step. The strict test allows no hold,
+  // as the interface's throughput figures, and the other runs allow HOLD_SLACK cycles, which
+  // still tells every frame apart.
+  task automatic check_schedule();
+    longint latency;
+    longint expected;
+    longint seen;
+    int     checked;
+
+    if (xform_first_cycle.size() == 0 || xform_first_cycle[0] < 0) return;
+    latency = xform_first_cycle[0] - release_cycle - FRAME_CYCLES * xform_final_frame[0];
+    if (start_latency < 0) begin
+      start_latency = latency;
+    end else if (latency - start_latency > (strict_timing ? 0 : HOLD_SLACK) || start_latency - latency > (strict_timing ? 0 : HOLD_SLACK)) begin
+      fail($sformatf("first output beat %0d cycles after reset, %0d beyond its %0d frames, against %0d in the first timed step",
+                     xform_first_cycle[0] - release_cycle, latency, xform_final_frame[0], start_latency));
+    end
+    checked = 0;
+    for (int i = 1; i < xform_first_cycle.size(); i++) begin
+      if (xform_first_cycle[i] < 0 || xform_first_cycle[i - 1] < 0) continue;
+      expected = FRAME_CYCLES * (xform_final_frame[i] - xform_final_frame[i - 1]);
+      seen = xform_first_cycle[i] - xform_first_cycle[i - 1];
+      checked++;
+      if (seen - expected > (strict_timing ? 0 : HOLD_SLACK) || expected - seen > (strict_timing ? 0 : HOLD_SLACK)) begin
+        fail($sformatf("transform %0d (N=%0d %s) starts leaving %0d cycles after transform %0d (N=%0d %s), the frame table gives %0d",
+                       i, 1 << xform_log_length[i], xform_inverse[i] ? "inverse" : "forward", seen, i - 1,
+                       1 << xform_log_length[i - 1], xform_inverse[i - 1] ? "inverse" : "forward", expected));
+      end
+    end
+    $display("case %s: schedule checked, first output beat %0d cycles after reset less %0d frames, %0d spacings between transforms",
+             current_case, latency, xform_final_frame[0], checked);
+  endtask
+
   task automatic print_figures();
     if (same_direction_cycles == 0) fail("no pair of 65,536-point transforms of one direction was measured");
     else $display("FIGURE transform_cycles %0d", same_direction_cycles);
     if (alternating_cycles == 0) fail("no pair of 65,536-point transforms of alternating directions was measured");
     else $display("FIGURE transform_cycles_alternating %0d", alternating_cycles);
+    if (same_direction_cycles != FRAME_CYCLES * (512 + LOOP_GAP_FRAMES)) begin
+      fail($sformatf("transform_cycles is %0d, not (512 + %0d) x 64", same_direction_cycles, LOOP_GAP_FRAMES));
+    end
+    if (alternating_cycles != FRAME_CYCLES * (512 + LOOP_GAP_FRAMES + DIR_GAP_FRAMES)) begin
+      fail($sformatf("transform_cycles_alternating is %0d, not (512 + %0d + %0d) x 64", alternating_cycles,
+                     LOOP_GAP_FRAMES, DIR_GAP_FRAMES));
+    end
   endtask
 
   task automatic finish_run();
@@ -792,6 +919,10 @@ module falaise_ntt_tb;
     current_case = "none";
     same_direction_cycles = 0;
     alternating_cycles = 0;
+    start_latency = -1;
+    previous_out_cycle = 0;
+    step_timed = 1'b0;
+    strict_timing = 1'b0;
     rst_n = 1'b0;
     s_coef_tvalid = 1'b0;
     s_coef_tdata = '0;
@@ -823,13 +954,14 @@ module falaise_ntt_tb;
     void'($value$plusargs("burst_max=%d", burst_max));
     if (!$value$plusargs("twid_pause_at=%d", twid_pause_at)) twid_pause_at = -1;
     if (!$value$plusargs("twid_pause_cycles=%d", twid_pause_left)) twid_pause_left = 0;
+    run_gaps = '{coef_gap, twid_gap, sink_gap, burst_chance};
     $display("test %s seed %0d period %0.3f ns, gaps %0d%% %0d%% %0d%%, bursts up to %0d cycles",
              test_name, seed, period_ns, coef_gap, twid_gap, sink_gap, burst_max);
     if (errors > 0) finish_run();
 
     for (int step = 0; step < step_case.size(); step++) begin
       run_step(step);
-      if (errors > 0) break;
+      if (errors > 0 && !strict_timing) break;
     end
     if (test_name == "workload" && errors == 0) print_figures();
     finish_run();
