@@ -157,15 +157,15 @@ module ntt_twiddle_pages
   // READ ADDRESSES
   // The pair of a beat is found from the position bits that its beat index carries at this
   // pair's input, which differ by position and direction.
-  function automatic logic [PAGE_W-1:0] read_group(logic [1:0] pair, logic inverse, logic [5:0] beat);
+  function automatic logic [PAGE_W-1:0] read_group(logic [1:0] pair, logic inverse, logic [5:0] beat_index);
     logic [PAGE_W-1:0] group;
     case ({inverse, pair})
-      3'b001: group = {4'b0, beat[5], beat[0]};
-      3'b010: group = {2'b0, beat[5], beat[0], beat[4], beat[1]};
-      3'b011: group = {beat[5], beat[0], beat[4], beat[1], beat[3], beat[2]};
-      3'b100: group = {beat[3], beat[2], beat[4], beat[1], beat[5], beat[0]};
-      3'b101: group = {2'b0, beat[3], beat[2], beat[4], beat[1]};
-      3'b110: group = {4'b0, beat[3], beat[2]};
+      3'b001: group = {4'b0, beat_index[5], beat_index[0]};
+      3'b010: group = {2'b0, beat_index[5], beat_index[0], beat_index[4], beat_index[1]};
+      3'b011: group = {beat_index[5], beat_index[0], beat_index[4], beat_index[1], beat_index[3], beat_index[2]};
+      3'b100: group = {beat_index[3], beat_index[2], beat_index[4], beat_index[1], beat_index[5], beat_index[0]};
+      3'b101: group = {2'b0, beat_index[3], beat_index[2], beat_index[4], beat_index[1]};
+      3'b110: group = {4'b0, beat_index[3], beat_index[2]};
       default: group = '0;
     endcase
     return group;
