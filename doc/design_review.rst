@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started. Each review
 worked concrete cases through the plan and reported only faults it could show. The plan
-was fixed for every finding below, and each finding has the test or run that covers it.
-A second review of the plan added cases S1 to S3.
+was fixed for every finding below. Each row names the test or run that covers it and says
+whether that has run and passed. A second review of the plan added cases S1 to S3.
 
 Severity: *blocks* means the design computes wrong results or stops; *costs a target*
 means a locked target would be missed; *costs margin* means a target holds with less
@@ -12,13 +12,14 @@ margin than planned.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 32 10 28 25
+   :widths: 5 27 9 23 20 16
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - R1
      - A forward 65,536-point transform followed at once by an inverse one. Inverse
        stage 0 and forward stage 7 need 128 pairs a block each in the same windows,
@@ -26,71 +27,81 @@ margin than planned.
      - blocks
      - A direction gap of whole frames before a transform whose direction differs from
        the previous one. Its length follows from the stage read offsets.
-     - Bench run of alternating directions at several lengths; the second throughput
-       figure of the workload run.
+     - Testbench runs ``mixed`` and ``workload`` (``transform_cycles_alternating``);
+       ``python3 -m model.check`` (stream check, a shorter gap refused)
+     - Passed
    * - R2
      - Inverse pass-2 blocks were defined for N = 65,536 only. At N = 1,024 block 0 read
        252 elements outside the transform.
      - blocks
      - Block j holds j + (N/256)w + 256u at position rev8(u + (N/256)w).
-     - The model's exhaustive order and bank check; bench inverse runs at 512 and at
-       middle lengths.
+     - ``python3 -m model.check`` (orders and bank map, every length); testbench run
+       ``lengths_inverse``
+     - Passed
    * - R3
      - Reset, then a forward 256-point transform. Block 0 reaches stage 0 before its
        early-stage pages could have been written.
      - blocks
      - A lead-in of whole frames before a transform that starts after reset or a flush.
-     - Bench runs: reset then a 256-point transform of each direction, a flush then a
-       transform.
+     - Testbench runs ``start`` and ``flush``; ``python3 -m model.check`` (no lead-in
+       refused)
+     - Passed
    * - R4
      - The kit's bank model ORs each write into the old word, so pass 1 leaves wrong
        words and check bits.
      - blocks
      - Our own simulation models for all three macro types, named in each level's
        sign-off configuration.
-     - Two back-to-back two-pass transforms in the bench, on RTL and at gate level.
+     - Testbench run ``mixed`` (``two_pass_b2b``) on RTL and on the netlists
+     - Passed on RTL; not run on netlists
    * - R5
      - Four active banks in two neighbouring pairs draw 12 mW where an averaged load
        gives 1.5 mW.
      - costs a target
      - Every bank is taken as active at 3.0 mW in the static IR analysis.
-     - The top's IR check.
+     - The top's sign-off IR check
+     - Not run; the floorplan estimate of ``top_first_route`` gives 1.75% against 2.5%
    * - R6
      - Engine idle with a tail in the chain and every clock gate closed. A 16-cycle reset
        never reaches the gated registers.
      - blocks
      - Clock-gate enable is advance OR reset.
-     - Bench: reset while idle with a tail, reset during a long output back-pressure
-       hold; the four-state run after reset.
+     - Testbench runs ``resets`` and ``random_start``; a four-state run after reset
+     - Testbench runs passed; four-state run not run
    * - R7
      - A double error in one pass-2 coefficient corrupts all outputs of its block, but
        was flagged on one beat.
      - costs a target
      - Sticky per-block flags, set on every output beat of the block.
-     - Bench run with single and double errors injected through the bank model.
+     - Testbench run ``secded``
+     - Passed
    * - R8
      - At one butterfly per stage, forward stage 7 needs 128 pairs a block in a
        64-entry page.
      - blocks at size 1
      - That butterfly swaps its pages every 64 beats.
-     - The size-1 build's short bench run.
+     - A short testbench run of the size-1 build
+     - Not run: BUTTERFLIES = 1 is not built
    * - R9
      - West-to-east wires over the field reached 85% of the M6 tracks with the entry at
        the field's east side.
      - costs a target
      - Entry in the middle of the field, no M6 power over the banks, buses past the
        stage pairs in the north and south channels.
-     - The top's first global route and its congestion map.
+     - The top's global route (``top_first_route``)
+     - Passed: M6 over the half-fields at 43% and 46% of its tracks
    * - R10
      - A field 333.2 um tall in a 370 um outline leaves 18.4 um channels.
      - costs a target
      - Partitions as tall as the field, outline about 758 x 357 um.
-     - The floorplan target script in CI (channel widths).
+     - ``scripts/check_floorplan.py`` (channel widths)
+     - Passed on the top's floorplan (``top_first_route``)
    * - R11
      - The return-bus count started one register late, so 6 planned was 7 of 7.
      - costs margin
      - Entry mid-field and no mid-row station: 5 of 7 from stage 7's output register.
-     - The latency script on the netlist; flat timing per station segment.
+     - A latency count on the netlist; flat timing per station segment
+     - Not run: neither exists yet
    * - R12
      - A tagged twiddle bus needed about 305 wires east of the entry in one 12 um channel
        with the clock trunk.
@@ -98,7 +109,9 @@ margin than planned.
      - Page writes derived in each stage pair from its strap, the stream phase and the
        direction, so the bus carries 256 data bits and two control bits, split between
        the north and south channels.
-     - The top's first global route.
+     - The top's global route (``top_first_route``)
+     - Failed: channels at 29% and below, but 376 twiddle and return nets cross the
+       stage pairs and 4% of the die is over capacity
    * - S1
      - Transform A is the last one known. While its last block enters, the twiddle beats
        for the next transform's early stages must be sent, but it is not chosen yet.
@@ -107,7 +120,8 @@ margin than planned.
      - blocks
      - A transform that is not fixed when those beats are sent must be preceded by a
        flush, which gives it a lead-in. The interface states the rule.
-     - Bench run with a transform chosen late, preceded by a flush.
+     - Testbench run ``flush`` (``flush_between``, the inverse chosen late)
+     - Passed
    * - S2
      - The top's IR check loaded only the banks, so the drop that the partitions' own
        current causes in the top mesh was budgeted nowhere.
@@ -115,7 +129,8 @@ margin than planned.
      - The top's IR analysis loads every partition with the power of its own sign-off
        run on the sustained workload, which is how the sign-off command treats a hardened
        block unless told otherwise. The mesh is sized with these loads.
-     - The top's IR check with partition loads.
+     - The top's sign-off IR check with partition loads
+     - Not run; the floorplan estimate with every partition at full power gives 1.75%
    * - S3
      - A flush flag read as part of a transform's configuration beat waits for N/4 data
        beats, so the last results never leave, and a following 256-point transform
@@ -123,7 +138,8 @@ margin than planned.
      - blocks
      - A flush is a stand-alone configuration beat with no data beats. It runs a fixed
        number of empty frames, and s_twid_tlast marks its last twiddle beat.
-     - Bench run in which a flush alone drains the previous transform's results.
+     - Testbench run ``flush`` (``flush_first``, ``flush_between``)
+     - Passed
 
 Also noted, not faults of the plan: the forward's exit order is not the inverse's entry
 order, so the interface gives both as element indices and leaves reordering to the
