@@ -1,9 +1,10 @@
 # RAM CLOCKS
-# Each RAM clock pin joins the leaf net of the nearest flop that the clock
-# reaches through buffers alone, not through a clock gate.
+# Each RAM gets a clock buffer of its own beside its clock pins, driven from
+# the net that feeds the nearest leaf buffer of the register tree, so that
+# it is clocked with the flops around it. Hung on the leaf net itself, two
+# RAM pins made a load of 111 fF and a slew of 190 ps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
 set common [file dirname [info script]]
 
 proc reached_through_buffers {net} {
@@ -38,31 +39,53 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[reached_through_buffers $net]} {
-    set box [[[$net getFirstOutput] getInst] getBBox]
-    dict set leaves [$net getName] [list [$box xCenter] [$box yCenter]]
+    set driver [[$net getFirstOutput] getInst]
+    set box [$driver getBBox]
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set leaves [$net getName] [list [$box xCenter] [$box yCenter] [[$iterm getNet] getName]]
+      }
+    }
   }
 }
 
+set rams [dict create]
 foreach pin $::ram_clock_pins {
   lassign $pin inst_name mterm_name
-  set iterm [[$block findInst $inst_name] findITerm $mterm_name]
-  set x [[$iterm getBBox] xCenter]
-  set y [[$iterm getBBox] yCenter]
+  dict lappend rams $inst_name $mterm_name
+}
+set buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set count 0
+dict for {inst_name mterm_names} $rams {
+  set inst [$block findInst $inst_name]
+  set pin_box [[$inst findITerm [lindex $mterm_names 0]] getBBox]
+  set x [$pin_box xCenter]
+  set y [$pin_box yCenter]
   set best ""
   set best_distance 0
   dict for {name location} $leaves {
-    lassign $location leaf_x leaf_y
+    lassign $location leaf_x leaf_y feed
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $name
+      set best $feed
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    utl::error FLW 951 "no leaf of the register tree for $inst_name/$mterm_name"
+    utl::error FLW 951 "no leaf of the register tree for $inst_name"
   }
-  $iterm connect [$block findNet $best]
-  puts [format "clock: %s/%s on %s, %.1f um from its buffer" $inst_name $mterm_name $best [expr {$best_distance / double($dbu)}]]
+  set buffer [odb::dbInst_create $block $buffer_master "ram_clock_buffer_$count"]
+  set net [odb::dbNet_create $block "ram_clock_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $best]
+  [$buffer findITerm Y] connect $net
+  foreach mterm_name $mterm_names {
+    [$inst findITerm $mterm_name] connect $net
+  }
+  $buffer setLocation [expr {$x - 4 * $dbu}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: %s on its own buffer from %s, %.1f um from the leaf buffer" $inst_name $best [expr {$best_distance / double($dbu)}]]
+  incr count
 }
 
 # TIMING AFTER THE TREE
