@@ -382,7 +382,8 @@ module falaise_ntt
   logic [$clog2(OUT_DEPTH+1)-1:0]     out_count;
   logic                               out_pop;
   logic                               out_valid_q;
-  logic [OUT_WORD_W-1:0]              out_word_q;
+  logic [LANE_DATA_W-1:0]             out_word_q;
+  logic [3:0]                         out_flags_q;      // tlast, tuser
   logic                               out_word_clk;
   logic                               out_load;
   logic                               out_room_q;
@@ -435,13 +436,23 @@ module falaise_ntt
   );
 
   always_ff @(posedge out_word_clk) begin
-    out_word_q <= out_head;
+    out_word_q <= out_head[LANE_DATA_W-1:0];
+  end
+
+  // tlast and tuser are cleared from the pin register, so that they are known from the
+  // second reset edge on, as m_coef_tvalid is.
+  always_ff @(posedge clk) begin
+    if (!reset_n_pin) begin
+      out_flags_q <= '0;
+    end else if (out_load) begin
+      out_flags_q <= out_head[OUT_WORD_W-1:LANE_DATA_W];
+    end
   end
 
   // The output is closed as soon as rst_n is seen at the pin.
   assign m_coef_tvalid = out_valid_q & reset_n_pin;
-  assign m_coef_tlast = out_word_q[OUT_WORD_W-1];
-  assign m_coef_tuser = out_word_q[LANE_DATA_W +: 3];
+  assign m_coef_tlast = out_flags_q[3];
+  assign m_coef_tuser = out_flags_q[2:0];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
