@@ -66,8 +66,9 @@ margin than planned.
        never reaches the gated registers.
      - blocks
      - Clock-gate enable is advance OR reset.
-     - Testbench runs ``resets`` and ``random_start``; a four-state run after reset
-     - Testbench runs passed; four-state run not run
+     - Testbench runs ``resets`` and ``random_start``; the four-state reset check
+       (``tests/fourstate/run.sh``)
+     - Passed
    * - R7
      - A double error in one pass-2 coefficient corrupts all outputs of its block, but
        was flagged on one beat.
