@@ -118,7 +118,7 @@ case $stage in
     output=$results/3_place.odb ;;
   cts)
     previous=place
-    files=("$sdc" "$common/pre_cts.tcl" "$common/post_cts.tcl" "$common/shift_hold.tcl")
+    files=("$sdc" "$common/pre_cts.tcl" "$common/post_cts.tcl" "$common/port_hold.tcl" "$common/shift_hold.tcl")
     sections=(CLOCK\ TREE)
     output=$results/4_cts.odb ;;
   grt)

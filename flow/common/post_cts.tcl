@@ -98,6 +98,7 @@ source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $common/port_hold.tcl
 repair_timing_helper
 source $common/shift_hold.tcl
 
