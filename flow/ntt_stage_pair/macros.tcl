@@ -7,8 +7,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 set twiddle {}
 set delay {}
@@ -50,7 +48,13 @@ proc pin_edge_is_low_x {master} {
   return [expr {$sum / $count < [$master getWidth] / 2}]
 }
 
-# Even gaps below a band at the north end, snapped to rows. The band holds
+# The RAMs' M4 pins lie 0.012 um off a 0.048 um grid of the master, as
+# the M4 and M5 tracks do off the die's origin, so the origins are snapped
+# to that grid. Snapped to rows instead, the pins fell between tracks and
+# detailed routing left 1,379 violations at the column's pin edge.
+set pin_pitch [expr {round(0.048 * $dbu)}]
+
+# Even gaps below a band at the north end. The band holds
 # the chain's east pins and the output registers behind them.
 set band [expr {round($::env(MACRO_NORTH_BAND) * $dbu)}]
 set total 0
@@ -64,12 +68,11 @@ foreach name $column {
   set inst [$block findInst $name]
   set master [$inst getMaster]
   set orient [expr {[pin_edge_is_low_x $master] ? "R0" : "MY"}]
-  set x [expr {[$core xMax] - [$master getWidth]}]
-  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+  set x [expr {(([$core xMax] - [$master getWidth]) / $pin_pitch) * $pin_pitch}]
   set y [expr {$y - [$master getHeight]}]
-  set y_row [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+  set y_pins [expr {($y / $pin_pitch) * $pin_pitch}]
   place_macro -macro_name $name -orientation $orient \
-    -location [list [expr {$x / double($dbu)}] [expr {$y_row / double($dbu)}]]
-  puts [format "macro: %-40s %s at (%.3f, %.3f)" $name $orient [expr {$x / double($dbu)}] [expr {$y_row / double($dbu)}]]
+    -location [list [expr {$x / double($dbu)}] [expr {$y_pins / double($dbu)}]]
+  puts [format "macro: %-40s %s at (%.3f, %.3f)" $name $orient [expr {$x / double($dbu)}] [expr {$y_pins / double($dbu)}]]
   set y [expr {$y - $gap}]
 }
