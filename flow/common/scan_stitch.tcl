@@ -37,15 +37,35 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set stripe [lsort -integer -index 1 $stripe]
   set ordered {}
   foreach part [list [lrange $stripe 0 [expr {$half - 1}]] [lrange $stripe $half end]] direction {1 -1} {
-    set keyed {}
+    # Flops behind one clock gate follow each other, groups in the order of
+    # their mean height, so that neighbours in a chain share a branch of the
+    # tree. Stitched by place alone, neighbours on different branches were
+    # clocked up to 50 ps apart, and about 1,500 scan inputs of the entry
+    # needed hold buffers.
+    set groups [dict create]
     foreach flop $part {
       lassign $flop inst x y
-      set row [expr {$direction * ($y / $band)}]
-      set along [expr {$row % 2 ? -$x : $x}]
-      lappend keyed [list $inst $row $along]
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $flop
     }
-    set keyed [lsort -integer -index 2 $keyed]
-    lappend ordered {*}[lsort -integer -index 1 $keyed]
+    set group_order {}
+    dict for {clock members} $groups {
+      set sum 0
+      foreach flop $members {
+        incr sum [lindex $flop 2]
+      }
+      lappend group_order [list $clock [expr {$direction * $sum / [llength $members]}]]
+    }
+    foreach group [lsort -integer -index 1 $group_order] {
+      set keyed {}
+      foreach flop [dict get $groups [lindex $group 0]] {
+        lassign $flop inst x y
+        set row [expr {$direction * ($y / $band)}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $inst $row $along]
+      }
+      set keyed [lsort -integer -index 2 $keyed]
+      lappend ordered {*}[lsort -integer -index 1 $keyed]
+    }
   }
 
   set scan_in [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]

@@ -6,11 +6,11 @@
 # would leave the gated flops untimed.
 #
 # Only the paths that exist in shift mode alone are repaired here: into the
-# flops' scan inputs and scan enables, from the scan ports and to the RAMs'
-# enables. The functional repair has already padded the data pins, clock
-# gate enables and bus ports, within their setup slack. Padded here, where
-# the 5 ns shift clock leaves them any setup slack, they had lost up to
-# 117 ps of functional setup.
+# flops' scan inputs and scan enables, and from the scan ports. The
+# functional repair has already padded the data pins, clock gate enables,
+# RAM pins and bus ports, within their setup slack. Padded here, where the
+# 5 ns shift clock leaves them any setup slack, bus ports had lost up to
+# 117 ps of functional setup, and a RAM address 130 ps.
 
 # The constraints set variables of their own, so they are read in a scope
 # apart from this script's.
@@ -27,8 +27,20 @@ unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 
 set flops [get_lib_cells */SDFH*]
 set gates [get_lib_cells */ICG*]
+set rams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend rams [[$inst getMaster] getName]
+  }
+}
+if {[llength $rams] > 0} {
+  set rams [get_lib_cells [lmap name [lsort -unique $rams] {string cat */ $name}]]
+}
 set_disable_timing -from CLK -to D $flops
 set_disable_timing -from CLK -to ENA $gates
+if {[llength $rams] > 0} {
+  set_disable_timing $rams
+}
 set bus_inputs {}
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
@@ -58,4 +70,7 @@ unset_path_exceptions -hold -from $bus_inputs
 unset_path_exceptions -hold -to $bus_outputs
 unset_disable_timing -from CLK -to D $flops
 unset_disable_timing -from CLK -to ENA $gates
+if {[llength $rams] > 0} {
+  unset_disable_timing $rams
+}
 read_mode_constraints $functional_mode

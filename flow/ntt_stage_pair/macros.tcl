@@ -76,3 +76,15 @@ foreach name $column {
   puts [format "macro: %-40s %s at (%.3f, %.3f)" $name $orient [expr {$x / double($dbu)}] [expr {$y_pins / double($dbu)}]]
   set y [expr {$y - $gap}]
 }
+
+# PIN ACCESS
+# A quarter of the RAMs' M4 pins stand 0.024 um in front of an M4 supply
+# rail of the RAM. A via dropped onto such a pin from M5 reaches into the
+# rail, which left about 1,000 shorts and spacing faults there, so M5 is
+# blocked over the pin edge and the pins are reached on M4 from the west.
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach name $column {
+  set box [[$block findInst $name] getBBox]
+  odb::dbObstruction_create $block $m5 [expr {[$box xMin] - round(0.012 * $dbu)}] [$box yMin] \
+    [expr {[$box xMin] + round(0.1 * $dbu)}] [$box yMax]
+}
