@@ -11,6 +11,8 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(STAGE_DB)
+# Once the tree is built, the port budgets count from its mean arrival.
+set ::clock_tree_built [expr {$::env(STAGE) in {cts grt route final}}]
 read_sdc $::env(LEVEL_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {$::env(STAGE) in {cts grt route final}} {

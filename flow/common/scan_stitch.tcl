@@ -1,8 +1,8 @@
 # SCAN CHAINS
-# Sourced after global placement. The scan flops are cut into vertical
-# stripes of equal count, one chain a stripe. SDFH has only QN, so every flop
-# inverts the shifted value; scan_chains.txt lists the order for the shift
-# simulation.
+# Sourced after global placement. The scan flops are cut into bands of
+# equal count across the slice, one chain a band. SDFH has only QN, so
+# every flop inverts the shifted value; scan_chains.txt lists the order for
+# the shift simulation.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,50 +22,46 @@ if {$chain_length > $::env(SCAN_MAX_LENGTH)} {
   utl::error FLW 911 "$flop_count scan flops need chains of $chain_length, over $::env(SCAN_MAX_LENGTH)"
 }
 
-set band [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set flops [lsort -integer -index 1 $flops]
+set row_pair [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set flops [lsort -integer -index 2 $flops]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "# chain position instance"
 
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set stripe [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+  # Each chain takes one band across the slice, from south to north. In a
+  # slice this narrow, chains in upright stripes ran the full height and
+  # back, and so did the jumps between clock groups below.
+  set band [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
 
-  # The chain climbs the west half of its stripe and comes back down the east
-  # half, in rows of two cell heights, so that both of its ends are near the
-  # scan pins on the south edge.
-  set half [expr {[llength $stripe] / 2}]
-  set stripe [lsort -integer -index 1 $stripe]
+  # Flops behind one clock gate follow each other, the groups from west to
+  # east by their mean place, each in rows of two cell heights, so that
+  # neighbours in a chain share a branch of the tree. Stitched by place
+  # alone, neighbours on different branches were clocked up to 50 ps
+  # apart, and about 1,500 scan inputs of the entry needed hold buffers.
+  set groups [dict create]
+  foreach flop $band {
+    lassign $flop inst x y
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $flop
+  }
+  set group_order {}
+  dict for {clock members} $groups {
+    set sum 0
+    foreach flop $members {
+      incr sum [lindex $flop 1]
+    }
+    lappend group_order [list $clock [expr {$sum / [llength $members]}]]
+  }
   set ordered {}
-  foreach part [list [lrange $stripe 0 [expr {$half - 1}]] [lrange $stripe $half end]] direction {1 -1} {
-    # Flops behind one clock gate follow each other, groups in the order of
-    # their mean height, so that neighbours in a chain share a branch of the
-    # tree. Stitched by place alone, neighbours on different branches were
-    # clocked up to 50 ps apart, and about 1,500 scan inputs of the entry
-    # needed hold buffers.
-    set groups [dict create]
-    foreach flop $part {
+  foreach group [lsort -integer -index 1 $group_order] {
+    set keyed {}
+    foreach flop [dict get $groups [lindex $group 0]] {
       lassign $flop inst x y
-      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $flop
+      set row [expr {$y / $row_pair}]
+      set along [expr {$row % 2 ? -$x : $x}]
+      lappend keyed [list $inst $row $along]
     }
-    set group_order {}
-    dict for {clock members} $groups {
-      set sum 0
-      foreach flop $members {
-        incr sum [lindex $flop 2]
-      }
-      lappend group_order [list $clock [expr {$direction * $sum / [llength $members]}]]
-    }
-    foreach group [lsort -integer -index 1 $group_order] {
-      set keyed {}
-      foreach flop [dict get $groups [lindex $group 0]] {
-        lassign $flop inst x y
-        set row [expr {$direction * ($y / $band)}]
-        set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $inst $row $along]
-      }
-      set keyed [lsort -integer -index 2 $keyed]
-      lappend ordered {*}[lsort -integer -index 1 $keyed]
-    }
+    set keyed [lsort -integer -index 2 $keyed]
+    lappend ordered {*}[lsort -integer -index 1 $keyed]
   }
 
   set scan_in [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
