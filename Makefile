@@ -6,8 +6,10 @@ SHELL  := /bin/bash
 all: model lint
 
 include tools/tools.mk
+include tools/equiv.mk
 include flow/flow.mk
--include flow/falaise_ntt/top.mk
+include flow/falaise_ntt/top.mk
+include scripts/checks.mk
 
 # REFERENCE MODEL AND VECTORS
 # The larger scenarios (4,096 points and up, and the workloads) are not
