@@ -3,15 +3,12 @@
 # reached over the west half-field and banks 16 to 31 over the east one, so
 # their ports are split between the two edges. Bank 16h + 4p + 2r + s lies
 # in row r (1 north), and its ports sit in the same half of the edge as the
-# bank. The north row is mirrored, so that in both rows a bank's address
-# and controls are near the centre line and its read data near the field's
-# outer edge: the pins follow that order. The twiddle bus runs in the
-# north and south channels past the stage pairs and the return bus comes
-# back in the north channel, so these and the chain launch are at the ends
-# of the east edge. Coefficients enter in the middle of the west edge and
-# twiddles at its ends, as on the top's west edge. Clock, reset, hold,
-# status and scan are on the south edge. Every pin is placed by name on a
-# track of its layer.
+# bank. The twiddle bus runs in the north and south channels past the stage
+# pairs and the return bus comes back in the north channel, so these and
+# the chain launch are at the ends of the east edge. Coefficients enter in
+# the middle of the west edge and twiddles at its ends, as on the top's
+# west edge. Clock, reset, hold, status and scan are on the south edge.
+# Every pin is placed by name on a track of its layer.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -60,12 +57,15 @@ proc place_column {names edge start step} {
 }
 
 # BANK PORTS
-# Bank b's bits of each port, field by field from the centre line outward.
+# The 91 bits of one bank stand together, banks in index order from the
+# centre line outward. Spread field by field over the half instead, every
+# bank's port registers reached across the half, and the vertical layers
+# of the slice were over 90% full.
 set ::bank_fields {bank_enable 1 bank_write 1 bank_address 11 bank_write_data 39 bank_read_data 39}
 proc bank_ports {banks} {
   set names {}
-  foreach {field width} $::bank_fields {
-    foreach bank $banks {
+  foreach bank $banks {
+    foreach {field width} $::bank_fields {
       for {set bit 0} {$bit < $width} {incr bit} {
         lappend names "$field\[[expr {$bank * $width + $bit}]\]"
       }
