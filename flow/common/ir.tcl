@@ -20,7 +20,7 @@ if {$::env(STAGE) in {cts grt route final}} {
 }
 if {$::env(STAGE) in {route final}} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 } else {
   estimate_parasitics -placement
 }
