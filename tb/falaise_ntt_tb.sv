@@ -134,6 +134,8 @@ module falaise_ntt_tb;
   int           step_pause_cycles [$];
   bit           step_tail_held [$];           // the delayed beat must find beats still inside
   bit           step_ready [$];               // sources and sink always ready, schedule checked
+  int           step_single_bit [$];          // data bit that the single-bit faults flip instead, or -1
+  bit           step_flush_fields [$];        // flush beats carry values in the fields they ignore
 
   // STATE
   // Every process waits for this key, because a random start state also fills the bench's own variables.
@@ -287,6 +289,7 @@ module falaise_ntt_tb;
 
   task automatic load_case(int step);
     string name;
+    int    single_bit;
 
     name = step_case[step];
     current_case = name;
@@ -325,6 +328,26 @@ module falaise_ntt_tb;
       ram_fault_pkg::row[i] = fault_mem[3 * i][10:0];
       ram_fault_pkg::data[i] = fault_mem[3 * i + 1][31:0];
       ram_fault_pkg::flip[i] = fault_mem[3 * i + 2][38:0];
+    end
+
+    // A corrected single-bit error leaves the data and the flags as they are, whichever bit it
+    // flips, so the same expected beats serve every data bit. The single-bit faults of a step
+    // take consecutive bits from the step's first one.
+    if (step_single_bit[step] >= 0) begin
+      single_bit = step_single_bit[step];
+      for (int i = 0; i < fault_count; i++) begin
+        if ($countones(ram_fault_pkg::flip[i]) == 1) begin
+          ram_fault_pkg::flip[i] = 39'd1 << single_bit;
+          single_bit++;
+        end
+      end
+    end
+
+    // A flush ignores every field but its flag, so the results stay as the case gives them.
+    if (step_flush_fields[step]) begin
+      for (int i = 0; i < coef_count; i++) begin
+        if (coef_mem[i][128] && coef_mem[i][9]) coef_mem[i][127:0] = {64'hfedc_ba98_7654_3210, 4'h5, 28'h0abc_def, 22'h3f_ffff, 1'b1, 9'h1ff};
+      end
     end
 
     if (corrupt_beat >= 0 && corrupt_beat < out_count) begin
@@ -561,6 +584,8 @@ module falaise_ntt_tb;
     step_pause_cycles.push_back(0);
     step_tail_held.push_back(1'b0);
     step_ready.push_back(1'b0);
+    step_single_bit.push_back(-1);
+    step_flush_fields.push_back(1'b0);
   endtask
 
   // A complete case with both sources and the sink always ready, whose schedule is checked.
@@ -626,6 +651,7 @@ module falaise_ntt_tb;
         add_pause(1, 3000, 1'b1);
         add_step("flush_between", END_COMPLETE, 0);
         add_pause(5, 2000, 1'b0);
+        step_flush_fields[step_case.size() - 1] = 1'b1;
       end
       "resets": begin
         add_step("reset_fwd256", END_AFTER_COEF, 30);
@@ -659,6 +685,10 @@ module falaise_ntt_tb;
       end
       "secded": begin
         add_step("secded", END_COMPLETE, 0);
+        for (int bit_index = 0; bit_index < 28; bit_index += 2) begin
+          add_step("secded", END_COMPLETE, 0);
+          step_single_bit[step_case.size() - 1] = bit_index;
+        end
       end
       "case": begin
         if (!$value$plusargs("case=%s", single_case)) fail("+test=case needs +case=NAME");
