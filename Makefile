@@ -33,3 +33,9 @@ slvt-%: $(TOP_BUILD)/placed/%.def
 	$(PYTHON) scripts/slvt_share.py $<
 
 .PRECIOUS: $(TOP_BUILD)/placed/%.def
+
+# FOUR-STATE RESET CHECK
+fourstate:
+	SIM_CMD="$(SIM_CMD)" sh tests/fourstate/run.sh
+
+.PHONY: fourstate
