@@ -130,9 +130,17 @@ Butterfly
 
 The butterfly is Shoup's modular multiplier with the precomputed pair (w, w' = floor(w 2^32 / q)).
 The forward computes (a + t, a - t) with t = w b mod q, and the inverse (a + b, w (a - b) mod q).
-The Shoup product w b - floor(w' b / 2^32) q lies in [0, 2q) and takes one conditional subtraction.
 Outputs are fully reduced into [0, q), so every correct implementation gives the same bits. The
-pipeline is BFLY_LATENCY = 8 cycles in every mode, with the three products over three stages.
+pipeline is BFLY_LATENCY = 8 cycles in every mode:
+
+* Stage 1 forms the inverse's a - b and a + b - q, and stage 2 wraps them into [0, q) and selects
+  the multiplicand. Swap mode zeroes the multiplicand and passes b as an extra product row.
+* Stage 3 reduces w' b and w b to a few carry-save rows. Partial products below column 27 are left
+  out of the quotient, so the quotient Q is exact or one short and its adder in stage 4 is 33 bits wide.
+* Stages 5 and 6 reduce w b - Q q to two rows and resolve it. The remainder r lies in [0, 3q).
+* Stage 7 forms r, r - q and r - 2q side by side and keeps the first that is not negative; it also
+  prepares a + q and a - q for the forward.
+* Stage 8 forms the forward's sum and difference, each fully reduced.
 
 Stream order and reorder
 ~~~~~~~~~~~~~~~~~~~~~~~~
