@@ -28,54 +28,105 @@ rounded up to whole sites (0.054 um).
 ===========================  ==================  ==================
 Figure                       ``ntt_stage_pair``  ``ntt_entry``
 ===========================  ==================  ==================
-Standard cells (synthesis)   5,309 um2           4,809 um2
-Flops swapped to scan        6,522               10,646
-Scan growth                  476 um2             776 um2
+Standard cells (synthesis)   5,289 um2           4,801 um2
+Flops swapped to scan        7,144               10,631
+Scan growth                  521 um2             775 um2
 Macros                       1,592 um2 (6 RAMs)  none
 Macro column C               11.36 um            0
 Utilization u                0.62                0.60
-Core                         39.58 x 331.02 um   28.13 x 331.02 um
-Die                          41.74 x 333.2 um    30.29 x 333.2 um
+Core                         39.69 x 331.02 um   28.08 x 331.02 um
+Die                          41.85 x 333.2 um    30.24 x 333.2 um
 ===========================  ==================  ==================
 
-The figures come from runs ``sp-place-5`` and ``en-place-3`` (see
+The figures come from runs ``sp-route-5`` and ``en-grt-9`` (see
 ``runs/``), as printed by the outline step into the floorplan log. The
-stage pair synthesized to about 36,500 cells and the entry to about 26,000,
-well under the plan's estimates of 65,000 and 30,000, so the slices are 42
-and 30 um wide where the first cut had 54 and 24 um.
+entry's vertical layers (M3 and M5) are over 90% full at this width, so
+the entry has not been routed yet (``runs/entry_route.rst``). At a starting
+utilization of 0.45, about 37.5 um wide, it passed global routing.
 
 Macros
 ------
 
-The stage pair's six RAMs stand in one column along the east edge, beside
-the chain output, with their pins (all on the x = 0 edge, on M4) turned west
-to the logic. The orientation is chosen from the master's pin side, so R0
-is used here. From north to south the column holds the twiddle RAMs of
-stage 0, the two delay lines of the exchange, and the twiddle RAMs of stage
-1, with equal gaps between them. A halo of 3 um (east and west) by 1.08 um
-(north and south) is cut from the rows around each RAM, and the RAMs' M4
-rails are joined by the core's M5 straps.
+The stage pair's six RAMs stand in one column along the east edge, with
+their pins (all on the x = 0 edge, on M4) turned west to the logic. The
+orientation is chosen from the master's pin side, so R0 is used here. From
+north to south the column holds the twiddle RAMs of stage 0, the two delay
+lines of the exchange, and the twiddle RAMs of stage 1, with equal gaps
+between them. The column starts 48 um below the core's north edge, which
+leaves a band for the chain pins and the chain's output registers.
+
+- The RAMs' M4 pins lie 0.012 um off a 0.048 um grid of the master, so the
+  RAM origins are snapped to the 0.048 um track grid, and every pin is on
+  an M4 track.
+- A quarter of the pins stand 0.024 um in front of one of the RAM's own M4
+  supply rails. A via dropped onto such a pin from M5 reaches the rail, so
+  M5 is blocked over the pin edge of every RAM, and the pins are reached on
+  M4 from the west.
+- A halo of 3 um (east and west) by 1.08 um (north and south) is cut from
+  the rows around each RAM, and the RAMs' M4 rails are joined by the core's
+  M5 straps.
 
 Pins
 ----
 
-=============================  ==========  =========================================
-Ports                          Edge        Note
-=============================  ==========  =========================================
-``chain_in``                   west        stage pair, in the gap between the delay lines
-``chain_out``                  east        same heights and order as ``chain_in``
-``twid_in``                    west        stage pair
-``coef_in_*``, ``twid_in_*``   west        entry
-bank ports of banks 0 to 15    west        entry
-bank ports of banks 16 to 31   east        entry
-``chain_out``, ``twid_out``,   east        entry
-``ret_in``
-clock, reset, hold, strap,     south       both
-status, scan
-=============================  ==========  =========================================
+Every pin is placed by name, on M4 on the west and east edges and on M5 on
+the south edge. Bus pins stand three tracks (0.144 um) apart.
 
-Pins are on M4 on the west and east edges and on M5 on the south edge, at
-least two tracks apart, and are fixed once placed.
+=============================================  =====  ==================================================
+Ports                                          Edge   Place
+=============================================  =====  ==================================================
+``twid_in[127:0]``, ``twid_in[256]``           west   stage pair, north end
+``chain_in``                                   west   stage pair, just south of the north twiddle bits
+``chain_out``                                  east   stage pair, same heights and order as ``chain_in``
+``twid_in[255:128]``, ``twid_in[257]``         west   stage pair, south end
+``twid_in_data[127:0]``                        west   entry, north end
+``twid_in_data[255:128]``, handshake           west   entry, south end
+``coef_in_*``                                  west   entry, centred on the centre line
+ports of banks 0 to 15                         west   entry, north-row banks in the north half
+ports of banks 16 to 31                        east   entry, north-row banks in the north half
+``ret_in``, ``chain_out``, north ``twid_out``  east   entry, north end
+south ``twid_out``                             east   entry, south end
+clock, reset, hold, strap, status, scan        south  both
+=============================================  =====  ==================================================
+
+Bank ``16h + 4p + 2r + s`` lies in row ``r`` of the field (1 north), as in
+the top floorplan, so the entry's pins of a north-row bank are in the north
+half of its edge. The 91 pins of one bank (enable, write, 11 address bits,
+39 write data bits, 39 read data bits) stand together. The stage pair's
+chain pins are at the same heights on both edges, so the chain crosses
+each 12 um channel in straight wires, and the last stage pair's output
+turns north into the return bus's channel.
+
+Port registers
+--------------
+
+The port budgets leave a path from a bus pin to its first register, or
+from a last register to its pin, about 100 ps. Global placement puts such a
+register near the middle of its fan-out, up to 110 um from its pin. After
+global placement, every register that a bus input feeds alone, or that
+drives a bus output alone, is moved beside its pin and legalized there
+(``flow/common/port_registers.tcl``, about 125 in the stage pair and 235 in
+the entry).
+
+Clock tree and hold
+-------------------
+
+The tree is built of BUFx16f at up to 40 sinks a cluster, with clock wires
+priced on M5. The RAMs' clock pins are taken off the clock before the tree
+is built, and each RAM is then clocked by a buffer of its own beside its
+pins, fed from the parent net of the nearest leaf of the register tree.
+
+Hold is repaired at the fast and slow corners in three steps after the
+tree and again after global routing:
+
+- Inputs that fan out to four or more registers (the entry's stream
+  buffers) get one chain of buffers at the pin, while their setup slack
+  stays above 40 ps.
+- The functional repair pads all other paths within their setup slack.
+- A second repair reads the shift mode's constraints, with scan enable
+  left free and the data pins, clock gate enables, RAM pins and bus ports
+  taken out, so that it pads only the scan inputs, scan enables and scan
+  ports.
 
 Power grid
 ----------
@@ -88,19 +139,37 @@ tracks, which the partitions also use for signals. The limit for static
 drop inside a partition is 0.5% of the supply, its share of the 3% budget.
 M8 and M9 (PSM-0021) and the M6 to M7 cut pitch concern the top only.
 
+The stage pair's M5 straps stand 2.7 um apart. ``make ir-LEVEL
+REPORT_STAGE=final`` analyzes a routed slice at the typical corner, with
+the timer's default activity at 714 ps and 1.5 mW for each RAM, fed over
+the M6 straps. For the stage pair (158 mW) the median drop is 1.1 mV and
+the worst 12.7 mV (1.8%) on VDD and 11.6 mV (1.7%) on VSS, so the grid
+still exceeds its share at single rows (``runs/stage_pair_route.rst``).
+
 Taps and scan
 -------------
 
 Taps stand every 25 um in each row, well inside the kit's 30 um rule, with
 end caps at the row ends beside the RAMs. Every flop becomes an SDFH scan
-flop after the floorplan, and the chains are stitched by location after
-global placement: eight chains of at most 2,500 flops in the stage pair,
-every chain in one vertical stripe, climbing its
-west half and coming back down its east half so that both ends are near the
-scan pins on the south edge. SDFH has only an inverted output, so each flop
-inverts the shifted value, and ``scan_chains.txt`` in the level's reports
-lists the order. The entry's 10,646 flops need five such chains, one more
-than it has scan ports, so its chains are not stitched yet.
+flop after the floorplan, and the chains are stitched after global
+placement: eight chains in the stage pair and six in the entry, of at most
+2,500 flops each. Each chain takes one band across the slice, from south to
+north. Inside a band, the flops behind one clock gate follow each other,
+in rows of two cell heights, so that neighbours in a chain share a branch
+of the tree. SDFH has only an inverted output, so each flop inverts the
+shifted value, and ``scan_chains.txt`` in the level's reports lists the
+order.
+
+Views
+-----
+
+``make abstract-LEVEL ABSTRACT_STAGE=STAGE`` writes the views that the top
+reads into ``build/LEVEL/views``: the abstract ``LEVEL.lef`` and one
+Liberty view a corner (``LEVEL_slow.lib``, ``LEVEL_fast.lib``,
+``LEVEL_typical.lib``). Each corner is written in a session of its own,
+from the level's constraints without their ``set_driving_cell`` lines, on
+extracted parasitics for a routed stage. The stage pair's views are those
+of its routed layout, the entry's those of its placed layout.
 
 Pictures
 --------
@@ -108,9 +177,13 @@ Pictures
 .. image:: images/ntt_stage_pair_place.png
    :alt: placed stage pair, RAM column on the east edge
 
+.. image:: images/ntt_stage_pair_final.png
+   :alt: routed and filled stage pair
+
 .. image:: images/ntt_entry_place.png
    :alt: placed entry
 
-The pictures show runs ``sp-place-5`` and ``en-place-3``, drawn without
-wires, grid or pins, by ``make report-LEVEL`` (``flow/common/image.tcl``) and reduced
-to eight colours.
+The pictures show the placed and the routed stage pair of run
+``sp-route-5`` and the placed entry of run ``en-place-9``, drawn without
+wires, grid or pins, by ``make report-LEVEL`` (``flow/common/image.tcl``)
+and reduced to eight colours.

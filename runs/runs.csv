@@ -7,3 +7,15 @@ sp-place-5,ntt_stage_pair,place,func,-38.9,-887,-1.4,0,not run,7645,36505,39114,
 en-place-1,ntt_entry,place,func,,,,,not run,,25875,,,entry_place.rst
 en-place-2,ntt_entry,place,func,5.7,0,4.4,4,not run,6155,25875,32299,1.5,entry_place.rst
 en-place-3,ntt_entry,place,func,34.8,0,10.5,2,not run,6163,25946,32215,1.7,entry_place.rst
+sp-place-6,ntt_stage_pair,place,func,-22.4,,,,not run,7701,,,,stage_pair_route.rst
+sp-place-7,ntt_stage_pair,place,func,-1.5,,,,not run,7692,,,,stage_pair_route.rst
+sp-grt-4,ntt_stage_pair,grt,func,-176.4,,,0,not run,,,,,stage_pair_route.rst
+sp-place-10,ntt_stage_pair,place,func,12.3,0,-8.0,,not run,7706,,39789,5.8,stage_pair_route.rst
+sp-route-2,ntt_stage_pair,route,func,,,,0,818,,,,,stage_pair_route.rst
+sp-route-5,ntt_stage_pair,final,func,-48.9,-19525,-22.6,0,0,8068,,43009,11.2,stage_pair_route.rst
+en-place-4,ntt_entry,place,func,3.5,,,,not run,6367,,,,entry_route.rst
+en-place-5,ntt_entry,place,func,25.6,,,,not run,6407,,,,entry_route.rst
+en-grt-5,ntt_entry,grt,func,-42.8,,-75.9,failed,not run,,,,,entry_route.rst
+en-place-9,ntt_entry,place,func,13.4,0,-6.7,,not run,6282,,34999,3.6,entry_route.rst
+en-grt-9,ntt_entry,grt,func,-38.2,,-47.3,failed,not run,,,,,entry_route.rst
+en-wide-1,ntt_entry,grt,func,-129.9,,-26.3,0,not run,,,,,entry_route.rst

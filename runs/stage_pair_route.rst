@@ -1,0 +1,131 @@
+Stage pair: pins, clock tree and routing
+========================================
+
+Full-size runs of ``ntt_stage_pair`` from synthesis to a routed and filled
+layout with the flow of ``flow/`` (``make final-ntt_stage_pair``), each on
+the RTL of a commit. Timing is read by ``make report-ntt_stage_pair
+REPORT_STAGE=final``: setup at the slow corner, hold at the fast and slow
+corners, in the functional mode of ``constraints/ntt_stage_pair.sdc`` with
+its derates and uncertainty, on parasitics extracted from the routed
+layout. The RAMs have a typical view only, so paths through them are
+estimates.
+
+Pins and port registers (sp-place-6, sp-place-7)
+------------------------------------------------
+
+The pins follow the top's bus plan: twiddle bits at both ends of the west
+edge, the chain at the north end of both edges, above the macro column,
+which now starts 48 um below the core's north edge. On the RTL of
+``d80d907`` the placed slice read -22.4 ps, on a butterfly path::
+
+    The worst path runs from g_second\[0\].u_butterfly.g_stage5_remainder\[2\]...stored$_DFF_P_/CLK
+    to g_second\[0\].u_butterfly.stage6_product\[22\]$_DFF_P_/D, with slack -22.393.
+
+Global placement had put the chain's output registers up to 113 um from
+their pins (53 um at the median) and twiddle input registers up to 100 um.
+Moving about 125 port registers beside their pins, with the rebalanced
+butterfly of ``e73608c``, gave -1.5 ps at placement.
+
+Hold after the tree (sp-grt-1 to sp-grt-5)
+------------------------------------------
+
+The first trees were followed by 3,270 hold buffers in the functional mode
+and 426 to 1,557 more in shift mode, and setup fell to -176 ps after
+global routing (sp-grt-4). Three faults of the flow caused most of it:
+
+- the shift repair read the constraints without the built tree, and the
+  restored functional constraints were overwritten by the constraints' own
+  mode variable, so that global routing was repaired at the 5 ns clock;
+- the shift repair padded bus ports and a RAM address, which only the
+  functional setup limits (8 buffers, 130 ps, on a delay line's
+  ``raddr_in[4]``);
+- two RAM clock pins hung on one leaf net gave it 111 fF and a 190 ps slew.
+
+The shift repair now pads only scan inputs, scan enables and scan ports,
+each RAM has a clock buffer of its own, and the tree uses BUFx16f at 40
+sinks a cluster (insertion 381 to 423 ps).
+
+Routing at the RAM pins (sp-route-1, sp-route-2)
+------------------------------------------------
+
+Detailed routing stopped with 1,379 and then 818 violations, all at the
+RAMs' pin edge (x = 32.4 um)::
+
+    Metal Spacing       693     28      0      0
+    Short: srcs: net:_07273_ net:VSS  bbox = (32.4480, 16.5600) - (32.4730, 16.5840) on Layer M4
+
+The RAM origins sat on rows, off the M4 tracks, and a quarter of the RAM
+pins stand 0.024 um in front of one of the RAM's own M4 supply rails, which
+a via dropped from M5 reaches. With the origins on the 0.048 um grid and M5
+blocked over the pin edge, detailed routing ended with no violation.
+
+Routed slice (sp-route-5)
+-------------------------
+
+On the RTL of ``fa3d080`` with the flow of this record, the slice placed
+at +12.3 ps (sp-place-10, 39,789 cells, 5.8% SLVT, 0.6% of the die above
+what detailed routing can fill) and routed
+with no violation in six rounds, after global routing with no edge short of
+tracks (1.2% of the die above what detailed routing can fill). Every path
+that misses is a port path::
+
+    port advance -> advance_q          4 ends, worst -48.9   (setup, slow)
+    port twid_in -> twiddle_q        258 ends, worst -47.7
+    port chain_in -> record_q         41 ends, worst -45.2
+    reg -> chain_out                 153 ends, worst -36.0
+    port twid_in -> twiddle_q        257 ends, worst -19.1   (hold, fast)
+    port chain_in -> lanes_q         112 ends, worst -19.0
+    port twid_in -> twiddle_q         11 ends, worst -22.6   (hold, slow)
+
+Every register-to-register path meets setup and hold at both corners. The
+ports' minimum delay of 0 counts from the mean clock arrival, with no
+common clock path against it, so the 5% derates apply to the whole 380 to
+420 ps of the tree. A twiddle input register clocked 37 ps after the mean
+at the fast corner needs about 60 ps of hold delay, and at the slow corner,
+where the same register is clocked 13 ps before the mean, the 78% input
+budget leaves 62 ps for the whole path. Hold repair pads these inputs as
+far as setup allows, which is why both checks miss on the same ports.
+
+===========  =========  ========  =========  ==========  =========  ==========  ======  =====
+Run          Stage      WNS (ps)  TNS (ps)   Hold (ps)   Overflow   Violations  Cells   SLVT
+===========  =========  ========  =========  ==========  =========  ==========  ======  =====
+sp-place-6   place      -22.4     n/a        n/a         n/a        n/a         n/a     n/a
+sp-place-7   place      -1.5      n/a        n/a         n/a        n/a         n/a     n/a
+sp-grt-4     grt        -176.4    n/a        n/a         0 edges    n/a         n/a     n/a
+sp-place-10  place      +12.3     0          n/a         n/a        n/a         39,789  5.8%
+sp-route-2   route      n/a       n/a        n/a         0 edges    818         n/a     n/a
+sp-route-5   final      -48.9     -19,525    -22.6       0 edges    0           43,009  11.2%
+===========  =========  ========  =========  ==========  =========  ==========  ======  =====
+
+sp-route-5 has 7,144 flops, 53 clock gates, 4,320 buffers (3,842 of them
+hold buffers) and 8,068 um2 of cells (61% of the core). Hold is -22.6 ps at
+the slow corner and -10.6 ps at the fast one.
+
+Static IR drop
+--------------
+
+``make ir-ntt_stage_pair REPORT_STAGE=final`` takes the typical corner, the
+timer's default activity at 714 ps (158 mW with the RAMs) and 1.5 mW for
+each RAM, fed over the M6 straps. With M5 straps every 5.4 um the worst
+drop was 2.24% (VDD) and 2.55% (VSS), median 2.1 mV. With M5 straps every
+2.7 um it is 1.81% and 1.65%, median 1.1 mV, and 1.4% of the cells' supply
+pins drop more than the partition's 0.5% (3.5 mV). The worst points lie on
+single rows, up to 12.7 mV at (11.9, 131.0) um, with the drop rising over
+4 um of one rail, which points at rail segments that no strap reaches
+there. The grid is not dimensioned yet.
+
+Not run or not checked
+----------------------
+
+- An ECO for the last violations, since all of them are port paths.
+- The shift mode's hold is read with scan enable held at 1, as the
+  constraints give it, so registers behind a clock gate are untimed there.
+- Sign-off's own IR check did not run. ``signoff run
+  signoff/ntt_stage_pair.toml --only grid,power,ir`` passed the grid, but
+  its workload failed on the routed netlist, so power and IR fail::
+
+      BENCH FAIL cycle 3 case workload_fwd: scan_out is 000fefefefe in the functional mode
+
+  The bench expects the scan outputs low in the functional mode, as the
+  RTL ties them, while the stitched chains drive them from their last
+  flops.
