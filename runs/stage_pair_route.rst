@@ -64,10 +64,10 @@ Routed slice (sp-route-5)
 
 On the RTL of ``fa3d080`` with the flow of this record, the slice placed
 at +12.3 ps (sp-place-10, 39,789 cells, 5.8% SLVT, 0.6% of the die above
-what detailed routing can fill) and routed
-with no violation in six rounds, after global routing with no edge short of
-tracks (1.2% of the die above what detailed routing can fill). Every path
-that misses is a port path::
+what detailed routing can fill). It routed with no violation in six
+rounds, after global routing with no edge short of tracks (1.2% of the die
+above what detailed routing can fill). Every path that misses is a port
+path::
 
     port advance -> advance_q          4 ends, worst -48.9   (setup, slow)
     port twid_in -> twiddle_q        258 ends, worst -47.7
