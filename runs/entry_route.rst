@@ -69,8 +69,12 @@ Wider slice (en-wide-1)
 A scratch run at 45% starting utilization (a slice about 37.5 um wide,
 outside ``build/ntt_entry``) passed global routing with M3 and M5 at 74%,
 but 34% of the die was still above what detailed routing can fill and
-setup read -129.9 ps on global routes. We have not taken it into the flow,
-because it changes the top's outline.
+setup read -129.9 ps on global routes. Its detailed routing (en-wide-2)
+went from 800 violations to 161 in nine rounds and then between 190 and
+233, on M3 and M5 at the east edge near the centre line (x from 30 to
+40 um, y from 150 to 180 um), and was stopped after the thirteenth round.
+We have not taken this width into the flow, because it changes the top's
+outline and does not route either.
 
 =============  ==========  ========  ==========  ============  ========  ============
 Run            Stage       WNS (ps)  Hold (ps)   Over 100%     Cells     Area (um2)
@@ -81,9 +85,11 @@ en-grt-5       grt         -42.8     -75.9       58.4%         n/a       n/a
 en-place-9     place       +13.4     -6.7        55.2%         34,999    6,282
 en-grt-9       grt (tree)  -38.2     -47.3       57.3%         n/a       n/a
 en-wide-1      grt         -129.9    -26.3       34.3%         n/a       n/a
+en-wide-2      route       n/a       n/a         190 to 233    n/a       n/a
 =============  ==========  ========  ==========  ============  ========  ============
 
-Hold at placement is read with ideal clocks. The figures of en-grt-5 and
+Hold at placement is read with ideal clocks. For en-wide-2 the column
+over 100% gives the router's violations. The figures of en-grt-5 and
 en-grt-9 are those after the tree's repair, since global routing stopped.
 en-place-9 has 5,423 buffers, 70 clock gates and 3.6% SLVT.
 

@@ -19,3 +19,4 @@ en-grt-5,ntt_entry,grt,func,-42.8,,-75.9,failed,not run,,,,,entry_route.rst
 en-place-9,ntt_entry,place,func,13.4,0,-6.7,,not run,6282,,34999,3.6,entry_route.rst
 en-grt-9,ntt_entry,grt,func,-38.2,,-47.3,failed,not run,,,,,entry_route.rst
 en-wide-1,ntt_entry,grt,func,-129.9,,-26.3,0,not run,,,,,entry_route.rst
+en-wide-2,ntt_entry,route,func,,,,0,190,,,,,entry_route.rst
