@@ -93,6 +93,14 @@ over 100% gives the router's violations. The figures of en-grt-5 and
 en-grt-9 are those after the tree's repair, since global routing stopped.
 en-place-9 has 5,423 buffers, 70 clock gates and 3.6% SLVT.
 
+Early sign-off
+--------------
+
+``signoff run signoff/ntt_entry.toml --early`` on the placed DEF of en-
+place-9 passed all five of its checks (lock, taps of all 34,999 cells,
+exceptions, constrained, sdc), with 46,584 timed endpoints and two
+exceptions, and left the rest to a whole run.
+
 Not run or not checked
 ----------------------
 

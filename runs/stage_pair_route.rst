@@ -114,6 +114,14 @@ single rows, up to 12.7 mV at (11.9, 131.0) um, with the drop rising over
 4 um of one rail, which points at rail segments that no strap reaches
 there. The grid is not dimensioned yet.
 
+Early sign-off
+--------------
+
+``signoff run signoff/ntt_stage_pair.toml --early`` on the placed DEF of
+sp-place-10 passed all five of its checks (lock, taps of all 39,789 cells,
+exceptions, constrained, sdc), with 29,898 timed endpoints and two
+exceptions, and left the rest to a whole run.
+
 Not run or not checked
 ----------------------
 
