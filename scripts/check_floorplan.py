@@ -24,9 +24,9 @@ TARGETS = {
         "signal_layers": "M7",
         "supply_layers": "M9",
         "pins": [("clk", "S"), ("rst_n", "S"), ("scan_*", "S"),
-                 ("s_coef_*", "W"), ("s_twid_*", "W"), ("m_coef_tready", "W"), ("m_coef_*", "E")],
+                 ("s_coef_*", "W"), ("s_twid_*", "W"), ("m_coef_*", "E")],
         "channel_um": 12.0,
-        "scan_ports": 38,
+        "scan_ports": 42,
         "partitions": ("ntt_stage_pair", "ntt_entry"),
     },
     "ntt_stage_pair": {
@@ -44,10 +44,10 @@ TARGETS = {
         "signal_layers": "M6",
         "supply_layers": "M6",
         # The bank ports leave on both long edges, toward their half-field.
-        "pins": [("clk", "S"), ("rst_n", "S"), ("advance*", "S"), ("scan_*", "S"),
-                 ("in", "WE"), ("out", "WE")],
+        "pins": [("clk", "S"), ("rst_n", "S"), ("advance*", "S"), ("out_room", "S"), ("status*", "S"),
+                 ("scan_*", "S"), ("in", "WE"), ("out", "WE")],
         "channel_um": None,
-        "scan_ports": 4,
+        "scan_ports": 6,
         "partitions": (),
     },
 }

@@ -8,10 +8,16 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-foreach lib [$db getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} {
-    break
+# The site comes from the rows once they exist, since the placement steps
+# no longer see PLACE_SITE.
+if {[llength [$block getRows]]} {
+  set site [[lindex [$block getRows] 0] getSite]
+} else {
+  foreach lib [$db getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} {
+      break
+    }
   }
 }
 set row_height [expr {[$site getHeight] / double($dbu)}]
@@ -61,16 +67,23 @@ proc master_size {inst} {
 lassign [master_size [lindex $banks 0]] bank_width bank_height
 lassign [master_size [lindex $stage_pairs 0]] stage_width stage_height
 lassign [master_size $entry] entry_width entry_height
-set field_height [expr {2 * $bank_height}]
-if {abs($stage_height - $field_height) > 0.01 || abs($entry_height - $field_height) > 0.01} {
-  utl::warn FLW 951 "partitions are $stage_height and $entry_height um tall, the field $field_height um"
-}
-
 # HEIGHT
 # The south channel ends on the pin grid, the die on a whole row, and both
-# channels stay within the channel width.
+# channels stay within the channel width above the partitions, which are
+# as tall as the two bank rows. The north row is mirrored, so its
+# pins land on the M4 tracks (offset 0.012 um) only where the row's origin
+# plus the bank height mirrors the south row's origin about a track: the
+# north row starts up to one pitch above the south row's top for this.
 set field_y [snap_down $channel $pin_grid]
-set die_height [snap_down [expr {$field_y + $field_height + $channel}] $row_height]
+set track_offset 0.012
+set north_y [expr {$field_y + $bank_height}]
+set phase [expr {$north_y + $bank_height + $field_y - 2 * $track_offset}]
+set north_y [expr {$north_y + [snap_up $phase $pin_grid] - $phase}]
+set field_height [expr {$north_y + $bank_height - $field_y}]
+if {abs($stage_height - 2 * $bank_height) > 0.01 || abs($entry_height - 2 * $bank_height) > 0.01} {
+  utl::warn FLW 951 "partitions are $stage_height and $entry_height um tall, the bank rows [expr {2 * $bank_height}] um"
+}
+set die_height [snap_down [expr {$field_y + 2 * $bank_height + $channel}] $row_height]
 set north_channel [expr {$die_height - $field_y - $field_height}]
 
 # COLUMNS
@@ -110,7 +123,6 @@ set die_width [snap_down $x $site_width]
 
 # Pairs are listed west to east; slot p counts outward from the entry.
 set pair_x [list [lreverse $west_pairs] $east_pairs]
-set north_y [expr {$field_y + $bank_height}]
 for {set bank 0} {$bank < 32} {incr bank} {
   set half [expr {$bank / 16}]
   set pair [expr {($bank / 4) % 4}]

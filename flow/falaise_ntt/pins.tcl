@@ -1,7 +1,7 @@
 # PINS
-# Inputs (and their handshakes) on the west edge, the output stream on the
-# east edge, clock, reset and scan on the south edge. West and east pins
-# are on M4, south pins on M5, each on a track of its layer.
+# Inputs (and their handshakes) on the west edge, the output stream with
+# its ready on the east edge, clock, reset and scan on the south edge. West
+# and east pins are on M4, south pins on M5, each on a track of its layer.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -58,7 +58,7 @@ foreach name [port_bits s_twid_tdata*] {
   }
 }
 set coef [concat [port_bits s_coef_tdata*] [port_bits s_coef_tvalid] [port_bits s_coef_tlast] \
-  [port_bits s_coef_tuser] [port_bits s_coef_tready] [port_bits m_coef_tready]]
+  [port_bits s_coef_tuser] [port_bits s_coef_tready]]
 set twid_control [concat [port_bits s_twid_tvalid] [port_bits s_twid_tlast] [port_bits s_twid_tready]]
 set third [expr {$die_height / 3.0}]
 place_edge [concat [lreverse $twid_south] $twid_control] M4 west 12 $third
@@ -66,19 +66,18 @@ place_edge $coef M4 west $third [expr {2 * $third}]
 place_edge [lreverse $twid_north] M4 west [expr {2 * $third}] [expr {$die_height - 12}]
 
 # EAST EDGE
-set coef_out {}
-foreach name [port_bits m_coef_*] {
-  if {$name ne "m_coef_tready"} {
-    lappend coef_out $name
-  }
-}
-place_edge $coef_out M4 east $third [expr {2 * $third}]
+place_edge [port_bits m_coef_*] M4 east $third [expr {2 * $third}]
 
 # SOUTH EDGE
 # A scan port that joins a partition's scan pin sits below that pin. The
-# clock, the reset and the top's own chains sit at the middle of the edge.
+# clock and the top's own chains sit at the middle of the edge. The reset
+# sits below the channel west of stage pair 0. Its pin register gates
+# m_coef_tvalid within the output budget, which leaves no time to cross
+# half the die, and feeds the west edge's ready registers within a cycle.
+set reset_x [expr {[lindex $stage_x 0] - $channel / 2}]
+place_edge [port_bits rst_n] M5 south [expr {$reset_x - 1}] [expr {$reset_x + 1}]
 set middle {}
-foreach name [concat [port_bits clk] [port_bits rst_n] [port_bits scan_*]] {
+foreach name [concat [port_bits clk] [port_bits scan_*]] {
   set bterm [$block findBTerm $name]
   set x ""
   set net [$bterm getNet]

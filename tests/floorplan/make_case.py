@@ -38,11 +38,11 @@ def layout(variant):
         pins.append((f"s_coef_tdata[{bit}]", "INPUT", "W", 150.0 + bit))
         pins.append((f"s_twid_tdata[{bit}]", "INPUT", "W", 100.0 + bit))
         pins.append((f"m_coef_tdata[{bit}]", "OUTPUT", "E", 150.0 + bit))
-    pins.append(("m_coef_tready", "INPUT", "W", 160.0))
+    pins.append(("m_coef_tready", "INPUT", "E", 160.0))
     pins.append(("clk", "INPUT", "S", width / 2))
     pins.append(("rst_n", "INPUT", "S", width / 2 + 1))
     pins.append(("scan_en", "INPUT", "S", width / 2 + 2))
-    for bit in range(38):
+    for bit in range(42):
         pins.append((f"scan_in[{bit}]", "INPUT", "S", 5.0 + bit * 0.5))
         pins.append((f"scan_out[{bit}]", "OUTPUT", "S", 25.0 + bit * 0.5))
     if variant == "pin":
