@@ -101,13 +101,17 @@ def main():
             boxes[layer].append((net, x0, y0, x1, y1))
 
     # Horizontal guides inside a partition are routes that cannot be built.
+    # The gcell row that straddles a partition's edge is left out, since its
+    # tracks outside the partition are free.
     through = set()
     for layer in boxes:
         for net, x0, y0, x1, y1 in boxes[layer]:
             for m in stages + entries:
-                if x0 < m[4] - 1.0 and x1 > m[2] + 1.0 and m[3] < (y0 + y1) / 2 < m[5]:
+                if x0 < m[4] - 1.0 and x1 > m[2] + 1.0 and m[3] + 1.0 < (y0 + y1) / 2 < m[5] - 1.0:
                     through.add(net)
     print(f"nets routed west to east through a partition: {len(through)}")
+    for net in sorted(through)[:12]:
+        print(f"    {net}")
 
     print(f"{'region':<16} {'layers':<10} {'worst cut x':>11} {'wires':>6} {'tracks':>7} {'usage':>6}   wires by layer")
     failed = False

@@ -8,18 +8,22 @@ export DESIGN_NAME     = falaise_ntt
 export DESIGN_NICKNAME = falaise_ntt
 export LEVEL_SDC      ?= $(REPO_DIR)/constraints/falaise_ntt.sdc
 export SDC_FILE        = $(LEVEL_SDC)
+export TIMING_MODE     = func
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/synth.v
 
 # LIBRARIES
-# The partitions come in as the views that their own flows write. Until a
-# partition has views, the placeholder abstract from its planned size in
-# build/falaise_ntt/estimate stands in, with no timing.
+# The partitions come in as the views that their own flows write. A partition
+# named in TOP_ESTIMATED takes the placeholder LEF that
+# flow/falaise_ntt/estimate_view.py writes into build/falaise_ntt/estimate,
+# with its pins where the bus plan puts them, and Liberty views written
+# there from its placed database (flow/falaise_ntt/top.mk).
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER       = WC
 PARTITIONS          = ntt_stage_pair ntt_entry
+TOP_ESTIMATED      ?= ntt_stage_pair ntt_entry
 partition_view      = $(REPO_DIR)/build/$(1)/views/$(1)$(2)
-partition_lef       = $(if $(wildcard $(call partition_view,$(1),.lef)),$(call partition_view,$(1),.lef),$(REPO_DIR)/build/falaise_ntt/estimate/$(1).lef)
-partition_lib       = $(wildcard $(call partition_view,$(1),_$(2).lib))
+partition_lef       = $(if $(filter $(1),$(TOP_ESTIMATED)),$(REPO_DIR)/build/falaise_ntt/estimate/$(1).lef,$(call partition_view,$(1),.lef))
+partition_lib       = $(if $(filter $(1),$(TOP_ESTIMATED)),$(REPO_DIR)/build/falaise_ntt/estimate/$(1)_$(2).lib,$(wildcard $(call partition_view,$(1),_$(2).lib)))
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(foreach p,$(PARTITIONS),$(call partition_lef,$(p)))
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 export CORNERS         = slow fast
@@ -46,7 +50,7 @@ export FOOTPRINT_TCL     = $(LEVEL_DIR)/footprint.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export SCAN_ENABLE_PORT  = scan_en
 export MACRO_PLACE_HALO  = 1.08 1.08
-export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/fences.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/blockages.tcl
 export TAPCELL_TCL       = $(COMMON_DIR)/taps.tcl
 export PDN_TCL           = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL      = $(LEVEL_DIR)/pdn_done.tcl
@@ -61,7 +65,14 @@ export MAX_ROUTING_LAYER = M7
 # chains from scan_in[0], which belongs to stage pair 0, so it stays off
 # until it takes a first chain (SCAN_FIRST_CHAIN).
 export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL =
+# Timing-driven global placement strings buffers along the long nets before
+# the bus repeaters go in, and the repeaters then chained through them, so
+# that one twiddle bit crossed the stage pairs three times. Repair after
+# detailed placement times the design instead.
+export GPL_TIMING_DRIVEN     = 0
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/bus_repeaters.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
+export TOP_BUS_BUFFER    = BUFx12f_ASAP7_75t_R
 export SCAN_FIRST_CHAIN  = 38
 export SCAN_CHAINS       = 4
 export SCAN_MAX_LENGTH   = 2500
@@ -69,9 +80,15 @@ export SCAN_IN_PORT      = scan_in
 export SCAN_OUT_PORT     = scan_out
 
 # CLOCK TREE
+# The port budgets are read again once the tree is built, before repair,
+# and hold is repaired in the shift mode too.
+export PRE_CTS_TCL       = $(LEVEL_DIR)/pre_cts.tcl
+export CTS_BUF_LIST      = BUFx16f_ASAP7_75t_R
+export CTS_CLUSTER_SIZE  = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_grt.tcl
