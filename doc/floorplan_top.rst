@@ -11,11 +11,10 @@ follows the partitions' abstracts without edits.
 .. figure:: images/falaise_ntt_placed.png
    :width: 100%
 
-   Placed top (run ``top_first_route``): the two half-fields of bank pairs
-   with their fenced pair channels (dark), the entry slice between them and
-   the four stage pairs to the east. The stage pair view is the abstract of
-   its placed database and the entry view is an estimate, so the outline is
-   an estimate too.
+   Placed top (run ``top_bus_channels``): the two half-fields of bank pairs
+   with their pair channels (dark), the entry slice between them and the
+   four stage pairs to the east. Both partitions are placeholder abstracts
+   of their placed size, with the pins of the bus plan.
 
 Outline
 -------
@@ -23,7 +22,9 @@ Outline
 Every partition and every bank column is as tall as the field (two banks of
 166.6 um, so 333.2 um). The field starts at y = 12.0 um, on the M4 pitch, and
 the die ends on a whole row, so the south channel is 12.0 um and the north
-channel 11.74 um. From west to east the columns are:
+channel 11.74 um above the partitions. The north bank row starts 0.04 um
+above the south row's top (see the bank field below), so the north channel
+is 11.70 um above the banks. From west to east the columns are:
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +42,7 @@ channel 11.74 um. From west to east the columns are:
      - 12.0
      - bank ports of the west half on M6
    * - entry slice
-     - 30.24
+     - 30.294
      - ``u_entry``
    * - channel
      - 12.0
@@ -53,19 +54,27 @@ channel 11.74 um. From west to east the columns are:
      - 12.0
      - chain and twiddle bus into stage pair 0
    * - stage pairs
-     - 4 x 41.58 + 3 x 12.0
-     - ``g_pair[0..3].u_stage_pair``, chained west to east
+     - 4 x 41.742 + 3 x 12.0
+     - ``u_stage_pair0`` to ``u_stage_pair3``, chained west to east
    * - east edge column
      - 12.0
      - output station and buffer, east pins
 
 Each column starts on the 0.048 um M4/M5 pitch (rounded down, so no channel
-exceeds 12 um; the pair channels are 11.974 um). The first run gave a die
-of 713.66 x 356.94 um (2.0:1). The stage pair is 41.58 um wide at 62%,
-narrower than the 54 um first estimated; the entry is 30.24 um from its
-synthesized area (25,884 cells, 4,803 um2 plus the scan flops' growth) at
-60%. Both widths are replaced by the partitions' own abstracts once they
-are written.
+exceeds 12 um; the pair channels are 11.974 um).
+
+The partition widths are those of their placed layouts: 41.742 um for the
+stage pair (its own abstract gives the same) and 30.294 um for the entry
+(its floorplan, 60% of its synthesized and scan-swapped area). With them the
+die is 714.312 x 356.940 um (2.0:1), which we take as the final outline. It
+changes only if a partition's own views come out at another width, and
+``flow/falaise_ntt/field.tcl`` then follows them without edits.
+
+Until a partition's flow writes its views, the top reads a placeholder
+abstract (``flow/falaise_ntt/estimate_view.py``) of that size, with the pins
+where the bus plan puts them, and timing views written from the partition's
+placed database. ``TOP_ESTIMATED`` in ``flow/falaise_ntt/config.mk`` lists the
+partitions that are still read this way.
 
 Bank field
 ----------
@@ -88,12 +97,15 @@ so that every address pin is near the field's centre line:
      - MY
      - R0
 
+The mirrored north row puts its M4 pins on the tracks only where its origin
+plus the bank height mirrors the south row's origin about a track. With the
+rows abutting, every north-row pin was 0.032 um off its track, and the
+router found no access point on 1,472 bank pins, so the north row starts
+0.04 um higher, at y = 178.64 um.
+
 Bank ``16h + 4p + 2r + s`` sits in half ``h`` (0 west, 1 east), pair ``p``
 counted outward from the entry, row ``r`` (0 south) and side ``s`` (0 west
-bank of the pair). The registers that drive a bank's inputs or take its read
-data are found by connectivity and fenced (an inclusive region) into the
-channel of the bank's pair, 90 registers a bank in the first run. Repair and
-clock buffers join no fence.
+bank of the pair).
 
 Keep-outs and blockages:
 
@@ -102,18 +114,69 @@ Keep-outs and blockages:
 - Soft blockages cover the channels beside and between the stage pairs and
   their north and south ends. Those channels carry the chain and the
   twiddle bus, and global placement puts no top cell there, though repair
-  may.
+  and the bus repeaters do.
+
+Stations
+--------
+
+Right after global placement (``flow/falaise_ntt/stations.tcl``) the logic of
+each station is found by connectivity and moved to the nearest point of its
+column or channel, where detailed placement legalizes it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - station
+     - found from
+     - placed in
+   * - west stations
+     - the west ports, three gates deep
+     - west edge column
+   * - output buffer, status and chain exit
+     - the east ports, sixteen gates deep
+     - east edge column
+   * - bank-side registers and gates
+     - each bank's pins, four gates deep
+     - the channel of the bank's pair
+
+Buffers and inverters count as no gate, and the walk stops at the
+partitions, at the banks and at nets of more than 16 pins (clock, reset,
+hold and scan enable). A cell that two stations reach stays where the
+placer put it. Inclusive fences were tried first. The global placer left
+their cells far outside, and the legalizer then kept every other cell out
+of them, so that repair buffers on the stations' nets landed up to 650 um
+away and placement missed timing by 1.7 to 2.6 ns.
 
 Pins
 ----
 
-The inputs (``s_coef_*``, ``s_twid_*`` and ``m_coef_tready``) are on the
-west edge on M4, twiddle slots 0 and 1 on the northern third, the
-coefficient stream in the middle and slots 2 and 3 on the southern third.
-The output stream ``m_coef_*`` is on the middle third of the east edge.
-``clk``, ``rst_n`` and the top's own scan ports sit at the middle of the
-south edge on M5. Every scan port that joins a partition sits right below
-that partition's scan pin.
+The inputs (``s_coef_*`` and ``s_twid_*``) are on the west edge on M4,
+twiddle slots 0 and 1 on the northern third, the coefficient stream in the
+middle and slots 2 and 3 on the southern third. The output stream
+``m_coef_*``, with its ready input, is on the middle third of the east edge,
+as the port table of the specification has it. ``clk`` and the top's own
+scan ports sit at the middle of the south edge on M5, and every scan port
+that joins a partition sits right below that partition's scan pin.
+
+``rst_n`` sits at the south edge below the east edge column. Its pin
+register also gates ``m_coef_tvalid``, and the output budget (250 ps of the
+714 ps period) leaves no time to cross from the middle of the die. With the
+pin at the middle, that path missed by 329 ps at placement.
+
+Bus repeaters
+-------------
+
+Every top net with a stage pair between its driver and one of its loads is
+rebuilt after global placement (``flow/falaise_ntt/bus_repeaters.tcl``) as a
+chain of repeaters, one at each mouth that it passes. The mouths are the
+channels beside the entry, the middle of each half-field, the channels west
+of each stage pair and the east edge column; a repeater stands in the north
+or south channel, on the side of the pins that it serves. Each repeater takes
+over the loads beyond it, so that no segment's bounding box crosses a stage
+pair and the router finds every route in the channels. The twiddle bus gets
+six repeaters a bit from the entry to stage pair 3, and the return bus six
+from stage pair 3's east edge to the entry. The repeaters are BUFx12f and
+are kept from timing repair, which removes buffers.
 
 Channels and track budget
 -------------------------
@@ -191,19 +254,19 @@ tree we took 2.9 uW a cell:
      - 87
    * - 32 banks at 3.0 mW
      - 96
-   * - top's own cells (10,569 at 2.9 uW), not loaded in this run
-     - 31
-   * - total loaded
-     - 975
+   * - top's own cells (14,405 synthesized), at the timer's power
+     - 10
+   * - total
+     - 985
 
-``flow/falaise_ntt/ir_estimate.tcl`` gave a worst static drop of 10.9 mV
-(1.55%) on VDD and 12.3 mV (1.75%) on VSS against the top's budget of 2.5%
-(run ``top_first_route``, on the floorplan database, whose standard cells
-are not placed yet and so draw nothing). The worst points are the stage pairs, whose power
-the estimate lumps at one point of each block, and which draw 0.8 W of the
-total from a fifth of the die. These figures are estimates: the loads are
-not a workload's, and the analysis takes each bump as a pad where sign-off
-takes points on the straps.
+``make top-ir`` (``flow/falaise_ntt/ir_estimate.tcl``) gives a worst static
+drop of 10.5 mV (1.50%) on VDD and 12.3 mV (1.76%) on VSS against the top's
+budget of 2.5% (run ``top_bus_channels``, on the placed top, 985 mW in all
+with the top's own cells at the default activity). The worst points are the
+stage pairs, whose power the estimate lumps at one point of each block, and
+which draw 0.8 W of the total from a fifth of the die. These figures are
+estimates: the loads are not a workload's, and the analysis takes each bump
+as a pad where sign-off takes points on the straps.
 
 Checks
 ------
@@ -226,13 +289,15 @@ settings to the floorplan targets and fails on any miss or unreadable input:
 north edge, a bank turned away from its partner, a 14 um channel, a cell in
 a keep-out), each of which must fail on its own check.
 
-First global route
-------------------
+Global route
+------------
 
-The first full-size run (``runs/top_first_route.rst``) placed the
-synthesized top (10,569 cells, partitions as black boxes) and routed it
-globally before the clock tree. Wires and tracks at the worst cut line of
-each region:
+``make top-grt`` routes the placed top globally and ``flow/falaise_ntt/bus_tracks.py``
+counts the wires at the worst cut line of each region, and the nets that
+the router could only take through a partition (it fails on any). In the
+first run the partitions' pins sat at mid-height and 376 twiddle and
+return nets ran through the stage pairs. With the pins of the bus plan and
+the repeaters in the channel mouths (run ``top_bus_channels``):
 
 .. list-table::
    :header-rows: 1
@@ -241,37 +306,55 @@ each region:
      - wires
      - tracks
      - usage
+     - first run
    * - north channel beside the field (M4, M6)
+     - 273
+     - 425
+     - 64%
      - 124
-     - 427
-     - 29%
    * - north channel beside the stage pairs
+     - 178
+     - 425
+     - 42%
      - 7
-     - 427
-     - 2%
    * - south channel beside the field
+     - 250
+     - 437
+     - 57%
      - 126
-     - 437
-     - 29%
    * - south channel beside the stage pairs
-     - 26
+     - 121
      - 437
-     - 6%
+     - 28%
+     - 26
    * - M6 over the west half-field
+     - 1,761
+     - 5,206
+     - 34%
      - 2,258
-     - 5,206
-     - 43%
    * - M6 over the east half-field
-     - 2,374
+     - 1,555
      - 5,206
-     - 46%
+     - 30%
+     - 2,374
 
-M6 over the half-fields is below half full, with 20% more wires than the
-plan's 1,900. The channels beside the stage pairs are nearly empty because
-376 nets (twiddle bus bits and the return bus) were routed straight west to
-east through the partitions, where no layer is free, rather than around
-them: the router's overflow (4% of the die) is all there. Their pins sit
-at mid-height on the partitions' long edges, so no pattern within a net's
-bounding box passes through a channel. Until each of these nets has a
-repeater at the mouth of its channel, the channels' load stands at the
-plan's estimate of about 210 wires each.
+No net passes through a partition, and no area of the die is above what
+detailed routing can fill (the tightest, in the north channel at
+x = 453 um, is at 99%). The channels carry more than the plan's 210 wires
+beside the field, because the twiddle bus and the return bus run between
+the repeaters in the north and south channels rather than on M6 over the
+field, and the field's M6 carries less in turn.
+
+Timing
+------
+
+``make top-timing`` reports setup at the slow corner per bus segment. At
+placement, on the partitions' placed views, the banks, the chain and the
+twiddle bus to stage pairs 0 to 2 have slack, the twiddle bus to stage
+pair 3 misses by 9.5 ps and the return bus by 146 ps. After the tree, on
+the partitions' clock-tree views, the twiddle bus to stage pair 3 misses
+by 184 ps and the return bus by 211 ps (``runs/top_bus_channels.rst`` has
+every segment). The repeaters are kept from timing repair, which strings
+small buffers between them, and the tree leaves the entry's internal
+clock about 55 ps behind stage pair 3's. The database is therefore not yet
+routed in detail.

@@ -20,3 +20,12 @@ en-place-9,ntt_entry,place,func,13.4,0,-6.7,,not run,6282,,34999,3.6,entry_route
 en-grt-9,ntt_entry,grt,func,-38.2,,-47.3,failed,not run,,,,,entry_route.rst
 en-wide-1,ntt_entry,grt,func,-129.9,,-26.3,0,not run,,,,,entry_route.rst
 en-wide-2,ntt_entry,route,func,,,,0,190,,,,,entry_route.rst
+top-place-2,falaise_ntt,place,func,-328.9,-4728,,,not run,,14405,,,top_bus_channels.rst
+top-place-3,falaise_ntt,place,func,-1689.9,-1116860,,,not run,,14405,,,top_bus_channels.rst
+top-place-4,falaise_ntt,place,func,-2605.9,,,,not run,,14405,,,top_bus_channels.rst
+top-place-5,falaise_ntt,place,func,-712.2,-59607,,,not run,,14405,,,top_bus_channels.rst
+top-place-6,falaise_ntt,place,func,-412.4,-40582,,,not run,,14405,,,top_bus_channels.rst
+top-place-7,falaise_ntt,place,func,-372.7,-10958,,,not run,,14405,,,top_bus_channels.rst
+top-place-8,falaise_ntt,place,func,-349.7,-9028,,8,not run,6038,14405,82356,,top_bus_channels.rst
+top-cts-1,falaise_ntt,cts,func,-473.2,-102793,1.3,,not run,,14405,,,top_bus_channels.rst
+top-grt-2,falaise_ntt,grt,func,-428.6,-209121,6.9,36,not run,,14405,,,top_bus_channels.rst
