@@ -72,7 +72,7 @@ by 373 ps; it now sits below the channel west of stage pair 0.
 Results
 -------
 
-Lines from the router and ``bus_tracks.py`` (run ``top-bus-2``)::
+Lines from the router and ``bus_tracks.py`` (run ``top-place-8``)::
 
     nets routed west to east through a partition: 0
     north, field     M4+M6            457.5    273     425  64.2%   M4 170, M6 117
@@ -163,6 +163,20 @@ pay as well.
 The static IR estimate with every partition at full power and every bank
 active (985 mW in all) gave 1.50% on VDD and 1.76% on VSS against 2.5%.
 ``scripts/check_floorplan.py`` passed every check on the placed top.
+
+Early sign-off
+--------------
+
+``signoff run signoff/falaise_ntt.toml --early`` on the placed DEF of
+``top-place-8``, with ``-D views=`` pointing at the partitions' views from
+their placed databases, first failed sdc, constrained and exceptions::
+
+    error run: corner TT: there is no file build/top2/views/ntt_stage_pair/views/ntt_stage_pair_typical.lib
+
+With typical views written the same way it passed lock, placement,
+exceptions, constrained and sdc (``SIGNOFF PARTIAL``, 23,724 timed
+endpoints, 6,651 scan pins not yet driven, which only an early run
+allows).
 
 Not run or not checked
 ----------------------
