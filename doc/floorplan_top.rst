@@ -11,10 +11,10 @@ follows the partitions' abstracts without edits.
 .. figure:: images/falaise_ntt_placed.png
    :width: 100%
 
-   Placed top (run ``top_bus_channels``): the two half-fields of bank pairs
-   with their pair channels (dark), the entry slice between them and the
-   four stage pairs to the east. Both partitions are placeholder abstracts
-   of their placed size, with the pins of the bus plan.
+   Placed top (run ``top-place-9``): the two half-fields of bank pairs with
+   their pair channels (dark), the entry slice between them and the four
+   stage pairs to the east, as the partitions' own views from their placed
+   layouts.
 
 Outline
 -------
@@ -42,7 +42,7 @@ is 11.70 um above the banks. From west to east the columns are:
      - 12.0
      - bank ports of the west half on M6
    * - entry slice
-     - 30.294
+     - 30.240
      - ``u_entry``
    * - channel
      - 12.0
@@ -54,7 +54,7 @@ is 11.70 um above the banks. From west to east the columns are:
      - 12.0
      - chain and twiddle bus into stage pair 0
    * - stage pairs
-     - 4 x 41.742 + 3 x 12.0
+     - 4 x 41.850 + 3 x 12.0
      - ``u_stage_pair0`` to ``u_stage_pair3``, chained west to east
    * - east edge column
      - 12.0
@@ -63,18 +63,17 @@ is 11.70 um above the banks. From west to east the columns are:
 Each column starts on the 0.048 um M4/M5 pitch (rounded down, so no channel
 exceeds 12 um; the pair channels are 11.974 um).
 
-The partition widths are those of their placed layouts: 41.742 um for the
-stage pair (its own abstract gives the same) and 30.294 um for the entry
-(its floorplan, 60% of its synthesized and scan-swapped area). With them the
-die is 714.312 x 356.940 um (2.0:1), which we take as the final outline. It
-changes only if a partition's own views come out at another width, and
-``flow/falaise_ntt/field.tcl`` then follows them without edits.
+The partition widths are those of the partitions' own views, written from
+their placed layouts: 41.850 um for the stage pair and 30.240 um for the
+entry. With them the die is 714.636 x 356.940 um (2.0:1), which we take as
+the final outline. ``flow/falaise_ntt/field.tcl`` follows any later change
+of a view's width without edits.
 
-Until a partition's flow writes its views, the top reads a placeholder
-abstract (``flow/falaise_ntt/estimate_view.py``) of that size, with the pins
-where the bus plan puts them, and timing views written from the partition's
-placed database. ``TOP_ESTIMATED`` in ``flow/falaise_ntt/config.mk`` lists the
-partitions that are still read this way.
+A partition named in ``TOP_ESTIMATED`` (``flow/falaise_ntt/config.mk``) is read
+instead as a placeholder abstract (``flow/falaise_ntt/estimate_view.py``) with
+the pins where the bus plan puts them, and timing views written from the
+partition's placed or clock-tree database. The runs before the partitions
+had views used 41.742 and 30.294 um.
 
 Bank field
 ----------
@@ -260,9 +259,9 @@ tree we took 2.9 uW a cell:
      - 985
 
 ``make top-ir`` (``flow/falaise_ntt/ir_estimate.tcl``) gives a worst static
-drop of 10.5 mV (1.50%) on VDD and 12.3 mV (1.76%) on VSS against the top's
-budget of 2.5% (run ``top_bus_channels``, on the placed top, 985 mW in all
-with the top's own cells at the default activity). The worst points are the
+drop of 1.60% on VDD and 1.74% on VSS against the top's budget of 2.5% (run
+``top-place-9``, on the placed top, 985 mW in all with the top's own cells
+at the default activity). The worst points are the
 stage pairs, whose power the estimate lumps at one point of each block, and
 which draw 0.8 W of the total from a fifth of the die. These figures are
 estimates: the loads are not a workload's, and the analysis takes each bump
@@ -297,7 +296,8 @@ counts the wires at the worst cut line of each region, and the nets that
 the router could only take through a partition (it fails on any). In the
 first run the partitions' pins sat at mid-height and 376 twiddle and
 return nets ran through the stage pairs. With the pins of the bus plan and
-the repeaters in the channel mouths (run ``top_bus_channels``):
+the repeaters in the channel mouths, on the partitions' own views (run
+``top-place-9``, ``runs/top_bus_channels.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -308,53 +308,54 @@ the repeaters in the channel mouths (run ``top_bus_channels``):
      - usage
      - first run
    * - north channel beside the field (M4, M6)
-     - 273
+     - 253
      - 425
-     - 64%
+     - 60%
      - 124
    * - north channel beside the stage pairs
-     - 178
+     - 174
      - 425
-     - 42%
+     - 41%
      - 7
    * - south channel beside the field
-     - 250
+     - 181
      - 437
-     - 57%
+     - 41%
      - 126
    * - south channel beside the stage pairs
-     - 121
+     - 124
      - 437
      - 28%
      - 26
    * - M6 over the west half-field
-     - 1,761
+     - 1,760
      - 5,206
      - 34%
      - 2,258
    * - M6 over the east half-field
-     - 1,555
+     - 1,553
      - 5,206
      - 30%
      - 2,374
 
-No net passes through a partition, and no area of the die is above what
-detailed routing can fill (the tightest, in the north channel at
-x = 453 um, is at 99%). The channels carry more than the plan's 210 wires
-beside the field, because the twiddle bus and the return bus run between
-the repeaters in the north and south channels rather than on M6 over the
+No net passes through a partition, one gcell edge is over capacity, and no
+area of the die is above what detailed routing can fill (the tightest, in
+the south channel at x = 405 um, is at 98%). The north channel carries more
+than the plan's 210 wires beside the field, because the twiddle and return
+buses run between the repeaters in the channels rather than on M6 over the
 field, and the field's M6 carries less in turn.
 
 Timing
 ------
 
 ``make top-timing`` reports setup at the slow corner per bus segment. At
-placement, on the partitions' placed views, the banks, the chain and the
-twiddle bus to stage pairs 0 to 2 have slack, the twiddle bus to stage
-pair 3 misses by 9.5 ps and the return bus by 146 ps. After the tree, on
-the partitions' clock-tree views, the twiddle bus to stage pair 3 misses
-by 184 ps and the return bus by 211 ps (``runs/top_bus_channels.rst`` has
-every segment). The repeaters are kept from timing repair, which strings
-small buffers between them, and the tree leaves the entry's internal
-clock about 55 ps behind stage pair 3's. The database is therefore not yet
-routed in detail.
+placement on the partitions' own views, the banks, the chain and the
+twiddle bus to stage pairs 0 and 1 have slack, while the twiddle bus misses
+by 33 ps at stage pair 2 and 100 ps at stage pair 3, the return bus by
+132 ps and the west stations by 43 ps. The worst paths of the top are in
+its reset pipeline (``reset_n_pin`` to ``reset_n_fanout`` and to the west
+edge's ready registers, -736 ps). The repeaters are kept from timing
+repair, which strings small buffers between them. After the tree, on the
+partitions' clock-tree views, the twiddle and return buses miss by about
+200 ps (``runs/top_bus_channels.rst`` has every segment), so the database
+is not yet routed in detail.

@@ -29,3 +29,4 @@ top-place-7,falaise_ntt,place,func,-372.7,-10958,,,not run,,14405,,,top_bus_chan
 top-place-8,falaise_ntt,place,func,-349.7,-9028,,8,not run,6038,14405,82356,,top_bus_channels.rst
 top-cts-1,falaise_ntt,cts,func,-473.2,-102793,1.3,,not run,,14405,,,top_bus_channels.rst
 top-grt-2,falaise_ntt,grt,func,-428.6,-209121,6.9,36,not run,,14405,,,top_bus_channels.rst
+top-place-9,falaise_ntt,place,func,-735.7,-15911,,1,not run,5698,14405,79893,,top_bus_channels.rst

@@ -164,6 +164,49 @@ The static IR estimate with every partition at full power and every bank
 active (985 mW in all) gave 1.50% on VDD and 1.76% on VSS against 2.5%.
 ``scripts/check_floorplan.py`` passed every check on the placed top.
 
+On the partitions' own views (top-place-9)
+------------------------------------------
+
+The partitions' flows wrote views from their placed layouts once these
+runs were done: the stage pair is 41.850 um wide and the entry 30.240 um,
+so the die is 714.636 x 356.940 um. The same scripts, with no partition
+estimated, gave::
+
+    nets routed west to east through a partition: 0
+    north, field     M4+M6            457.5    253     425  59.5%   M4 152, M6 108
+    north, stages    M4+M6            606.9    174     425  40.9%   M4 107, M6 72
+    south, field     M4+M6            402.5    181     437  41.4%   M4 107, M6 76
+    south, stages    M4+M6            606.9    124     437  28.4%   M4 72, M6 53
+    west half-field  M6               219.5   1760    5206  33.8%   M6 1760
+    east half-field  M6               279.3   1553    5206  29.8%   M6 1553
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - placed on own views (ps)
+   * - west stations to entry
+     - -42.8
+   * - entry to banks, banks to entry
+     - +65.4, +158.1
+   * - entry to S0 (chain)
+     - +129.3
+   * - twiddle bus to S0 / S1 / S2 / S3
+     - +127.3 / +61.6 / -33.3 / -100.0
+   * - S3 return to entry
+     - -132.1
+   * - S3 to the east station
+     - +437.1
+   * - whole top (worst, total)
+     - -735.7, -15,911
+
+The worst paths are now the reset pipeline's (``reset_n_pin`` to
+``reset_n_fanout``, -735.7 ps, and to ``s_twid_tready``, -730.1 ps): its
+registers are placed by nothing but the placer, and their nets span the
+die. The IR estimate gave 1.60% on VDD and 1.74% on VSS, and the floorplan
+check passed. The tree was not rebuilt on these views, which hold no
+insertion delay yet.
+
 Early sign-off
 --------------
 
