@@ -219,7 +219,8 @@ their placed databases, first failed sdc, constrained and exceptions::
 With typical views written the same way it passed lock, placement,
 exceptions, constrained and sdc (``SIGNOFF PARTIAL``, 23,724 timed
 endpoints, 6,651 scan pins not yet driven, which only an early run
-allows).
+allows). On the placed DEF of ``top-place-9`` and the partitions' own views
+(``-D views`` left at its default) the same five checks passed.
 
 Not run or not checked
 ----------------------
