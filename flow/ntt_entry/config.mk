@@ -41,6 +41,7 @@ export MACRO_PLACE_HALO   = 3 1.08
 export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
 export TAPCELL_TCL       = $(COMMON_DIR)/taps.tcl
 export PDN_TCL           = $(COMMON_DIR)/pdn.tcl
+export PDN_M5_WIDTH      = 0.12
 export PDN_M5_PITCH      = 5.4
 export PDN_M6_PITCH      = 5.4
 export MIN_ROUTING_LAYER = M2

@@ -54,8 +54,10 @@ export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
 export TAPCELL_TCL       = $(COMMON_DIR)/taps.tcl
 export PDN_TCL           = $(COMMON_DIR)/pdn.tcl
-# M5 straps 2.7 um apart: at 5.4 um the routed stage pair dropped 2.2% on
-# VDD and 2.6% on VSS at the typical corner, against its share of 0.5%.
+# M5 straps 0.216 um wide and 2.7 um apart. With straps of 0.12 um, the
+# routed stage pair dropped 2.2% (VDD) and 2.6% (VSS) at a 5.4 um pitch and
+# 1.8% and 1.7% at 2.7 um, at the typical corner, against its share of 0.5%.
+export PDN_M5_WIDTH      = 0.216
 export PDN_M5_PITCH      = 2.7
 export PDN_M6_PITCH      = 5.4
 export MIN_ROUTING_LAYER = M2
