@@ -30,53 +30,107 @@ module falaise_ntt
   localparam int LANE_DATA_W = LANES * COEF_W;
   localparam int OUT_WORD_W = LANE_DATA_W + 4;          // lanes, tlast, tuser
   localparam int OUT_DEPTH = 16;
-  localparam int ADVANCE_DEPTH = 3;                    // entry, top and partition registers
+  localparam int ADVANCE_DEPTH = 3;                    // entry, regional and partition registers
   localparam int ROOM_DEPTH = 2;                       // room flag here and in the entry
   localparam int OUT_IN_FLIGHT = ADVANCE_DEPTH + OUTPUT_LATENCY + ROOM_DEPTH;
   localparam int STATUS_DEPTH = 8;
   localparam int SCAN_ENTRY_LSB = 4 * SCAN_CHAINS_STAGE;
   localparam int SCAN_TOP_LSB = SCAN_ENTRY_LSB + SCAN_CHAINS_ENTRY;
 
-  // RESET PIPELINE
-  // rst_n is registered at the pin and once more before it fans out. Every partition and
-  // every bank station registers it a third time, and so does the top's own logic here.
-  // The ports close from the pin register, before the logic behind them is in reset.
+  // RESET TREE
+  // rst_n is registered at the pin, once in each region of the floorplan and once more in
+  // every level, so each hop spans at most about half the die. The ports close from their
+  // region's register, at the edge after which the logic behind them is in reset.
   if (RESET_DEPTH != 3) begin : g_reset_depth_check
-    $error("RESET_DEPTH does not match the pin, fan-out and local reset registers");
+    $error("RESET_DEPTH does not match the pin, regional and local reset registers");
   end
-  logic reset_n_pin;
-  logic reset_n_fanout;
-  logic reset_n_local;
-  logic reset;
+  logic       reset_n_pin;
+  logic       reset_n_region_west;              // west ports and stations, banks 0 to 15
+  logic       reset_n_region_field_east;        // banks 16 to 31
+  logic       reset_n_region_entry;
+  logic [3:0] reset_n_region_stage;             // one per stage pair
+  logic       reset_n_region_east;              // output port and east station
+  logic       reset_n_local_west;
+  logic       reset_n_local_east;
+  logic       reset_west;
+  logic       reset_east;
 
   always_ff @(posedge clk) begin
     reset_n_pin <= rst_n;
-    reset_n_fanout <= reset_n_pin;
-    reset_n_local <= reset_n_fanout;
   end
 
-  assign reset = ~reset_n_local;
-
-  // ADVANCE DISTRIBUTION
-  // The entry registers its decision once, the top once here, and every partition and bank
-  // station once at its input.
-  logic advance_entry;
-  logic advance_fanout;
-  logic advance_local;
+  always_ff @(posedge clk) begin
+    reset_n_region_west <= reset_n_pin;
+    reset_n_region_field_east <= reset_n_pin;
+    reset_n_region_entry <= reset_n_pin;
+    reset_n_region_stage <= {4{reset_n_pin}};
+    reset_n_region_east <= reset_n_pin;
+  end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      advance_fanout <= 1'b0;
+    reset_n_local_west <= reset_n_region_west;
+    reset_n_local_east <= reset_n_region_east;
+  end
+
+  assign reset_west = ~reset_n_local_west;
+  assign reset_east = ~reset_n_local_east;
+
+  // ADVANCE TREE
+  // The entry registers its decision once, the top once for each region, and every bank
+  // station and partition once more at its input. The entry delays its own copy to the same
+  // depth. Each regional register is cleared by the reset register of its own region.
+  logic       advance_entry;
+  logic       advance_region_west;              // banks 0 to 15
+  logic       advance_region_field_east;        // banks 16 to 31
+  logic [3:0] advance_region_stage;             // one per stage pair
+  logic       advance_region_east;              // east station
+  logic       advance_local;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_region_west) begin
+      advance_region_west <= 1'b0;
+    end else begin
+      advance_region_west <= advance_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_region_field_east) begin
+      advance_region_field_east <= 1'b0;
+    end else begin
+      advance_region_field_east <= advance_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 4; pair++) begin
+      if (!reset_n_region_stage[pair]) begin
+        advance_region_stage[pair] <= 1'b0;
+      end else begin
+        advance_region_stage[pair] <= advance_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_region_east) begin
+      advance_region_east <= 1'b0;
+    end else begin
+      advance_region_east <= advance_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_east) begin
       advance_local <= 1'b0;
     end else begin
-      advance_fanout <= advance_entry;
-      advance_local <= advance_fanout;
+      advance_local <= advance_region_east;
     end
   end
 
   // WEST STATIONS
-  // Only transfers are registered. The ready outputs come straight from registers and fall
-  // one cycle after rst_n is seen at the pin, before any logic behind them is in reset.
+  // Only transfers are registered. The ready outputs come straight from registers, which the
+  // west region's reset register clears.
   logic                   coef_west_valid;
   logic [LANE_DATA_W-1:0] coef_west_lanes;
   logic                   coef_west_user;
@@ -95,7 +149,7 @@ module falaise_ntt
   assign twid_transfer = s_twid_tvalid & s_twid_tready;
 
   always_ff @(posedge clk) begin
-    if (!reset_n_pin) begin
+    if (!reset_n_region_west) begin
       s_coef_tready <= 1'b0;
       s_twid_tready <= 1'b0;
     end else begin
@@ -105,7 +159,7 @@ module falaise_ntt
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_west) begin
       coef_west_valid <= 1'b0;
       twid_west_valid <= 1'b0;
     end else begin
@@ -158,7 +212,7 @@ module falaise_ntt
 
   ntt_entry u_entry (
     .clk             (clk),
-    .rst_n           (reset_n_fanout),
+    .rst_n           (reset_n_region_entry),
     .scan_en         (scan_en),
     .scan_in         (scan_in[SCAN_ENTRY_LSB +: SCAN_CHAINS_ENTRY]),
     .scan_out        (scan_out[SCAN_ENTRY_LSB +: SCAN_CHAINS_ENTRY]),
@@ -185,11 +239,18 @@ module falaise_ntt
   );
 
   // SCRATCHPAD
+  // Banks 0 to 15 fill the west half-field, 16 to 31 the east half.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic bank_reset_n;
+    logic bank_advance;
+
+    assign bank_reset_n = (bank < BANKS / 2) ? reset_n_region_west : reset_n_region_field_east;
+    assign bank_advance = (bank < BANKS / 2) ? advance_region_west : advance_region_field_east;
+
     ntt_ram_bank u_bank (
       .clk        (clk),
-      .rst_n      (reset_n_fanout),
-      .advance    (advance_fanout),
+      .rst_n      (bank_reset_n),
+      .advance    (bank_advance),
       .scan_en    (scan_en),
       .enable     (bank_enable[bank]),
       .write      (bank_write[bank]),
@@ -206,8 +267,8 @@ module falaise_ntt
 
   ntt_stage_pair u_stage_pair0 (
     .clk       (clk),
-    .rst_n     (reset_n_fanout),
-    .advance   (advance_fanout),
+    .rst_n     (reset_n_region_stage[0]),
+    .advance   (advance_region_stage[0]),
     .position  (2'd0),
     .chain_in  (chain[0]),
     .chain_out (chain[1]),
@@ -219,8 +280,8 @@ module falaise_ntt
 
   ntt_stage_pair u_stage_pair1 (
     .clk       (clk),
-    .rst_n     (reset_n_fanout),
-    .advance   (advance_fanout),
+    .rst_n     (reset_n_region_stage[1]),
+    .advance   (advance_region_stage[1]),
     .position  (2'd1),
     .chain_in  (chain[1]),
     .chain_out (chain[2]),
@@ -232,8 +293,8 @@ module falaise_ntt
 
   ntt_stage_pair u_stage_pair2 (
     .clk       (clk),
-    .rst_n     (reset_n_fanout),
-    .advance   (advance_fanout),
+    .rst_n     (reset_n_region_stage[2]),
+    .advance   (advance_region_stage[2]),
     .position  (2'd2),
     .chain_in  (chain[2]),
     .chain_out (chain[3]),
@@ -245,8 +306,8 @@ module falaise_ntt
 
   ntt_stage_pair u_stage_pair3 (
     .clk       (clk),
-    .rst_n     (reset_n_fanout),
-    .advance   (advance_fanout),
+    .rst_n     (reset_n_region_stage[3]),
+    .advance   (advance_region_stage[3]),
     .position  (2'd3),
     .chain_in  (chain[3]),
     .chain_out (chain[4]),
@@ -277,7 +338,7 @@ module falaise_ntt
   logic                   east_capture;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_east) begin
       advance_seen <= 1'b0;
     end else begin
       advance_seen <= advance_local;
@@ -287,7 +348,7 @@ module falaise_ntt
   assign east_capture = advance_seen & chain_exit[CHAIN_VALID] & chain_exit[CHAIN_FINAL];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_east) begin
       east_valid <= 1'b0;
     end else begin
       east_valid <= east_capture;
@@ -318,7 +379,7 @@ module falaise_ntt
   logic block_done;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_east) begin
       status_q <= '0;
     end else begin
       status_q <= entry_status;
@@ -329,7 +390,7 @@ module falaise_ntt
   assign block_done = east_valid && (beat_index == PHASE_W'(FRAME - 1));
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_east) begin
       beat_count <= '0;
     end else if (east_valid) begin
       beat_count <= beat_index + 1'b1;
@@ -341,7 +402,7 @@ module falaise_ntt
     .DEPTH (STATUS_DEPTH)
   ) u_status_buffer (
     .clk       (clk),
-    .reset     (reset),
+    .reset     (reset_east),
     .scan_en   (scan_en),
     .push      (status_q[3]),
     .push_data (status_q[2:0]),
@@ -355,13 +416,13 @@ module falaise_ntt
   bit checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_east) begin
       checks_armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && checks_armed && east_valid) begin
+    if (!reset_east && checks_armed && east_valid) begin
       assert (status_count != '0) else $error("an output beat arrived before its block status");
     end
   end
@@ -395,7 +456,7 @@ module falaise_ntt
     .DEPTH (OUT_DEPTH)
   ) u_out_buffer (
     .clk       (clk),
-    .reset     (reset),
+    .reset     (reset_east),
     .scan_en   (scan_en),
     .push      (east_valid),
     .push_data (out_push_word),
@@ -405,7 +466,7 @@ module falaise_ntt
   );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_east) begin
       out_room_q <= 1'b0;
     end else begin
       out_room_q <= (out_count <= ($clog2(OUT_DEPTH+1))'(OUT_DEPTH - OUT_IN_FLIGHT));
@@ -418,8 +479,10 @@ module falaise_ntt
   assign out_load = (out_count != '0) && (!out_valid_q || m_coef_tready);
   assign out_pop = out_load;
 
+  // tvalid, tlast and tuser are cleared by the east region's reset register, which closes
+  // the output at the edge after which the logic behind it is in reset.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (!reset_n_region_east) begin
       out_valid_q <= 1'b0;
     end else if (out_load) begin
       out_valid_q <= 1'b1;
@@ -439,18 +502,15 @@ module falaise_ntt
     out_word_q <= out_head[LANE_DATA_W-1:0];
   end
 
-  // tlast and tuser are cleared from the pin register, so that they are known from the
-  // second reset edge on, as m_coef_tvalid is.
   always_ff @(posedge clk) begin
-    if (!reset_n_pin) begin
+    if (!reset_n_region_east) begin
       out_flags_q <= '0;
     end else if (out_load) begin
       out_flags_q <= out_head[OUT_WORD_W-1:LANE_DATA_W];
     end
   end
 
-  // The output is closed as soon as rst_n is seen at the pin.
-  assign m_coef_tvalid = out_valid_q & reset_n_pin;
+  assign m_coef_tvalid = out_valid_q;
   assign m_coef_tlast = out_flags_q[3];
   assign m_coef_tuser = out_flags_q[2:0];
 
