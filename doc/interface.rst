@@ -428,10 +428,12 @@ Reset
 -----
 
 ``rst_n`` is sampled on the rising edge of ``clk``. It must stay low for at least 16 cycles. Edges
-are counted here from the first one that samples rst_n low, which is edge 1. The pin register closes
-the ports, and the logic behind them is in reset after edge RESET_DEPTH (3: pin, fan-out and local
-registers) in every level. The 16 cycles cover that pipeline, the hold distribution and the edge
-FIFOs. Reset clears the FIFOs, the sequencer, the
+are counted here from the first one that samples rst_n low, which is edge 1. The pin register feeds
+one register in each region of the die, and every level registers that once more, so the logic
+behind the ports is in reset after edge RESET_DEPTH (3: pin, regional and local registers) in every
+level. The ports close from their region's register at that same edge, so a port takes or presents
+its last transfer while the logic behind it is still out of reset. The 16 cycles cover that
+pipeline, the hold distribution and the edge FIFOs. Reset clears the FIFOs, the sequencer, the
 frame phase, every valid bit and flag of the chain and the output, and the sticky twiddle alignment
 error. It leaves the contents of the scratchpad, twiddle pages and delay lines, which are never read
 for a result before they are written again.
@@ -443,19 +445,22 @@ for a result before they are written again.
      - in reset
      - after reset
    * - ``s_coef_tready``
-     - 0 after edge 2, so the last beat can be taken at edge 2
+     - 0 after edge 3, so the last beat can be taken at edge 3
      - 1 (input FIFO empty) after the (RESET_DEPTH + 2)th edge that samples rst_n high
    * - ``s_twid_tready``
-     - 0 after edge 2, as ``s_coef_tready``
+     - 0 after edge 3, as ``s_coef_tready``
      - 1 (twiddle FIFO empty), as ``s_coef_tready``
    * - ``m_coef_tvalid``
-     - 0 after edge 1, so the last beat can be taken at edge 1
+     - 0 after edge 3, so the last beat can be taken at edge 3
+     - 0 until a block leaves
+   * - ``m_coef_tlast``, ``m_coef_tuser``
+     - 0 after edge 3
      - 0 until a block leaves
    * - ``scan_out``
      - 0 in the functional mode
      - 0 in the functional mode
 
-Beats taken up to edge 2, and all results not yet delivered, are lost. Both
+Beats taken up to edge 3, and all results not yet delivered, are lost. Both
 sources must restart at the beginning of a batch: the coefficient source with a configuration beat,
 the twiddle source at beat 0 of the stream for that configuration sequence. The first transform after
 a reset gets a lead-in. A transfer may be offered in the first cycle after reset ends, and is taken in

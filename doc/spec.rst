@@ -375,10 +375,10 @@ Hold and advance
 
 One engine-wide advance enable moves the data path. The entry derives it from the input FIFOs
 (coefficients in pass-1 frames, twiddles always), the output FIFO's credit and the sequencer, and sends
-it registered to the top, which registers it again for every partition; each partition registers it
-once more, and the entry delays its own copy to the same depth, so every register and RAM port stops in
-the same cycle. Clock gates apply it with enable = advance or reset, so that a reset reaches registers
-during a hold. Every RAM's read data are valid only in the cycle after an enabled read, as the kit's
+it registered to the top. The top registers it again once for each region (each half-field, each stage
+pair and the east station), every bank station and partition registers it once more, and the entry
+delays its own copy to the same depth, so every register and RAM port stops in the same cycle. Clock
+gates apply it with enable = advance or reset, so that a reset reaches registers during a hold. Every RAM's read data are valid only in the cycle after an enabled read, as the kit's
 models behave (the Liberty does not say otherwise). Each wrapper therefore keeps the word of a read
 issued just before a hold in a capture register that the hold does not stop, and the pipeline takes it
 from there when the engine advances again. The edge FIFOs and the handshakes are not gated. The output FIFO is sized so that
@@ -387,11 +387,13 @@ everything that the chain can deliver after the hold is raised still fits.
 Reset
 -----
 
-``rst_n`` is synchronous and active low. It is registered at the south pin, once more before it fans
-out, and once in every level, so the logic of every level is in reset after the same edge
-(RESET_DEPTH = 3, counted from the first edge that samples rst_n low). It must last at least 16
-cycles. The ports close from the pin register, before the logic behind them is in reset, and
-``interface.rst`` gives their behaviour edge by edge. Reset clears every FIFO, the sequencer, the
+``rst_n`` is synchronous and active low. It is registered at the south pin, once in each region of the
+die and once in every level, so the logic of every level is in reset after the same edge
+(RESET_DEPTH = 3, counted from the first edge that samples rst_n low). The regions are the west edge
+with the west half-field, the east half-field, the entry, each stage pair and the east edge, so no
+hop of the tree crosses more than about half the die. It must last at least 16 cycles. The ports
+close from their region's register at the same edge, and ``interface.rst`` gives their behaviour
+edge by edge. Reset clears every FIFO, the sequencer, the
 frame phase and the valid bits of the chain, and leaves RAM contents. No port accepts or presents a
 transfer while the logic behind it is in reset. After a reset both sources start at the beginning of a
 batch, and the first transform gets a lead-in. ``s_twid_tlast`` on the last beat of each flush lets
