@@ -1,0 +1,27 @@
+module ntt_stage_pair (clk, rst_n, advance, chain_in, chain_out, twid_in, scan_en, scan_in, scan_out);
+ input clk;
+ input rst_n;
+ input advance;
+ input [0:0] chain_in;
+ output [0:0] chain_out;
+ input [0:0] twid_in;
+ input scan_en;
+ input [0:0] scan_in;
+ output [0:0] scan_out;
+ wire lanes;
+ wire lanes_n;
+ wire out_n;
+ wire twiddle;
+ wire advance_n;
+ wire write_enable;
+ DFFHQNx1_ASAP7_75t_R \lanes_q[0]$_DFF_P_  (.CLK(clk), .D(chain_in[0]), .QN(lanes));
+ INVx1_ASAP7_75t_R _1_ (.A(lanes), .Y(lanes_n));
+ DFFHQNx1_ASAP7_75t_R \output_lanes[0]$_DFF_P_  (.CLK(clk), .D(lanes_n), .QN(out_n));
+ INVx1_ASAP7_75t_R _2_ (.A(out_n), .Y(chain_out[0]));
+ DFFHQNx1_ASAP7_75t_R \twiddle_q[0]$_DFF_P_  (.CLK(clk), .D(twid_in[0]), .QN(twiddle));
+ DFFHQNx1_ASAP7_75t_R \reset_n_q$_DFF_P_  (.CLK(clk), .D(rst_n), .QN());
+ DFFHQNx1_ASAP7_75t_R \advance_q[0]$_DFF_P_  (.CLK(clk), .D(advance), .QN(advance_n));
+ NOR2x1_ASAP7_75t_R _3_ (.A(twiddle), .B(advance_n), .Y(write_enable));
+ fakeregfile_128x64 \u_pages.g_stage[0].g_butterfly[0].u_ram.u_macro  (.wclk(clk), .rclk(clk), .wen_in(write_enable));
+ BUFx2_ASAP7_75t_R _4_ (.A(scan_in[0]), .Y(scan_out[0]));
+endmodule
