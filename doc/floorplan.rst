@@ -38,7 +38,7 @@ Core                         39.69 x 331.02 um   28.08 x 331.02 um
 Die                          41.85 x 333.2 um    30.24 x 333.2 um
 ===========================  ==================  ==================
 
-The figures come from runs ``sp-route-5`` and ``en-grt-9`` (see
+The figures come from runs ``sp-route-6`` and ``en-grt-9`` (see
 ``runs/``), as printed by the outline step into the floorplan log. The
 entry's vertical layers (M3 and M5) are over 90% full at this width, so
 the entry has not been routed yet (``runs/entry_route.rst``). At a starting
@@ -139,12 +139,14 @@ tracks, which the partitions also use for signals. The limit for static
 drop inside a partition is 0.5% of the supply, its share of the 3% budget.
 M8 and M9 (PSM-0021) and the M6 to M7 cut pitch concern the top only.
 
-The stage pair's M5 straps stand 2.7 um apart. ``make ir-LEVEL
-REPORT_STAGE=final`` analyzes a routed slice at the typical corner, with
-the timer's default activity at 714 ps and 1.5 mW for each RAM, fed over
-the M6 straps. For the stage pair (158 mW) the median drop is 1.1 mV and
-the worst 12.7 mV (1.8%) on VDD and 11.6 mV (1.7%) on VSS, so the grid
-still exceeds its share at single rows (``runs/stage_pair_route.rst``).
+The stage pair's M5 straps are 0.216 um wide and stand 2.7 um apart.
+``make ir-LEVEL REPORT_STAGE=final`` analyzes a routed slice at the
+typical corner, with the timer's default activity at 714 ps and 1.5 mW for
+each RAM, fed over the M6 straps. For the stage pair (156 mW) the median
+drop is 0.6 mV and the worst 8.3 mV (1.2%) on VDD and 9.1 mV (1.3%) on
+VSS, on single rows of busy cells, so the grid still exceeds its share
+there (``runs/stage_pair_route.rst``). The entry keeps straps of 0.12 um,
+5.4 um apart, because its M5 is full.
 
 Taps and scan
 -------------
@@ -184,6 +186,6 @@ Pictures
    :alt: placed entry
 
 The pictures show the placed and the routed stage pair of run
-``sp-route-5`` and the placed entry of run ``en-place-9``, drawn without
+``sp-route-6`` and the placed entry of run ``en-place-9``, drawn without
 wires, grid or pins, by ``make report-LEVEL`` (``flow/common/image.tcl``)
 and reduced to eight colours.

@@ -30,3 +30,5 @@ top-place-8,falaise_ntt,place,func,-349.7,-9028,,8,not run,6038,14405,82356,,top
 top-cts-1,falaise_ntt,cts,func,-473.2,-102793,1.3,,not run,,14405,,,top_bus_channels.rst
 top-grt-2,falaise_ntt,grt,func,-428.6,-209121,6.9,36,not run,,14405,,,top_bus_channels.rst
 top-place-9,falaise_ntt,place,func,-735.7,-15911,,1,not run,5698,14405,79893,,top_bus_channels.rst
+sp-place-11,ntt_stage_pair,place,func,12.4,0,-8.1,,not run,7709,,39805,6.6,stage_pair_route.rst
+sp-route-6,ntt_stage_pair,final,func,-23.2,-3253,-60.1,0,0,8055,,42735,8.0,stage_pair_route.rst

@@ -95,24 +95,50 @@ sp-grt-4     grt        -176.4    n/a        n/a         0 edges    n/a         
 sp-place-10  place      +12.3     0          n/a         n/a        n/a         39,789  5.8%
 sp-route-2   route      n/a       n/a        n/a         0 edges    818         n/a     n/a
 sp-route-5   final      -48.9     -19,525    -22.6       0 edges    0           43,009  11.2%
+sp-place-11  place      +12.4     0          n/a         n/a        n/a         39,805  6.6%
+sp-route-6   final      -23.2     -3,253     -60.1       0 edges    0           42,735  8.0%
 ===========  =========  ========  =========  ==========  =========  ==========  ======  =====
 
 sp-route-5 has 7,144 flops, 53 clock gates, 4,320 buffers (3,842 of them
 hold buffers) and 8,068 um2 of cells (61% of the core). Hold is -22.6 ps at
 the slow corner and -10.6 ps at the fast one.
 
-Static IR drop
---------------
+Wider M5 straps (sp-place-11, sp-route-6)
+-----------------------------------------
 
 ``make ir-ntt_stage_pair REPORT_STAGE=final`` takes the typical corner, the
-timer's default activity at 714 ps (158 mW with the RAMs) and 1.5 mW for
-each RAM, fed over the M6 straps. With M5 straps every 5.4 um the worst
-drop was 2.24% (VDD) and 2.55% (VSS), median 2.1 mV. With M5 straps every
-2.7 um it is 1.81% and 1.65%, median 1.1 mV, and 1.4% of the cells' supply
-pins drop more than the partition's 0.5% (3.5 mV). The worst points lie on
-single rows, up to 12.7 mV at (11.9, 131.0) um, with the drop rising over
-4 um of one rail, which points at rail segments that no strap reaches
-there. The grid is not dimensioned yet.
+timer's default activity at 714 ps (156 to 158 mW with the RAMs) and
+1.5 mW for each RAM, fed over the M6 straps. The partition's share is 0.5%
+(3.5 mV).
+
+===================================  =========  =========  ===========  ==========
+M5 straps                            VDD worst  VSS worst  Median drop  Over 3.5 mV
+===================================  =========  =========  ===========  ==========
+0.12 um, 5.4 um apart (sp-route-4)   2.24%      2.55%      2.1 mV       16.4%
+0.12 um, 2.7 um apart (sp-route-5)   1.81%      1.65%      1.1 mV       1.4%
+0.216 um, 2.7 um apart (sp-route-6)  1.19%      1.30%      0.6 mV       0.13%
+===================================  =========  =========  ===========  ==========
+
+The first row was analyzed without the wires' capacitance (143 mW). The
+worst points lie on single rows of busy cells, and 99.9% of the supply
+pins drop less than 3.8 mV, so the grid is close to its share but not
+within it. The wider straps take M5 from 50% to 53% of its tracks in
+global routing.
+
+sp-route-6 placed at +12.4 ps (sp-place-11, 39,805 cells, 6.6% SLVT) and
+routed with no violation. It reads -23.2 ps of setup (TNS -3,253 ps) and
+-60.1 ps of hold at the slow corner, -32.1 ps of hold at the fast one.
+Hold again misses on port paths alone. Setup misses on port paths
+(``position``, ``chain_in``, ``twid_in``) and on 47 register paths, of
+which the worst is a butterfly's carry-save sum::
+
+    Startpoint: u_pages.g_stage[1].g_butterfly[0].u_ram.read_data[41]$_DFF_P_  (clock 422.8 ps)
+    Endpoint: g_second[0].u_butterfly.g_stage3_quotient[0].u_register.g_bit[4].g_stored.stored$_DFF_P_  (clock 350.1 ps)
+    14 cells: OR2, seven FAx1 through their sum outputs, five inverters
+    -17.6   slack (VIOLATED)
+
+The read capture register is clocked behind its clock gate, 73 ps after
+the butterfly register that takes its data.
 
 Early sign-off
 --------------
@@ -125,12 +151,15 @@ exceptions, and left the rest to a whole run.
 Not run or not checked
 ----------------------
 
-- An ECO for the last violations, since all of them are port paths.
+- An ECO for the last violations. The hold misses are port paths, which
+  padding cannot mend within their setup, and the register paths of
+  sp-route-6 miss setup by up to 17.6 ps.
 - The shift mode's hold is read with scan enable held at 1, as the
   constraints give it, so registers behind a clock gate are untimed there.
 - Sign-off's own IR check did not run. ``signoff run
-  signoff/ntt_stage_pair.toml --only grid,power,ir`` passed the grid, but
-  its workload failed on the routed netlist, so power and IR fail::
+  signoff/ntt_stage_pair.toml --only grid,power,ir`` on sp-route-5 passed
+  the grid, but its workload failed on the routed netlist, so power and IR
+  fail::
 
       BENCH FAIL cycle 3 case workload_fwd: scan_out is 000fefefefe in the functional mode
 
