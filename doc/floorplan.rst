@@ -117,7 +117,7 @@ is built, and each RAM is then clocked by a buffer of its own beside its
 pins, fed from the parent net of the nearest leaf of the register tree.
 
 Hold is repaired at the fast and slow corners in three steps after the
-tree and again after global routing:
+tree, and the last two run again on global routes:
 
 - Inputs that fan out to four or more registers (the entry's stream
   buffers) get one chain of buffers at the pin, while their setup slack
