@@ -6,9 +6,9 @@ module falaise_ntt_tb;
   localparam int SCAN_CHAINS = 42;
   localparam int RESET_CYCLES = 16;           // minimum length of rst_n low
   localparam int RESET_DEPTH = 3;             // reset distribution pipeline
-  // Ports must be closed from the second cycle with rst_n low. The check starts one edge later,
-  // because the specification does not say whether that count starts before or at the first edge.
-  localparam int RESET_ACT = 3;
+  // Ports close after edge 3, counted from the first edge that samples rst_n low, so the values
+  // sampled at edge 4 are the first that must show them closed.
+  localparam int RESET_ACT = 4;
   localparam int COEF_DEPTH = 1 << 17;
   localparam int TWID_DEPTH = 1 << 18;
   localparam int OUT_DEPTH = 1 << 17;

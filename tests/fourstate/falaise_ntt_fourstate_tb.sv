@@ -8,7 +8,7 @@ module falaise_ntt_fourstate_tb;
   localparam int  RESET_DEPTH = 3;
   // Edges are counted from the first one that samples rst_n low. The values that edge CLOSED_EDGE
   // samples are the first that the ports must hold closed, and the first judged for unknowns.
-  localparam int  CLOSED_EDGE = 3;
+  localparam int  CLOSED_EDGE = 4;
   localparam int  CYCLE_LIMIT = 3000;
   localparam int  COEF_BEATS = 66;
   localparam int  TWID_BEATS = 384;
