@@ -10,6 +10,7 @@ include tools/equiv.mk
 include flow/flow.mk
 include flow/falaise_ntt/top.mk
 include scripts/checks.mk
+include scripts/flat.mk
 
 # REFERENCE MODEL AND VECTORS
 # The larger scenarios (4,096 points and up, and the workloads) are not
