@@ -1,0 +1,16 @@
+# LAYOUT HOOKS OF THE TOP
+# Commands of the router's own that the top's layout scripts call by these
+# names. Another router needs its own versions of both.
+
+# Routing layers of a set of nets, kept by the estimates, repairs and both
+# routers; nets behind new buffers take them over.
+proc bus_net_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
+
+# The router buffers the inputs of hardened blocks and wires near them
+# against crosstalk, which no limit of the specification asks for. At a
+# top with long buses that took thousands of buffers, so it is turned off.
+proc top_noise_cures_off {} {
+  set_signoff_parts -noise_cures 0
+}
