@@ -71,8 +71,15 @@ export PLACE_DENSITY         = 0.60
 # detailed placement times the design instead.
 export GPL_TIMING_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/bus_repeaters.tcl
-export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
-export TOP_BUS_BUFFER    = BUFx12f_ASAP7_75t_R
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/bus_repair.tcl
+# Repeaters of long nets, about their best spacing on M6 apart (see the
+# floorplan document). Repair sizes them and takes out no buffer.
+export TOP_BUS_BUFFER    = BUFx16f_ASAP7_75t_R
+export TOP_BUS_SPACING   = 150
+export SKIP_BUFFER_REMOVAL = 1
+# Registers of the reset and advance trees, placed at their regions
+export TOP_REGION_REGISTERS = reset_n_pin* reset_n_region_* advance_region_*
+export TOP_LAYOUT_HOOKS  = $(REPO_DIR)/tools/top_layout.tcl
 export SCAN_FIRST_CHAIN  = 38
 export SCAN_CHAINS       = 4
 export SCAN_MAX_LENGTH   = 2500
