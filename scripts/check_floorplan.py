@@ -144,7 +144,7 @@ def read_def(path):
                              text, re.M):
         site = match.group(1)
         x, y, nx, ny, sx, sy = (int(v) for v in match.groups()[1:])
-        design["rows"].append((site, nx * ny))
+        design["rows"].append((site, x / scale, y / scale, nx, ny))
 
     components = section("COMPONENTS")
     if components is None:
@@ -253,23 +253,39 @@ def side_of(box, die):
 
 
 # CHECKS
-def check_utilization(design, masters, target, results):
-    """Standard cells (taps, fill and decap aside) over the area of the placement rows."""
-    rows = 0.0
-    for site, count in design["rows"]:
+def check_utilization(design, masters, target, halo, results):
+    """Standard cells (taps, fill and decap aside) over the core outside the macro column.
+
+    This is the partitions' own definition (doc/floorplan.rst): the core is
+    the box of the placement rows, and the macro column is as wide as the
+    widest macro and one halo, over the core's full height.
+    """
+    box = None
+    for site, x, y, nx, ny in design["rows"]:
         if site not in masters[".sites"]:
             raise CheckError(f"no LEF size for site {site}")
         width, height = masters[".sites"][site]
-        rows += count * width * height
-    if rows <= 0:
+        row = (x, y, x + nx * width, y + ny * height)
+        box = row if box is None else (min(box[0], row[0]), min(box[1], row[1]),
+                                       max(box[2], row[2]), max(box[3], row[3]))
+    if box is None:
         raise CheckError("no placement rows")
     cell_area = 0.0
+    macro_width = 0.0
     for name, (master, x, y, orient) in design["components"].items():
         info = masters[master]
-        if info["class"] != "BLOCK" and not re.match(r"(TAPCELL|FILLER|DECAP)", master):
+        if info["class"] == "BLOCK":
+            turned = orient in ("R90", "R270", "MXR90", "MYR90")
+            macro_width = max(macro_width, info["size"][1] if turned else info["size"][0])
+        elif not re.match(r"(TAPCELL|FILLER|DECAP)", master):
             cell_area += info["size"][0] * info["size"][1]
-    utilization = cell_area / rows
-    detail = f"standard cells {cell_area:.0f} um2 over {rows:.0f} um2 of rows: {100 * utilization:.1f}%"
+    column = macro_width + halo[0] if macro_width > 0 and target is not None else 0.0
+    logic = (box[2] - box[0] - column) * (box[3] - box[1])
+    if logic <= 0:
+        raise CheckError("the macro column fills the core")
+    utilization = cell_area / logic
+    detail = (f"standard cells {cell_area:.0f} um2 over {logic:.0f} um2 of core outside a "
+              f"{column:.2f} um macro column: {100 * utilization:.1f}%")
     if target is None:
         results.append(("utilization", True, detail + " (no target at this level)"))
         return
@@ -547,7 +563,7 @@ def main():
                     results.append(("settings", False,
                                     f"{key} {settings[key]} differs from the target {target['utilization']}"))
         halo = [float(v) for v in settings.get("MACRO_PLACE_HALO", "0 0").split()[:2]]
-        check_utilization(design, masters, utilization, results)
+        check_utilization(design, masters, utilization, halo, results)
         check_keepouts(design, masters, halo, results)
         check_pins(design, target["pins"], results)
         check_orientation(design, masters, target, results)
