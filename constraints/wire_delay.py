@@ -9,10 +9,12 @@ import tempfile
 from pathlib import Path
 
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
-LIBRARY = PLATFORM / "lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz"
+LIBRARIES = {"slow": PLATFORM / "lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
+             "fast": PLATFORM / "lib/NLDM/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz"}
 LAYERS = {"M4": (0.0203083, 0.189434), "M5": (0.0193005, 0.171593),
           "M6": (0.0118619, 0.176146), "M7": (0.0125311, 0.147030)}   # kohm/um, fF/um
-REPEATERS = ["BUFx4_ASAP7_75t_R", "BUFx8_ASAP7_75t_R", "BUFx12f_ASAP7_75t_R"]
+REPEATERS = ["BUFx4", "BUFx8", "BUFx12f", "BUFx16f"]
+SUFFIX = {"slow": "_ASAP7_75t_R", "fast": "_ASAP7_75t_SL"}
 SPACINGS = [50, 100, 150, 200, 250, 300]
 STAGES = 10
 PIECES = 8
@@ -68,12 +70,17 @@ report_checks -format full -digits 2
 def main():
     with tempfile.TemporaryDirectory() as name:
         folder = Path(name)
-        (folder / "cells.lib").write_bytes(gzip.decompress(LIBRARY.read_bytes()))
-        print("layer  repeater             " + " ".join(f"{length:>6}" for length in SPACINGS) + "   (ps/um at each spacing in um)")
-        for layer, (resistance, capacitance) in LAYERS.items():
-            for cell in REPEATERS:
-                rates = [stage_delay(folder, cell, length, resistance, capacitance) / length for length in SPACINGS]
-                print(f"{layer:6} {cell:20} " + " ".join(f"{rate:6.2f}" for rate in rates))
+        for corner, library in LIBRARIES.items():
+            (folder / "cells.lib").write_bytes(gzip.decompress(library.read_bytes()))
+            print(f"{corner} corner, {library.name}")
+            print("layer  repeater             " + " ".join(f"{length:>6}" for length in SPACINGS) + "   (ps/um at each spacing in um)")
+            fastest = float("inf")
+            for layer, (resistance, capacitance) in LAYERS.items():
+                for cell in REPEATERS:
+                    rates = [stage_delay(folder, cell + SUFFIX[corner], length, resistance, capacitance) / length for length in SPACINGS]
+                    print(f"{layer:6} {cell + SUFFIX[corner]:20} " + " ".join(f"{rate:6.2f}" for rate in rates))
+                    fastest = min(fastest, *rates)
+            print(f"fastest: {fastest:.3f} ps/um\n")
 
 
 if __name__ == "__main__":
