@@ -67,8 +67,10 @@ name = "fakeram7_2048x39"
 model = ["tests/models/ram_fault_pkg.sv", "tests/models/fakeram7_2048x39.sv"]
 
 # SCAN
+# The interface has scan_out at 0 in the functional mode, which the testbench checks on
+# every netlist, so the stitching must gate each scan_out with scan_en.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after placement, and scan_en low keeps them out of the functional mode"
+reason = "the scan chains are stitched after placement, each scan_in to a chain's first flop and each scan_out, tied low in the RTL, to a chain's end, so neither is compared; with scan_en held at 0 every flop takes its functional data"
