@@ -57,58 +57,80 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set budget_clock [list -clock clk_ports]
 }
 
+# Budgets by mode, as fractions of the period
 if {$timing_mode eq "shift"} {
-  set_input_delay {*}$budget_clock -max [expr {0.40 * $clock_period}] [all_inputs -no_clocks]
-  set_input_delay {*}$budget_clock -min 0 [all_inputs -no_clocks]
-  set_output_delay {*}$budget_clock -max [expr {0.40 * $clock_period}] [all_outputs]
-  set_output_delay {*}$budget_clock -min 0 [all_outputs]
+  set west_input 0.40
+  set bus_input 0.40
+  set bus_output 0.40
+  set scan_input 0.40
+  set scan_output 0.40
 } else {
-  # WEST STATION
   # The twiddle valid feeds the buffer's clock gates and count, so the west inputs keep
   # over half of the period inside the entry.
-  set west_inputs [get_ports {coef_in_valid coef_in_lanes* coef_in_user coef_in_last twid_in_valid twid_in_data* twid_in_last}]
-  set_input_delay {*}$budget_clock -max [expr {0.45 * $clock_period}] $west_inputs
-  set_input_delay {*}$budget_clock -min 0 $west_inputs
-  set_output_delay {*}$budget_clock -max [expr {0.75 * $clock_period}] [get_ports {coef_in_ready twid_in_ready}]
-  set_output_delay {*}$budget_clock -min 0 [get_ports {coef_in_ready twid_in_ready}]
-
-  # CHAIN AND TWIDDLE LAUNCH
-  set_output_delay {*}$budget_clock -max [expr {0.75 * $clock_period}] [get_ports {chain_out* twid_out*}]
-  set_output_delay {*}$budget_clock -min 0 [get_ports {chain_out* twid_out*}]
-
-  # RETURN BUS
-  set_input_delay {*}$budget_clock -max [expr {0.78 * $clock_period}] [get_ports ret_in*]
-  set_input_delay {*}$budget_clock -min 0 [get_ports ret_in*]
-
-  # BANK PORTS
-  set bank_outputs [get_ports {bank_enable* bank_write bank_write[*] bank_address* bank_write_data*}]
-  set_output_delay {*}$budget_clock -max [expr {0.75 * $clock_period}] $bank_outputs
-  set_output_delay {*}$budget_clock -min 0 $bank_outputs
-  set_input_delay {*}$budget_clock -max [expr {0.78 * $clock_period}] [get_ports bank_read_data*]
-  set_input_delay {*}$budget_clock -min 0 [get_ports bank_read_data*]
-
-  # HOLD, OUTPUT ROOM AND STATUS
-  set_output_delay {*}$budget_clock -max [expr {0.75 * $clock_period}] [get_ports {advance_out status*}]
-  set_output_delay {*}$budget_clock -min 0 [get_ports {advance_out status*}]
-  set_input_delay {*}$budget_clock -max [expr {0.78 * $clock_period}] [get_ports out_room]
-  set_input_delay {*}$budget_clock -min 0 [get_ports out_room]
-
-  # RESET
-  set_input_delay {*}$budget_clock -max [expr {0.78 * $clock_period}] [get_ports rst_n]
-  set_input_delay {*}$budget_clock -min 0 [get_ports rst_n]
-
-  # SCAN
-  set_input_delay {*}$budget_clock -max [expr {0.50 * $clock_period}] [get_ports scan_in*]
-  set_input_delay {*}$budget_clock -min 0 [get_ports scan_in*]
-  set_output_delay {*}$budget_clock -max [expr {0.50 * $clock_period}] [get_ports scan_out*]
-  set_output_delay {*}$budget_clock -min 0 [get_ports scan_out*]
-
-  # Only shift mode times scan_en, with most of 5 ns. The flow, which stands for both
-  # modes, lets it arrive at the edge, so that repair does not build its tree for 714 ps.
-  if {$timing_mode eq "flow"} {
-    set_input_delay {*}$budget_clock -max 0 [get_ports scan_en]
-  } else {
-    set_input_delay {*}$budget_clock -max [expr {0.50 * $clock_period}] [get_ports scan_en]
-  }
-  set_input_delay {*}$budget_clock -min 0 [get_ports scan_en]
+  set west_input 0.45
+  set bus_input 0.78
+  set bus_output 0.75
+  set scan_input 0.50
+  set scan_output 0.50
 }
+
+# The minimum delays count the launching register's fastest clock-to-output at the fast
+# corner and the shortest wire from it, which hold in every mode. Outputs count the
+# shortest wire to the capture register less that register's hold.
+set earliest_near 21                    ;# register beside the pin or in the next pair channel
+set earliest_west 73                    ;# west station, 222 um away
+set earliest_east 124                   ;# stage pair 3 and the east station, 438 um away
+set output_near -10
+set output_stage_pair 45                ;# stage pair 0, 234 um away
+set output_west 42
+set output_east 93
+
+# WEST STATION
+set west_inputs [get_ports {coef_in_valid coef_in_lanes* coef_in_user coef_in_last twid_in_valid twid_in_data* twid_in_last}]
+set_input_delay {*}$budget_clock -max [expr {$west_input * $clock_period}] $west_inputs
+set_input_delay {*}$budget_clock -min $earliest_west $west_inputs
+set_output_delay {*}$budget_clock -max [expr {$bus_output * $clock_period}] [get_ports {coef_in_ready twid_in_ready}]
+set_output_delay {*}$budget_clock -min $output_west [get_ports {coef_in_ready twid_in_ready}]
+
+# CHAIN AND TWIDDLE LAUNCH
+set_output_delay {*}$budget_clock -max [expr {$bus_output * $clock_period}] [get_ports {chain_out* twid_out*}]
+set_output_delay {*}$budget_clock -min $output_stage_pair [get_ports {chain_out* twid_out*}]
+
+# RETURN BUS
+set_input_delay {*}$budget_clock -max [expr {$bus_input * $clock_period}] [get_ports ret_in*]
+set_input_delay {*}$budget_clock -min $earliest_east [get_ports ret_in*]
+
+# BANK PORTS
+set bank_outputs [get_ports {bank_enable* bank_write bank_write[*] bank_address* bank_write_data*}]
+set_output_delay {*}$budget_clock -max [expr {$bus_output * $clock_period}] $bank_outputs
+set_output_delay {*}$budget_clock -min $output_near $bank_outputs
+set_input_delay {*}$budget_clock -max [expr {$bus_input * $clock_period}] [get_ports bank_read_data*]
+set_input_delay {*}$budget_clock -min $earliest_near [get_ports bank_read_data*]
+
+# HOLD, OUTPUT ROOM AND STATUS
+set_output_delay {*}$budget_clock -max [expr {$bus_output * $clock_period}] [get_ports advance_out]
+set_output_delay {*}$budget_clock -min $output_near [get_ports advance_out]
+set_output_delay {*}$budget_clock -max [expr {$bus_output * $clock_period}] [get_ports status*]
+set_output_delay {*}$budget_clock -min $output_east [get_ports status*]
+set_input_delay {*}$budget_clock -max [expr {$bus_input * $clock_period}] [get_ports out_room]
+set_input_delay {*}$budget_clock -min $earliest_east [get_ports out_room]
+
+# RESET
+set_input_delay {*}$budget_clock -max [expr {$bus_input * $clock_period}] [get_ports rst_n]
+set_input_delay {*}$budget_clock -min $earliest_near [get_ports rst_n]
+
+# SCAN
+# Scan ports meet the top's own pins, whose minimum delay is 0.
+set_input_delay {*}$budget_clock -max [expr {$scan_input * $clock_period}] [get_ports scan_in*]
+set_input_delay {*}$budget_clock -min 0 [get_ports scan_in*]
+set_output_delay {*}$budget_clock -max [expr {$scan_output * $clock_period}] [get_ports scan_out*]
+set_output_delay {*}$budget_clock -min 0 [get_ports scan_out*]
+
+# Only shift mode times scan_en, with most of 5 ns. The flow, which stands for both
+# modes, lets it arrive at the edge, so that repair does not build its tree for 714 ps.
+if {$timing_mode eq "flow"} {
+  set_input_delay {*}$budget_clock -max 0 [get_ports scan_en]
+} else {
+  set_input_delay {*}$budget_clock -max [expr {$scan_input * $clock_period}] [get_ports scan_en]
+}
+set_input_delay {*}$budget_clock -min 0 [get_ports scan_en]

@@ -63,38 +63,57 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set budget_clock [list -clock clk_ports]
 }
 
+# Budgets by mode, as fractions of the period
 if {$timing_mode eq "shift"} {
-  set_input_delay {*}$budget_clock -max [expr {0.40 * $clock_period}] [all_inputs -no_clocks]
-  set_input_delay {*}$budget_clock -min 0 [all_inputs -no_clocks]
-  set_output_delay {*}$budget_clock -max [expr {0.40 * $clock_period}] [all_outputs]
-  set_output_delay {*}$budget_clock -min 0 [all_outputs]
+  set bus_input 0.40
+  set bus_output 0.40
+  set scan_input 0.40
+  set scan_output 0.40
 } else {
-  # CHAIN BUS
-  set_input_delay {*}$budget_clock -max [expr {0.78 * $clock_period}] [get_ports chain_in*]
-  set_input_delay {*}$budget_clock -min 0 [get_ports chain_in*]
-  set_output_delay {*}$budget_clock -max [expr {0.75 * $clock_period}] [get_ports chain_out*]
-  set_output_delay {*}$budget_clock -min 0 [get_ports chain_out*]
-
-  # TWIDDLE BUS
-  set_input_delay {*}$budget_clock -max [expr {0.78 * $clock_period}] [get_ports twid_in*]
-  set_input_delay {*}$budget_clock -min 0 [get_ports twid_in*]
-
-  # HOLD, RESET AND POSITION STRAP
-  set_input_delay {*}$budget_clock -max [expr {0.78 * $clock_period}] [get_ports {advance rst_n position*}]
-  set_input_delay {*}$budget_clock -min 0 [get_ports {advance rst_n position*}]
-
-  # SCAN
-  set_input_delay {*}$budget_clock -max [expr {0.50 * $clock_period}] [get_ports scan_in*]
-  set_input_delay {*}$budget_clock -min 0 [get_ports scan_in*]
-  set_output_delay {*}$budget_clock -max [expr {0.50 * $clock_period}] [get_ports scan_out*]
-  set_output_delay {*}$budget_clock -min 0 [get_ports scan_out*]
-
-  # Only shift mode times scan_en, with most of 5 ns. The flow, which stands for both
-  # modes, lets it arrive at the edge, so that repair does not build its tree for 714 ps.
-  if {$timing_mode eq "flow"} {
-    set_input_delay {*}$budget_clock -max 0 [get_ports scan_en]
-  } else {
-    set_input_delay {*}$budget_clock -max [expr {0.50 * $clock_period}] [get_ports scan_en]
-  }
-  set_input_delay {*}$budget_clock -min 0 [get_ports scan_en]
+  set bus_input 0.78
+  set bus_output 0.75
+  set scan_input 0.50
+  set scan_output 0.50
 }
+
+# The minimum delays count the launching register's fastest clock-to-output at the fast
+# corner and the shortest wire from it, which hold in every mode.
+set earliest_near 21                    ;# register beside the pin or across a channel
+set earliest_from_entry 76              ;# entry launch, 234 um from stage pair 0
+set earliest_output -10                 ;# capture register's hold beyond the pin
+
+# CHAIN BUS
+set_input_delay {*}$budget_clock -max [expr {$bus_input * $clock_period}] [get_ports chain_in*]
+set_input_delay {*}$budget_clock -min $earliest_near [get_ports chain_in*]
+set_output_delay {*}$budget_clock -max [expr {$bus_output * $clock_period}] [get_ports chain_out*]
+set_output_delay {*}$budget_clock -min $earliest_output [get_ports chain_out*]
+
+# TWIDDLE BUS
+set_input_delay {*}$budget_clock -max [expr {$bus_input * $clock_period}] [get_ports twid_in*]
+set_input_delay {*}$budget_clock -min $earliest_from_entry [get_ports twid_in*]
+
+# HOLD AND RESET
+set_input_delay {*}$budget_clock -max [expr {$bus_input * $clock_period}] [get_ports {advance rst_n}]
+set_input_delay {*}$budget_clock -min $earliest_near [get_ports {advance rst_n}]
+
+# POSITION STRAP
+# The strap is tied at the top and never changes. It takes one delay of half the period
+# for both checks, which leaves room for setup and hold alike, and needs no exception.
+set_input_delay {*}$budget_clock -max [expr {0.50 * $clock_period}] [get_ports position*]
+set_input_delay {*}$budget_clock -min [expr {0.50 * $clock_period}] [get_ports position*]
+
+# SCAN
+# Scan ports meet the top's own pins, whose minimum delay is 0.
+set_input_delay {*}$budget_clock -max [expr {$scan_input * $clock_period}] [get_ports scan_in*]
+set_input_delay {*}$budget_clock -min 0 [get_ports scan_in*]
+set_output_delay {*}$budget_clock -max [expr {$scan_output * $clock_period}] [get_ports scan_out*]
+set_output_delay {*}$budget_clock -min 0 [get_ports scan_out*]
+
+# Only shift mode times scan_en, with most of 5 ns. The flow, which stands for both
+# modes, lets it arrive at the edge, so that repair does not build its tree for 714 ps.
+if {$timing_mode eq "flow"} {
+  set_input_delay {*}$budget_clock -max 0 [get_ports scan_en]
+} else {
+  set_input_delay {*}$budget_clock -max [expr {$scan_input * $clock_period}] [get_ports scan_en]
+}
+set_input_delay {*}$budget_clock -min 0 [get_ports scan_en]

@@ -83,14 +83,24 @@ We plan with 0.75 ps/um: BUFx8-class repeaters on a mix of the four layers, with
 derate and some detour. Lengths are the Manhattan distances of the floorplan's first cut.
 The estimate uses the placement RC values, not extraction.
 
+The same script also times the fast corner with SLVT repeaters (up to BUFx16f). No layer,
+repeater or spacing there is faster than 0.249 ps/um (M7, BUFx12f or BUFx16f, 100 um apart),
+so with the 5% early derate no wire of L um takes less than 0.236 L ps. The hold budgets
+below use this bound.
+
 Stage pair
 ----------
 
 All four instances share one SDC, so each interface takes its worst instance. S0's chain
 input comes across the east half-field from the entry, and S3's chain output is the return
-bus to the entry. Every port of ``ntt_stage_pair`` meets a register right behind the pin,
-including ``position``, which is tied at the top and so never toggles. It keeps an ordinary
-budget, and needs no exception.
+bus to the entry. Every port of ``ntt_stage_pair`` meets a register right behind the pin.
+
+``position`` is tied at the top and never toggles, so no path from it has a launch. It gets
+a static budget instead of an exception: one input delay of half the period for both
+``-max`` and ``-min``. Its registers then have 337 ps for setup and 357 ps of hold margin,
+so repair leaves them alone. A false path would also have removed the port's hold check,
+and it would have rested on a proof that the strap is constant, which the top's wiring
+gives but no check holds.
 
 .. list-table::
    :header-rows: 1
@@ -251,9 +261,87 @@ inside have 3 ns.
 Hold
 ----
 
-Every ``-min`` delay is 0, so data may change at the mean clock edge on either side and
-each partition holds its own port paths. Skew between the partitions' trees is left to
-flat timing with extracted parasitics.
+A minimum delay of 0 at the mean clock arrival is too strict for these ports. The 5%
+derates act on the whole 380 to 440 ps of the partition's tree, with no common path against
+the budget's reference. A register clocked 37 ps after the mean at the fast corner then
+needs about 60 ps of hold delay, while the 78% input budget leaves 62 ps at the slow corner
+for the whole path from the pin (sp-route-5 and sp-route-6 missed both checks on the same
+ports). We therefore give each bus the earliest change that its far end can produce.
+
+- Launch. The fastest clock-to-output of any flop that the flow may use, at the fast
+  corner with the 5% early derate, is 21 ps (SLVT ``DFFHQNx1`` and ``SDFHx1``, fall, at a
+  5 ps clock slew and 0.72 fF).
+- Wire. At least 0.236 ps/um on the shortest Manhattan path between the two ends
+  (`Wire delay`_). Ends under 50 um apart, a station beside the pin or a partition across
+  a 12 um channel, get no wire credit.
+- Capture. An output's minimum is the shortest wire to the capture register less that
+  register's hold time. The ``SDFHx1`` hold on D at the fast corner is at most 9.1 ps for
+  slews up to 40 ps, and we take 10 ps.
+
+The distances come from the final outline (``doc/floorplan_top.rst``). A wider entry
+slice lengthens them, so the minimums stay lower bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 12 12
+
+   * - ports
+     - far end
+     - shortest path
+     - ``-min`` (ps)
+   * - stage pair ``chain_in``
+     - previous stage pair across a channel (S1 to S3)
+     - 12 um
+     - 21
+   * - stage pair ``twid_in``
+     - entry twiddle launch (S0)
+     - 234 um
+     - 76
+   * - stage pair ``advance``, ``rst_n``
+     - the top's regional registers
+     - beside the pin
+     - 21
+   * - stage pair ``chain_out``
+     - next stage pair's input register
+     - 12 um
+     - -10
+   * - entry ``coef_in_*``, ``twid_in_*``
+     - west station
+     - 222 um
+     - 73
+   * - entry ``ret_in``, ``out_room``
+     - S3 output register, east station
+     - 438 um
+     - 124
+   * - entry ``bank_read_data``, ``rst_n``
+     - bank read capture registers, regional reset register
+     - 32 um, beside the pin
+     - 21
+   * - entry ``coef_in_ready``, ``twid_in_ready``
+     - west station
+     - 222 um
+     - 42
+   * - entry ``chain_out``, ``twid_out``
+     - S0 input registers
+     - 234 um
+     - 45
+   * - entry ``bank_*`` outputs, ``advance_out``
+     - bank-side registers, the top's advance register
+     - 32 um, beside the pin
+     - -10
+   * - entry ``status``
+     - east station
+     - 438 um
+     - 93
+
+The launch and the wire do not depend on the clock period, so shift mode uses the same
+minimums. Scan ports meet the top's own pins, whose minimum is the specification's 0, and
+keep 0, as do the top's ports. The configurations in ``signoff/`` state each minimum as a
+percentage of the period rounded a fraction of a ps upwards.
+
+Each side takes the other end as clocked at its mean arrival. Skew that adds from both
+sides, a launch register early and a capture register late, is judged by flat timing with
+extracted parasitics.
 
 Synthesis
 ---------

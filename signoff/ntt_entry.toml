@@ -18,24 +18,53 @@ sdc = ["constraints/ntt_entry.sdc"]
 vars = { TIMING_MODE = "shift" }
 
 # PORT BUDGETS
+# Minimums in the constraints are in ps, so each bound here lies a fraction of a ps above.
 [[timing.port]]
-name = ["ret_in*", "bank_read_data*", "out_room", "rst_n"]
+name = ["ret_in*", "out_room"]
 modes = ["func"]
-input_pct = [0.0, 78.0]
+input_pct = [17.367, 78.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["bank_read_data*", "rst_n"]
+modes = ["func"]
+input_pct = [2.942, 78.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = ["coef_in_valid", "coef_in_lanes*", "coef_in_user", "coef_in_last", "twid_in_valid", "twid_in_data*", "twid_in_last"]
 modes = ["func"]
-input_pct = [0.0, 45.0]
+input_pct = [10.225, 45.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["coef_in_ready", "twid_in_ready", "chain_out*", "twid_out*", "bank_enable*", "bank_write", "bank_address*", "bank_write_data*", "advance_out", "status*"]
+name = ["coef_in_ready", "twid_in_ready"]
 modes = ["func"]
-output_pct = [0.0, 75.0]
+output_pct = [5.883, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["chain_out*", "twid_out*"]
+modes = ["func"]
+output_pct = [6.303, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["bank_enable*", "bank_write", "bank_address*", "bank_write_data*", "advance_out"]
+modes = ["func"]
+output_pct = [-1.4, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["status*"]
+modes = ["func"]
+output_pct = [13.026, 75.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -44,6 +73,55 @@ name = ["*"]
 modes = ["func"]
 input_pct = [0.0, 45.0]
 output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ret_in*", "out_room"]
+modes = ["shift"]
+input_pct = [2.481, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["bank_read_data*", "rst_n"]
+modes = ["shift"]
+input_pct = [0.421, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["coef_in_valid", "coef_in_lanes*", "coef_in_user", "coef_in_last", "twid_in_valid", "twid_in_data*", "twid_in_last"]
+modes = ["shift"]
+input_pct = [1.461, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["coef_in_ready", "twid_in_ready"]
+modes = ["shift"]
+output_pct = [0.841, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["chain_out*", "twid_out*"]
+modes = ["shift"]
+output_pct = [0.901, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["bank_enable*", "bank_write", "bank_address*", "bank_write_data*", "advance_out"]
+modes = ["shift"]
+output_pct = [-0.199, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["status*"]
+modes = ["shift"]
+output_pct = [1.861, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -18,17 +18,32 @@ sdc = ["constraints/ntt_stage_pair.sdc"]
 vars = { TIMING_MODE = "shift" }
 
 # PORT BUDGETS
+# Minimums in the constraints are in ps, so each bound here lies a fraction of a ps above.
 [[timing.port]]
-name = ["chain_in*", "twid_in*", "advance", "rst_n", "position*"]
+name = ["chain_in*", "advance", "rst_n"]
 modes = ["func"]
-input_pct = [0.0, 78.0]
+input_pct = [2.95, 78.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["twid_in*"]
+modes = ["func"]
+input_pct = [10.65, 78.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["position*"]
+modes = ["func"]
+input_pct = [50.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = ["chain_out*"]
 modes = ["func"]
-output_pct = [0.0, 75.0]
+output_pct = [-1.4, 75.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -37,6 +52,34 @@ name = ["*"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["chain_in*", "advance", "rst_n"]
+modes = ["shift"]
+input_pct = [0.421, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["twid_in*"]
+modes = ["shift"]
+input_pct = [1.521, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["position*"]
+modes = ["shift"]
+input_pct = [50.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["chain_out*"]
+modes = ["shift"]
+output_pct = [-0.199, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
