@@ -1,7 +1,7 @@
 # BUS REPEATERS
 # Sourced after global placement. Every long net of the top is rebuilt as a
 # chain of strong repeaters standing in the vertical channels (columns) of
-# the floorplan. A net that passes a stage pair runs in the north or south
+# the floorplan, the first in the driver's own column. A net that passes a stage pair runs in the north or south
 # channel there, with a repeater in the channel above or below each column
 # where it enters or leaves the stage pairs or reaches a stage pair's pin,
 # so that no segment's bounding box crosses a partition. Between these,
@@ -12,7 +12,7 @@
 
 source [file join [file dirname [info script]] stations.tcl]
 source $::env(TOP_LAYOUT_HOOKS)
-top_noise_cures_off
+top_repair_settings
 
 set buffer [$db findMaster $::env(TOP_BUS_BUFFER)]
 set spacing $::env(TOP_BUS_SPACING)
@@ -187,13 +187,12 @@ foreach net [$block getNets] {
   set direction [expr {$far_x > $driver_x ? 1 : -1}]
   set run_y [expr {$driver_x < $stage_zone ? $driver_y : $far_y}]
 
-  # Fixed stops: the column beside each end that lies beside the stage
-  # pairs, and the column where the net enters or leaves them. A driver's
-  # column may lie just behind it, on the far side of its pin.
-  set stops {}
-  if {$driver_x > $stage_zone} {
-    lappend stops [nearest_column $driver_x]
-  }
+  # Fixed stops: the column of the driver, so that no weak driver or
+  # partition port drives a long wire, the column beside each load that
+  # lies beside the stage pairs, and the column where the net enters or
+  # leaves them. The driver's column may lie just behind it, on the far
+  # side of its pin.
+  set stops [list [nearest_column $driver_x]]
   foreach item $loads {
     set x [lindex $item 1]
     if {$x > $stage_zone} {

@@ -19,11 +19,15 @@ export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/synth.v
 # there from its placed database (flow/falaise_ntt/top.mk).
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER       = WC
+# A partition named in TOP_TREE_VIEWS keeps its own LEF, and its Liberty
+# views are written from its clock-tree database, so that the top's tree
+# sees its insertion delay while its own views come from placement.
 PARTITIONS          = ntt_stage_pair ntt_entry
 TOP_ESTIMATED      ?=
+TOP_TREE_VIEWS     ?= ntt_entry
 partition_view      = $(REPO_DIR)/build/$(1)/views/$(1)$(2)
 partition_lef       = $(if $(filter $(1),$(TOP_ESTIMATED)),$(REPO_DIR)/build/falaise_ntt/estimate/$(1).lef,$(call partition_view,$(1),.lef))
-partition_lib       = $(if $(filter $(1),$(TOP_ESTIMATED)),$(REPO_DIR)/build/falaise_ntt/estimate/$(1)_$(2).lib,$(wildcard $(call partition_view,$(1),_$(2).lib)))
+partition_lib       = $(if $(filter $(1),$(TOP_ESTIMATED) $(TOP_TREE_VIEWS)),$(REPO_DIR)/build/falaise_ntt/estimate/$(1)_$(2).lib,$(wildcard $(call partition_view,$(1),_$(2).lib)))
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(foreach p,$(PARTITIONS),$(call partition_lef,$(p)))
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 export CORNERS         = slow fast
@@ -93,7 +97,7 @@ export PRE_CTS_TCL       = $(LEVEL_DIR)/pre_cts.tcl
 export CTS_BUF_LIST      = BUFx16f_ASAP7_75t_R
 export CTS_CLUSTER_SIZE  = 40
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL      = $(COMMON_DIR)/post_cts.tcl
+export POST_CTS_TCL      = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING

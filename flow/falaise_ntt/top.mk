@@ -39,11 +39,11 @@ $(TOP_BUILD)/estimate/%.lef: build/%/synth/synth.v $(TOP_DIR)/estimate_view.py
 build/ntt_stage_pair/synth/synth.v build/ntt_entry/synth/synth.v:
 	$(MAKE) synth-$(word 2,$(subst /, ,$@))
 
-# Their timing views are written from the partitions' databases of
-# TOP_ESTIMATE_STAGE (place, or cts for views that hold the insertion delay
-# that the top's tree balances), a corner a session, as the partitions' own
-# flow writes its views.
-TOP_ESTIMATE_STAGE ?= place
+# Their timing views, and those of the partitions in TOP_TREE_VIEWS, are
+# written from the partitions' databases of TOP_ESTIMATE_STAGE (cts, for
+# views that hold the insertion delay that the top's tree balances, or
+# place), a corner a session, as the partitions' own flow writes its views.
+TOP_ESTIMATE_STAGE ?= cts
 estimate_database = $(if $(filter cts,$(TOP_ESTIMATE_STAGE)),4_cts,3_place).odb
 TOP_ESTIMATE_LIBS := $(foreach p,ntt_stage_pair ntt_entry,$(foreach c,slow fast,$(TOP_BUILD)/estimate/$(p)_$(c).lib))
 
@@ -71,12 +71,13 @@ synth-falaise_ntt: $(TOP_BUILD)/keys/views.stamp
 synth-falaise_ntt: export SYNTH_BLACKBOXES = ntt_stage_pair ntt_entry
 
 # STAGE KEYS
-# The floorplan stage's key covers pins.tcl of a level only, and the place
-# stage's key none of the top's scripts, so a change to any script of the
-# top clears both keys here.
-$(TOP_BUILD)/keys/floorplan.scripts: $(wildcard $(TOP_DIR)/*.tcl) $(TOP_DIR)/config.mk
+# The floorplan stage's key covers pins.tcl of a level only, and the later
+# stages' keys none of the top's scripts, so a change to any script of the
+# top clears the keys of every stage from the floorplan on. A stage whose
+# key file is gone reruns even where the key would come out the same.
+$(TOP_BUILD)/keys/floorplan.scripts: $(wildcard $(TOP_DIR)/*.tcl) $(TOP_DIR)/config.mk tools/top_layout.tcl
 	mkdir -p $(@D)
-	rm -f $(@D)/floorplan.key $(@D)/place.key
+	rm -f $(addprefix $(@D)/,floorplan.key place.key cts.key grt.key route.key final.key)
 	touch $@
 
 floorplan-falaise_ntt: $(TOP_BUILD)/keys/floorplan.scripts
