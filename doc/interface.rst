@@ -331,6 +331,74 @@ transform takes 64 cycles, and the configuration after it is taken one cycle aft
 that configuration beat reaches the sequencer only behind the transform's last data beat. The engine
 holds for that cycle, so back to back a 256-point transform takes 65 cycles.
 
+Latencies
+---------
+
+The values below are those of the ``STAGE PAIR SCHEDULE`` and ``SEQUENCER SCHEDULE`` sections of
+``rtl/ntt_pkg.sv`` and of ``make check-latency`` on the present netlists. They are not frozen yet.
+They freeze with the RTL, and until then a change to any of them changes the twiddle stream, the frame
+counts or the output timing that a source and the sink must follow. All are in advance cycles unless
+the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - constant
+     - value
+     - meaning
+   * - ``CHAIN_EXIT_LATENCY``
+     - 141
+     - pass latency, from a beat in the entry's chain output register to the same beat in stage pair
+       3's output register
+   * - ``PAIR_LATENCY``
+     - 52, 37, 31, 17
+     - input register to output register of stage pairs 0 to 3
+   * - ``BFLY_LATENCY``
+     - 8
+     - one butterfly stage, in every mode
+   * - ``TWID_READ_OFFSET``
+     - 2, 10, 55, 63, 93, 101, 125, 133
+     - from a block's launch to the page read for its beat 0 in chain stages 0 to 7
+   * - ``DIR_FLIP_OFFSET``
+     - 131
+     - from the old direction's last block launch to the twiddle beat whose direction bit changes
+   * - ``LEAD_IN_FRAMES``
+     - 1
+     - frames before a transform on an empty chain
+   * - ``DIR_GAP_FRAMES``
+     - 3
+     - frames before a transform of the other direction
+   * - ``LOOP_GAP_FRAMES``
+     - 3
+     - frames between pass 1 and pass 2
+   * - ``FLUSH_FRAMES``
+     - 4
+     - frames of a flush
+   * - ``RETURN_LATENCY``
+     - 4
+     - from a pass-1 beat in stage pair 3's output register to its bank write edge
+   * - ``READ_LATENCY``
+     - 7
+     - from the entry's bank port register to its chain output register
+   * - ``RESET_DEPTH``
+     - 3
+     - the clock edge after which the logic behind every port is in reset, counting the first edge
+       that samples ``rst_n`` low as edge 1
+   * - ``OUTPUT_LATENCY``
+     - 3
+     - clock edges from the one that loads a beat into stage pair 3's output register to the one that
+       puts it on ``m_coef_tdata``, with the output FIFO empty
+   * - return bus registers
+     - 5 (limit 7)
+     - from stage 7's output register to the bank write, the write edge counted
+   * - twiddle bus registers
+     - 5 (limit 6)
+     - from the ``s_twid_tdata`` pin to the twiddle page write, the write edge counted
+
+With these values, back-to-back 65,536-point transforms of one direction take (512 + 3) x 64 = 32,960
+cycles each, and alternating directions add 192 cycles a transform.
+
 Protocol errors
 ---------------
 
