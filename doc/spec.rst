@@ -465,7 +465,7 @@ Bus plan
        channels and up each channel between the stage pairs
      - west register (1), entry FIFO (2), entry output (3), stage-pair input (4), page write at edge 5
    * - chain
-     - 152
+     - 153
      - entry over the east half-field to stage pair 0, then across the abutting channels
      - each partition's input and output register
    * - return
