@@ -177,7 +177,7 @@ module falaise_ntt_tb;
   int unsigned  random_state [3];             // xorshift state of each stream's stalls
   int           burst_left [3];
 
-  // HELPERS
+  // TASKS AND FUNCTIONS
   // Stream 0 is the coefficient source, 1 the twiddle source, 2 the sink.
   function automatic bit stall(int stream, int gap);
     int unsigned draw;
