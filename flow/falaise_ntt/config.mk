@@ -101,5 +101,9 @@ export POST_CTS_TCL      = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+# The router settled at about 12 spacing faults on M5 and M6 at the
+# partitions' south pins within six rounds, and then ran 20 minutes more
+# without change, so it stops after eight.
 export SKIP_INCREMENTAL_REPAIR = 0
+export DETAILED_ROUTE_END_ITERATION = 8
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_grt.tcl

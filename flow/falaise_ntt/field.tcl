@@ -25,8 +25,12 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set channel $::env(TOP_CHANNEL)
 
 # Macro origins sit on the M4/M5 pitch, so the banks' M4 pins and the
-# partitions' M4 and M5 pins land on the top's tracks.
+# partitions' M4 and M5 pins land on the top's tracks. Banks that would
+# abut stand at least 0.072 um apart, the M4 spacing of wide metal,
+# because each bank's M4 obstruction covers the whole macro; abutting
+# rows and pairs left 41 spacing faults after detailed routing.
 set pin_grid 0.048
+set bank_gap 0.072
 
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
@@ -76,7 +80,7 @@ lassign [master_size $entry] entry_width entry_height
 # north row starts up to one pitch above the south row's top for this.
 set field_y [snap_down $channel $pin_grid]
 set track_offset 0.012
-set north_y [expr {$field_y + $bank_height}]
+set north_y [expr {$field_y + $bank_height + $bank_gap}]
 set phase [expr {$north_y + $bank_height + $field_y - 2 * $track_offset}]
 set north_y [expr {$north_y + [snap_up $phase $pin_grid] - $phase}]
 set field_height [expr {$north_y + $bank_height - $field_y}]
@@ -94,7 +98,7 @@ set slots {}
 set x $channel
 set west_pairs {}
 for {set pair 0} {$pair < 4} {incr pair} {
-  set west_bank_x [snap_up $x $pin_grid]
+  set west_bank_x [snap_up [expr {$x + ($pair > 0 ? $bank_gap : 0)}] $pin_grid]
   set east_bank_x [snap_down [expr {$west_bank_x + $bank_width + $channel}] $pin_grid]
   lappend west_pairs [list $west_bank_x $east_bank_x]
   set x [expr {$east_bank_x + $bank_width}]
@@ -106,7 +110,7 @@ set east_field_x [snap_down [expr {$x + $channel}] $pin_grid]
 set x $east_field_x
 set east_pairs {}
 for {set pair 0} {$pair < 4} {incr pair} {
-  set west_bank_x [snap_up $x $pin_grid]
+  set west_bank_x [snap_up [expr {$x + ($pair > 0 ? $bank_gap : 0)}] $pin_grid]
   set east_bank_x [snap_down [expr {$west_bank_x + $bank_width + $channel}] $pin_grid]
   lappend east_pairs [list $west_bank_x $east_bank_x]
   set x [expr {$east_bank_x + $bank_width}]

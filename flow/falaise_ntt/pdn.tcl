@@ -50,8 +50,11 @@ add_pdn_connect -grid top -layers {M5 M8} -max_rows 1 -max_columns 1
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITIONS
+# The partitions' M7 straps end at their edges. Drawn over the edges, they
+# met the M8 straps beside the partitions, where the field's via stacks
+# stand too, and left 36 V7 cut faults after detailed routing.
 define_pdn_grid -macro -cells [list $::env(TOP_STAGE_MASTER) $::env(TOP_ENTRY_MASTER)] -name partitions \
-  -grid_over_boundary -starts_with POWER
+  -starts_with POWER
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 4.256 -pitch 9.6 -offset 2.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partitions -layers {M7 M8}
