@@ -22,9 +22,9 @@ Outline
 Every partition and every bank column is as tall as the field (two banks of
 166.6 um, so 333.2 um). The field starts at y = 12.0 um, on the M4 pitch, and
 the die ends on a whole row, so the south channel is 12.0 um and the north
-channel 11.74 um above the partitions. The north bank row starts 0.04 um
+channel 11.74 um above the partitions. The north bank row starts 0.088 um
 above the south row's top (see the bank field below), so the north channel
-is 11.70 um above the banks. From west to east the columns are:
+is 11.65 um above the banks. From west to east the columns are:
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +65,8 @@ exceeds 12 um; the pair channels are 11.974 um).
 
 The partition widths are those of the partitions' own views, written from
 their placed layouts: 41.850 um for the stage pair and 30.240 um for the
-entry. With them the die is 714.636 x 356.940 um (2.0:1), which we take as
-the final outline. ``flow/falaise_ntt/field.tcl`` follows any later change
+entry. With them, and 0.07 to 0.12 um between neighbouring bank pairs, the
+die is 715.230 x 356.940 um (2.0:1), which we take as the final outline. ``flow/falaise_ntt/field.tcl`` follows any later change
 of a view's width without edits.
 
 A partition named in ``TOP_ESTIMATED`` (``flow/falaise_ntt/config.mk``) is read
@@ -99,8 +99,13 @@ so that every address pin is near the field's centre line:
 The mirrored north row puts its M4 pins on the tracks only where its origin
 plus the bank height mirrors the south row's origin about a track. With the
 rows abutting, every north-row pin was 0.032 um off its track, and the
-router found no access point on 1,472 bank pins, so the north row starts
-0.04 um higher, at y = 178.64 um.
+router found no access point on 1,472 bank pins. A bank's M4 obstruction
+covers the whole macro, so two banks must also stand at least 0.072 um
+apart, the M4 spacing of wide metal: rows 0.04 um apart and pairs 0.022 um
+apart left 41 spacing faults after detailed routing. The north row starts
+at the first origin 0.072 um or more above the south row's top that puts
+its pins on the tracks (y = 178.688 um), and each bank pair starts on the
+first pitch 0.072 um or more east of its neighbour.
 
 Bank ``16h + 4p + 2r + s`` sits in half ``h`` (0 west, 1 east), pair ``p``
 counted outward from the entry, row ``r`` (0 south) and side ``s`` (0 west
@@ -165,17 +170,84 @@ pin at the middle, that path missed by 329 ps at placement.
 Bus repeaters
 -------------
 
-Every top net with a stage pair between its driver and one of its loads is
-rebuilt after global placement (``flow/falaise_ntt/bus_repeaters.tcl``) as a
-chain of repeaters, one at each mouth that it passes. The mouths are the
-channels beside the entry, the middle of each half-field, the channels west
-of each stage pair and the east edge column; a repeater stands in the north
-or south channel, on the side of the pins that it serves. Each repeater takes
-over the loads beyond it, so that no segment's bounding box crosses a stage
-pair and the router finds every route in the channels. The twiddle bus gets
-six repeaters a bit from the entry to stage pair 3, and the return bus six
-from stage pair 3's east edge to the entry. The repeaters are BUFx12f and
-are kept from timing repair, which removes buffers.
+Every long net of the top is rebuilt after global placement
+(``flow/falaise_ntt/bus_repeaters.tcl``) as a chain of BUFx16f repeaters. A
+net qualifies when a stage pair lies between its driver and one of its
+loads, or when its loads reach further than the repeater spacing from the
+driver. Repeaters stand only in the floorplan's columns, which are the
+vertical channels: the west and east edge columns, the pair channels, the
+channels beside the entry and the channels beside each stage pair.
+
+A chain has a repeater in these columns:
+
+- the column of its driver, so that no register output or partition port
+  drives a long wire,
+- the column beside each load that lies beside the stage pairs, which taps
+  the twiddle bus for each stage pair,
+- the channel west of stage pair 0, where a net enters or leaves the stage
+  pairs,
+- between these, at the columns nearest to even steps of at most the
+  spacing.
+
+Beside the stage pairs a repeater stands in the north or south channel,
+on the side of the pins that it serves, so that no segment's bounding box
+crosses a partition. Over the field it stands in its column at the height
+of the net's run. Each repeater takes over the loads beyond it.
+
+The spacing comes from the repeater and the wire at the slow corner. From
+the kit's Liberty, BUFx16f has a drive resistance R of about 0.43 kOhm (the
+slope of its delay between 23 and 92 fF), an intrinsic delay t0 of 23 ps
+and an input capacitance C of 2.2 fF. The platform's M6 has r = 11.9
+Ohm/um and c = 0.176 fF/um. The delay per micron of a repeated wire is
+least at
+
+    L = sqrt(2 (t0 + R C) / (r c)) = 152 um,
+
+where a segment takes 64 ps, or 0.42 ps/um. On M4 (20.3 Ohm/um, 0.189
+fF/um) the best spacing is 112 um at 0.56 ps/um. We use 150 um
+(``TOP_BUS_SPACING``). The delay is flat near the optimum, so the columns'
+positions, which move a repeater by up to 25 um, cost little.
+
+Each segment is given its routing layers, which the estimates, the repairs
+and both routers keep to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - layers
+     - reason
+   * - over the field, or from the field to a channel
+     - M6, M7
+     - M6 is the only free west-to-east layer over the banks
+   * - return bus beside the stage pairs
+     - M6, M7
+     - the longest bus, 131 wires on 183 M6 tracks of a channel
+   * - other buses beside the stage pairs
+     - M4, M5
+     - the twiddle taps are 54 um long, and M6 has no room left
+
+The repeaters are kept from the repair that follows global placement, and
+are then free for sizing. Repair takes out no buffer
+(``SKIP_BUFFER_REMOVAL``), and its settings let it spend area on slack,
+because the top's cells fill under 5% of its rows. With repair allowed to
+trade slack for area at the default price, it shrank 1,966 of 3,177
+repeaters to BUFx2.
+
+Regional registers
+------------------
+
+The reset and advance trees have one register for each region of the
+floorplan (west stations with banks 0 to 15, banks 16 to 31, the entry,
+each stage pair, the east station). After global placement
+(``flow/falaise_ntt/regions.tcl``) each register named by
+``TOP_REGION_REGISTERS`` is moved to the median of the partition pins that
+it drives, or of all its loads where it drives no partition, counted
+through buffers and inverters. The pin register goes to the ``rst_n`` pin.
+The inverters behind a register and the gate that alone feeds it go with
+it. A point over a macro moves to the nearest column at the same height.
+Left to the placer, these registers sat far from their regions, and the
+reset and advance paths missed by up to 736 ps.
 
 Channels and track budget
 -------------------------
@@ -273,8 +345,10 @@ Checks
 ``scripts/check_floorplan.py`` holds a level's placed DEF and its flow
 settings to the floorplan targets and fails on any miss or unreadable input:
 
-- utilization of the free area at placement (62% for the stage pair, 60%
-  for the entry, within -5 and +8 points; reported only for the top),
+- utilization at placement as the partition flow sizes the outline
+  (``doc/floorplan.rst``): standard cells, taps aside, over the core outside
+  the macro column, 62% for the stage pair and 60% for the entry, within -5
+  and +8 points, reported only for the top,
 - no standard cell in a macro's keep-out,
 - every signal pin on its planned edge,
 - bank orientation by row, and pins facing the pair partner or logic,
@@ -345,17 +419,35 @@ than the plan's 210 wires beside the field, because the twiddle and return
 buses run between the repeaters in the channels rather than on M6 over the
 field, and the field's M6 carries less in turn.
 
+Clock tree
+----------
+
+One tree runs from the ``clk`` pin on the south edge, built of BUFx16f at 40
+sinks a cluster, with wires priced on M5. It balances the partitions by
+the insertion delay of their timing views (about 330 to 400 ps), so the
+top's own registers are clocked 450 to 870 ps after the pin. The entry's
+own views, written from its placed database, hold no insertion delay, and
+the top reads views written from its clock-tree database instead
+(``TOP_TREE_VIEWS``).
+
+The banks leave the clock net before the tree is built
+(``flow/falaise_ntt/pre_cts.tcl``), because the tree builder would put them on
+a tree of their own. Afterwards (``flow/falaise_ntt/post_cts.tcl``) each bank
+gets a clock buffer beside its clock pin, fed from the clock net of the
+gate in front of its address registers. The bank then shares the tree with
+its registers down to that gate, and is clocked a gate and a leaf before
+them. Its input paths have the time for that, and its read data have over
+a period to reach the bank-side registers.
+
 Timing
 ------
 
-``make top-timing`` reports setup at the slow corner per bus segment. At
-placement on the partitions' own views, the banks, the chain and the
-twiddle bus to stage pairs 0 and 1 have slack, while the twiddle bus misses
-by 33 ps at stage pair 2 and 100 ps at stage pair 3, the return bus by
-132 ps and the west stations by 43 ps. The worst paths of the top are in
-its reset pipeline (``reset_n_pin`` to ``reset_n_fanout`` and to the west
-edge's ready registers, -736 ps). The repeaters are kept from timing
-repair, which strings small buffers between them. After the tree, on the
-partitions' clock-tree views, the twiddle and return buses miss by about
-200 ps (``runs/top_bus_channels.rst`` has every segment), so the database
-is not yet routed in detail.
+``make top-timing`` reports setup at the slow corner per bus segment
+(``runs/top_bus_repeaters.rst`` has every segment by stage). At placement
+every segment has slack, the least being the twiddle bus to stage pair 3
+(+24.5 ps). At global route after the tree, on the stage pair's routed
+views and the entry's clock-tree views, the west stations, the twiddle bus
+to stage pair 3 and the return bus miss by 37 to 39 ps, and the other
+segments have slack. The paths that miss by more all start or end at a
+port, where the budgets count from the mean clock arrival of a tree with
+800 ps of latency.

@@ -32,3 +32,14 @@ top-grt-2,falaise_ntt,grt,func,-428.6,-209121,6.9,36,not run,,14405,,,top_bus_ch
 top-place-9,falaise_ntt,place,func,-735.7,-15911,,1,not run,5698,14405,79893,,top_bus_channels.rst
 sp-place-11,ntt_stage_pair,place,func,12.4,0,-8.1,,not run,7709,,39805,6.6,stage_pair_route.rst
 sp-route-6,ntt_stage_pair,final,func,-23.2,-3253,-60.1,0,0,8055,,42735,8.0,stage_pair_route.rst
+top-place-10,falaise_ntt,place,func,-184.5,-2332,,,not run,,14173,,,top_bus_repeaters.rst
+top-place-11,falaise_ntt,place,func,-0.4,-0.4,,,not run,,14173,,,top_bus_repeaters.rst
+top-grt-3,falaise_ntt,grt,func,-238.6,-39571,,31,not run,,14173,,,top_bus_repeaters.rst
+top-place-12,falaise_ntt,place,func,-3.3,-3.3,,,not run,,14173,,,top_bus_repeaters.rst
+top-grt-4,falaise_ntt,grt,func,-140.6,-22968,-1.7,16,not run,,14173,,,top_bus_repeaters.rst
+top-cts-5,falaise_ntt,cts,func,-286.6,-7380,,,not run,,14173,,,top_bus_repeaters.rst
+top-grt-6,falaise_ntt,grt,func,-230.2,-23218,-6.9,7,not run,,14173,,,top_bus_repeaters.rst
+top-route-1,falaise_ntt,route,func,,,,7,84,,14173,,,top_bus_repeaters.rst
+top-place-13,falaise_ntt,place,func,24.5,0,,,not run,,14173,,,top_bus_repeaters.rst
+top-grt-7,falaise_ntt,grt,func,-102.5,-8973,-12.9,7,not run,,14173,,,top_bus_repeaters.rst
+top-route-2,falaise_ntt,route,func,,,,7,18,,14173,,,top_bus_repeaters.rst
