@@ -22,6 +22,20 @@ if {$chain_length > $::env(SCAN_MAX_LENGTH)} {
   utl::error FLW 911 "$flop_count scan flops need chains of $chain_length, over $::env(SCAN_MAX_LENGTH)"
 }
 
+set core [$block getCoreArea]
+set scan_enable [$block findNet $::env(SCAN_ENABLE_PORT)]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+if {$scan_enable == "NULL" || $gate_master == "NULL"} {
+  utl::error FLW 913 "scan enable net or output gate cell not found"
+}
+
+# A level whose first scan ports belong to other levels' chains (the top)
+# starts at SCAN_FIRST_CHAIN.
+set first_chain 0
+if {[info exists ::env(SCAN_FIRST_CHAIN)]} {
+  set first_chain $::env(SCAN_FIRST_CHAIN)
+}
+
 set row_pair [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set flops [lsort -integer -index 2 $flops]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
@@ -64,8 +78,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend ordered {*}[lsort -integer -index 1 $keyed]
   }
 
-  set scan_in [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
-  set scan_out [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
+  set port_index [expr {$chain + $first_chain}]
+  set scan_in [$block findBTerm "$::env(SCAN_IN_PORT)\[$port_index\]"]
+  set scan_out [$block findBTerm "$::env(SCAN_OUT_PORT)\[$port_index\]"]
   if {$scan_in == "NULL" || $scan_out == "NULL"} {
     utl::error FLW 912 "scan ports of chain $chain not found"
   }
@@ -88,10 +103,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr position
   }
 
-  # The output port leaves its tie cell for the last flop of the chain.
+  # SCAN OUTPUT GATE
+  # The port is 0 in the functional mode, as the RTL ties it, so the last
+  # flop reaches it through an AND with scan enable, placed at the pin.
   set tie_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated
+  $scan_out connect $gated
+  set pin [$scan_out getBBox]
+  set x [expr {max([$core xMin], min([$pin xCenter], [$core xMax] - [$gate_master getWidth]))}]
+  set y [expr {max([$core yMin], min([$pin yCenter], [$core yMax] - [$gate_master getHeight]))}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   if {$tie_net != "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbInst_destroy $tie
