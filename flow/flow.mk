@@ -35,8 +35,18 @@ grt-%: cts-%
 route-%: grt-%
 	$(flow_env) bash flow/stage.sh $* route
 
-final-%: route-%
+# Setup and hold repair on the routed layout, with the changed nets rerouted
+eco-%: route-%
+	$(flow_env) bash flow/stage.sh $* eco
+
+final-%: eco-%
 	$(flow_env) bash flow/stage.sh $* final
+
+# ROUTED LAYOUT CHECK
+# Takes the level through detailed routing and the ECO, and fails on any
+# router violation or on negative setup or hold slack.
+route-check-%: eco-%
+	$(flow_env) bash flow/stage.sh $* check
 
 # REPORTS
 # Timing at the slow corner with the level's constraints, area, cell counts,

@@ -54,7 +54,7 @@ level_files() {
 }
 
 common=$repo/flow/common
-declare -A databases=([floorplan]=2_floorplan [place]=3_place [cts]=4_cts [grt]=5_1_grt [route]=5_route [final]=6_final)
+declare -A databases=([floorplan]=2_floorplan [place]=3_place [cts]=4_cts [grt]=5_1_grt [route]=5_route [eco]=5_route [final]=6_final)
 
 # REPORTS AND VIEWS
 # These read a saved stage and always run.
@@ -99,6 +99,39 @@ if [ "$stage" = report ] || [ "$stage" = abstract ] || [ "$stage" = ir ]; then
   exit 0
 fi
 
+# ROUTED LAYOUT CHECK
+# Fails on a router violation left by detailed routing or the ECO, or on
+# negative slack of the routed layout.
+if [ "$stage" = check ]; then
+  export LEVEL=$level STAGE=eco STAGE_DB=$results/5_route.odb LEVEL_SDC=$sdc RCX_RULES="$(setting RCX_RULES)"
+  export LEFS="$(setting TECH_LEF) $(setting SC_LEF) $(setting ADDITIONAL_LEFS)"
+  reports=$build/reports/asap7/$level/base
+  mkdir -p "$build/reports"
+  failed=0
+  for report in "$reports/5_route_drc.rpt" "$reports/5_eco_drc.rpt"; do
+    if [ ! -f "$report" ]; then
+      echo "route check: no router report $report" >&2
+      exit 1
+    fi
+    count=$(grep -c '^violation type' "$report" || true)
+    echo "route check: $count router violations in ${report##*/}"
+    if [ "$count" -gt 0 ]; then
+      failed=1
+    fi
+  done
+  for corner in slow fast; do
+    CORNER_NAME=$corner LIBS="$(setting "${corner^^}_LIB_FILES")" \
+      $PNR_CMD "$common/route_check.tcl" > "$build/reports/route_check_$corner.log" 2>&1 || failed=1
+    grep '^route check' "$build/reports/route_check_$corner.log" || failed=1
+  done
+  if [ "$failed" -ne 0 ]; then
+    echo "route check of $level: FAIL" >&2
+    exit 1
+  fi
+  echo "route check of $level: PASS"
+  exit 0
+fi
+
 case $stage in
   synth)
     previous=
@@ -130,9 +163,14 @@ case $stage in
     previous=grt
     files=()
     sections=(ROUTING)
+    output=$results/5_route_router.odb ;;
+  eco)
+    previous=route
+    files=("$sdc" "$common/eco.tcl" "$repo/tools/partition_layout.tcl")
+    sections=(ROUTING)
     output=$results/5_route.odb ;;
   final)
-    previous=route
+    previous=eco
     files=()
     sections=(ROUTING)
     output=$results/6_final.odb ;;
@@ -181,7 +219,10 @@ case $stage in
   grt)
     "${orfs[@]}" do-grt ;;
   route)
-    "${orfs[@]}" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc ;;
+    "${orfs[@]}" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+    cp "$results/5_route.odb" "$output" ;;
+  eco)
+    "${orfs[@]}" run RUN_SCRIPT="$common/eco.tcl" RUN_LOG_NAME_STEM=5_4_eco ;;
   final)
     "${orfs[@]}" do-finish do-gds ;;
 esac

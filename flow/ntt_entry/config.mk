@@ -76,6 +76,7 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_grt.tcl
 # VIEWS
 # The typical view is written for the top's power and IR estimates only.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+export PARTITION_LAYOUT_HOOKS = $(REPO_DIR)/tools/partition_layout.tcl
 
 # POWER
 export IR_MACRO_WATTS = 0

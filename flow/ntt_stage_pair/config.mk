@@ -89,6 +89,7 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_grt.tcl
 
+export PARTITION_LAYOUT_HOOKS = $(REPO_DIR)/tools/partition_layout.tcl
 # VIEWS
 # The typical view is written for the top's power and IR estimates only.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -1,0 +1,102 @@
+# TIMING ECO ON THE ROUTED LAYOUT
+# Reads the router's database, repairs setup and then hold on parasitics
+# extracted from the routed wires, and reroutes only what the repair
+# changed. Nets whose pins changed or whose cells moved lose their wires
+# first, because the router keeps any wire that it finds.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_router.odb 5_route.sdc
+
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
+proc extracted_slack {label} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  puts "eco $label: setup [format %.1f [sta::worst_slack_cmd max]] ps, hold [format %.1f [sta::worst_slack_cmd min]] ps"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
+# STATE BEFORE THE REPAIR
+set block [ord::get_db_block]
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  dict set before [$net getName] [lsort $pins]
+}
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+extracted_slack before
+
+# REPAIR
+source $::env(PARTITION_LAYOUT_HOOKS)
+eco_repair_settings
+remove_fillers
+global_route -start_incremental
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+
+# NETS TO REROUTE
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [dict get $places $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend moved $inst
+  }
+}
+set touched [dict create]
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne [lsort $pins]} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $moved] cells new, moved or resized, [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+# DETAILED ROUTE OF THE CHANGED NETS
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "eco: $violations router violations"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+extracted_slack after
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,32 @@
+# ROUTED LAYOUT CHECK
+# Worst setup and hold slack of the routed layout at one corner, on
+# extracted parasitics, in the functional mode. Exits 1 on a negative one.
+
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(STAGE_DB)
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+set failed 0
+if {$::env(CORNER_NAME) eq "slow"} {
+  puts [format "route check: setup at the slow corner %.1f ps" $setup]
+  if {$setup < 0} {
+    set failed 1
+  }
+}
+puts [format "route check: hold at the %s corner %.1f ps" $::env(CORNER_NAME) $hold]
+if {$hold < 0} {
+  set failed 1
+}
+exit $failed
