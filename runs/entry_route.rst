@@ -1,5 +1,5 @@
-Entry: pins, scan chains, clock tree and global route
-=====================================================
+Entry: pins, scan chains, clock tree and routing
+================================================
 
 Full-size runs of ``ntt_entry`` from synthesis through global routing with
 the flow of ``flow/`` (``make grt-ntt_entry``), each on the RTL of a
@@ -93,6 +93,105 @@ over 100% gives the router's violations. The figures of en-grt-5 and
 en-grt-9 are those after the tree's repair, since global routing stopped.
 en-place-9 has 5,423 buffers, 70 clock gates and 3.6% SLVT.
 
+What fills the vertical layers
+------------------------------
+
+We measured the vertical extent of every net of the placed and buffered
+entry (en-grt-9, tree built), from its pins, and traced buffered nets back
+to the cell that drives them. The nets span 308,600 um upright, against
+about 480,000 um of M3 and M5 tracks in the slice, and the count of nets
+that cross a horizontal line rises from 170 at the south edge to 1,602 at
+the centre line (y = 165 um) and falls again to 235 at the north edge. At
+the centre line, 587 of the crossing nets come from the bank read port
+registers (``g_bank_port[*].read_q``, 103,000 um upright, a third of all)
+and 462 from the gates behind them::
+
+    switch_q[5] D <- AND5 <- OA332 (banks 3 4 5), OA332 (banks 6 7 8),
+                             AND3 (banks 21 to 29), OA331 (banks 0 1 2 30 31),
+                             AND4 (banks 9 to 20)
+
+Synthesis builds each bit of the read switch from OA332 gates over three
+consecutive banks, and bank ``16h + 4p + 2r + s`` stands in row ``r``, so
+almost every first gate joins a north-row and a south-row bank, and every
+read word runs half the slice's height to it. The write side adds the
+return lanes (113 crossings) and the read selects (116).
+
+Bank pins in index order (en-pins-1)
+------------------------------------
+
+With the bank pins in index order along each edge (banks 0 to 7 in the
+south half of the west edge, 8 to 15 in the north half), global routing
+still stopped (M3 at 93.9%, M5 at 94.8%), and the crossings at the centre
+fell only to 1,547, because the synthesized groups also span the halves
+(banks 9 to 20, 21 to 29, and 0 to 2 with 30 and 31). The pins stay by
+row, as the top's bank rows need.
+
+Slice width (en-wide-3 to en-wide-5)
+------------------------------------
+
+The crossings are set by the height and the switch, so the slice needs
+more vertical tracks. Each width was taken through global routing, and
+detailed routing where global routing passed, on the constraints of
+``c08cd39``:
+
+- At 0.55, the lowest utilization that the floorplan check allows (core
+  30.67 um), M3 and M5 were 91% full and global routing stopped.
+- At 0.48 (core 35.10 um), global routing passed with M3 and M5 at 78%,
+  but 39.9% of the die stayed above what detailed routing can fill, and
+  detailed routing went from 77,889 violations to 9,090 in four rounds,
+  and was stopped.
+- At 0.42 (core 40.12 um, die 42.28 um), global routing left M3 and M5 at
+  69%, and detailed routing went from 17,649 violations to none in ten
+  rounds.
+
+The flow now uses 0.42 (``SLICE_UTILIZATION``), which misses the entry's
+starting utilization of 60% (55% at least in the floorplan check) by 18
+points. This changes the top's outline by 12.04 um.
+
+==========  ===========  ==========  ==========  ============  ======================
+Run         Utilization  Core (um)   M3 / M5     Over 100%     Detailed routing
+==========  ===========  ==========  ==========  ============  ======================
+en-grt-9    0.60         28.08       94% / 95%   57.3%         not run
+en-pins-1   0.60         28.08       94% / 95%   57.3%         not run
+en-wide-3   0.55         30.67       91% / 92%   58.1%         not run
+en-wide-1   0.45         about 37.5  74% / 74%   34.3%         190 to 233 (stopped)
+en-wide-4   0.48         35.10       78% / 78%   39.9%         9,090 (stopped)
+en-wide-5   0.42         40.12       69% / 69%   25.7%         0
+==========  ===========  ==========  ==========  ============  ======================
+
+Routed entry (en-route-1)
+-------------------------
+
+``make final-ntt_entry`` at 0.42 routed with no violation, and the timing
+ECO on the routed layout (``flow/common/eco.tcl``) rerouted 921 nets with
+no violation. Every setup miss is a bank port path, each bank's port
+registers being clocked behind the bank's own clock gate::
+
+    bank_read_data -> g_bank_port[*].read_q          1,248 ends, worst -76.4   (en-wide-5)
+    g_bank_port[*].enable_q -> bank_enable              26 ends, worst -53.3
+    g_bank_port[*].data_q, check_q -> bank_write_data  875 ends, worst -46.8
+    g_bank_port[*].address_q -> bank_address           275 ends, worst -45.5
+    twid_out -> twid_out                              228 ends, worst -26.6
+
+Register-to-register paths meet setup. The ECO's setup repair found no
+move on these paths, whose budgets leave a fixed share of the period
+after the mean clock arrival.
+
+============  ========  =========  ==========  ==========  ==========  ======  =====
+Run           WNS (ps)  TNS (ps)   Hold slow   Hold fast   Violations  Cells   SLVT
+============  ========  =========  ==========  ==========  ==========  ======  =====
+en-wide-5     -76.4     -100,467   -0.2        -2.4        0           39,683  14.7%
+en-route-1    -76.5     -101,423   -0.2        +1.0        0           40,036  14.5%
+============  ========  =========  ==========  ==========  ==========  ======  =====
+
+en-wide-5 is the scratch run at 0.42 before the ECO, en-route-1 the flow's
+own (``make final-ntt_entry``, then ``make report-ntt_entry
+REPORT_STAGE=final``) after it, with 6,985 um2 of cells (53% of the core)
+and 10,324 buffers. ``make route-check-ntt_entry`` fails on the setup
+miss and the slow corner's hold of -0.2 ps, with no router violation in
+either report. Its views (``make abstract-ntt_entry ABSTRACT_STAGE=final``)
+are written from this layout.
+
 Early sign-off
 --------------
 
@@ -104,7 +203,8 @@ exceptions, and left the rest to a whole run.
 Not run or not checked
 ----------------------
 
-- Detailed routing, views from a routed entry, static IR drop of the entry.
+- Static IR drop of the entry, and the shift mode's timing after the ECO.
+- The top with the wider entry. Its outline grows by 12.04 um.
 - The port hold windows: with the ports' minimum delay of 0 at the mean
   arrival, an input register clocked later than the mean needs more hold
   delay than the 78% input budgets leave for setup (``bank_read_data``,

@@ -43,3 +43,8 @@ top-route-1,falaise_ntt,route,func,,,,7,84,,14173,,,top_bus_repeaters.rst
 top-place-13,falaise_ntt,place,func,24.5,0,,,not run,,14173,,,top_bus_repeaters.rst
 top-grt-7,falaise_ntt,grt,func,-102.5,-8973,-12.9,7,not run,,14173,,,top_bus_repeaters.rst
 top-route-2,falaise_ntt,route,func,,,,7,18,,14173,,,top_bus_repeaters.rst
+en-pins-1,ntt_entry,grt,func,,,,failed,not run,,25973,,,entry_route.rst
+en-wide-3,ntt_entry,grt,func,,,,failed,not run,,25973,,,entry_route.rst
+en-wide-4,ntt_entry,route,func,,,,0,9090,,25973,,,entry_route.rst
+en-wide-5,ntt_entry,route,func,-76.4,-100467,-2.4,0,0,6958,25973,39683,14.7,entry_route.rst
+en-route-1,ntt_entry,final,func,-76.5,-101423,-0.2,0,0,6985,25973,40036,14.5,entry_route.rst

@@ -33,7 +33,11 @@ export SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFA
 # derives its width and sets DIE_AREA and CORE_AREA.
 export SLICE_HEIGHT      = 333.2
 export SLICE_MARGIN      = 1.08
-export SLICE_UTILIZATION = 0.60
+# The bank switches' vertical wiring does not fit the slice at the target
+# of 0.60: at 0.55 (30.7 um core) global routing left M3 and M5 over 91%,
+# at 0.48 (35.1 um) detailed routing stalled at thousands of violations,
+# and 0.42 (40.1 um) routes with no violation.
+export SLICE_UTILIZATION = 0.42
 export PRE_FLOORPLAN_TCL  = $(COMMON_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export SCAN_ENABLE_PORT   = scan_en
@@ -72,11 +76,11 @@ export HOLD_SLACK_MARGIN = 10
 # ROUTING
 export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_grt.tcl
+export PARTITION_LAYOUT_HOOKS = $(REPO_DIR)/tools/partition_layout.tcl
 
 # VIEWS
 # The typical view is written for the top's power and IR estimates only.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
-export PARTITION_LAYOUT_HOOKS = $(REPO_DIR)/tools/partition_layout.tcl
 
 # POWER
 export IR_MACRO_WATTS = 0
