@@ -168,9 +168,12 @@ module falaise_ntt
     end
   end
 
+  // The gate's clock leaves the tree well ahead of the registers' own, so an enable from the
+  // port would lose that lead. The data register loads whenever ready is high, as for the
+  // twiddles, and only the valid bit marks a transfer.
   ntt_clock_gate u_coef_west_gate (
     .clk         (clk),
-    .enable      (coef_transfer),
+    .enable      (s_coef_tready),
     .test_enable (scan_en),
     .gclk        (coef_west_clk)
   );
@@ -184,8 +187,6 @@ module falaise_ntt
     coef_west_last <= s_coef_tlast;
   end
 
-  // The twiddle valid arrives late, so its data register loads whenever ready is high and
-  // only the valid bit marks a transfer.
   ntt_clock_gate u_twid_west_gate (
     .clk         (clk),
     .enable      (s_twid_tready),
