@@ -156,7 +156,7 @@ case $stage in
     output=$results/4_cts.odb ;;
   grt)
     previous=cts
-    files=("$common/post_grt.tcl" "$common/shift_hold.tcl")
+    files=("$common/pre_grt.tcl" "$common/post_grt.tcl" "$common/shift_hold.tcl")
     sections=(ROUTING)
     output=$results/5_1_grt.odb ;;
   route)

@@ -8,6 +8,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_router.odb 5_route.sdc
 
 set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(LATE_DONT_USE)]} {
+  set_dont_use $::env(LATE_DONT_USE)
+}
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
@@ -15,7 +18,7 @@ set_propagated_clock [all_clocks]
 proc extracted_slack {label} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-  puts "eco $label: setup [format %.1f [sta::worst_slack_cmd max]] ps, hold [format %.1f [sta::worst_slack_cmd min]] ps"
+  puts [format "eco %s: setup %.1f ps, hold %.1f ps" $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1

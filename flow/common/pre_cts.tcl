@@ -1,3 +1,10 @@
+# LATE VT LIMIT
+# Cells that repair may not take after placement (LATE_DONT_USE), kept
+# again by the later stages.
+if {[info exists ::env(LATE_DONT_USE)]} {
+  set_dont_use $::env(LATE_DONT_USE)
+}
+
 # CLOCK WIRES
 # The platform prices clock wires at 51 ohm/um, while the tree runs on M5
 # and above, which is about a third of that.

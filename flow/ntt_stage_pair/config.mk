@@ -54,12 +54,13 @@ export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
 export TAPCELL_TCL       = $(COMMON_DIR)/taps.tcl
 export PDN_TCL           = $(COMMON_DIR)/pdn.tcl
-# M5 straps 0.216 um wide and 2.7 um apart. With straps of 0.12 um, the
-# routed stage pair dropped 2.2% (VDD) and 2.6% (VSS) at a 5.4 um pitch and
-# 1.8% and 1.7% at 2.7 um, at the typical corner, against its share of 0.5%.
-export PDN_M5_WIDTH      = 0.216
-export PDN_M5_PITCH      = 2.7
-export PDN_M6_PITCH      = 5.4
+# M5 straps 0.12 um wide and 1.35 um apart, M6 straps 2.7 um apart. With
+# M5 straps of 0.216 um at 2.7 um and M6 at 5.4 um, the routed stage pair
+# dropped 1.0% (VDD) and 1.2% (VSS) at the typical corner, against its
+# share of 0.5%, on the rails between the straps.
+export PDN_M5_WIDTH      = 0.12
+export PDN_M5_PITCH      = 1.35
+export PDN_M6_PITCH      = 2.7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
@@ -76,6 +77,10 @@ export SCAN_OUT_PORT     = scan_out
 # The port budgets are read again once the tree is built, before repair,
 # and hold is repaired in the shift mode too.
 export PRE_CTS_TCL       = $(COMMON_DIR)/pre_cts.tcl
+# No new SLVT after placement. On the constraints of c08cd39 the repair
+# after the tree swapped 9,210 cells to a lower Vt for its total slack, and
+# the slice left the tree with 44.7% SLVT against the cap of 25%.
+export LATE_DONT_USE     = *_ASAP7_75t_SL
 # BUFx16f at 40 sinks a cluster took 25 ps off the stage pair's insertion
 # delay (347 to 369 ps against 373 to 399 with BUFx12 at the default) and
 # halved the scan paths that missed hold after the tree.
@@ -87,9 +92,10 @@ export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_grt.tcl
-
 export PARTITION_LAYOUT_HOOKS = $(REPO_DIR)/tools/partition_layout.tcl
+
 # VIEWS
 # The typical view is written for the top's power and IR estimates only.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

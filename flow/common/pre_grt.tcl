@@ -1,0 +1,4 @@
+# LATE VT LIMIT
+if {[info exists ::env(LATE_DONT_USE)]} {
+  set_dont_use $::env(LATE_DONT_USE)
+}
