@@ -33,16 +33,21 @@ Flops swapped to scan        7,144               10,631
 Scan growth                  521 um2             775 um2
 Macros                       1,592 um2 (6 RAMs)  none
 Macro column C               11.36 um            0
-Utilization u                0.62                0.60
-Core                         39.69 x 331.02 um   28.08 x 331.02 um
-Die                          41.85 x 333.2 um    30.24 x 333.2 um
+Utilization u                0.62                0.42
+Core                         39.69 x 331.02 um   40.12 x 331.02 um
+Die                          41.85 x 333.2 um    42.28 x 333.2 um
 ===========================  ==================  ==================
 
-The figures come from runs ``sp-route-6`` and ``en-grt-9`` (see
-``runs/``), as printed by the outline step into the floorplan log. The
-entry's vertical layers (M3 and M5) are over 90% full at this width, so
-the entry has not been routed yet (``runs/entry_route.rst``). At a starting
-utilization of 0.45, about 37.5 um wide, it passed global routing.
+The figures come from runs ``sp-route-6`` and ``en-route-1`` (see
+``runs/``), as printed by the outline step into the floorplan log.
+
+The entry's starting utilization of 0.42 misses its target of 0.60. Its
+read switch joins banks of both rows in its first gates, so that about
+1,600 nets cross the slice's centre line upright, and only M3 and M5 run
+upright in a partition. At 0.55 (the floorplan check's lowest) M3 and M5
+stayed over 90% full in global routing, at 0.48 detailed routing did not
+converge, and at 0.42 the entry routes with no violation
+(``runs/entry_route.rst``).
 
 Macros
 ------
@@ -128,25 +133,43 @@ tree, and the last two run again on global routes:
   taken out, so that it pads only the scan inputs, scan enables and scan
   ports.
 
+In the stage pair, repair takes no new SLVT cells from the tree on
+(``LATE_DONT_USE``), because the repair after the tree otherwise swapped
+most of the slice's cells to lower Vt for total slack and broke the cap
+of a quarter SLVT cells.
+
+Timing ECO and route check
+--------------------------
+
+After detailed routing, ``flow/common/eco.tcl`` repairs setup and then
+hold on parasitics extracted from the routed wires, legalizes the new and
+resized cells, takes the wires off every net whose pins changed or whose
+cells moved, and routes those nets again. It writes ``5_route.odb``, which
+the final stage and the views read, and keeps the router's own result as
+``5_route_router.odb``. ``make route-check-LEVEL`` takes a level through
+both and fails on any router violation left in either report, or on
+negative setup slack at the slow corner or hold slack at either corner,
+in the functional mode.
+
 Power grid
 ----------
 
 Each partition has its own grid up to M6, with its supply pins on the M6
 straps, which the top joins from M7. M1 and M2 rails follow the rows, M5
-straps (0.12 um, 5.4 um pitch) run north to south and M6 straps (0.288 um,
-5.4 um pitch) west to east. The M6 straps take about an eighth of the M6
-tracks, which the partitions also use for signals. The limit for static
+straps (0.12 um) run north to south and M6 straps (0.288 um) west to east.
+The entry's straps stand 5.4 um apart on both layers, and take about an
+eighth of the M6 tracks, which the partitions also use for signals. The limit for static
 drop inside a partition is 0.5% of the supply, its share of the 3% budget.
 M8 and M9 (PSM-0021) and the M6 to M7 cut pitch concern the top only.
 
-The stage pair's M5 straps are 0.216 um wide and stand 2.7 um apart.
+The stage pair's M5 straps stand 1.35 um apart and its M6 straps 2.7 um
+apart, so that no point of a rail is more than 0.7 um from a strap.
 ``make ir-LEVEL REPORT_STAGE=final`` analyzes a routed slice at the
 typical corner, with the timer's default activity at 714 ps and 1.5 mW for
-each RAM, fed over the M6 straps. For the stage pair (156 mW) the median
-drop is 0.6 mV and the worst 8.3 mV (1.2%) on VDD and 9.1 mV (1.3%) on
-VSS, on single rows of busy cells, so the grid still exceeds its share
-there (``runs/stage_pair_route.rst``). The entry keeps straps of 0.12 um,
-5.4 um apart, because its M5 is full.
+each RAM, fed over the M6 straps. The stage pair's figures are in
+``runs/stage_pair_route.rst``. Its worst drop still exceeds the share of
+0.5% on a few rows of busy cells. The entry keeps the sparser grid
+because its M5 is full.
 
 Taps and scan
 -------------
@@ -160,7 +183,9 @@ north. Inside a band, the flops behind one clock gate follow each other,
 in rows of two cell heights, so that neighbours in a chain share a branch
 of the tree. SDFH has only an inverted output, so each flop inverts the
 shifted value, and ``scan_chains.txt`` in the level's reports lists the
-order.
+order. The last flop of each chain reaches its ``scan_out`` port through
+an AND2 with scan enable, placed at the pin, so that the port is 0 in the
+functional mode, as the RTL ties it.
 
 Views
 -----
@@ -170,8 +195,9 @@ reads into ``build/LEVEL/views``: the abstract ``LEVEL.lef`` and one
 Liberty view a corner (``LEVEL_slow.lib``, ``LEVEL_fast.lib``,
 ``LEVEL_typical.lib``). Each corner is written in a session of its own,
 from the level's constraints without their ``set_driving_cell`` lines, on
-extracted parasitics for a routed stage. The stage pair's views are those
-of its routed layout, the entry's those of its placed layout.
+extracted parasitics for a routed stage. Both partitions' views are
+written from their routed layouts after the timing ECO
+(``ABSTRACT_STAGE=final``).
 
 Pictures
 --------

@@ -48,3 +48,7 @@ en-wide-3,ntt_entry,grt,func,,,,failed,not run,,25973,,,entry_route.rst
 en-wide-4,ntt_entry,route,func,,,,0,9090,,25973,,,entry_route.rst
 en-wide-5,ntt_entry,route,func,-76.4,-100467,-2.4,0,0,6958,25973,39683,14.7,entry_route.rst
 en-route-1,ntt_entry,final,func,-76.5,-101423,-0.2,0,0,6985,25973,40036,14.5,entry_route.rst
+sp-route-7,ntt_stage_pair,route,func,-80.3,-12054,-0.4,0,0,,36967,,,stage_pair_route.rst
+sp-eco-1,ntt_stage_pair,final,func,-48.0,,0.9,0,0,,36967,,,stage_pair_route.rst
+sp-eco-2,ntt_stage_pair,final,func,-37.2,-6474,-7.4,0,0,8136,36967,43222,35.2,stage_pair_route.rst
+sp-eco-3,ntt_stage_pair,final,func,-44.2,-9524,-1.5,0,0,8133,36967,43623,2.6,stage_pair_route.rst

@@ -140,6 +140,88 @@ which the worst is a butterfly's carry-save sum::
 The read capture register is clocked behind its clock gate, 73 ps after
 the butterfly register that takes its data.
 
+Realistic port hold and the timing ECO (sp-route-7 to sp-eco-3)
+----------------------------------------------------------------
+
+The constraints of ``c08cd39`` give the bus ports minimum delays from the
+earliest change at the far end (21 ps on the chain and on ``advance``,
+76 ps on the twiddle bus). On them, with the flow of the last section, the
+routed slice (sp-route-7) read -80.3 ps of setup and -0.4 ps of hold,
+with 15 hold buffers on a delay line's read address. A timing ECO on the
+routed layout now follows detailed routing (``flow/common/eco.tcl``,
+``make eco-ntt_stage_pair``): setup repair and then hold repair on
+extracted parasitics, legalization, the wires taken off every net whose
+pins changed or whose cells moved, and detailed routing of those nets. On
+sp-route-7 it rerouted 1,523 nets with no violation, and took setup to
+-48.0 ps and hold to +0.9 ps, as the ECO's own extraction at both
+corners reads them (sp-eco-1).
+
+With the denser grid of the next section, the same flow read -37.2 ps
+after the ECO (sp-eco-2), but that run had 35.2% SLVT cells against the
+cap of 25%. The repair after the tree had resized 10,821 cells, 9,210 of
+them to a lower Vt, for its total slack.
+
+From the tree on, repair may no longer take SLVT cells
+(``LATE_DONT_USE``). The repair after the tree then reached -35.1 ps
+instead of -33.8 ps, with LVT cells, and the slice ended with 2.6% SLVT
+(sp-eco-3). The ECO took the router's -87.4 ps of setup to -45.0 ps and
+its -15.1 ps of hold to -6.0 ps, rerouting 1,761 nets with no violation.
+``make report-ntt_stage_pair REPORT_STAGE=final`` reads:
+
+===========  ========  ========  =========  =========  ==========  ======  =====
+Run          WNS (ps)  TNS (ps)  Hold slow  Hold fast  Violations  Cells   SLVT
+===========  ========  ========  =========  =========  ==========  ======  =====
+sp-route-6   -23.2     -3,253    -60.1      -32.1      0           42,735  8.0%
+sp-eco-2     -37.2     -6,474    -7.4       +0.3       0           43,222  35.2%
+sp-eco-3     -44.2     -9,524    -1.5       +3.8       0           43,623  2.6%
+===========  ========  ========  =========  =========  ==========  ======  =====
+
+sp-eco-2 and sp-eco-3 carry the denser grid of the next section. The
+hold misses left are 5 chain input ports. Setup misses on port paths
+(``chain_in`` -37 ps, ``chain_out`` -34 ps, ``advance`` -31 ps in
+sp-eco-2) and on the butterflies' last product stage (-28 ps,
+``stage6_negative_double_q`` to ``stage7_product``). The chain inputs miss
+setup and hold at once: with no common clock path between a port and its
+register, the 5% derates apply to the whole tree of about 400 ps, which
+leaves the 21 ps minimum delay and the 78% input budget no common window.
+The ECO's setup repair resized 19 cells and stopped with the core a third
+free, since no move gained on these ends. ``make
+route-check-ntt_stage_pair`` fails on sp-eco-3, on setup and on the slow
+corner's hold, with no router violation.
+
+Denser grid (sp-eco-2, sp-eco-3)
+--------------------------------
+
+The worst drops of sp-route-6 lay on single rows between straps, on the
+M1 and M2 rails, so the M5 straps now stand 1.35 um apart (0.12 um wide)
+and the M6 straps, which are the supply pins, 2.7 um apart. M5 stays at
+52% of its tracks in global routing and M6 at 18%. ``make
+ir-ntt_stage_pair REPORT_STAGE=final`` (typical corner, the timer's
+default activity at 714 ps, 1.5 mW for each RAM):
+
+============================  ===========  ========  =========  =========  ===========  ===========
+Grid                          Run          Power     VDD worst  VSS worst  Median drop  Over 3.5 mV
+============================  ===========  ========  =========  =========  ===========  ===========
+M5 0.216 at 2.7, M6 at 5.4    sp-route-7   121 mW    0.97%      1.19%      0.64 mV      0.21%
+M5 0.12 at 1.35, M6 at 2.7    sp-eco-2     138 mW    0.67%      0.73%      0.41 mV      0.02%
+M5 0.12 at 1.35, M6 at 2.7    sp-eco-3     131 mW    0.88%      1.14%      0.39 mV      0.12%
+============================  ===========  ========  =========  =========  ===========  ===========
+
+The median drop fell by 40%, but the worst points are still single busy
+cells (repair buffers at x = 10 to 12 um, y = 135 um in sp-eco-3), and
+the share of 0.5% is still missed after four grids. Padding such cells or
+M3 straps over the rails are left to try. The drop is read at the
+timer's default activity, not at the testbench workload's, whose power on
+the routed netlist was not measured.
+
+Scan outputs
+------------
+
+The stitching now drives each ``scan_out`` through an AND2 with scan
+enable, placed at the pin, so the port is 0 in the functional mode as the
+interface states (eight gates, ``scan_out_gate_*``). Sign-off's workload
+on the routed netlist was not run again.
+
 Early sign-off
 --------------
 
@@ -151,9 +233,8 @@ exceptions, and left the rest to a whole run.
 Not run or not checked
 ----------------------
 
-- An ECO for the last violations. The hold misses are port paths, which
-  padding cannot mend within their setup, and the register paths of
-  sp-route-6 miss setup by up to 17.6 ps.
+- The shift mode after the ECO is read only as the report gives it
+  (hold -1.5 ps at the slow corner, on the same chain inputs).
 - The shift mode's hold is read with scan enable held at 1, as the
   constraints give it, so registers behind a clock gate are untimed there.
 - Sign-off's own IR check did not run. ``signoff run
