@@ -219,8 +219,11 @@ Scan outputs
 
 The stitching now drives each ``scan_out`` through an AND2 with scan
 enable, placed at the pin, so the port is 0 in the functional mode as the
-interface states (eight gates, ``scan_out_gate_*``). Sign-off's workload
-on the routed netlist was not run again.
+interface states (eight gates, ``scan_out_gate_*``). The scan shift
+simulation passes through the gates on both routed partitions (``make
+scan-shift-ntt_stage_pair SCAN_STAGE=6_final``: 8 chains of 893 flops;
+``make scan-shift-ntt_entry SCAN_STAGE=6_final``: 6 chains of up to
+1,772). Sign-off's workload on the routed netlist was not run again.
 
 Early sign-off
 --------------
