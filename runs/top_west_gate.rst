@@ -1,0 +1,29 @@
+Top: west coefficient register behind the registered ready
+==========================================================
+
+After the top's first clock tree (run top-cts-5 and later), ``s_coef_tvalid`` reached the
+enable of the west coefficient register's clock gate 235 ps late. The port's 320 ps input
+delay counts from the registers' mean clock arrival, while the gate's clock leaves the
+tree about 400 ps earlier, so the enable lost that lead. Commit 4ee5427 gates that
+register by ``s_coef_tready``, which is a register, as the twiddle station already did;
+the valid bit alone marks a transfer. All 11 testbench runs and the four-state check
+pass on it.
+
+Run top-place-14 placed the top again from synthesis with that RTL and the partitions'
+views of the time (entry 30.24 um wide, before it was widened to 42.28 um):
+
+.. code-block:: text
+
+   make TOOL_THREADS=4 place-falaise_ntt
+   make top-timing TOP_STAGE=place
+   west stations to entry   58.2 ps   (top-place-13: 35.4)
+   twiddle to S3            63.1 ps   (top-place-13: 24.5)
+   S3 return to entry       56.2 ps
+   make report-falaise_ntt REPORT_STAGE=place
+   worst slack max -0.9    worst slack min 24.1
+   cells standard 25128, flop 6665, clock_gate 124, buffer 8928
+   slvt_share: PASS 10.5% SLVT of 25128 cells
+
+The two scripts time the same placement with different parasitic estimates: the bus
+report gives +45.8 ps worst and the level report -0.9 ps, both within the placed target
+of -36 ps. The clock tree and routing were not rerun on this placement.
