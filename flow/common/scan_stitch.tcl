@@ -123,6 +123,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
+  } elseif {$tie_net != "NULL"} {
+    # Synthesis may share the port's tie with constant register inputs. That net keeps
+    # its loads but loses the port's name, which a netlist would otherwise read as a
+    # second driver of the port.
+    $tie_net rename "scan_out_tie_$chain"
   }
   puts "scan: chain $chain has $position flops"
 }
