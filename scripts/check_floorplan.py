@@ -521,6 +521,9 @@ def check_scan(design, settings, target, results):
                 net = net_of.get((component, "SI"))
             elif master.startswith(("BUF", "INV", "HB")):
                 net = net_of.get((component, "A"))
+            elif master.startswith("AND2") and component.startswith("scan_out_gate"):
+                # the gate that holds the port at 0 in the functional mode; A is the chain
+                net = net_of.get((component, "A"))
             else:
                 break
         if length:

@@ -21,10 +21,11 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER       = WC
 # A partition named in TOP_TREE_VIEWS keeps its own LEF, and its Liberty
 # views are written from its clock-tree database, so that the top's tree
-# sees its insertion delay while its own views come from placement.
+# sees its insertion delay while its own views come from placement. Both
+# partitions now write their views from their routed layouts, so none is.
 PARTITIONS          = ntt_stage_pair ntt_entry
 TOP_ESTIMATED      ?=
-TOP_TREE_VIEWS     ?= ntt_entry
+TOP_TREE_VIEWS     ?=
 partition_view      = $(REPO_DIR)/build/$(1)/views/$(1)$(2)
 partition_lef       = $(if $(filter $(1),$(TOP_ESTIMATED)),$(REPO_DIR)/build/falaise_ntt/estimate/$(1).lef,$(call partition_view,$(1),.lef))
 partition_lib       = $(if $(filter $(1),$(TOP_ESTIMATED) $(TOP_TREE_VIEWS)),$(REPO_DIR)/build/falaise_ntt/estimate/$(1)_$(2).lib,$(wildcard $(call partition_view,$(1),_$(2).lib)))
