@@ -11,9 +11,9 @@ follows the partitions' abstracts without edits.
 .. figure:: images/falaise_ntt_placed.png
    :width: 100%
 
-   Placed top (run ``top-place-9``): the two half-fields of bank pairs with
+   Placed top (run ``top-place-15``): the two half-fields of bank pairs with
    their pair channels (dark), the entry slice between them and the four
-   stage pairs to the east, as the partitions' own views from their placed
+   stage pairs to the east, as the partitions' own views from their routed
    layouts.
 
 Outline

@@ -27,3 +27,18 @@ views of the time (entry 30.24 um wide, before it was widened to 42.28 um):
 The two scripts time the same placement with different parasitic estimates: the bus
 report gives +45.8 ps worst and the level report -0.9 ps, both within the placed target
 of -36 ps. The clock tree and routing were not rerun on this placement.
+
+Run top-place-15 placed the top again on both partitions' views from their routed layouts
+(stage pair 41.85 um, entry 42.28 um wide), which widens the die to 727.758 x 356.94 um:
+
+.. code-block:: text
+
+   make TOOL_THREADS=4 place-falaise_ntt
+   make report-falaise_ntt REPORT_STAGE=place
+   worst slack max 45.4    tns max 0.0    worst slack min 24.5
+   cells standard 24203, flop 6665, buffer 8341
+   slvt_share: PASS 10.9% SLVT of 24203 cells
+   make check-floorplan-falaise_ntt: PASS (channels at most 12.000 um, scan not stitched yet)
+
+The worst bus segment is the twiddle bus to stage pair 3 at +45.4 ps, then the return bus
+at +64.7 ps.
