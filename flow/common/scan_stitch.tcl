@@ -25,7 +25,8 @@ if {$chain_length > $::env(SCAN_MAX_LENGTH)} {
 set core [$block getCoreArea]
 set scan_enable [$block findNet $::env(SCAN_ENABLE_PORT)]
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
-if {$scan_enable == "NULL" || $gate_master == "NULL"} {
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+if {$scan_enable == "NULL" || $gate_master == "NULL" || $port_buffer_master == "NULL"} {
   utl::error FLW 913 "scan enable net or output gate cell not found"
 }
 
@@ -108,17 +109,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # flop reaches it through an AND with scan enable, placed at the pin.
   set tie_net [$scan_out getNet]
   $scan_out disconnect
+  # A port buffer follows the gate, as at every other output port.
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_out_buffered_$chain"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable
   [$gate findITerm Y] connect $gated
-  $scan_out connect $gated
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $buffered
+  $scan_out connect $buffered
   set pin [$scan_out getBBox]
-  set x [expr {max([$core xMin], min([$pin xCenter], [$core xMax] - [$gate_master getWidth]))}]
-  set y [expr {max([$core yMin], min([$pin yCenter], [$core yMax] - [$gate_master getHeight]))}]
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
+  foreach {inst master} [list $gate $gate_master $buffer $port_buffer_master] {
+    set x [expr {max([$core xMin], min([$pin xCenter], [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min([$pin yCenter], [$core yMax] - [$master getHeight]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
   if {$tie_net != "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbInst_destroy $tie
