@@ -102,7 +102,8 @@ margin than planned.
      - costs margin
      - Entry mid-field and no mid-row station: 5 of 7 from stage 7's output register.
      - A latency count on the netlist; flat timing per station segment
-     - Not run: neither exists yet
+     - Passed: ``make check-latency`` counts 5 of 7 return registers and 5 of 6 twiddle
+       registers on the synthesized netlists; flat timing per segment runs at placement only
    * - R12
      - A tagged twiddle bus needed about 305 wires east of the entry in one 12 um channel
        with the clock trunk.
@@ -111,8 +112,10 @@ margin than planned.
        direction, so the bus carries 256 data bits and two control bits, split between
        the north and south channels.
      - The top's global route (``top_first_route``)
-     - Failed: channels at 29% and below, but 376 twiddle and return nets cross the
-       stage pairs and 4% of the die is over capacity
+     - Failed at the first route (376 nets crossed the stage pairs); passed after the
+       repeaters were placed in the channels (``top_bus_repeaters``: no net crosses a stage
+       pair, channels at 28% to 60% of their tracks, 7 gcell edges over the derated
+       capacity, all with free tracks)
    * - S1
      - Transform A is the last one known. While its last block enters, the twiddle beats
        for the next transform's early stages must be sent, but it is not chosen yet.
