@@ -53,7 +53,9 @@ margin than planned.
      - Our own simulation models for all three macro types, named in each level's
        sign-off configuration.
      - Testbench run ``mixed`` (``two_pass_b2b``) on RTL and on the netlists
-     - Passed on RTL; not run on netlists
+     - Passed on RTL, and on the routed stage pair's netlist in the sign-off command's
+       gate-level runs (22 of 22, from three random starts and all ones); not run on the
+       entry's or the top's netlists
    * - R5
      - Four active banks in two neighbouring pairs draw 12 mW where an averaged load
        gives 1.5 mW.
