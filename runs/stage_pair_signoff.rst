@@ -44,3 +44,47 @@ Our own equivalence check of the same routed netlist against the RTL passed
 (``make equiv-ntt_stage_pair EQUIV_STAGE=6_final``, 13 s), because it compares outputs
 with registers free and the disturbed register reaches no output. The sign-off
 command's register-by-register comparison is the stricter of the two.
+
+Second run
+----------
+
+The second full run (``signoff run signoff/ntt_stage_pair.toml -j 3``, 40 minutes) read
+the stage pair of run sp-eco-3, with the scan outputs gated by scan_en and the partitions'
+new minimum input delays. Twenty-four checks pass, among them gatesim (22 of 22 runs on
+the routed netlist from three random starts and all ones), equiv, rtl, power, ir,
+routing, DRC, LVS, clocks, sdc and mutants. Four fail:
+
+.. code-block:: text
+
+   FAIL  structure   fail drivers: scan_out[0]
+   FAIL  electrical  slew/func/SS: 37 pins over; worst u_twiddle_gate.u_cell/SE 0.382 ns
+                     (at most 0.32); port_buffers: 11 ports meet logic with no buffer,
+                     scan_out[0] to scan_out[7] and 3 more
+   FAIL  slack       setup/func/SS: -0.050875 ns, chain_in[106] to lanes_q[106];
+                     hold/func/FF: -0.005454 ns, chain_in[1] to lanes_q[1]
+   ERROR record      runs/signoff.csv has no row for ntt_stage_pair
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first run (sp-route-6)
+     - second run (sp-eco-3)
+   * - setup, slow corner
+     - -28.1 ps
+     - -50.9 ps
+   * - hold, worst corner
+     - -57.6 ps
+     - -5.5 ps
+   * - slew misses
+     - 103 pins
+     - 37 pins
+   * - gatesim, power, ir, equiv, rtl
+     - fail
+     - pass
+
+The structure miss was the old tie net, still named ``scan_out[0]`` and loading a constant
+register; stitching now renames it. The scan outputs now get a port buffer behind their
+gate. Neither change has been through a sign-off run yet. The slew misses are on the
+scan-enable tree. The setup and hold misses are port paths, where the derates on about
+400 ps of clock tree leave little room between the two.
