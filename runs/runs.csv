@@ -54,3 +54,4 @@ sp-eco-2,ntt_stage_pair,final,func,-37.2,-6474,-7.4,0,0,8136,36967,43222,35.2,st
 sp-eco-3,ntt_stage_pair,final,func,-44.2,-9524,-1.5,0,0,8133,36967,43623,2.6,stage_pair_route.rst
 top-place-14,falaise_ntt,place,func,-0.9,-0.9,24.1,,not run,,14195,25128,10.5,top_west_gate.rst
 top-place-15,falaise_ntt,place,func,45.4,0,24.5,,not run,,14195,24203,10.9,top_west_gate.rst
+top-place-16,falaise_ntt,place,func,-22.2,-70.7,,,not run,,14195,,,top_west_gate.rst

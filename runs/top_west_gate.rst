@@ -42,3 +42,22 @@ Run top-place-15 placed the top again on both partitions' views from their route
 
 The worst bus segment is the twiddle bus to stage pair 3 at +45.4 ps, then the return bus
 at +64.7 ps.
+
+Run top-place-16 stitches the top's own four chains (``scan_in[41:38]``) after global
+placement, 1,664 to 1,667 flops each, so that the top's last netlist has no open scan
+input and its equivalence check can run. Stitched from the west end of each band, the
+functional mode timed ``scan_in`` to a first flop up to the far side of the die at
+-78.3 ps; each chain now starts at its flop nearest the pin (``SCAN_START_AT_PIN``).
+
+.. code-block:: text
+
+   make top-timing TOP_STAGE=place
+   worst slack max -22.2    tns max -70.7
+   g_bank[14].u_bank.reset_n_local -> g_bank[31].u_bank.reset_n_local   -22.2 (scan hop)
+   make scan-shift-falaise_ntt SCAN_STAGE=3_place: 4 chains deliver the pattern
+   make equiv-falaise_ntt: exit 0
+   make check-floorplan-falaise_ntt: PASS
+
+The worst paths are now hops between neighbours of a chain that the functional mode
+still times at the scan input; they are within the placed target of -36 ps and are
+left for the chain order or the constraints to settle.

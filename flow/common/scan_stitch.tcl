@@ -86,6 +86,27 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     utl::error FLW 912 "scan ports of chain $chain not found"
   }
 
+  # START NEAR THE PIN
+  # At the top a chain crosses the die, and the functional mode still times
+  # the scan input to the first flop against the port's budget, so there a
+  # chain starts at its flop nearest the pin and wraps round to the rest.
+  if {[info exists ::env(SCAN_START_AT_PIN)] && $::env(SCAN_START_AT_PIN)} {
+    set pin [$scan_in getBBox]
+    set nearest 0
+    set nearest_distance -1
+    set index 0
+    foreach entry $ordered {
+      set box [[lindex $entry 0] getBBox]
+      set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+      if {$nearest_distance < 0 || $distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+      incr index
+    }
+    set ordered [concat [lrange $ordered $nearest end] [lrange $ordered 0 [expr {$nearest - 1}]]]
+  }
+
   set previous [$scan_in getNet]
   if {$previous == "NULL"} {
     set previous [odb::dbNet_create $block "scan_in_${chain}"]

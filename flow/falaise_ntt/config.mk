@@ -66,16 +66,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-# The top's own chains are scan_in[41:38]. The stitching step numbers its
-# chains from scan_in[0], which belongs to stage pair 0, so it stays off
-# until it takes a first chain (SCAN_FIRST_CHAIN).
+# The top's own chains are scan_in[41:38], so the stitching step starts
+# its numbering at SCAN_FIRST_CHAIN.
 export PLACE_DENSITY         = 0.60
 # Timing-driven global placement strings buffers along the long nets before
 # the bus repeaters go in, and the repeaters then chained through them, so
 # that one twiddle bit crossed the stage pairs three times. Repair after
 # detailed placement times the design instead.
 export GPL_TIMING_DRIVEN     = 0
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/bus_repeaters.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/bus_repair.tcl
 # Repeaters of long nets, about their best spacing on M6 apart (see the
 # floorplan document). Repair sizes them and takes out no buffer.
@@ -86,6 +85,7 @@ export SKIP_BUFFER_REMOVAL = 1
 export TOP_REGION_REGISTERS = reset_n_pin* reset_n_region_* advance_region_*
 export TOP_LAYOUT_HOOKS  = $(REPO_DIR)/tools/top_layout.tcl
 export SCAN_FIRST_CHAIN  = 38
+export SCAN_START_AT_PIN = 1
 export SCAN_CHAINS       = 4
 export SCAN_MAX_LENGTH   = 2500
 export SCAN_IN_PORT      = scan_in
