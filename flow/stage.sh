@@ -179,13 +179,29 @@ case $stage in
     exit 1 ;;
 esac
 
+# Hook scripts that the stage's sections of config.mk name
+section_files() {
+  for name in "$@"; do
+    section "$name"
+  done | grep -oE '\$\([A-Z]+_DIR\)/[A-Za-z0-9_./-]+\.(tcl|py|sdc)' | sort -u | while read -r reference; do
+    directory=${reference%%)*}
+    directory=${directory#\$(}
+    case $directory in
+      LEVEL_DIR) echo "$repo/flow/$level/${reference#*)/}" ;;
+      COMMON_DIR) echo "$common/${reference#*)/}" ;;
+      REPO_DIR) echo "$repo/${reference#*)/}" ;;
+    esac
+  done
+}
+mapfile -t hooks < <(section_files "${sections[@]}")
+
 key=$(
   {
     echo "$stage"
     if [ -n "$previous" ]; then
       cat "$keys/$previous.key"
     fi
-    hash_files "${files[@]}"
+    hash_files "${files[@]}" "${hooks[@]}"
     for name in "${sections[@]}"; do
       section "$name"
     done
@@ -193,11 +209,18 @@ key=$(
   } | sha256sum | cut -c1-64
 )
 
-if [ -f "$keys/$stage.key" ] && [ -f "$output" ] && [ "$(cat "$keys/$stage.key")" = "$key" ]; then
+# Synthesis is keyed by its inputs, and the later stages by the netlist that
+# it wrote, so an RTL change that leaves the netlist as it was reruns
+# synthesis alone.
+key_file=$keys/$stage.key
+if [ "$stage" = synth ]; then
+  key_file=$keys/synth.inputs
+fi
+if [ -f "$key_file" ] && [ -f "$output" ] && [ "$(cat "$key_file")" = "$key" ]; then
   echo "$level $stage: up to date ($key)"
   exit 0
 fi
-rm -f "$keys/$stage.key"
+rm -f "$key_file"
 
 case $stage in
   synth)
@@ -232,5 +255,14 @@ if [ "$stage" != synth ] && [ "$stage" != final ]; then
   STAGE_DB=$output STAGE_DEF=${output%.odb}.def $PNR_CMD "$common/write_def.tcl"
 fi
 
-echo "$key" > "$keys/$stage.key"
+if [ "$stage" = synth ]; then
+  {
+    echo synth
+    hash_files "$build/synth/synth.v" "$sdc"
+    for name in "${sections[@]}"; do
+      section "$name"
+    done
+  } | sha256sum | cut -c1-64 > "$keys/synth.key"
+fi
+echo "$key" > "$key_file"
 echo "$level $stage: done ($key)"
