@@ -2,6 +2,7 @@
 #   make flat-timing STAGE=5_route        every level at one saved stage
 #   make flat-timing STAGE=newest         the last stage that each level has saved
 #   make flat-timing STAGE=5_route STAGE_falaise_ntt=3_place
+#   make flat-timing STAGE=6_final FLAT_ALLOW_STALE=1   also a database left from an earlier build
 #   make test-flat-timing                 the small case, good and bad
 #   make scan-shift-ntt_entry             every chain of a level's netlist
 #   make scan-shift-falaise_ntt SCAN_STAGE=3_place

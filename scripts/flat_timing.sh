@@ -24,6 +24,7 @@ mkdir -p "$out"
 # LEVELS AND PARASITICS
 clocks_built=1
 summary=()
+stale_levels=()
 for level in "${levels[@]}"; do
   override=STAGE_$level
   chosen=${!override:-$stage}
@@ -42,6 +43,24 @@ for level in "${levels[@]}"; do
     echo "flat_timing: FAIL: missing database of $level at stage ${chosen:-any}" >&2
     exit 1
   fi
+  # A database older than an earlier stage of its level is left from a
+  # previous build, and would time a layout that the level no longer has.
+  stale=
+  for earlier in 2_floorplan 3_place 4_cts 5_1_grt 5_route; do
+    [ "$earlier" = "$chosen" ] && break
+    if [ -f "$results/$earlier.odb" ] && [ "$results/$earlier.odb" -nt "$database" ]; then
+      stale="older than its $earlier"
+    fi
+  done
+  if [ -n "$stale" ]; then
+    if [ "${FLAT_ALLOW_STALE:-0}" = 1 ]; then
+      stale_levels+=("$level $chosen is $stale")
+    else
+      echo "flat_timing: FAIL: $database is $stale, so it is left from a previous build (FLAT_ALLOW_STALE=1 times it anyway)" >&2
+      exit 1
+    fi
+  fi
+
   case $chosen in
     5_route|6_final) parasitics=extracted ;;
     *) parasitics=estimated ;;
@@ -62,6 +81,11 @@ for level in "${levels[@]}"; do
       $PNR_CMD "$repo/scripts/flat_export.tcl" > "$out/${level}_export.log" 2>&1
     if [ $? -ne 0 ]; then
       echo "flat_timing: FAIL: export of $level failed, see $out/${level}_export.log" >&2
+      exit 1
+    fi
+    if [ "$(stat -c %Y "$database")" != "$(echo "$stamp" | cut -d' ' -f2)" ]; then
+      rm -f "$out/$level.v" "$out/$level.spef"
+      echo "flat_timing: FAIL: $database changed while it was exported" >&2
       exit 1
     fi
     echo "$stamp" > "$out/$level.stamp"
@@ -105,6 +129,9 @@ done
   if [ $clocks_built -eq 0 ]; then
     echo "A level has no clock tree yet, so every clock is ideal."
   fi
+  for line in "${stale_levels[@]}"; do
+    echo "Stale database, timed on request: $line."
+  done
   for view in func_slow func_fast shift_slow shift_fast; do
     echo
     if [ -f "$out/$view.txt" ]; then

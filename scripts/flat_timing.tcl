@@ -76,19 +76,39 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# The register files inside the stage pairs have only a typical view. The
+# top's constraints cannot name them, so they take the stage pair's own
+# derate here.
+set register_file_cells [get_lib_cells -quiet {*/fakeregfile_128x64 */fakeregfile_64x64}]
+if {![llength $register_file_cells]} {
+  fail "no register file in the libraries"
+}
+set_timing_derate -early -cell_delay 0.90 $register_file_cells
+set_timing_derate -late -cell_delay 1.10 $register_file_cells
+set_timing_derate -late -cell_check 1.10 $register_file_cells
+
 # SEGMENTS
-# Each segment of the bus plan is named by the partition pins that its paths
-# pass, or by the registers and RAM pins at its ends.
+# Each station segment of the bus plan, in the plan's order, named by the
+# ports or partition pins that its paths pass, or by the stations at its
+# ends. The position strap is left out, because its tie cells start no path.
 proc pins {pattern {direction ""}} {
   if {$direction eq ""} {
     return [get_pins -quiet $pattern]
   }
   return [get_pins -quiet $pattern -filter "direction == $direction"]
 }
+proc cells {patterns} {
+  return [get_cells -quiet $patterns]
+}
 
 set segments [list \
-  "west stations to entry"       [list -through [concat [pins u_entry/coef_in_* input] [pins u_entry/twid_in_* input]]] \
-  "entry ready to west stations" [list -through [concat [pins u_entry/coef_in_ready] [pins u_entry/twid_in_ready]]] \
+  "coefficient pins to west"     [list -from [get_ports -quiet {s_coef_tdata* s_coef_tvalid s_coef_tlast s_coef_tuser}]] \
+  "coefficient west to entry"    [list -through [pins u_entry/coef_in_* input]] \
+  "twiddle pins to west"         [list -from [get_ports -quiet {s_twid_tdata* s_twid_tvalid s_twid_tlast}]] \
+  "twiddle west to entry"        [list -through [pins u_entry/twid_in_* input]] \
+  "entry ready to west"          [list -through [concat [pins u_entry/coef_in_ready] [pins u_entry/twid_in_ready]]] \
+  "west ready to pins"           [list -to [get_ports -quiet {s_coef_tready s_twid_tready}]] \
+  "twiddle buffer to twid_out"   [list -from [cells u_entry/u_twid_buffer*] -to [cells u_entry/twid_out*]] \
   "entry to S0"                  [list -through [pins u_stage_pair0/chain_in*]] \
   "S0 to S1"                     [list -through [pins u_stage_pair1/chain_in*]] \
   "S1 to S2"                     [list -through [pins u_stage_pair2/chain_in*]] \
@@ -96,18 +116,34 @@ set segments [list \
 foreach pair {0 1 2 3} {
   lappend segments "twiddle entry to S$pair" [list -through [pins u_stage_pair$pair/twid_in*]]
   lappend segments "twiddle S$pair page write" \
-    [list -from [get_cells -quiet u_stage_pair$pair/twiddle_q*] -to [get_cells -quiet u_stage_pair$pair/u_pages*u_macro]]
+    [list -from [cells u_stage_pair$pair/twiddle_q*] -to [cells u_stage_pair$pair/u_pages*u_macro]]
 }
 lappend segments \
   "S3 return to entry"           [list -through [pins u_entry/ret_in*]] \
+  "return to bank ports"         [list -from [cells {u_entry/return_lanes_q* u_entry/return_write_q*}]] \
   "entry to bank-side registers" [list -through [concat [pins u_entry/bank_enable*] [pins u_entry/bank_write*] [pins u_entry/bank_address*]]] \
-  "bank-side registers to banks" [list -to [get_cells -quiet g_bank*u_macro]] \
-  "banks to read capture"        [list -from [get_cells -quiet g_bank*u_macro]] \
+  "bank-side registers to banks" [list -to [cells g_bank*u_macro]] \
+  "banks to read capture"        [list -from [cells g_bank*u_macro]] \
+  "read capture to read data"    [list -from [cells g_bank*captured*]] \
   "bank read data to entry"      [list -through [pins u_entry/bank_read_data*]] \
-  "S3 to east station"           [list -through [pins u_stage_pair3/chain_out*] -to [get_cells -quiet east_*]] \
-  "advance to partitions"        [list -through [concat [pins u_entry/advance_out] [pins u_stage_pair*/advance]]] \
-  "reset to partitions"          [list -through [concat [pins u_entry/rst_n] [pins u_stage_pair*/rst_n]]] \
-  "entry status to east"         [list -through [concat [pins u_entry/status*] [pins u_entry/out_room]]]
+  "S3 to east station"           [list -through [pins u_stage_pair3/chain_out*] -to [cells east_*]] \
+  "east station to output"       [list -from [cells {east_* u_out_buffer*}] -to [cells {out_word_q* out_valid_q* out_flags_q* u_out_buffer*}]] \
+  "output registers to pins"     [list -to [get_ports -quiet {m_coef_tdata* m_coef_tvalid m_coef_tlast m_coef_tuser*}]] \
+  "output ready pin"             [list -from [get_ports -quiet m_coef_tready]] \
+  "advance entry to regions"     [list -through [pins u_entry/advance_out]] \
+  "advance regions to stations"  [list -from [cells advance_region_*]] \
+  "reset pin"                    [list -from [get_ports -quiet rst_n]] \
+  "reset pin to regions"         [list -from [cells reset_n_pin*]] \
+  "reset regions to stations"    [list -from [cells reset_n_region_*]] \
+  "entry status to east"         [list -through [concat [pins u_entry/status*] [pins u_entry/out_room]]] \
+  "status to output"             [list -from [cells {status_q* u_status_buffer*}]] \
+  "scan pins to chains"          [list -from [get_ports -quiet scan_in*]] \
+  "chains to scan pins"          [list -to [get_ports -quiet scan_out*]]
+
+# Scan enable gates every scan output and is 0 in the functional mode, so
+# the chains' ends are timed in the shift mode only. The scan inputs still
+# reach the flops' scan pins in the functional mode, and are timed there too.
+set shift_only {"chains to scan pins"}
 
 set table [open $flat_dir/$name.txt w]
 set csv [open $flat_dir/$name.csv w]
@@ -120,6 +156,10 @@ puts $table [format "%-30s %-5s %9s %7s %9s %11s  %s" segment check endpoints fa
 set misses 0
 
 foreach {segment options} $segments {
+  if {$mode ne "shift" && $segment in $shift_only} {
+    puts $table [format "%-30s %-5s %9s %7s %9s %11s  %s" $segment - - - - - "not timed in this mode"]
+    continue
+  }
   foreach {flag objects} $options {
     if {![llength $objects]} {
       fail "segment \"$segment\" matches no $flag object"
@@ -178,8 +218,41 @@ foreach {check side} {setup max hold min} {
 
 # CLOCK AT THE PORT REGISTERS
 # Latency is the mean of the early and late arrival at a register's clock
-# pin. Skew is the spread of that latency over the partition's port
-# registers, and the last row spreads over all partitions.
+# pin. Skew is the spread of that latency over one group of registers: the
+# port registers of each partition, the top's registers that face a
+# partition pin, and all of these together.
+proc clock_pins {pins} {
+  set registers {}
+  foreach pin $pins {
+    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
+      dict set registers [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  return $registers
+}
+
+proc latency_row {label registers} {
+  global table latency_csv mode corner
+  if {![dict size $registers]} {
+    fail "no registers found for $label"
+  }
+  set latencies {}
+  dict for {pin_name clock_pin} $registers {
+    set early [get_property $clock_pin arrival_min_rise]
+    set late [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      fail "no clock arrival at $pin_name"
+    }
+    lappend latencies [expr {($early + $late) / 2.0}]
+  }
+  set low [tcl::mathfunc::min {*}$latencies]
+  set high [tcl::mathfunc::max {*}$latencies]
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  puts $table [format "%-16s %9d %11.1f %11.1f %11.1f %9.1f" $label [llength $latencies] $low $mean $high [expr {$high - $low}]]
+  puts $latency_csv [join [list $mode $corner $label [llength $latencies] [format %.1f $low] [format %.1f $mean] \
+    [format %.1f $high] [format %.1f [expr {$high - $low}]]] ,]
+}
+
 set latency_csv [open $flat_dir/${name}_latency.csv w]
 puts $latency_csv "mode,corner,instance,registers,latency_min_ps,latency_mean_ps,latency_max_ps,skew_ps"
 puts $table ""
@@ -188,6 +261,8 @@ if {!$::clock_tree_built} {
 } else {
   puts $table [format "%-16s %9s %11s %11s %11s %9s" "port registers" registers "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
   set everywhere {}
+  set all_inputs {}
+  set all_outputs {}
   foreach {instance level} $partitions {
     set inputs {}
     set outputs {}
@@ -199,37 +274,30 @@ if {!$::clock_tree_built} {
         lappend outputs $pin
       }
     }
-    set registers {}
+    lappend all_inputs {*}$inputs
+    lappend all_outputs {*}$outputs
+    set inside {}
     foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $outputs -startpoints_only]] {
-      if {![string match $instance/* [get_full_name $pin]]} continue
-      foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
-        dict set registers [get_full_name $clock_pin] $clock_pin
+      if {[string match $instance/* [get_full_name $pin]]} {
+        lappend inside $pin
       }
     }
-    if {![dict size $registers]} {
-      fail "no port registers found in $instance"
-    }
-    set latencies {}
-    dict for {label clock_pin} $registers {
-      set early [get_property $clock_pin arrival_min_rise]
-      set late [get_property $clock_pin arrival_max_rise]
-      if {![string is double -strict $early] || ![string is double -strict $late]} {
-        fail "no clock arrival at $label"
-      }
-      lappend latencies [expr {($early + $late) / 2.0}]
-    }
-    lappend everywhere {*}$latencies
-    set low [tcl::mathfunc::min {*}$latencies]
-    set high [tcl::mathfunc::max {*}$latencies]
-    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-    puts $table [format "%-16s %9d %11.1f %11.1f %11.1f %9.1f" $instance [llength $latencies] $low $mean $high [expr {$high - $low}]]
-    puts $latency_csv [join [list $mode $corner $instance [llength $latencies] [format %.1f $low] [format %.1f $mean] [format %.1f $high] [format %.1f [expr {$high - $low}]]] ,]
+    set registers [clock_pins $inside]
+    latency_row $instance $registers
+    set everywhere [dict merge $everywhere $registers]
   }
-  set low [tcl::mathfunc::min {*}$everywhere]
-  set high [tcl::mathfunc::max {*}$everywhere]
-  set mean [expr {[tcl::mathop::+ {*}$everywhere] / [llength $everywhere]}]
-  puts $table [format "%-16s %9d %11.1f %11.1f %11.1f %9.1f" "all partitions" [llength $everywhere] $low $mean $high [expr {$high - $low}]]
-  puts $latency_csv [join [list $mode $corner all [llength $everywhere] [format %.1f $low] [format %.1f $mean] [format %.1f $high] [format %.1f [expr {$high - $low}]]] ,]
+
+  # Registers of the top itself have no hierarchy in their names.
+  set facing {}
+  foreach pin [concat [get_fanout -from $all_outputs -endpoints_only] [get_fanin -to $all_inputs -startpoints_only]] {
+    if {[string first / [get_full_name [get_cells -of_objects $pin]]] < 0} {
+      lappend facing $pin
+    }
+  }
+  set top_registers [clock_pins $facing]
+  latency_row "top stations" $top_registers
+  latency_row "all partitions" $everywhere
+  latency_row "all" [dict merge $everywhere $top_registers]
 }
 
 close $latency_csv

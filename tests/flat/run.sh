@@ -12,20 +12,23 @@ mkdir -p "$out"
 status=0
 
 session() {
-  local dir=$1 sdc=$2
-  FLAT_DIR=$dir TIMING_MODE=func CORNER_NAME=slow LIBS=$FLAT_SLOW_LIBS FLAT_SDC=$sdc FLAT_CLOCKS_BUILT=0 \
+  local dir=$1 sdc=$2 mode=${3:-func}
+  FLAT_DIR=$dir TIMING_MODE=$mode CORNER_NAME=slow LIBS=$FLAT_SLOW_LIBS FLAT_SDC=$sdc FLAT_CLOCKS_BUILT=0 \
     $PNR_CMD "$repo/scripts/flat_timing.tcl" > "$dir/session.log" 2>&1
 }
 
 # GOOD CASE
-mkdir -p "$out/good"
-cp "$case_dir"/*.v "$case_dir"/*.spef "$out/good"
-if session "$out/good" "$repo/constraints/falaise_ntt.sdc"; then
-  echo "good case: passes"
-else
-  echo "good case: FAIL, see $out/good/session.log"
-  status=1
-fi
+# Both modes, since the scan segments are timed in the shift mode only.
+for mode in func shift; do
+  mkdir -p "$out/good_$mode"
+  cp "$case_dir"/*.v "$case_dir"/*.spef "$out/good_$mode"
+  if session "$out/good_$mode" "$repo/constraints/falaise_ntt.sdc" $mode; then
+    echo "good case, $mode mode: passes"
+  else
+    echo "good case, $mode mode: FAIL, see $out/good_$mode/session.log"
+    status=1
+  fi
+done
 
 # MISSING SPEF
 mkdir -p "$out/missing"

@@ -25,7 +25,7 @@ module ntt_entry (clk, rst_n, scan_en, scan_in, scan_out, coef_in_valid, coef_in
  wire read;
  wire room;
  DFFHQNx1_ASAP7_75t_R \coef_valid_q$_DFF_P_  (.CLK(clk), .D(coef_in_valid), .QN(valid));
- DFFHQNx1_ASAP7_75t_R \twid_q[0]$_DFF_P_  (.CLK(clk), .D(twid_in_data[0]), .QN(twiddle));
+ DFFHQNx1_ASAP7_75t_R \u_twid_buffer.g_entry[0].word_q[0]$_DFF_P_  (.CLK(clk), .D(twid_in_data[0]), .QN(twiddle));
  DFFHQNx1_ASAP7_75t_R \ready_q$_DFF_P_  (.CLK(clk), .D(valid), .QN(coef_in_ready));
  DFFHQNx1_ASAP7_75t_R \twid_ready_q$_DFF_P_  (.CLK(clk), .D(twiddle), .QN(twid_in_ready));
  DFFHQNx1_ASAP7_75t_R \chain_out[0]$_DFF_P_  (.CLK(clk), .D(valid), .QN(chain_out[0]));
