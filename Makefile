@@ -11,6 +11,8 @@ include flow/flow.mk
 include flow/falaise_ntt/top.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/handoff.mk
+include scripts/signoff.mk
 
 # REFERENCE MODEL AND VECTORS
 # The larger scenarios (4,096 points and up, and the workloads) are not

@@ -1,0 +1,44 @@
+# HAND-OFF VIEWS
+#   make handoff                  every level built to its final stage, then its views
+#   make handoff-ntt_entry        one level's views from the final database it has now
+#   make handoff-areas            the area table of every level from the present builds
+# Each level's views go to build/handoff/LEVEL (scripts/handoff.sh), with
+# its area record and a manifest that names the source of every file.
+
+HANDOFF_LEVELS     := ntt_stage_pair ntt_entry falaise_ntt
+HANDOFF_PARTITIONS := ntt_stage_pair ntt_entry
+HANDOFF_MAKE        = $(MAKE) --no-print-directory
+
+# The top's flow writes no views of its own and loads no typical corner, so
+# its typical view reads the partitions' typical views.
+handoff_typical = $(or $(call flow_setting,$(1),TYPICAL_LIB_FILES),\
+                    $(call flow_setting,$(1),TC_NLDM_LIB_FILES) $(call flow_setting,$(1),ADDITIONAL_LIBS) \
+                    $(foreach partition,$(HANDOFF_PARTITIONS),$(CURDIR)/build/$(partition)/views/$(partition)_typical.lib))
+
+handoff_env = LEFS="$(call level_lefs,$(1))" SLOW_LIBS="$(call flow_setting,$(1),SLOW_LIB_FILES)" \
+              FAST_LIBS="$(call flow_setting,$(1),FAST_LIB_FILES)" TYPICAL_LIBS="$(strip $(call handoff_typical,$(1)))" \
+              RCX_RULES="$(call flow_setting,$(1),RCX_RULES)" PNR_CMD="$(PNR_CMD)" \
+              OWN_VIEWS=$(if $(filter $(1),$(HANDOFF_PARTITIONS)),0,1) \
+              MACRO_FIELD=$(if $(filter $(1),$(HANDOFF_PARTITIONS)),0,1) \
+              MACRO_HALO_X=$(firstword $(call flow_setting,$(1),MACRO_PLACE_HALO) 0)
+
+handoff-build:
+	$(HANDOFF_MAKE) $(addprefix final-,$(HANDOFF_PARTITIONS))
+	$(HANDOFF_MAKE) ABSTRACT_STAGE=final $(addprefix abstract-,$(HANDOFF_PARTITIONS))
+	$(HANDOFF_MAKE) final-falaise_ntt
+
+handoff: handoff-build
+	$(HANDOFF_MAKE) $(addprefix handoff-,$(HANDOFF_LEVELS)) handoff-areas
+
+$(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
+	@$(call handoff_env,$*) bash scripts/handoff.sh $*
+
+# AREA TABLE
+# Every level's area record, gathered from the hand-off folders.
+handoff-areas:
+	@set -o pipefail; for level in $(HANDOFF_LEVELS); do \
+	  if [ ! -f build/handoff/$$level/area.txt ]; then echo "handoff: FAIL: no area record of $$level" >&2; exit 1; fi; \
+	  cat build/handoff/$$level/area.txt; echo; \
+	done | tee build/handoff/areas.txt
+
+.PHONY: handoff handoff-build handoff-areas $(addprefix handoff-,$(HANDOFF_LEVELS))

@@ -1,0 +1,131 @@
+#!/usr/bin/env bash
+# Hand-off views of one level from its final database.
+#   scripts/handoff.sh LEVEL
+# The make fragment scripts/handoff.mk sets the libraries, LEFs and tools.
+set -uo pipefail
+
+level=$1
+repo=$(pwd)
+results=$repo/build/$level/results/asap7/$level/base
+database=$results/6_final.odb
+out=$repo/build/handoff/$level
+logs=$out/logs
+
+fail() {
+  echo "handoff: FAIL: $level: $*" >&2
+  exit 1
+}
+
+when() {
+  date -u -r "$1" '+%Y-%m-%d %H:%M:%S UTC'
+}
+
+# SOURCES
+# Every file that the flow writes at the final stage must be as new as the
+# final database, and the database as new as every earlier stage.
+[ -f "$database" ] || fail "missing $database"
+for earlier in 2_floorplan 3_place 4_cts 5_1_grt 5_route; do
+  if [ -f "$results/$earlier.odb" ] && [ "$results/$earlier.odb" -nt "$database" ]; then
+    fail "6_final.odb is older than $earlier.odb, so it is left from a previous build"
+  fi
+done
+for file in 6_final.gds 6_final.v 6_final.spef; do
+  [ -f "$results/$file" ] || fail "missing $results/$file"
+  [ "$results/$file" -ot "$database" ] && fail "$file is older than 6_final.odb"
+done
+for lib in $SLOW_LIBS $FAST_LIBS $TYPICAL_LIBS; do
+  [ -f "$lib" ] || fail "missing library $lib"
+done
+written=$(stat -c %Y "$database")
+
+rm -rf "$out"
+mkdir -p "$logs"
+manifest=$out/manifest.txt
+{
+  echo "Hand-off views of $level"
+  echo
+  printf '%-28s %-24s %s\n' file "source written" source
+} > "$manifest"
+
+record() {
+  printf '%-28s %-24s %s\n' "$1" "$(when "$2")" "${2#$repo/}" >> "$manifest"
+}
+
+# LAYOUT, NETLIST AND PARASITICS
+# The kit has one set of extraction rules, so every corner gets the same
+# extraction of the final layout.
+cp "$results/6_final.gds" "$out/$level.gds"
+record "$level.gds" "$results/6_final.gds"
+cp "$results/6_final.v" "$out/$level.v"
+record "$level.v" "$results/6_final.v"
+for corner in slow fast typical; do
+  cp "$results/6_final.spef" "$out/${level}_$corner.spef"
+  record "${level}_$corner.spef" "$results/6_final.spef"
+done
+
+# ABSTRACT AND TIMING VIEWS
+# A partition's views are those that its flow wrote from the final database
+# for the top. The top has none of its own, so they are written here in the
+# same way, a corner a session.
+if [ "$OWN_VIEWS" = 1 ]; then
+  grep -v '^[[:space:]]*set_driving_cell' "$repo/constraints/$level.sdc" > "$logs/${level}_views.sdc"
+  for corner in slow fast typical; do
+    libs=${corner^^}_LIBS
+    LEVEL=$level STAGE=final STAGE_DB=$database LEFS=$LEFS LIBS=${!libs} CORNER_NAME=$corner \
+      LEVEL_SDC=$logs/${level}_views.sdc RCX_RULES=$RCX_RULES TIMING_MODE=func OUT_DIR=$out \
+      $PNR_CMD "$repo/flow/common/abstract.tcl" > "$logs/views_$corner.log" 2>&1 \
+      || fail "the $corner view failed, see $logs/views_$corner.log"
+    [ -s "$out/${level}_$corner.lib" ] || fail "no $corner view written, see $logs/views_$corner.log"
+    record "${level}_$corner.lib" "$database"
+  done
+  [ -s "$out/$level.lef" ] || fail "no abstract written, see $logs/views_slow.log"
+  record "$level.lef" "$database"
+else
+  views=$repo/build/$level/views
+  for name in "$level.lef" "${level}_slow.lib" "${level}_fast.lib" "${level}_typical.lib"; do
+    [ -f "$views/$name" ] || fail "missing $views/$name"
+    [ "$views/$name" -ot "$database" ] && fail "$views/$name is older than 6_final.odb"
+    cp "$views/$name" "$out/$name"
+    record "$name" "$views/$name"
+  done
+  for corner in slow fast typical; do
+    grep -q "^read $database " "$views/abstract_$corner.log" \
+      || fail "the $corner view was not written from 6_final.odb ($views/abstract_$corner.log)"
+  done
+fi
+
+# CONSTRAINTS
+for mode in func shift; do
+  LIBS=$SLOW_LIBS STAGE_DB=$database SPEF=$results/6_final.spef LEVEL_SDC=$repo/constraints/$level.sdc \
+    TIMING_MODE=$mode SDC_OUT=$out/${level}_$mode.sdc \
+    $PNR_CMD "$repo/scripts/handoff_sdc.tcl" > "$logs/sdc_$mode.log" 2>&1 \
+    || fail "the $mode constraints failed, see $logs/sdc_$mode.log"
+  record "${level}_$mode.sdc" "$repo/constraints/$level.sdc"
+done
+
+# AREA
+{
+  echo "Area of $level"
+  echo
+  printf '%-16s %-24s %7s %11s %6s %11s %-18s %9s %-18s %6s\n' database written cells "cells (um2)" macros \
+    "macros (um2)" "core (um)" "core (um2)" "die (um)" "util %"
+} > "$out/area.txt"
+for stage in 1_synth 2_floorplan 3_place 6_final; do
+  [ -f "$results/$stage.odb" ] || fail "missing $results/$stage.odb"
+  STAGE_DB=$results/$stage.odb MACRO_HALO_X=$MACRO_HALO_X MACRO_FIELD=$MACRO_FIELD \
+    $PNR_CMD "$repo/scripts/handoff_area.tcl" > "$logs/area_$stage.log" 2>&1 \
+    || fail "area of $stage failed, see $logs/area_$stage.log"
+  line=$(grep '^handoff_area: ' "$logs/area_$stage.log") || fail "no area line in $logs/area_$stage.log"
+  read -r _ name _ cells _ cell_area _ macros _ macro_area _ core _ core_area _ die _ utilization <<< "$line"
+  printf '%-16s %-24s %7s %11s %6s %11s %-18s %9s %-18s %6s\n' "$name" "$(when "$results/$stage.odb")" \
+    "$cells" "$cell_area" "$macros" "$macro_area" "$core" "$core_area" "$die" "$utilization" >> "$out/area.txt"
+done
+if [ "$results/1_synth.odb" -nt "$results/2_floorplan.odb" ]; then
+  echo "Synthesis has run again since the floorplan, so 1_synth.odb is not the netlist of this layout." >> "$out/area.txt"
+fi
+record area.txt "$database"
+
+if [ "$(stat -c %Y "$database")" != "$written" ]; then
+  fail "6_final.odb changed while the views were written"
+fi
+echo "handoff: $level: views in $out"
