@@ -1,34 +1,86 @@
 Flat timing across the levels
 =============================
 
-``scripts/flat_timing.tcl`` times the whole engine flat: the top's netlist
-with the four ``ntt_stage_pair`` instances and ``u_entry`` linked to their
-own netlists, each level's parasitics read for its instances
-(``read_spef -path``), and the top's constraints in one mode and at one
-corner a session. The netlists and SPEF files are written from each level's
-saved database by ``scripts/flat_export.tcl``. Routed stages are extracted
-with the platform's rules, and earlier stages get the placement's wire
-model, so their figures are estimates. The kit has one set of extraction
-rules, so the slow and the fast corner read the same parasitics. The banks
-and register files have only a typical view.
+``make flat-timing`` times the whole engine flat. The top's netlist is
+linked with the netlists of the four ``ntt_stage_pair`` instances and of
+``u_entry``, each level's parasitics are read for its instances
+(``read_spef -path``), and the top's constraints are read in one mode and
+at one corner a session: the functional and the shift mode, each at the
+slow and the fast corner, with setup and hold in every session. The
+netlists and SPEF files are written from each level's saved database by
+``scripts/flat_export.tcl``. Routed stages are extracted with the
+platform's rules, and earlier stages get the placement's wire model, so
+their figures are estimates. The kit has one set of extraction rules, so
+the slow and the fast corner read the same parasitics.
 
-Each bus of the bus plan is reported as segments, named by the partition
-pins that its paths pass or by the registers and RAM pins at its ends, with
-setup and hold WNS, TNS and the number of endpoints. A session fails on any
-segment with negative slack, on a missing file, on a segment that matches no
-pin or path, and on an unparsed report. The latency and skew of the clock
-at every partition's port registers follow the segments, once the clocks
-are propagated. Reports go to ``build/flat/RUN/report.txt`` with the
-segments and latencies as CSV beside it.
+The top's constraints cannot name the register files inside the stage
+pairs, which have only a typical view. The session gives them the stage
+pair's own derate of 10%, as the banks get theirs from the top's
+constraints.
+
+Segments
+--------
+
+Every bus of ``doc/bus_plan.rst`` is reported station by station, with
+setup and hold WNS, TNS and the number of endpoints of each segment. A
+segment is found by the ports or partition pins that its paths pass, or by
+the stations at its ends:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - bus
+     - segments
+   * - coefficients in
+     - pins to west, west to entry, entry ready to west, west ready to pins
+   * - twiddles in
+     - pins to west, west to entry, twiddle buffer to ``twid_out``
+   * - twiddle bus
+     - entry to S0 to S3, each pair's page write
+   * - chain
+     - entry to S0, S0 to S1, S1 to S2, S2 to S3
+   * - return
+     - S3 return to entry, return to bank ports, entry to bank-side
+       registers, bank-side registers to banks
+   * - bank read
+     - banks to read capture, read capture to read data, bank read data
+       to entry
+   * - coefficients out
+     - S3 to east station, east station to output, output registers to
+       pins, output ready pin
+   * - advance
+     - entry to regions, regions to stations
+   * - reset
+     - reset pin, pin to regions, regions to stations
+   * - status and room
+     - entry status to east, status to output
+   * - scan
+     - scan pins to chains (both modes), chains to scan pins (shift mode)
+
+The position strap has no segment, because its tie cells start no path.
+Scan enable gates every scan output and is 0 in the functional mode, so
+the chains' ends are timed in the shift mode only. A session fails on any
+segment with negative slack, on a missing file, on a segment that matches
+no pin or path, and on an unparsed report.
+
+The clock latency and skew follow, once every level has its tree: for the
+port registers of each partition, for the top's registers that face a
+partition pin (``top stations``), and for all of them together. Latency
+is the mean of the early and late arrival at a register's clock pin, and
+skew is the spread of that latency over the group.
+
+A run refuses a database that is older than an earlier stage of its own
+level, since that layout was left from a previous build, and a database
+that changed while it was exported. ``FLAT_ALLOW_STALE=1`` times a stale
+database anyway, for a first look, and the report then names it.
 
 Runs
 ----
 
-Both runs were made on the databases as they stood at 20:50 UTC, while the
-top and the entry were still being placed and routed.
-
 .. list-table::
    :header-rows: 1
+   :widths: 16 26 26 20 12
 
    * - run
      - ``falaise_ntt``
@@ -36,156 +88,235 @@ top and the entry were still being placed and routed.
      - ``ntt_entry``
      - clocks
    * - flat-newest
-     - 3_place (20:42), estimated
+     - 3_place (12-25 20:42), estimated
      - 6_final (20:50), extracted
      - 4_cts (20:14), estimated
-     - ideal, the top has no tree
+     - ideal
    * - flat-top-grt
      - 5_1_grt (20:29), estimated
      - 6_final (20:50), extracted
      - 4_cts (20:14), estimated
      - propagated
+   * - flat-grt-2
+     - 5_1_grt (12-26 00:48), estimated
+     - 6_final (12-25 23:11), extracted, stale
+     - 6_final (22:42), extracted
+     - propagated
 
-Note that the top's 5_1_grt database is older than its 3_place, so the
-second run pairs an earlier top with the present partitions. Worst slack
-in ps per segment, setup in the functional mode at the slow corner and hold
-at the fast corner:
+``flat-newest`` and ``flat-top-grt`` ran on the script before the port,
+scan, reset, advance and output stations had segments of their own, and
+are kept for the trend on the long buses. ``flat-grt-2``
+(``build/flat/6_final-falaise_ntt_5_1_grt``) ran with
+``FLAT_ALLOW_STALE=1`` while the top and the stage pair were being rebuilt:
+the top's 5_1_grt was older than its next floorplan, and the stage pair's
+6_final older than its next tree. Its figures are estimates, and show what
+the script now reports.
+
+flat-grt-2
+----------
+
+Worst slack in ps per segment in the functional mode, and the worst of
+both corners in the shift mode:
 
 .. list-table::
    :header-rows: 1
+   :widths: 34 16 16 16 18
 
    * - segment
-     - flat-newest setup
-     - flat-newest hold
-     - flat-top-grt setup
-     - flat-top-grt hold
-   * - west stations to entry
-     - -133.0
-     - 99.3
-     - -338.4
-     - 63.5
-   * - entry to S0
-     - 146.0
-     - 175.1
-     - 48.4
-     - 88.8
-   * - S0 to S1, S1 to S2, S2 to S3 (worst)
-     - 450.3
-     - 63.6
-     - 171.7
-     - 20.3
-   * - twiddle entry to S0
-     - 174.4
-     - 194.6
-     - 80.0
-     - 82.6
-   * - twiddle entry to S3
-     - -50.0
-     - 273.9
-     - -363.3
-     - 175.3
-   * - twiddle page write (worst pair)
-     - 5.9
-     - 88.6
-     - -8.9
-     - 52.4
+     - setup, slow
+     - hold, slow
+     - hold, fast
+     - shift, worst
+   * - coefficient pins to west
+     - -28.9
+     - +32.6
+     - +13.4
+     - +13.4
+   * - twiddle pins to west
+     - -63.3
+     - -9.3
+     - -8.0
+     - -9.3
+   * - coefficient and twiddle west to entry
+     - +46.4
+     - +156.4
+     - +75.1
+     - +75.1
+   * - entry ready to west, west ready to pins
+     - +40.5
+     - +118.2
+     - +79.8
+     - +79.8
+   * - twiddle buffer to ``twid_out``
+     - -1.5
+     - +80.1
+     - +28.9
+     - +28.9
+   * - twiddle entry to S0 / S1 / S2 / S3
+     - +193.0 / +198.9 / +166.7 / +138.0
+     - +127.3 or more
+     - +72.9 or more
+     - +72.9
+   * - twiddle page write, each pair
+     - -34.1
+     - +157.7
+     - +56.8
+     - +56.8
+   * - entry to S0, S0 to S1, S1 to S2, S2 to S3
+     - +96.4 or more
+     - +71.7 or more
+     - +21.5 or more
+     - +21.5
    * - S3 return to entry
-     - -157.5
-     - 334.9
-     - -534.9
-     - 308.2
-   * - entry to bank-side registers
-     - 65.6
-     - 42.5
-     - -123.7
-     - 39.5
-   * - bank-side registers to banks
-     - 66.6
-     - -12.2
-     - -74.4
-     - 20.3
-   * - bank read data to entry
-     - 131.8
-     - 74.8
-     - -88.2
-     - 55.5
-   * - S3 to east station
-     - 440.7
-     - 38.4
-     - 91.7
-     - 33.0
-   * - reset to partitions
-     - 13.0
-     - 122.6
-     - -249.9
-     - 180.3
-   * - whole design
-     - -735.7
-     - -12.2
-     - -649.9
-     - 10.1
+     - +120.4
+     - +162.5
+     - +110.9
+     - +110.9
+   * - return to bank ports
+     - +4.7
+     - +65.4
+     - +24.9
+     - +24.9
+   * - entry to bank-side registers, to banks
+     - +9.1
+     - +78.5
+     - +18.2
+     - +18.2
+   * - bank read, three segments
+     - +69.9
+     - +33.8
+     - +16.6
+     - +16.6
+   * - S3 to east station, east station to output
+     - +66.0
+     - +48.9
+     - +12.9
+     - +12.9
+   * - output registers to pins
+     - +13.3
+     - +62.1
+     - +5.1
+     - +5.1
+   * - output ready pin
+     - -25.9
+     - +20.3
+     - +8.2
+     - +8.2
+   * - advance, two segments
+     - +61.5
+     - +63.8
+     - +22.1
+     - +22.1
+   * - reset, three segments
+     - +14.3
+     - +66.8
+     - +30.8
+     - +30.8
+   * - status, two segments
+     - -39.7
+     - +43.3
+     - +10.9
+     - +10.9
+   * - scan pins to chains
+     - -150.4
+     - +17.6
+     - +16.1
+     - +16.1
+   * - chains to scan pins
+     - not timed
+     - not timed
+     - not timed
+     - +16.9
 
-In flat-newest, 3 segments miss setup (west stations, twiddle to S3, return)
-and one misses hold at the fast corner in both modes::
+Every bus segment inside the field and along the stage pairs meets in both
+modes. What misses lies at the top's own ports, in the page writes inside
+the stage pairs, and on the scan inputs in the functional mode:
 
-    bank-side registers to banks   hold       1536      76     -12.2      -558.3  FAIL
+- The port segments count their budgets from the reference pin that the
+  top's constraints pick nearest the mean arrival. Flat, that mean is over
+  every register of the engine, the partitions' too, and came out at
+  776.5 ps at the slow corner, while the west stations are clocked at
+  699 ps. The twiddle input thus loses 77 ps to the tree::
 
-In flat-top-grt, 15 segment checks miss setup at the slow corner and one
-(the return, -142.7 ps) at the fast corner. The shift mode meets every
-segment at both corners there. The twiddle bus and the return bus miss by
-the most, and get worse with the distance from the entry (S1 -113.1, S2
--236.1, S3 -363.3 ps), which is the bus plan's known risk on these two
-buses. The page writes inside the routed stage pair miss by 8.9 ps only
-when its tree hangs on the top's. Clock latency at the port registers in
-flat-top-grt, functional mode, slow corner:
+      776.5  776.5   clock network delay (propagated)
+      390.0 1166.5 v input external delay
+            1433.4   data arrival time    (twid_west_valid$_DFF_P_/D)
+      699.0 1413.0   clock network delay (propagated)
+             -63.3   slack (VIOLATED)
+
+  The top's own sign-off times the same constraints with the partitions as
+  views, where the mean is over the top's registers alone.
+- The page write of every pair misses by 34.1 ps, because the register
+  files are clocked 60 ps before the ``twiddle_q`` registers (669.5 against
+  729.5 ps) and take 10% of derate. The path lies inside the stage pair.
+- In the functional mode the scan inputs still reach the scan pins of the
+  flops, with 320 ps of input delay, and ``scan_in[41]`` misses by
+  150.4 ps at ``g_bank[22].u_bank.captured[8]``.
+- Hold at the fast corner misses by up to 9.3 ps on the twiddle input
+  pins, in both modes.
+
+Clock latency at the slow corner in the functional mode, in ps:
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 16 18 18 18
 
-   * - instance
-     - port registers
-     - latency (ps)
-     - skew (ps)
+   * - registers
+     - count
+     - latency
+     - mean
+     - skew
    * - ``u_stage_pair0`` to ``u_stage_pair3``
-     - 532 to 569 each
-     - 821.8 to 845.7
-     - 14.5 each
-   * - ``u_entry``
-     - 7558
-     - 777.3 to 807.7
-     - 30.4
-   * - all partitions
-     - 9797
-     - 777.3 to 845.7
-     - 68.4
+     - 532 to 569
+     - 677.5 to 725.5
+     - 692.7 to 717.6
+     - 23.1 each
+   * - ``u_entry`` port registers
+     - 7,558
+     - 703.9 to 748.0
+     - 724.2
+     - 44.2
+   * - top stations
+     - 3,291
+     - 710.0 to 771.4
+     - 736.4
+     - 61.3
+   * - all of them
+     - 13,088
+     - 677.5 to 771.4
+     - 724.3
+     - 93.8
+
+At the fast corner the same groups spread by 22.0 to 45.3 ps, and 57.0 ps
+all together. The shift mode gives the same latencies as the functional
+mode at each corner.
 
 What was not checked
 --------------------
 
-- No level had a routed top, so no figure here rests on extracted
-  parasitics at every level. Every figure is an estimate until the top and
-  the entry route.
-- Between 789 and 797 drivers have no parasitics in each session, mostly
-  unloaded nets and tie cells (listed in ``*_unannotated.txt``). In each
-  stage pair the tie net named ``scan_out[0]`` gets the port's annotation,
-  because the netlist renames it.
-- The top's chains are not stitched yet, so its scan inputs drive no
-  register in these runs.
+- No run yet reads a routed top, so every figure here is an estimate.
+- Between 775 and 797 drivers have no parasitics in each session, mostly
+  the top's input ports, unloaded nets and tie cells (listed in
+  ``*_unannotated.txt``).
+- The banks and register files have only a typical view, so every path
+  through them is an estimate.
 
 Test
 ----
 
-``make test-flat-timing`` runs the small case in ``tests/cases/flat``, whose
-levels hold a few registers on every segment. It meets as written, fails
-without the entry's SPEF, and fails with 600 ps of setup uncertainty::
+``make test-flat-timing`` runs the small case in ``tests/cases/flat``,
+whose levels hold a register or two on every segment. It meets as written
+in both modes, fails without the entry's SPEF, and fails with 600 ps of
+setup uncertainty::
 
-    good case: passes
+    good case, func mode: passes
+    good case, shift mode: passes
     missing SPEF: fails as it must
     tightened clock: fails as it must
     S0 to S1                       setup         1       1     -43.0       -43.0  FAIL
 
 Commands::
 
-    make -f scripts/flat.mk flat-timing STAGE=newest
-    make -f scripts/flat.mk flat-timing STAGE=newest STAGE_falaise_ntt=5_1_grt
-    make -f scripts/flat.mk test-flat-timing
+    make TOOL_THREADS=2 flat-timing STAGE=6_final
+    make TOOL_THREADS=2 flat-timing STAGE=6_final STAGE_falaise_ntt=5_1_grt FLAT_ALLOW_STALE=1
+    make TOOL_THREADS=2 test-flat-timing

@@ -55,3 +55,6 @@ sp-eco-3,ntt_stage_pair,final,func,-44.2,-9524,-1.5,0,0,8133,36967,43623,2.6,sta
 top-place-14,falaise_ntt,place,func,-0.9,-0.9,24.1,,not run,,14195,25128,10.5,top_west_gate.rst
 top-place-15,falaise_ntt,place,func,45.4,0,24.5,,not run,,14195,24203,10.9,top_west_gate.rst
 top-place-16,falaise_ntt,place,func,-22.2,-70.7,,,not run,,14195,,,top_west_gate.rst
+flat-newest,flat,3_place/6_final/4_cts,func,-735.7,-11415.3,-12.2,,not run,,,,,flat_timing.rst
+flat-top-grt,flat,5_1_grt/6_final/4_cts,func,-649.9,-684703.3,10.1,,not run,,,,,flat_timing.rst
+flat-grt-2,flat,5_1_grt/6_final/6_final,func,-150.4,-7351.5,-9.3,,not run,,,,,flat_timing.rst
