@@ -13,6 +13,7 @@ include scripts/checks.mk
 include scripts/flat.mk
 include scripts/handoff.mk
 include scripts/signoff.mk
+include tb/bench.mk
 
 # REFERENCE MODEL AND VECTORS
 # The larger scenarios (4,096 points and up, and the workloads) are not

@@ -3,6 +3,7 @@
 
 module falaise_ntt_tb;
 
+  localparam int BUTTERFLIES = ntt_pkg::BUTTERFLIES;   // size of the design, 1 or 2
   localparam int SCAN_CHAINS = 42;
   localparam int RESET_CYCLES = 16;           // minimum length of rst_n low
   localparam int RESET_DEPTH = 3;             // reset distribution pipeline
@@ -17,8 +18,10 @@ module falaise_ntt_tb;
   localparam int MAX_REPORTS = 12;
 
   // SCHEDULE
-  // Frame counts of the interface's frame table, in advance cycles of 64.
-  localparam int FRAME_CYCLES = 64;
+  // Frame counts of the interface's frame table. A frame is 64 advance cycles at size 2 and 128 at
+  // size 1, where a port beat holds two chain beats.
+  localparam int FRAME_CYCLES = 128 / BUTTERFLIES;
+  localparam int BEAT_CYCLES = 2 / BUTTERFLIES;   // between output beats of one transform
   localparam int LEAD_IN_FRAMES = ntt_pkg::LEAD_IN_FRAMES;
   localparam int DIR_GAP_FRAMES = ntt_pkg::DIR_GAP_FRAMES;
   localparam int LOOP_GAP_FRAMES = ntt_pkg::LOOP_GAP_FRAMES;
@@ -495,7 +498,7 @@ module falaise_ntt_tb;
         end
 
         // blocks of one transform launch in consecutive frames, so its beats leave back to back
-        if (step_timed && !first_beat && cycle - previous_out_cycle > (strict_timing ? 1 : 1 + HOLD_SLACK)) begin
+        if (step_timed && !first_beat && cycle - previous_out_cycle > (strict_timing ? BEAT_CYCLES : BEAT_CYCLES + HOLD_SLACK)) begin
           fail($sformatf("%s left %0d cycles after the beat before it, with the sink always ready",
                          beat_place(out_index), cycle - previous_out_cycle));
         end
@@ -690,6 +693,21 @@ module falaise_ntt_tb;
           step_single_bit[step_case.size() - 1] = bit_index;
         end
       end
+      "size1": begin
+        coef_gap = 60;
+        twid_gap = 60;
+        sink_gap = 60;
+        burst_chance = 6;
+        burst_max = 300;
+        add_step("fwd256", END_COMPLETE, 0);
+        add_step("inv256", END_COMPLETE, 0);
+        add_step("fwd1024", END_COMPLETE, 0);
+        add_step("inv512", END_COMPLETE, 0);
+        add_step("flush_between", END_COMPLETE, 0);
+        add_step("mixed_b2b", END_COMPLETE, 0);
+        add_ready_step("mixed_b2b");
+        add_ready_step("flush_between");
+      end
       "case": begin
         if (!$value$plusargs("case=%s", single_case)) fail("+test=case needs +case=NAME");
         add_step(single_case, END_COMPLETE, 0);
@@ -698,6 +716,12 @@ module falaise_ntt_tb;
         fail($sformatf("unknown test '%s'", test_name));
       end
     endcase
+
+    // The vectors of each size hold their own frames and orders.
+    if (BUTTERFLIES == 1 && test_name != "size1" && test_name != "case") begin
+      fail($sformatf("test %s has no vectors at BUTTERFLIES = 1", test_name));
+    end
+    if (BUTTERFLIES != 1 && test_name == "size1") fail("test size1 needs BUTTERFLIES = 1");
   endtask
 
   // STEPS
@@ -899,11 +923,11 @@ module falaise_ntt_tb;
     if (alternating_cycles == 0) fail("no pair of 65,536-point transforms of alternating directions was measured");
     else $display("FIGURE transform_cycles_alternating %0d", alternating_cycles);
     if (same_direction_cycles != FRAME_CYCLES * (512 + LOOP_GAP_FRAMES)) begin
-      fail($sformatf("transform_cycles is %0d, not (512 + %0d) x 64", same_direction_cycles, LOOP_GAP_FRAMES));
+      fail($sformatf("transform_cycles is %0d, not (512 + %0d) x %0d", same_direction_cycles, LOOP_GAP_FRAMES, FRAME_CYCLES));
     end
     if (alternating_cycles != FRAME_CYCLES * (512 + LOOP_GAP_FRAMES + DIR_GAP_FRAMES)) begin
-      fail($sformatf("transform_cycles_alternating is %0d, not (512 + %0d + %0d) x 64", alternating_cycles,
-                     LOOP_GAP_FRAMES, DIR_GAP_FRAMES));
+      fail($sformatf("transform_cycles_alternating is %0d, not (512 + %0d + %0d) x %0d", alternating_cycles,
+                     LOOP_GAP_FRAMES, DIR_GAP_FRAMES, FRAME_CYCLES));
     end
   endtask
 
@@ -967,7 +991,7 @@ module falaise_ntt_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "start";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
+    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = BUTTERFLIES == 1 ? "tests/cases/size1" : "tests/cases";
     if (!$value$plusargs("corrupt_beat=%d", corrupt_beat)) corrupt_beat = -1;
     random_state[0] = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
     random_state[1] = 32'h7f4a_7c15 ^ (seed * 32'hc2b2_ae35);
@@ -985,8 +1009,8 @@ module falaise_ntt_tb;
     if (!$value$plusargs("twid_pause_at=%d", twid_pause_at)) twid_pause_at = -1;
     if (!$value$plusargs("twid_pause_cycles=%d", twid_pause_left)) twid_pause_left = 0;
     run_gaps = '{coef_gap, twid_gap, sink_gap, burst_chance};
-    $display("test %s seed %0d period %0.3f ns, gaps %0d%% %0d%% %0d%%, bursts up to %0d cycles",
-             test_name, seed, period_ns, coef_gap, twid_gap, sink_gap, burst_max);
+    $display("test %s seed %0d period %0.3f ns, BUTTERFLIES = %0d, gaps %0d%% %0d%% %0d%%, bursts up to %0d cycles",
+             test_name, seed, period_ns, BUTTERFLIES, coef_gap, twid_gap, sink_gap, burst_max);
     if (errors > 0) finish_run();
 
     for (int step = 0; step < step_case.size(); step++) begin

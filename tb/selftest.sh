@@ -3,15 +3,21 @@ set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-work=${BENCH_WORK:-build/bench/selftest}
-test_args=${SELFTEST_ARGS:-+test=start +seed=1}
+size=${SELFTEST_SIZE:-2}
+if [ "$size" = 1 ]; then
+  work=${BENCH_WORK:-build/bench/selftest_size1}
+  test_args=${SELFTEST_ARGS:-+test=size1 +seed=12}
+else
+  work=${BENCH_WORK:-build/bench/selftest}
+  test_args=${SELFTEST_ARGS:-+test=start +seed=1}
+fi
 models="tests/models/ram_fault_pkg.sv $(ls tests/models/*.sv | grep -v ram_fault_pkg)"
 design=$(python3 -c 'import json; print(" ".join(json.load(open("designs/falaise_ntt.json"))["files"]))')
 files=${BENCH_DUT_FILES:-"$models $design"}
 
 mkdir -p "$work"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 \
-  --top-module falaise_ntt_tb --Mdir "$work/obj" -o sim \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "${BENCH_THREADS:-2}" \
+  +define+NTT_BUTTERFLIES="$size" --top-module falaise_ntt_tb --Mdir "$work/obj" -o sim \
   $files tb/axis_hold_check.sv tb/falaise_ntt_tb.sv > "$work/build.log" 2>&1 || {
   tail -20 "$work/build.log"
   echo "SELFTEST FAIL: the bench does not build"
