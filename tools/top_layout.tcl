@@ -18,3 +18,9 @@ proc top_repair_settings {} {
   set_signoff_parts -noise_cures 0
   set_opt_config -area_per_period 20
 }
+
+# Repair settings of the timing ECO on the routed layout
+proc eco_repair_settings {} {
+  top_repair_settings
+  set_opt_config -effort high
+}
