@@ -99,12 +99,21 @@ export CTS_BUF_LIST      = BUFx16f_ASAP7_75t_R
 export CTS_CLUSTER_SIZE  = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(LEVEL_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# The top's port paths keep only a few tens of ps between hold at the fast
+# corner and setup at the slow one, and each ps of hold padding at the fast
+# corner costs about two at the slow corner, so the hold margin is small.
+export HOLD_SLACK_MARGIN = 4
 
 # ROUTING
-# The router settled at about 12 spacing faults on M5 and M6 at the
-# partitions' south pins within six rounds, and then ran 20 minutes more
-# without change, so it stops after eight.
+# Detailed routing stops after eight rounds. With the grid's M5 straps kept
+# clear of the partitions' edge pins it ends clean after four; before, it
+# settled at 12 faults there and ran 20 minutes more without change.
 export SKIP_INCREMENTAL_REPAIR = 0
 export DETAILED_ROUTE_END_ITERATION = 8
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_grt.tcl
+# The ECO on the routed layout takes its repair settings from the top's
+# hooks, which keep the crosstalk buffering off.
+export PARTITION_LAYOUT_HOOKS = $(REPO_DIR)/tools/top_layout.tcl
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
+# The partitions' layouts go into the top's GDS.
+export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(REPO_DIR)/build/$(p)/results/asap7/$(p)/base/6_final.gds)

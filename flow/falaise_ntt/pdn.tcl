@@ -36,6 +36,51 @@ foreach inst [$block getInsts] {
   odb::dbObstruction_create $block $m5 [expr {$pin_x - $strip}] [$box yMin] [expr {$pin_x + $strip}] [$box yMax]
 }
 
+# The channels get no M5 strap below or above a partition's edge pins,
+# because a strap beside a pin closes its M5 track, and the router then
+# dropped onto the pin from M6 inside the partition's obstruction.
+# Nor do they get one under the ends of the partitions' M7 straps, which
+# reach the first M8 strap of their net across the edge: the stacks of an
+# M5 strap there put their V7 cuts against the M7 strap's own.
+set partition_strap_offset 2.0
+set partition_strap_width 0.544
+set partition_strap_spacing 4.256
+set partition_strap_pitch [expr {2 * ($partition_strap_width + $partition_strap_spacing)}]
+set strap_end [expr {round(($mesh_width + 0.4) * $dbu)}]
+set strap_margin [expr {round(0.5 * $dbu)}]
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [list $::env(TOP_STAGE_MASTER) $::env(TOP_ENTRY_MASTER)]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach edge {south north} {
+    set edge_y [expr {$edge eq "south" ? [$box yMin] : [$box yMax]}]
+    set pins_x {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {[$pin yMin] == $edge_y || [$pin yMax] == $edge_y} {
+        lappend pins_x [$pin xMin] [$pin xMax]
+      }
+    }
+    set channel [expr {$edge eq "south" ? [list [$die yMin] $edge_y] : [list $edge_y [$die yMax]]}]
+    if {[llength $pins_x] > 0} {
+      set pins_x [lsort -integer $pins_x]
+      set strip [expr {round($::env(TOP_PIN_STRIP) * $dbu)}]
+      odb::dbObstruction_create $block $m5 [expr {[lindex $pins_x 0] - $strip}] [lindex $channel 0] \
+        [expr {[lindex $pins_x end] + $strip}] [lindex $channel 1]
+    }
+    set band [expr {$edge eq "south" ? [list [expr {$edge_y - $strap_end}] $edge_y] : [list $edge_y [expr {$edge_y + $strap_end}]]}]
+    set half_width [expr {round($partition_strap_width * $dbu / 2) + $strap_margin}]
+    for {set x [expr {[$box xMin] + round($partition_strap_offset * $dbu)}]} {$x < [$box xMax]} {incr x [expr {round($partition_strap_pitch * $dbu / 2)}]} {
+      odb::dbObstruction_create $block $m5 [expr {$x - $half_width}] [lindex $band 0] [expr {$x + $half_width}] [lindex $band 1]
+    }
+  }
+}
+
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -55,7 +100,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # stand too, and left 36 V7 cut faults after detailed routing.
 define_pdn_grid -macro -cells [list $::env(TOP_STAGE_MASTER) $::env(TOP_ENTRY_MASTER)] -name partitions \
   -starts_with POWER
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 4.256 -pitch 9.6 -offset 2.0
+add_pdn_stripe -grid partitions -layer M7 -width $partition_strap_width -spacing $partition_strap_spacing \
+  -pitch $partition_strap_pitch -offset $partition_strap_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partitions -layers {M7 M8}
 
