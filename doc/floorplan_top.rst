@@ -158,9 +158,11 @@ The inputs (``s_coef_*`` and ``s_twid_*``) are on the west edge on M4,
 twiddle slots 0 and 1 on the northern third, the coefficient stream in the
 middle and slots 2 and 3 on the southern third. The output stream
 ``m_coef_*``, with its ready input, is on the middle third of the east edge,
-as the port table of the specification has it. ``clk`` and the top's own
-scan ports sit at the middle of the south edge on M5, and every scan port
-that joins a partition sits right below that partition's scan pin.
+as the port table of the specification has it. ``clk`` sits at the middle
+of the south edge on M5, and every scan port that joins a partition sits
+right below that partition's scan pin. The top's own scan ports start at
+the middle of the edge and are moved below their chains once these are
+placed (`Scan chains`_).
 
 ``rst_n`` sits at the south edge below the east edge column. Its pin
 register also gates ``m_coef_tvalid``, and the output budget (250 ps of the
@@ -249,6 +251,28 @@ it. A point over a macro moves to the nearest column at the same height.
 Left to the placer, these registers sat far from their regions, and the
 reset and advance paths missed by up to 736 ps.
 
+Scan chains
+-----------
+
+The top's own 6,665 flops form four chains on ``scan_in[41:38]`` and
+``scan_out[41:38]``, stitched after global placement. The shared stitching
+step cuts a level into bands from south to north and takes each band in
+rows, which suits the partitions' narrow slices. At the top a row of a band
+runs from the west edge column to the east one with few flops between, and
+the functional mode times every hop at 714 ps, because the scan flop's SI
+setup arc in the kit's Liberty has no condition on SE. A hop from the output
+buffer to the west twiddle registers missed by 139 ps after the tree, and the
+northern chains began 250 um from their pins.
+
+``flow/falaise_ntt/scan_order.tcl`` therefore cuts the same flops again into
+four strips of equal count from west to east. Each chain's two ports move to
+the south edge below the strip's median flop, on a free M5 track clear of the
+partitions' pins and the grid's straps. The chain runs north through the
+western half of its strip and south through the eastern half, in bands 6 um
+high taken alternately from east and west, so it starts and ends at its pins.
+The longest hop is 270 um (chain 2, which spans the stage pairs' channels),
+and ``scan_chains.txt`` gives the order for the shift simulation.
+
 Channels and track budget
 -------------------------
 
@@ -301,6 +325,20 @@ mesh by single-cut stacks from M8 through M7 and M6, which leave small M6
 pads and no M6 wire. M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9
 vias 0.114 um. The M5 strips beside the bank pin edges are kept free by
 temporary obstructions during grid generation.
+
+Two more kinds of strip in the channels get no M5 strap, again by temporary
+obstructions:
+
+- below and above the edge pins of each partition (``rst_n``, ``advance``,
+  ``status``, scan and clock), from the die edge to the partition, 1.5 um
+  beyond the outer pins. A strap beside such a pin closed its M5 track, and
+  the router then dropped onto the pin from M6, whose pad lay inside the
+  partition's M6 obstruction (6 shorts in ``top-route-2``).
+- under the ends of the partitions' M7 straps, 2 um deep and 0.5 um either
+  side of the strap. A partition's strap reaches the first M8 strap of its
+  net, which may cross the partition's edge, and the via stack of an M5
+  strap at the same place put its V7 cut 0.044 um from the strap's own
+  (12 cut faults below stage pair 0 in ``top-route-2``).
 
 The bumps are 16 um pads, 50 um apart in each row. VDD rows start at
 (31.832, 15.97) um and VSS rows 25 um north of them, on the same columns, so
