@@ -58,3 +58,4 @@ top-place-16,falaise_ntt,place,func,-22.2,-70.7,,,not run,,14195,,,top_west_gate
 flat-newest,flat,3_place/6_final/4_cts,func,-735.7,-11415.3,-12.2,,not run,,,,,flat_timing.rst
 flat-top-grt,flat,5_1_grt/6_final/4_cts,func,-649.9,-684703.3,10.1,,not run,,,,,flat_timing.rst
 flat-grt-2,flat,5_1_grt/6_final/6_final,func,-150.4,-7351.5,-9.3,,not run,,,,,flat_timing.rst
+flat-route-1,flat,6_final/6_final/6_final,func,-35.2,-885.7,-54.9,,not run,,,,,flat_timing.rst
