@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 #   make handoff                  every level built to its final stage, then its views
 #   make handoff-ntt_entry        one level's views from the final database it has now
-#   make handoff-areas            the area table of every level from the present builds
+#   make handoff-areas            the area record of every level from the databases it has now
 # Each level's views go to build/handoff/LEVEL (scripts/handoff.sh), with
 # its area record and a manifest that names the source of every file.
 
@@ -34,11 +34,11 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
 	@$(call handoff_env,$*) bash scripts/handoff.sh $*
 
 # AREA TABLE
-# Every level's area record, gathered from the hand-off folders.
-handoff-areas:
-	@set -o pipefail; for level in $(HANDOFF_LEVELS); do \
-	  if [ ! -f build/handoff/$$level/area.txt ]; then echo "handoff: FAIL: no area record of $$level" >&2; exit 1; fi; \
-	  cat build/handoff/$$level/area.txt; echo; \
-	done | tee build/handoff/areas.txt
+# Every level's area record, from its databases as they stand.
+$(addprefix handoff-area-,$(HANDOFF_LEVELS)): handoff-area-%:
+	@$(call handoff_env,$*) bash scripts/handoff.sh $* area > /dev/null
 
-.PHONY: handoff handoff-build handoff-areas $(addprefix handoff-,$(HANDOFF_LEVELS))
+handoff-areas: $(addprefix handoff-area-,$(HANDOFF_LEVELS))
+	@cat $(foreach level,$(HANDOFF_LEVELS),build/handoff/areas/$(level).txt) | tee build/handoff/areas.txt
+
+.PHONY: handoff handoff-build handoff-areas $(addprefix handoff-,$(HANDOFF_LEVELS)) $(addprefix handoff-area-,$(HANDOFF_LEVELS))

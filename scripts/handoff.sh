@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Hand-off views of one level from its final database.
 #   scripts/handoff.sh LEVEL
+#   scripts/handoff.sh LEVEL area
 # The make fragment scripts/handoff.mk sets the libraries, LEFs and tools.
 set -uo pipefail
 
@@ -19,6 +20,46 @@ fail() {
 when() {
   date -u -r "$1" '+%Y-%m-%d %H:%M:%S UTC'
 }
+
+# AREA
+# One line a saved stage, from synthesis to the final layout.
+write_area() {
+  local file=$1 stage name cells cell_area macros macro_area core core_area die utilization line
+  {
+    echo "Area of $level"
+    echo
+    printf '%-16s %-24s %7s %11s %6s %11s %-18s %9s %-18s %6s\n' database written cells "cells (um2)" macros \
+      "macros (um2)" "core (um)" "core (um2)" "die (um)" "util %"
+  } > "$file"
+  for stage in 1_synth 2_floorplan 3_place 6_final; do
+    [ -f "$results/$stage.odb" ] || fail "missing $results/$stage.odb"
+    STAGE_DB=$results/$stage.odb MACRO_HALO_X=$MACRO_HALO_X MACRO_FIELD=$MACRO_FIELD \
+      $PNR_CMD "$repo/scripts/handoff_area.tcl" > "$logs/area_$stage.log" 2>&1 \
+      || fail "area of $stage failed, see $logs/area_$stage.log"
+    line=$(grep '^handoff_area: ' "$logs/area_$stage.log") || fail "no area line in $logs/area_$stage.log"
+    read -r _ name _ cells _ cell_area _ macros _ macro_area _ core _ core_area _ die _ utilization <<< "$line"
+    printf '%-16s %-24s %7s %11s %6s %11s %-18s %9s %-18s %6s\n' "$name" "$(when "$results/$stage.odb")" \
+      "$cells" "$cell_area" "$macros" "$macro_area" "$core" "$core_area" "$die" "$utilization" >> "$file"
+  done
+  if [ "$results/1_synth.odb" -nt "$results/2_floorplan.odb" ]; then
+    echo "Synthesis has run again since the floorplan, so 1_synth.odb is not the netlist of this layout." >> "$file"
+  fi
+  for stage in 2_floorplan 3_place 4_cts 5_1_grt 5_route; do
+    if [ -f "$results/$stage.odb" ] && [ "$results/$stage.odb" -nt "$results/6_final.odb" ]; then
+      echo "6_final.odb is older than $stage.odb, so it is left from a previous build." >> "$file"
+      break
+    fi
+  done
+}
+
+# Only the area record, into build/handoff/areas, from the databases as they stand.
+if [ "${2:-}" = area ]; then
+  logs=$repo/build/handoff/areas/logs/$level
+  mkdir -p "$logs"
+  write_area "$repo/build/handoff/areas/$level.txt"
+  cat "$repo/build/handoff/areas/$level.txt"
+  exit 0
+fi
 
 # SOURCES
 # Every file that the flow writes at the final stage must be as new as the
@@ -104,25 +145,7 @@ for mode in func shift; do
 done
 
 # AREA
-{
-  echo "Area of $level"
-  echo
-  printf '%-16s %-24s %7s %11s %6s %11s %-18s %9s %-18s %6s\n' database written cells "cells (um2)" macros \
-    "macros (um2)" "core (um)" "core (um2)" "die (um)" "util %"
-} > "$out/area.txt"
-for stage in 1_synth 2_floorplan 3_place 6_final; do
-  [ -f "$results/$stage.odb" ] || fail "missing $results/$stage.odb"
-  STAGE_DB=$results/$stage.odb MACRO_HALO_X=$MACRO_HALO_X MACRO_FIELD=$MACRO_FIELD \
-    $PNR_CMD "$repo/scripts/handoff_area.tcl" > "$logs/area_$stage.log" 2>&1 \
-    || fail "area of $stage failed, see $logs/area_$stage.log"
-  line=$(grep '^handoff_area: ' "$logs/area_$stage.log") || fail "no area line in $logs/area_$stage.log"
-  read -r _ name _ cells _ cell_area _ macros _ macro_area _ core _ core_area _ die _ utilization <<< "$line"
-  printf '%-16s %-24s %7s %11s %6s %11s %-18s %9s %-18s %6s\n' "$name" "$(when "$results/$stage.odb")" \
-    "$cells" "$cell_area" "$macros" "$macro_area" "$core" "$core_area" "$die" "$utilization" >> "$out/area.txt"
-done
-if [ "$results/1_synth.odb" -nt "$results/2_floorplan.odb" ]; then
-  echo "Synthesis has run again since the floorplan, so 1_synth.odb is not the netlist of this layout." >> "$out/area.txt"
-fi
+write_area "$out/area.txt"
 record area.txt "$database"
 
 if [ "$(stat -c %Y "$database")" != "$written" ]; then
