@@ -199,6 +199,100 @@ extracted parasitics for a routed stage. Both partitions' views are
 written from their routed layouts after the timing ECO
 (``ABSTRACT_STAGE=final``).
 
+Areas and outlines
+------------------
+
+We record every level's area from synthesis to the final layout, so that
+the outlines can join the specification's limits. ``make handoff-areas``
+reads the figures from each level's saved databases into
+``build/handoff/areas.txt``, and ``make handoff`` writes the same record
+beside each level's hand-off views. Standard cells leave out taps, fill
+and decap. Utilization is the floorplans' own: standard cells over the
+core less the macro column in a partition, and over the core less its
+macros at the top, whose macros are the 32 banks and the five partitions.
+The starting utilization is that of the floorplan, whose flops are
+already scan flops, and the final one includes the clock tree and every
+repair and hold buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - figure (database)
+     - ``ntt_stage_pair``
+     - ``ntt_entry``
+     - ``falaise_ntt``
+   * - synthesized cells (1_synth)
+     - 37,141, 5,323 um2
+     - 25,992, 4,802 um2
+     - 14,138, 2,498 um2
+   * - macros
+     - 6 register files, 1,592 um2
+     - none
+     - 32 banks and 5 partitions, 178,393 um2
+   * - placed cells (3_place)
+     - 40,560, 6,090 um2
+     - 34,467, 6,200 um2
+     - 24,526, 3,817 um2
+   * - final cells (6_final)
+     - 43,921, 6,470 um2
+     - 40,036, 6,895 um2
+     - 39,073, 5,321 um2
+   * - core (2_floorplan)
+     - 39.852 x 331.020 um, 13,192 um2
+     - 40.122 x 331.020 um, 13,281 um2
+     - 727.758 x 356.940 um, 259,766 um2
+   * - die, the outline
+     - 42.012 x 333.200 um
+     - 42.282 x 333.200 um
+     - 727.758 x 356.940 um (2.04:1)
+   * - starting utilization (2_floorplan)
+     - 62.0%, target 62%
+     - 42.0%, target 60%
+     - 3.7%, no target
+   * - final utilization (6_final)
+     - 68.6%
+     - 51.9%
+     - 6.5%
+
+The databases are those in ``build/LEVEL/results/asap7/LEVEL/base`` of
+these builds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13
+
+   * - level
+     - 1_synth
+     - 2_floorplan
+     - 3_place
+     - 6_final
+   * - ``ntt_stage_pair``
+     - 12-26 00:52
+     - 12-26 00:52
+     - 12-26 01:06
+     - 12-26 01:24
+   * - ``ntt_entry``
+     - 12-26 01:19
+     - 12-26 01:19
+     - 12-26 01:20
+     - 12-25 22:42
+   * - ``falaise_ntt``
+     - 12-26 00:42
+     - 12-26 01:03
+     - 12-26 01:06
+     - 12-26 01:14
+
+The entry's final figures come from the layout of its previous build,
+whose synthesized netlist had 25,973 cells on the same core, because its
+present netlist has not been routed yet. The top was routed on views of
+the stage pair and the entry that are older than the partitions' layouts
+above. Its outline follows the partitions' abstracts, so it changes
+whenever their widths do. The
+entry misses its starting utilization for the reason given under
+`Outline`_. The top's outline is 2.04:1 with its long side west to east,
+against the specification's 2:1.
+
 Pictures
 --------
 
