@@ -327,9 +327,10 @@ as ``m_coef_tready`` allows. The block launches follow from the frame table abov
 Back to back in one direction, with both sources and the sink always ready, a transform of N > 256
 points takes (2N/256 + LOOP_GAP_FRAMES) x 64 cycles, so 32,768 + 64 x LOOP_GAP_FRAMES cycles at
 65,536 points. Alternating directions add DIR_GAP_FRAMES x 64 cycles a transform. A 256-point
-transform takes 64 cycles, and the configuration after it is taken one cycle after its frame, because
-that configuration beat reaches the sequencer only behind the transform's last data beat. The engine
-holds for that cycle, so back to back a 256-point transform takes 65 cycles.
+transform takes 64 cycles. The configuration after it is taken at the frame boundary when it is in
+the input FIFO by then. Note that a 256-point transform needs 65 input beats (its configuration and 64
+data beats), so in a long run of them the input FIFO loses one beat a transform. Once it is empty,
+the coefficient input limits the run to 65 cycles a transform.
 
 Latencies
 ---------

@@ -237,11 +237,13 @@ def scenarios(workload_transforms=4):
     del case.beats[1 + 64:]
     case.transform(8, 0, 1).transform(8, 0, 2).flush()
     cases.append(case)
-    cases.append(Scenario("err_length_range")
-                 .raw([(config_word(7, 0, MODULI[0]), 1, 0)] + [(1, 0, int(i == 31)) for i in range(32)])
+    # The bad configurations follow a 256-point transform, whose last data beat has the
+    # next beat examined as a configuration at the frame boundary.
+    cases.append(Scenario("err_length_range").transform(8, 0, 2)
                  .raw([(config_word(17, 1, MODULI[0]), 1, 0), (2, 0, 1)])
+                 .raw([(config_word(7, 0, MODULI[0]), 1, 0)] + [(1, 0, int(i == 31)) for i in range(32)])
                  .transform(8, 0, 0).transform(8, 1, 1).flush())
-    cases.append(Scenario("err_modulus_range")
+    cases.append(Scenario("err_modulus_range").transform(8, 0, 2)
                  .raw([(config_word(8, 0, MODULI[0] - 1), 1, 0)] + [(3, 0, int(i == 63)) for i in range(64)])
                  .raw([(config_word(8, 0, 0x07FF_FFFF), 1, 0)] + [(4, 0, int(i == 63)) for i in range(64)])
                  .transform(8, 0, 0).transform(9, 0, 1).flush())

@@ -124,32 +124,76 @@ module ntt_entry
   // Ready is registered here and again at the top, so COEF_IN_FLIGHT beats can arrive after it
   // falls: pin transfers in the two cycles before the count was taken, in that cycle and in the
   // two after it. The head register in front of the sequencer is counted with the buffer.
+  // Beats alternate between two halves, so that the sequencer sees the beat behind the oldest
+  // one as well. It takes a configuration that follows a transform's last data beat at the
+  // frame boundary, and the head register then loads the beat after that configuration.
   localparam int COEF_COUNT_W = $clog2(COEF_DEPTH + 1);
-  logic                    coef_buffer_pop;
-  logic [COEF_WORD_W-1:0]  coef_buffer_head;
-  logic [COEF_COUNT_W-1:0] coef_count;
-  logic                    head_valid;
-  logic [COEF_WORD_W-1:0]  head_word;
-  logic                    head_clk;
-  logic                    head_load;
-  logic                    coef_pop;
+  localparam int HALF_DEPTH = COEF_DEPTH / 2;
+  localparam int HALF_COUNT_W = $clog2(HALF_DEPTH + 1);
+  logic [1:0]                    half_push;
+  logic [1:0]                    half_pop;
+  logic [COEF_WORD_W-1:0]        half_head [2];
+  logic [HALF_COUNT_W-1:0]       half_count [2];
+  logic                          write_half;
+  logic                          read_half;
+  logic                          buffer_present;
+  logic                          buffer_two;
+  logic [COEF_WORD_W-1:0]        buffer_head;
+  logic [COEF_WORD_W-1:0]        buffer_next;
+  logic                          pop_oldest;
+  logic                          pop_second;
+  logic [COEF_COUNT_W-1:0]       coef_count;
+  logic                          head_valid;
+  logic [COEF_WORD_W-1:0]        head_word;
+  logic                          head_clk;
+  logic                          head_load;
+  logic                          coef_pop;
+  logic                          config_skip;
 
-  ntt_stream_fifo #(
-    .WIDTH (COEF_WORD_W),
-    .DEPTH (COEF_DEPTH)
-  ) u_coef_buffer (
-    .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .push      (coef_valid_q),
-    .push_data (coef_word_q),
-    .pop       (coef_buffer_pop),
-    .head      (coef_buffer_head),
-    .count     (coef_count)
-  );
+  for (genvar half = 0; half < 2; half++) begin : g_coef_half
+    ntt_stream_fifo #(
+      .WIDTH (COEF_WORD_W),
+      .DEPTH (HALF_DEPTH)
+    ) u_coef_buffer (
+      .clk       (clk),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .push      (half_push[half]),
+      .push_data (coef_word_q),
+      .pop       (half_pop[half]),
+      .head      (half_head[half]),
+      .count     (half_count[half])
+    );
+  end
 
-  assign head_load = (coef_count != '0) && (!head_valid || coef_pop);
-  assign coef_buffer_pop = head_load;
+  assign half_push[0] = coef_valid_q & ~write_half;
+  assign half_push[1] = coef_valid_q & write_half;
+  assign buffer_present = (half_count[read_half] != '0);
+  assign buffer_two = (half_count[0] != '0) && (half_count[1] != '0);
+  assign buffer_head = half_head[read_half];
+  assign buffer_next = half_head[~read_half];
+  assign coef_count = COEF_COUNT_W'(half_count[0]) + COEF_COUNT_W'(half_count[1]);
+
+  // A skipped configuration leaves the buffer beside the beat that the head register loads.
+  assign head_load = config_skip ? buffer_two : (buffer_present && (!head_valid || coef_pop));
+  assign pop_oldest = head_load | config_skip;
+  assign pop_second = config_skip & buffer_two;
+  assign half_pop[0] = read_half ? pop_second : pop_oldest;
+  assign half_pop[1] = read_half ? pop_oldest : pop_second;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_half <= 1'b0;
+      read_half <= 1'b0;
+    end else begin
+      if (coef_valid_q) begin
+        write_half <= ~write_half;
+      end
+      if (pop_oldest && !pop_second) begin
+        read_half <= ~read_half;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -169,7 +213,7 @@ module ntt_entry
   );
 
   always_ff @(posedge head_clk) begin
-    head_word <= coef_buffer_head;
+    head_word <= config_skip ? buffer_next : buffer_head;
   end
 
   always_ff @(posedge clk) begin
@@ -276,10 +320,15 @@ module ntt_entry
     .head_lanes    (head_word[LANE_DATA_W-1:0]),
     .head_user     (head_word[LANE_DATA_W]),
     .head_last     (head_word[LANE_DATA_W+1]),
+    .next_valid    (buffer_present),
+    .next_lanes    (buffer_head[LANE_DATA_W-1:0]),
+    .next_user     (buffer_head[LANE_DATA_W]),
+    .next_last     (buffer_head[LANE_DATA_W+1]),
     .twiddle_ready (twiddle_ready),
     .output_room   (out_room_q),
     .advance       (advance_decision),
     .pop           (coef_pop),
+    .skip          (config_skip),
     .launch        (sequence_next)
   );
 

@@ -9,10 +9,15 @@ module ntt_sequencer
   input  logic [LANE_DATA_W-1:0] head_lanes,
   input  logic                   head_user,
   input  logic                   head_last,
+  input  logic                   next_valid,       // the beat behind the head
+  input  logic [LANE_DATA_W-1:0] next_lanes,
+  input  logic                   next_user,
+  input  logic                   next_last,
   input  logic                   twiddle_ready,    // a twiddle beat is there for this advance
   input  logic                   output_room,
   output logic                   advance,
   output logic                   pop,
+  output logic                   skip,             // the beat behind the head is taken as a configuration
   output sequence_t              launch
 );
 
@@ -54,21 +59,35 @@ module ntt_sequencer
   frame_record_t          history [1:HISTORY];
 
   // CONFIGURATION DECODE
-  logic [4:0]        head_log2n;
-  logic              head_inverse;
-  logic              head_flush;
-  logic [COEF_W-1:0] head_modulus;
-  logic              length_ok;
-  logic              modulus_ok;
-  logic              config_ok;
+  function automatic logic config_valid(logic [LANE_DATA_W-1:0] lanes, logic user);
+    logic [4:0] log2n;
+    logic       length_ok;
+    logic       modulus_ok;
+    log2n = lanes[4:0];
+    length_ok = (log2n >= 5'd8) && (log2n <= 5'd16);
+    modulus_ok = lanes[2*COEF_W-1] & lanes[COEF_W];
+    return user & (lanes[9] | (length_ok & modulus_ok));
+  endfunction
 
-  assign head_log2n = head_lanes[4:0];
-  assign head_inverse = head_lanes[8];
-  assign head_flush = head_lanes[9];
-  assign head_modulus = head_lanes[COEF_W +: COEF_W];
-  assign length_ok = (head_log2n >= 5'd8) && (head_log2n <= 5'd16);
-  assign modulus_ok = head_modulus[COEF_W-1] & head_modulus[0];
-  assign config_ok = head_user & (head_flush | (length_ok & modulus_ok));
+  logic                   config_ok;
+  logic                   next_config_ok;
+  logic [LANE_DATA_W-1:0] config_lanes;
+  logic                   config_last;
+  logic [4:0]             config_log2n;
+  logic                   config_inverse;
+  logic                   config_flush;
+  logic [COEF_W-1:0]      config_modulus;
+
+  assign config_ok = config_valid(head_lanes, head_user);
+  assign next_config_ok = config_valid(next_lanes, next_user);
+
+  // In a pass-1 frame only the beat behind the head can be taken as a configuration.
+  assign config_lanes = (segment == SEGMENT_PASS1) ? next_lanes : head_lanes;
+  assign config_last = (segment == SEGMENT_PASS1) ? next_last : head_last;
+  assign config_log2n = config_lanes[4:0];
+  assign config_inverse = config_lanes[8];
+  assign config_flush = config_lanes[9];
+  assign config_modulus = config_lanes[COEF_W +: COEF_W];
 
   // FRAME STATE
   logic [BLOCK_W-1:0] last_block_index;
@@ -97,6 +116,10 @@ module ntt_sequencer
   assign drop = wants_config && head_valid && !config_ok;
   assign take = wants_config && head_valid && config_ok
              && ((segment == SEGMENT_IDLE) || (frame_end && last_frame));
+
+  // The configuration after a 256-point transform reaches the head only behind its last data
+  // beat. It is taken from the beat behind the head at the frame boundary, which avoids a hold.
+  assign skip = frame_end && last_frame && (segment == SEGMENT_PASS1) && next_valid && next_config_ok;
 
   // ADVANCE
   assign advance = !reset && (segment != SEGMENT_IDLE) && twiddle_ready && output_room
@@ -128,24 +151,24 @@ module ntt_sequencer
       pending_error <= 1'b0;
       chain_empty <= 1'b1;
       last_block_index <= '0;
-    end else if (take) begin
-      if (head_flush) begin
+    end else if (take || skip) begin
+      if (config_flush) begin
         segment <= SEGMENT_FLUSH;
         frames_left <= FRAMES_W'(FLUSH_FRAMES);
-        pending_error <= pending_error | ~head_last;
+        pending_error <= pending_error | ~config_last;
       end else begin
-        shift <= SHIFT_W'(head_log2n - 5'd8);
-        last_block_index <= BLOCK_W'((9'd1 << (head_log2n - 5'd8)) - 9'd1);
-        inverse <= head_inverse;
-        modulus <= head_modulus;
-        protocol_error <= pending_error | head_last;
+        shift <= SHIFT_W'(config_log2n - 5'd8);
+        last_block_index <= BLOCK_W'((9'd1 << (config_log2n - 5'd8)) - 9'd1);
+        inverse <= config_inverse;
+        modulus <= config_modulus;
+        protocol_error <= pending_error | config_last;
         pending_error <= 1'b0;
         block <= '0;
         chain_empty <= 1'b0;
         if (chain_empty || (segment == SEGMENT_FLUSH)) begin
           segment <= SEGMENT_GAP;
           frames_left <= FRAMES_W'(LEAD_IN_FRAMES);
-        end else if (head_inverse != inverse) begin
+        end else if (config_inverse != inverse) begin
           segment <= SEGMENT_GAP;
           frames_left <= FRAMES_W'(DIR_GAP_FRAMES);
         end else begin
@@ -218,8 +241,8 @@ module ntt_sequencer
           since_launch <= since_launch + 1'b1;
         end
       end
-      if (take && !head_flush) begin
-        flip_pending <= (head_inverse != twiddle_inverse);
+      if ((take || skip) && !config_flush) begin
+        flip_pending <= (config_inverse != twiddle_inverse);
       end else if (advance && flip_now) begin
         flip_pending <= 1'b0;
       end
