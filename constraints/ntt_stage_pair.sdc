@@ -67,11 +67,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {$timing_mode eq "shift"} {
   set bus_input 0.40
   set bus_output 0.40
+  set chain_input 0.40
+  set control_input 0.40
   set scan_input 0.40
   set scan_output 0.40
 } else {
   set bus_input 0.78
   set bus_output 0.75
+  set chain_input 0.60                  ;# chain from the entry or the previous pair
+  set control_input 0.50                ;# advance and reset from the top's regional registers
   set scan_input 0.50
   set scan_output 0.50
 }
@@ -83,7 +87,7 @@ set earliest_from_entry 76              ;# entry launch, 234 um from stage pair 
 set earliest_output -10                 ;# capture register's hold beyond the pin
 
 # CHAIN BUS
-set_input_delay {*}$budget_clock -max [expr {$bus_input * $clock_period}] [get_ports chain_in*]
+set_input_delay {*}$budget_clock -max [expr {$chain_input * $clock_period}] [get_ports chain_in*]
 set_input_delay {*}$budget_clock -min $earliest_near [get_ports chain_in*]
 set_output_delay {*}$budget_clock -max [expr {$bus_output * $clock_period}] [get_ports chain_out*]
 set_output_delay {*}$budget_clock -min $earliest_output [get_ports chain_out*]
@@ -93,14 +97,15 @@ set_input_delay {*}$budget_clock -max [expr {$bus_input * $clock_period}] [get_p
 set_input_delay {*}$budget_clock -min $earliest_from_entry [get_ports twid_in*]
 
 # HOLD AND RESET
-set_input_delay {*}$budget_clock -max [expr {$bus_input * $clock_period}] [get_ports {advance rst_n}]
+set_input_delay {*}$budget_clock -max [expr {$control_input * $clock_period}] [get_ports {advance rst_n}]
 set_input_delay {*}$budget_clock -min $earliest_near [get_ports {advance rst_n}]
 
 # POSITION STRAP
-# The strap is tied at the top and never changes. It takes one delay of half the period
-# for both checks, which leaves room for setup and hold alike, and needs no exception.
-set_input_delay {*}$budget_clock -max [expr {0.50 * $clock_period}] [get_ports position*]
-set_input_delay {*}$budget_clock -min [expr {0.50 * $clock_period}] [get_ports position*]
+# The strap is tied at the top and never changes. It takes one delay of a quarter of the
+# period for both checks, which leaves room for its fan-out across the slice and for hold
+# alike, and needs no exception.
+set_input_delay {*}$budget_clock -max [expr {0.25 * $clock_period}] [get_ports position*]
+set_input_delay {*}$budget_clock -min [expr {0.25 * $clock_period}] [get_ports position*]
 
 # SCAN
 # Scan ports meet the top's own pins, whose minimum delay is 0.

@@ -96,9 +96,11 @@ input comes across the east half-field from the entry, and S3's chain output is 
 bus to the entry. Every port of ``ntt_stage_pair`` meets a register right behind the pin.
 
 ``position`` is tied at the top and never toggles, so no path from it has a launch. It gets
-a static budget instead of an exception: one input delay of half the period for both
-``-max`` and ``-min``. Its registers then have 337 ps for setup and 357 ps of hold margin,
-so repair leaves them alone. A false path would also have removed the port's hold check,
+a static budget instead of an exception: one input delay of a quarter of the period for
+both ``-max`` and ``-min``. Its registers then have 515.5 ps for setup and 178.5 ps of hold
+margin. At half the period (337 ps for setup) the strap's buffer tree across the slice,
+six inverters deep, missed setup by 7.8 ps at global routing, while hold needs far less
+than either margin. A false path would also have removed the port's hold check,
 and it would have rested on a proof that the strap is constant, which the top's wiring
 gives but no check holds.
 
@@ -113,13 +115,20 @@ gives but no check holds.
      - capture
      - sum
      - margin
-   * - ``chain_in``
-     - entry chain launch (S0), previous pair (S1 to S3)
+   * - ``chain_in`` (S0)
+     - entry chain launch
      - 250 um, 187.5 ps
      - 158.5
-     - 137.1
-     - 483.1
-     - 210.9
+     - 265.6
+     - 611.6
+     - 82.4
+   * - ``chain_in`` (S1 to S3)
+     - previous pair's output register
+     - 12 um, 9 ps
+     - 158.5
+     - 265.6
+     - 433.1
+     - 260.9
    * - ``chain_out``
      - entry return station (S3), next pair
      - 500 um, 375 ps
@@ -134,26 +143,89 @@ gives but no check holds.
      - 137.1
      - 670.6
      - 23.4
-   * - ``advance``, ``rst_n``, ``position``
-     - top distribution registers, tie cells
-     - 500 um, 375 ps
+   * - ``advance``, ``rst_n``
+     - the top's regional registers beside the pin
+     - 50 um, 37.5 ps
      - 100
-     - 137.1
-     - 612.1
-     - 81.9
+     - 337.0
+     - 474.5
+     - 219.5
 
 Times are in ps. The sum is launch, wire and capture, and the margin is 694 ps less the
-sum. Between two stage pairs the chain crosses only a 12 um channel, so those segments keep
-about 390 ps of margin.
+sum. The input delay is the launch, the wire and the margin together: 60% of the period
+(428.4 ps) on ``chain_in`` and 50% (357 ps) on ``advance`` and ``rst_n``, 78% on
+``twid_in``.
+
+The first budgets gave every input 78%, which left the capture side 137.1 ps. On the
+routed stage pair that was too little for the chain and the control inputs. Their
+registers are clocked at the mean arrival, but the reference of the budget takes the late
+derate and the register the early one, with no common clock path between them, so about
+55 ps of the 137 ps go to the derates on a tree of 365 ps and to the skew between the two
+registers. The 21 ps minimum delay then
+needs about 80 ps of hold buffers at the slow corner, and setup and hold had almost no
+common window (sign-off of sp-eco-3: setup -50.9 ps from ``chain_in``, -43.6 ps from
+``advance``, hold -5.5 ps from ``chain_in`` at the fast corner). The chain and the control
+inputs are the two interfaces with margin to give:
+
+- ``chain_in`` of S0 comes 250 um from the entry and kept 210.9 ps of margin, and S1 to S3
+  take the chain across a 12 um channel. At 60% the capture side gets 265.6 ps, and S0 keeps
+  82.4 ps, which is still about 110 um of wire at 0.75 ps/um.
+- ``advance`` and ``rst_n`` now come from the top's regional registers at the south end of
+  the channel west of each pair, not from 500 um away. At 50% the pin still gets 257 ps
+  after the regional register's clock-to-output.
+
+``twid_in`` and ``chain_out`` keep 78% and 75%, because the twiddle bus and the return bus
+span the outline and keep only 23.4 ps.
+
+These budgets hold only if the other side keeps to its part:
+
+- the entry launches ``chain_out`` within its output budget of 75% (158.5 ps from the mean
+  clock arrival of its registers, at the slow corner);
+- the top's wire and repeaters from the entry's ``chain_out`` to stage pair 0's ``chain_in``
+  take at most 269.9 ps (60% of the period less the entry's 158.5 ps);
+- ``advance`` and ``rst_n`` reach every stage pair's pin at most 357 ps after the mean clock
+  arrival of that pair, which covers the regional register's clock-to-output, its skew
+  against the pair and the wire;
+- the minimum delays below stay as they are.
 
 Entry
 -----
 
-The entry's registered ports take the same shares as the stage pair's. Its west inputs
-are the exception: the twiddle valid goes straight into the twiddle buffer's clock gate
-enables and its count, which need about 290 ps after the pin in the trial synthesis. The
-west station is only 250 um away, so these inputs get an input delay of 45% of the period
-and keep 372.7 ps inside.
+The entry's west inputs keep over half of the period inside: the twiddle valid goes
+straight into the twiddle buffer's clock gate enables and its count, which need about
+290 ps after the pin in the trial synthesis. The west station is only 250 um away, so these
+inputs get an input delay of 45% of the period and keep 372.7 ps inside.
+
+The other ports first took the stage pair's shares, 137.1 ps inside an input and 158.5 ps
+before an output. On the routed entry (en-route-1) the tree's mean arrival is 425 ps at the
+slow corner and 245 ps at the fast one. The budget's reference takes the late derate and a
+port register the early one, with no common clock path, so the two stand about 73 ps apart
+at the slow corner and 39 ps at the fast one, on registers that are themselves within 23 ps
+of the mean (``bank_read_data[477]`` into ``g_bank_port[12].read_q[9]``: reference 459.5 ps
+late and 384.8 ps early, register 388.1 ps early and 461.0 ps late). An input loses this
+spread twice:
+
+- for setup, the reference late against the register early;
+- for hold, the reference early against the register late, so the 21 ps minimum delay needs
+  about 30 ps from the pin to the register at the fast corner, which is 60 to 70 ps at the
+  slow corner.
+
+A bank read input then needs 73 ps of spread, about 20 ps of skew, 20 to 35 ps of setup,
+25 ps for the port buffer and 30 to 60 ps of hold delay, 170 to 210 ps in all. An output
+loses the spread less the common path, 45 to 60 ps, ahead of a clock-to-output of 70 to
+80 ps through the inverter that follows the flop's QN. Where the far end leaves margin, the
+entry therefore takes half of it:
+
+- ``bank_read_data``: 223 ps inside, an input delay of 66% (471.2 ps);
+- the bank outputs: 251.3 ps before the pin, an output delay of 62% (442.7 ps);
+- ``ret_in`` and ``twid_out``: 11.7 ps each of the 23.4 ps that the buses across the outline
+  keep, an input delay of 76.4% and an output delay of 73.4%;
+- ``rst_n``: it comes from the top's regional reset register beside the pin (50 um at
+  most), which leaves 419.4 ps of margin, and takes an input delay of 50% as the stage pair
+  does.
+
+``chain_out`` keeps 75%, which the stage pair's budget for ``chain_in`` of S0 assumes, and
+``status``, ``out_room`` and ``advance_out`` keep their first shares.
 
 .. list-table::
    :header-rows: 1
@@ -184,37 +256,37 @@ and keep 372.7 ps inside.
      - S0 input register
      - 250 um, 187.5 ps
      - 158.5
-     - 137.1
-     - 483.1
-     - 210.9
+     - 265.6
+     - 611.6
+     - 82.4
    * - ``twid_out``
      - every stage pair's input register
      - 500 um, 375 ps
-     - 158.5
+     - 170.2
      - 137.1
-     - 670.6
-     - 23.4
+     - 682.3
+     - 11.7
    * - ``ret_in``
      - S3 output register
      - 500 um, 375 ps
      - 158.5
-     - 137.1
-     - 670.6
-     - 23.4
+     - 148.8
+     - 682.3
+     - 11.7
    * - ``bank_enable``, ``bank_write``, ``bank_address``, ``bank_write_data``
      - bank-side registers
      - 380 um, 285 ps
-     - 158.5
+     - 251.3
      - 65
-     - 508.5
-     - 185.5
+     - 601.3
+     - 92.7
    * - ``bank_read_data``
      - bank read capture registers
      - 380 um, 285 ps
      - 100
-     - 137.1
-     - 522.1
-     - 171.9
+     - 223.0
+     - 608.0
+     - 86.0
    * - ``advance_out``
      - top advance register
      - 250 um, 187.5 ps
@@ -229,13 +301,30 @@ and keep 372.7 ps inside.
      - 65
      - 598.5
      - 95.5
-   * - ``out_room``, ``rst_n``
-     - top east output station, reset pipeline
+   * - ``out_room``
+     - top east output station
      - 500 um, 375 ps
      - 100
      - 137.1
      - 612.1
      - 81.9
+   * - ``rst_n``
+     - the top's regional reset register beside the pin
+     - 50 um, 37.5 ps
+     - 100
+     - 337.0
+     - 474.5
+     - 219.5
+
+These shares hold only if the other side keeps to its part:
+
+- the top launches ``bank_read_data`` and wires it to the pin within 385 ps of the mean
+  arrival of the entry's registers (100 ps launch and 285 ps of wire), and captures the
+  bank outputs with 65 ps after 285 ps of wire;
+- stage pair 3 launches the return bus within 158.5 ps, and every stage pair captures
+  ``twid_out`` with 137.1 ps, as their budgets state;
+- the top's return and twiddle buses take at most 375 ps over 500 um;
+- the top's regional reset register for the entry stands within 50 um of ``rst_n``.
 
 Top level
 ---------
@@ -359,7 +448,7 @@ Risks
   repeaters on M6 and M7 (0.45 to 0.5 ps/um) give them about 120 ps more, and BUFx4 on M4
   (0.99 ps/um) would miss by about 100 ps.
 - The distribution of ``advance`` and ``rst_n`` at the top fans out to five partitions
-  and 32 bank stations. Its buffer tree comes out of the 82 ps margin, so the top may
-  need one register copy per partition.
+  and 32 bank stations. The top now gives each stage pair a regional register beside its
+  pins, and the stage pair's budget of 50% holds only as long as it does.
 - The entry's west segment keeps 34 ps. A register on the twiddle valid ahead of the
   buffer's gates and count would move this interface to the ordinary shares.

@@ -20,9 +20,16 @@ vars = { TIMING_MODE = "shift" }
 # PORT BUDGETS
 # Minimums in the constraints are in ps, so each bound here lies a fraction of a ps above.
 [[timing.port]]
-name = ["chain_in*", "advance", "rst_n"]
+name = ["chain_in*"]
 modes = ["func"]
-input_pct = [2.95, 78.0]
+input_pct = [2.95, 60.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["advance", "rst_n"]
+modes = ["func"]
+input_pct = [2.95, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -36,7 +43,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["position*"]
 modes = ["func"]
-input_pct = [50.0, 50.0]
+input_pct = [25.0, 25.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -72,7 +79,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["position*"]
 modes = ["shift"]
-input_pct = [50.0, 50.0]
+input_pct = [25.0, 25.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
