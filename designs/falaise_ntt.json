@@ -42,7 +42,8 @@
       "+test=random_start +seed=10 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=stalls +seed=7",
       "+test=protocol +seed=8",
-      "+test=secded +seed=9"
+      "+test=secded +seed=9",
+      "+test=schedule +seed=11"
     ]
   },
   "spec": "doc/spec.rst",
