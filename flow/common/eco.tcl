@@ -43,12 +43,58 @@ foreach inst [$block getInsts] {
 }
 extracted_slack before
 
+# PORT BUFFERS
+# Repair may rebuild a cone of logic up to a port, which then meets logic
+# with no buffer or inverter between. Each such port gets a buffer at its
+# pin again (ECO_PORT_BUFFER).
+remove_fillers
+global_route -start_incremental
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {![info exists ::env(ECO_PORT_BUFFER)] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+      || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell [get_lib_cells */$::env(ECO_PORT_BUFFER)] -net [get_nets [$net getName]] \
+    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+    -buffer_name port_buffer -net_name port_buffer
+  puts "eco: port [$bterm getName] buffered again"
+}
+
 # REPAIR
 source $::env(PARTITION_LAYOUT_HOOKS)
 eco_repair_settings
-remove_fillers
-global_route -start_incremental
-repair_timing_helper -setup
+set eco_setup_margin 0
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+}
+repair_timing_helper -setup -setup_margin $eco_setup_margin
+
+# WORST PATHS ON SLVT
+# Repair after placement keeps off SLVT (LATE_DONT_USE), because repair for
+# total slack took it by the thousand. Here only the ends that still miss
+# the ECO's setup margin may take it, so the share grows by a few paths'
+# cells.
+if {[info exists ::env(LATE_DONT_USE)]} {
+  unset_dont_use $::env(LATE_DONT_USE)
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -verbose
+  set_dont_use $::env(LATE_DONT_USE)
+}
+
+if {[info exists ::env(SCAN_ENABLE_TREE_TCL)]} {
+  source $::env(SCAN_ENABLE_TREE_TCL)
+}
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -3,6 +3,13 @@
 # the net that feeds the nearest leaf buffer of the register tree, so that
 # it is clocked with the flops around it. Hung on the leaf net itself, two
 # RAM pins made a load of 111 fF and a slew of 190 ps.
+#
+# RAM_CLOCK_LEAD names RAM masters whose feed moves the given number of tree
+# levels further up. The RAM views ask 50 ps of hold at every corner, which
+# at the fast corner took up to nine hold buffers on a delay line's read
+# address, each about twice as slow at the slow corner, so a RAM whose
+# inputs come from registers close by gains setup on its inputs as well as
+# on its outputs when it is clocked a little ahead of them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set common [file dirname [info script]]
@@ -29,6 +36,31 @@ proc reached_through_buffers {net} {
   }
 }
 
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
+
+set ram_clock_lead {}
+if {[info exists ::env(RAM_CLOCK_LEAD)]} {
+  set ram_clock_lead $::env(RAM_CLOCK_LEAD)
+}
+
+# Up the tree from a leaf buffer's feed
+proc feed_above {feed levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set upper [$feed getFirstOutput]
+    if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
+      break
+    }
+    set feed [input_net [$upper getInst]]
+  }
+  return $feed
+}
+
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -41,11 +73,7 @@ foreach inst [$block getInsts] {
   if {[reached_through_buffers $net]} {
     set driver [[$net getFirstOutput] getInst]
     set box [$driver getBBox]
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        dict set leaves [$net getName] [list [$box xCenter] [$box yCenter] [[$iterm getNet] getName]]
-      }
-    }
+    dict set leaves [$net getName] [list [$box xCenter] [$box yCenter] [[input_net $driver] getName]]
   }
 }
 
@@ -74,6 +102,10 @@ dict for {inst_name mterm_names} $rams {
   if {$best eq ""} {
     utl::error FLW 951 "no leaf of the register tree for $inst_name"
   }
+  set master_name [[$inst getMaster] getName]
+  if {[dict exists $ram_clock_lead $master_name]} {
+    set best [[feed_above [$block findNet $best] [dict get $ram_clock_lead $master_name]] getName]
+  }
   set buffer [odb::dbInst_create $block $buffer_master "ram_clock_buffer_$count"]
   set net [odb::dbNet_create $block "ram_clock_$count"]
   $net setSigType CLOCK
@@ -101,6 +133,9 @@ estimate_parasitics -placement
 source $common/port_hold.tcl
 repair_timing_helper
 source $common/shift_hold.tcl
+if {[info exists ::env(SCAN_ENABLE_TREE_TCL)]} {
+  source $::env(SCAN_ENABLE_TREE_TCL)
+}
 
 detailed_placement
 check_placement -verbose

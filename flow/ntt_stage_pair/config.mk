@@ -67,11 +67,18 @@ export MAX_ROUTING_LAYER = M6
 # PLACEMENT
 export PLACE_DENSITY         = 0.68
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place_done.tcl
+# Port registers move to their pins with the port buffer and, at an
+# output, the inverter after the register's QN. Without these only 128
+# registers moved, and twiddle registers stood up to 80 um from their pins.
+export PORT_REGISTER_REACH   = 2
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 export SCAN_CHAINS       = 8
 export SCAN_MAX_LENGTH   = 2500
 export SCAN_IN_PORT      = scan_in
 export SCAN_OUT_PORT     = scan_out
+# Setup repair took out the port buffers of three twiddle inputs, which
+# every port must keep.
+export SKIP_BUFFER_REMOVAL = 1
 
 # CLOCK TREE
 # The port budgets are read again once the tree is built, before repair,
@@ -84,17 +91,31 @@ export LATE_DONT_USE     = *_ASAP7_75t_SL
 # BUFx16f at 40 sinks a cluster took 25 ps off the stage pair's insertion
 # delay (347 to 369 ps against 373 to 399 with BUFx12 at the default) and
 # halved the scan paths that missed hold after the tree.
-export CTS_BUF_LIST      = BUFx16f_ASAP7_75t_R
+# LVT clock buffers: the port budgets count from the mean arrival with no
+# common clock path, so the 5% derates act on the whole insertion delay.
+export CTS_BUF_LIST      = BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE  = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# The delay lines' RAMs take their read address from registers beside
+# them, the twiddle pages theirs from the port registers at the edge.
+export RAM_CLOCK_LEAD    = fakeregfile_64x64 2
+export SCAN_ENABLE_TREE_TCL    = $(COMMON_DIR)/scan_enable_tree.tcl
+export SCAN_ENABLE_SLEW_MARGIN = 20
 
 # ROUTING
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_grt.tcl
+export PORT_CLOCKS_TCL      = $(COMMON_DIR)/port_clocks.tcl
+export PORT_CLOCK_TOLERANCE = 5
+export PORT_CLOCK_BUFFER    = BUFx16f_ASAP7_75t_L
 export PARTITION_LAYOUT_HOOKS = $(REPO_DIR)/tools/partition_layout.tcl
+# The ECO aims a little beyond zero, because sign-off extracts the layout
+# again: on sp-eco-3 its setup read 6.7 ps worse than the flow's.
+export ECO_SETUP_MARGIN = 5
+export ECO_PORT_BUFFER  = BUFx4_ASAP7_75t_R
 
 # VIEWS
 # The typical view is written for the top's power and IR estimates only.
