@@ -498,7 +498,8 @@ module falaise_ntt_tb;
         end
 
         // blocks of one transform launch in consecutive frames, so its beats leave back to back
-        if (step_timed && !first_beat && cycle - previous_out_cycle > (strict_timing ? BEAT_CYCLES : BEAT_CYCLES + HOLD_SLACK)) begin
+        if (step_timed && !first_beat && (strict_timing ? cycle - previous_out_cycle != BEAT_CYCLES
+                                                        : cycle - previous_out_cycle > BEAT_CYCLES + HOLD_SLACK)) begin
           fail($sformatf("%s left %0d cycles after the beat before it, with the sink always ready",
                          beat_place(out_index), cycle - previous_out_cycle));
         end
@@ -694,6 +695,7 @@ module falaise_ntt_tb;
         end
       end
       "size1": begin
+        strict_timing = 1'b1;
         coef_gap = 60;
         twid_gap = 60;
         sink_gap = 60;
