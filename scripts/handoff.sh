@@ -42,7 +42,7 @@ write_area() {
       "$cells" "$cell_area" "$macros" "$macro_area" "$core" "$core_area" "$die" "$utilization" >> "$file"
   done
   if [ "$results/1_synth.odb" -nt "$results/2_floorplan.odb" ]; then
-    echo "Synthesis has run again since the floorplan, so 1_synth.odb is not the netlist of this layout." >> "$file"
+    echo "Synthesis has run since the floorplan, so the layout stands on 1_synth.odb only if that run changed nothing." >> "$file"
   fi
   for stage in 2_floorplan 3_place 4_cts 5_1_grt 5_route; do
     if [ -f "$results/$stage.odb" ] && [ "$results/$stage.odb" -nt "$results/6_final.odb" ]; then
