@@ -557,3 +557,150 @@ enable off.
    * - ``falaise_ntt`` (top)
      - 4
      - 41:38
+
+Size 1
+------
+
+At ``BUTTERFLIES`` = 1 each stage has one butterfly, and an advance cycle moves two coefficients
+through the chain. Every port keeps its width, and a frame is 128 advance cycles. Everything not
+given in this section is as above, with the size-1 values of the package constants.
+
+Rate
+~~~~
+
+A port beat holds two chain beats, so each stream moves at most one beat every two advance cycles.
+In a pass-1 frame the engine takes one coefficient data beat every second advance cycle, it consumes
+one twiddle beat every second advance cycle, and a final-pass block leaves as 64 beats in 128 advance
+cycles. ``s_coef_tready`` and ``s_twid_tready`` are 1 while the FIFO behind the port has room, as at
+size 2, so a source can send a short burst at one beat a cycle and then sees tready fall.
+
+Data orders
+~~~~~~~~~~~
+
+A block is 64 port beats, as at size 2, but the position bits are placed differently. Beat
+t = t5..t0 of a block and lane i = i1 i0 hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - lane bits i1 i0
+     - beat bits t5 t4 t3 t2 t1 t0
+   * - coefficient input (entry)
+     - p6 p7
+     - p5 p3 p1 p0 p2 p4
+   * - coefficient output (exit)
+     - p7 p0
+     - p6 p4 p2 p1 p3 p5
+
+The element index of each lane follows from these positions by the formulas of Data orders, for
+both directions and both passes. In terms of the spectrum index e of block b, the forward output
+beat is t5..t0 = e6 e4 e2 e1 e3 e5 with lanes i1 i0 = e7 e0, and the inverse input beat is
+t5..t0 = e2 e4 e6 e7 e5 e3 with lanes e1 e0. The first beats of a 256-point transform carry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - forward input
+     - forward output
+     - inverse input
+     - inverse output
+   * - 0
+     - 0, 128, 64, 192
+     - 0, 1, 128, 129
+     - 0, 1, 2, 3
+     - 0, 128, 1, 129
+   * - 1
+     - 16, 144, 80, 208
+     - 32, 33, 160, 161
+     - 8, 9, 10, 11
+     - 4, 132, 5, 133
+   * - 2
+     - 4, 132, 68, 196
+     - 8, 9, 136, 137
+     - 32, 33, 34, 35
+     - 16, 144, 17, 145
+
+Twiddle input
+~~~~~~~~~~~~~
+
+The stream is consumed in steps of two pairs, one step in every advance cycle. Port beat v holds
+steps 2v (bits 127:0) and 2v + 1 (bits 255:128), and within a step slot 0 is the lower 64 bits and
+slot 1 the upper. Beat v is consumed in advance cycles 2v and 2v + 1 after the reset, whatever the
+frames hold.
+
+Chain stage k reads its pair for chain beat j (0 to 127) of a block launched in advance cycle L in
+cycle L + TWID_READ_OFFSET[k] + j. The 128-pair stage (forward stage 7, inverse stage 0) takes the
+pair for beat j from slot 0 of step L + TWID_READ_OFFSET[k] - 128 + j. Every other stage reads from a
+page written from slot 1 of steps L + TWID_READ_OFFSET[k] - 130 <= u < L + TWID_READ_OFFSET[k] - 2.
+The packing rule of slot 3 applies to slot 1, over the 128 stream phases u mod 128 and the stages in
+this order:
+
+* forward: stages 6, 5, 4, 3, 2, 1, 0
+* inverse: stages 1, 2, 3, 4, 5, 6, 7
+
+127 of the 128 phases are used. ``python3 -m model.check --size 1 --tables`` prints the phase table.
+The pair of the 128-pair stage on beat j = j6..j0 has the group g below, most significant bit
+first, and the values follow the table of Twiddle input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - group g on beat j
+   * - forward stage 7
+     - j0 j6 j1 j5 j2 j4 j3
+   * - inverse stage 0
+     - j3 j4 j2 j5 j1 j6 j0
+
+The stream rules on filler, on the next configuration and on flushes are unchanged. A flush consumes
+FLUSH_FRAMES x 64 twiddle beats, with ``s_twid_tlast`` on the last of them.
+
+Output, latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An output beat joins two consecutive chain beats of a block: the even one in lanes 0 and 1 and the
+odd one in lanes 2 and 3. It is on ``m_coef_tdata`` OUTPUT_LATENCY edges after the edge that loads the
+odd chain beat into stage pair 3's output register, if the output FIFO is empty. Flags, tlast and
+the order of blocks and transforms are as at size 2.
+
+Back to back in one direction, a transform of N > 256 points takes (2N/256 + LOOP_GAP_FRAMES) x 128
+cycles, 65,792 cycles at 65,536 points, and alternating directions add DIR_GAP_FRAMES x 128 cycles a
+transform. A 256-point transform takes 128 cycles. The scratchpad takes two writes (pass 1) or two
+reads (pass 2) an advance cycle, and the bank map puts the two in different banks.
+
+.. list-table:: Package constants at size 1
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - constant
+     - value
+     - at size 2
+   * - ``CHAIN_EXIT_LATENCY``
+     - 206
+     - 141
+   * - ``PAIR_LATENCY``
+     - 84, 53, 39, 26
+     - 52, 37, 31, 17
+   * - ``TWID_READ_OFFSET``
+     - 2, 12, 87, 98, 141, 154, 181, 198
+     - 2, 10, 55, 63, 93, 101, 125, 133
+   * - ``DIR_FLIP_OFFSET``
+     - 198
+     - 131
+   * - ``LEAD_IN_FRAMES``
+     - 1
+     - 1
+   * - ``DIR_GAP_FRAMES``
+     - 2
+     - 3
+   * - ``LOOP_GAP_FRAMES``
+     - 2
+     - 3
+   * - ``FLUSH_FRAMES``
+     - 3
+     - 4
+
+``BFLY_LATENCY``, ``RETURN_LATENCY``, ``READ_LATENCY``, ``RESET_DEPTH`` and ``OUTPUT_LATENCY`` keep
+their values. Like those at size 2, these values freeze with the RTL.

@@ -501,6 +501,8 @@ The model in ``model/`` is written in Python with the standard library only.
   the twiddle stream by rebuilding each block's pages from it. It exits non-zero on any failure.
 * ``python3 -m model.selftest`` runs the quick subset in a few seconds.
 * ``python3 -m model.vectors`` writes the testbench scenarios into ``tests/cases/``.
+* ``--size 1`` runs the checks, and writes a short set of scenarios into ``tests/cases/size1/``,
+  at ``BUTTERFLIES`` = 1.
 
 The moduli are the largest and the smallest 28-bit primes with q = 1 mod 2^17 (268,042,241 and
 134,348,801), and 265,420,801 and 263,454,721. Each has a primitive 2^17-th root of unity, so every

@@ -21,7 +21,7 @@ def read_hex(path, width_digits):
     return lines
 
 
-def check_case(folder, constants):
+def check_case(folder, constants, size=2):
     """Rebuild a scenario's expected output from its input files alone; return a list of problems."""
     folder = Path(folder)
     problems = []
@@ -39,7 +39,7 @@ def check_case(folder, constants):
             problems.append(f"{key}: index {index.get(key)}, file {count}")
 
     beats = [(word & ((1 << 128) - 1), (word >> 128) & 1, (word >> 129) & 1) for word in coef]
-    items, state = parse_input(beats, input_order)
+    items, state = parse_input(beats, lambda log2n, inverse: input_order(log2n, inverse, size))
     if state["incomplete"]:
         problems.append("coefficient stream ends inside a transform")
         return problems
@@ -84,7 +84,8 @@ def check_case(folder, constants):
             output, scratchpad = emulate_transform(
                 item.data, item.log2n, item.inverse, item.q,
                 lambda pass_index, block: pages_from_stream(stream, frames, constants,
-                                                            block_frames[(pass_index, block)]))
+                                                            block_frames[(pass_index, block)], size),
+                size)
         except TypeError:
             problems.append(f"item {item_number}: a twiddle page was read before it was written")
             return problems

@@ -1,29 +1,8 @@
+from functools import lru_cache
+
 from .arith import shoup_mul
-from .orders import (BEATS, LANES, STAGES, ENTRY_LANES, ENTRY_BEAT, EXIT_LANES, EXIT_BEAT)
+from .geometry import STAGES, geometry, layout_position, stage_layouts
 from .ntt import twiddle_forward, twiddle_inverse
-
-
-def stage_layouts():
-    """Position bit held by each stream index bit at the input of every chain stage.
-
-    A layout maps 'l1', 'l0', 'c5'..'c0' to position bits.
-    """
-    layout = {"l1": ENTRY_LANES[0], "l0": ENTRY_LANES[1]}
-    for index, bit in enumerate(ENTRY_BEAT):
-        layout[f"c{5 - index}"] = bit
-    layouts = []
-    for pair in range(4):
-        layouts.append(dict(layout))
-        layout["l1"], layout["l0"] = layout["l0"], layout["l1"]
-        layouts.append(dict(layout))
-        if pair < 3:
-            layout["l0"], layout[f"c{pair}"] = layout[f"c{pair}"], layout["l0"]
-            layout["l1"], layout[f"c{5 - pair}"] = layout[f"c{5 - pair}"], layout["l1"]
-    exit_layout = {"l1": EXIT_LANES[0], "l0": EXIT_LANES[1]}
-    for index, bit in enumerate(EXIT_BEAT):
-        exit_layout[f"c{5 - index}"] = bit
-    assert layout == exit_layout, "exchange rules do not reach the exit order"
-    return layouts
 
 
 def group_bits(stage, inverse):
@@ -33,17 +12,29 @@ def group_bits(stage, inverse):
     return [6 - stage - i for i in range(7 - stage)]
 
 
-def split_stage(stage, inverse):
+def split_stage(stage, inverse, size=2):
     """True when the two butterflies of the stage take alternate groups."""
-    return (stage % 2 == 1) != bool(inverse)
+    return size == 2 and (stage % 2 == 1) != bool(inverse)
 
 
-def page_address_bits(stage, inverse):
+def full_stage(stage, inverse):
+    """The stage that needs 128 pairs a block (forward 7, inverse 0)."""
+    return stage == (0 if inverse else 7)
+
+
+def beat_indexed(stage, inverse, size=2):
+    """At BUTTERFLIES = 1 the 128-pair stage keeps one pair per beat, at the beat's own address."""
+    return size == 1 and full_stage(stage, inverse)
+
+
+def page_address_bits(stage, inverse, size=2):
     """Beat bits that form the page read address, LSB first, and the split flag."""
-    layout = stage_layouts()[stage]
+    layout = stage_layouts(size)[stage]
     where = {bit: name for name, bit in layout.items()}
+    if beat_indexed(stage, inverse, size):
+        return list(range(geometry(size).beat_bits)), False
     bits = group_bits(stage, inverse)
-    split = split_stage(stage, inverse)
+    split = split_stage(stage, inverse, size)
     if split:
         assert where[bits[0]] == "l1", (stage, inverse)
         bits = bits[1:]
@@ -52,13 +43,22 @@ def page_address_bits(stage, inverse):
     return [int(name[1]) for name in names], split
 
 
-def page_address(stage, inverse, beat):
-    address_bits, _ = page_address_bits(stage, inverse)
+def page_address(stage, inverse, beat, size=2):
+    address_bits, _ = page_address_bits(stage, inverse, size)
     return sum(((beat >> bit) & 1) << i for i, bit in enumerate(address_bits))
 
 
-def group_of(stage, inverse, butterfly, address):
-    if split_stage(stage, inverse):
+def group_at_beat(stage, inverse, beat, size=2):
+    """Group of the pair that a one-butterfly stage uses on a beat."""
+    layout = stage_layouts(size)[stage]
+    position = layout_position(layout, beat, 0)
+    return sum(((position >> bit) & 1) << i for i, bit in enumerate(group_bits(stage, inverse)))
+
+
+def group_of(stage, inverse, butterfly, address, size=2):
+    if beat_indexed(stage, inverse, size):
+        return group_at_beat(stage, inverse, address, size)
+    if split_stage(stage, inverse, size):
         return (address << 1) | butterfly
     return address
 
@@ -80,47 +80,64 @@ def twiddle_value(log2n, inverse, q, pass_index, block, stage, group):
     return twiddle_inverse(q, log2n, groups + (group & (groups - 1)))
 
 
-def direct_pages(log2n, inverse, q, pass_index, block):
+def page_depth(stage, inverse, size=2):
+    if beat_indexed(stage, inverse, size):
+        return geometry(size).beats
+    return 1 << (len(group_bits(stage, inverse)) - (1 if split_stage(stage, inverse, size) else 0))
+
+
+def direct_pages(log2n, inverse, q, pass_index, block, size=2):
     """Page contents that the stream should deliver: pages[stage][butterfly][address] = w."""
     pages = []
     for stage in range(STAGES):
-        depth = 1 << (len(group_bits(stage, inverse)) - (1 if split_stage(stage, inverse) else 0))
         per_butterfly = []
-        for butterfly in range(2):
+        for butterfly in range(size):
             words = []
-            for address in range(depth):
-                group = group_of(stage, inverse, butterfly, address)
+            for address in range(page_depth(stage, inverse, size)):
+                group = group_of(stage, inverse, butterfly, address, size)
                 words.append(twiddle_value(log2n, inverse, q, pass_index, block, stage, group))
             per_butterfly.append(words)
         pages.append(per_butterfly)
     return pages
 
 
-def _exchange(beats, lane_bit, beat_bit):
-    result = [[0] * LANES for _ in range(BEATS)]
-    for c in range(BEATS):
-        for l in range(LANES):
-            lane_value = (l >> lane_bit) & 1
-            beat_value = (c >> beat_bit) & 1
-            new_c = (c & ~(1 << beat_bit)) | (lane_value << beat_bit)
-            new_l = (l & ~(1 << lane_bit)) | (beat_value << lane_bit)
-            result[new_c][new_l] = beats[c][l]
-    return result
+@lru_cache(maxsize=None)
+def relayout_map(size, stage):
+    """Flat place (beat, lane) at the input of `stage` of every flat place at the input of the stage before."""
+    shape = geometry(size)
+    layouts = stage_layouts(size)
+    places = {}
+    for c in range(shape.beats):
+        for l in range(shape.lanes):
+            places[layout_position(layouts[stage], c, l)] = c * shape.lanes + l
+    return tuple(places[layout_position(layouts[stage - 1], c, l)]
+                 for c in range(shape.beats) for l in range(shape.lanes))
 
 
-def run_block(beats, q, inverse, mode, pages):
-    """Cycle-free chain: 64 beats of 4 lanes in entry order in, exit order out.
+def relayout(beats, size, stage):
+    """Move every coefficient from its place under the layout of stage - 1 to its place under that of stage."""
+    lanes = geometry(size).lanes
+    flat = [0] * (len(beats) * lanes)
+    for index, target in enumerate(relayout_map(size, stage)):
+        flat[target] = beats[index // lanes][index % lanes]
+    return [flat[c * lanes:(c + 1) * lanes] for c in range(len(beats))]
 
+
+def run_block(beats, q, inverse, mode, pages, size=2):
+    """Cycle-free chain: a block of beats in entry order in, exit order out.
+
+    The exchanges between stages are replayed as moves from one stage's layout to the next.
     pages[stage][butterfly][address] gives the twiddle w (None where unused).
     """
+    shape = geometry(size)
     beats = [list(beat) for beat in beats]
     for stage in range(STAGES):
-        if stage % 2 == 1:
-            beats = [[beat[0], beat[2], beat[1], beat[3]] for beat in beats]
+        if stage > 0:
+            beats = relayout(beats, size, stage)
         if (mode >> stage) & 1:
-            for c in range(BEATS):
-                address = page_address(stage, inverse, c)
-                for butterfly in range(2):
+            for c in range(shape.beats):
+                address = page_address(stage, inverse, c, size)
+                for butterfly in range(size):
                     w = pages[stage][butterfly][address]
                     w_shoup = (w << 32) // q
                     a = beats[c][2 * butterfly]
@@ -132,8 +149,4 @@ def run_block(beats, q, inverse, mode, pages):
                     else:
                         beats[c][2 * butterfly] = (a + b) % q
                         beats[c][2 * butterfly + 1] = shoup_mul((a - b) % q, w, w_shoup, q)
-        if stage % 2 == 1 and stage < 7:
-            pair = stage // 2
-            beats = _exchange(beats, 0, pair)
-            beats = _exchange(beats, 1, 5 - pair)
     return beats

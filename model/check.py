@@ -14,13 +14,13 @@ from .ntt import (ntt_forward, ntt_inverse, reference_forward, reference_inverse
 from .orders import output_order, input_order
 from .protocol import parse_input, transform_beats, flush_beat, config_word
 from .schedule import (Flush, Transform, build_frames, twiddle_stream, pages_from_stream,
-                       slot3_table, window_phase, ScheduleError, FRAME)
+                       slot3_table, window_phase, ScheduleError)
 from .secded import encode, decode
 
 
-def natural_output(output, log2n, inverse):
+def natural_output(output, log2n, inverse, size=2):
     result = [None] * (1 << log2n)
-    for beat, elements in zip(output, output_order(log2n, inverse)):
+    for beat, elements in zip(output, output_order(log2n, inverse, size)):
         for value, element in zip(beat, elements):
             result[element] = value
     return result
@@ -68,7 +68,7 @@ def check_shoup(full):
     return problems
 
 
-def check_chain(full):
+def check_chain(full, size=2):
     problems = []
     generator = random.Random(13)
     lengths = range(8, 17) if full else (8, 9, 10, 11)
@@ -76,21 +76,21 @@ def check_chain(full):
         for inverse in (0, 1):
             q = MODULI[(log2n + inverse) % len(MODULI)]
             values = [generator.randrange(q) for _ in range(1 << log2n)]
-            output, _ = emulate_transform(values, log2n, inverse, q)
+            output, _ = emulate_transform(values, log2n, inverse, q, size=size)
             reference = (ntt_inverse if inverse else ntt_forward)(values, q, log2n)
-            if natural_output(output, log2n, inverse) != reference:
+            if natural_output(output, log2n, inverse, size) != reference:
                 problems.append(f"chain run differs from the transform at log2 N = {log2n}, inverse {inverse}")
     return problems
 
 
-def check_bank(full):
+def check_bank(full, size=2):
     problems = []
-    conflicts = check_bank_map()
+    conflicts = check_bank_map(size=size)
     if conflicts:
         problems.append(f"{len(conflicts)} beats with a bank conflict, first {conflicts[0]}")
     if not check_bijection():
         problems.append("bank map is not a bijection")
-    bad = check_bank_map(conflicting_bank_of)
+    bad = check_bank_map(conflicting_bank_of, size=size)
     print(f"  bank = e[4:0] gives {len(bad)} conflicting beats, first {bad[0][:6] if bad else None}")
     if not bad:
         problems.append("the check does not catch the conflicting map bank = e[4:0]")
@@ -109,7 +109,7 @@ def _batch(generator, specification):
     return items
 
 
-def check_stream(full, constants):
+def check_stream(full, constants, size=2):
     problems = []
     generator = random.Random(14)
     specification = [(8, 0, 0), (10, 0, 1), (9, 1, 2), (8, 1, 3), (11, 0, 0), None, (9, 1, 1),
@@ -118,16 +118,17 @@ def check_stream(full, constants):
         specification = [(13, 0, 0), (12, 1, 1)] + specification + [(14, 1, 2), (16, 0, 3), None]
     items = _batch(generator, specification)
     frames = build_frames(items, constants)
-    stream = twiddle_stream(items, frames, constants)
+    stream = twiddle_stream(items, frames, constants, size)
     for number, item in enumerate(items):
         if isinstance(item, Flush):
             continue
         positions = {(frame.pass_index, frame.block): index for index, frame in enumerate(frames)
                      if frame.has_block and frame.item == number}
         output, _ = emulate_transform(item.data, item.log2n, item.inverse, item.q,
-                                      lambda p, b: pages_from_stream(stream, frames, constants, positions[(p, b)]))
+                                      lambda p, b: pages_from_stream(stream, frames, constants, positions[(p, b)], size),
+                                      size)
         reference = (ntt_inverse if item.inverse else ntt_forward)(item.data, item.q, item.log2n)
-        if natural_output(output, item.log2n, item.inverse) != reference:
+        if natural_output(output, item.log2n, item.inverse, size) != reference:
             problems.append(f"item {number}: pages rebuilt from the stream give a wrong transform")
     flushes = sum(isinstance(item, Flush) for item in items)
     ends = [u for u, (_, tlast) in enumerate(stream) if tlast]
@@ -139,7 +140,7 @@ def check_stream(full, constants):
                         ("LEAD_IN_FRAMES", constants["LEAD_IN_FRAMES"] - 1)):
         shortened = dict(constants, **{name: value})
         try:
-            twiddle_stream(items, build_frames(items, shortened), shortened)
+            twiddle_stream(items, build_frames(items, shortened), shortened, size)
             problems.append(f"{name} = {value} was not refused")
         except ScheduleError as error:
             print(f"  {name} = {value} refused: {str(error).splitlines()[0]}")
@@ -188,11 +189,11 @@ def check_protocol(full):
     return problems
 
 
-def check_scratchpad_timing(full, constants):
-    problems = scratchpad_conflicts(full, constants)
+def check_scratchpad_timing(full, constants, size=2):
+    problems = scratchpad_conflicts(full, constants, size)
     if "LOOP_GAP_FRAMES" in constants and not problems:
         shortened = dict(constants, LOOP_GAP_FRAMES=constants["LOOP_GAP_FRAMES"] - 1)
-        found = scratchpad_conflicts(False, shortened)
+        found = scratchpad_conflicts(False, shortened, size)
         print(f"  LOOP_GAP_FRAMES = {shortened['LOOP_GAP_FRAMES']} gives {len(found)} problems, "
               f"first {found[0] if found else None}")
         if not found:
@@ -200,7 +201,7 @@ def check_scratchpad_timing(full, constants):
     return problems
 
 
-def scratchpad_conflicts(full, constants):
+def scratchpad_conflicts(full, constants, size=2):
     """Bank write and read edges of back-to-back transforms: one access a bank an edge, reads after writes."""
     from .bankmap import bank_of
     from .orders import exit_beats, entry_beats
@@ -222,15 +223,15 @@ def scratchpad_conflicts(full, constants):
         item = items[frame.item]
         if not frame.has_block or item.log2n == 8:
             continue
-        launch = index * FRAME
+        launch = index * constants["FRAME"]
         if frame.pass_index == 0:
-            for beat, elements in enumerate(exit_beats(item.log2n, item.inverse, 0, frame.block)):
+            for beat, elements in enumerate(exit_beats(item.log2n, item.inverse, 0, frame.block, size)):
                 edge = launch + beat + constants["CHAIN_EXIT_LATENCY"] + constants["RETURN_LATENCY"]
                 for element in elements:
                     accesses.setdefault((edge, bank_of(element)), []).append(("write", frame.item, element))
                     written[(frame.item, element)] = edge
         else:
-            for beat, elements in enumerate(entry_beats(item.log2n, item.inverse, 1, frame.block)):
+            for beat, elements in enumerate(entry_beats(item.log2n, item.inverse, 1, frame.block, size)):
                 edge = launch + beat - constants["READ_LATENCY"] + 1
                 for element in elements:
                     accesses.setdefault((edge, bank_of(element)), []).append(("read", frame.item, element))
@@ -252,30 +253,33 @@ def check_package(full, sources, constants):
     return problems
 
 
-def check_cases(folder, constants):
+def check_cases(folder, constants, size=2):
     problems = []
     folders = sorted(path for path in Path(folder).iterdir() if (path / "index.txt").exists())
     if not folders:
         return [f"no scenarios in {folder}"]
     for path in folders:
-        found = check_case(path, constants)
+        found = check_case(path, constants, size)
         print(f"  {path.name}: {'ok' if not found else found[0]}")
         problems += [f"{path.name}: {problem}" for problem in found]
     return problems
 
 
-def print_tables(constants):
+def print_tables(constants, size=2):
     offsets = constants["TWID_READ_OFFSET"]
-    print(f"TWID_READ_OFFSET = {offsets}")
-    print("window start phase per stage:", [window_phase(offsets, stage) for stage in range(8)])
+    print(f"BUTTERFLIES = {size}, TWID_READ_OFFSET = {offsets}")
     for inverse in (0, 1):
-        print(f"slot 3 phase table, {'inverse' if inverse else 'forward'} (phase: stage/group):")
-        table = slot3_table(offsets, inverse)
+        print(f"window start phase per stage, {'inverse' if inverse else 'forward'}:",
+              [window_phase(offsets, stage, inverse, size) for stage in range(8)])
+    packed = 3 if size == 2 else 1
+    for inverse in (0, 1):
+        print(f"slot {packed} phase table, {'inverse' if inverse else 'forward'} (phase: stage/group):")
+        table = slot3_table(offsets, inverse, size)
         print("  " + " ".join(f"{phase}:{entry[0]}/{entry[1]}" if entry else f"{phase}:-"
                               for phase, entry in enumerate(table)))
     for inverse in (0, 1):
         for stage in range(8):
-            bits, split = page_address_bits(stage, inverse)
+            bits, split = page_address_bits(stage, inverse, size)
             print(f"{'inverse' if inverse else 'forward'} stage {stage}: address "
                   f"{' '.join(f'c{bit}' for bit in reversed(bits)) or '0'}{', split' if split else ''}")
 
@@ -284,33 +288,35 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.check")
     parser.add_argument("--quick", action="store_true", help="short lengths only")
     parser.add_argument("--cases", nargs="?", const="tests/cases", help="also rebuild the vectors in this folder")
-    parser.add_argument("--tables", action="store_true", help="print the slot-3 and page address tables")
+    parser.add_argument("--tables", action="store_true", help="print the packed slot and page address tables")
+    parser.add_argument("--size", type=int, choices=(1, 2), default=2, help="butterflies per stage")
     arguments = parser.parse_args(argv)
+    size = arguments.size
     try:
-        constants, sources = schedule_constants()
+        constants, sources = schedule_constants(size=size)
     except PackageError as error:
         print(f"FAIL package: {error}")
         print("0 passed, 1 failed")
         return 1
     if arguments.tables:
-        print_tables(constants)
+        print_tables(constants, size)
         return 0
     full = not arguments.quick
     checks = [
         ("moduli", lambda: check_moduli_list(full)),
         ("references", lambda: check_references(full)),
         ("shoup", lambda: check_shoup(full)),
-        ("chain", lambda: check_chain(full)),
-        ("bank_map", lambda: check_bank(full)),
-        ("stream", lambda: check_stream(full, constants)),
-        ("scratchpad_timing", lambda: check_scratchpad_timing(full, constants)),
+        ("chain", lambda: check_chain(full, size)),
+        ("bank_map", lambda: check_bank(full, size)),
+        ("stream", lambda: check_stream(full, constants, size)),
+        ("scratchpad_timing", lambda: check_scratchpad_timing(full, constants, size)),
         ("secded", lambda: check_secded(full)),
         ("protocol", lambda: check_protocol(full)),
     ]
     if full:
         checks.append(("package_schedule", lambda: check_package(full, sources, constants)))
     if arguments.cases:
-        checks.append(("cases", lambda: check_cases(arguments.cases, constants)))
+        checks.append(("cases", lambda: check_cases(arguments.cases, constants, size)))
     passed = failed = 0
     for name, function in checks:
         try:

@@ -14,8 +14,13 @@ PROVISIONAL = {
 }
 FRAME_NAMES = ("LEAD_IN_FRAMES", "DIR_GAP_FRAMES", "LOOP_GAP_FRAMES", "FLUSH_FRAMES")
 
-SCALAR = re.compile(r"^\s*localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;\s*(//.*)?$")
-ARRAY = re.compile(r"^\s*localparam\s+int\s+(\w+)\s*\[\s*(\d+)\s*\]\s*=\s*'\{([\d\s,]*)\}\s*;\s*(//.*)?$")
+# A value is a plain integer or list, or one for each size: "BUTTERFLIES == 2 ? AT_TWO : AT_ONE".
+INTEGER = r"\d+"
+LIST = r"'\{[\d\s,]*\}"
+SIZED = r"BUTTERFLIES\s*==\s*2\s*\?\s*({0})\s*:\s*({0})"
+SCALAR = re.compile(r"^\s*localparam\s+int\s+(\w+)\s*=\s*(?:(\d+)|" + SIZED.format(INTEGER) + r")\s*;\s*(//.*)?$")
+ARRAY = re.compile(r"^\s*localparam\s+int\s+(\w+)\s*\[\s*(\d+)\s*\]\s*=\s*(?:(" + LIST + r")|"
+                   + SIZED.format(LIST) + r")\s*;\s*(//.*)?$")
 SECTION = re.compile(r"^\s*//\s*([A-Z][A-Z0-9 ]+?)\s*$")
 
 
@@ -23,8 +28,14 @@ class PackageError(Exception):
     pass
 
 
-def parse_package(path=PACKAGE):
-    """Plain integer localparams of the schedule sections; an unparsed localparam line is an error."""
+def _list(text):
+    return [int(item) for item in text.strip("'{}").split(",") if item.strip()]
+
+
+def parse_package(path=PACKAGE, size=2):
+    """Integer localparams of the schedule sections at a size; an unparsed localparam line is an error."""
+    if size not in (1, 2):
+        raise PackageError(f"BUTTERFLIES = {size} is outside 1 to 2")
     values = {}
     if not Path(path).exists():
         raise PackageError(f"{path} not found")
@@ -41,9 +52,11 @@ def parse_package(path=PACKAGE):
         scalar = SCALAR.match(line)
         array = ARRAY.match(line)
         if scalar:
-            values[scalar.group(1)] = int(scalar.group(2))
+            plain, at_two, at_one = scalar.group(2, 3, 4)
+            values[scalar.group(1)] = int(plain if plain is not None else at_two if size == 2 else at_one)
         elif array:
-            items = [int(item) for item in array.group(3).split(",") if item.strip()]
+            plain, at_two, at_one = array.group(3, 4, 5)
+            items = _list(plain if plain is not None else at_two if size == 2 else at_one)
             if len(items) != int(array.group(2)):
                 raise PackageError(f"{path}:{number}: {array.group(1)} has {len(items)} values, not {array.group(2)}")
             values[array.group(1)] = items
@@ -52,9 +65,9 @@ def parse_package(path=PACKAGE):
     return values
 
 
-def schedule_constants(overrides=None, path=PACKAGE):
+def schedule_constants(overrides=None, path=PACKAGE, size=2):
     """Constants and, for each, where it came from: 'package', 'command line' or 'provisional'."""
-    found = parse_package(path)
+    found = parse_package(path, size)
     constants = {}
     sources = {}
     overrides = overrides or {}
@@ -65,6 +78,8 @@ def schedule_constants(overrides=None, path=PACKAGE):
             constants[name], sources[name] = found[name], "package"
         elif name in PROVISIONAL:
             constants[name], sources[name] = PROVISIONAL[name], "provisional"
+    # FRAME follows from BUTTERFLIES in the package's SIZE section: one block a frame.
+    constants["FRAME"], sources["FRAME"] = 256 // (2 * size), "package"
     formula = derived_frames(constants)
     for name, value in formula.items():
         if name not in constants:
@@ -78,9 +93,10 @@ def schedule_constants(overrides=None, path=PACKAGE):
 def derived_frames(constants):
     """Frame counts that follow from the stage read offsets and the exit latency."""
     offsets = constants["TWID_READ_OFFSET"]
-    lead_in = max(1, -(-(66 - min(offsets)) // 64))
-    direction_gap = -(-(max(offsets) - min(offsets)) // 64)
-    flush = -(-constants["CHAIN_EXIT_LATENCY"] // 64) + 1
+    frame = constants.get("FRAME", 64)
+    lead_in = max(1, -(-(frame + 2 - min(offsets)) // frame))
+    direction_gap = -(-(max(offsets) - min(offsets)) // frame)
+    flush = -(-constants["CHAIN_EXIT_LATENCY"] // frame) + 1
     return {"LEAD_IN_FRAMES": lead_in, "DIR_GAP_FRAMES": direction_gap, "FLUSH_FRAMES": flush}
 
 

@@ -1,17 +1,19 @@
 from .chain import direct_pages, run_block
-from .orders import BEATS, LANES, blocks, passes, mode_mask, entry_beats, exit_beats
+from .geometry import geometry
+from .orders import blocks, passes, mode_mask, entry_beats, exit_beats, port_beats
 
 
-def emulate_transform(values, log2n, inverse, q, pages_for=None):
+def emulate_transform(values, log2n, inverse, q, pages_for=None, size=2):
     """Run a transform through the chain block by block, as the engine orders it.
 
     values is the input array (natural order for the forward, bit-reversed for the inverse).
     pages_for(pass_index, block) returns the twiddle pages of that block. Returns the output
-    beats of the final pass, block after block, and the scratchpad contents after pass 1.
+    port beats of the final pass, block after block, and the scratchpad contents after pass 1.
     """
     if pages_for is None:
         def pages_for(pass_index, block):
-            return direct_pages(log2n, inverse, q, pass_index, block)
+            return direct_pages(log2n, inverse, q, pass_index, block, size)
+    shape = geometry(size)
     current = list(values)
     scratchpad = None
     output = []
@@ -20,15 +22,15 @@ def emulate_transform(values, log2n, inverse, q, pages_for=None):
         written = [None] * len(values)
         mode = mode_mask(log2n, inverse, pass_index)
         for block in range(blocks(log2n)):
-            indices = entry_beats(log2n, inverse, pass_index, block)
+            indices = entry_beats(log2n, inverse, pass_index, block, size)
             beats = [[current[e] for e in beat] for beat in indices]
-            result = run_block(beats, q, inverse, mode, pages_for(pass_index, block))
+            result = run_block(beats, q, inverse, mode, pages_for(pass_index, block), size)
             if final:
-                output.extend(result)
+                output.extend(port_beats(result))
             else:
-                targets = exit_beats(log2n, inverse, pass_index, block)
-                for c in range(BEATS):
-                    for l in range(LANES):
+                targets = exit_beats(log2n, inverse, pass_index, block, size)
+                for c in range(shape.beats):
+                    for l in range(shape.lanes):
                         written[targets[c][l]] = result[c][l]
         if not final:
             assert None not in written

@@ -1,32 +1,22 @@
 from .arith import rev8
+from .geometry import BLOCK, PORT_LANES, SIZE_2, STAGES, geometry, layout_position
 
-BLOCK = 256
-BEATS = 64
-LANES = 4
-STAGES = 8
+BEATS = SIZE_2.beats
+LANES = SIZE_2.lanes
 
-# Position bit held by each stream index bit: lanes (l1, l0), beat (c5, c4, c3, c2, c1, c0)
-ENTRY_LANES = (6, 7)
-ENTRY_BEAT = (4, 2, 0, 1, 3, 5)
-EXIT_LANES = (1, 0)
-EXIT_BEAT = (7, 5, 3, 2, 4, 6)
-
-
-def position(lane_bits, beat_bits, beat, lane):
-    bits = {}
-    bits[lane_bits[0]] = (lane >> 1) & 1
-    bits[lane_bits[1]] = lane & 1
-    for index, bit in enumerate(beat_bits):
-        bits[bit] = (beat >> (5 - index)) & 1
-    return sum(value << bit for bit, value in bits.items())
+# Position bit held by each stream index bit at BUTTERFLIES = 2: lanes (l1, l0), beat (c5 .. c0)
+ENTRY_LANES = SIZE_2.entry_lanes
+ENTRY_BEAT = SIZE_2.entry_beat
+EXIT_LANES = SIZE_2.exit_lanes
+EXIT_BEAT = SIZE_2.exit_beat
 
 
-def entry_position(beat, lane):
-    return position(ENTRY_LANES, ENTRY_BEAT, beat, lane)
+def entry_position(beat, lane, size=2):
+    return layout_position(geometry(size).entry_layout(), beat, lane)
 
 
-def exit_position(beat, lane):
-    return position(EXIT_LANES, EXIT_BEAT, beat, lane)
+def exit_position(beat, lane, size=2):
+    return layout_position(geometry(size).exit_layout(), beat, lane)
 
 
 def passes(log2n):
@@ -65,28 +55,36 @@ def block_elements(log2n, inverse, pass_index, block):
     return elements
 
 
-def entry_beats(log2n, inverse, pass_index, block):
+def entry_beats(log2n, inverse, pass_index, block, size=2):
     """Element index for each (beat, lane) of a block entering the chain."""
+    shape = geometry(size)
     elements = block_elements(log2n, inverse, pass_index, block)
-    return [[elements[entry_position(c, l)] for l in range(LANES)] for c in range(BEATS)]
+    return [[elements[entry_position(c, l, size)] for l in range(shape.lanes)] for c in range(shape.beats)]
 
 
-def exit_beats(log2n, inverse, pass_index, block):
+def exit_beats(log2n, inverse, pass_index, block, size=2):
+    shape = geometry(size)
     elements = block_elements(log2n, inverse, pass_index, block)
-    return [[elements[exit_position(c, l)] for l in range(LANES)] for c in range(BEATS)]
+    return [[elements[exit_position(c, l, size)] for l in range(shape.lanes)] for c in range(shape.beats)]
 
 
-def input_order(log2n, inverse):
+def port_beats(chain_beats):
+    """Port beats of four lanes from chain beats, which fill the lanes from lane 0 up."""
+    lanes = [element for beat in chain_beats for element in beat]
+    return [lanes[index:index + PORT_LANES] for index in range(0, len(lanes), PORT_LANES)]
+
+
+def input_order(log2n, inverse, size=2):
     """Element index of every lane of every data beat of a transform, in stream order."""
     order = []
     for block in range(blocks(log2n)):
-        order.extend(entry_beats(log2n, inverse, 0, block))
+        order.extend(port_beats(entry_beats(log2n, inverse, 0, block, size)))
     return order
 
 
-def output_order(log2n, inverse):
+def output_order(log2n, inverse, size=2):
     final = passes(log2n) - 1
     order = []
     for block in range(blocks(log2n)):
-        order.extend(exit_beats(log2n, inverse, final, block))
+        order.extend(port_beats(exit_beats(log2n, inverse, final, block, size)))
     return order

@@ -26,13 +26,13 @@ def tables(q, log2n):
 
 
 @lru_cache(maxsize=None)
-def cached_input_order(log2n, inverse):
-    return input_order(log2n, inverse)
+def cached_input_order(log2n, inverse, size=2):
+    return input_order(log2n, inverse, size)
 
 
 @lru_cache(maxsize=None)
-def cached_output_order(log2n, inverse):
-    return output_order(log2n, inverse)
+def cached_output_order(log2n, inverse, size=2):
+    return output_order(log2n, inverse, size)
 
 
 def transform_result(item):
@@ -48,9 +48,10 @@ def pass1_result(item):
 class Scenario:
     """A bench case: what is sent on both inputs and what must leave."""
 
-    def __init__(self, name, large=False):
+    def __init__(self, name, large=False, size=2):
         self.name = name
         self.large = large
+        self.size = size
         self.random = random.Random(zlib.crc32(name.encode()))
         self.beats = []
         self.faults = []            # (transform number, pass-2 block, flip)
@@ -60,7 +61,7 @@ class Scenario:
         q = MODULI[modulus] if modulus < len(MODULI) else modulus
         data = [self.random.randrange(q) for _ in range(1 << log2n)]
         item = Transform(log2n, inverse, q, data)
-        self.beats.extend(transform_beats(item, cached_input_order(log2n, inverse), **errors))
+        self.beats.extend(transform_beats(item, cached_input_order(log2n, inverse, self.size), **errors))
         return self
 
     def flush(self, tlast=1):
@@ -82,13 +83,14 @@ class Scenario:
 
 def expected(scenario, constants):
     """Engine items, frames, twiddle beats, output beats and fault list of a scenario."""
-    items, state = parse_input(scenario.beats, cached_input_order)
+    size = scenario.size
+    items, state = parse_input(scenario.beats, lambda log2n, inverse: cached_input_order(log2n, inverse, size))
     if state["incomplete"]:
         raise ValueError(f"{scenario.name}: the coefficient stream ends inside a transform")
     if not items or not isinstance(items[-1], Flush):
         raise ValueError(f"{scenario.name}: a scenario must end with a flush")
     frames = build_frames(items, constants)
-    stream = twiddle_stream(items, frames, constants)
+    stream = twiddle_stream(items, frames, constants, size)
 
     # twiddle tlast misplaced on purpose
     mismatch = None
@@ -139,7 +141,7 @@ def expected(scenario, constants):
         if not isinstance(item, Transform):
             continue
         result = transform_result(item)
-        order = cached_output_order(item.log2n, item.inverse)
+        order = cached_output_order(item.log2n, item.inverse, size)
         count = len(order)
         for beat_number, elements in enumerate(order):
             block = beat_number // BEATS
@@ -262,9 +264,25 @@ def scenarios(workload_transforms=4):
     return cases
 
 
+def size1_scenarios():
+    """The short set at BUTTERFLIES = 1, written into tests/cases/size1."""
+    cases = [
+        Scenario("fwd256", size=1).transform(8, 0, 0).flush(),
+        Scenario("inv256", size=1).transform(8, 1, 1).flush(),
+        Scenario("fwd1024", size=1).transform(10, 0, 2).flush(),
+        Scenario("inv512", size=1).transform(9, 1, 3).flush(),
+        Scenario("mixed_b2b", size=1).transform(8, 0, 0).transform(8, 0, 1).transform(9, 0, 2)
+        .transform(8, 1, 3).transform(10, 1, 0).transform(9, 0, 1).flush(),
+        Scenario("flush_between", size=1).flush().transform(9, 0, 0).flush().transform(8, 1, 2).flush(),
+    ]
+    return cases
+
+
 def parse_arguments(argv):
     parser = argparse.ArgumentParser(prog="python3 -m model.vectors")
-    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--size", type=int, choices=(1, 2), default=2,
+                        help="butterflies per stage; the set at 1 goes into tests/cases/size1")
+    parser.add_argument("--out")
     parser.add_argument("--set", choices=("small", "large", "all"), default="small")
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--list", action="store_true")
@@ -288,8 +306,10 @@ def main(argv=None):
         "LOOP_GAP_FRAMES": arguments.loop_gap_frames,
         "FLUSH_FRAMES": arguments.flush_frames,
     }
+    if arguments.out is None:
+        arguments.out = "tests/cases" if arguments.size == 2 else "tests/cases/size1"
     try:
-        constants, sources = schedule_constants(overrides)
+        constants, sources = schedule_constants(overrides, size=arguments.size)
     except PackageError as error:
         print(f"error: {error}", file=sys.stderr)
         return 1
@@ -303,10 +323,12 @@ def main(argv=None):
         return 1
     provisional = any(source != "package" for name, source in sources.items())
     selected = []
-    for case in scenarios(arguments.workload_transforms):
+    cases = scenarios(arguments.workload_transforms) if arguments.size == 2 else size1_scenarios()
+    for case in cases:
         if arguments.only and case.name not in arguments.only:
             continue
-        if not arguments.only and arguments.set != "all" and case.large != (arguments.set == "large"):
+        if not arguments.only and arguments.size == 2 and arguments.set != "all" \
+                and case.large != (arguments.set == "large"):
             continue
         selected.append(case)
     if arguments.only and len(selected) != len(arguments.only):

@@ -14,6 +14,8 @@ package ntt_pkg;
   localparam int BEATS_PER_BLOCK = 256 / LANES;   // one frame
   localparam int FRAME = BEATS_PER_BLOCK;
   localparam int PHASE_W = $clog2(FRAME);
+  localparam int PORT_LANES = 4;                  // coefficients a port beat
+  localparam int PORT_DATA_W = PORT_LANES * COEF_W;
 
   // CHAIN BUS
   localparam int CHAIN_LANES_LSB = 0;
@@ -29,10 +31,12 @@ package ntt_pkg;
   // TWIDDLE BUS
   localparam int TWID_SLOTS = 4;
   localparam int TWID_PAIR_W = 64;
-  localparam int TWID_DATA_W = TWID_SLOTS * TWID_PAIR_W;
-  localparam int TWID_FRAME_START = TWID_DATA_W;
-  localparam int TWID_INVERSE = TWID_DATA_W + 1;
-  localparam int TWID_BUS_W = TWID_DATA_W + 2;
+  localparam int TWID_DATA_W = TWID_SLOTS * TWID_PAIR_W;   // a port beat
+  localparam int TWID_STEP_SLOTS = 2 * BUTTERFLIES;         // pairs an advance cycle
+  localparam int TWID_STEP_W = TWID_STEP_SLOTS * TWID_PAIR_W;
+  localparam int TWID_FRAME_START = TWID_STEP_W;
+  localparam int TWID_INVERSE = TWID_STEP_W + 1;
+  localparam int TWID_BUS_W = TWID_STEP_W + 2;
 
   // SCRATCHPAD
   localparam int BANKS = 32;
@@ -51,10 +55,11 @@ package ntt_pkg;
   // STAGE PAIR SCHEDULE
   // In advance cycles. Pair latency runs from a pair's input register to its output
   // register, the other figures from a beat in the entry's chain output register.
+  // Where a value depends on the size, the first is that at BUTTERFLIES = 2.
   localparam int BFLY_LATENCY = 8;
-  localparam int PAIR_LATENCY [4] = '{52, 37, 31, 17};
-  localparam int TWID_READ_OFFSET [8] = '{2, 10, 55, 63, 93, 101, 125, 133};
-  localparam int CHAIN_EXIT_LATENCY = 141;
+  localparam int PAIR_LATENCY [4] = BUTTERFLIES == 2 ? '{52, 37, 31, 17} : '{84, 53, 39, 26};
+  localparam int TWID_READ_OFFSET [8] = BUTTERFLIES == 2 ? '{2, 10, 55, 63, 93, 101, 125, 133} : '{2, 12, 87, 98, 141, 154, 181, 198};
+  localparam int CHAIN_EXIT_LATENCY = BUTTERFLIES == 2 ? 141 : 206;
 
   // SEQUENCER SCHEDULE
   // Frame counts follow from the stage pair schedule above; the entry checks them when it elaborates.
@@ -66,12 +71,12 @@ package ntt_pkg;
   // clock edges from the one that loads a beat into S3's output register to the one that puts
   // it on m_coef_tdata, with the output buffer empty.
   localparam int LEAD_IN_FRAMES = 1;
-  localparam int DIR_GAP_FRAMES = 3;
-  localparam int LOOP_GAP_FRAMES = 3;
-  localparam int FLUSH_FRAMES = 4;
+  localparam int DIR_GAP_FRAMES = BUTTERFLIES == 2 ? 3 : 2;
+  localparam int LOOP_GAP_FRAMES = BUTTERFLIES == 2 ? 3 : 2;
+  localparam int FLUSH_FRAMES = BUTTERFLIES == 2 ? 4 : 3;
   localparam int RETURN_LATENCY = 4;
   localparam int READ_LATENCY = 7;
-  localparam int DIR_FLIP_OFFSET = 131;
+  localparam int DIR_FLIP_OFFSET = BUTTERFLIES == 2 ? 131 : 198;
   localparam int RESET_DEPTH = 3;
   localparam int OUTPUT_LATENCY = 3;
 
@@ -97,8 +102,10 @@ package ntt_pkg;
     return frames_for(CHAIN_EXIT_LATENCY) + 1;
   endfunction
 
+  // At BUTTERFLIES = 1 forward stage 7 writes the pair of each beat one cycle after its read
+  // for the block before, so its window ends two steps later than at 2.
   function automatic int dir_flip_formula();
-    return TWID_READ_OFFSET[STAGES-1] - 2;
+    return TWID_READ_OFFSET[STAGES-1] - ((BUTTERFLIES == 2) ? 2 : 0);
   endfunction
 
 endpackage
