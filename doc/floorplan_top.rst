@@ -326,19 +326,23 @@ pads and no M6 wire. M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9
 vias 0.114 um. The M5 strips beside the bank pin edges are kept free by
 temporary obstructions during grid generation.
 
-Two more kinds of strip in the channels get no M5 strap, again by temporary
-obstructions:
+The channels get no M5 strap below or above the edge pins of a partition
+(``rst_n``, ``advance``, ``status``, scan and clock), from the die edge to
+the partition and 1.5 um beyond the outer pins, again by temporary
+obstructions. A strap beside such a pin closed its M5 track, and the router
+then dropped onto the pin from M6, whose pad lay inside the partition's M6
+obstruction (6 shorts in ``top-route-2``).
 
-- below and above the edge pins of each partition (``rst_n``, ``advance``,
-  ``status``, scan and clock), from the die edge to the partition, 1.5 um
-  beyond the outer pins. A strap beside such a pin closed its M5 track, and
-  the router then dropped onto the pin from M6, whose pad lay inside the
-  partition's M6 obstruction (6 shorts in ``top-route-2``).
-- under the ends of the partitions' M7 straps, 2 um deep and 0.5 um either
-  side of the strap. A partition's strap reaches the first M8 strap of its
-  net, which may cross the partition's edge, and the via stack of an M5
-  strap at the same place put its V7 cut 0.044 um from the strap's own
-  (12 cut faults below stage pair 0 in ``top-route-2``).
+The M8 straps do not follow the bumps, which only M9 meets. Their offset is
+chosen so that the partitions' south and north edges (y = 12.0 and 345.2 um)
+both fall between two straps, 0.175 um from the nearer one, which is as far
+as the 3.125 um pitch of the two nets allows. A partition's M7 straps run to
+the first M8 strap of their net. Where that strap crossed the edge, they ran
+into the channel, and the via stack of a channel M5 strap put its V7 cut
+0.044 um from the M7 strap's own (12 cut faults below stage pair 0 in
+``top-route-2``). Keeping the channel's M5 straps away from the strap ends
+instead cut the channel rows' rails off their straps, and sign-off read a
+static drop of 10.4% there.
 
 The bumps are 16 um pads, 50 um apart in each row. VDD rows start at
 (31.832, 15.97) um and VSS rows 25 um north of them, on the same columns, so
@@ -460,13 +464,23 @@ field, and the field's M6 carries less in turn.
 Clock tree
 ----------
 
-One tree runs from the ``clk`` pin on the south edge, built of BUFx16f at 40
-sinks a cluster, with wires priced on M5. It balances the partitions by
-the insertion delay of their timing views (about 330 to 400 ps), so the
-top's own registers are clocked 450 to 870 ps after the pin. The entry's
-own views, written from its placed database, hold no insertion delay, and
-the top reads views written from its clock-tree database instead
-(``TOP_TREE_VIEWS``).
+One tree runs from the ``clk`` pin on the south edge, built of SLVT BUFx16f
+at 40 sinks a cluster, with wires priced on M5. It balances the partitions
+by the insertion delay of their timing views (375 to 446 ps in the stage
+pair and 360 to 490 ps in the entry at the slow corner), and the top's own
+registers and the banks with them.
+
+The tree's latency sets what every port path keeps. Port budgets count from
+the registers' mean clock arrival, and the timer takes that arrival late at
+the launch and the register's own early at the capture, with no common path
+credited, so a port path loses about 10% of the latency to the derates, at
+setup in the slow corner and at hold in the fast one. Hold padding at the fast
+corner costs about twice its delay at the slow corner, so on the west
+inputs the window between the two closed. Built of RVT buffers, the tree was
+20 levels and up to 900 ps deep, and 256 twiddle inputs missed setup by up
+to 70 ps after their hold repair. SLVT buffers took it to 104 to 556 ps and
+every west input met at global route. The 721 clock buffers add about two
+points to the top's SLVT share.
 
 The banks leave the clock net before the tree is built
 (``flow/falaise_ntt/pre_cts.tcl``), because the tree builder would put them on

@@ -95,7 +95,11 @@ export SCAN_OUT_PORT     = scan_out
 # The port budgets are read again once the tree is built, before repair,
 # and hold is repaired in the shift mode too.
 export PRE_CTS_TCL       = $(LEVEL_DIR)/pre_cts.tcl
-export CTS_BUF_LIST      = BUFx16f_ASAP7_75t_R
+# The tree is built of SLVT buffers. With RVT ones it was 20 levels and up
+# to 900 ps deep, and every port path paid the 5% derates at both ends on
+# that latency; SLVT halved the latency and took global-route setup from
+# -222 to -63 ps (runs/top_route.rst).
+export CTS_BUF_LIST      = BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE  = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(LEVEL_DIR)/post_cts.tcl

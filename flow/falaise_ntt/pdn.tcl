@@ -13,12 +13,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Straps of one net stand 6.25 um apart, the two nets interleaved, so
 # that every bump pad (16 um, on a 50 um column) covers three of its own
 # net's M9 straps. TOP_BUMP_X is the centre of the first bump column; the
-# offsets place strap centres, VDD first and VSS a half pitch east.
+# offset places strap centres, VDD first and VSS a half pitch east.
 set mesh_pitch 6.25
 set mesh_width 1.6
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 set m9_offset [expr {fmod($::env(TOP_BUMP_X) - $mesh_pitch / 4, $mesh_pitch)}]
-set m8_offset [expr {fmod($::env(TOP_BUMP_Y) - $mesh_pitch / 4, $mesh_pitch)}]
 
 # The strips beside the banks' pin edges get no M5 strap, so that the bank
 # pins keep their M4 and M5 access. Temporary M5 obstructions steer the
@@ -39,21 +38,14 @@ foreach inst [$block getInsts] {
 # The channels get no M5 strap below or above a partition's edge pins,
 # because a strap beside a pin closes its M5 track, and the router then
 # dropped onto the pin from M6 inside the partition's obstruction.
-# Nor do they get one under the ends of the partitions' M7 straps, which
-# reach the first M8 strap of their net across the edge: the stacks of an
-# M5 strap there put their V7 cuts against the M7 strap's own.
-set partition_strap_offset 2.0
-set partition_strap_width 0.544
-set partition_strap_spacing 4.256
-set partition_strap_pitch [expr {2 * ($partition_strap_width + $partition_strap_spacing)}]
-set strap_end [expr {round(($mesh_width + 0.4) * $dbu)}]
-set strap_margin [expr {round(0.5 * $dbu)}]
+set partition_boxes {}
 set die [$block getDieArea]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni [list $::env(TOP_STAGE_MASTER) $::env(TOP_ENTRY_MASTER)]} {
     continue
   }
   set box [$inst getBBox]
+  lappend partition_boxes $box
   foreach edge {south north} {
     set edge_y [expr {$edge eq "south" ? [$box yMin] : [$box yMax]}]
     set pins_x {}
@@ -66,20 +58,46 @@ foreach inst [$block getInsts] {
         lappend pins_x [$pin xMin] [$pin xMax]
       }
     }
+    if {[llength $pins_x] == 0} {
+      continue
+    }
+    set pins_x [lsort -integer $pins_x]
+    set strip [expr {round($::env(TOP_PIN_STRIP) * $dbu)}]
     set channel [expr {$edge eq "south" ? [list [$die yMin] $edge_y] : [list $edge_y [$die yMax]]}]
-    if {[llength $pins_x] > 0} {
-      set pins_x [lsort -integer $pins_x]
-      set strip [expr {round($::env(TOP_PIN_STRIP) * $dbu)}]
-      odb::dbObstruction_create $block $m5 [expr {[lindex $pins_x 0] - $strip}] [lindex $channel 0] \
-        [expr {[lindex $pins_x end] + $strip}] [lindex $channel 1]
-    }
-    set band [expr {$edge eq "south" ? [list [expr {$edge_y - $strap_end}] $edge_y] : [list $edge_y [expr {$edge_y + $strap_end}]]}]
-    set half_width [expr {round($partition_strap_width * $dbu / 2) + $strap_margin}]
-    for {set x [expr {[$box xMin] + round($partition_strap_offset * $dbu)}]} {$x < [$box xMax]} {incr x [expr {round($partition_strap_pitch * $dbu / 2)}]} {
-      odb::dbObstruction_create $block $m5 [expr {$x - $half_width}] [lindex $band 0] [expr {$x + $half_width}] [lindex $band 1]
-    }
+    odb::dbObstruction_create $block $m5 [expr {[lindex $pins_x 0] - $strip}] [lindex $channel 0] \
+      [expr {[lindex $pins_x end] + $strip}] [lindex $channel 1]
   }
 }
+
+# M8 straps clear of the partitions' south and north edges. A partition's
+# M7 straps reach the first M8 strap of their net, and where that strap
+# crossed the edge they ran into the channel, where the via stacks of the
+# channel's M5 straps put their V7 cuts 0.044 um from the strap's own (12
+# cut faults below stage pair 0). The M8 straps are therefore set where
+# both edges fall in the gaps between them, as far from a strap as the
+# pitch allows. M8 feeds no bump, so its offset is free.
+set half_pitch [expr {$mesh_pitch / 2}]
+set best_margin -1
+foreach box $partition_boxes {
+  lappend edges [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+}
+set edges [lsort -unique -real $edges]
+for {set step 0} {$step < 3125} {incr step} {
+  set centre [expr {$step * $half_pitch / 3125}]
+  set margin 1e9
+  foreach edge $edges {
+    set phase [expr {fmod($edge - $centre + 100 * $half_pitch, $half_pitch)}]
+    set margin [expr {min($margin, $phase - $mesh_width / 2, $half_pitch - $mesh_width / 2 - $phase)}]
+  }
+  if {$margin > $best_margin} {
+    set best_margin $margin
+    set m8_offset [expr {round($centre * 1000) / 1000.0}]
+  }
+}
+if {$best_margin < 0.1} {
+  utl::error FLW 972 "no M8 offset keeps the straps 0.1 um clear of the partitions' edges"
+}
+puts [format "grid: M8 straps from %.3f um, %.3f um clear of the partitions' edges" $m8_offset $best_margin]
 
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -100,8 +118,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # stand too, and left 36 V7 cut faults after detailed routing.
 define_pdn_grid -macro -cells [list $::env(TOP_STAGE_MASTER) $::env(TOP_ENTRY_MASTER)] -name partitions \
   -starts_with POWER
-add_pdn_stripe -grid partitions -layer M7 -width $partition_strap_width -spacing $partition_strap_spacing \
-  -pitch $partition_strap_pitch -offset $partition_strap_offset
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 4.256 -pitch 9.6 -offset 2.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partitions -layers {M7 M8}
 

@@ -70,7 +70,8 @@ place_edge [port_bits m_coef_*] M4 east $third [expr {2 * $third}]
 
 # SOUTH EDGE
 # A scan port that joins a partition's scan pin sits below that pin. The
-# clock and the top's own chains sit at the middle of the edge. The reset
+# clock and the top's own chains sit at the middle of the edge, until
+# scan_order.tcl moves each chain's ports below its flops. The reset
 # sits below the channel west of stage pair 0. Its pin register gates
 # m_coef_tvalid within the output budget, which leaves no time to cross
 # half the die, and feeds the west edge's ready registers within a cycle.

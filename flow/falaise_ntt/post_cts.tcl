@@ -98,6 +98,15 @@ source $common/port_hold.tcl
 repair_timing_helper
 source $common/shift_hold.tcl
 
+# SCAN ENABLE TREE
+# The functional mode holds scan_en at 0, and repair leaves a constant net
+# alone, so the routed scan-enable net reached 0.44 ns at the banks' clock
+# gates. It is repaired with the case analysis lifted, with a margin for the
+# wires still to come.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+repair_design -slew_margin 30 -cap_margin 30
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -5,9 +5,9 @@ set_wire_rc -clock -layer M5
 
 # BANK CLOCKS
 # The banks leave the clock net here and are hung on the register tree once
-# it is built (flow/common/post_cts.tcl), each beside the flops of its pair
-# channel. The partitions stay on the clock net, so that the tree balances
-# them by the insertion delay of their timing views.
+# it is built (post_cts.tcl), each beside the flops of its pair channel.
+# The partitions stay on the clock net, so that the tree balances them by
+# the insertion delay of their timing views.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set ::ram_clock_pins {}
