@@ -56,6 +56,39 @@ lef = "build/ntt_entry/views/ntt_entry.lef"
 gds = "build/ntt_entry/results/asap7/ntt_entry/base/6_final.gds"
 lib = { slow = "$views/ntt_entry/views/ntt_entry_slow.lib", fast = "$views/ntt_entry/views/ntt_entry_fast.lib", typical = "$views/ntt_entry/views/ntt_entry_typical.lib" }
 
+# UNUSED LANE BITS
+# A lane carries a 28-bit coefficient in 32 bits. The interface has bits 31:28 of each
+# output lane at zero and ignores them in each input lane.
+[[allow]]
+what = "constant_output"
+names = [
+  "m_coef_tdata[28]", "m_coef_tdata[29]", "m_coef_tdata[30]", "m_coef_tdata[31]",
+  "m_coef_tdata[60]", "m_coef_tdata[61]", "m_coef_tdata[62]", "m_coef_tdata[63]",
+  "m_coef_tdata[92]", "m_coef_tdata[93]", "m_coef_tdata[94]", "m_coef_tdata[95]",
+  "m_coef_tdata[124]", "m_coef_tdata[125]", "m_coef_tdata[126]", "m_coef_tdata[127]",
+]
+reason = "bits 31:28 of each output lane are zero, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_coef_tdata[28]", "s_coef_tdata[29]", "s_coef_tdata[30]", "s_coef_tdata[31]",
+  "s_coef_tdata[60]", "s_coef_tdata[61]", "s_coef_tdata[62]", "s_coef_tdata[63]",
+  "s_coef_tdata[92]", "s_coef_tdata[93]", "s_coef_tdata[94]", "s_coef_tdata[95]",
+  "s_coef_tdata[124]", "s_coef_tdata[125]", "s_coef_tdata[126]", "s_coef_tdata[127]",
+]
+reason = "bits 31:28 of each input lane are ignored, as the interface states"
+
+# CROSSINGS
+# The partitions' views carry no arc from scan_out, which each partition gates with scan_en at
+# the pin, so their scan outputs come into the top as asynchronous signals.
+[[crossing]]
+scheme = "static"
+from = ["u_entry.scan_out", "u_stage_pair*.scan_out"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_en is 0 in the functional mode, so every partition holds its scan_out at 0 behind its gate at the pin; the testbench checks scan_out at 0 on every netlist"
+
 # SCAN
 # The interface has scan_out at 0 in the functional mode, which the testbench checks on
 # every netlist, so the stitching must gate each scan_out with scan_en.
