@@ -64,6 +64,11 @@ if {$timing_mode eq "shift"} {
   set bus_output 0.40
   set scan_input 0.40
   set scan_output 0.40
+  set bank_input 0.40
+  set bank_output 0.40
+  set twiddle_output 0.40
+  set return_input 0.40
+  set reset_input 0.40
 } else {
   # The twiddle valid feeds the buffer's clock gates and count, so the west inputs keep
   # over half of the period inside the entry.
@@ -72,6 +77,13 @@ if {$timing_mode eq "shift"} {
   set bus_output 0.75
   set scan_input 0.50
   set scan_output 0.50
+  # Where the far end leaves margin, the entry takes half of it, for the
+  # spread of its own tree under the derates.
+  set bank_input 0.66
+  set bank_output 0.62
+  set twiddle_output 0.734
+  set return_input 0.764
+  set reset_input 0.50
 }
 
 # The minimum delays count the launching register's fastest clock-to-output at the fast
@@ -89,26 +101,27 @@ set output_east 93
 set west_inputs [get_ports {coef_in_valid coef_in_lanes* coef_in_user coef_in_last twid_in_valid twid_in_data* twid_in_last}]
 set_input_delay {*}$budget_clock -max [expr {$west_input * $clock_period}] $west_inputs
 set_input_delay {*}$budget_clock -min $earliest_west $west_inputs
-set_output_delay {*}$budget_clock -max [expr {$bus_output * $clock_period}] [get_ports {coef_in_ready twid_in_ready}]
+set_output_delay {*}$budget_clock -max [expr {$bank_output * $clock_period}] [get_ports {coef_in_ready twid_in_ready}]
 set_output_delay {*}$budget_clock -min $output_west [get_ports {coef_in_ready twid_in_ready}]
 
 # CHAIN AND TWIDDLE LAUNCH
-set_output_delay {*}$budget_clock -max [expr {$bus_output * $clock_period}] [get_ports {chain_out* twid_out*}]
+set_output_delay {*}$budget_clock -max [expr {$bus_output * $clock_period}] [get_ports chain_out*]
+set_output_delay {*}$budget_clock -max [expr {$twiddle_output * $clock_period}] [get_ports twid_out*]
 set_output_delay {*}$budget_clock -min $output_stage_pair [get_ports {chain_out* twid_out*}]
 
 # RETURN BUS
-set_input_delay {*}$budget_clock -max [expr {$bus_input * $clock_period}] [get_ports ret_in*]
+set_input_delay {*}$budget_clock -max [expr {$return_input * $clock_period}] [get_ports ret_in*]
 set_input_delay {*}$budget_clock -min $earliest_east [get_ports ret_in*]
 
 # BANK PORTS
 set bank_outputs [get_ports {bank_enable* bank_write bank_write[*] bank_address* bank_write_data*}]
-set_output_delay {*}$budget_clock -max [expr {$bus_output * $clock_period}] $bank_outputs
+set_output_delay {*}$budget_clock -max [expr {$bank_output * $clock_period}] $bank_outputs
 set_output_delay {*}$budget_clock -min $output_near $bank_outputs
-set_input_delay {*}$budget_clock -max [expr {$bus_input * $clock_period}] [get_ports bank_read_data*]
+set_input_delay {*}$budget_clock -max [expr {$bank_input * $clock_period}] [get_ports bank_read_data*]
 set_input_delay {*}$budget_clock -min $earliest_near [get_ports bank_read_data*]
 
 # HOLD, OUTPUT ROOM AND STATUS
-set_output_delay {*}$budget_clock -max [expr {$bus_output * $clock_period}] [get_ports advance_out]
+set_output_delay {*}$budget_clock -max [expr {$bank_output * $clock_period}] [get_ports advance_out]
 set_output_delay {*}$budget_clock -min $output_near [get_ports advance_out]
 set_output_delay {*}$budget_clock -max [expr {$bus_output * $clock_period}] [get_ports status*]
 set_output_delay {*}$budget_clock -min $output_east [get_ports status*]
@@ -116,7 +129,7 @@ set_input_delay {*}$budget_clock -max [expr {$bus_input * $clock_period}] [get_p
 set_input_delay {*}$budget_clock -min $earliest_east [get_ports out_room]
 
 # RESET
-set_input_delay {*}$budget_clock -max [expr {$bus_input * $clock_period}] [get_ports rst_n]
+set_input_delay {*}$budget_clock -max [expr {$reset_input * $clock_period}] [get_ports rst_n]
 set_input_delay {*}$budget_clock -min $earliest_near [get_ports rst_n]
 
 # SCAN

@@ -217,7 +217,8 @@ loses the spread less the common path, 45 to 60 ps, ahead of a clock-to-output o
 entry therefore takes half of it:
 
 - ``bank_read_data``: 223 ps inside, an input delay of 66% (471.2 ps);
-- the bank outputs: 251.3 ps before the pin, an output delay of 62% (442.7 ps);
+- the bank outputs, the west ready outputs and ``advance_out``: 251.3 ps before the pin, an
+  output delay of 62% (442.7 ps);
 - ``ret_in`` and ``twid_out``: 11.7 ps each of the 23.4 ps that the buses across the outline
   keep, an input delay of 76.4% and an output delay of 73.4%;
 - ``rst_n``: it comes from the top's regional reset register beside the pin (50 um at
@@ -225,7 +226,7 @@ entry therefore takes half of it:
   does.
 
 ``chain_out`` keeps 75%, which the stage pair's budget for ``chain_in`` of S0 assumes, and
-``status``, ``out_room`` and ``advance_out`` keep their first shares.
+``status`` and ``out_room`` keep their first shares.
 
 .. list-table::
    :header-rows: 1
@@ -248,10 +249,10 @@ entry therefore takes half of it:
    * - ``coef_in_ready``, ``twid_in_ready``
      - top west station
      - 250 um, 187.5 ps
-     - 158.5
+     - 251.3
      - 65
-     - 411.0
-     - 283.0
+     - 503.8
+     - 190.2
    * - ``chain_out``
      - S0 input register
      - 250 um, 187.5 ps
@@ -290,10 +291,10 @@ entry therefore takes half of it:
    * - ``advance_out``
      - top advance register
      - 250 um, 187.5 ps
-     - 158.5
+     - 251.3
      - 65
-     - 411.0
-     - 283.0
+     - 503.8
+     - 190.2
    * - ``status``
      - top east output station
      - 500 um, 375 ps
@@ -319,8 +320,9 @@ entry therefore takes half of it:
 These shares hold only if the other side keeps to its part:
 
 - the top launches ``bank_read_data`` and wires it to the pin within 385 ps of the mean
-  arrival of the entry's registers (100 ps launch and 285 ps of wire), and captures the
-  bank outputs with 65 ps after 285 ps of wire;
+  arrival of the entry's registers (100 ps launch and 285 ps of wire), captures the bank
+  outputs with 65 ps after 285 ps of wire, and captures the ready outputs at the west
+  station with 65 ps after 187.5 ps of wire;
 - stage pair 3 launches the return bus within 158.5 ps, and every stage pair captures
   ``twid_out`` with 137.1 ps, as their budgets state;
 - the top's return and twiddle buses take at most 375 ps over 500 um;

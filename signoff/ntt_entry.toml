@@ -1,10 +1,14 @@
 include = "signoff/ntt_entry.limits.toml"
 design = "designs/ntt_entry.json"
 
+# A snapshot of the flow's folder can be judged with -D build=FOLDER.
+[vars]
+build = "build/ntt_entry"
+
 [files]
-synth = "build/ntt_entry/synth/synth.v"
-def = "build/ntt_entry/results/asap7/ntt_entry/base/6_final.def"
-gds = "build/ntt_entry/results/asap7/ntt_entry/base/6_final.gds"
+synth = "$build/synth/synth.v"
+def = "$build/results/asap7/ntt_entry/base/6_final.def"
+gds = "$build/results/asap7/ntt_entry/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -20,16 +24,30 @@ vars = { TIMING_MODE = "shift" }
 # PORT BUDGETS
 # Minimums in the constraints are in ps, so each bound here lies a fraction of a ps above.
 [[timing.port]]
-name = ["ret_in*", "out_room"]
+name = ["ret_in*"]
+modes = ["func"]
+input_pct = [17.367, 76.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["out_room"]
 modes = ["func"]
 input_pct = [17.367, 78.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["bank_read_data*", "rst_n"]
+name = ["bank_read_data*"]
 modes = ["func"]
-input_pct = [2.942, 78.0]
+input_pct = [2.942, 66.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_pct = [2.942, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -43,21 +61,35 @@ load_ff = 4.0
 [[timing.port]]
 name = ["coef_in_ready", "twid_in_ready"]
 modes = ["func"]
-output_pct = [5.883, 75.0]
+output_pct = [5.883, 62.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["chain_out*", "twid_out*"]
+name = ["chain_out*"]
 modes = ["func"]
 output_pct = [6.303, 75.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["bank_enable*", "bank_write", "bank_address*", "bank_write_data*", "advance_out"]
+name = ["twid_out*"]
 modes = ["func"]
-output_pct = [-1.4, 75.0]
+output_pct = [6.303, 73.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["bank_enable*", "bank_write", "bank_address*", "bank_write_data*"]
+modes = ["func"]
+output_pct = [-1.4, 62.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["advance_out"]
+modes = ["func"]
+output_pct = [-1.4, 62.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
