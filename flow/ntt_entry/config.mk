@@ -53,12 +53,18 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.68
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place_done.tcl
+# Moves the port registers that stand behind port buffers, then runs the
+# common step.
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 export SCAN_CHAINS       = 6
 export SCAN_MAX_LENGTH   = 2500
 export SCAN_IN_PORT      = scan_in
 export SCAN_OUT_PORT     = scan_out
+# Each chain starts at its flop nearest the scan input pin on the south
+# edge. The functional mode times scan_in against half the period, and
+# chains that started in the middle of their band needed up to 300 um.
+export SCAN_START_AT_PIN = 1
 
 # CLOCK TREE
 # The port budgets are read again once the tree is built, before repair,
@@ -66,17 +72,35 @@ export SCAN_OUT_PORT     = scan_out
 export PRE_CTS_TCL       = $(COMMON_DIR)/pre_cts.tcl
 # BUFx16f at 40 sinks a cluster took 25 ps off the stage pair's insertion
 # delay (347 to 369 ps against 373 to 399 with BUFx12 at the default) and
-# halved the scan paths that missed hold after the tree.
-export CTS_BUF_LIST      = BUFx16f_ASAP7_75t_R
+# halved the scan paths that missed hold after the tree. They are LVT,
+# because the port budgets count from the mean arrival with no common
+# clock path, so the derates act on the whole insertion delay.
+export CTS_BUF_LIST      = BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE  = 40
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL      = $(COMMON_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hangs the twiddle launch registers' clock gate higher up the tree, then
+# runs the common step.
+export POST_CTS_TCL      = $(LEVEL_DIR)/post_cts.tcl
+# Hold at the bank read and return inputs is set by the tree's spread
+# under the derates, and each buffer that the fast corner needs costs two
+# to three times its delay at the slow corner, so repair pads only to a
+# small margin.
+export HOLD_SLACK_MARGIN = 4
+export SCAN_ENABLE_TREE_TCL    = $(COMMON_DIR)/scan_enable_tree.tcl
+export SCAN_ENABLE_SLEW_MARGIN = 20
 
 # ROUTING
 export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_grt.tcl
-export PARTITION_LAYOUT_HOOKS = $(REPO_DIR)/tools/partition_layout.tcl
+# The router's own settings, and hold buffers taken off or added to port
+# paths by the slack of each corner read alone, ahead of the routed-layout
+# ECO's repairs
+export PARTITION_LAYOUT_HOOKS = $(LEVEL_DIR)/eco_hooks.tcl
+export PORT_SLACK_TCL    = $(LEVEL_DIR)/port_slack.tcl
+# The ECO aims a little beyond zero and gives every port that lost its
+# buffer a new one.
+export ECO_SETUP_MARGIN  = 5
+export ECO_PORT_BUFFER   = BUFx4_ASAP7_75t_R
 
 # VIEWS
 # The typical view is written for the top's power and IR estimates only.
