@@ -84,11 +84,11 @@ repair_timing_helper -setup -setup_margin $eco_setup_margin
 # WORST PATHS ON SLVT
 # Repair after placement keeps off SLVT (LATE_DONT_USE), because repair for
 # total slack took it by the thousand. Here only the ends that still miss
-# the ECO's setup margin may take it, so the share grows by a few paths'
-# cells.
+# the ECO's setup margin may take it, by sizing and Vt alone; with every
+# move allowed this pass added 782 buffers and resized 5,289 cells for 3 ps.
 if {[info exists ::env(LATE_DONT_USE)]} {
   unset_dont_use $::env(LATE_DONT_USE)
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence size,vt_swap -skip_buffer_removal -verbose
   set_dont_use $::env(LATE_DONT_USE)
 }
 
