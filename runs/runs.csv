@@ -59,3 +59,12 @@ flat-newest,flat,3_place/6_final/4_cts,func,-735.7,-11415.3,-12.2,,not run,,,,,f
 flat-top-grt,flat,5_1_grt/6_final/4_cts,func,-649.9,-684703.3,10.1,,not run,,,,,flat_timing.rst
 flat-grt-2,flat,5_1_grt/6_final/6_final,func,-150.4,-7351.5,-9.3,,not run,,,,,flat_timing.rst
 flat-route-1,flat,6_final/6_final/6_final,func,-35.2,-885.7,-54.9,,not run,,,,,flat_timing.rst
+sp-place-12,ntt_stage_pair,place,func,14.6,0,,,not run,6864,37147,39721,5.7,stage_pair_closure.rst
+sp-grt-5,ntt_stage_pair,grt,func,-60.0,-1216.5,4.9,0,not run,7838,37147,41912,4.0,stage_pair_closure.rst
+sp-place-13,ntt_stage_pair,place,func,7.3,0,,,not run,6915,37147,40354,6.9,stage_pair_closure.rst
+sp-grt-6,ntt_stage_pair,grt,func,-68.2,-5617.3,-12.5,0,not run,8044,37147,42565,4.7,stage_pair_closure.rst
+sp-grt-7,ntt_stage_pair,grt,func,-25.6,-411.9,1.5,0,not run,7525,37147,43585,3.5,stage_pair_closure.rst
+sp-eco-4,ntt_stage_pair,final,func,0.6,0,9.2,0,0,8150,37147,43901,3.3,stage_pair_closure.rst
+sp-eco-5,ntt_stage_pair,final,func,0.7,0,9.5,0,0,8152,37147,43921,3.3,stage_pair_closure.rst
+sp-eco-6,ntt_stage_pair,final,func,4.4,0,11.2,0,0,,37147,,,stage_pair_closure.rst
+sp-eco-7,ntt_stage_pair,final,func,9.4,0,5.7,0,0,8179,37147,44258,4.9,stage_pair_closure.rst
