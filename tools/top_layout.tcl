@@ -23,5 +23,4 @@ proc top_repair_settings {} {
 proc eco_repair_settings {} {
   top_repair_settings
   set_opt_config -effort high
-  set ::env(SETUP_SLACK_MARGIN) $::env(TOP_ECO_SETUP_MARGIN)
 }
