@@ -120,7 +120,7 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_grt.tcl
 export PARTITION_LAYOUT_HOOKS = $(REPO_DIR)/tools/top_layout.tcl
 # The ECO repairs setup to 25 ps over the limit: on the long buses sign-off's
 # extraction read up to 22 ps more than the flow's on the same layout.
-export TOP_ECO_SETUP_MARGIN = 25
+export ECO_SETUP_MARGIN = 25
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
 # The partitions' layouts go into the top's GDS.
 export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(REPO_DIR)/build/$(p)/results/asap7/$(p)/base/6_final.gds)

@@ -1,14 +1,12 @@
 # PICTURE OF THE TOP
-# Macros, cells, fences and pins, drawn small enough for the documents. The
-# viewer hides nothing without a display, so the supply and signal wiring
-# is left out of a copy of the DEF before it is read.
+# Macros, cells, pins and signal wiring, drawn small enough for the
+# documents. The viewer hides nothing without a display, so the supply
+# wiring is left out of a copy of the DEF before it is read.
 
 set in [open $::env(DEF)]
 set text [read $in]
 close $in
-foreach section {SPECIALNETS NETS} {
-  regsub -all "\n$section \[0-9\]+ ;.*?\nEND $section" $text "\n$section 0 ;\nEND $section" text
-}
+regsub -all "\nSPECIALNETS \[0-9\]+ ;.*?\nEND SPECIALNETS" $text "\nSPECIALNETS 0 ;\nEND SPECIALNETS" text
 set copy [file rootname $::env(IMAGE)].def
 set out [open $copy w]
 puts -nonewline $out $text

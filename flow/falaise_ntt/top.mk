@@ -5,6 +5,7 @@
 #   make top-timing         slack per bus segment of a saved stage (TOP_STAGE)
 #   make top-ir             static IR estimate of a saved stage at full load
 #   make top-image          picture of the placed top
+#   make top-image-routed   picture of the routed top
 #   make check-floorplan-LEVEL   floorplan targets of any level's placement
 #   make test-check-floorplan    the target script against its good and bad cases
 
@@ -139,9 +140,13 @@ top-ir:
 	  TOP_BUMP_X=$(call flow_setting,falaise_ntt,TOP_BUMP_X) TOP_BUMP_Y=$(call flow_setting,falaise_ntt,TOP_BUMP_Y) \
 	  $(PNR_CMD) $(TOP_DIR)/ir_estimate.tcl 2>&1 | tee $(TOP_BUILD)/ir/$(TOP_STAGE)/ir.log
 
-# PICTURE
+# PICTURES
 top-image: $(TOP_BUILD)/placed/falaise_ntt.def
 	LEFS="$(call level_lefs,falaise_ntt)" DEF=$< IMAGE=doc/images/falaise_ntt_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(PNR_VIEW_EXE) -no_init -exit $(TOP_DIR)/image.tcl
 
-.PHONY: top-grt top-timing top-ir top-image test-check-floorplan
+top-image-routed: $(TOP_RESULTS)/6_final.def
+	LEFS="$(call level_lefs,falaise_ntt)" DEF=$< IMAGE=doc/images/falaise_ntt_routed.png QT_QPA_PLATFORM=offscreen \
+	  $(PNR_VIEW_EXE) -no_init -exit $(TOP_DIR)/image.tcl
+
+.PHONY: top-grt top-timing top-ir top-image top-image-routed test-check-floorplan
