@@ -2,15 +2,17 @@ include = ["signoff/falaise_ntt.limits.toml", "signoff/falaise_ntt.bumps.toml"]
 design = "designs/falaise_ntt.json"
 patience = 2.0
 
-# Where the partitions' timing views are read; an early run of the top may point it at
-# views of placed partitions (-D views=FOLDER).
+# Where the top's layout and the partitions' views and layouts are read. A run may judge a
+# copy of them, taken while the flows go on (-D top=FOLDER -D views=FOLDER), and an early
+# run of the top may point views at those of placed partitions.
 [vars]
+top = "build/falaise_ntt"
 views = "build"
 
 [files]
-synth = "build/falaise_ntt/synth/synth.v"
-def = "build/falaise_ntt/results/asap7/falaise_ntt/base/6_final.def"
-gds = "build/falaise_ntt/results/asap7/falaise_ntt/base/6_final.gds"
+synth = "$top/synth/synth.v"
+def = "$top/results/asap7/falaise_ntt/base/6_final.def"
+gds = "$top/results/asap7/falaise_ntt/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -46,14 +48,14 @@ model = ["tests/models/fakeregfile_64x64.sv"]
 # PARTITIONS
 [[macro]]
 name = "ntt_stage_pair"
-lef = "build/ntt_stage_pair/views/ntt_stage_pair.lef"
-gds = "build/ntt_stage_pair/results/asap7/ntt_stage_pair/base/6_final.gds"
+lef = "$views/ntt_stage_pair/views/ntt_stage_pair.lef"
+gds = "$views/ntt_stage_pair/results/asap7/ntt_stage_pair/base/6_final.gds"
 lib = { slow = "$views/ntt_stage_pair/views/ntt_stage_pair_slow.lib", fast = "$views/ntt_stage_pair/views/ntt_stage_pair_fast.lib", typical = "$views/ntt_stage_pair/views/ntt_stage_pair_typical.lib" }
 
 [[macro]]
 name = "ntt_entry"
-lef = "build/ntt_entry/views/ntt_entry.lef"
-gds = "build/ntt_entry/results/asap7/ntt_entry/base/6_final.gds"
+lef = "$views/ntt_entry/views/ntt_entry.lef"
+gds = "$views/ntt_entry/results/asap7/ntt_entry/base/6_final.gds"
 lib = { slow = "$views/ntt_entry/views/ntt_entry_slow.lib", fast = "$views/ntt_entry/views/ntt_entry_fast.lib", typical = "$views/ntt_entry/views/ntt_entry_typical.lib" }
 
 # UNUSED LANE BITS
