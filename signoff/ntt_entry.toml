@@ -165,6 +165,45 @@ output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = [
+  "bank_write_data[28]", "bank_write_data[29]", "bank_write_data[30]", "bank_write_data[31]",
+  "bank_write_data[67]", "bank_write_data[68]", "bank_write_data[69]", "bank_write_data[70]",
+  "bank_write_data[106]", "bank_write_data[107]", "bank_write_data[108]", "bank_write_data[109]",
+  "bank_write_data[145]", "bank_write_data[146]", "bank_write_data[147]", "bank_write_data[148]",
+  "bank_write_data[184]", "bank_write_data[185]", "bank_write_data[186]", "bank_write_data[187]",
+  "bank_write_data[223]", "bank_write_data[224]", "bank_write_data[225]", "bank_write_data[226]",
+  "bank_write_data[262]", "bank_write_data[263]", "bank_write_data[264]", "bank_write_data[265]",
+  "bank_write_data[301]", "bank_write_data[302]", "bank_write_data[303]", "bank_write_data[304]",
+  "bank_write_data[340]", "bank_write_data[341]", "bank_write_data[342]", "bank_write_data[343]",
+  "bank_write_data[379]", "bank_write_data[380]", "bank_write_data[381]", "bank_write_data[382]",
+  "bank_write_data[418]", "bank_write_data[419]", "bank_write_data[420]", "bank_write_data[421]",
+  "bank_write_data[457]", "bank_write_data[458]", "bank_write_data[459]", "bank_write_data[460]",
+  "bank_write_data[496]", "bank_write_data[497]", "bank_write_data[498]", "bank_write_data[499]",
+  "bank_write_data[535]", "bank_write_data[536]", "bank_write_data[537]", "bank_write_data[538]",
+  "bank_write_data[574]", "bank_write_data[575]", "bank_write_data[576]", "bank_write_data[577]",
+  "bank_write_data[613]", "bank_write_data[614]", "bank_write_data[615]", "bank_write_data[616]",
+  "bank_write_data[652]", "bank_write_data[653]", "bank_write_data[654]", "bank_write_data[655]",
+  "bank_write_data[691]", "bank_write_data[692]", "bank_write_data[693]", "bank_write_data[694]",
+  "bank_write_data[730]", "bank_write_data[731]", "bank_write_data[732]", "bank_write_data[733]",
+  "bank_write_data[769]", "bank_write_data[770]", "bank_write_data[771]", "bank_write_data[772]",
+  "bank_write_data[808]", "bank_write_data[809]", "bank_write_data[810]", "bank_write_data[811]",
+  "bank_write_data[847]", "bank_write_data[848]", "bank_write_data[849]", "bank_write_data[850]",
+  "bank_write_data[886]", "bank_write_data[887]", "bank_write_data[888]", "bank_write_data[889]",
+  "bank_write_data[925]", "bank_write_data[926]", "bank_write_data[927]", "bank_write_data[928]",
+  "bank_write_data[964]", "bank_write_data[965]", "bank_write_data[966]", "bank_write_data[967]",
+  "bank_write_data[1003]", "bank_write_data[1004]", "bank_write_data[1005]", "bank_write_data[1006]",
+  "bank_write_data[1042]", "bank_write_data[1043]", "bank_write_data[1044]", "bank_write_data[1045]",
+  "bank_write_data[1081]", "bank_write_data[1082]", "bank_write_data[1083]", "bank_write_data[1084]",
+  "bank_write_data[1120]", "bank_write_data[1121]", "bank_write_data[1122]", "bank_write_data[1123]",
+  "bank_write_data[1159]", "bank_write_data[1160]", "bank_write_data[1161]", "bank_write_data[1162]",
+  "bank_write_data[1198]", "bank_write_data[1199]", "bank_write_data[1200]", "bank_write_data[1201]",
+  "bank_write_data[1237]", "bank_write_data[1238]", "bank_write_data[1239]", "bank_write_data[1240]",
+]
+reason = "bits 31:28 of each bank's write word are zero, because a coefficient has 28 bits; the banks do not use them"
+
 # MACROS
 # The entry holds no macro. The top's bench, which tests it, holds all three.
 [[macro]]
