@@ -129,9 +129,13 @@ else
     cp "$views/$name" "$out/$name"
     record "$name" "$views/$name"
   done
+  # A view may have been written from a copy of the database, which must
+  # then still be the same file.
   for corner in slow fast typical; do
-    grep -q "^read $database " "$views/abstract_$corner.log" \
-      || fail "the $corner view was not written from 6_final.odb ($views/abstract_$corner.log)"
+    source_db=$(sed -n 's/^read \(.*\.odb\) .*/\1/p' "$views/abstract_$corner.log" | head -1)
+    if [ -z "$source_db" ] || ! cmp -s "$source_db" "$database"; then
+      fail "the $corner view was not written from 6_final.odb but from ${source_db:-an unnamed database} ($views/abstract_$corner.log)"
+    fi
   done
 fi
 
