@@ -107,6 +107,11 @@ Runs
      - 6_final (01:12), extracted
      - 6_final (12-25 22:42), extracted, stale
      - propagated
+   * - flat-route-2
+     - 6_final (12-26 02:46), extracted
+     - 6_final (02:32), extracted
+     - 6_final (02:17), extracted
+     - propagated
 
 ``flat-newest`` and ``flat-top-grt`` ran on the script before the port,
 scan, reset, advance and output stations had segments of their own, and
@@ -117,97 +122,101 @@ with ``FLAT_ALLOW_STALE=1`` while the levels were being rebuilt. In
 older than its next tree. ``flat-route-1`` (``build/flat/6_final``) is the
 first run on a routed top. Its entry is the routed layout of the RTL
 before the entry's latest synthesis, whose views the top was built on.
+``flat-route-2`` is the first run on final layouts of every level that
+belong together: the top was built on the partitions' views written from
+the layouts that the run reads.
 
 Results
 -------
 
 Worst slack in ps per segment: setup at the slow corner in the functional
-mode for both runs, and for ``flat-route-1`` hold at both corners in the
-functional mode and the worst of either check at either corner in the
+mode for both routed runs, and for ``flat-route-2`` hold at both corners in
+the functional mode and the worst of either check at either corner in the
 shift mode.
 
 ==============================  ========  ========  ========  ========  ========
-segment                            grt-2   route-1      slow      fast     shift
+segment                          route-1   route-2      slow      fast     shift
                                    setup     setup      hold      hold     worst
 ==============================  ========  ========  ========  ========  ========
-coefficient pins to west           -28.9     +43.3      -7.1      -2.5      -7.1
-coefficient west to entry          +46.4     -13.6    +201.2     +79.4     +79.4
-twiddle pins to west               -63.3     +26.5     -54.9     -20.8     -54.9
-twiddle west to entry              +72.1     -20.7    +183.4     +73.1     +73.1
-entry ready to west               +164.4    +209.2    +183.6     +87.0     +87.0
-west ready to pins                 +40.5     -23.6    +190.2     +69.7     +69.7
-twiddle buffer to twid_out          -1.5      -1.5     +80.1     +28.9     +28.9
-entry to S0                        +96.4     -21.2    +282.5    +135.9    +135.9
-S0 to S1                          +342.5    +326.7    +132.6     +58.9     +58.9
-S1 to S2                          +313.1    +294.2    +116.7     +48.5     +48.5
-S2 to S3                          +326.3    +326.4    +133.0     +59.3     +59.3
-twiddle entry to S0               +193.0    +143.0    +167.9     +84.8     +84.8
-twiddle S0 page write              -34.1      +8.5    +180.3     +48.6     +49.5
-twiddle entry to S1               +198.9     +77.9    +209.6    +112.3    +112.3
-twiddle S1 page write              -34.1      +8.5    +180.3     +48.6     +49.5
-twiddle entry to S2               +166.7      +1.2    +236.5    +133.3    +133.3
-twiddle S2 page write              -34.1      +8.5    +180.3     +48.6     +49.5
-twiddle entry to S3               +138.0     -22.3    +262.1    +150.1    +150.1
-twiddle S3 page write              -34.1      +8.5    +180.3     +49.5     +49.5
-S3 return to entry                +120.4     +33.0    +179.3    +133.5    +133.5
-return to bank ports                +4.7      +4.7     +65.4     +24.9     +24.9
-entry to bank-side registers       +35.9     +40.2     +64.4     +32.0     +32.0
-bank-side registers to banks        +9.1     +55.0    +105.0     +18.8     +18.8
-banks to read capture             +152.4    +190.5     +34.4    +109.5     +34.4
-read capture to read data         +131.4    +153.0     +47.6     +14.7     +14.7
-bank read data to entry            +69.9     +35.7    +128.2     +35.0     +35.0
-S3 to east station                +144.9    +118.2      -5.4     +11.6      -5.4
-east station to output             +66.0     +51.6     +36.7     +12.8     +12.8
-output registers to pins           +13.3     -28.3    +133.9     +45.8     +45.8
-output ready pin                   -25.9      +6.5     -20.8      -7.6     -20.8
-advance entry to regions          +112.7     +97.6    +160.9    +107.9    +107.9
-advance regions to stations        +61.5     +75.1     +63.8     +22.2     +22.2
-reset pin                          +16.9     +49.5     +40.5     +28.7     +28.7
-reset pin to regions               +14.3     -12.3    +118.1     +59.0     +37.3
-reset regions to stations         +133.0     +69.0     +63.8     +22.2     +22.2
-entry status to east              +188.5    +159.5    +196.4    +112.7    +112.7
-status to output                   -39.7    +149.5     +50.1     +14.6     +14.6
-scan pins to chains               -150.4     -35.2      +8.4     +10.5      +8.4
-chains to scan pins                  n/a       n/a       n/a       n/a     +37.3
-whole design                      -150.4     -35.2     -54.9     -20.8     -54.9
+coefficient pins to west           +43.3     +10.0     +54.5      +4.6      +4.6
+coefficient west to entry          -13.6      +7.3    +242.6    +151.6    +151.6
+twiddle pins to west               +26.5      +7.0     +40.0      -7.5      -7.5
+twiddle west to entry              -20.7     +66.0    +234.8    +129.2    +129.2
+entry ready to west               +209.2    +193.7    +273.2    +100.4    +100.4
+west ready to pins                 -23.6    +168.2    +117.0     +63.4     +63.4
+twiddle buffer to twid_out          -1.5     +27.5     +78.4     +22.2     +22.2
+entry to S0                        -21.2     +45.4    +245.3    +119.6    +119.6
+S0 to S1                          +326.7    +356.1    +115.4     +48.8     +48.8
+S1 to S2                          +294.2    +358.2     +93.9     +33.1     +33.1
+S2 to S3                          +326.4    +355.1    +116.5     +49.8     +49.8
+twiddle entry to S0               +143.0    +200.0    +154.9     +76.6     +76.6
+twiddle S0 page write               +8.5     +25.3    +176.6     +49.4     +49.7
+twiddle entry to S1                +77.9    +147.8    +189.6     +99.8     +99.8
+twiddle S1 page write               +8.5     +25.3    +176.6     +49.4     +49.7
+twiddle entry to S2                 +1.2     +74.2    +209.3    +111.0    +111.0
+twiddle S2 page write               +8.5     +25.3    +176.6     +49.4     +49.7
+twiddle entry to S3                -22.3     +59.0    +234.9    +127.7    +127.7
+twiddle S3 page write               +8.5     +25.3    +181.1     +49.7     +49.7
+S3 return to entry                 +33.0     +25.4    +299.0    +168.0    +168.0
+return to bank ports                +4.7     +27.2     +44.1     +16.4     +16.4
+entry to bank-side registers       +40.2     +10.7    +151.1     +45.3     +45.3
+bank-side registers to banks       +55.0     +41.1     +95.8     +19.0     +19.0
+banks to read capture             +190.5    +261.5     +38.7     +90.8     +38.7
+read capture to read data         +153.0    +196.9     +47.6     +13.7     +13.7
+bank read data to entry            +35.7     +81.4    +116.4     +65.7     +65.7
+S3 to east station                +118.2    +147.8    +184.6     +67.6     +67.6
+east station to output             +51.6      +8.1     +30.0     +12.5     +12.5
+output registers to pins           -28.3     +24.5    +111.5     +62.2     +62.2
+output ready pin                    +6.5     +21.3     +74.6     +14.7     +14.7
+advance entry to regions           +97.6     +56.0    +237.0    +109.0    +109.0
+advance regions to stations        +75.1    +203.4     +59.1     +19.1     +19.1
+reset pin                          +49.5     +54.5     +99.7     +27.0     +27.0
+reset pin to regions               -12.3     +55.5    +128.8     +61.9     +61.9
+reset regions to stations          +69.0    +132.0     +53.1     +19.8     +19.8
+entry status to east              +159.5    +150.5    +297.8    +152.7    +152.7
+status to output                  +149.5    +198.0     +55.3     +15.7     +15.7
+scan pins to chains                -35.2     +15.0     +42.2     +18.6     +18.6
+chains to scan pins                  n/a       n/a       n/a       n/a     +50.1
+whole design                       -35.2      +7.0     +26.4      -7.5      -7.5
 ==============================  ========  ========  ========  ========  ========
 
-With every level routed, the chain between the stage pairs, the return
-bus, the bank ports and the page writes meet in both modes. What misses
-falls into four groups:
+In ``flat-route-2`` every segment meets setup and hold at the slow corner
+in both modes, and setup at the fast corner. The whole design meets setup
+by 7.0 ps (``s_twid_tdata[225]`` to ``twid_west_data[225]``) and hold at
+the slow corner by 26.4 ps. At the fast corner 15 of the 258 twiddle input
+pins miss hold by up to 7.5 ps, in both modes::
 
-- Hold at the top's input pins, worst on the twiddle input (257 of 258
-  pins at the slow corner). The top's constraints count the port budgets
-  from the register nearest the mean clock arrival. Flat, that mean is
-  over every register of the engine, and the partitions' registers are
-  clocked earlier than the top's own: the stage pairs' port registers at
-  684 to 689 ps on average at the slow corner, the top's stations at
-  751 ps. The input pins are thus launched 141 ps before the west
-  stations capture::
+    295.1  295.1   clock network delay (propagated)
+      0.0  295.1 v input external delay
+           363.3   data arrival time    (twid_west_data[127]$_DFF_P_/D)
+    358.3  358.3   clock network delay (propagated)
+      8.0  366.3   clock uncertainty
+      4.5  370.8   library hold time
+            -7.5   slack (VIOLATED)
 
-      655.1  655.1   clock network delay (propagated)
-        0.0  655.1 v input external delay
-             755.4   data arrival time    (twid_west_data[137]$_DFF_P_/D)
-      796.3  796.3   clock network delay (propagated)
-             -54.9   slack (VIOLATED)
+The top's constraints count the port budgets from the register nearest the
+mean clock arrival. Flat, that mean is over every register of the engine,
+the partitions' internal registers too, and it lies 63 ps before the west
+stations at the fast corner. The top's own sign-off takes the mean over the
+top's registers alone, with the partitions as views, and does not see this
+miss.
 
-  The top's own sign-off takes the mean over the top's registers alone,
-  with the partitions as views, and does not see this.
-- Setup on the long buses from the entry: the twiddle bus to S3
-  (-22.3 ps) and the chain to S0 (-21.2 ps), with the coefficient and
-  twiddle inputs into the entry (-13.6 and -20.7 ps).
-- Setup at the top's own ports and stations: the output registers to the
-  pins (-28.3 ps), the west ready registers to the pins (-23.6 ps) and the
-  reset pin register to its regions (-12.3 ps).
-- The scan inputs in the functional mode, where they still reach the scan
-  pins of the flops with 320 ps of input delay (``scan_in[5]`` misses by
-  35.2 ps at a flop of ``u_stage_pair0``). In ``flat-grt-2`` this was
-  150.4 ps.
+``flat-route-1`` missed in the same places by far more. There the stage
+pairs' port registers were clocked 62 to 67 ps before the top's stations
+at the slow corner (684 to 689 ps on average against 751 ps), so
+the input pins were launched 141 ps before the west stations captured and
+missed hold by 54.9 ps, and the long buses from the entry (the twiddle bus
+to S3 at -22.3 ps, the chain to S0 at -21.2 ps) and the top's output and
+ready pins missed setup. The top's tree is now built of SLVT buffers and
+the partitions' trees of LVT buffers, which brought the mean latencies of
+the levels' port registers within 15 ps of each other, and every level
+now repairs setup with a margin after routing. The
+spread of latency over all 13,088 registers of the table below fell from
+106.7 to 55.9 ps at the slow corner. The scan inputs, which reach the
+flops' scan pins in the functional mode with 320 ps of input delay, went
+from -35.2 ps to +15.0 ps.
 
-The page writes, which missed by 34.1 ps in ``flat-grt-2``, now meet by
-8.5 ps on the stage pair's new layout.
-
-Clock latency in ``flat-route-1`` at the slow corner in the functional
+Clock latency in ``flat-route-2`` at the slow corner in the functional
 mode, in ps:
 
 .. list-table::
@@ -221,35 +230,37 @@ mode, in ps:
      - skew
    * - ``u_stage_pair0`` to ``u_stage_pair3``
      - 532 to 569
-     - 672.8 to 701.3
-     - 683.7 to 688.7
-     - 23.8 each
+     - 461.1 to 495.5
+     - 473.0 to 486.7
+     - 20.9 each
    * - ``u_entry`` port registers
      - 7,558
-     - 717.4 to 761.6
-     - 737.7
-     - 44.2
+     - 450.9 to 496.2
+     - 485.2
+     - 45.3
    * - top stations
      - 3,291
-     - 720.6 to 779.6
-     - 750.9
-     - 59.0
+     - 460.3 to 506.8
+     - 487.4
+     - 46.6
    * - all of them
      - 13,088
-     - 672.8 to 779.6
-     - 732.2
-     - 106.7
+     - 450.9 to 506.8
+     - 484.9
+     - 55.9
 
-At the fast corner the groups spread by 22.0 to 45.1 ps, and 45.1 ps all
-together. The shift mode gives the same latencies as the functional mode
-at each corner.
+At the fast corner the groups spread by 16.2 to 38.9 ps, and 59.7 ps all
+together, with the top's stations at 337.3 ps on average against 312.6 to
+323.5 ps in the partitions. The shift mode gives the same latencies as the
+functional mode at each corner.
 
 What was not checked
 --------------------
 
-- No run has yet read the final layout of every level, so no figure here
-  signs anything off.
-- Between 618 and 797 drivers have no parasitics in each session, mostly
+- The flat run is the project's own check beside the sign-off command,
+  which times each level alone, so no figure here replaces a level's
+  sign-off.
+- Between 617 and 797 drivers have no parasitics in each session, mostly
   the top's input ports, unloaded nets and tie cells (listed in
   ``*_unannotated.txt``).
 - The banks and register files have only a typical view, so every path

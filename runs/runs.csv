@@ -68,3 +68,4 @@ sp-eco-4,ntt_stage_pair,final,func,0.6,0,9.2,0,0,8150,37147,43901,3.3,stage_pair
 sp-eco-5,ntt_stage_pair,final,func,0.7,0,9.5,0,0,8152,37147,43921,3.3,stage_pair_closure.rst
 sp-eco-6,ntt_stage_pair,final,func,4.4,0,11.2,0,0,,37147,,,stage_pair_closure.rst
 sp-eco-7,ntt_stage_pair,final,func,9.4,0,5.7,0,0,8179,37147,44258,4.9,stage_pair_closure.rst
+flat-route-2,flat,6_final/6_final/6_final,func,7.0,0.0,-7.5,,not run,,,,,flat_timing.rst
