@@ -82,9 +82,11 @@ margin than planned.
      - At one butterfly per stage, forward stage 7 needs 128 pairs a block in a
        64-entry page.
      - blocks at size 1
-     - That butterfly swaps its pages every 64 beats.
-     - A short testbench run of the size-1 build
-     - Not run: BUTTERFLIES = 1 is not built
+     - That butterfly keeps the pair of each beat at the beat's own address, beat bit c6
+       selecting the page, and rewrites it for the next block one cycle after its read.
+     - ``make bench-size1`` (``+test=size1 +seed=12`` on ``tests/cases/size1``);
+       ``python3 -m model.check --size 1`` (stream check)
+     - Passed
    * - R9
      - West-to-east wires over the field reached 85% of the M6 tracks with the entry at
        the field's east side.

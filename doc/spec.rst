@@ -34,9 +34,10 @@ models have other ports and its bank model ORs each write into the old word.
 Size
 ----
 
-The size parameter ``BUTTERFLIES`` (butterflies per stage) is 2. It cannot go higher, because the
-ports carry four coefficients a cycle. The plan expected about 310,000 placed cells. The runs give far
-less, and we add no logic to reach a size.
+The size parameter ``BUTTERFLIES`` (butterflies per stage) is 2, and every level also builds at 1
+(define ``NTT_BUTTERFLIES=1``). It cannot go higher, because the ports carry four coefficients a
+cycle. The plan expected about 310,000 placed cells. The runs give far less, and we add no logic to
+reach a size.
 
 .. list-table:: Cells at BUTTERFLIES = 2
    :header-rows: 1
@@ -64,10 +65,16 @@ less, and we add no logic to reach a size.
 
 With four stage pairs the whole design is near 200,000 cells.
 
-BUTTERFLIES = 1 is planned and not built yet. The streams would run at half rate and a block would
-take 128 beats of two lanes. The orders at each stage input would be:
+Size 1
+~~~~~~
 
-.. list-table:: Position bits at each stage input, BUTTERFLIES = 1 (planned)
+At ``BUTTERFLIES`` = 1 each stage has one butterfly and one twiddle RAM, and a block takes 128 beats
+of two lanes, so a frame is 128 advance cycles and the streams run at half rate. The ports keep their
+widths: the entry splits each coefficient beat into two chain beats and each twiddle beat into two
+steps of two pairs, and the top joins two chain beats into one output beat. ``interface.rst`` gives
+what the ports see. The orders at each stage input are:
+
+.. list-table:: Position bits at each stage input, BUTTERFLIES = 1
    :header-rows: 1
 
    * - stage
@@ -98,10 +105,52 @@ take 128 beats of two lanes. The orders at each stage input would be:
      - p0
      - p6 p4 p2 p1 p3 p5 p7
 
-Inside pair q, l0 is exchanged with c_q in flops (a delay of 1, 2, 4 or 8 beats). After pairs 0, 1
-and 2, l0 is exchanged with c_(6-q) through two 64x64 RAMs (64, 32 or 16 beats). Forward stage 7 and
-inverse stage 0 need 128 pairs a block, so their butterfly takes c6 as its page select and swaps
-pages every 64 beats.
+Between the two stages of pair q, l0 is exchanged with c_q in flops (a delay of 1, 2, 4 or 8 beats,
+plus a register). After pairs 0, 1 and 2, l0 is exchanged with c_(6-q) through the two 64x64 RAMs
+(64, 32 or 16 words of one lane). The pair latencies are then 84, 53, 39 and 26 cycles, the chain
+exit latency 206, and the frame counts follow from the same formulas as at size 2 (lead-in 1,
+direction gap 2, loop gap 2, flush 3).
+
+Forward stage 7 and inverse stage 0 need 128 pairs a block, which fill their RAM. Their pair for beat
+j is kept at address j (c6 selects the half) and is rewritten for the next block one cycle after it
+was read, so these stages need no page toggle. Every other stage has at most 64 pairs a block and
+keeps the two pages of size 2. Slot 0 of a step feeds the 128-pair stage, and slot 1 the other seven
+stages by the packing rule. Because the 128-pair stage's window closes two steps later, the twiddle
+bus takes the new direction at DIR_FLIP_OFFSET = TWID_READ_OFFSET[7] = 198 cycles after the old
+direction's last launch.
+
+.. list-table:: Cells at BUTTERFLIES = 1, trial synthesis
+   :header-rows: 1
+
+   * - level
+     - synthesized at 1
+     - at 2, same run
+     - change
+   * - ``ntt_stage_pair``
+     - 18,891
+     - 37,147
+     - -49%
+   * - ``ntt_entry``
+     - 20,200
+     - 26,158
+     - -23%
+   * - ``falaise_ntt``, own logic
+     - 14,228
+     - 14,262
+     - 0%
+   * - whole design
+     - 109,992
+     - 189,008
+     - -42%
+
+Both columns come from a trial synthesis of each level at each size with the flow's synthesis
+script and settings (``SYNTH_DEFINES=NTT_BUTTERFLIES=1`` at size 1) on the same constraints, the
+top's with its partitions as black boxes and without their timing views. The stage pair halves,
+because its butterflies, twiddle RAMs and lane registers do. The entry keeps its full-width input
+buffers and all 32 bank ports, and the top keeps its banks, stations and ports, so the design as a
+whole loses about 40%, as the requirements expect. The estimated worst setup slack of the size-1
+stage pair is -12.7 ps, on the butterfly's quotient product as at size 2 (-25.7 ps), and that of the
+entry +21.7 ps. No size-1 level has been placed.
 
 Data flow
 ---------

@@ -274,6 +274,11 @@ def size1_scenarios():
         Scenario("mixed_b2b", size=1).transform(8, 0, 0).transform(8, 0, 1).transform(9, 0, 2)
         .transform(8, 1, 3).transform(10, 1, 0).transform(9, 0, 1).flush(),
         Scenario("flush_between", size=1).flush().transform(9, 0, 0).flush().transform(8, 1, 2).flush(),
+        Scenario("secded", size=1).transform(10, 0, 0).transform(9, 1, 1).flush()
+        .fault(0, 1, FLIP_SINGLE_DATA).fault(0, 3, FLIP_DOUBLE_DATA)
+        .fault(1, 0, FLIP_SINGLE_CHECK).fault(1, 1, FLIP_DOUBLE_MIXED),
+        Scenario("err_twid_tlast", size=1).transform(8, 0, 0).flush().transform(8, 0, 1).flush()
+        .move_flush_tlast(0, -1),
     ]
     return cases
 

@@ -28,7 +28,7 @@ module falaise_ntt
 );
 
   localparam int LANE_DATA_W = LANES * COEF_W;
-  localparam int OUT_WORD_W = LANE_DATA_W + 4;          // lanes, tlast, tuser
+  localparam int OUT_WORD_W = PORT_DATA_W + 4;          // lanes, tlast, tuser
   localparam int OUT_DEPTH = 16;
   localparam int ADVANCE_DEPTH = 3;                    // entry, regional and partition registers
   localparam int ROOM_DEPTH = 2;                       // room flag here and in the entry
@@ -132,7 +132,7 @@ module falaise_ntt
   // Only transfers are registered. The ready outputs come straight from registers, which the
   // west region's reset register clears.
   logic                   coef_west_valid;
-  logic [LANE_DATA_W-1:0] coef_west_lanes;
+  logic [PORT_DATA_W-1:0] coef_west_lanes;
   logic                   coef_west_user;
   logic                   coef_west_last;
   logic                   coef_entry_ready;
@@ -180,7 +180,7 @@ module falaise_ntt
 
   // Bits 31:28 of every lane carry nothing and are not registered.
   always_ff @(posedge coef_west_clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < PORT_LANES; lane++) begin
       coef_west_lanes[lane*COEF_W +: COEF_W] <= s_coef_tdata[lane*32 +: COEF_W];
     end
     coef_west_user <= s_coef_tuser;
@@ -444,13 +444,36 @@ module falaise_ntt
   logic [$clog2(OUT_DEPTH+1)-1:0]     out_count;
   logic                               out_pop;
   logic                               out_valid_q;
-  logic [LANE_DATA_W-1:0]             out_word_q;
+  logic [PORT_DATA_W-1:0]             out_word_q;
   logic [3:0]                         out_flags_q;      // tlast, tuser
   logic                               out_word_clk;
   logic                               out_load;
   logic                               out_room_q;
 
-  assign out_push_word = {east_last_block & (beat_index == PHASE_W'(FRAME - 1)), status_head, east_lanes};
+  logic out_push;
+
+  if (BUTTERFLIES == 2) begin : g_out_push
+    assign out_push = east_valid;
+    assign out_push_word = {east_last_block & (beat_index == PHASE_W'(FRAME - 1)), status_head, east_lanes};
+  end else begin : g_out_push_one
+    // An output beat joins an even chain beat, kept here, and the odd one after it.
+    logic                   even_clk;
+    logic [LANE_DATA_W-1:0] even_lanes;
+
+    ntt_clock_gate u_even_gate (
+      .clk         (clk),
+      .enable      (east_valid & ~beat_index[0]),
+      .test_enable (scan_en),
+      .gclk        (even_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
+      even_lanes <= east_lanes;
+    end
+
+    assign out_push = east_valid & beat_index[0];
+    assign out_push_word = {east_last_block & (beat_index == PHASE_W'(FRAME - 1)), status_head, east_lanes, even_lanes};
+  end
 
   ntt_stream_fifo #(
     .WIDTH (OUT_WORD_W),
@@ -459,7 +482,7 @@ module falaise_ntt
     .clk       (clk),
     .reset     (reset_east),
     .scan_en   (scan_en),
-    .push      (east_valid),
+    .push      (out_push),
     .push_data (out_push_word),
     .pop       (out_pop),
     .head      (out_head),
@@ -500,14 +523,14 @@ module falaise_ntt
   );
 
   always_ff @(posedge out_word_clk) begin
-    out_word_q <= out_head[LANE_DATA_W-1:0];
+    out_word_q <= out_head[PORT_DATA_W-1:0];
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n_region_east) begin
       out_flags_q <= '0;
     end else if (out_load) begin
-      out_flags_q <= out_head[OUT_WORD_W-1:LANE_DATA_W];
+      out_flags_q <= out_head[OUT_WORD_W-1:PORT_DATA_W];
     end
   end
 
@@ -516,7 +539,7 @@ module falaise_ntt
   assign m_coef_tuser = out_flags_q[2:0];
 
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < PORT_LANES; lane++) begin
       m_coef_tdata[lane*32 +: 32] = 32'(out_word_q[lane*COEF_W +: COEF_W]);
     end
   end

@@ -15,7 +15,7 @@ module ntt_entry
 
   // coefficients from the west station: four 28-bit lanes, tuser, tlast
   input  logic                         coef_in_valid,
-  input  logic [LANE_DATA_W-1:0]       coef_in_lanes,
+  input  logic [PORT_DATA_W-1:0]       coef_in_lanes,
   input  logic                         coef_in_user,
   input  logic                         coef_in_last,
   output logic                         coef_in_ready,
@@ -50,7 +50,7 @@ module ntt_entry
   localparam int COEF_IN_FLIGHT = 5;                    // beats still coming after ready falls
   localparam int TWID_DEPTH = 16;
   localparam int TWID_IN_FLIGHT = 4;
-  localparam int COEF_WORD_W = LANE_DATA_W + 2;
+  localparam int COEF_WORD_W = PORT_DATA_W + 2;
   localparam int TWID_WORD_W = TWID_DATA_W + 1;
 
   // SCAN
@@ -93,6 +93,27 @@ module ntt_entry
       advance_first <= advance_decision;
       advance_middle <= advance_first;
       advance_local <= advance_middle;
+    end
+  end
+
+  // STEP PARITY
+  // At BUTTERFLIES = 1 a twiddle beat serves two advance cycles (steps). Every frame has an
+  // even number of steps, so the parity of the steps since reset gives the half in use.
+  logic step_odd_decision;
+  logic step_odd_local;
+
+  if (BUTTERFLIES == 2) begin : g_step
+    assign step_odd_decision = 1'b0;
+    assign step_odd_local = 1'b0;
+  end else begin : g_step_one
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        step_odd_decision <= 1'b0;
+        step_odd_local <= 1'b0;
+      end else begin
+        step_odd_decision <= step_odd_decision ^ advance_decision;
+        step_odd_local <= step_odd_local ^ advance_local;
+      end
     end
   end
 
@@ -235,10 +256,16 @@ module ntt_entry
   logic [TWID_WORD_W-1:0]  twid_head;
   logic [TWID_COUNT_W-1:0] twid_count;
   logic [TWID_COUNT_W-1:0] twid_credit;
+  logic                    twid_claim;
   logic                    twiddle_ready;
 
   assign twid_push = twid_in_valid & ~reset;
-  assign twid_pop = advance_local;
+
+  if (BUTTERFLIES == 2) begin : g_twid_pop
+    assign twid_pop = advance_local;
+  end else begin : g_twid_pop_one
+    assign twid_pop = advance_local & step_odd_local;
+  end
 
   ntt_stream_fifo #(
     .WIDTH       (TWID_WORD_W),
@@ -274,15 +301,23 @@ module ntt_entry
     if (reset) begin
       twid_credit <= '0;
     end else begin
-      if (twid_push && !advance_decision) begin
+      if (twid_push && !twid_claim) begin
         twid_credit <= twid_credit_up;
-      end else if (!twid_push && advance_decision) begin
+      end else if (!twid_push && twid_claim) begin
         twid_credit <= twid_credit_down;
       end
     end
   end
 
-  assign twiddle_ready = (twid_credit != '0);
+  if (BUTTERFLIES == 2) begin : g_twid_claim
+    assign twid_claim = advance_decision;
+    assign twiddle_ready = (twid_credit != '0);
+  end else begin : g_twid_claim_one
+    // A twiddle beat serves two steps. The even step claims it, and the odd one finds it
+    // already claimed.
+    assign twid_claim = advance_decision & ~step_odd_decision;
+    assign twiddle_ready = step_odd_decision | (twid_credit != '0);
+  end
 
   // A random start state means nothing to the checks below, so they begin once a reset has
   // been seen. The flag loads nothing else and is removed by synthesis.
@@ -294,8 +329,9 @@ module ntt_entry
     end
   end
 
+  // The check counts one beat an advance cycle, so it is left out at BUTTERFLIES = 1.
   always_ff @(posedge clk) begin
-    if (!reset && checks_armed) begin
+    if (!reset && checks_armed && BUTTERFLIES == 2) begin
       assert (twid_credit == twid_count - TWID_COUNT_W'(advance_first) - TWID_COUNT_W'(advance_middle)
                              - TWID_COUNT_W'(advance_local))
         else $error("twiddle credit out of step with the buffer");
@@ -317,13 +353,13 @@ module ntt_entry
     .clk           (clk),
     .reset         (reset),
     .head_valid    (head_valid),
-    .head_lanes    (head_word[LANE_DATA_W-1:0]),
-    .head_user     (head_word[LANE_DATA_W]),
-    .head_last     (head_word[LANE_DATA_W+1]),
+    .head_lanes    (head_word[PORT_DATA_W-1:0]),
+    .head_user     (head_word[PORT_DATA_W]),
+    .head_last     (head_word[PORT_DATA_W+1]),
     .next_valid    (buffer_present),
-    .next_lanes    (buffer_head[LANE_DATA_W-1:0]),
-    .next_user     (buffer_head[LANE_DATA_W]),
-    .next_last     (buffer_head[LANE_DATA_W+1]),
+    .next_lanes    (buffer_head[PORT_DATA_W-1:0]),
+    .next_user     (buffer_head[PORT_DATA_W]),
+    .next_last     (buffer_head[PORT_DATA_W+1]),
     .twiddle_ready (twiddle_ready),
     .output_room   (out_room_q),
     .advance       (advance_decision),
@@ -690,6 +726,7 @@ module ntt_entry
   logic twid_clk;
   logic twid_mismatch;
   logic twid_error_q;
+  logic [TWID_STEP_W-1:0] twid_step;
 
   ntt_clock_gate u_twid_gate (
     .clk         (clk),
@@ -709,12 +746,20 @@ module ntt_entry
   end
 
   always_ff @(posedge twid_clk) begin
-    twid_out[TWID_DATA_W-1:0] <= twid_head[TWID_DATA_W-1:0];
+    twid_out[TWID_STEP_W-1:0] <= twid_step;
   end
 
   // The twiddle stream must carry tlast on the last beat of a flush and nowhere else. Once it
   // does not, every later block is flagged until the next reset.
-  assign twid_mismatch = (twid_head[TWID_DATA_W] != launch_local.twid_last);
+  if (BUTTERFLIES == 2) begin : g_twid_step
+    assign twid_step = twid_head[TWID_DATA_W-1:0];
+    assign twid_mismatch = (twid_head[TWID_DATA_W] != launch_local.twid_last);
+  end else begin : g_twid_step_one
+    // Steps 2v and 2v + 1 take the lower and upper half of beat v, whose tlast is compared in
+    // the odd step, where a flush ends.
+    assign twid_step = step_odd_local ? twid_head[TWID_STEP_W +: TWID_STEP_W] : twid_head[0 +: TWID_STEP_W];
+    assign twid_mismatch = step_odd_local & (twid_head[TWID_DATA_W] != launch_local.twid_last);
+  end
 
   always_ff @(posedge twid_clk) begin
     if (reset) begin

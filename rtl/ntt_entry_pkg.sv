@@ -63,13 +63,25 @@ package ntt_entry_pkg;
   } launch_t;
 
   // BLOCK POSITIONS
-  // Chain entry: lanes l1 l0 = p6 p7, beat c5..c0 = p4 p2 p0 p1 p3 p5.
+  // Chain entry: lanes l1 l0 = p6 p7, beat c5..c0 = p4 p2 p0 p1 p3 p5. At BUTTERFLIES = 1,
+  // lane l0 = p7 and beat c6..c0 = p5 p3 p1 p0 p2 p4 p6.
   function automatic logic [7:0] entry_position(logic [PHASE_W-1:0] beat, logic [1:0] lane);
+    logic [6:0] index;
+    index = 7'(beat);
+    if (BUTTERFLIES == 1) begin
+      return {lane[0], index[0], index[6], index[1], index[5], index[2], index[4], index[3]};
+    end
     return {lane[0], lane[1], beat[0], beat[5], beat[1], beat[4], beat[2], beat[3]};
   endfunction
 
-  // Chain exit: lanes l1 l0 = p1 p0, beat c5..c0 = p7 p5 p3 p2 p4 p6.
+  // Chain exit: lanes l1 l0 = p1 p0, beat c5..c0 = p7 p5 p3 p2 p4 p6. At BUTTERFLIES = 1,
+  // lane l0 = p0 and beat c6..c0 = p6 p4 p2 p1 p3 p5 p7.
   function automatic logic [7:0] exit_position(logic [PHASE_W-1:0] beat, logic [1:0] lane);
+    logic [6:0] index;
+    index = 7'(beat);
+    if (BUTTERFLIES == 1) begin
+      return {index[0], index[6], index[1], index[5], index[2], index[4], index[3], lane[0]};
+    end
     return {beat[5], beat[0], beat[4], beat[1], beat[3], beat[2], lane[1], lane[0]};
   endfunction
 

@@ -6,11 +6,11 @@ module ntt_sequencer
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   head_valid,       // coefficient buffer holds a beat
-  input  logic [LANE_DATA_W-1:0] head_lanes,
+  input  logic [PORT_DATA_W-1:0] head_lanes,
   input  logic                   head_user,
   input  logic                   head_last,
   input  logic                   next_valid,       // the beat behind the head
-  input  logic [LANE_DATA_W-1:0] next_lanes,
+  input  logic [PORT_DATA_W-1:0] next_lanes,
   input  logic                   next_user,
   input  logic                   next_last,
   input  logic                   twiddle_ready,    // a twiddle beat is there for this advance
@@ -59,7 +59,7 @@ module ntt_sequencer
   frame_record_t          history [1:HISTORY];
 
   // CONFIGURATION DECODE
-  function automatic logic config_valid(logic [LANE_DATA_W-1:0] lanes, logic user);
+  function automatic logic config_valid(logic [PORT_DATA_W-1:0] lanes, logic user);
     logic [4:0] log2n;
     logic       length_ok;
     logic       modulus_ok;
@@ -71,7 +71,7 @@ module ntt_sequencer
 
   logic                   config_ok;
   logic                   next_config_ok;
-  logic [LANE_DATA_W-1:0] config_lanes;
+  logic [PORT_DATA_W-1:0] config_lanes;
   logic                   config_last;
   logic [4:0]             config_log2n;
   logic                   config_inverse;
@@ -124,7 +124,12 @@ module ntt_sequencer
   // ADVANCE
   assign advance = !reset && (segment != SEGMENT_IDLE) && twiddle_ready && output_room
                 && ((segment != SEGMENT_PASS1) || head_valid);
-  assign data_pop = advance && (segment == SEGMENT_PASS1);
+  if (BUTTERFLIES == 2) begin : g_data_pop
+    assign data_pop = advance && (segment == SEGMENT_PASS1);
+  end else begin : g_data_pop_one
+    // A port beat holds two chain beats, so the head leaves after the odd one.
+    assign data_pop = advance && (segment == SEGMENT_PASS1) && phase[0];
+  end
   assign pop = data_pop | drop | take;
 
   // Exactly N/4 data beats follow a configuration; a misplaced tlast or tuser only flags.
@@ -319,7 +324,11 @@ module ntt_sequencer
   end
 
   // LAUNCH RECORD
-  assign launch.lanes = head_lanes;
+  if (BUTTERFLIES == 2) begin : g_launch_lanes
+    assign launch.lanes = head_lanes;
+  end else begin : g_launch_lanes_one
+    assign launch.lanes = phase[0] ? head_lanes[LANE_DATA_W +: LANE_DATA_W] : head_lanes[0 +: LANE_DATA_W];
+  end
   assign launch.modulus = modulus;
   assign launch.valid = frame_has_block;
   assign launch.block_start = (phase == '0);

@@ -24,8 +24,16 @@ module ntt_stage_pair
   // STRUCTURAL LATENCIES
   // Input register to output register: two butterflies, then for positions 0 to 2 the
   // short exchange (delay 2^p and its register), the long exchange (delay 32/2^p and the
-  // switch register) and the output register.
+  // switch register) and the output register. At BUTTERFLIES = 1 the short exchange sits
+  // between the two stages at every position, and the long exchange delays 64/2^p.
+  function automatic int short_latency(int pair);
+    return 1 + (1 << pair);
+  endfunction
+
   function automatic int structural_latency(int pair);
+    if (BUTTERFLIES == 1) begin
+      return 2 * BFLY_LATENCY + short_latency(pair) + ((pair == 3) ? 0 : 1 + (64 >> pair)) + 1;
+    end
     if (pair == 3) begin
       return 2 * BFLY_LATENCY + 1;
     end
@@ -56,6 +64,22 @@ module ntt_stage_pair
       end
       if (TWID_READ_OFFSET[2 * pair + 1] != input_time(pair) + BFLY_LATENCY + TWIDDLE_LEAD) begin : g_second_read
         $error("TWID_READ_OFFSET[%0d] is %0d, the pipeline gives %0d", 2 * pair + 1, TWID_READ_OFFSET[2 * pair + 1], input_time(pair) + BFLY_LATENCY + TWIDDLE_LEAD);
+      end
+    end
+    if (CHAIN_EXIT_LATENCY != input_time(3) + PAIR_LATENCY[3]) begin : g_exit
+      $error("CHAIN_EXIT_LATENCY is %0d, the pipeline gives %0d", CHAIN_EXIT_LATENCY, input_time(3) + PAIR_LATENCY[3]);
+    end
+  end else begin : g_schedule_check_one
+    for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+      localparam int SECOND_READ = input_time(pair) + BFLY_LATENCY + short_latency(pair) + TWIDDLE_LEAD;
+      if (PAIR_LATENCY[pair] != structural_latency(pair)) begin : g_latency
+        $error("PAIR_LATENCY[%0d] is %0d, the pipeline gives %0d", pair, PAIR_LATENCY[pair], structural_latency(pair));
+      end
+      if (TWID_READ_OFFSET[2 * pair] != input_time(pair) + TWIDDLE_LEAD) begin : g_first_read
+        $error("TWID_READ_OFFSET[%0d] is %0d, the pipeline gives %0d", 2 * pair, TWID_READ_OFFSET[2 * pair], input_time(pair) + TWIDDLE_LEAD);
+      end
+      if (TWID_READ_OFFSET[2 * pair + 1] != SECOND_READ) begin : g_second_read
+        $error("TWID_READ_OFFSET[%0d] is %0d, the pipeline gives %0d", 2 * pair + 1, TWID_READ_OFFSET[2 * pair + 1], SECOND_READ);
       end
     end
     if (CHAIN_EXIT_LATENCY != input_time(3) + PAIR_LATENCY[3]) begin : g_exit
@@ -127,11 +151,11 @@ module ntt_stage_pair
   end
 
   always_ff @(posedge twiddle_clk) begin
-    twiddle_q[TWID_DATA_W-1:0] <= twid_in[TWID_DATA_W-1:0];
+    twiddle_q[TWID_STEP_W-1:0] <= twid_in[TWID_STEP_W-1:0];
     if (reset) begin
-      twiddle_q[TWID_BUS_W-1:TWID_DATA_W] <= '0;
+      twiddle_q[TWID_BUS_W-1:TWID_STEP_W] <= '0;
     end else begin
-      twiddle_q[TWID_BUS_W-1:TWID_DATA_W] <= twid_in[TWID_BUS_W-1:TWID_DATA_W];
+      twiddle_q[TWID_BUS_W-1:TWID_STEP_W] <= twid_in[TWID_BUS_W-1:TWID_STEP_W];
     end
   end
 
@@ -238,7 +262,25 @@ module ntt_stage_pair
     second_strap <= position;
   end
 
-  assign second_record = record_before(beat, record_current, record_previous, BEAT_W'(BFLY_LATENCY - 1));
+  if (BUTTERFLIES == 2) begin : g_second_lookup
+    assign second_record = record_before(beat, record_current, record_previous, BEAT_W'(BFLY_LATENCY - 1));
+  end else begin : g_second_lookup_one
+    // The short exchange lies between the stages, so the lag depends on the position.
+    logic [BEAT_W-1:0] second_lag;          // input register to the second stage, minus one
+
+    always_comb begin
+      case (second_strap)
+        2'd0: second_lag = BEAT_W'(BFLY_LATENCY + short_latency(0) - 1);
+        2'd1: second_lag = BEAT_W'(BFLY_LATENCY + short_latency(1) - 1);
+        2'd2: second_lag = BEAT_W'(BFLY_LATENCY + short_latency(2) - 1);
+        default: second_lag = BEAT_W'(BFLY_LATENCY + short_latency(3) - 1);
+      endcase
+    end
+
+    assign second_record = record_before(beat, record_current, record_previous, second_lag);
+    assign second_beat = beat - second_lag - BEAT_W'(1);
+  end
+
   assign second_mode = second_record[FIELD_MODE +: STAGES];
 
   always_ff @(posedge control_clk) begin
@@ -252,13 +294,58 @@ module ntt_stage_pair
     second_q <= second_record[COEF_W-1:0];
   end
 
-  assign second_beat = beat - BEAT_W'(BFLY_LATENCY);
+  if (BUTTERFLIES == 2) begin : g_second_beat
+    assign second_beat = beat - BEAT_W'(BFLY_LATENCY);
+  end
 
   // Lanes 1 and 2 change places between the stages.
   if (BUTTERFLIES == 2) begin : g_lane_swap
     assign second_in = {first_lanes[3 * COEF_W +: COEF_W], first_lanes[COEF_W +: COEF_W], first_lanes[2 * COEF_W +: COEF_W], first_lanes[0 +: COEF_W]};
-  end else begin : g_lane_direct
-    assign second_in = first_lanes;
+  end else begin : g_short_exchange
+    // Lane bit 0 changes places with beat bit p in flops: lane 1 is delayed 2^p beats before
+    // the switch and lane 0 after it.
+    localparam int SHORT_DEPTH = 8;
+    logic                 short_clk;
+    logic [1:0]           short_strap;
+    logic [2:0]           short_tap;          // delay minus one
+    logic [BEAT_W-1:0]    first_beat_out;     // beat index of first_lanes
+    logic                 short_swap;
+    logic [COEF_W-1:0]    upper_delay [SHORT_DEPTH];
+    logic [COEF_W-1:0]    lower_delay [SHORT_DEPTH];
+    logic [COEF_W-1:0]    upper_tap;
+    logic [COEF_W-1:0]    lower_next;
+    logic [COEF_W-1:0]    upper_next;
+    logic [2*COEF_W-1:0]  short_lanes;
+
+    ntt_clock_gate u_short_gate (
+      .clk         (clk),
+      .enable      (gate_enable[1]),
+      .test_enable (scan_en),
+      .gclk        (short_clk)
+    );
+
+    always_ff @(posedge clk) begin
+      short_strap <= position;
+    end
+
+    assign short_tap = 3'((1 << short_strap) - 1);
+    assign first_beat_out = beat - BEAT_W'(BFLY_LATENCY);
+    assign short_swap = first_beat_out[{1'b0, short_strap}];
+    assign upper_tap = upper_delay[short_tap];
+    assign lower_next = short_swap ? upper_tap : first_lanes[0 +: COEF_W];
+    assign upper_next = short_swap ? first_lanes[0 +: COEF_W] : upper_tap;
+
+    always_ff @(posedge short_clk) begin
+      upper_delay[0] <= first_lanes[COEF_W +: COEF_W];
+      lower_delay[0] <= lower_next;
+      for (int depth = 1; depth < SHORT_DEPTH; depth++) begin
+        upper_delay[depth] <= upper_delay[depth-1];
+        lower_delay[depth] <= lower_delay[depth-1];
+      end
+      short_lanes <= {upper_next, lower_delay[short_tap]};
+    end
+
+    assign second_in = short_lanes;
   end
 
   for (genvar butterfly = 0; butterfly < BUTTERFLIES; butterfly++) begin : g_second
@@ -309,8 +396,84 @@ module ntt_stage_pair
       .lanes_in  (second_lanes),
       .lanes_out (exchange_lanes)
     );
-  end else begin : g_no_exchange
-    assign exchange_lanes = second_lanes;
+  end else begin : g_exchange_one
+    // Lane bit 0 changes places with beat bit 6-p through the two register files: lane 1 is
+    // delayed 64/2^p beats before the switch and lane 0 after it. The last pair does no
+    // exchange here, and its files are never enabled.
+    localparam logic [63:0] LINE_MASK = {{64 - COEF_W{1'b0}}, {COEF_W{1'b1}}};
+    logic              switch_clk;
+    logic [1:0]        long_strap;
+    logic [5:0]        long_lag;             // delay minus two
+    logic              run;
+    logic [BEAT_W-1:0] second_beat_out;      // beat index of second_lanes
+    logic              long_swap;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0]       long_upper_word;      // bits 63:28 unused
+    logic [63:0]       long_lower_word;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [COEF_W-1:0] long_upper;
+    logic [COEF_W-1:0] switch_lower;
+    logic [COEF_W-1:0] switch_upper;
+
+    ntt_clock_gate u_switch_gate (
+      .clk         (clk),
+      .enable      (gate_enable[3]),
+      .test_enable (scan_en),
+      .gclk        (switch_clk)
+    );
+
+    always_ff @(posedge clk) begin
+      long_strap <= position;
+    end
+
+    always_comb begin
+      case (long_strap)
+        2'd0: long_lag = 6'd62;
+        2'd1: long_lag = 6'd30;
+        default: long_lag = 6'd14;
+      endcase
+    end
+
+    assign run = long_strap != 2'd3;
+    assign second_beat_out = beat - BEAT_W'(2 * BFLY_LATENCY) - BEAT_W'(1 << long_strap) - BEAT_W'(1);
+    assign long_swap = second_beat_out[3'd6 - {1'b0, long_strap}];
+
+    ntt_delay_line #(
+      .READ_MASK (LINE_MASK)
+    ) u_upper_line (
+      .clk      (clk),
+      .enable   (gate_enable[3]),
+      .reset    (reset),
+      .advance  (advance_q[3]),
+      .scan_en  (scan_en),
+      .run      (run),
+      .read_lag (long_lag),
+      .data_in  ({{64 - COEF_W{1'b0}}, second_lanes[COEF_W +: COEF_W]}),
+      .data_out (long_upper_word)
+    );
+
+    assign long_upper = long_upper_word[COEF_W-1:0];
+
+    always_ff @(posedge switch_clk) begin
+      switch_lower <= long_swap ? long_upper : second_lanes[0 +: COEF_W];
+      switch_upper <= long_swap ? second_lanes[0 +: COEF_W] : long_upper;
+    end
+
+    ntt_delay_line #(
+      .READ_MASK (LINE_MASK)
+    ) u_lower_line (
+      .clk      (clk),
+      .enable   (gate_enable[3]),
+      .reset    (reset),
+      .advance  (advance_q[3]),
+      .scan_en  (scan_en),
+      .run      (run),
+      .read_lag (long_lag),
+      .data_in  ({{64 - COEF_W{1'b0}}, switch_lower}),
+      .data_out (long_lower_word)
+    );
+
+    assign exchange_lanes = {switch_upper, long_lower_word[COEF_W-1:0]};
   end
 
   // OUTPUT REGISTER

@@ -187,7 +187,7 @@ module ntt_twiddle_pages
 
   // PAGE RAMS
 
-  for (genvar half = 0; half < 2; half++) begin : g_stage
+  for (genvar half = 0; half < ((BUTTERFLIES == 2) ? 2 : 0); half++) begin : g_stage
     for (genvar butterfly = 0; butterfly < BUTTERFLIES; butterfly++) begin : g_butterfly
       logic [1:0]             slot;
       logic [TWID_PAIR_W-1:0] write_data;
@@ -228,6 +228,130 @@ module ntt_twiddle_pages
       end else begin : g_second
         assign second_twiddle[butterfly * TWID_PAIR_W +: TWID_PAIR_W] = read_data;
       end
+    end
+  end
+
+  // SIZE 1
+  // One butterfly a stage and two pairs a step. Slot 0 carries the 128-pair stage (forward 7,
+  // inverse 0), which keeps the pair of each beat at the beat's own address and rewrites it
+  // one cycle after the read for the block before, so it needs no page select. Slot 1 carries
+  // the other stages, packed from each window start in order of decreasing need.
+  localparam int ONE_ENTRY_W = 1 + PAGE_W + 1;   // write enable, address
+  localparam int ONE_TABLE_ENTRIES = 4 * 2 * 2 * FRAME;
+
+  function automatic bit full_stage(int stage, int direction);
+    return stage == ((direction == 1) ? 0 : 7);
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [ONE_TABLE_ENTRIES*ONE_ENTRY_W-1:0] write_schedule_one();
+    logic [ONE_TABLE_ENTRIES*ONE_ENTRY_W-1:0] schedule;
+    int owner [FRAME];
+    int group [FRAME];
+    int stage;
+    int need;
+    int count;
+    int phase;
+    logic [ONE_ENTRY_W-1:0] entry;
+    schedule = '0;
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int index = 0; index < FRAME; index++) begin
+        owner[index] = -1;
+        group[index] = 0;
+      end
+      for (int rank = 0; rank < 7; rank++) begin
+        stage = direction == 1 ? 1 + rank : 6 - rank;
+        need = direction == 1 ? 1 << (7 - stage) : 1 << stage;
+        count = 0;
+        for (int step = 0; step < FRAME; step++) begin
+          phase = (window_start(stage) + step) % FRAME;
+          if (owner[phase] < 0 && count < need) begin
+            owner[phase] = stage;
+            group[phase] = count;
+            count++;
+          end
+        end
+      end
+      for (int pair = 0; pair < 4; pair++) begin
+        for (int half = 0; half < 2; half++) begin
+          stage = 2 * pair + half;
+          for (int index = 0; index < FRAME; index++) begin
+            entry = '0;
+            if (full_stage(stage, direction)) begin
+              entry = {1'b1, 7'((index - TWID_READ_OFFSET[stage] + 2 * FRAME) % FRAME)};
+            end else if (owner[index] == stage) begin
+              entry = {1'b1, 7'(group[index])};
+            end
+            schedule[table_index(pair, direction, half, index) * ONE_ENTRY_W +: ONE_ENTRY_W] = entry;
+          end
+        end
+      end
+    end
+    return schedule;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Page address of the other stages at BUTTERFLIES = 1, from the beat bits that hold the group.
+  function automatic logic [PAGE_W-1:0] read_group_one(logic [1:0] pair, logic half, logic inverse, logic [6:0] beat_index);
+    logic [PAGE_W-1:0] group;
+    case ({inverse, pair, half})
+      4'b0001: group = {5'b0, beat_index[0]};
+      4'b0010: group = {4'b0, beat_index[0], beat_index[6]};
+      4'b0011: group = {3'b0, beat_index[0], beat_index[6], beat_index[1]};
+      4'b0100: group = {2'b0, beat_index[0], beat_index[6], beat_index[1], beat_index[5]};
+      4'b0101: group = {1'b0, beat_index[0], beat_index[6], beat_index[1], beat_index[5], beat_index[2]};
+      4'b0110: group = {beat_index[0], beat_index[6], beat_index[1], beat_index[5], beat_index[2], beat_index[4]};
+      4'b1001: group = {beat_index[3], beat_index[4], beat_index[2], beat_index[5], beat_index[1], beat_index[6]};
+      4'b1010: group = {1'b0, beat_index[3], beat_index[4], beat_index[2], beat_index[5], beat_index[1]};
+      4'b1011: group = {2'b0, beat_index[3], beat_index[4], beat_index[2], beat_index[5]};
+      4'b1100: group = {3'b0, beat_index[3], beat_index[4], beat_index[2]};
+      4'b1101: group = {4'b0, beat_index[3], beat_index[4]};
+      4'b1110: group = {5'b0, beat_index[3]};
+      default: group = '0;
+    endcase
+    return group;
+  endfunction
+
+  for (genvar half = 0; half < ((BUTTERFLIES == 1) ? 2 : 0); half++) begin : g_stage_one
+    localparam logic [ONE_TABLE_ENTRIES*ONE_ENTRY_W-1:0] WRITE_SCHEDULE_ONE = write_schedule_one();
+    logic [ONE_ENTRY_W-1:0] write_control_one;
+    logic                   write_full;
+    logic                   read_full;
+    logic [PHASE_W-1:0]     read_beat;
+    logic                   read_inverse;
+    logic [TWID_PAIR_W-1:0] write_data;
+    logic [6:0]             write_address;
+    logic [6:0]             read_address;
+    logic [TWID_PAIR_W-1:0] read_data;
+
+    assign write_control_one = WRITE_SCHEDULE_ONE[{strap, stream_inverse, 1'(half), stream_phase} * ONE_ENTRY_W +: ONE_ENTRY_W];
+    assign write_full = (strap == (stream_inverse ? 2'd0 : 2'd3)) && (half == (stream_inverse ? 0 : 1));
+    assign write_data = twiddle_bus[(write_full ? 0 : 1) * TWID_PAIR_W +: TWID_PAIR_W];
+    assign write_address = write_full ? write_control_one[PAGE_W:0] : {~page[half], write_control_one[PAGE_W-1:0]};
+
+    assign read_beat = (half == 0) ? first_beat : second_beat;
+    assign read_inverse = (half == 0) ? first_inverse : second_inverse;
+    assign read_full = (strap == (read_inverse ? 2'd0 : 2'd3)) && (half == (read_inverse ? 0 : 1));
+    assign read_address = read_full ? 7'(read_beat) : {page[half], read_group_one(strap, 1'(half), read_inverse, 7'(read_beat))};
+
+    ntt_ram_twiddle #(
+      .READ_MASK (TWIDDLE_MASK)
+    ) u_ram (
+      .clk           (clk),
+      .advance       (advance),
+      .scan_en       (scan_en),
+      .write_enable  (write_control_one[ONE_ENTRY_W-1]),
+      .write_address (write_address),
+      .write_data    (write_data),
+      .read_enable   (1'b1),
+      .read_address  (read_address),
+      .read_data     (read_data)
+    );
+
+    if (half == 0) begin : g_first
+      assign first_twiddle = read_data;
+    end else begin : g_second
+      assign second_twiddle = read_data;
     end
   end
 
