@@ -336,9 +336,9 @@ Latencies
 ---------
 
 The values below are those of the ``STAGE PAIR SCHEDULE`` and ``SEQUENCER SCHEDULE`` sections of
-``rtl/ntt_pkg.sv`` and of ``make check-latency`` on the present netlists. They are not frozen yet.
-They freeze with the RTL, and until then a change to any of them changes the twiddle stream, the frame
-counts or the output timing that a source and the sink must follow. All are in advance cycles unless
+``rtl/ntt_pkg.sv`` and of ``make check-latency`` on the present netlists. They are frozen with the
+RTL (commit 05455c3). A change to any of them would change the twiddle stream, the frame counts or the
+output timing that a source and the sink must follow. All are in advance cycles unless
 the table says otherwise.
 
 .. list-table::
@@ -703,4 +703,4 @@ reads (pass 2) an advance cycle, and the bank map puts the two in different bank
      - 4
 
 ``BFLY_LATENCY``, ``RETURN_LATENCY``, ``READ_LATENCY``, ``RESET_DEPTH`` and ``OUTPUT_LATENCY`` keep
-their values. Like those at size 2, these values freeze with the RTL.
+their values. Like those at size 2, these values are frozen with the RTL.

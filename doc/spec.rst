@@ -31,6 +31,15 @@ Each sits behind a wrapper (``ntt_ram_bank``, ``ntt_ram_twiddle``, ``ntt_ram_del
 gates (``ntt_clock_gate``). We use our own simulation model for each macro, because the kit's regfile
 models have other ports and its bank model ORs each write into the old word.
 
+RTL freeze
+----------
+
+The RTL of both sizes is frozen at commit 05455c3. From there an RTL change needs a reason from a
+report, a review finding or a failing test, and its commit names that reason. At the freeze we
+deliver the bus plan (``bus_plan.rst``), the partition budgets (``budgets.rst``), the frozen
+latencies (``interface.rst``, Latencies) and each level's areas and outline (``floorplan.rst``,
+Areas and outlines), from which the outline can join the specification's limits.
+
 Size
 ----
 
@@ -478,17 +487,19 @@ draws 3.0 mW, which covers any four active ones, and every two-port RAM 1.5 mW.
 Floorplan
 ---------
 
-The outline is about 758 x 357 um (2.1:1), fixed at RTL freeze from the synthesized areas at 62%
-utilization in the stage pairs and 60% in the entry. Every partition is as tall as the bank field
-(333.2 um), so the channels north and south are 12 um.
+The outline is 727.758 x 356.940 um (2.04:1). It was first sized at about 758 x 357 um from the
+synthesized areas at 62% utilization in the stage pairs and 60% in the entry, and follows the
+partitions' routed widths (stage pair 42.012 um at 62%, entry 42.282 um at 42%, see
+``floorplan.rst``). Every partition is as tall as the bank field (333.2 um), so the channels north
+and south are 12 um.
 
 * The bank field holds 16 mirrored bank pairs in a west and an east half of four pairs by two rows.
   Each pair is 20.33 + 12 + 20.33 um wide, with both banks' pins facing the shared 12 um channel, where
   the bank-side registers sit. The north row is mirrored so that address and control pins meet at the
   field's centre line.
-* The entry is a slice of about 24 x 333 um in the middle of the field, so its bank ports fan out 16 to
+* The entry is a slice of 42.3 x 333.2 um in the middle of the field, so its bank ports fan out 16 to
   each side and the farthest bank is about 380 um away.
-* The four stage pairs are slices of about 54 x 333 um east of the field, chained west to east with
+* The four stage pairs are slices of 42.0 x 333.2 um east of the field, chained west to east with
   12 um channels, inputs on their west edge and outputs on their east edge, and their six RAMs in a
   column along one edge with pins facing the logic.
 * Inputs are on the west edge, the output on the east, clock and scan on the south.
