@@ -707,6 +707,8 @@ module falaise_ntt_tb;
         add_step("inv512", END_COMPLETE, 0);
         add_step("flush_between", END_COMPLETE, 0);
         add_step("mixed_b2b", END_COMPLETE, 0);
+        add_step("secded", END_COMPLETE, 0);
+        add_step("err_twid_tlast", END_COMPLETE, 0);
         add_ready_step("mixed_b2b");
         add_ready_step("flush_between");
       end
