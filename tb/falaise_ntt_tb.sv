@@ -16,6 +16,8 @@ module falaise_ntt_tb;
   localparam int QUIET_CYCLES = 1500;         // silence that ends a finished case
   localparam int STALL_LIMIT = 20000;         // cycles without any transfer
   localparam int MAX_REPORTS = 12;
+  localparam int STRAY_BEATS = 3;             // data beats ahead of a case's first configuration
+  localparam int EARLY_TLAST_BEAT = 10;       // data beat of the second transform that gets tlast
 
   // SCHEDULE
   // Frame counts of the interface's frame table. A frame is 64 advance cycles at size 2 and 128 at
@@ -139,6 +141,7 @@ module falaise_ntt_tb;
   bit           step_ready [$];               // sources and sink always ready, schedule checked
   int           step_single_bit [$];          // data bit that the single-bit faults flip instead, or -1
   bit           step_flush_fields [$];        // flush beats carry values in the fields they ignore
+  bit           step_protocol [$];            // stray data beats ahead and an early tlast, see load_case
 
   // STATE
   // Every process waits for this key, because a random start state also fills the bench's own variables.
@@ -293,6 +296,7 @@ module falaise_ntt_tb;
   task automatic load_case(int step);
     string name;
     int    single_bit;
+    int    transforms;
 
     name = step_case[step];
     current_case = name;
@@ -350,6 +354,29 @@ module falaise_ntt_tb;
     if (step_flush_fields[step]) begin
       for (int i = 0; i < coef_count; i++) begin
         if (coef_mem[i][128] && coef_mem[i][9]) coef_mem[i][127:0] = {64'hfedc_ba98_7654_3210, 4'h5, 28'h0abc_def, 22'h3f_ffff, 1'b1, 9'h1ff};
+      end
+    end
+
+    // Protocol errors added to a clean case. Stray data beats ahead of the first configuration are
+    // discarded and flag the first transform taken, and tlast on an early data beat flags its own
+    // transform, here the second. Neither changes the frames or the data.
+    if (step_protocol[step]) begin
+      if (xform_first_out.size() < 2) fail("the protocol step needs a case of two transforms or more");
+      for (int i = coef_count - 1; i >= 0; i--) coef_mem[i + STRAY_BEATS] = coef_mem[i];
+      transforms = 0;
+      for (int i = STRAY_BEATS; i < coef_count + STRAY_BEATS; i++) begin
+        if (coef_mem[i][128] && !coef_mem[i][9]) begin
+          if (transforms == 0) begin
+            for (int j = 0; j < STRAY_BEATS; j++) coef_mem[j] = coef_mem[i + 1];
+          end else if (transforms == 1) begin
+            coef_mem[i + 1 + EARLY_TLAST_BEAT][129] = 1'b1;
+          end
+          transforms++;
+        end
+      end
+      coef_count += STRAY_BEATS;
+      for (int i = xform_first_out[0]; i < (xform_first_out.size() > 2 ? xform_first_out[2] : out_count); i++) begin
+        out_mem[i][130] = 1'b1;
       end
     end
 
@@ -590,6 +617,7 @@ module falaise_ntt_tb;
     step_ready.push_back(1'b0);
     step_single_bit.push_back(-1);
     step_flush_fields.push_back(1'b0);
+    step_protocol.push_back(1'b0);
   endtask
 
   // A complete case with both sources and the sink always ready, whose schedule is checked.
@@ -709,6 +737,15 @@ module falaise_ntt_tb;
         add_step("mixed_b2b", END_COMPLETE, 0);
         add_step("secded", END_COMPLETE, 0);
         add_step("err_twid_tlast", END_COMPLETE, 0);
+        add_step("fwd1024", END_AFTER_COEF, 31);
+        add_step("mixed_b2b", END_AFTER_OUT, 101);
+        step_reset_length[step_case.size() - 1] = 40;
+        add_step("inv512", END_HOLD, 61);
+        step_hold[step_case.size() - 1] = 2000;
+        add_step("fwd1024", END_COMPLETE, 0);
+        add_pause(1, 3000, 1'b1);
+        add_step("flush_between", END_COMPLETE, 0);
+        step_protocol[step_case.size() - 1] = 1'b1;
         add_ready_step("mixed_b2b");
         add_ready_step("flush_between");
       end
