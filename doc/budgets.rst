@@ -337,6 +337,17 @@ inputs, ``m_coef_tready``, ``rst_n`` and the scan inputs, 390 ps on the twiddle 
 pins. The scratchpad banks have a typical view only, so their delays and setup times take a
 10% derate instead of 5%. The register files inside the stage pairs get the same.
 
+The top's tree clocks its registers 400 to 560 ps after the ``clk`` pin, balanced with the
+partitions' insertion delay. The budgets count from the registers' mean arrival, which the
+timer takes late at launch and the capturing register's own arrival early, so a top port path
+loses about a tenth of that latency at setup in the slow corner, and again at hold in the
+fast corner, where hold buffers then cost about twice their delay at the slow corner. After
+320 or 390 ps outside, the top's west inputs keep about 20 ps for their wire and hold
+padding. A partition's scan input takes the top's 320 ps, a port buffer and the wire from
+the south pin (about 30 ps with the derates), and the 50% that the partition keeps inside,
+which together leave nothing. The routed top read -8.3 ps at the entry's scan inputs in
+sign-off (``runs/top_route.rst``), so these ports need a partition share of 45% or less.
+
 Scan and shift mode
 -------------------
 

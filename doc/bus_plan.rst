@@ -371,10 +371,10 @@ return (113, M6 and M7), which is 242 of 425 tracks, and the return alone
 takes 113 of the channel's 183 M6 tracks. The south channel carries the
 south twiddle bits (129) with the advance, reset and status nets.
 
-``make top-grt`` routes the placed top globally, and ``bus_tracks.py``
-counts the wires at the worst cut line of each region. The last count was
-made on placement ``top-place-9`` (``runs/top_bus_channels.rst``), before
-the present repeater chains and segment layers:
+``make top-grt`` routes the placed top globally before the clock tree, and
+``bus_tracks.py`` counts the wires at the worst cut line of each region. On
+placement ``top-place-19`` (``runs/top_route.rst``), with the present
+repeater chains and segment layers:
 
 .. list-table::
    :header-rows: 1
@@ -386,49 +386,47 @@ the present repeater chains and segment layers:
      - usage
      - by layer
    * - north channel beside the field (M4, M6)
-     - 253
-     - 425
-     - 60%
-     - M4 152, M6 108
+     - 237
+     - 424
+     - 56%
+     - M4 128, M6 117
    * - north channel beside the stage pairs
-     - 174
-     - 425
-     - 41%
-     - M4 107, M6 72
+     - 268
+     - 424
+     - 63%
+     - M4 166, M6 102
    * - south channel beside the field
+     - 269
+     - 437
+     - 62%
+     - M4 148, M6 126
+   * - south channel beside the stage pairs
      - 181
      - 437
      - 41%
-     - M4 107, M6 76
-   * - south channel beside the stage pairs
-     - 124
-     - 437
-     - 28%
-     - M4 72, M6 53
+     - M4 174, M6 7
    * - M6 over the west half-field
-     - 1,760
-     - 5,206
-     - 34%
-     - M6 1,760
+     - 1,740
+     - 5,207
+     - 33%
+     - M6 1,740
    * - M6 over the east half-field
-     - 1,553
-     - 5,206
-     - 30%
-     - M6 1,553
+     - 1,904
+     - 5,207
+     - 37%
+     - M6 1,904
 
-No net ran through a partition. The west half-field carries the 1,767
-wires that the RTL gives it. The east half-field and the channels beside
-the stage pairs carry fewer than the RTL's totals at their worst cut,
-because not every bus crosses the same cut line. Beside the field the north
-channel carried more than the first cut's 210 wires, since the twiddle
-and return buses ran between their repeaters in the channel rather than on
-M6 over the field.
-
-The present chains put every field segment on M6 and M7. The flow's global
-route of ``top-grt-6`` left 7 gcell edges over the adjusted capacity, all
-with free tracks, and its tightest area, in the east edge column at
-y = 256 um, at 103% of what detailed routing can fill. The wires per
-region of that route have not been counted.
+No net runs through a partition, and every region keeps over a third of its
+tracks free. M6 over the east half-field carries about the 1,900 wires of
+the plan, and the west half-field a little less than its RTL total, since not
+every bus crosses the same cut line. Beside the stage pairs the north
+channel carries 268 wires where the twiddle and return buses alone need
+242: the twiddle taps' repeaters and the status nets share its M4. The
+route left 32 gcell edges over the adjusted capacity, all with free
+tracks, and its tightest area, in the south channel at x = 467 um where
+one of the top's scan chains has its ports, at 98% of what detailed routing
+can fill. ``top-place-9`` (before the present chains) gave 253, 174, 181 and
+124 wires in the four channel regions and 1,760 and 1,553 on M6.
 
 Not yet done
 ------------

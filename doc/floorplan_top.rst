@@ -495,11 +495,18 @@ Timing
 ------
 
 ``make top-timing`` reports setup at the slow corner per bus segment
-(``runs/top_bus_repeaters.rst`` has every segment by stage). At placement
-every segment has slack, the least being the twiddle bus to stage pair 3
-(+24.5 ps). At global route after the tree, on the stage pair's routed
-views and the entry's clock-tree views, the west stations, the twiddle bus
-to stage pair 3 and the return bus miss by 37 to 39 ps, and the other
-segments have slack. The paths that miss by more all start or end at a
-port, where the budgets count from the mean clock arrival of a tree with
-800 ps of latency.
+(``runs/top_bus_repeaters.rst`` has every segment by stage), and the ECO
+stage on the routed layout repairs setup to 25 ps over the limit on the
+flow's own extraction, which read up to 22 ps less than sign-off's on the
+long buses. On the routed top (``runs/top_route.rst``) every internal path and
+every hold check meets in sign-off. What misses are port paths: the west
+twiddle inputs and the first flops of the top's chains, by about 10 ps,
+because a port path loses a tenth of the tree's latency to the derates at
+both corners (`Clock tree`_).
+
+.. figure:: images/falaise_ntt_routed.png
+   :width: 100%
+
+   Routed top: signal wiring over the field on M6 (west to east) and M7
+   (south to north), and the buses beside the stage pairs in the north and
+   south channels.

@@ -59,6 +59,29 @@ flat-newest,flat,3_place/6_final/4_cts,func,-735.7,-11415.3,-12.2,,not run,,,,,f
 flat-top-grt,flat,5_1_grt/6_final/4_cts,func,-649.9,-684703.3,10.1,,not run,,,,,flat_timing.rst
 flat-grt-2,flat,5_1_grt/6_final/6_final,func,-150.4,-7351.5,-9.3,,not run,,,,,flat_timing.rst
 flat-route-1,flat,6_final/6_final/6_final,func,-35.2,-885.7,-54.9,,not run,,,,,flat_timing.rst
+en-grt-10,ntt_entry,grt,func,-38.4,-3868.9,-11.4,,not run,,25973,40462,15.5,entry_signoff.rst
+en-route-2,ntt_entry,eco,func,-24.8,,4.4,,0,,25973,,,entry_signoff.rst
+en-route-3,ntt_entry,final,func,-1.4,-3.8,4.5,,0,7075,26083,41620,8.0,entry_signoff.rst
+en-route-4,ntt_entry,final,func,0.6,0.0,-4.1,,0,,26083,41136,8.5,entry_signoff.rst
+en-route-5,ntt_entry,final,func,-3.3,,-4.1,,0,7104,26083,41249,8.4,entry_signoff.rst
+en-route-6,ntt_entry,final,func,-2.9,-5.5,-3.5,,0,7125,26083,41517,8.4,entry_signoff.rst
+en-route-7,ntt_entry,final,func,-4.3,-22.5,1.1,,0,7187,26083,42236,8.1,entry_signoff.rst
+en-route-8,ntt_entry,final,func,-8.4,-48.0,2.6,,0,7157,26083,41868,8.2,entry_signoff.rst
+en-route-9,ntt_entry,final,func,-3.2,-9.7,10.5,,0,7002,26083,40500,11.9,entry_signoff.rst
+en-route-10,ntt_entry,final,func,1.2,0.0,10.5,,0,7002,26083,40451,11.7,entry_signoff.rst
+top-grt-8,falaise_ntt,grt,func,-146.6,,-8.0,30,not run,,14197,,,top_route.rst
+top-grt-9,falaise_ntt,grt,func,-132.5,,-20.9,,not run,,14197,,,top_route.rst
+top-grt-10,falaise_ntt,grt,func,-213.7,,7.9,,not run,,14197,,,top_route.rst
+top-place-19,falaise_ntt,place,func,43.7,,,,not run,,14197,,,top_route.rst
+top-grt-11,falaise_ntt,grt,func,-221.6,,0.9,25,not run,,14197,,,top_route.rst
+top-route-3,falaise_ntt,route,func,,,,,0,,14197,,,top_route.rst
+top-eco-1,falaise_ntt,eco,func,-63.5,-1455,-12.9,,0,5321,14197,,,top_route.rst
+top-cts-8,falaise_ntt,cts,func,-103.2,,0.7,,not run,,14197,,,top_route.rst
+top-grt-12,falaise_ntt,grt,func,-63.3,,5.1,2,not run,,14197,,,top_route.rst
+top-place-20,falaise_ntt,place,func,49.6,,,,not run,,14197,,,top_route.rst
+top-grt-13,falaise_ntt,grt,func,-62.7,,-0.9,19,not run,,14197,,,top_route.rst
+top-route-4,falaise_ntt,route,func,,,,,0,,14197,,,top_route.rst
+top-eco-2,falaise_ntt,eco,func,-22.0,-617,9.0,,0,,14197,39745,15.4,top_route.rst
 sp-place-12,ntt_stage_pair,place,func,14.6,0,,,not run,6864,37147,39721,5.7,stage_pair_closure.rst
 sp-grt-5,ntt_stage_pair,grt,func,-60.0,-1216.5,4.9,0,not run,7838,37147,41912,4.0,stage_pair_closure.rst
 sp-place-13,ntt_stage_pair,place,func,7.3,0,,,not run,6915,37147,40354,6.9,stage_pair_closure.rst
@@ -69,3 +92,9 @@ sp-eco-5,ntt_stage_pair,final,func,0.7,0,9.5,0,0,8152,37147,43921,3.3,stage_pair
 sp-eco-6,ntt_stage_pair,final,func,4.4,0,11.2,0,0,,37147,,,stage_pair_closure.rst
 sp-eco-7,ntt_stage_pair,final,func,9.4,0,5.7,0,0,8179,37147,44258,4.9,stage_pair_closure.rst
 flat-route-2,flat,6_final/6_final/6_final,func,7.0,0.0,-7.5,,not run,,,,,flat_timing.rst
+top-place-21,falaise_ntt,place,func,42.2,,,,not run,,14252,,,top_route.rst
+top-grt-14,falaise_ntt,grt,func,-62.2,,7.2,6,not run,,14252,,,top_route.rst
+top-eco-4,falaise_ntt,eco,func,-10.0,-128,9.0,,0,,14252,,,top_route.rst
+top-place-22,falaise_ntt,place,func,47.5,,,,not run,,14252,,,top_route.rst
+top-grt-15,falaise_ntt,grt,func,-91.5,,5.8,91,not run,,14252,,,top_route.rst
+top-eco-5,falaise_ntt,eco,func,-9.1,-29,6.8,,0,,14252,,,top_route.rst
