@@ -343,10 +343,11 @@ timer takes late at launch and the capturing register's own arrival early, so a 
 loses about a tenth of that latency at setup in the slow corner, and again at hold in the
 fast corner, where hold buffers then cost about twice their delay at the slow corner. After
 320 or 390 ps outside, the top's west inputs keep about 20 ps for their wire and hold
-padding. A partition's scan input takes the top's 320 ps, a port buffer and the wire from
-the south pin (about 30 ps with the derates), and the 50% that the partition keeps inside,
-which together leave nothing. The routed top read -8.3 ps at the entry's scan inputs in
-sign-off (``runs/top_route.rst``), so these ports need a partition share of 45% or less.
+padding. A partition's scan input delay of 50% (357 ps) covers the top's 320 ps, its port
+buffer and the wire from the south pin, which leaves 37 ps for those and for the derates on
+the tree's latency. The routed top read -8.3 ps at the entry's scan inputs in sign-off, and
+met them only once the entry's first scan flop stood at its pin (``runs/top_route.rst``), so
+an input delay of 55% on these ports would keep the top clear of the partition's layout.
 
 Scan and shift mode
 -------------------
