@@ -98,3 +98,4 @@ top-eco-4,falaise_ntt,eco,func,-10.0,-128,9.0,,0,,14252,,,top_route.rst
 top-place-22,falaise_ntt,place,func,47.5,,,,not run,,14252,,,top_route.rst
 top-grt-15,falaise_ntt,grt,func,-91.5,,5.8,91,not run,,14252,,,top_route.rst
 top-eco-5,falaise_ntt,eco,func,-9.1,-29,6.8,,0,,14252,,,top_route.rst
+en-full-1,ntt_entry,signoff,func,18.0,,3.5,,0,6912,26083,40451,11.7,entry_signoff.rst
