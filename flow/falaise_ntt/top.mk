@@ -26,8 +26,8 @@ level_lefs = $(call flow_setting,$(1),TECH_LEF) $(call flow_setting,$(1),SC_LEF)
 # an abstract of their placed size with the pins of the bus plan, from the
 # ports of their own synthesized netlist, and timing views written from
 # their placed databases. The top's netlist database holds
-# the views, so a new view clears the keys of synthesis, whose input key
-# does not cover the views, and so of every stage after it.
+# the views, so a new view clears the key of every stage: the netlist, by
+# which the stages after synthesis are keyed, does not change with a view.
 TOP_ESTIMATE_WIDTH := ntt_stage_pair=41.742 ntt_entry=30.294
 TOP_ESTIMATE_LEFS  := $(TOP_BUILD)/estimate/ntt_stage_pair.lef $(TOP_BUILD)/estimate/ntt_entry.lef
 TOP_VIEW_FILES     := $(TOP_ESTIMATE_LEFS) $(TOP_ESTIMATE_LIBS) $(wildcard build/ntt_stage_pair/views/*.lef build/ntt_stage_pair/views/*.lib \
@@ -64,7 +64,7 @@ $(TOP_BUILD)/estimate/%_slow.lib $(TOP_BUILD)/estimate/%_fast.lib: build/$$*/res
 
 $(TOP_BUILD)/keys/views.stamp: $(TOP_VIEW_FILES)
 	mkdir -p $(@D)
-	rm -f $(@D)/synth.inputs $(@D)/synth.key
+	rm -f $(@D)/synth.inputs $(@D)/*.key
 	touch $@
 
 synth-falaise_ntt: $(TOP_BUILD)/keys/views.stamp
