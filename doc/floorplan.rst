@@ -224,39 +224,40 @@ repair and hold buffer.
      - ``falaise_ntt``
    * - synthesized cells (1_synth)
      - 37,141, 5,323 um2
-     - 25,992, 4,802 um2
-     - 14,138, 2,498 um2
+     - 26,083, 4,826 um2
+     - 14,136, 2,498 um2
    * - macros
      - 6 register files, 1,592 um2
      - none
-     - 32 banks and 5 partitions, 178,393 um2
+     - 32 banks and 5 partitions, 178,537 um2
    * - placed cells (3_place)
-     - 40,560, 6,090 um2
-     - 34,467, 6,200 um2
-     - 24,526, 3,817 um2
+     - 40,549, 6,092 um2
+     - 34,969, 6,243 um2
+     - 24,858, 3,864 um2
    * - final cells (6_final)
-     - 43,921, 6,470 um2
-     - 40,036, 6,895 um2
-     - 39,073, 5,321 um2
+     - 44,258, 6,498 um2
+     - 40,451, 6,912 um2
+     - 35,217, 4,928 um2
    * - core (2_floorplan)
      - 39.852 x 331.020 um, 13,192 um2
-     - 40.122 x 331.020 um, 13,281 um2
-     - 727.758 x 356.940 um, 259,766 um2
+     - 40.338 x 331.020 um, 13,353 um2
+     - 728.190 x 356.940 um, 259,920 um2
    * - die, the outline
      - 42.012 x 333.200 um
-     - 42.282 x 333.200 um
-     - 727.758 x 356.940 um (2.04:1)
+     - 42.498 x 333.200 um
+     - 728.190 x 356.940 um (2.04:1)
    * - starting utilization (2_floorplan)
      - 62.0%, target 62%
-     - 42.0%, target 60%
+     - 41.9%, target 60%
      - 3.7%, no target
    * - final utilization (6_final)
-     - 68.6%
-     - 51.9%
-     - 6.5%
+     - 68.9%
+     - 51.8%
+     - 6.1%
 
 The databases are those in ``build/LEVEL/results/asap7/LEVEL/base`` of
-these builds:
+these builds, each the final layout that the others were built on or
+read:
 
 .. list-table::
    :header-rows: 1
@@ -268,30 +269,29 @@ these builds:
      - 3_place
      - 6_final
    * - ``ntt_stage_pair``
+     - 12-26 02:54
      - 12-26 00:52
-     - 12-26 00:52
-     - 12-26 01:06
-     - 12-26 01:24
+     - 12-26 01:39
+     - 12-26 02:32
    * - ``ntt_entry``
-     - 12-26 01:19
-     - 12-26 01:19
-     - 12-26 01:20
-     - 12-25 22:42
+     - 12-26 02:54
+     - 12-26 02:07
+     - 12-26 02:08
+     - 12-26 03:21
    * - ``falaise_ntt``
-     - 12-26 00:42
-     - 12-26 01:03
-     - 12-26 01:06
-     - 12-26 01:14
+     - 12-26 03:31
+     - 12-26 03:31
+     - 12-26 03:32
+     - 12-26 03:35
 
-The entry's final figures come from the layout of its previous build,
-whose synthesized netlist had 25,973 cells on the same core, because its
-present netlist has not been routed yet. The top was routed on views of
-the stage pair and the entry that are older than the partitions' layouts
-above. Its outline follows the partitions' abstracts, so it changes
-whenever their widths do. The
-entry misses its starting utilization for the reason given under
-`Outline`_. The top's outline is 2.04:1 with its long side west to east,
-against the specification's 2:1.
+Both partitions were synthesized again after their floorplans, with the
+same cell count, and their layouts were kept because the netlist did not
+change. The entry misses its starting utilization for the reason given
+under `Outline`_. The top's outline follows the partitions' abstracts, so
+it changes whenever their widths do. It is now 0.432 um wider than the
+727.758 um of the top's build of 01:14, because each of the four stage
+pairs came out 0.054 um and the entry 0.216 um wider. It is 2.04:1 with
+its long side west to east, against the specification's 2:1.
 
 Pictures
 --------
