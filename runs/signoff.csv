@@ -1,0 +1,16 @@
+name,figure,value
+ntt_stage_pair,bench_cycles,132896
+ntt_stage_pair,bench_transform_cycles,32960
+ntt_stage_pair,bench_transform_cycles_alternating,33152
+ntt_stage_pair,cell_area_um2,6497.78
+ntt_stage_pair,core_area_um2,13191.8
+ntt_stage_pair,die_area_um2,13998.4
+ntt_stage_pair,excepted_endpoints,0
+ntt_stage_pair,exceptions,2
+ntt_stage_pair,hold_slack_ns,0.008918
+ntt_stage_pair,period_ns,0.714
+ntt_stage_pair,power_mw,102.566
+ntt_stage_pair,setup_slack_ns,0.002843
+ntt_stage_pair,synth_cells,37141
+ntt_stage_pair,timed_endpoints,29890
+ntt_stage_pair,wire_length_um,302683
