@@ -109,10 +109,37 @@ sp-eco-7               +9.4          +5.7        +2.8       +8.9       0        
 =====================  ============  ==========  =========  =========  ==========  =====
 
 Setup is at the slow corner and hold at the worse of the two corners, in
-ps. Sign-off (SO) figures of sp-eco-4, sp-eco-5 and sp-eco-7 come from runs
-with ``--only`` (slack and electrical, with structure and clocks for the
-first two); sp-eco-6 had a full run. sp-eco-4 failed the port buffer check
-on ``twid_in[257]``; the later runs pass electrical, and the slew of every
-test-enable pin is within 0.32 ns at the slow corner. sp-eco-7 has 44,258
-cells (8,179 um2 with the RAMs, 62% of the core) and routes with no router
-violation.
+ps. Sign-off (SO) figures of sp-eco-4 and sp-eco-5 come from runs with
+``--only slack,electrical,structure,clocks``; sp-eco-6 and sp-eco-7 had
+full runs. sp-eco-4 failed the port buffer check on ``twid_in[257]``; the
+later runs pass electrical, and the slew of every test-enable pin is within
+0.32 ns at the slow corner. sp-eco-7 has 44,258 cells (8,179 um2 with the
+RAMs, 62% of the core) and routes with no router violation.
+
+Sign-off of sp-eco-7
+--------------------
+
+``flock /var/cache/falaise-ntt/signoff.lock signoff run
+signoff/ntt_stage_pair.toml -j 3 --record --out build/sp_s2/full2`` (43
+minutes) passed::
+
+    SIGNOFF PASS ntt_stage_pair: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures: setup +2.8 ps at the slow corner, hold +8.9 ps at the fast
+corner and +18.0 ps at the slow one, clock latency 309 ps, port skew
+15.2 ps, 102.6 mW on the workload and 0.40% static drop (the RAMs'
+power is the configuration's 1.5 mW each, so both are estimates), 0 router
+and 0 DRC violations. ``runs/signoff.csv`` holds its row. The scan shift
+simulation passes on the same layout (``make scan-shift-ntt_stage_pair
+SCAN_STAGE=6_final``: 8 chains of 893 flops), as does the floorplan check
+of its placement.
+
+Not checked or still thin
+-------------------------
+
+- Setup keeps 2.8 ps in sign-off, on the twiddle inputs, whose budget
+  keeps 78% of the period for the top's 500 um of wire.
+- The cause of the 7 ps between the flow's and sign-off's twiddle input
+  slack is not known.
+- The new budgets hold only with the assumptions that ``doc/budgets.rst``
+  lists of the entry and the top, which flat timing has not checked yet.
