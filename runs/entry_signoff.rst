@@ -139,10 +139,29 @@ Run           Setup (ps)  Hold (ps)  Port skew   Cells   Area      Markers   SLV
 full1         +18.0       +3.5       35.6 ps     40,451  6,912 um2 0         11.7%
 ============  ==========  =========  ==========  ======  ========  ========  =====
 
+Checks rerun with the vectors (bench10)
+---------------------------------------
+
+A second full run with ``--record`` waited on the shared lock past the session and was
+stopped. The checks that full1 could not run were then rerun on the same layout with the
+vectors in place (``--only bench,gatesim,power,ir,coverage -j 2``, 28 minutes)::
+
+    PASS  bench     14 of 14 items
+    PASS  coverage  3 of 3 items
+    PASS  gatesim   22 of 22 items
+    PASS  power     3 of 3 items, 28.0 mW on the workload
+    FAIL  ir        drop/VDD: 0.52614 % (at most 0.5), 3.68 mV at _39078_ (24.57, 167.67)
+
+The worst drop on VDD lies at the slice's centre line, half-way between the M6 pins of the
+south and north edges, and VSS passes. The entry's M5 and M6 straps stand 5.4 um apart;
+a denser grid would take M5 tracks from the read switch, which already fills M3 and M5
+to 69%, so we have not tried it in this session.
+
 Not run or not checked
 ----------------------
 
-- The bench, gatesim, power and IR checks of the entry's layout, for the reason above.
+- The mutant check on the routed entry's configuration, and the record, which needs a
+  full run with ``--record``. Both stand in ``signoff/pending``, with the IR miss.
 - The landing checks run the flow at six threads. The stages' keys do not include the
   thread count, so they take these databases as long as no input changes, but a rerun at
   six threads has not been made.
