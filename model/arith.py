@@ -7,6 +7,11 @@ COEF_BITS = 28
 # The set holds the largest such prime and the smallest one above 2^27.
 MODULI = (268_042_241, 134_348_801, 265_420_801, 263_454_721)
 
+# Odd moduli with ones in bits 1 to 16, which the set above never has. They have no 512th root of
+# unity, so a primitive root stands in for psi and the stages compute no transform. Their twiddle
+# pairs are still those of the modulus, which is all that the engine uses.
+STAND_IN_MODULI = (134_479_871, 268_435_399)
+
 
 def is_prime(value):
     if value < 2:
@@ -59,6 +64,8 @@ def primitive_root(q):
 @lru_cache(maxsize=None)
 def psi_root(q, log2n):
     """Primitive 2N-th root of unity, taken as a power of the one for N = 65,536."""
+    if q in STAND_IN_MODULI:
+        return pow(primitive_root(q), 1 << (MAX_LOG2 - log2n), q)
     if (q - 1) % (1 << (MAX_LOG2 + 1)):
         raise ValueError(f"{q} is not 1 mod 2^{MAX_LOG2 + 1}")
     psi_max = pow(primitive_root(q), (q - 1) >> (MAX_LOG2 + 1), q)

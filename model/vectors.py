@@ -6,11 +6,11 @@ from collections import Counter
 from functools import lru_cache
 from pathlib import Path
 
-from .arith import MODULI
+from .arith import MODULI, STAND_IN_MODULI
 from .bankmap import bank_of, row_of
 from .constants import schedule_constants, check_constants, PackageError
 from .ntt import forward_stages, inverse_stages, twiddle_tables
-from .orders import BEATS, blocks, block_elements, input_order, output_order
+from .orders import BEATS, blocks, block_elements, entry_beats, input_order, output_order
 from .protocol import config_word, data_word, flush_beat, parse_input, transform_beats
 from .schedule import FRAME, Flush, Transform, build_frames, twiddle_stream, ScheduleError
 
@@ -54,7 +54,7 @@ class Scenario:
         self.size = size
         self.random = random.Random(zlib.crc32(name.encode()))
         self.beats = []
-        self.faults = []            # (transform number, pass-2 block, flip)
+        self.faults = []            # (transform number, pass-2 block, flip, lane or None)
         self.twid_tlast_moves = []  # (flush number, shift in beats)
 
     def transform(self, log2n, inverse, modulus, **errors):
@@ -72,8 +72,8 @@ class Scenario:
         self.beats.extend(beats)
         return self
 
-    def fault(self, transform_number, block, flip):
-        self.faults.append((transform_number, block, flip))
+    def fault(self, transform_number, block, flip, lane=None):
+        self.faults.append((transform_number, block, flip, lane))
         return self
 
     def move_flush_tlast(self, flush_number, shift):
@@ -121,10 +121,13 @@ def expected(scenario, constants):
     block_flags = {}
     fault_words = []
     transform_index = [index for index, item in enumerate(items) if isinstance(item, Transform)]
-    for transform_number, block, flip in scenario.faults:
+    for transform_number, block, flip, lane in scenario.faults:
         index = transform_index[transform_number]
         item = items[index]
-        for element in block_elements(item.log2n, item.inverse, 1, block):
+        candidates = block_elements(item.log2n, item.inverse, 1, block)
+        if lane is not None:
+            candidates = [beat[lane] for beat in entry_beats(item.log2n, item.inverse, 1, block, size)]
+        for element in candidates:
             value = pass1[index][element]
             if writes[(row_of(element), value)] == 1:
                 break
@@ -228,6 +231,17 @@ def scenarios(workload_transforms=4):
     cases.append(Scenario("secded").transform(10, 0, 0).transform(10, 1, 1).flush()
                  .fault(0, 1, FLIP_SINGLE_DATA).fault(0, 3, FLIP_DOUBLE_DATA)
                  .fault(1, 0, FLIP_SINGLE_CHECK).fault(1, 2, FLIP_DOUBLE_MIXED))
+
+    # one single-bit error read through each lane of pass 2
+    cases.append(Scenario("secded_lanes").transform(9, 0, 2).transform(9, 1, 3).flush()
+                 .fault(0, 0, FLIP_SINGLE_DATA, lane=0).fault(0, 1, FLIP_SINGLE_DATA, lane=1)
+                 .fault(1, 0, FLIP_SINGLE_DATA, lane=2).fault(1, 1, FLIP_SINGLE_DATA, lane=3))
+
+    case = Scenario("odd_moduli")
+    for q in STAND_IN_MODULI:
+        for log2n, inverse in ((8, 0), (8, 1), (9, 0), (9, 1)):
+            case.transform(log2n, inverse, q)
+    cases.append(case.flush())
 
     cases.append(Scenario("err_tlast_early").transform(9, 0, 0, tlast_at=100).transform(8, 0, 1).flush())
     cases.append(Scenario("err_tlast_late").transform(9, 1, 0, extra=1).transform(8, 1, 1)
