@@ -139,7 +139,7 @@ module falaise_ntt_tb;
   int           step_pause_cycles [$];
   bit           step_tail_held [$];           // the delayed beat must find beats still inside
   bit           step_ready [$];               // sources and sink always ready, schedule checked
-  int           step_single_bit [$];          // data bit that the single-bit faults flip instead, or -1
+  int           step_single_bit [$];          // bit that the single-bit faults flip instead, or -1
   bit           step_flush_fields [$];        // flush beats carry values in the fields they ignore
   bit           step_protocol [$];            // stray data beats ahead and an early tlast, see load_case
 
@@ -339,13 +339,13 @@ module falaise_ntt_tb;
 
     // A corrected single-bit error leaves the data and the flags as they are, whichever bit it
     // flips, so the same expected beats serve every data bit. The single-bit faults of a step
-    // take consecutive bits from the step's first one.
+    // take consecutive bits from the step's first one, wrapping from check bit 6 to data bit 0.
     if (step_single_bit[step] >= 0) begin
       single_bit = step_single_bit[step];
       for (int i = 0; i < fault_count; i++) begin
         if ($countones(ram_fault_pkg::flip[i]) == 1) begin
           ram_fault_pkg::flip[i] = 39'd1 << single_bit;
-          single_bit++;
+          single_bit = (single_bit + 1) % 39;
         end
       end
     end
@@ -671,6 +671,7 @@ module falaise_ntt_tb;
       "mixed": begin
         add_step("mixed_b2b", END_COMPLETE, 0);
         add_step("two_pass_b2b", END_COMPLETE, 0);
+        add_step("odd_moduli", END_COMPLETE, 0);
         add_ready_step("mixed_b2b");
         add_ready_step("two_pass_b2b");
         add_ready_step("flush_first");
@@ -719,6 +720,11 @@ module falaise_ntt_tb;
         add_step("secded", END_COMPLETE, 0);
         for (int bit_index = 0; bit_index < 28; bit_index += 2) begin
           add_step("secded", END_COMPLETE, 0);
+          step_single_bit[step_case.size() - 1] = bit_index;
+        end
+        add_step("secded_lanes", END_COMPLETE, 0);
+        for (int bit_index = 0; bit_index < 39; bit_index++) begin
+          add_step("secded_lanes", END_COMPLETE, 0);
           step_single_bit[step_case.size() - 1] = bit_index;
         end
       end
