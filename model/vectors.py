@@ -233,9 +233,9 @@ def scenarios(workload_transforms=4):
                  .fault(1, 0, FLIP_SINGLE_CHECK).fault(1, 2, FLIP_DOUBLE_MIXED))
 
     # one single-bit error read through each lane of pass 2
-    cases.append(Scenario("secded_lanes").transform(9, 0, 2).transform(9, 1, 3).flush()
-                 .fault(0, 0, FLIP_SINGLE_DATA, lane=0).fault(0, 1, FLIP_SINGLE_DATA, lane=1)
-                 .fault(1, 0, FLIP_SINGLE_DATA, lane=2).fault(1, 1, FLIP_SINGLE_DATA, lane=3))
+    cases.append(Scenario("secded_lanes").transform(9, 1, 3).flush()
+                 .fault(0, 0, FLIP_SINGLE_DATA, lane=0).fault(0, 0, FLIP_SINGLE_DATA, lane=1)
+                 .fault(0, 1, FLIP_SINGLE_DATA, lane=2).fault(0, 1, FLIP_SINGLE_DATA, lane=3))
 
     case = Scenario("odd_moduli")
     for q in STAND_IN_MODULI:

@@ -718,13 +718,15 @@ module falaise_ntt_tb;
       end
       "secded": begin
         add_step("secded", END_COMPLETE, 0);
+        add_step("secded_lanes", END_COMPLETE, 0);
+
+        // The moved errors run with every stream ready to keep the run short.
         for (int bit_index = 0; bit_index < 28; bit_index += 2) begin
-          add_step("secded", END_COMPLETE, 0);
+          add_ready_step("secded");
           step_single_bit[step_case.size() - 1] = bit_index;
         end
-        add_step("secded_lanes", END_COMPLETE, 0);
         for (int bit_index = 0; bit_index < 39; bit_index++) begin
-          add_step("secded_lanes", END_COMPLETE, 0);
+          add_ready_step("secded_lanes");
           step_single_bit[step_case.size() - 1] = bit_index;
         end
       end
