@@ -431,10 +431,11 @@ can fill. ``top-place-9`` (before the present chains) gave 253, 174, 181 and
 Not yet done
 ------------
 
-- The top has not been routed in detail, so no bus segment has extracted
-  parasitics at the top, and flat timing has not been run on the present
-  repeater chains.
-- The track count of ``bus_tracks.py`` on a placement with the present
-  repeater chains and segment layers.
-- Hold at the fast corner and the shift mode at the top, where only
-  ``flat-newest`` gives hold per segment.
+- Slack per segment on the routed top with extracted parasitics. Sign-off's
+  own timing of the routed top (``runs/top_route.rst``) misses only at the
+  west input ports and on one lane from the west stations to the entry, by
+  up to 9 ps, but it has not been broken down by segment, and flat timing
+  has not been run on the present repeater chains.
+- Hold at the fast corner and the shift mode per segment, where only
+  ``flat-newest`` gives hold per segment. Sign-off met hold at every corner
+  in both modes on the routed top.

@@ -216,3 +216,35 @@ on VDD under stage pair 0 and 5.0% on VSS over stage pair 3, the rows cut
 off by the first V7 fix; its LVS found one short, between the four nets on
 ``u_entry/bank_write_data[31:28]``, which the entry's netlist ties by four
 separate cells and which are traced as one inside the entry's GDS.
+
+Full sign-off
+-------------
+
+The full run judged a copy of ``top-eco-5`` and of the partitions' views and
+layouts, taken at 03:41 (stage pair views of 02:38, entry views of 03:22),
+so that the flows could go on during it::
+
+    flock /var/cache/falaise-ntt/signoff.lock signoff run signoff/falaise_ntt.toml -j 3 \
+      -D top=build/top_s2/snap0/falaise_ntt -D views=build/top_s2/snap0 --out build/top_s2/full0
+
+Lines from its report::
+
+    OPEN  slack        35 of 36 items passed, 873 s
+          fail setup/func/SS: -0.00906 ns (at least 0), coef_west_lanes[51]$_DFF_P_/QN to u_entry/coef_in_lanes[51]; 11 of 18416 endpoints miss, by 0.02913 ns in all
+    FAIL  constrained  17 of 19 items passed, 1455 s
+          fail endpoints/func: 38 endpoints are unconstrained: scan_out[0], scan_out[10], scan_out[11], scan_out[12], scan_out[13] and 33 more
+    PASS  lvs          7 of 7 items passed, 1880 s
+    FAIL  ir           2 of 3 items passed, 1924 s
+          fail pending/*: nothing fails under the pending row falaise_ntt:ir: remove the row
+    FAIL  routing      6 of 7 items passed, 2270 s
+          fail pending/*: nothing fails under the pending row falaise_ntt:routing: remove the row
+
+Static drop on the bump sources is 2.23% on VDD (15.6 mV) and 2.38% on VSS
+(16.7 mV) against the top's 2.5%, at the workload's power with the
+partitions and banks at the power that their views and settings give, so
+the figure is an estimate. Structure, crossings, placement, grid, equiv,
+rtl, bench, coverage, power, macros, exceptions, clocks, sdc, corners,
+parasitics and electrical pass. The 38 unconstrained ends are the scan
+outputs that come from partitions: their views, written in the functional
+mode with scan_en held at 0, have no arc from scan_out.
+
