@@ -112,6 +112,16 @@ Runs
      - 6_final (02:32), extracted
      - 6_final (02:17), extracted
      - propagated
+   * - flat-route-3
+     - 6_final (12-26 03:35), extracted
+     - 6_final (02:32), extracted
+     - 6_final (03:21), extracted
+     - propagated
+   * - flat-route-4
+     - 6_final (12-26 03:35), extracted
+     - 6_final (04:01), extracted
+     - 6_final (03:21), extracted
+     - propagated
 
 ``flat-newest`` and ``flat-top-grt`` ran on the script before the port,
 scan, reset, advance and output stations had segments of their own, and
@@ -124,7 +134,11 @@ first run on a routed top. Its entry is the routed layout of the RTL
 before the entry's latest synthesis, whose views the top was built on.
 ``flat-route-2`` is the first run on final layouts of every level that
 belong together: the top was built on the partitions' views written from
-the layouts that the run reads.
+the layouts that the run reads. ``flat-route-3`` and ``flat-route-4``
+read the later builds of the top, the entry and the stage pair, and gave
+the same slack as ``flat-route-2`` to the tenth of a ps in every segment,
+mode and corner. ``flat-route-4`` is the latest run: no final layout of
+the top newer than that of 03:35 had been written when it was made.
 
 Results
 -------
