@@ -9,7 +9,8 @@ level=$1
 repo=$(pwd)
 results=$repo/build/$level/results/asap7/$level/base
 database=$results/6_final.odb
-out=$repo/build/handoff/$level
+destination=$repo/build/handoff/$level
+out=$destination.partial
 logs=$out/logs
 
 fail() {
@@ -79,6 +80,8 @@ for lib in $SLOW_LIBS $FAST_LIBS $TYPICAL_LIBS; do
 done
 written=$(stat -c %Y "$database")
 
+# The views are gathered beside the hand-off folder and take its place only
+# once every one has been written, so that a failed run leaves no mixed set.
 rm -rf "$out"
 mkdir -p "$logs"
 manifest=$out/manifest.txt
@@ -155,4 +158,6 @@ record area.txt "$database"
 if [ "$(stat -c %Y "$database")" != "$written" ]; then
   fail "6_final.odb changed while the views were written"
 fi
-echo "handoff: $level: views in $out"
+rm -rf "$destination"
+mv "$out" "$destination"
+echo "handoff: $level: views in $destination"
