@@ -28,6 +28,20 @@ model-quick:
 
 .PHONY: all model model-quick
 
+# RTL LINT
+# Both sizes, with the simulation models of the macros and the clock gate. The
+# size-1 twiddle schedule is a 16,384-bit constant, past the linter's default
+# replication limit.
+LINT_SOURCES = rtl/ntt_pkg.sv rtl/ntt_carry_save_pkg.sv rtl/ntt_secded_pkg.sv rtl/ntt_entry_pkg.sv \
+               $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) \
+               tests/models/ram_fault_pkg.sv $(wildcard tests/models/fake*.sv) tests/models/ICGx1_ASAP7_75t_R.sv
+
+lint:
+	verilator --lint-only --replication-limit 16384 --top-module falaise_ntt -DNTT_BUTTERFLIES=2 $(LINT_SOURCES)
+	verilator --lint-only --replication-limit 16384 --top-module falaise_ntt -DNTT_BUTTERFLIES=1 $(LINT_SOURCES)
+
+.PHONY: lint
+
 # EARLY SIGN-OFF AND SLVT SHARE ON THE PLACED LEVELS
 # Both read the DEF written from a level's placed database.
 early-%: $(TOP_BUILD)/placed/%.def

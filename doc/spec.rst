@@ -487,7 +487,7 @@ draws 3.0 mW, which covers any four active ones, and every two-port RAM 1.5 mW.
 Floorplan
 ---------
 
-The outline is 727.758 x 356.940 um (2.04:1). It was first sized at about 758 x 357 um from the
+The outline is 728.190 x 356.940 um (2.04:1). It was first sized at about 758 x 357 um from the
 synthesized areas at 62% utilization in the stage pairs and 60% in the entry, and follows the
 partitions' routed widths (stage pair 42.012 um at 62%, entry 42.282 um at 42%, see
 ``floorplan.rst``). Every partition is as tall as the bank field (333.2 um), so the channels north
