@@ -93,8 +93,10 @@ margin than planned.
      - costs a target
      - Entry in the middle of the field, no M6 power over the banks, buses past the
        stage pairs in the north and south channels.
-     - The top's global route (``top_first_route``)
-     - Passed: M6 over the half-fields at 43% and 46% of its tracks
+     - The top's global route (``top_first_route``, ``top_route``)
+     - Passed: M6 over the half-fields at 43% and 46% of its tracks; on the final
+       floorplan (``make top-grt``, top-place-19) 1,740 and 1,904 of 5,207 tracks (33% and
+       37%), no net through a partition, and the routed top has no router violation
    * - R10
      - A field 333.2 um tall in a 370 um outline leaves 18.4 um channels.
      - costs a target
@@ -119,7 +121,9 @@ margin than planned.
      - Failed at the first route (376 nets crossed the stage pairs); passed after the
        repeaters were placed in the channels (``top_bus_repeaters``: no net crosses a stage
        pair, channels at 28% to 60% of their tracks, 7 gcell edges over the derated
-       capacity, all with free tracks)
+       capacity, all with free tracks); on the final floorplan (top-place-19) the north
+       channel carries 237 and 268 of 424 tracks beside the field and the stage pairs, the
+       south one 269 and 181 of 437, and the top routes with no violation (``top_route``)
    * - S1
      - Transform A is the last one known. While its last block enters, the twiddle beats
        for the next transform's early stages must be sent, but it is not chosen yet.
