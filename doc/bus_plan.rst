@@ -3,8 +3,8 @@ Bus plan
 
 Every functional bus that crosses a partition edge starts and ends at a
 register, a partition's port register or a station of the top, so each
-segment has one clock period of 714 ps. The RTL is not frozen yet. The widths, stations and
-routes below are those of the present RTL and of the top's layout scripts
+segment has one clock period of 714 ps. The widths, stations and routes
+below are those of the RTL frozen at commit 05455c3 and of the top's layout scripts
 (``flow/falaise_ntt``), and the slacks are those of the runs named. The
 share of each segment that a partition may spend is in
 ``doc/budgets.rst``.
