@@ -446,6 +446,49 @@ Each side takes the other end as clocked at its mean arrival. Skew that adds fro
 sides, a launch register early and a capture register late, is judged by flat timing with
 extracted parasitics.
 
+Check against flat timing
+-------------------------
+
+The budgets above were checked by timing the whole engine flat on the final layouts of every
+level with their extracted parasitics (run flat-route-4, ``runs/flat_timing.rst``). With them,
+every station segment meets setup at the slow corner in both modes. The tightest segments
+show what is left of the margins that the tables give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - segment
+     - setup (ps)
+     - budget that it checks
+   * - twiddle input pins to the west station
+     - +7.0
+     - the top's 390 ps input delay
+   * - coefficient input pins to the west station
+     - +10.0
+     - the top's 320 ps input delay
+   * - entry to the bank-side registers
+     - +10.7
+     - the entry's bank outputs
+   * - twiddle page write in each stage pair
+     - +25.3
+     - the stage pair's ``twid_in`` (78%)
+   * - S3 return to the entry
+     - +25.4
+     - S3's ``chain_out`` (75%) and the entry's ``ret_in``
+   * - entry to S0
+     - +45.4
+     - the entry's ``chain_out`` and S0's ``chain_in`` (60%)
+   * - S0 to S1, S1 to S2, S2 to S3
+     - +355.1 or more
+     - ``chain_in`` (60%) and ``chain_out`` (75%) across a 12 um channel
+
+Hold meets at the slow corner everywhere (+26.4 ps worst) and at the fast corner on every
+segment but the twiddle input pins, where 15 of 258 pins miss by up to 7.5 ps. Flat, the
+top's input delays count from the mean arrival over every register of the engine, which lies
+63 ps before the west stations at the fast corner, while the top's own sign-off takes the mean
+over the top's registers alone. That miss is listed in ``signoff/pending``.
+
 Synthesis
 ---------
 
