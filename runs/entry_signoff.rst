@@ -167,3 +167,30 @@ Not run or not checked
   six threads has not been made.
 - The shift mode was timed by sign-off only; the flow's route check reads the functional
   mode.
+
+Second full sign-off run (full3)
+--------------------------------
+
+``signoff run signoff/ntt_entry.toml -j 2 --record -D build=build/en_s2/en-route-10`` judged
+the same layout again from a clean checkout of ``4018868`` with the vectors of ``python3 -m
+model.vectors --set large`` in place (76 minutes, beside other runs). Twenty-three checks
+pass, among them bench, coverage, gatesim, power, DRC, LVS, equiv, rtl, slack, electrical,
+clocks and constrained. The verdict is ``SIGNOFF FAIL``, on these lines::
+
+    FAIL  mutants   fail pending/*: nothing fails under the pending row ntt_entry:mutants: remove the row
+    FAIL  record    fail pending/*: nothing fails under the pending row ntt_entry:record: remove the row
+                    note: 15 figures were written to runs/signoff.csv, not compared
+    open: ir        (0.526% on VDD, listed)
+
+Both failures were the pending rows of the checks that the first run could not reach; the
+mutant bars and the record were met, so the rows are removed and the entry's figures are in
+``runs/signoff.csv``. The entry's own mutant draw left three survivors:
+
+- ``rtl/ntt_secded_decoder.sv:16``, bit 6 of an H column inverted in the lane-2 decoder;
+- ``rtl/ntt_entry.sv:287``, ``reset_n_local`` stuck at 1 on ``twid_in_ready``;
+- ``rtl/ntt_sequencer.sv:246``, ``since_launch[6]`` stuck at 0.
+
+The bench of that checkout did not yet play the ``secded_lanes`` case, which moves a single-bit
+error over every bit of every lane. The survivors are not yet answered in ``tb/README.rst``.
+With the static drop listed, the entry's run would read ``SIGNOFF OPEN``; it has not been run
+again since the rows were removed.

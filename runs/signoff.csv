@@ -14,3 +14,18 @@ ntt_stage_pair,setup_slack_ns,0.002843
 ntt_stage_pair,synth_cells,37141
 ntt_stage_pair,timed_endpoints,29890
 ntt_stage_pair,wire_length_um,302683
+ntt_entry,bench_cycles,132896
+ntt_entry,bench_transform_cycles,32960
+ntt_entry,bench_transform_cycles_alternating,33152
+ntt_entry,cell_area_um2,6912.17
+ntt_entry,core_area_um2,13352.7
+ntt_entry,die_area_um2,14160.3
+ntt_entry,excepted_endpoints,0
+ntt_entry,exceptions,2
+ntt_entry,hold_slack_ns,0.003539
+ntt_entry,period_ns,0.714
+ntt_entry,power_mw,28.0129
+ntt_entry,setup_slack_ns,0.018006
+ntt_entry,synth_cells,26083
+ntt_entry,timed_endpoints,46610
+ntt_entry,wire_length_um,525536
