@@ -172,7 +172,7 @@ Second full sign-off run (full3)
 --------------------------------
 
 ``signoff run signoff/ntt_entry.toml -j 2 --record -D build=build/en_s2/en-route-10`` judged
-the same layout again from a clean checkout of ``4018868`` with the vectors of ``python3 -m
+the same layout again from a clean checkout of ``29260dd`` with the vectors of ``python3 -m
 model.vectors --set large`` in place (76 minutes, beside other runs). Twenty-three checks
 pass, among them bench, coverage, gatesim, power, DRC, LVS, equiv, rtl, slack, electrical,
 clocks and constrained. The verdict is ``SIGNOFF FAIL``, on these lines::
