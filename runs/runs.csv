@@ -101,3 +101,4 @@ top-eco-5,falaise_ntt,eco,func,-9.1,-29,6.8,,0,,14252,,,top_route.rst
 en-full-1,ntt_entry,signoff,func,18.0,,3.5,,0,6912,26083,40451,11.7,entry_signoff.rst
 flat-route-3,flat,6_final/6_final/6_final,func,7.0,0.0,-7.5,,not run,,,,,flat_timing.rst
 flat-route-4,flat,6_final/6_final/6_final,func,7.0,0.0,-7.5,,not run,,,,,flat_timing.rst
+top-eco-6,falaise_ntt,eco,func,-9.1,-29,11.4,,0,,14252,,,top_route.rst

@@ -248,3 +248,24 @@ parasitics and electrical pass. The 38 unconstrained ends are the scan
 outputs that come from partitions: their views, written in the functional
 mode with scan_en held at 0, have no arc from scan_out.
 
+
+Rebuild on the rewritten stage pair views (top-eco-6)
+-----------------------------------------------------
+
+The stage pair's views were written again from its final database of 04:01, which its flow
+had rebuilt with an identical DEF and netlist, and the top was rebuilt from synthesis on them
+(``make TOOL_THREADS=4 final-falaise_ntt``, about ten minutes). The flow's route check reads
+setup +7.4 ps and hold +30.0 ps (slow) and +11.4 ps (fast), with no router violation. Sign-off
+with ``--only slack,electrical,clocks`` on this build (``build/lead/top_slack6``) reads the
+same miss as top-eco-5::
+
+    fail setup/func/SS: -0.00906 ns, coef_west_lanes[51]$_DFF_P_/QN to u_entry/coef_in_lanes[51];
+         11 of 18416 endpoints miss, by 0.02913 ns in all
+    PASS electrical 13 of 13, PASS clocks 10 of 10
+
+The remaining checks of the top's full run, which had been stopped before its end, were run
+on the copy of top-eco-5 (``build/lead/top_rest``): mutants pass, faults has nothing to
+judge, goals needs the bench figure of a run that includes the bench (full0's bench passed
+with 32,960 cycles), and levels fails because neither partition's own run judged the GDS
+files that the top merges (they were judged as copies). The DRC of the merged GDS is run on
+its own (``build/lead/top_drc``).
