@@ -267,5 +267,7 @@ The remaining checks of the top's full run, which had been stopped before its en
 on the copy of top-eco-5 (``build/lead/top_rest``): mutants pass, faults has nothing to
 judge, goals needs the bench figure of a run that includes the bench (full0's bench passed
 with 32,960 cycles), and levels fails because neither partition's own run judged the GDS
-files that the top merges (they were judged as copies). The DRC of the merged GDS is run on
-its own (``build/lead/top_drc``).
+files that the top merges (they were judged as copies). The DRC of the merged GDS, run on
+its own with two jobs (``build/lead/top_drc``), splits the die into 526 windows and judged 30
+of them in 30 minutes, so it was stopped; at that rate it needs about nine hours on two jobs,
+and no DRC result of the routed top exists yet.
