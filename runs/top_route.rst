@@ -256,7 +256,7 @@ The stage pair's views were written again from its final database of 04:01, whic
 had rebuilt with an identical DEF and netlist, and the top was rebuilt from synthesis on them
 (``make TOOL_THREADS=4 final-falaise_ntt``, about ten minutes). The flow's route check reads
 setup +7.4 ps and hold +30.0 ps (slow) and +11.4 ps (fast), with no router violation. Sign-off
-with ``--only slack,electrical,clocks`` on this build (``build/lead/top_slack6``) reads the
+with ``--only slack,electrical,clocks`` on this build (run top_slack6) reads the
 same miss as top-eco-5::
 
     fail setup/func/SS: -0.00906 ns, coef_west_lanes[51]$_DFF_P_/QN to u_entry/coef_in_lanes[51];
@@ -264,10 +264,10 @@ same miss as top-eco-5::
     PASS electrical 13 of 13, PASS clocks 10 of 10
 
 The remaining checks of the top's full run, which had been stopped before its end, were run
-on the copy of top-eco-5 (``build/lead/top_rest``): mutants pass, faults has nothing to
+on the copy of top-eco-5 (run top_rest): mutants pass, faults has nothing to
 judge, goals needs the bench figure of a run that includes the bench (full0's bench passed
 with 32,960 cycles), and levels fails because neither partition's own run judged the GDS
 files that the top merges (they were judged as copies). The DRC of the merged GDS, run on
-its own with two jobs (``build/lead/top_drc``), splits the die into 526 windows and judged 30
+its own with two jobs (run top_drc), splits the die into 526 windows and judged 30
 of them in 30 minutes, so it was stopped; at that rate it needs about nine hours on two jobs,
 and no DRC result of the routed top exists yet.
