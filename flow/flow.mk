@@ -13,7 +13,7 @@ ABSTRACT_STAGE ?= place
 
 flow_env = PNR_ORFS_ARGS='$(PNR_ORFS_ARGS)' SYNTH_CMD='$(SYNTH_CMD)' \
            SYNTH_VERSION='$(SYNTH_VERSION)' PNR_VERSION='$(PNR_VERSION)' \
-           PNR_CMD='$(PNR_CMD)' PNR_VIEW_EXE='$(PNR_VIEW_EXE)' \
+           PNR_CMD='$(PNR_CMD)' PNR_VIEW_EXE='$(PNR_VIEW_EXE)' EXTRACT_EXE='$(EXTRACT_EXE)' \
            $(if $(LEVEL_SDC),LEVEL_SDC='$(abspath $(LEVEL_SDC))')
 
 # STAGES

@@ -90,8 +90,12 @@ if [ "$stage" = report ] || [ "$stage" = abstract ] || [ "$stage" = ir ]; then
     # timing model would otherwise count into every arc.
     grep -v '^[[:space:]]*set_driving_cell' "$sdc" > "$OUT_DIR/${level}_views.sdc"
     export RCX_RULES="$(setting RCX_RULES)"
+    # They are written with scan enable free (the constraints' flow mode), so
+    # that one view holds the arcs of both modes: written in the functional
+    # mode, with scan enable held at 0, each scan output was a constant and
+    # the top's scan outputs had no path in either mode.
     for corner in slow fast typical; do
-      CORNER_NAME=$corner LEVEL_SDC=$OUT_DIR/${level}_views.sdc \
+      CORNER_NAME=$corner TIMING_MODE=flow LEVEL_SDC=$OUT_DIR/${level}_views.sdc \
         LIBS="$(setting "${corner^^}_LIB_FILES")" \
         $PNR_CMD "$common/abstract.tcl" 2>&1 | tee "$OUT_DIR/abstract_$corner.log"
     done
@@ -120,7 +124,7 @@ if [ "$stage" = check ]; then
     fi
   done
   for corner in slow fast; do
-    CORNER_NAME=$corner LIBS="$(setting "${corner^^}_LIB_FILES")" \
+    CORNER_NAME=$corner LIBS="$(setting "${corner^^}_LIB_FILES")" EXTRACT_DIR=$build/reports/extract_check \
       $PNR_CMD "$common/route_check.tcl" > "$build/reports/route_check_$corner.log" 2>&1 || failed=1
     grep '^route check' "$build/reports/route_check_$corner.log" || failed=1
   done
@@ -166,7 +170,7 @@ case $stage in
     output=$results/5_route_router.odb ;;
   eco)
     previous=route
-    files=("$sdc" "$common/eco.tcl" "$repo/tools/partition_layout.tcl")
+    files=("$sdc" "$common/eco.tcl" "$common/extraction.tcl" "$common/open_extract.tcl" "$repo/tools/partition_layout.tcl")
     sections=(ROUTING)
     output=$results/5_route.odb ;;
   final)

@@ -29,9 +29,11 @@ if {$::env(PARASITICS) eq "none"} {
   exit
 }
 if {$::env(PARASITICS) eq "extracted"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(SPEF_OUT)
+  # The open extractor's parasitics, as sign-off reads them
+  source [file join [file dirname [file normalize [info script]]] .. flow common extraction.tcl]
+  set folder [file rootname $::env(SPEF_OUT)]_extract
+  extract_layout $folder $::env(LEFS)
+  file copy -force $folder/extract.spef $::env(SPEF_OUT)
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement -spef_file $::env(SPEF_OUT)

@@ -116,7 +116,7 @@ if [ "$OWN_VIEWS" = 1 ]; then
   for corner in slow fast typical; do
     libs=${corner^^}_LIBS
     LEVEL=$level STAGE=final STAGE_DB=$database LEFS=$LEFS LIBS=${!libs} CORNER_NAME=$corner \
-      LEVEL_SDC=$logs/${level}_views.sdc RCX_RULES=$RCX_RULES TIMING_MODE=func OUT_DIR=$out \
+      LEVEL_SDC=$logs/${level}_views.sdc RCX_RULES=$RCX_RULES TIMING_MODE=flow OUT_DIR=$out \
       $PNR_CMD "$repo/flow/common/abstract.tcl" > "$logs/views_$corner.log" 2>&1 \
       || fail "the $corner view failed, see $logs/views_$corner.log"
     [ -s "$out/${level}_$corner.lib" ] || fail "no $corner view written, see $logs/views_$corner.log"

@@ -15,9 +15,13 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
+source [file join [file dirname [file normalize [info script]]] extraction.tcl]
 proc extracted_slack {label} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  set lefs [concat $::env(TECH_LEF) $::env(SC_LEF)]
+  if {[info exists ::env(ADDITIONAL_LEFS)]} {
+    set lefs [concat $lefs $::env(ADDITIONAL_LEFS)]
+  }
+  extract_layout $::env(RESULTS_DIR)/eco_extract_$label $lefs
   puts [format "eco %s: setup %.1f ps, hold %.1f ps" $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1

@@ -19,8 +19,8 @@ if {$::env(STAGE) in {cts grt route final}} {
   set_propagated_clock [all_clocks]
 }
 if {$::env(STAGE) in {route final}} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  source [file join [file dirname [file normalize [info script]]] extraction.tcl]
+  extract_layout $::env(OUT_DIR)/extract $::env(LEFS)
 } else {
   estimate_parasitics -placement
 }

@@ -13,8 +13,8 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+source [file join [file dirname [file normalize [info script]]] extraction.tcl]
+extract_layout $::env(EXTRACT_DIR) $::env(LEFS)
 
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]

@@ -118,9 +118,11 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_grt.tcl
 # The ECO on the routed layout takes its repair settings from the top's
 # hooks, which keep the crosstalk buffering off.
 export PARTITION_LAYOUT_HOOKS = $(REPO_DIR)/tools/top_layout.tcl
-# The ECO repairs setup to 25 ps over the limit: on the long buses sign-off's
-# extraction read up to 22 ps more than the flow's on the same layout.
-export ECO_SETUP_MARGIN = 25
+# The ECO repairs setup to 10 ps over the limit. On the long buses sign-off
+# had read up to 22 ps more than the router's own extraction on the same
+# layout (a margin of 25 then); the flow now times on sign-off's extractor,
+# and the margin covers the estimates of the nets that the ECO reroutes.
+export ECO_SETUP_MARGIN = 10
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
 # The partitions' layouts go into the top's GDS.
 export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(REPO_DIR)/build/$(p)/results/asap7/$(p)/base/6_final.gds)

@@ -49,7 +49,7 @@ TOP_ESTIMATE_STAGE ?= cts
 estimate_database = $(if $(filter cts,$(TOP_ESTIMATE_STAGE)),4_cts,3_place).odb
 TOP_ESTIMATE_LIBS := $(foreach p,ntt_stage_pair ntt_entry,$(foreach c,slow fast,$(TOP_BUILD)/estimate/$(p)_$(c).lib))
 
-estimate_view = LEVEL=$(1) STAGE=$(TOP_ESTIMATE_STAGE) STAGE_DB=$(2) LEFS="$(call level_lefs,$(1))" CORNER_NAME=$(3) TIMING_MODE=func \
+estimate_view = LEVEL=$(1) STAGE=$(TOP_ESTIMATE_STAGE) STAGE_DB=$(2) LEFS="$(call level_lefs,$(1))" CORNER_NAME=$(3) TIMING_MODE=flow \
   LIBS="$(call flow_setting,$(1),$(4)_LIB_FILES)" LEVEL_SDC=$(TOP_BUILD)/estimate/$(1)_views/$(1)_views.sdc \
   OUT_DIR=$(TOP_BUILD)/estimate/$(1)_views $(PNR_CMD) flow/common/abstract.tcl \
   > $(TOP_BUILD)/estimate/$(1)_views/abstract_$(3).log 2>&1 \

@@ -46,7 +46,11 @@ export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
 export TAPCELL_TCL       = $(COMMON_DIR)/taps.tcl
 export PDN_TCL           = $(COMMON_DIR)/pdn.tcl
 export PDN_M5_WIDTH      = 0.12
-export PDN_M5_PITCH      = 5.4
+# M5 straps every 2.7 um: at 5.4 um the static drop on VDD was 0.526%
+# against the entry's 0.5%. It was highest on single rows, spread along
+# them over several straps, so it lay in the rails and their climb to M5
+# rather than in the M6 pins, which stay 5.4 um apart.
+export PDN_M5_PITCH      = 2.7
 export PDN_M6_PITCH      = 5.4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -14,8 +14,8 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+source [file join [file dirname [file normalize [info script]]] .. common extraction.tcl]
+extract_layout [file dirname $::env(PORT_SLACK_FILE)]/port_slack_extract $::env(PORT_SLACK_LEFS)
 
 proc worst_slack {port kind} {
   if {[get_property $port direction] eq "input"} {

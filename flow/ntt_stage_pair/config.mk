@@ -112,9 +112,10 @@ export PORT_CLOCKS_TCL      = $(COMMON_DIR)/port_clocks.tcl
 export PORT_CLOCK_TOLERANCE = 5
 export PORT_CLOCK_BUFFER    = BUFx16f_ASAP7_75t_L
 export PARTITION_LAYOUT_HOOKS = $(REPO_DIR)/tools/partition_layout.tcl
-# The ECO aims beyond zero, because sign-off read the twiddle inputs of
-# sp-eco-6 and sp-eco-7 about 7 ps worse than the flow's own extraction.
-export ECO_SETUP_MARGIN = 12
+# The ECO aims a little beyond zero. Sign-off had read the twiddle inputs of
+# sp-eco-6 and sp-eco-7 about 7 ps worse than the router's own extraction
+# (a margin of 12 then); the flow now times on sign-off's extractor.
+export ECO_SETUP_MARGIN = 5
 export ECO_PORT_BUFFER  = BUFx4_ASAP7_75t_R
 
 # VIEWS
