@@ -25,6 +25,9 @@ SYNTH_VERSION  = $(shell $(SYNTH_EXE) --version 2>/dev/null | head -1)
 # as its OPENROAD_EXE. Pictures are drawn by OpenROAD itself (PNR_VIEW_EXE),
 # because the router draws none.
 PNR_VIEW_EXE  ?= $(shell command -v openroad)
+# The flow times routed layouts on the open extractor's parasitics, which
+# sign-off also reads: OpenRCX, run in OpenROAD (flow/common/extraction.tcl).
+export EXTRACT_EXE ?= $(shell command -v openroad)
 PNR_ORFS_ARGS  = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
 PNR_CMD        = $(PNR_EXE) -no_init -exit -threads $(TOOL_THREADS)
 PNR_VERSION    = $(shell $(PNR_EXE) --version 2>/dev/null | head -1)
