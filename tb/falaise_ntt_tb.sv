@@ -154,8 +154,6 @@ module falaise_ntt_tb;
   bit           reset_window;                 // logic behind the ports is in reset
   int           reset_low_cycles;
   int           reset_high_cycles;
-  bit           coef_reopened;
-  bit           twid_reopened;
   bit           source_enable;
   bit           sink_enable;
   bit           sink_hold;
@@ -453,8 +451,6 @@ module falaise_ntt_tb;
     if (rst_n === 1'b0) begin
       reset_low_cycles++;
       reset_high_cycles = 0;
-      coef_reopened = 1'b0;
-      twid_reopened = 1'b0;
       if (reset_low_cycles >= RESET_ACT) begin
         reset_window = 1'b1;
         started = 1'b1;
@@ -465,13 +461,16 @@ module falaise_ntt_tb;
       if (reset_high_cycles < 1000) reset_high_cycles++;
     end
 
-    // both inputs open again at most RESET_DEPTH + 2 cycles after rst_n is sampled high
+    // both inputs open at edge RESET_DEPTH + 2 after reset, counting the first edge that samples
+    // rst_n high as edge 1, and not before it
     if (started && rst_n === 1'b1) begin
-      if (s_coef_tready === 1'b1) coef_reopened = 1'b1;
-      if (s_twid_tready === 1'b1) twid_reopened = 1'b1;
+      if (reset_high_cycles <= RESET_DEPTH + 2) begin
+        if (s_coef_tready === 1'b1) fail($sformatf("s_coef_tready is 1 at edge %0d after reset, before edge %0d has passed", reset_high_cycles, RESET_DEPTH + 2));
+        if (s_twid_tready === 1'b1) fail($sformatf("s_twid_tready is 1 at edge %0d after reset, before edge %0d has passed", reset_high_cycles, RESET_DEPTH + 2));
+      end
       if (reset_high_cycles == RESET_DEPTH + 3) begin
-        if (!coef_reopened) fail($sformatf("s_coef_tready still 0 %0d cycles after reset", RESET_DEPTH + 2));
-        if (!twid_reopened) fail($sformatf("s_twid_tready still 0 %0d cycles after reset", RESET_DEPTH + 2));
+        if (s_coef_tready !== 1'b1) fail($sformatf("s_coef_tready still 0 after edge %0d after reset", RESET_DEPTH + 2));
+        if (s_twid_tready !== 1'b1) fail($sformatf("s_twid_tready still 0 after edge %0d after reset", RESET_DEPTH + 2));
       end
     end
 
@@ -1001,8 +1000,6 @@ module falaise_ntt_tb;
     reset_window = 1'b0;
     reset_low_cycles = 0;
     reset_high_cycles = 0;
-    coef_reopened = 1'b0;
-    twid_reopened = 1'b0;
     source_enable = 1'b0;
     sink_enable = 1'b0;
     sink_hold = 1'b0;
