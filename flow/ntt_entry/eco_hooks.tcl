@@ -270,6 +270,36 @@ proc prepare_port_hold {} {
   puts "eco: $padded outputs padded for hold, nets of [llength $::kept_nets] kept from the hold repair"
 }
 
+# LAUNCH REGISTERS OF THE LAST SETUP MISSES
+# Repair sizes and buffers the logic but leaves the registers as they are,
+# so a path that is little more than a register and its port buffer, such
+# as a twiddle output whose register sits late in the tree, keeps its miss
+# (twid_out[67], -1.8 ps). The launching register of each path still short
+# of the ECO's margin takes its SLVT twin, which has the same footprint and
+# pins, so only its nets are rerouted.
+proc swap_launch_registers {margin} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $margin] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} {
+      continue
+    }
+    set inst [get_property $start instance]
+    set master [get_property [get_property $inst liberty_cell] name]
+    if {![regexp {^(SDF|DFF)\w*_ASAP7_75t_[RL]$} $master]} {
+      continue
+    }
+    regsub {_[RL]$} $master _SL twin
+    set cell [get_lib_cells -quiet */$twin]
+    if {[llength $cell] == 0} {
+      continue
+    }
+    replace_cell $inst [lindex $cell 0]
+    incr swapped
+  }
+  puts "eco: $swapped launching registers of setup misses swapped to SLVT"
+}
+
 # ORDER IN THE ECO
 # The buffers must go after the router's incremental session has started,
 # or the changed nets get no new guides, so these steps run inside the
@@ -284,6 +314,7 @@ proc repair_timing_helper {args} {
   }
   if {"-hold" ni $args} {
     flow_repair_timing_helper {*}$args
+    swap_launch_registers $::env(ECO_SETUP_MARGIN)
     return
   }
   prepare_port_hold
