@@ -22,6 +22,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 if {$timing_mode eq "func"} {
   # Scan is off in functional mode.
   set_case_analysis 0 [get_ports scan_en]
+  # Each partition gates its scan outputs with scan_en, so they are 0 in this mode. Their
+  # views are written with scan_en free, to hold the shift mode's arcs, and cannot carry
+  # the constant out. scripts/scan_out_zero.sh proves it on each partition's netlist.
+  set_case_analysis 0 [get_pins {u_stage_pair*/scan_out[*] u_entry/scan_out[*]}]
 }
 if {$timing_mode eq "shift"} {
   # Every flop shifts and the RAM enables are off in shift mode.

@@ -32,3 +32,32 @@ test-check-latency:
 	else echo "test-check-latency: FAIL (exit $$status without the expected finding)" >&2; exit 1; fi
 
 .PHONY: check-latency test-check-latency
+
+# PARTITION SCAN OUTPUTS
+# Each partition's final netlist drives its scan outputs at 0 while scan_en is
+# 0 (scripts/scan_out_zero.sh), as the top's functional-mode constraints take.
+#   make scan-out-zero-ntt_stage_pair
+#   make test-scan-out-zero
+
+SCAN_OUT_LEVELS := ntt_stage_pair ntt_entry
+scan_out_netlist = build/$(1)/results/asap7/$(1)/base/6_final.v
+
+$(addprefix scan-out-zero-,$(SCAN_OUT_LEVELS)): scan-out-zero-%:
+	scripts/scan_out_zero.sh $* $(call scan_out_netlist,$*) build/verif/scan_out/$* \
+	  $(call latency_setting,$*,SLOW_LIB_FILES)
+
+# The entry's netlist with the gate of chain 0 bypassed, so that its scan
+# output follows the chain's last register, fails.
+test-scan-out-zero:
+	mkdir -p build/verif/scan_out
+	perl -pe 'if (/scan_out_gate_0 \(\.A\(([^)]*)\)/) { $$a = $$1 } if (defined $$a && !$$done && /^\s*\.B\(/) { s/\.B\([^)]*\)/.B($$a)/; $$done = 1 }' \
+	  $(call scan_out_netlist,ntt_entry) > build/verif/scan_out/bypassed.v
+	@if cmp -s $(call scan_out_netlist,ntt_entry) build/verif/scan_out/bypassed.v; then \
+	  echo "test-scan-out-zero: no scan_out_gate_0 in the entry's netlist, nothing was changed" >&2; exit 1; fi
+	@status=0; scripts/scan_out_zero.sh ntt_entry build/verif/scan_out/bypassed.v build/verif/scan_out/bypassed \
+	  $(call latency_setting,ntt_entry,SLOW_LIB_FILES) || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'proof did fail' build/verif/scan_out/bypassed/prove.log; then \
+	  echo "test-scan-out-zero: PASS (the bypassed gate fails the proof)"; \
+	else echo "test-scan-out-zero: FAIL (exit $$status without a failed proof)" >&2; exit 1; fi
+
+.PHONY: $(addprefix scan-out-zero-,$(SCAN_OUT_LEVELS)) test-scan-out-zero
