@@ -21,7 +21,7 @@ proc extracted_slack {label} {
   if {[info exists ::env(ADDITIONAL_LEFS)]} {
     set lefs [concat $lefs $::env(ADDITIONAL_LEFS)]
   }
-  extract_layout $::env(RESULTS_DIR)/eco_extract_$label $lefs
+  extract_layout $::env(RESULTS_DIR)/eco_extract_$label $lefs $::env(LEVEL_SDC)
   puts [format "eco %s: setup %.1f ps, hold %.1f ps" $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1

@@ -9,10 +9,14 @@ set ::flow_common_dir [file dirname [file normalize [info script]]]
 # (a west coefficient lane into the entry, whose last wire took 14.4 ps in
 # one and 24.2 ps in the other); with the open extractor's SPEF read in, the
 # router's timer gave -9.1 ps as well.
-#   extract_layout FOLDER LEFS
+#   extract_layout FOLDER LEFS ?SDC?
 # writes the loaded layout as DEF into FOLDER, extracts it there in a
 # session of the open extractor (EXTRACT_EXE) and reads the SPEF back.
-proc extract_layout {folder lefs} {
+# With SDC, the constraints are read again on the extracted wires, as
+# sign-off reads them: their port budgets count from the register nearest
+# the mean clock arrival, and read before the extraction they took another
+# register, which put the entry's bank read inputs 8 ps apart from sign-off.
+proc extract_layout {folder lefs {sdc ""}} {
   file mkdir $folder
   set def [file join $folder extract.def]
   set spef [file join $folder extract.spef]
@@ -24,6 +28,7 @@ proc extract_layout {folder lefs} {
     file delete $def.new
     puts "extract_layout: $spef is of the same layout"
     read_spef $spef
+    constrain_extracted $spef $sdc
     return
   }
   file rename -force $def.new $def
@@ -31,6 +36,23 @@ proc extract_layout {folder lefs} {
   set script [file join $::flow_common_dir open_extract.tcl]
   exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_SPEF=$spef RCX_RULES=$::env(RCX_RULES) \
     $::env(EXTRACT_EXE) -no_init -exit -threads 1 $script > [file join $folder extract.log] 2>@1
+  read_spef $spef
+  constrain_extracted $spef $sdc
+}
+
+# The timer keeps each net's reduced model once the constraints have asked
+# for an arrival, so the parasitics are read once more after them.
+proc constrain_extracted {spef sdc} {
+  if {$sdc eq ""} {
+    return
+  }
+  set ::clock_tree_built 1
+  uplevel #0 [list read_sdc $sdc]
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
   read_spef $spef
 }
 

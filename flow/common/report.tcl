@@ -20,7 +20,7 @@ if {$::env(STAGE) in {cts grt route final}} {
 }
 if {$::env(STAGE) in {route final}} {
   source [file join [file dirname [file normalize [info script]]] extraction.tcl]
-  extract_layout $::env(OUT_DIR)/extract_$::env(STAGE) $::env(LEFS)
+  extract_layout $::env(OUT_DIR)/extract_$::env(STAGE) $::env(LEFS) $::env(LEVEL_SDC)
 } elseif {$::env(STAGE) eq "grt"} {
   estimate_parasitics -global_routing
 } else {

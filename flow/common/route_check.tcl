@@ -14,7 +14,7 @@ read_sdc $::env(LEVEL_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_propagated_clock [all_clocks]
 source [file join [file dirname [file normalize [info script]]] extraction.tcl]
-extract_layout $::env(EXTRACT_DIR) $::env(LEFS)
+extract_layout $::env(EXTRACT_DIR) $::env(LEFS) $::env(LEVEL_SDC)
 
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]

@@ -116,8 +116,11 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export DETAILED_ROUTE_END_ITERATION = 8
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_grt.tcl
 # The ECO on the routed layout takes its repair settings from the top's
-# hooks, which keep the crosstalk buffering off.
-export PARTITION_LAYOUT_HOOKS = $(REPO_DIR)/tools/top_layout.tcl
+# hooks, which keep the crosstalk buffering off, and reads each port's slack
+# a corner a session, as the entry's ECO does.
+export PARTITION_LAYOUT_HOOKS = $(LEVEL_DIR)/eco_hooks.tcl
+export PORT_ECO_TCL      = $(REPO_DIR)/flow/ntt_entry/eco_hooks.tcl
+export PORT_SLACK_TCL    = $(REPO_DIR)/flow/ntt_entry/port_slack.tcl
 # The ECO repairs setup to 10 ps over the limit. On the long buses sign-off
 # had read up to 22 ps more than the router's own extraction on the same
 # layout (a margin of 25 then); the flow now times on sign-off's extractor,

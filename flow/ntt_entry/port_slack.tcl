@@ -15,7 +15,7 @@ read_sdc $::env(LEVEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 source [file join [file dirname [file normalize [info script]]] .. common extraction.tcl]
-extract_layout [file dirname $::env(PORT_SLACK_FILE)]/port_slack_extract $::env(PORT_SLACK_LEFS)
+extract_layout [file dirname $::env(PORT_SLACK_FILE)]/port_slack_extract $::env(PORT_SLACK_LEFS) $::env(LEVEL_SDC)
 
 proc worst_slack {port kind} {
   if {[get_property $port direction] eq "input"} {
