@@ -120,6 +120,10 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_grt.tcl
 # a corner a session, as the entry's ECO does.
 export PARTITION_LAYOUT_HOOKS = $(LEVEL_DIR)/eco_hooks.tcl
 export PORT_ECO_TCL      = $(REPO_DIR)/flow/ntt_entry/eco_hooks.tcl
+# The scan outputs that come straight from a partition's pin get no port
+# buffer in placement. They switch in the shift mode, so the ECO gives each
+# port that meets logic with no buffer one at its pin.
+export ECO_PORT_BUFFER   = BUFx4_ASAP7_75t_R
 export PORT_SLACK_TCL    = $(REPO_DIR)/flow/ntt_entry/port_slack.tcl
 # The ECO repairs setup to 10 ps over the limit. On the long buses sign-off
 # had read up to 22 ps more than the router's own extraction on the same

@@ -1,0 +1,90 @@
+Flow timing against sign-off
+============================
+
+The second session ended with the top 9.1 ps short in sign-off while the flow's own route
+check read +7.4 ps on the same layout, and with the entry and the stage pair each a few ps
+worse in sign-off than in their flows. We traced the differences on single paths, mended
+the flow's timing so that it reads what sign-off reads, and rebuilt all three levels from
+the routed databases of that session's inputs. The partitions ran at their usual thread
+counts (stage pair 4, entry 3), the top at 4.
+
+Causes
+------
+
+The top's worst path, a west coefficient lane from its register to the entry, read in the
+flow and in sign-off::
+
+    flow (router's extraction)              sign-off
+    515.5  launch clock                     526.4  launch clock
+     14.4  last wire into the entry          24.2  last wire into the entry
+    844.4  capture clock                    846.5  capture clock
+      7.4  slack                             -9.1  slack
+
+Both extractions give that wire the same 1,131 ohm and 21.7 fF. The router's own extractor
+spreads the capacitance over 24 segments, while the open extractor that sign-off runs
+(OpenRCX) keeps a long segment whole and hangs most of its coupling capacitance at the far
+end. With the open extractor's SPEF read into the router's timer the path reads -9.1 ps,
+as in sign-off. We first suspected the vias, but the databases hold their resistance in
+ohms already (17.2 ohm a V1 cut), as sign-off sets it.
+
+The second cause was the order of reading. The port budgets count from the register
+nearest the mean clock arrival, which the constraints pick when they are read. Sign-off
+reads them after the parasitics, the flow before, so the two took different reference
+registers. On the entry's bank read inputs the route check read +1.3 ps and sign-off
+-6.6 ps (198 ends); read again after the extraction, the route check gives -6.1 ps.
+
+The third was in the views. They were written in the functional mode, where scan_en holds
+each partition's gated scan outputs at 0, so the views had no arc from them and the top's
+38 scan outputs from partitions were unconstrained in both modes.
+
+Fixes
+-----
+
+- Every timing of a routed layout in the flow (route check, ECO, port slack, reports, views,
+  flat export) writes the layout as DEF, extracts it with the open extractor in a session of
+  its own (``flow/common/open_extract.tcl``, each cut at the platform's via resistance) and
+  reads the SPEF back (``flow/common/extraction.tcl``). It costs about 40 s at the top and
+  20 s in a partition; the sessions of one stage share the extraction.
+- After the extraction the constraints are read again, then the SPEF once more.
+- The views are written with scan_en free, and the top's functional mode holds the
+  partitions' scan outputs at 0. ``scripts/scan_out_zero.sh`` proves that on each
+  partition's netlist; the entry's netlist with one gate bypassed fails it.
+- With the flow reading as sign-off does, the ECO margins came down from 12 to 5 ps (stage
+  pair) and from 25 to 10 ps (top).
+- The entry's ECO gives the launching register of each path still short of its margin an
+  SLVT twin (3 registers in en-route-12): twid_out[67], a register late in the tree and its
+  port buffer, kept -1.8 ps otherwise.
+- The top's ECO reads its ports' slack a corner a session and takes hold buffers off port
+  paths short of setup, with the entry's port steps. On the west twiddle inputs the
+  two-corner session of the ECO had padded hold to its margin while the fast corner alone
+  kept 25 to 40 ps, and twid_west_data[54] stayed 1.0 ps short behind four hold buffers.
+  A first try that gave the registers at the ends of those misses SLVT twins swapped 110
+  of them and left -4.8 ps, so it was taken out.
+- The entry's M5 straps went from 5.4 to 2.7 um apart for its static drop (below).
+
+Results
+-------
+
+Route checks on the open extractor's parasitics, each corner in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup (slow)
+     - hold (slow)
+     - hold (fast)
+     - router violations
+   * - ``sp-eco-8``
+     - +5.3
+     - +19.6
+     - +9.7
+     - 0
+   * - ``en-route-12``
+     - +4.1
+     - +19.1
+     - +6.8
+     - 0
+
+The entry's static drop with the denser straps, read by sign-off on en-route-11 (the same
+grid as en-route-12): 0.26% on VDD and 0.32% on VSS, against 0.526% on VDD before.
