@@ -102,3 +102,14 @@ en-full-1,ntt_entry,signoff,func,18.0,,3.5,,0,6912,26083,40451,11.7,entry_signof
 flat-route-3,flat,6_final/6_final/6_final,func,7.0,0.0,-7.5,,not run,,,,,flat_timing.rst
 flat-route-4,flat,6_final/6_final/6_final,func,7.0,0.0,-7.5,,not run,,,,,flat_timing.rst
 top-eco-6,falaise_ntt,eco,func,-9.1,-29,11.4,,0,,14252,,,top_route.rst
+sp-eco-8,ntt_stage_pair,eco,func,5.5,,12.6,,0,,,,,signoff_correlation.rst
+sp-eco-9,ntt_stage_pair,eco,func,5.3,,9.7,,0,,,,,signoff_correlation.rst
+en-route-11,ntt_entry,eco,func,-1.8,,3.4,,0,,,,,signoff_correlation.rst
+en-route-12,ntt_entry,eco,func,1.3,,3.6,,0,,,,,signoff_correlation.rst
+en-route-13,ntt_entry,eco,func,4.1,,6.8,,0,,,,,signoff_correlation.rst
+top-eco-7,falaise_ntt,eco,func,-490.2,,-1.1,,0,,,,,signoff_correlation.rst
+top-eco-8,falaise_ntt,eco,func,-1.0,,1.7,,0,,,,,signoff_correlation.rst
+top-eco-9,falaise_ntt,eco,func,-4.8,,9.4,,0,,,,,signoff_correlation.rst
+top-eco-10,falaise_ntt,eco,func,8.2,,12.2,,0,,,,,signoff_correlation.rst
+top-eco-11,falaise_ntt,eco,func,8.7,,12.1,,0,,,,,signoff_correlation.rst
+flat-route-5,flat,6_final/6_final/6_final,func,2.1,0.0,6.4,,not run,,,,,signoff_correlation.rst

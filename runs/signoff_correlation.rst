@@ -52,7 +52,7 @@ Fixes
 - With the flow reading as sign-off does, the ECO margins came down from 12 to 5 ps (stage
   pair) and from 25 to 10 ps (top).
 - The entry's ECO gives the launching register of each path still short of its margin an
-  SLVT twin (3 registers in en-route-12): twid_out[67], a register late in the tree and its
+  SLVT twin (3 registers in en-route-13): twid_out[67], a register late in the tree and its
   port buffer, kept -1.8 ps otherwise.
 - The top's ECO reads its ports' slack a corner a session and takes hold buffers off port
   paths short of setup, with the entry's port steps. On the west twiddle inputs the
@@ -75,16 +75,58 @@ Route checks on the open extractor's parasitics, each corner in a session of its
      - hold (slow)
      - hold (fast)
      - router violations
-   * - ``sp-eco-8``
+   * - ``sp-eco-9``
      - +5.3
      - +19.6
      - +9.7
      - 0
-   * - ``en-route-12``
+   * - ``en-route-13``
      - +4.1
      - +19.1
      - +6.8
      - 0
 
-The entry's static drop with the denser straps, read by sign-off on en-route-11 (the same
-grid as en-route-12): 0.26% on VDD and 0.32% on VSS, against 0.526% on VDD before.
+The entry's static drop with the denser straps, read by sign-off on en-route-12 (the same
+grid as en-route-13): 0.26% on VDD and 0.32% on VSS, against 0.526% on VDD before.
+
+The top was rebuilt from synthesis on the new views for each change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - ECO before (ps)
+     - route check setup / fast hold (ps)
+   * - ``top-eco-7``
+     - views with scan_en free
+     - -490.2
+     - -490.2 / -1.1 (scan outputs from the partitions)
+   * - ``top-eco-8``
+     - partitions' scan outputs held at 0 in the functional mode
+     - -77.1
+     - -1.0 / +1.7
+   * - ``top-eco-9``
+     - SLVT registers at the ends of the last misses (taken out)
+     - -77.1
+     - -4.8 / +9.4
+   * - ``top-eco-10``
+     - the entry's port steps, constraints read after the extraction
+     - -17.5
+     - +8.2 / +12.2
+   * - ``top-eco-11``
+     - port buffers on the scan outputs from partitions
+     - -17.5
+     - +8.7 / +12.1
+
+Sign-off on top-eco-10 with ``--only slack,electrical,clocks,constrained,exceptions,sdc``
+(run top_quick) read setup +8.8 ps and hold +12.2 ps, with constrained passing. Its one
+new miss was electrical::
+
+    fail port_buffers: 38 ports meet logic with no buffer or pad between: scan_out[0], ...
+
+which top-eco-11 mends. Flat timing of the three final layouts on the open extractor's
+parasitics (``make flat-timing STAGE=6_final``, on top-eco-10) meets every segment in both
+modes at both corners: setup +2.1 ps and hold +26.8 ps at the slow corner, hold +6.4 ps at
+the fast one (s_twid_tdata[81] to twid_west_data[81]). The fast-corner hold miss of
+flat-route-4 on 15 twiddle input pins is gone.
