@@ -81,16 +81,6 @@ names = [
 ]
 reason = "bits 31:28 of each input lane are ignored, as the interface states"
 
-# CROSSINGS
-# The partitions' views carry no arc from scan_out, which each partition gates with scan_en at
-# the pin, so their scan outputs come into the top as asynchronous signals.
-[[crossing]]
-scheme = "static"
-from = ["u_entry.scan_out", "u_stage_pair*.scan_out"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_en is 0 in the functional mode, so every partition holds its scan_out at 0 behind its gate at the pin; the testbench checks scan_out at 0 on every netlist"
-
 # SCAN
 # The interface has scan_out at 0 in the functional mode, which the testbench checks on
 # every netlist, so the stitching must gate each scan_out with scan_en.
