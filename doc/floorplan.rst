@@ -157,8 +157,9 @@ Power grid
 Each partition has its own grid up to M6, with its supply pins on the M6
 straps, which the top joins from M7. M1 and M2 rails follow the rows, M5
 straps (0.12 um) run north to south and M6 straps (0.288 um) west to east.
-The entry's straps stand 5.4 um apart on both layers, and take about an
-eighth of the M6 tracks, which the partitions also use for signals. The limit for static
+The entry's M5 straps stand 2.7 um apart and its M6 straps 5.4 um apart,
+taking about an eighth of the M6 tracks, which the partitions also use for
+signals. The limit for static
 drop inside a partition is 0.5% of the supply, its share of the 3% budget.
 M8 and M9 (PSM-0021) and the M6 to M7 cut pitch concern the top only.
 
@@ -168,8 +169,11 @@ apart, so that no point of a rail is more than 0.7 um from a strap.
 typical corner, with the timer's default activity at 714 ps and 1.5 mW for
 each RAM, fed over the M6 straps. The stage pair's figures are in
 ``runs/stage_pair_route.rst``. Its worst drop still exceeds the share of
-0.5% on a few rows of busy cells. The entry keeps the sparser grid
-because its M5 is full.
+0.5% on a few rows of busy cells there, while sign-off, at the workload's
+power, reads 0.40%. With M5 straps 5.4 um apart the entry read 0.526% in
+sign-off, highest on single rows between the straps; at 2.7 um it reads
+0.26% on VDD and 0.32% on VSS and still routes with no violation
+(``runs/signoff_correlation.rst``).
 
 Taps and scan
 -------------

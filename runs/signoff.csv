@@ -1,31 +1,31 @@
 name,figure,value
-ntt_stage_pair,bench_cycles,132896
-ntt_stage_pair,bench_transform_cycles,32960
-ntt_stage_pair,bench_transform_cycles_alternating,33152
-ntt_stage_pair,cell_area_um2,6497.78
-ntt_stage_pair,core_area_um2,13191.8
-ntt_stage_pair,die_area_um2,13998.4
-ntt_stage_pair,excepted_endpoints,0
-ntt_stage_pair,exceptions,2
-ntt_stage_pair,hold_slack_ns,0.008918
-ntt_stage_pair,period_ns,0.714
-ntt_stage_pair,power_mw,102.566
-ntt_stage_pair,setup_slack_ns,0.002843
-ntt_stage_pair,synth_cells,37141
-ntt_stage_pair,timed_endpoints,29890
-ntt_stage_pair,wire_length_um,302683
 ntt_entry,bench_cycles,132896
 ntt_entry,bench_transform_cycles,32960
 ntt_entry,bench_transform_cycles_alternating,33152
-ntt_entry,cell_area_um2,6912.17
+ntt_entry,cell_area_um2,6897.39
 ntt_entry,core_area_um2,13352.7
 ntt_entry,die_area_um2,14160.3
 ntt_entry,excepted_endpoints,0
 ntt_entry,exceptions,2
-ntt_entry,hold_slack_ns,0.003539
+ntt_entry,hold_slack_ns,0.005334
 ntt_entry,period_ns,0.714
-ntt_entry,power_mw,28.0129
-ntt_entry,setup_slack_ns,0.018006
+ntt_entry,power_mw,28.776
+ntt_entry,setup_slack_ns,0.005049
 ntt_entry,synth_cells,26083
 ntt_entry,timed_endpoints,46610
-ntt_entry,wire_length_um,525536
+ntt_entry,wire_length_um,539235
+ntt_stage_pair,bench_cycles,132896
+ntt_stage_pair,bench_transform_cycles,32960
+ntt_stage_pair,bench_transform_cycles_alternating,33152
+ntt_stage_pair,cell_area_um2,6491.19
+ntt_stage_pair,core_area_um2,13191.8
+ntt_stage_pair,die_area_um2,13998.4
+ntt_stage_pair,excepted_endpoints,0
+ntt_stage_pair,exceptions,2
+ntt_stage_pair,hold_slack_ns,0.010075
+ntt_stage_pair,period_ns,0.714
+ntt_stage_pair,power_mw,102.434
+ntt_stage_pair,setup_slack_ns,0.005768
+ntt_stage_pair,synth_cells,37141
+ntt_stage_pair,timed_endpoints,29890
+ntt_stage_pair,wire_length_um,302165

@@ -130,3 +130,47 @@ parasitics (``make flat-timing STAGE=6_final``, on top-eco-10) meets every segme
 modes at both corners: setup +2.1 ps and hold +26.8 ps at the slow corner, hold +6.4 ps at
 the fast one (s_twid_tdata[81] to twid_west_data[81]). The fast-corner hold miss of
 flat-route-4 on 15 twiddle input pins is gone.
+
+Sign-off of the partitions
+--------------------------
+
+Both partitions were then judged in full, each in the folder that the top's levels check
+reads (``build/signoff/NAME``), on the very layouts that the top merges, from a clean
+checkout of ``2a5583d`` (stage pair) and ``5d9a24a`` (entry) with the long vectors in place
+(``signoff run signoff/NAME.toml -j 4 --record``, side by side, 35 and 36 minutes)::
+
+    SIGNOFF PASS ntt_stage_pair: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS ntt_entry: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The lock check ran apart, in the project's own folder, and passes at every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup (ps)
+     - hold (ps)
+     - static drop
+     - power
+     - cells placed
+     - mutants caught
+   * - stage pair (sp-eco-9)
+     - +5.8
+     - +10.1
+     - 0.40%
+     - 102.4 mW
+     - 44,193
+     - 93.3%
+   * - entry (en-route-13)
+     - +5.0
+     - +5.3
+     - 0.32% (VSS)
+     - 28.8 mW
+     - 40,093
+     - 100% (95% control)
+
+The RAMs' power is the configuration's, so the stage pair's power and drop are estimates.
+The stage pair's draw left two survivors (``rtl/ntt_butterfly.sv:355``,
+``remainder_less_double_q[9]`` inverted in the second butterfly; ``rtl/ntt_stage_pair.sv:176``,
+``aligned`` stuck at 1), listed in ``tb/README.rst``. The entry's left one, ``since_launch[6]``
+stuck at 0, which ``tb/formal/since_launch.sh`` proves invisible at the ports.
