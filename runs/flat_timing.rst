@@ -122,6 +122,11 @@ Runs
      - 6_final (04:01), extracted
      - 6_final (03:21), extracted
      - propagated
+   * - flat-route-5
+     - 6_final (12-26 07:48), extracted by the open extractor
+     - 6_final (07:37), extracted by the open extractor
+     - 6_final (07:38), extracted by the open extractor
+     - propagated
 
 ``flat-newest`` and ``flat-top-grt`` ran on the script before the port,
 scan, reset, advance and output stations had segments of their own, and
@@ -137,7 +142,8 @@ belong together: the top was built on the partitions' views written from
 the layouts that the run reads. ``flat-route-3`` and ``flat-route-4``
 read the later builds of the top, the entry and the stage pair, and gave
 the same slack as ``flat-route-2`` to the tenth of a ps in every segment,
-mode and corner. ``flat-route-4`` is the latest run: no final layout of
+mode and corner. ``flat-route-5`` (``runs/signoff_correlation.rst``) is the latest run, on the
+open extractor's parasitics, and meets every segment. Before it, ``flat-route-4`` was the latest run: no final layout of
 the top newer than that of 03:35 had been written when it was made.
 
 Results
