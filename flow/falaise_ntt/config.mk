@@ -44,8 +44,11 @@ export SYNTH_BLACKBOXES = $(PARTITIONS)
 # FLOORPLAN
 # flow/falaise_ntt/field.tcl places every column from the masters' sizes.
 # The bump columns and rows start at TOP_BUMP_X and TOP_BUMP_Y (VDD; VSS
-# rows are 25 um north of them), 50 um apart; these centre 14 columns and
-# 7 rows of each rail on the 713.66 x 356.94 um die.
+# rows are 25 um north of them), 50 um apart. The 14 columns that were
+# centred on the first 713.66 um die left the east 46 um of the final
+# 728.19 um die without a column, and sign-off read 3.66% of drop on VDD
+# over stage pair 3. 15 columns from 13.082 um reach 713.082 um; the first
+# column moved by three M9 pitches (6.25 um), so the M9 straps stay.
 export TOP_CHANNEL       = 12
 export TOP_BANK_MASTER   = fakeram7_2048x39
 export TOP_STAGE_MASTER  = ntt_stage_pair
@@ -60,7 +63,7 @@ export TAPCELL_TCL       = $(COMMON_DIR)/taps.tcl
 export PDN_TCL           = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL      = $(LEVEL_DIR)/pdn_done.tcl
 export TOP_PIN_STRIP     = 1.5
-export TOP_BUMP_X        = 31.832
+export TOP_BUMP_X        = 13.082
 export TOP_BUMP_Y        = 15.97
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
