@@ -19,6 +19,13 @@ set mesh_width 1.6
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 set m9_offset [expr {fmod($::env(TOP_BUMP_X) - $mesh_pitch / 4, $mesh_pitch)}]
 
+# M9 carries the current from the bump rows to the strips north and south
+# of them, the last VDD row being 41 um from the north edge. At 1.6 um the
+# drop there read 2.76% over the stage pairs. The deck allows M9 up to
+# 2 um wide, with 1 um between wide straps.
+set m9_width 1.95
+set m9_spacing [expr {$mesh_pitch / 2 - $m9_width}]
+
 # The strips beside the banks' pin edges get no M5 strap, so that the bank
 # pins keep their M4 and M5 access. Temporary M5 obstructions steer the
 # grid around them, and pdn_done.tcl removes them once it is built.
@@ -104,7 +111,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.28 -pitch 4.8 -offset 0.6
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $mesh_pitch -offset [expr {$m9_offset + ($mesh_width - $m9_width) / 2}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # A single cut a layer keeps each stack's M6 pad small, so that it takes
