@@ -1,4 +1,19 @@
 name,figure,value
+falaise_ntt,bench_cycles,132896
+falaise_ntt,bench_transform_cycles,32960
+falaise_ntt,bench_transform_cycles_alternating,33152
+falaise_ntt,cell_area_um2,5031.7
+falaise_ntt,core_area_um2,259920
+falaise_ntt,die_area_um2,259920
+falaise_ntt,excepted_endpoints,0
+falaise_ntt,exceptions,3
+falaise_ntt,hold_slack_ns,0.012088
+falaise_ntt,period_ns,0.714
+falaise_ntt,power_mw,698.272
+falaise_ntt,setup_slack_ns,0.00929
+falaise_ntt,synth_cells,14219
+falaise_ntt,timed_endpoints,37048
+falaise_ntt,wire_length_um,1.30084e+06
 ntt_entry,bench_cycles,132896
 ntt_entry,bench_transform_cycles,32960
 ntt_entry,bench_transform_cycles_alternating,33152

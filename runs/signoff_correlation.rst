@@ -174,3 +174,80 @@ The stage pair's draw left two survivors (``rtl/ntt_butterfly.sv:355``,
 ``remainder_less_double_q[9]`` inverted in the second butterfly; ``rtl/ntt_stage_pair.sv:176``,
 ``aligned`` stuck at 1), listed in ``tb/README.rst``. The entry's left one, ``since_launch[6]``
 stuck at 0, which ``tb/formal/since_launch.sh`` proves invisible at the ports.
+
+Sign-off of the top
+-------------------
+
+The first full run of the top (``signoff run signoff/falaise_ntt.toml -j 10 --record`` on
+top-eco-11, 49 minutes) passed 27 checks, DRC of the merged GDS (526 of 2,628 windows),
+LVS and levels among them, and failed one::
+
+    FAIL  ir  drop/VDD: 3.6569 % (at most 2.5), 25.6 mV at bus_repeater_220 (717.066, 346.95)
+
+The partitions' own runs now lie where the top's levels check finds them, so their power
+counts in full (410 mW for the four stage pairs, 698 mW in all), where the session before
+read 2.23%. The drop rose over the east of the die: the 14 bump columns had been centred on
+the first, 713.66 um wide die and left the east 46 um of the final 728.19 um die without a
+column. We made three changes, each judged with ``--only ir``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - layout
+     - VDD
+     - VSS
+   * - none (top-eco-11)
+     - 
+     - 3.66%, north-east corner
+     - 2.47%
+   * - fifteenth column, columns from 13.082 um (three M9 pitches west, so the straps stay)
+     - top-eco-11
+     - 2.76%, north of the stage pairs
+     - 2.31%, south-west corner
+   * - M9 straps 1.6 to 1.95 um, rows 4 um north
+     - top-eco-12
+     - 2.16%
+     - 2.47%, south strip
+
+A clean build of the top with the new first column gave a 5_route DEF identical to the one
+with the old. The last VDD row stands 41 um from the north edge and the first VSS row as far
+from the south one, with heavy top-level cells in both strips, so the rows can only trade
+one rail's margin for the other's; M9, which carries that current north and south, allows
+2 um. VSS keeps 0.03 points of margin.
+
+top-eco-12 routes with no violation and its route check reads setup +8.7 ps and hold
++12.1 ps (fast).
+
+The second full run, on top-eco-12 from a clean checkout of ``a6012d6`` (``signoff run
+signoff/falaise_ntt.toml -j 12 --record``, 46 minutes), passed::
+
+    SIGNOFF PASS falaise_ntt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, hold (every mode and corner)
+     - +9.3 ps, +12.1 ps
+   * - static drop
+     - 2.47% (17.3 mV, VSS); VDD 2.16%
+   * - power on the workload
+     - 698.3 mW, 659.3 mW of it in the partitions and banks
+   * - DRC of the merged GDS
+     - 0 markers in the judged rules, 526 of 2,628 windows
+   * - clock latency, skew, port skew
+     - 488 ps, 54 ps, 25 ps
+   * - cells at all levels
+     - 188,669
+   * - mutants caught (all, control)
+     - 93.3%, 85%; lines 99.7%, branches 99.6%
+
+Levels passes: both partitions' own runs, on the GDS files that this GDS merges, are
+SIGNOFF PASS. The three survivors of the top's draw (``ntt_butterfly.sv:355``, a remainder
+bit stuck in ``r - 2q``; ``ntt_delay_line.sv:31``, ``u_stage_pair3``'s lower line pointer;
+``ntt_ram_delay.sv:22``, ``write_active`` stuck at 1 in ``u_stage_pair2``) are rows of
+``tb/README.rst`` already. The lock check ran apart in the project's folder and passes. The
+bank RAMs and register files have only a typical view, so paths through them, the power
+and the drop are estimates.
