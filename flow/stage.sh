@@ -84,7 +84,11 @@ if [ "$stage" = report ] || [ "$stage" = abstract ] || [ "$stage" = ir ]; then
     DEF=$OUT_DIR/$from.def IMAGE=$OUT_DIR/$from.png QT_QPA_PLATFORM=offscreen \
       $PNR_VIEW_EXE -no_init -exit "$common/image.tcl"
   else
-    export OUT_DIR=$build/views
+    # The views are written beside the last ones and replace them only where
+    # their content differs. The top's stages are keyed by the views' dates,
+    # and rewriting equal views had rebuilt the top from synthesis.
+    views=$build/views
+    export OUT_DIR=$views/new
     mkdir -p "$OUT_DIR"
     # The views' constraints leave out the port drivers, whose delay the
     # timing model would otherwise count into every arc.
@@ -98,6 +102,16 @@ if [ "$stage" = report ] || [ "$stage" = abstract ] || [ "$stage" = ir ]; then
       CORNER_NAME=$corner TIMING_MODE=flow LEVEL_SDC=$OUT_DIR/${level}_views.sdc \
         LIBS="$(setting "${corner^^}_LIB_FILES")" \
         $PNR_CMD "$common/abstract.tcl" 2>&1 | tee "$OUT_DIR/abstract_$corner.log"
+    done
+    for file in "$OUT_DIR/$level.lef" "$OUT_DIR/${level}_slow.lib" "$OUT_DIR/${level}_fast.lib" \
+                "$OUT_DIR/${level}_typical.lib" "$OUT_DIR/${level}_views.sdc" "$OUT_DIR"/abstract_*.log; do
+      if [ ! -s "$file" ]; then
+        echo "views of $level: $file was not written" >&2
+        exit 1
+      fi
+      if ! cmp -s "$file" "$views/${file##*/}"; then
+        cp "$file" "$views/${file##*/}"
+      fi
     done
   fi
   exit 0
