@@ -450,10 +450,10 @@ Check against flat timing
 -------------------------
 
 The budgets above were checked by timing the whole engine flat on the final layouts of every
-level with the open extractor's parasitics, which sign-off also reads (run flat-route-5,
+level with the open extractor's parasitics, which sign-off also reads (run flat-route-6,
 ``runs/signoff_correlation.rst``). With them, every station segment meets setup and hold in
-both modes at both corners. The tightest segments show what is left of the margins that the
-tables give:
+both modes at both corners but one twiddle input pin, which misses setup by 0.2 ps. The
+tightest segments show what is left of the margins that the tables give:
 
 .. list-table::
    :header-rows: 1
@@ -463,33 +463,33 @@ tables give:
      - setup (ps)
      - budget that it checks
    * - twiddle input pins to the west station
-     - +2.1
+     - -0.2 (1 of 258 pins)
      - the top's 390 ps input delay
    * - coefficient input pins to the west station
-     - +4.6
+     - +0.6
      - the top's 320 ps input delay
-   * - S3 return to the entry
-     - +9.6
-     - S3's ``chain_out`` (75%) and the entry's ``ret_in``
    * - entry to the bank-side registers
-     - +22.2
+     - +26.3
      - the entry's bank outputs
    * - twiddle page write in each stage pair
      - +29.3
      - the stage pair's ``twid_in`` (78%)
+   * - S3 return to the entry
+     - +37.5
+     - S3's ``chain_out`` (75%) and the entry's ``ret_in``
    * - entry to S0
-     - +57.6
+     - +57.5
      - the entry's ``chain_out`` and S0's ``chain_in`` (60%)
    * - S0 to S1, S1 to S2, S2 to S3
      - +352.3 or more
      - ``chain_in`` (60%) and ``chain_out`` (75%) across a 12 um channel
 
-Hold meets at the slow corner everywhere (+26.8 ps worst) and at the fast corner by +6.4 ps
-(``s_twid_tdata[81]`` to its west register). Flat, the top's input delays count from the mean
+Hold meets at the slow corner everywhere (+26.8 ps worst) and at the fast corner by +9.3 ps
+(``s_twid_tdata[113]`` to its west register). Flat, the top's input delays count from the mean
 arrival over every register of the engine, while the top's own sign-off takes the mean over
-the top's registers alone; the earlier fast-corner miss on 15 twiddle input pins
-(flat-route-4, -7.5 ps) came from that, and is gone since the top's ECO reads each port a
-corner a session.
+the top's registers alone, where the same pins keep +9.3 ps of setup. The earlier fast-corner
+miss on 15 twiddle input pins (flat-route-4, -7.5 ps) came from that reference too. The
+setup miss of ``s_twid_tdata[230]`` is listed in ``signoff/pending``.
 
 Synthesis
 ---------

@@ -127,6 +127,11 @@ Runs
      - 6_final (07:37), extracted by the open extractor
      - 6_final (07:38), extracted by the open extractor
      - propagated
+   * - flat-route-6
+     - 6_final (12-26 09:25), extracted by the open extractor
+     - 6_final (07:37), extracted by the open extractor
+     - 6_final (07:38), extracted by the open extractor
+     - propagated
 
 ``flat-newest`` and ``flat-top-grt`` ran on the script before the port,
 scan, reset, advance and output stations had segments of their own, and
@@ -142,8 +147,9 @@ belong together: the top was built on the partitions' views written from
 the layouts that the run reads. ``flat-route-3`` and ``flat-route-4``
 read the later builds of the top, the entry and the stage pair, and gave
 the same slack as ``flat-route-2`` to the tenth of a ps in every segment,
-mode and corner. ``flat-route-5`` (``runs/signoff_correlation.rst``) is the latest run, on the
-open extractor's parasitics, and meets every segment. Before it, ``flat-route-4`` was the latest run: no final layout of
+mode and corner. ``flat-route-6`` (``runs/signoff_correlation.rst``) is the latest run, on the
+open extractor's parasitics and the signed-off layouts; one twiddle input pin misses setup
+by 0.2 ps there. Before it, ``flat-route-4`` was the latest run: no final layout of
 the top newer than that of 03:35 had been written when it was made.
 
 Results

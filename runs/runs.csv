@@ -114,3 +114,4 @@ top-eco-10,falaise_ntt,eco,func,8.2,,12.2,,0,,,,,signoff_correlation.rst
 top-eco-11,falaise_ntt,eco,func,8.7,,12.1,,0,,,,,signoff_correlation.rst
 flat-route-5,flat,6_final/6_final/6_final,func,2.1,0.0,6.4,,not run,,,,,signoff_correlation.rst
 top-eco-12,falaise_ntt,eco,func,8.7,,12.1,,0,,,,,signoff_correlation.rst
+flat-route-6,flat,6_final/6_final/6_final,func,-0.2,-0.2,9.3,,not run,,,,,signoff_correlation.rst

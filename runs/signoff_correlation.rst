@@ -251,3 +251,11 @@ bit stuck in ``r - 2q``; ``ntt_delay_line.sv:31``, ``u_stage_pair3``'s lower lin
 ``tb/README.rst`` already. The lock check ran apart in the project's folder and passes. The
 bank RAMs and register files have only a typical view, so paths through them, the power
 and the drop are estimates.
+
+Flat timing of the signed-off layouts (top-eco-12, sp-eco-9, en-route-13; run flat-route-6,
+``make flat-timing STAGE=6_final``) meets every segment in both modes at both corners but
+one: ``s_twid_tdata[230]`` to its west register misses setup by 0.2 ps at the slow corner,
+where the top's own sign-off reads +9.3 ps on the same pins. Flat, the port budgets count
+from the mean over every register of the engine; the top's sign-off takes the top's
+registers alone. Hold is +26.8 ps (slow) and +9.3 ps (fast). The miss is listed in
+``signoff/pending``.
