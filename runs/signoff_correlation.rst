@@ -259,3 +259,14 @@ where the top's own sign-off reads +9.3 ps on the same pins. Flat, the port budg
 from the mean over every register of the engine; the top's sign-off takes the top's
 registers alone. Hold is +26.8 ps (slow) and +9.3 ps (fast). The miss is listed in
 ``signoff/pending``.
+
+``make handoff`` after that run rewrote the partitions' equal views with new dates, and the
+top, keyed by those dates, was rebuilt from synthesis at four threads. Its DEF and every
+other input of the run hashed the same afterwards, but the merged GDS was written again.
+The flow now replaces views only where their content changes, and a third full run on the
+rebuilt files (from a clean checkout of ``94e8d3d``, 49 minutes) passed with the same
+figures::
+
+    SIGNOFF PASS falaise_ntt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every input that its report lists hashes the same as the files in the build.
