@@ -51,3 +51,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_transform_cycles"   # back-to-back 65,536-point transforms
 max = 33280
+
+[[goal]]
+figure = "die_area_um2"               # outline with every partition at its starting utilization (716.09 x 356.94 um), plus 1%
+max = 258160

@@ -20,3 +20,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+[[goal]]
+figure = "die_area_um2"               # outline at 60% starting utilization (30.40 x 333.2 um), plus 1% for whole sites
+max = 10230

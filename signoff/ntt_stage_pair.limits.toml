@@ -24,3 +24,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+[[goal]]
+figure = "die_area_um2"               # outline at 62% starting utilization (42.01 x 333.2 um), plus 1% for whole sites
+max = 14140
