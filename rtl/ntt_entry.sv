@@ -637,18 +637,64 @@ module ntt_entry
   end
 
   // READ SWITCH
-  logic [LANES*BANK_WORD_W-1:0] switch_next;
-  logic [LANES*BANK_WORD_W-1:0] switch_q;
+  // Each lane selects among the 16 banks of each field row inside that row, and the two
+  // rows are joined at the switch register. Inside a row, the banks are taken three at a
+  // time in the order of their pins, alternating between the west and the east edge at
+  // each height, so that a first gate never joins banks more than one height apart. A
+  // single tree over all 32 banks was joined across the rows in its first gates, and its
+  // wiring filled the slice's vertical layers (runs/entry_route.rst). The kept nets hold
+  // this order through synthesis; the group words are kept low-true, the form in which
+  // an OR-AND gate ends.
+  localparam int SWITCH_W = LANES * BANK_WORD_W;
+  localparam int ROW_BANKS = BANKS / 2;
+  localparam int GROUP_BANKS = 3;
+  localparam int ROW_GROUPS = (ROW_BANKS + GROUP_BANKS - 1) / GROUP_BANKS;
 
-  always_comb begin
-    switch_next = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        switch_next[lane*BANK_WORD_W +: BANK_WORD_W] = switch_next[lane*BANK_WORD_W +: BANK_WORD_W]
-          | (read_data_q[bank*BANK_WORD_W +: BANK_WORD_W] & {BANK_WORD_W{read_select_q[lane*BANKS + bank]}});
+  // Bank at one place along a row's pins, from the centre line outward
+  function automatic int row_bank(int row, int place);
+    int height;
+    int west;
+    height = place / 2;
+    west = 4 * (height / 2) + 2 * row + height % 2;   // bank 16h + 4p + 2r + s
+    return ((place + height) % 2 == 1) ? west + BANKS / 2 : west;
+  endfunction
+
+  (* keep *) wire [2*ROW_GROUPS*SWITCH_W-1:0] group_word_n;
+  (* keep *) wire [2*SWITCH_W-1:0]            row_word;
+  logic [SWITCH_W-1:0]                        switch_next;
+  logic [SWITCH_W-1:0]                        switch_q;
+
+  for (genvar row = 0; row < 2; row++) begin : g_read_row
+    logic [SWITCH_W-1:0] none;
+
+    for (genvar group = 0; group < ROW_GROUPS; group++) begin : g_group
+      logic [SWITCH_W-1:0] word;
+
+      always_comb begin
+        word = '0;
+        for (int place = GROUP_BANKS * group; place < GROUP_BANKS * (group + 1) && place < ROW_BANKS; place++) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            word[lane*BANK_WORD_W +: BANK_WORD_W] = word[lane*BANK_WORD_W +: BANK_WORD_W]
+              | (read_data_q[row_bank(row, place)*BANK_WORD_W +: BANK_WORD_W]
+                 & {BANK_WORD_W{read_select_q[lane*BANKS + row_bank(row, place)]}});
+          end
+        end
+      end
+
+      assign group_word_n[(row*ROW_GROUPS+group)*SWITCH_W +: SWITCH_W] = ~word;
+    end
+
+    always_comb begin
+      none = '1;
+      for (int group = 0; group < ROW_GROUPS; group++) begin
+        none = none & group_word_n[(row*ROW_GROUPS+group)*SWITCH_W +: SWITCH_W];
       end
     end
+
+    assign row_word[row*SWITCH_W +: SWITCH_W] = ~none;
   end
+
+  assign switch_next = row_word[0 +: SWITCH_W] | row_word[SWITCH_W +: SWITCH_W];
 
   always_ff @(posedge select_clk) begin
     switch_q <= switch_next;

@@ -33,11 +33,10 @@ export SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFA
 # derives its width and sets DIE_AREA and CORE_AREA.
 export SLICE_HEIGHT      = 333.2
 export SLICE_MARGIN      = 1.08
-# The bank switches' vertical wiring does not fit the slice at the target
-# of 0.60: at 0.55 (30.7 um core) global routing left M3 and M5 over 91%,
-# at 0.48 (35.1 um) detailed routing stalled at thousands of violations,
-# and 0.42 (40.1 um) routes with no violation.
-export SLICE_UTILIZATION = 0.42
+# The read switch is built by field row (runs/entry_route.rst), which took
+# the nets across the slice's centre line from 1,547 to 925 and lets the
+# slice route at the target.
+export SLICE_UTILIZATION = 0.60
 export PRE_FLOORPLAN_TCL  = $(COMMON_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export SCAN_ENABLE_PORT   = scan_en

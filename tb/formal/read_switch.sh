@@ -44,10 +44,10 @@ section = text[text.index(label):text.index(register) + len(register)]
 # loses its east bank.
 changes = {
     "none": ("", ""),
-    "row": ("      localparam int WEST = 4 * (height / 2) + 2 * row + height % 2;",
-            "      localparam int WEST = 4 * (height / 2) + 2 * ((row == 1 && height == 3) ? 0 : row) + height % 2;"),
-    "east": ("      localparam int EAST = WEST + BANKS / 2;",
-             "      localparam int EAST = (row == 0 && height == 5) ? WEST : WEST + BANKS / 2;"),
+    "row": ("    west = 4 * (height / 2) + 2 * row + height % 2;",
+            "    west = 4 * (height / 2) + 2 * ((row == 1 && height == 3) ? 0 : row) + height % 2;"),
+    "east": ("    return ((place + height) % 2 == 1) ? west + BANKS / 2 : west;",
+             "    return ((place + height) % 2 == 1 && !(row == 0 && height == 5)) ? west + BANKS / 2 : west;"),
 }
 if change not in changes:
     sys.exit(f"unknown CHANGE={change} (none, row or east)")
