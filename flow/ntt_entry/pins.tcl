@@ -134,40 +134,61 @@ foreach bterm [$block getBTerms] {
 }
 
 # EDGES
-# Each edge takes one step, the largest whole number of tracks (two at
-# least) at which all of its pins fit.
+# The bank columns of both edges stand at the same heights, one bank step
+# apart, outward from the coefficient pins in the middle of the west edge,
+# so that the west and the east bank of a row at one height meet in the
+# first gates of the read switch. With each edge packed from its ends, the
+# west banks stood three bank heights north of the east ones, and the
+# switch's first gates joined banks 40 um apart (runs/entry_route.rst).
+# The groups at the ends of each edge take the largest whole number of
+# tracks, two at least, at which they fit beyond the banks.
 proc edge_step {count span} {
   set tracks [expr {max(2, int(floor($span / $count / $::track_pitch)))}]
   return [expr {$tracks * $::track_pitch}]
 }
 set span [expr {$core_top - $core_bottom - 4.0}]
+set bank_step [edge_step [expr {[llength [dict get $rows 0 0]] + [llength [dict get $rows 0 1]] \
+  + [llength $twid_in_north] + [llength $twid_in_south] + [llength $coef]}] $span]
 
-# West: twiddles at the ends, banks next to them, coefficients centred on
-# the centre line.
-set west_north [concat [dict get $rows 0 1] [lreverse $twid_in_north]]
-set west_south [concat [dict get $rows 0 0] [lreverse $twid_in_south]]
-set step [edge_step [expr {[llength $west_north] + [llength $west_south] + [llength $coef]}] $span]
-set north_end [place_column [lreverse $west_north] west [expr {$core_top - 0.5}] -$step]
-set south_end [place_column [lreverse $west_south] west [expr {$core_bottom + 0.5}] $step]
-set coef_start [expr {$centre - $step * ([llength $coef] - 1) / 2.0}]
-set coef_end [place_column $coef west $coef_start $step]
-if {$coef_start < $south_end || $coef_end > $north_end} {
-  utl::error FLW 943 "west pins overlap: coefficients at $coef_start to $coef_end um"
-}
-puts [format "pins: west step %.3f um, south end %.2f, coefficients %.2f-%.2f, north end %.2f um" \
-  $step $south_end $coef_start $coef_end $north_end]
+set coef_start [expr {$centre - $bank_step * ([llength $coef] - 1) / 2.0}]
+set coef_end [place_column $coef west $coef_start $bank_step]
+set bank_north [expr {$coef_end + $bank_step}]
+set bank_south [expr {$coef_start - 2 * $bank_step}]
 
-# East: the return, the chain and the northern twiddle bits at the north
-# end, the southern twiddle bits at the south end, banks between them.
-set east_north [concat [dict get $rows 1 1] [port_bits chain_out*] [lreverse $twid_out_north] [port_bits ret_in*]]
-set east_south [concat [dict get $rows 1 0] [lreverse $twid_out_south]]
-set step [edge_step [expr {[llength $east_north] + [llength $east_south]}] $span]
-set north_end [place_column [lreverse $east_north] east [expr {$core_top - 0.5}] -$step]
-set south_end [place_column [lreverse $east_south] east [expr {$core_bottom + 0.5}] $step]
-if {$south_end > $north_end} {
-  utl::error FLW 944 "east pins overlap between $north_end and $south_end um"
+set bank_ends {}
+foreach {edge half} {west 0 east 1} {
+  lappend bank_ends [place_column [dict get $rows $half 1] $edge $bank_north $bank_step]
+  lappend bank_ends [place_column [dict get $rows $half 0] $edge $bank_south -$bank_step]
 }
-puts [format "pins: east step %.3f um, south end %.2f, north end %.2f um" $step $south_end $north_end]
+set north_banks_end [tcl::mathfunc::max {*}$bank_ends]
+set south_banks_end [tcl::mathfunc::min {*}$bank_ends]
+
+proc end_step {count room limit} {
+  set tracks [expr {min($limit / $::track_pitch, int(floor($room / $count / $::track_pitch)))}]
+  if {$tracks < 2} {
+    utl::error FLW 943 "$count end pins do not fit in $room um at two tracks"
+  }
+  return [expr {round($tracks) * $::track_pitch}]
+}
+set north_room [expr {$core_top - 0.5 - $north_banks_end}]
+set south_room [expr {$south_banks_end - $core_bottom - 0.5}]
+set ends [list \
+  west north $twid_in_north \
+  west south $twid_in_south \
+  east north [concat [lreverse [port_bits ret_in*]] $twid_out_north [lreverse [port_bits chain_out*]]] \
+  east south $twid_out_south]
+foreach {edge end names} $ends {
+  if {$end eq "north"} {
+    set step [end_step [llength $names] $north_room $bank_step]
+    place_column $names $edge [expr {$core_top - 0.5}] -$step
+  } else {
+    set step [end_step [llength $names] $south_room $bank_step]
+    place_column $names $edge [expr {$core_bottom + 0.5}] $step
+  }
+  puts [format "pins: %s %s end, %d pins at %.3f um" $edge $end [llength $names] $step]
+}
+puts [format "pins: bank step %.3f um, banks from %.2f to %.2f um and from %.2f to %.2f um, coefficients %.2f-%.2f um" \
+  $bank_step $bank_south $south_banks_end $bank_north $north_banks_end $coef_start $coef_end]
 
 # SOUTH EDGE
 # Pins on M5 tracks, kept off the tracks of the M5 straps, which start at
