@@ -73,17 +73,30 @@ if {$timing_mode eq "shift"} {
   set_output_delay {*}$budget_clock -max 1000 [all_outputs]
   set_output_delay {*}$budget_clock -min 0 [all_outputs]
 } else {
+  # ENGINE REFERENCE
+  # Flat, the budgets count from the mean over every register of the engine, which can
+  # lie apart from the top's own mean. The top's flow (ENGINE_REFERENCE_TCL) moves the
+  # inputs' budgets by the later reference for setup and the earlier one for hold, so that
+  # it meets both. Sign-off sets no such variable and reads the budgets as specified.
+  set reference_late 0.0
+  set reference_early 0.0
+  if {[info exists ::env(ENGINE_REFERENCE_TCL)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    source $::env(ENGINE_REFERENCE_TCL)
+    lassign [engine_reference_shift clk] reference_late reference_early
+  }
+  set input_min [expr {-$reference_early}]
+
   # COEFFICIENTS IN
   set coefficients_in [get_ports {s_coef_tdata* s_coef_tvalid s_coef_tlast s_coef_tuser}]
-  set_input_delay {*}$budget_clock -max 320 $coefficients_in
-  set_input_delay {*}$budget_clock -min 0 $coefficients_in
+  set_input_delay {*}$budget_clock -max [expr {320 + $reference_late}] $coefficients_in
+  set_input_delay {*}$budget_clock -min $input_min $coefficients_in
   set_output_delay {*}$budget_clock -max 250 [get_ports s_coef_tready]
   set_output_delay {*}$budget_clock -min 0 [get_ports s_coef_tready]
 
   # TWIDDLES IN
   set twiddles_in [get_ports {s_twid_tdata* s_twid_tvalid s_twid_tlast}]
-  set_input_delay {*}$budget_clock -max 390 $twiddles_in
-  set_input_delay {*}$budget_clock -min 0 $twiddles_in
+  set_input_delay {*}$budget_clock -max [expr {390 + $reference_late}] $twiddles_in
+  set_input_delay {*}$budget_clock -min $input_min $twiddles_in
   set_output_delay {*}$budget_clock -max 250 [get_ports s_twid_tready]
   set_output_delay {*}$budget_clock -min 0 [get_ports s_twid_tready]
 
@@ -91,16 +104,16 @@ if {$timing_mode eq "shift"} {
   set coefficients_out [get_ports {m_coef_tdata* m_coef_tvalid m_coef_tlast m_coef_tuser*}]
   set_output_delay {*}$budget_clock -max 250 $coefficients_out
   set_output_delay {*}$budget_clock -min 0 $coefficients_out
-  set_input_delay {*}$budget_clock -max 320 [get_ports m_coef_tready]
-  set_input_delay {*}$budget_clock -min 0 [get_ports m_coef_tready]
+  set_input_delay {*}$budget_clock -max [expr {320 + $reference_late}] [get_ports m_coef_tready]
+  set_input_delay {*}$budget_clock -min $input_min [get_ports m_coef_tready]
 
   # RESET
-  set_input_delay {*}$budget_clock -max 320 [get_ports rst_n]
-  set_input_delay {*}$budget_clock -min 0 [get_ports rst_n]
+  set_input_delay {*}$budget_clock -max [expr {320 + $reference_late}] [get_ports rst_n]
+  set_input_delay {*}$budget_clock -min $input_min [get_ports rst_n]
 
   # SCAN
-  set_input_delay {*}$budget_clock -max 320 [get_ports scan_in*]
-  set_input_delay {*}$budget_clock -min 0 [get_ports scan_in*]
+  set_input_delay {*}$budget_clock -max [expr {320 + $reference_late}] [get_ports scan_in*]
+  set_input_delay {*}$budget_clock -min $input_min [get_ports scan_in*]
   set_output_delay {*}$budget_clock -max 250 [get_ports scan_out*]
   set_output_delay {*}$budget_clock -min 0 [get_ports scan_out*]
 

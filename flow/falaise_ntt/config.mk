@@ -9,6 +9,10 @@ export DESIGN_NICKNAME = falaise_ntt
 export LEVEL_SDC      ?= $(REPO_DIR)/constraints/falaise_ntt.sdc
 export SDC_FILE        = $(LEVEL_SDC)
 export TIMING_MODE     = func
+# The inputs are timed against the engine's reference register as well as the top's own
+# (engine_reference.tcl), from the partitions' register latencies that top.mk writes.
+export ENGINE_REFERENCE_TCL = $(LEVEL_DIR)/engine_reference.tcl
+export ENGINE_LATENCY_DIR   = $(REPO_DIR)/build/falaise_ntt/engine
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/synth.v
 
 # LIBRARIES

@@ -72,6 +72,33 @@ synth-falaise_ntt: $(TOP_BUILD)/keys/views.stamp
 # The partitions stay instances in the top's netlist.
 synth-falaise_ntt: export SYNTH_BLACKBOXES = ntt_stage_pair ntt_entry
 
+# ENGINE REFERENCE
+# The clock latency of every register of each partition at both corners,
+# from its routed layout, by which the top's flow finds the engine's
+# reference register (engine_reference.tcl). New files clear the keys of
+# the stages from the clock tree on, which read them.
+TOP_LATENCY_FILES := $(foreach p,ntt_stage_pair ntt_entry,$(foreach c,slow fast,$(TOP_BUILD)/engine/$(p)_$(c).txt))
+
+register_latency = LEFS="$(call level_lefs,$(1))" LIBS="$(call flow_setting,$(1),$(3)_LIB_FILES)" STAGE_DB=$(2) \
+  LEVEL_SDC=$(TOP_BUILD)/engine/$(1).sdc TIMING_MODE=func RCX_RULES="$(call flow_setting,$(1),RCX_RULES)" \
+  EXTRACT_DIR=$(TOP_BUILD)/engine/$(1)_extract LATENCY_FILE=$(TOP_BUILD)/engine/$(1)_$(4).txt \
+  $(PNR_CMD) $(TOP_DIR)/register_latency.tcl > $(TOP_BUILD)/engine/$(1)_$(4).log 2>&1
+
+.SECONDEXPANSION:
+$(TOP_BUILD)/engine/%_slow.txt $(TOP_BUILD)/engine/%_fast.txt: build/$$*/results/asap7/$$*/base/6_final.odb \
+    $(TOP_DIR)/register_latency.tcl constraints/$$*.sdc
+	mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' constraints/$*.sdc > $(@D)/$*.sdc
+	$(call register_latency,$*,$<,SLOW,slow)
+	$(call register_latency,$*,$<,FAST,fast)
+
+$(TOP_BUILD)/keys/engine.stamp: $(TOP_LATENCY_FILES)
+	mkdir -p $(@D)
+	rm -f $(addprefix $(@D)/,cts.key grt.key route.key eco.key final.key)
+	touch $@
+
+cts-falaise_ntt: $(TOP_BUILD)/keys/engine.stamp
+
 # STAGE KEYS
 # The floorplan stage's key covers pins.tcl of a level only, and the later
 # stages' keys none of the top's scripts, so a change to any script of the
