@@ -28,26 +28,27 @@ rounded up to whole sites (0.054 um).
 ===========================  ==================  ==================
 Figure                       ``ntt_stage_pair``  ``ntt_entry``
 ===========================  ==================  ==================
-Standard cells (synthesis)   5,289 um2           4,801 um2
-Flops swapped to scan        7,144               10,631
-Scan growth                  521 um2             775 um2
+Standard cells (synthesis)   5,323 um2           4,860 um2
+Flops swapped to scan        7,144               10,639
+Scan growth                  521 um2             776 um2
 Macros                       1,592 um2 (6 RAMs)  none
 Macro column C               11.36 um            0
-Utilization u                0.62                0.42
-Core                         39.69 x 331.02 um   40.12 x 331.02 um
-Die                          41.85 x 333.2 um    42.28 x 333.2 um
+Utilization u                0.62                0.60
+Core                         39.85 x 331.02 um   28.40 x 331.02 um
+Die                          42.01 x 333.2 um    30.56 x 333.2 um
 ===========================  ==================  ==================
 
-The figures come from runs ``sp-route-6`` and ``en-route-1`` (see
-``runs/``), as printed by the outline step into the floorplan log.
+The figures come from runs ``sp-eco-9`` and ``en-route-14`` (see
+``runs/``), as printed by the outline step into the floorplan log. The dies
+are 13,998 um2 and 10,184 um2.
 
-The entry's starting utilization of 0.42 misses its target of 0.60. Its
-read switch joins banks of both rows in its first gates, so that about
-1,600 nets cross the slice's centre line upright, and only M3 and M5 run
-upright in a partition. At 0.55 (the floorplan check's lowest) M3 and M5
-stayed over 90% full in global routing, at 0.48 detailed routing did not
-converge, and at 0.42 the entry routes with no violation
-(``runs/entry_route.rst``).
+The entry reaches its target of 0.60 because its read switch selects each
+lane's word inside each field row, three banks a first gate in the order of
+their pins, and joins the two rows last. With one tree over all 32 banks,
+synthesis joined banks of both rows in its first gates, about 1,550 nets
+crossed the slice's centre line upright, and only M3 and M5 run upright in
+a partition, so global routing failed at 0.60 and the slice had been
+widened to 0.42. Now 914 nets cross the centre line (``runs/entry_route.rst``).
 
 Macros
 ------
@@ -75,7 +76,8 @@ Pins
 ----
 
 Every pin is placed by name, on M4 on the west and east edges and on M5 on
-the south edge. Bus pins stand three tracks (0.144 um) apart.
+the south edge. Bus pins stand three tracks (0.144 um) apart, except the
+entry's return, chain and north twiddle outputs, which take two tracks.
 
 =============================================  =====  ==================================================
 Ports                                          Edge   Place
@@ -87,8 +89,8 @@ Ports                                          Edge   Place
 ``twid_in_data[127:0]``                        west   entry, north end
 ``twid_in_data[255:128]``, handshake           west   entry, south end
 ``coef_in_*``                                  west   entry, centred on the centre line
-ports of banks 0 to 15                         west   entry, north-row banks in the north half
-ports of banks 16 to 31                        east   entry, north-row banks in the north half
+ports of banks 0 to 15                         west   entry, outward from the coefficient pins
+ports of banks 16 to 31                        east   entry, at the heights of banks 0 to 15
 ``ret_in``, ``chain_out``, north ``twid_out``  east   entry, north end
 south ``twid_out``                             east   entry, south end
 clock, reset, hold, strap, status, scan        south  both
@@ -97,7 +99,10 @@ clock, reset, hold, strap, status, scan        south  both
 Bank ``16h + 4p + 2r + s`` lies in row ``r`` of the field (1 north), as in
 the top floorplan, so the entry's pins of a north-row bank are in the north
 half of its edge. The 91 pins of one bank (enable, write, 11 address bits,
-39 write data bits, 39 read data bits) stand together. The stage pair's
+39 write data bits, 39 read data bits) stand together, banks in index order
+outward from the coefficient pins, and bank ``b + 16`` on the east edge at
+the height of bank ``b`` on the west edge. The read switch's first gates
+join banks in this order. The stage pair's
 chain pins are at the same heights on both edges, so the chain crosses
 each 12 um channel in straight wires, and the last stage pair's output
 turns north into the return bus's channel.

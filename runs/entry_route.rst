@@ -200,6 +200,76 @@ place-9 passed all five of its checks (lock, taps of all 34,999 cells,
 exceptions, constrained, sdc), with 46,584 timed endpoints and two
 exceptions, and left the rest to a whole run.
 
+Read switch by field row (en-grt-10 to en-route-14)
+---------------------------------------------------
+
+At the specification's 60% the slice is 28.4 um wide, and the nets of the
+read switch, not the width, decide whether it routes. We changed the
+switch so that each lane selects among the 16 banks of each field row
+inside that row, and the two rows are joined at the switch register.
+Kept nets hold the grouping through synthesis, and every register stage
+stays, so the pass latency and the loop gap do not change. A proof
+(``tb/formal/read_switch.sh``) shows that every lane takes the word of
+the one bank that it selects, for all 32 banks, and the synthesized
+netlist of the new switch is equivalent to the RTL of the old one.
+
+Each form was taken through global routing at 0.60 with
+``scripts/crossings.tcl`` counting the nets across each horizontal line of
+the placed slice (buffered nets traced back to their source):
+
+- The old switch at 0.60 (en-grt-10) failed global routing, with M3 and M5
+  at 104% and 105%, 1,547 nets across the centre line and 304,570 um of
+  vertical span.
+- A tree kept at every level, two banks at one height first (en-grt-11),
+  took the crossings to 909 and the span to 232,851 um, and routed with
+  no violation by the router's seventh round, but the two-input gates added 241 um2 of
+  cells, which widened the slice to 31.59 um, over the outline goal.
+- Quarters of four heights (en-grt-12, 13), or the rows alone
+  (en-grt-14), gave 4,868 to 4,887 um2, but detailed routing converged
+  slowly (the rows alone were clean only in the 21st round, quarters were
+  stopped at 3,719 violations in the fifth). Its violations gathered at y = 220 to 240 um, where the
+  first gates drew read registers from up to 25 um away.
+- Three banks a first gate, in the order of their pins (en-grt-15), gave
+  4,860 um2 and a die of 30.564 um (10,184 um2), within the goal of
+  10,230 um2. It routed with no violation in the 16th round, but the
+  routed-layout ECO then left 38 violations at y = 225 to 231 um.
+
+The second cause was the pin plan. Each edge was packed from its ends, so
+the west banks stood three bank heights (38.5 um) north of the east ones,
+and a first gate meant to join two banks at one height joined banks
+40 um apart. The bank columns of both edges now stand at the same
+heights, outward from the coefficient pins, and the groups at the north
+end of the east edge (return, chain and twiddle outputs) take two tracks
+a pin instead of three to make room. With this pin plan (en-route-14) the
+vertical span fell to 223,692 um, global routing left M3 and M5 at 78%
+and 76%, setup at global route read -2.6 ps instead of -29.0 ps, detailed
+routing was clean in the sixth round, and the ECO ended with no violation.
+
+===========  =====================  ==========  =========  ==========  ==========  ==========  ==============
+Run          Switch                 Cells       Die (um)   M3 / M5     Centre      Span (um)   Routing
+===========  =====================  ==========  =========  ==========  ==========  ==========  ==============
+en-grt-10    one tree, 32 banks     4,826 um2   30.402     104% / 105% 1,547       304,570     grt fails
+en-grt-11    two banks a gate,      5,067 um2   31.590     81% / 79%   909         232,851     clean, round 7
+             tree kept
+en-grt-12    quarters kept          4,887 um2   30.726     84% / 83%   908         238,233     3,719, stopped
+en-grt-13    quarters kept low      4,887 um2   30.672     85% / 84%   n/a         n/a         not run
+en-grt-14    rows kept only         4,868 um2   30.618     82% / 81%   919         234,184     clean, round 21
+en-grt-15    three banks a gate     4,860 um2   30.564     83% / 82%   925         235,585     round 16, ECO 38
+en-route-14  the same, pins         4,860 um2   30.564     78% / 76%   914         223,692     round 6, ECO 0
+             aligned
+===========  =====================  ==========  =========  ==========  ==========  ==========  ==============
+
+Cells are the synthesized standard-cell area, Centre the nets across the
+centre line, Span the vertical extent of every signal net. All runs are at
+four threads; en-grt-10 to en-grt-15 are scratch runs outside
+``build/ntt_entry``.
+
+The routed entry (en-route-14, ``make final-ntt_entry``) has 39,512 cells
+(13.0% SLVT) and 6,950 um2 of cells, 74% of the core. ``make
+route-check-ntt_entry`` passes with setup +2.0 ps at the slow corner and
+hold +23.6 ps (slow) and +4.0 ps (fast), and the ECO changed 1,512 cells
+and rerouted 2,791 nets.
+
 Not run or not checked
 ----------------------
 

@@ -115,3 +115,10 @@ top-eco-11,falaise_ntt,eco,func,8.7,,12.1,,0,,,,,signoff_correlation.rst
 flat-route-5,flat,6_final/6_final/6_final,func,2.1,0.0,6.4,,not run,,,,,signoff_correlation.rst
 top-eco-12,falaise_ntt,eco,func,8.7,,12.1,,0,,,,,signoff_correlation.rst
 flat-route-6,flat,6_final/6_final/6_final,func,-0.2,-0.2,9.3,,not run,,,,,signoff_correlation.rst
+en-grt-10,ntt_entry,grt,func,,,,,not run,,26083,,,entry_route.rst
+en-grt-11,ntt_entry,grt,func,-17.3,,-2.9,,0,,28501,,,entry_route.rst
+en-grt-12,ntt_entry,grt,func,-100.0,,4.7,,3719,,,,,entry_route.rst
+en-grt-13,ntt_entry,grt,func,-44.5,,-11.6,,not run,,,,,entry_route.rst
+en-grt-14,ntt_entry,grt,func,-7.1,,4.3,,0,,,,,entry_route.rst
+en-grt-15,ntt_entry,grt,func,-29.0,,4.0,,38,,26659,,,entry_route.rst
+en-route-14,ntt_entry,eco,func,2.0,,4.0,,0,6950,26659,39512,13.0,entry_route.rst
