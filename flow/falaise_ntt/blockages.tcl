@@ -13,5 +13,10 @@ foreach x $stage_x {
   create_blockage -region [list $stage_zone_x0 0 $x $die_height] -soft
   set stage_zone_x0 $x1
 }
-create_blockage -region [list [lindex $stage_x 0] 0 $stage_zone_x0 $field_y] -soft
-create_blockage -region [list [lindex $stage_x 0] [expr {$field_y + $field_height}] $stage_zone_x0 $die_height] -soft
+
+# The channels north and south of the pairs run on to the die's east edge,
+# where the chain's exit turns north into the return bus. With the corner
+# open, the output buffer's entries were placed into it, and detailed
+# routing stopped at 1,800 violations there (runs/top_route.rst).
+create_blockage -region [list [lindex $stage_x 0] 0 $die_width $field_y] -soft
+create_blockage -region [list [lindex $stage_x 0] [expr {$field_y + $field_height}] $die_width $die_height] -soft

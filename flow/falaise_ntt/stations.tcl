@@ -60,7 +60,8 @@ proc claim {region box cells} {
 }
 
 # Edge stations: the logic between the west ports and the entry, and the
-# output buffer, status and exit logic between the east ports and S3.
+# output buffer, status and exit logic between the east ports and S3, the
+# latter beside S3 and out of the corners where the return bus turns.
 set west_nets {}
 set east_nets {}
 foreach bterm [$block getBTerms] {
@@ -76,7 +77,7 @@ foreach bterm [$block getBTerms] {
 }
 set east_column_x [expr {[lindex $stage_x end] + $stage_width}]
 claim west_stations [list 0 0 [lindex $west_pairs 0 0] $die_height] [cone $west_nets 3]
-claim east_stations [list $east_column_x 0 $die_width $die_height] [cone $east_nets 16]
+claim east_stations [list $east_column_x $field_y $die_width [expr {$field_y + $field_height}]] [cone $east_nets 16]
 
 # Bank-side logic: each bank's registers and gates, in its pair channel
 foreach pair_channel $pair_channels pair_index [lsearch -all $pair_channels *] {
