@@ -48,13 +48,14 @@ export SYNTH_BLACKBOXES = $(PARTITIONS)
 # FLOORPLAN
 # flow/falaise_ntt/field.tcl places every column from the masters' sizes.
 # The bump columns and rows start at TOP_BUMP_X and TOP_BUMP_Y (VDD; VSS
-# rows are 25 um north of them), 50 um apart. The 14 columns that were
-# centred on the first 713.66 um die left the east 46 um of the final
-# 728.19 um die without a column, and sign-off read 3.66% of drop on VDD
-# over stage pair 3. 15 columns from 13.082 um reach 713.082 um; the first
-# column moved by three M9 pitches (6.25 um), so the M9 straps stay. The
-# rows moved 4 um north, which brings the last VDD row 37 um from the
-# north edge and keeps the first VSS row 45 um from the south edge.
+# rows are 25 um north of them), 50 um apart. 15 columns are centred on
+# the 716.256 um die, so that the last pad ends 0.128 um inside its east
+# edge; at the first column's old place the fifteenth column fell outside
+# the narrower die, and the east 53 um had no bump. With 14 columns on an
+# earlier die, sign-off read 3.66% of drop on VDD over stage pair 3. The
+# rows stand 4 um north of their first place, which brings the last VDD
+# row 37 um from the north edge and keeps the first VSS row 45 um from
+# the south edge.
 export TOP_CHANNEL       = 12
 export TOP_BANK_MASTER   = fakeram7_2048x39
 export TOP_STAGE_MASTER  = ntt_stage_pair
@@ -69,7 +70,7 @@ export TAPCELL_TCL       = $(COMMON_DIR)/taps.tcl
 export PDN_TCL           = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL      = $(LEVEL_DIR)/pdn_done.tcl
 export TOP_PIN_STRIP     = 1.5
-export TOP_BUMP_X        = 13.082
+export TOP_BUMP_X        = 8.128
 export TOP_BUMP_Y        = 19.97
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
