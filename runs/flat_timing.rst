@@ -280,6 +280,100 @@ together, with the top's stations at 337.3 ps on average against 312.6 to
 323.5 ps in the partitions. The shift mode gives the same latencies as the
 functional mode at each corner.
 
+Engine reference (flat-route-7, flat-route-8)
+---------------------------------------------
+
+In ``flat-route-6`` one twiddle input, ``s_twid_tdata[230]``, missed setup
+by 0.2 ps at the slow corner, where the top's own sign-off read +8.7 ps on
+the same pin. The port budgets count from the register nearest the mean
+clock arrival. Flat, that mean runs over all 45,936 registers of the
+engine, and the top alone takes its own 6,697. The partitions' registers
+sit later than the top's at the slow corner and earlier at the fast one,
+so the engine's reference came 8.8 ps later at the slow corner and 6.6 ps
+earlier at the fast one, and every twiddle pin lost that much setup and
+hold flat::
+
+    532.6  532.6   clock network delay (propagated)   reference u_entry/g_bank_port[25].data_q[12]/CLK, late
+    390.0  922.6 v input external delay
+     39.1  967.0 v input263/Y (BUFx2_ASAP7_75t_R)
+    ...
+    438.3 1152.3   clock network delay (propagated)   capture, early, u_twid_west_gate leaf
+                   -0.2 slack (VIOLATED)
+
+The top's own reading of the same path took its reference at 523.8 ps.
+The routed-layout ECO had also resized the pin's input buffer from
+BUFx6f to BUFx2 for setup elsewhere, which left it under the ECO's 10 ps
+goal.
+
+The top's flow now times its inputs against both references. Each
+partition's register latencies are written from its routed layout at both
+corners (``flow/falaise_ntt/register_latency.tcl``), and once the tree is
+built the constraints find the engine's reference register as sign-off
+does and move every input budget by the later reference for setup and the
+earlier one for hold (``flow/falaise_ntt/engine_reference.tcl``). Sign-off
+sets no such variable and reads the budgets as specified. The ECO also
+gives the hold buffers of inputs still short of setup faster masters, and
+keeps inputs that meet both corners out of its setup and hold repairs.
+
+On the old outline (``flat-route-7``, a scratch run of the top with the
+entry of en-route-13) the twiddle pins went from -0.2 to +9.7 ps of setup,
+and their fast-corner hold from +9.3 to +4.0 ps. ``flat-route-8`` is the
+run on the layouts of the new outline (``sp-eco-9``, ``en-route-14``,
+``top-eco-16``), where the engine's reference came 3.6 ps later at the slow
+corner and 8.2 ps earlier at the fast one. Every segment meets in both
+modes at both corners. The twiddle input pins keep the least margin, +2.8
+ps of setup (``s_twid_tvalid``) and +2.2 ps of hold at the fast corner
+(``s_twid_tdata[151]``), because each picosecond of hold padding at the
+fast corner costs about two and a half at the slow one.
+
+==============================  ========  ========  ========  ========  ========  ========  ========  ========
+segment                            setup                hold                hold               shift          
+                                    slow                slow                fast               worst          
+                                 route-6   route-8   route-6   route-8   route-6   route-8   route-6   route-8
+==============================  ========  ========  ========  ========  ========  ========  ========  ========
+coefficient pins to west            +0.6      +9.7     +76.3     +64.7     +25.0      +6.1     +25.0      +6.1
+coefficient west to entry         +100.2     +74.0    +193.4    +232.0    +133.9    +143.8    +133.9    +143.8
+twiddle pins to west                -0.2      +2.8     +64.8     +37.4      +9.3      +2.2      +9.3      +2.2
+twiddle west to entry              +81.2     +91.5    +194.3    +212.8    +106.7    +115.0    +106.7    +115.0
+entry ready to west               +120.8    +183.6    +293.9    +237.5    +123.9     +90.2    +123.9     +90.2
+west ready to pins                +107.7    +159.5    +154.5    +171.6     +82.1     +67.1     +82.1     +67.1
+twiddle buffer to twid_out         +40.5     +68.4     +66.6     +65.4     +16.1     +23.0     +16.1     +23.0
+entry to S0                        +57.5     +76.4    +249.7    +244.0    +122.1    +114.8    +122.1    +114.8
+S0 to S1                          +352.9    +353.5    +116.3    +115.9     +53.4     +52.8     +53.4     +52.8
+S1 to S2                          +352.3    +350.0    +100.8    +103.6     +42.7     +42.2     +42.7     +42.2
+S2 to S3                          +354.1    +354.0    +115.2    +115.0     +52.2     +52.5     +52.2     +52.5
+twiddle entry to S0               +230.3    +244.6    +121.5    +119.3     +65.0     +55.7     +65.0     +55.7
+twiddle S0 page write              +29.3     +29.3    +176.5    +176.5     +48.8     +48.8     +49.3     +49.3
+twiddle entry to S1               +170.1    +193.4    +158.8    +158.3     +88.7     +80.7     +88.7     +80.7
+twiddle S1 page write              +29.3     +29.3    +176.5    +176.5     +48.8     +48.8     +49.3     +49.3
+twiddle entry to S2               +101.9    +133.3    +187.6    +190.1    +106.0    +101.7    +106.0    +101.7
+twiddle S2 page write              +29.3     +29.3    +176.5    +176.5     +48.8     +48.8     +49.3     +49.3
+twiddle entry to S3                +66.0    +104.9    +216.3    +220.0    +125.3    +120.8    +125.3    +120.8
+twiddle S3 page write              +29.3     +29.3    +177.1    +177.1     +49.3     +49.3     +49.3     +49.3
+S3 return to entry                 +37.5     +25.5    +239.0    +263.1    +145.5    +175.9    +145.5    +175.9
+return to bank ports               +16.5     +29.7     +59.4     +42.4     +22.5     +14.4     +22.5     +14.4
+entry to bank-side registers       +26.3     +28.2    +127.7    +146.5     +47.7     +48.2     +47.7     +48.2
+bank-side registers to banks      +102.2     +77.3     +96.2     +91.7     +16.4     +15.9     +16.4     +15.9
+banks to read capture             +218.9    +232.3     +42.7     +26.1     +90.1     +82.6     +42.7     +26.1
+read capture to read data         +202.3    +214.2     +50.5     +46.9     +15.0     +13.4     +15.0     +13.4
+bank read data to entry            +81.6     +72.2    +118.5    +138.0     +52.8     +68.4     +52.8     +68.4
+S3 to east station                +207.2    +241.4    +184.4     +88.4     +72.3     +47.9     +72.3     +47.9
+east station to output             +51.8     +18.6     +32.2     +21.4     +12.1     +13.6     +12.1     +13.6
+output registers to pins           +54.5     +57.4    +110.8    +116.9     +58.1     +61.3     +58.1     +61.3
+output ready pin                    +5.5     +14.5     +74.8     +87.7     +15.5     +22.5     +15.5     +22.5
+advance entry to regions          +109.6     +49.4    +229.5    +196.5    +106.0     +83.0    +106.0     +83.0
+advance regions to stations       +169.2    +158.0     +69.5     +69.0     +27.5     +24.6     +27.5     +24.6
+reset pin                          +78.0     +29.3     +85.1    +138.4     +47.7     +78.8     +47.7     +78.8
+reset pin to regions              +118.6     +10.9     +64.8    +101.4     +20.9     +51.8     +20.9     +51.8
+reset regions to stations         +222.0    +155.8     +57.5     +47.4     +17.3     +14.3     +17.3     +14.3
+entry status to east              +163.1     +46.5    +224.1    +264.4    +120.2    +138.0    +120.2    +138.0
+status to output                  +147.7    +115.5     +55.2     +46.6     +17.8     +13.3     +17.8     +13.3
+scan pins to chains                 +8.1     +13.7     +49.9     +52.8     +31.8     +27.1     +31.8     +27.1
+whole design                        -0.2      +2.8     +26.8     +21.4      +9.3      +2.2      +9.3      +2.2
+chains to scan pins                  n/a       n/a       n/a       n/a       n/a       n/a     +48.5     +58.7
+==============================  ========  ========  ========  ========  ========  ========  ========  ========
+
+
 What was not checked
 --------------------
 

@@ -122,3 +122,9 @@ en-grt-13,ntt_entry,grt,func,-44.5,,-11.6,,not run,,,,,entry_route.rst
 en-grt-14,ntt_entry,grt,func,-7.1,,4.3,,0,,,,,entry_route.rst
 en-grt-15,ntt_entry,grt,func,-29.0,,4.0,,38,,26659,,,entry_route.rst
 en-route-14,ntt_entry,eco,func,2.0,,4.0,,0,6950,26659,39512,13.0,entry_route.rst
+top-eco-13,falaise_ntt,eco,func,12.6,,11.1,,0,,,,15.7,flat_timing.rst
+flat-route-7,flat,6_final/6_final/6_final,func,4.1,0.0,3.8,,not run,,,,,flat_timing.rst
+top-route-14,falaise_ntt,route,func,,,,,1805,,,,,top_route.rst
+top-eco-15,falaise_ntt,eco,func,11.6,,9.9,,0,,,,,top_route.rst
+top-eco-16,falaise_ntt,eco,func,6.6,,10.1,,0,,,,,top_route.rst
+flat-route-8,flat,6_final/6_final/6_final,func,2.8,0.0,2.2,,not run,,,,,flat_timing.rst

@@ -271,3 +271,47 @@ files that the top merges (they were judged as copies). The DRC of the merged GD
 its own with two jobs (run top_drc), splits the die into 526 windows and judged 30
 of them in 30 minutes, so it was stopped; at that rate it needs about nine hours on two jobs,
 and no DRC result of the routed top exists yet.
+
+Top on the narrower entry (top-route-14 to top-eco-16)
+------------------------------------------------------
+
+With the entry at 60% (30.564 um, en-route-14) the outline scripts gave a
+die of 716.256 x 356.940 um (255,660 um2, within the goal of 258,160 um2),
+the field, channels of 12 um and stations unchanged in form, and the entry
+slice from 234.864 to 265.428 um. The top's flow now also reads the
+engine's reference register (``runs/flat_timing.rst``).
+
+The first build (top-route-14) stopped after the router's eight rounds at
+1,805 violations, 1,787 of them within 16 um of the die's north-east
+corner (x from 700 to 716 um, y from 320 to 357 um), on M2 to M5 and M7.
+Global routing had put its tightest area at (704.5, 343.1) um, 137% of
+what detailed routing can fill, against 96% at worst on the old outline.
+645 of the output buffer's 1,872 entry registers and 308 hold buffers
+stood there, 22 of them in the north channel above stage pair 3, where
+the chain's exit turns north into the return bus. On the old outline 108
+entry registers stood in that corner. The channels' soft blockages now run
+on to the die's east edge, and the east stations are held beside S3,
+between the field's south and north edges. The top then routed clean in
+four rounds (top-eco-15), with the route check at setup +11.6 ps and hold
++21.4 ps (slow) and +9.9 ps (fast).
+
+The bump columns had started at 13.082 um, so that on the narrower die
+the fifteenth column fell outside it and the east 53 um had no bump. The
+15 columns are now centred on the die (``TOP_BUMP_X`` = 8.128 um, the last
+pad ending 0.128 um inside the east edge), and the sign-off supply points
+were written again from the layout (``signoff/falaise_ntt.bumps.toml``).
+The first VDD pad covers two of its straps, the third lying off the die.
+This build (top-eco-16) routed clean in four rounds, and ``make
+route-check-falaise_ntt`` passes with setup +6.6 ps and hold +21.4 ps
+(slow) and +10.1 ps (fast).
+
+==============  ==========================================  ==========  ======================
+Run             Change                                      Violations  Route check (ps)
+==============  ==========================================  ==========  ======================
+top-route-14    entry at 60%, engine reference              1,805       not run
+top-eco-15      corners east of S3 kept free                0           +11.6 / +21.4 / +9.9
+top-eco-16      bump columns centred                        0           +6.6 / +21.4 / +10.1
+==============  ==========================================  ==========  ======================
+
+The route check gives setup at the slow corner and hold at the slow and
+fast corners, in the functional mode.
