@@ -233,36 +233,40 @@ repair and hold buffer.
      - ``falaise_ntt``
    * - synthesized cells (1_synth)
      - 37,141, 5,323 um2
-     - 26,083, 4,826 um2
-     - 14,136, 2,498 um2
+     - 26,659, 4,860 um2
+     - 14,227, 2,501 um2
    * - macros
      - 6 register files, 1,592 um2
      - none
-     - 32 banks and 5 partitions, 178,537 um2
+     - 32 banks and 5 partitions, 174,561 um2
    * - placed cells (3_place)
      - 40,549, 6,092 um2
-     - 34,969, 6,243 um2
-     - 24,858, 3,864 um2
+     - 33,921, 6,167 um2
+     - 25,521, 3,912 um2
    * - final cells (6_final)
-     - 44,258, 6,498 um2
-     - 40,451, 6,912 um2
-     - 35,217, 4,928 um2
+     - 44,193, 6,491 um2
+     - 39,512, 6,861 um2
+     - 35,750, 5,364 um2
    * - core (2_floorplan)
      - 39.852 x 331.020 um, 13,192 um2
-     - 40.338 x 331.020 um, 13,353 um2
-     - 728.190 x 356.940 um, 259,920 um2
+     - 28.404 x 331.020 um, 9,402 um2
+     - 716.256 x 356.940 um, 255,660 um2
    * - die, the outline
-     - 42.012 x 333.200 um
-     - 42.498 x 333.200 um
-     - 728.190 x 356.940 um (2.04:1)
+     - 42.012 x 333.200 um, 13,998 um2
+     - 30.564 x 333.200 um, 10,184 um2
+     - 716.256 x 356.940 um (2.01:1)
    * - starting utilization (2_floorplan)
      - 62.0%, target 62%
-     - 41.9%, target 60%
+     - 59.9%, target 60%
      - 3.7%, no target
    * - final utilization (6_final)
-     - 68.9%
-     - 51.8%
-     - 6.1%
+     - 68.8%
+     - 73.0%
+     - 6.6%
+
+The entry's starting utilization lies 0.1 points under 60% because its
+width is rounded up to whole sites. Every die lies within the outline
+goal of its limits (14,140, 10,230 and 258,160 um2).
 
 The databases are those in ``build/LEVEL/results/asap7/LEVEL/base`` of
 these builds, each the final layout that the others were built on or
@@ -278,29 +282,26 @@ read:
      - 3_place
      - 6_final
    * - ``ntt_stage_pair``
-     - 12-26 02:54
+     - 12-26 12:50
      - 12-26 00:52
      - 12-26 01:39
-     - 12-26 02:32
+     - 12-26 07:34
    * - ``ntt_entry``
-     - 12-26 02:54
-     - 12-26 02:07
-     - 12-26 02:08
-     - 12-26 03:21
+     - 12-26 13:43
+     - 12-26 13:43
+     - 12-26 13:44
+     - 12-26 13:54
    * - ``falaise_ntt``
-     - 12-26 03:31
-     - 12-26 03:31
-     - 12-26 03:32
-     - 12-26 03:35
+     - 12-26 13:57
+     - 12-26 14:18
+     - 12-26 14:19
+     - 12-26 14:25
 
-Both partitions were synthesized again after their floorplans, with the
-same cell count, and their layouts were kept because the netlist did not
-change. The entry misses its starting utilization for the reason given
-under `Outline`_. The top's outline follows the partitions' abstracts, so
-it changes whenever their widths do. It is now 0.432 um wider than the
-727.758 um of the top's build of 01:14, because each of the four stage
-pairs came out 0.054 um and the entry 0.216 um wider. It is 2.04:1 with
-its long side west to east, against the specification's 2:1.
+The stage pair was synthesized again after its floorplan, with the same
+netlist, and its layout was kept. The top's outline follows the partitions'
+abstracts, so it changes whenever their widths do. It is 11.934 um
+narrower than the 728.190 um of the top that the entry at 42% gave, and
+2.01:1 with its long side west to east, against the specification's 2:1.
 
 Pictures
 --------
@@ -315,6 +316,6 @@ Pictures
    :alt: placed entry
 
 The pictures show the placed and the routed stage pair of run
-``sp-route-6`` and the placed entry of run ``en-place-9``, drawn without
+``sp-route-6`` and the placed entry of run ``en-route-14``, drawn without
 wires, grid or pins, by ``make report-LEVEL`` (``flow/common/image.tcl``)
 and reduced to eight colours.

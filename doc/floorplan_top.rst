@@ -42,7 +42,7 @@ is 11.65 um above the banks. From west to east the columns are:
      - 12.0
      - bank ports of the west half on M6
    * - entry slice
-     - 30.240
+     - 30.564
      - ``u_entry``
    * - channel
      - 12.0
@@ -54,7 +54,7 @@ is 11.65 um above the banks. From west to east the columns are:
      - 12.0
      - chain and twiddle bus into stage pair 0
    * - stage pairs
-     - 4 x 41.850 + 3 x 12.0
+     - 4 x 42.012 + 3 x 12.0
      - ``u_stage_pair0`` to ``u_stage_pair3``, chained west to east
    * - east edge column
      - 12.0
@@ -64,9 +64,10 @@ Each column starts on the 0.048 um M4/M5 pitch (rounded down, so no channel
 exceeds 12 um; the pair channels are 11.974 um).
 
 The partition widths are those of the partitions' own views, written from
-their placed layouts: 41.850 um for the stage pair and 30.240 um for the
-entry. With them, and 0.07 to 0.12 um between neighbouring bank pairs, the
-die is 715.230 x 356.940 um (2.0:1), which we take as the final outline. ``flow/falaise_ntt/field.tcl`` follows any later change
+their routed layouts: 42.012 um for the stage pair and 30.564 um for the
+entry, each at its starting utilization. With them, and 0.07 to 0.12 um
+between neighbouring bank pairs, the die is 716.256 x 356.940 um
+(255,660 um2, 2.01:1), the final outline. ``flow/falaise_ntt/field.tcl`` follows any later change
 of a view's width without edits.
 
 A partition named in ``TOP_ESTIMATED`` (``flow/falaise_ntt/config.mk``) is read

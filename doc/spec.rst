@@ -487,9 +487,9 @@ draws 3.0 mW, which covers any four active ones, and every two-port RAM 1.5 mW.
 Floorplan
 ---------
 
-The outline is 728.190 x 356.940 um (2.04:1). It was first sized at about 758 x 357 um from the
+The outline is 716.256 x 356.940 um (2.01:1). It was first sized at about 758 x 357 um from the
 synthesized areas at 62% utilization in the stage pairs and 60% in the entry, and follows the
-partitions' routed widths (stage pair 42.012 um at 62%, entry 42.282 um at 42%, see
+partitions' routed widths (stage pair 42.012 um at 62%, entry 30.564 um at 60%, see
 ``floorplan.rst``). Every partition is as tall as the bank field (333.2 um), so the channels north
 and south are 12 um.
 
@@ -497,7 +497,7 @@ and south are 12 um.
   Each pair is 20.33 + 12 + 20.33 um wide, with both banks' pins facing the shared 12 um channel, where
   the bank-side registers sit. The north row is mirrored so that address and control pins meet at the
   field's centre line.
-* The entry is a slice of 42.3 x 333.2 um in the middle of the field, so its bank ports fan out 16 to
+* The entry is a slice of 30.6 x 333.2 um in the middle of the field, so its bank ports fan out 16 to
   each side and the farthest bank is about 380 um away.
 * The four stage pairs are slices of 42.0 x 333.2 um east of the field, chained west to east with
   12 um channels, inputs on their west edge and outputs on their east edge, and their six RAMs in a
