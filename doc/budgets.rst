@@ -450,10 +450,10 @@ Check against flat timing
 -------------------------
 
 The budgets above were checked by timing the whole engine flat on the final layouts of every
-level with the open extractor's parasitics, which sign-off also reads (run flat-route-6,
-``runs/signoff_correlation.rst``). With them, every station segment meets setup and hold in
-both modes at both corners but one twiddle input pin, which misses setup by 0.2 ps. The
-tightest segments show what is left of the margins that the tables give:
+level with the open extractor's parasitics, which sign-off also reads (run flat-route-8,
+``runs/flat_timing.rst``). With them, every station segment meets setup and hold in both
+modes at both corners. The tightest segments show what is left of the margins that the tables
+give:
 
 .. list-table::
    :header-rows: 1
@@ -463,33 +463,42 @@ tightest segments show what is left of the margins that the tables give:
      - setup (ps)
      - budget that it checks
    * - twiddle input pins to the west station
-     - -0.2 (1 of 258 pins)
+     - +2.8
      - the top's 390 ps input delay
    * - coefficient input pins to the west station
-     - +0.6
+     - +9.7
      - the top's 320 ps input delay
+   * - reset pin to the reset regions
+     - +10.9
+     - the top's 320 ps input delay on ``rst_n``
+   * - output ready pin
+     - +14.5
+     - the top's 320 ps input delay on ``m_coef_tready``
+   * - east station to the output registers
+     - +18.6
+     - the top's own paths along the east edge column
+   * - S3 return to the entry
+     - +25.5
+     - S3's ``chain_out`` (75%) and the entry's ``ret_in``
    * - entry to the bank-side registers
-     - +26.3
+     - +28.2
      - the entry's bank outputs
    * - twiddle page write in each stage pair
      - +29.3
      - the stage pair's ``twid_in`` (78%)
-   * - S3 return to the entry
-     - +37.5
-     - S3's ``chain_out`` (75%) and the entry's ``ret_in``
    * - entry to S0
-     - +57.5
+     - +76.4
      - the entry's ``chain_out`` and S0's ``chain_in`` (60%)
    * - S0 to S1, S1 to S2, S2 to S3
-     - +352.3 or more
+     - +350.0 or more
      - ``chain_in`` (60%) and ``chain_out`` (75%) across a 12 um channel
 
-Hold meets at the slow corner everywhere (+26.8 ps worst) and at the fast corner by +9.3 ps
-(``s_twid_tdata[113]`` to its west register). Flat, the top's input delays count from the mean
-arrival over every register of the engine, while the top's own sign-off takes the mean over
-the top's registers alone, where the same pins keep +9.3 ps of setup. The earlier fast-corner
-miss on 15 twiddle input pins (flat-route-4, -7.5 ps) came from that reference too. The
-setup miss of ``s_twid_tdata[230]`` is listed in ``signoff/pending``.
+Hold meets at the slow corner everywhere (+21.4 ps worst) and at the fast corner by +2.2 ps
+(``s_twid_tdata[151]`` to its west register). Flat, the top's input delays count from the mean
+arrival over every register of the engine, while the top alone takes the mean over its own
+registers. The two came 3.6 ps apart at the slow corner and 8.2 ps at the fast one, so the
+top's flow closes its inputs against both references (``flow/falaise_ntt/engine_reference.tcl``).
+Before it did, one twiddle input pin missed setup by 0.2 ps flat (flat-route-6).
 
 Synthesis
 ---------

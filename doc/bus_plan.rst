@@ -254,105 +254,71 @@ again.
 Slack per segment
 -----------------
 
-Setup at the slow corner in the functional mode, in ps. ``top-place-12``
-and ``top-grt-6`` are ``make top-timing`` at placement and at global route
-after the clock tree (``runs/top_bus_repeaters.rst``). ``flat-newest`` is
-flat timing across the levels (``runs/flat_timing.rst``), setup at the slow
-corner and hold at the fast corner, on the top's placement of 20:42 UTC,
-which is older than ``top-place-12``.
+Worst slack in ps per segment from flat timing of the routed layouts of
+every level on the open extractor's parasitics (``flat-route-8``,
+``runs/flat_timing.rst``): setup at the slow corner and hold at the fast
+corner, in the functional mode. A row that spans several segments of that
+report gives the worst of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 21 21
+   :widths: 40 20 20
 
    * - segment
-     - top-place-12
-     - top-grt-6
-     - flat-newest setup
-     - flat-newest hold
+     - setup
+     - hold, fast
+   * - input pins to west stations
+     - +2.8
+     - +2.2
    * - west stations to entry (both inputs)
-     - -3.3
-     - -23.6
-     - -133.0
-     - +99.3
+     - +74.0
+     - +115.0
    * - entry ready to west stations
-     - not reported
-     - not reported
-     - +384.0
-     - +47.2
+     - +183.6
+     - +90.2
    * - twiddle to S0 / S1 / S2 / S3
-     - +259.8 / +192.7 / +118.6 / +80.6
-     - +164.5 / +72.4 / +12.2 / -11.3
-     - +174.4 / +109.4 / +15.1 / -50.0
-     - +194.6 / +226.1 / +254.5 / +273.9
+     - +244.6 / +193.4 / +133.3 / +104.9
+     - +55.7 / +80.7 / +101.7 / +120.8
    * - twiddle page write, worst pair
-     - not reported
-     - not reported
-     - +5.9
-     - +88.6
+     - +29.3
+     - +48.8
    * - entry to S0 (chain)
-     - +179.2
-     - +74.9
-     - +146.0
-     - +175.1
+     - +76.4
+     - +114.8
    * - S0 to S1, S1 to S2, S2 to S3
-     - +455.4 each
-     - +279.8, +381.1, +374.1
-     - +450.3 each
-     - +63.6 each
+     - +353.5, +350.0, +354.0
+     - +52.8, +42.2, +52.5
    * - S3 return to entry
-     - +87.6
-     - -10.9
-     - -157.5
-     - +334.9
+     - +25.5
+     - +175.9
    * - entry to bank-side registers
-     - +73.9
-     - +72.4
-     - +65.6
-     - +42.5
+     - +28.2
+     - +48.2
    * - bank-side registers to banks
-     - not reported
-     - not reported
-     - +66.6
-     - -12.2
+     - +77.3
+     - +15.9
    * - banks to entry (read)
-     - +154.6
-     - +65.7
-     - +131.8
-     - +74.8
+     - +72.2
+     - +13.4
    * - S3 to east station
-     - +381.9
-     - +313.1
-     - +440.7
-     - +38.4
+     - +241.4
+     - +47.9
    * - advance to partitions
-     - +461.5
-     - +310.6
-     - +79.0
-     - +56.9
+     - +49.4
+     - +24.6
    * - reset to partitions
-     - not reported
-     - not reported
-     - +13.0
-     - +122.6
+     - +10.9
+     - +14.3
    * - status and output room
-     - not reported
-     - not reported
-     - +65.8
-     - +300.4
+     - +46.5
+     - +13.3
 
-Every figure here is an estimate. The top was timed on placement or
-global-route parasitics, the entry has not been routed and is read through
-views written from its clock-tree database, and the banks and register
-files have only a typical view. Only the stage pair's own paths in
-``flat-newest`` rest on extracted parasitics. The scan ports are no
-segment of either report. In the functional mode, where they carry
-nothing, ``top-grt-6`` reads -131.1 ps from ``scan_in`` to the partitions,
-and the shift mode has not been timed at the top.
-
-The twiddle bus to stage pair 3 and the return bus, the two buses that
-span the outline, are the worst segments, as the budgets expected. At
-global route they miss by 11 ps, and the west stations by 24 ps.
+Every segment meets in the shift mode too. Paths through the banks and
+register files rest on their typical-only views and are estimates. The
+twiddle bus to stage pair 3 and the return bus, the two buses that span
+the outline, keep +104.9 and +25.5 ps. The input pins keep the least,
+because the flow closes them against the engine's reference register as
+well as the top's own, at both corners.
 
 Channel tracks
 --------------
@@ -373,8 +339,7 @@ south twiddle bits (129) with the advance, reset and status nets.
 
 ``make top-grt`` routes the placed top globally before the clock tree, and
 ``bus_tracks.py`` counts the wires at the worst cut line of each region. On
-placement ``top-place-19`` (``runs/top_route.rst``), with the present
-repeater chains and segment layers:
+the placement of ``top-eco-16`` (``runs/top_route.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -386,56 +351,42 @@ repeater chains and segment layers:
      - usage
      - by layer
    * - north channel beside the field (M4, M6)
-     - 237
+     - 257
      - 424
-     - 56%
-     - M4 128, M6 117
+     - 61%
+     - M4 141, M6 123
    * - north channel beside the stage pairs
-     - 268
+     - 267
      - 424
      - 63%
-     - M4 166, M6 102
+     - M4 163, M6 104
    * - south channel beside the field
-     - 269
+     - 223
      - 437
-     - 62%
-     - M4 148, M6 126
+     - 51%
+     - M4 118, M6 107
    * - south channel beside the stage pairs
-     - 181
+     - 179
      - 437
      - 41%
-     - M4 174, M6 7
+     - M4 171, M6 8
    * - M6 over the west half-field
-     - 1,740
+     - 1,750
      - 5,207
-     - 33%
-     - M6 1,740
+     - 34%
+     - M6 1,750
    * - M6 over the east half-field
-     - 1,904
+     - 1,905
      - 5,207
      - 37%
-     - M6 1,904
+     - M6 1,905
 
 No net runs through a partition, and every region keeps over a third of its
 tracks free. M6 over the east half-field carries about the 1,900 wires of
 the plan, and the west half-field a little less than its RTL total, since not
 every bus crosses the same cut line. Beside the stage pairs the north
-channel carries 268 wires where the twiddle and return buses alone need
+channel carries 267 wires where the twiddle and return buses alone need
 242: the twiddle taps' repeaters and the status nets share its M4. The
-route left 32 gcell edges over the adjusted capacity, all with free
-tracks, and its tightest area, in the south channel at x = 467 um where
-one of the top's scan chains has its ports, at 98% of what detailed routing
-can fill. ``top-place-9`` (before the present chains) gave 253, 174, 181 and
-124 wires in the four channel regions and 1,760 and 1,553 on M6.
-
-Not yet done
-------------
-
-- Slack per segment on the routed top with extracted parasitics. Sign-off's
-  own timing of the routed top (``runs/top_route.rst``) misses only at the
-  west input ports and on one lane from the west stations to the entry, by
-  up to 9 ps, but it has not been broken down by segment, and flat timing
-  has not been run on the present repeater chains.
-- Hold at the fast corner and the shift mode per segment, where only
-  ``flat-newest`` gives hold per segment. Sign-off met hold at every corner
-  in both modes on the routed top.
+tightest area of the route lies at the east edge column (x = 708 um), at
+103% of what detailed routing can fill, and no part of the die lies above
+100%.

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started. Each review
 worked concrete cases through the plan and reported only faults it could show. The plan
 was fixed for every finding below. Each row names the test or run that covers it and says
-whether that has run and passed. A second review of the plan added cases S1 to S3.
+whether that has run and passed. A second review of the plan added cases S1 to S3, and a review
+of the entry's read crossbar by field row and its aligned bank pins added S4 and S5.
 
 Severity: *blocks* means the design computes wrong results or stops; *costs a target*
 means a locked target would be missed; *costs margin* means a target holds with less
@@ -142,7 +143,7 @@ margin than planned.
        run on the sustained workload, which is how the sign-off command treats a hardened
        block unless told otherwise. The mesh is sized with these loads.
      - The top's sign-off IR check with partition loads
-     - Not run; the floorplan estimate with every partition at full power gives 1.75%
+     - Passed in the top's sign-off on the bump sources: 2.22% on VDD, 2.00% on VSS (top-eco-16)
    * - S3
      - A flush flag read as part of a transform's configuration beat waits for N/4 data
        beats, so the last results never leave, and a following 256-point transform
@@ -152,6 +153,28 @@ margin than planned.
        number of empty frames, and s_twid_tlast marks its last twiddle beat.
      - Testbench run ``flush`` (``flush_first``, ``flush_between``)
      - Passed
+
+   * - S4
+     - On the 716 um die, the stations rule of the top floorplan (east stations at the nearest
+       point of the full-height east edge column, soft blockages only beside and between the
+       stage pairs) put 645 output buffer registers and 308 hold buffers into the north-east
+       corner, where the chain's exit turns into the return bus, and detailed routing stopped
+       at 1,805 violations there.
+     - costs a target
+     - The east stations stand between the field's south and north edges, and the channels'
+       soft blockages run on to the die's east edge (``doc/floorplan_top.rst``).
+     - Runs top-eco-15 and top-eco-16, ``make route-check-falaise_ntt``
+     - Passed, no router violation
+   * - S5
+     - The budgets and the bus plan were still checked against flat timing and placements of
+       the old outline (flat-route-6, top-place-12, top-grt-6), where the return bus had
+       +37.5 ps. On the new layouts it keeps +25.5 ps, and four other segments are tighter
+       than any that the check listed.
+     - costs margin
+     - The check against flat timing and the slack per segment are restated on the routed
+       layouts of the new outline, and the channel tracks on its placement.
+     - Runs flat-route-8 (``make flat-timing``) and ``make top-grt``
+     - Passed, every segment meets
 
 Also noted, not faults of the plan: the forward's exit order is not the inverse's entry
 order, so the interface gives both as element indices and leaves reordering to the

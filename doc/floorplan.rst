@@ -77,7 +77,8 @@ Pins
 
 Every pin is placed by name, on M4 on the west and east edges and on M5 on
 the south edge. Bus pins stand three tracks (0.144 um) apart, except the
-entry's return, chain and north twiddle outputs, which take two tracks.
+entry's return, chain and north twiddle outputs at size 2 (395 pins),
+which take two tracks.
 
 =============================================  =====  ==================================================
 Ports                                          Edge   Place

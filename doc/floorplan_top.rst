@@ -117,9 +117,13 @@ Keep-outs and blockages:
 - Rows are cut 1.08 um around every macro, so no cell sits against a bank's
   pins or a partition's edge.
 - Soft blockages cover the channels beside and between the stage pairs and
-  their north and south ends. Those channels carry the chain and the
-  twiddle bus, and global placement puts no top cell there, though repair
-  and the bus repeaters do.
+  their north and south ends, on to the die's east edge. Those channels
+  carry the chain and the twiddle bus, and north of the east edge column
+  the chain's exit turns into the return bus. Global placement puts no top
+  cell there, though repair and the bus repeaters do. With the corners
+  east of stage pair 3 open, the output buffer's entries filled the
+  north-east corner on the 716 um die and detailed routing stopped at
+  1,805 violations there (``runs/top_route.rst``).
 
 Stations
 --------
@@ -139,7 +143,7 @@ column or channel, where detailed placement legalizes it:
      - west edge column
    * - output buffer, status and chain exit
      - the east ports, sixteen gates deep
-     - east edge column
+     - east edge column, between the field's south and north edges
    * - bank-side registers and gates
      - each bank's pins, four gates deep
      - the channel of the bank's pair
@@ -225,7 +229,7 @@ and both routers keep to:
      - M6 is the only free west-to-east layer over the banks
    * - return bus beside the stage pairs
      - M6, M7
-     - the longest bus, 131 wires on 183 M6 tracks of a channel
+     - the longest bus, 113 wires on 183 M6 tracks of a channel
    * - other buses beside the stage pairs
      - M4, M5
      - the twiddle taps are 54 um long, and M6 has no room left

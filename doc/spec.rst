@@ -412,8 +412,8 @@ check fails for bank = e[4:0]. The RTL asserts it.
 
 Bank switches are 4-to-32 write and 32-to-4 read crossbars in the entry, with registered per-bank
 ports. The read crossbar selects each lane's word inside each field row first and joins the two rows
-at its output register. Inside a row its first gates take three banks each, in the order in which the
-banks' pins stand along the entry's edges, so that every first gate joins banks at one or two
+at its output register. Inside a row its first gates take three banks each (the row's last bank alone), in the order in
+which the banks' pins stand along the entry's edges, so that every first gate joins banks at one or two
 neighbouring heights (``floorplan.rst``). The loop gap keeps a transform's pass-2 reads after all its pass-1 writes, and the next
 transform's pass-1 writes arrive after its last pass-2 read, so a bank never sees two requests in a
 cycle.
