@@ -2,33 +2,33 @@ name,figure,value
 falaise_ntt,bench_cycles,132896
 falaise_ntt,bench_transform_cycles,32960
 falaise_ntt,bench_transform_cycles_alternating,33152
-falaise_ntt,cell_area_um2,5031.7
-falaise_ntt,core_area_um2,259920
-falaise_ntt,die_area_um2,259920
+falaise_ntt,cell_area_um2,5364.23
+falaise_ntt,core_area_um2,255660
+falaise_ntt,die_area_um2,255660
 falaise_ntt,excepted_endpoints,0
 falaise_ntt,exceptions,3
-falaise_ntt,hold_slack_ns,0.012088
+falaise_ntt,hold_slack_ns,0.010109
 falaise_ntt,period_ns,0.714
-falaise_ntt,power_mw,698.272
-falaise_ntt,setup_slack_ns,0.00929
-falaise_ntt,synth_cells,14219
+falaise_ntt,power_mw,701.922
+falaise_ntt,setup_slack_ns,0.004815
+falaise_ntt,synth_cells,14227
 falaise_ntt,timed_endpoints,37048
-falaise_ntt,wire_length_um,1.30084e+06
+falaise_ntt,wire_length_um,1.41532e+06
 ntt_entry,bench_cycles,132896
 ntt_entry,bench_transform_cycles,32960
 ntt_entry,bench_transform_cycles_alternating,33152
-ntt_entry,cell_area_um2,6897.39
-ntt_entry,core_area_um2,13352.7
-ntt_entry,die_area_um2,14160.3
+ntt_entry,cell_area_um2,6860.88
+ntt_entry,core_area_um2,9402.29
+ntt_entry,die_area_um2,10183.9
 ntt_entry,excepted_endpoints,0
 ntt_entry,exceptions,2
-ntt_entry,hold_slack_ns,0.005334
+ntt_entry,hold_slack_ns,0.007839
 ntt_entry,period_ns,0.714
-ntt_entry,power_mw,28.776
-ntt_entry,setup_slack_ns,0.005049
-ntt_entry,synth_cells,26083
+ntt_entry,power_mw,29.5172
+ntt_entry,setup_slack_ns,0.002938
+ntt_entry,synth_cells,26659
 ntt_entry,timed_endpoints,46610
-ntt_entry,wire_length_um,539235
+ntt_entry,wire_length_um,435557
 ntt_stage_pair,bench_cycles,132896
 ntt_stage_pair,bench_transform_cycles,32960
 ntt_stage_pair,bench_transform_cycles_alternating,33152

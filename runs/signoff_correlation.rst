@@ -270,3 +270,56 @@ figures::
     SIGNOFF PASS falaise_ntt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 Every input that its report lists hashes the same as the files in the build.
+
+Sign-off at the specified outline (sp-full-2, en-full-2, top-full-4)
+--------------------------------------------------------------------
+
+With the entry at 60% (en-route-14) and the top on it (top-eco-16), every level was judged
+again in full from a clean checkout, in the folders that the top's levels check reads
+(``signoff run signoff/NAME.toml --record``; the stage pair and the entry at four jobs, 39 and
+36 minutes, the top at ten, 61 minutes). The stage pair's layout is that of sp-eco-9, judged
+again because its bench holds the entry's RTL and its limits now hold an outline goal::
+
+    SIGNOFF PASS ntt_stage_pair: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ntt_entry: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS falaise_ntt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock check has nothing to compare in a checkout outside the project's folder; it ran apart
+in the project's folder and passes for all three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - figure
+     - ``ntt_stage_pair``
+     - ``ntt_entry``
+     - ``falaise_ntt``
+   * - setup, hold (worst corner and mode)
+     - +5.8 ps, +10.1 ps
+     - +2.9 ps, +7.8 ps
+     - +4.8 ps, +10.1 ps
+   * - die, against the goal
+     - 13,998 of 14,140 um2
+     - 10,184 of 10,230 um2
+     - 255,660 of 258,160 um2
+   * - static drop
+     - 0.40%
+     - 0.31%
+     - 2.22% (VDD), 2.00% (VSS)
+   * - power on the workload
+     - 102.4 mW
+     - 29.5 mW
+     - 701.9 mW
+   * - mutants caught (all, control)
+     - 93.3%, 100%
+     - 100%, 95%
+     - 93.3%, 85%
+
+The top's DRC ran on 519 of the die's 2,592 windows with no judged marker. The top's drop
+leaves 0.28 points of its 2.5% share, with every partition at the power of its own sign-off run
+on the sustained workload and every bank at its view's. The survivors of the top's draw
+(``ntt_butterfly.sv:355``, ``ntt_delay_line.sv:31``, ``ntt_ram_delay.sv:22``,
+``ntt_stage_pair.sv:197`` and ``ntt_ram_bank.sv:87``) and the entry's (``ntt_sequencer.sv:246``)
+are answered in ``tb/README.rst``. Flat timing of these layouts is ``flat-route-8``
+(``runs/flat_timing.rst``).
