@@ -323,3 +323,8 @@ on the sustained workload and every bank at its view's. The survivors of the top
 ``ntt_stage_pair.sv:197`` and ``ntt_ram_bank.sv:87``) and the entry's (``ntt_sequencer.sv:246``)
 are answered in ``tb/README.rst``. Flat timing of these layouts is ``flat-route-8``
 (``runs/flat_timing.rst``).
+
+A whole ``make TOOL_THREADS=4 handoff`` then ran on these builds in three minutes: every stage
+of the three levels was up to date, the partitions' views were written again and found equal,
+so the top was not rebuilt, and the GDS, LEF, Liberty, netlist, SPEF and SDC of every level
+went to ``build/handoff``.
