@@ -350,10 +350,11 @@ instead cut the channel rows' rails off their straps, and sign-off read a
 static drop of 10.4% there.
 
 The bumps are 16 um pads, 50 um apart in each row. VDD rows start at
-(31.832, 15.97) um and VSS rows 25 um north of them, on the same columns, so
-each rail has a 50 um grid of 14 x 7 bumps. The M9 straps of both nets
-alternate every 3.125 um, placed so that three straps of a bump's own net
-lie under its pad. ``signoff/bump_sources.py`` turns these settings and the
+(8.128, 19.97) um and VSS rows 25 um north of them, on the same columns, so
+each rail has a 50 um grid of 15 x 7 bumps, the columns centred on the die.
+The M9 straps of both nets alternate every 3.125 um, placed so that three
+straps of a bump's own net lie under its pad (two under the first VDD pad,
+whose third falls off the die). ``signoff/bump_sources.py`` turns these settings and the
 grid's DEF into the IR sources of the sign-off configuration.
 
 The grid was sized with every partition loaded at its full power. From the
@@ -471,8 +472,8 @@ Clock tree
 
 One tree runs from the ``clk`` pin on the south edge, built of SLVT BUFx16f
 at 40 sinks a cluster, with wires priced on M5. It balances the partitions
-by the insertion delay of their timing views (375 to 446 ps in the stage
-pair and 360 to 490 ps in the entry at the slow corner), and the top's own
+by the insertion delay of their timing views (268 to 335 ps in the stage
+pair and 296 to 365 ps in the entry at the slow corner, ``doc/integration.rst``), and the top's own
 registers and the banks with them.
 
 The tree's latency sets what every port path keeps. Port budgets count from

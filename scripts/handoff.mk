@@ -27,8 +27,14 @@ handoff-build:
 	$(HANDOFF_MAKE) ABSTRACT_STAGE=final $(addprefix abstract-,$(HANDOFF_PARTITIONS))
 	$(HANDOFF_MAKE) final-falaise_ntt
 
+# The budgets, the bus plan, the interface and the integration notes go
+# beside the views.
+HANDOFF_DOCS := doc/budgets.rst doc/bus_plan.rst doc/interface.rst doc/integration.rst
+
 handoff: handoff-build
 	$(HANDOFF_MAKE) $(addprefix handoff-,$(HANDOFF_LEVELS)) handoff-areas
+	mkdir -p build/handoff/doc
+	cp $(HANDOFF_DOCS) build/handoff/doc/
 
 $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
 	@$(call handoff_env,$*) bash scripts/handoff.sh $*
@@ -42,3 +48,21 @@ handoff-areas: $(addprefix handoff-area-,$(HANDOFF_LEVELS))
 	@cat $(foreach level,$(HANDOFF_LEVELS),build/handoff/areas/$(level).txt) | tee build/handoff/areas.txt
 
 .PHONY: handoff handoff-build handoff-areas $(addprefix handoff-,$(HANDOFF_LEVELS)) $(addprefix handoff-area-,$(HANDOFF_LEVELS))
+
+# HAND-OFF CHECK
+# The top timed from the hand-off set alone, each corner and mode in a
+# session of its own, with the kit's cells and the bank RAM's view.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_KIT_LEFS = $(call flow_setting,falaise_ntt,TECH_LEF) $(call flow_setting,falaise_ntt,SC_LEF) \
+                   $(filter-out $(CURDIR)/build/%,$(call flow_setting,falaise_ntt,ADDITIONAL_LEFS))
+handoff_check = HANDOFF=$(HANDOFF_DIR) CORNER_NAME=$(1) TIMING_MODE=$(2) KIT_LEFS="$(HANDOFF_KIT_LEFS)" \
+                KIT_LIBS="$(call flow_setting,falaise_ntt,$(3)_NLDM_LIB_FILES) $(call flow_setting,falaise_ntt,ADDITIONAL_LIBS)" \
+                $(PNR_VIEW_EXE) -no_init -exit scripts/handoff_check.tcl
+
+handoff-check:
+	$(call handoff_check,slow,func,WC)
+	$(call handoff_check,slow,shift,WC)
+	$(call handoff_check,fast,func,BC)
+	$(call handoff_check,fast,shift,BC)
+
+.PHONY: handoff-check

@@ -85,14 +85,10 @@ written=$(stat -c %Y "$database")
 rm -rf "$out"
 mkdir -p "$logs"
 manifest=$out/manifest.txt
-{
-  echo "Hand-off views of $level"
-  echo
-  printf '%-28s %-24s %s\n' file "source written" source
-} > "$manifest"
+entries=()
 
 record() {
-  printf '%-28s %-24s %s\n' "$1" "$(when "$2")" "${2#$repo/}" >> "$manifest"
+  entries+=("$1|$2")
 }
 
 # LAYOUT, NETLIST AND PARASITICS
@@ -158,6 +154,29 @@ record area.txt "$database"
 if [ "$(stat -c %Y "$database")" != "$written" ]; then
   fail "6_final.odb changed while the views were written"
 fi
+
+# MANIFEST
+# Every file with its size, its SHA-256 and its source, under the commit and
+# the run that made the set.
+commit=$(git -C "$repo" rev-parse HEAD 2>/dev/null) || fail "the checkout has no commit"
+if ! git -C "$repo" diff --quiet HEAD -- 2>/dev/null; then
+  commit="$commit, with uncommitted changes"
+fi
+{
+  echo "Hand-off views of $level"
+  echo
+  echo "commit  $commit"
+  echo "run     ${HANDOFF_RUN:-not named}"
+  echo
+  printf '%-28s %10s %-64s %-24s %s\n' file bytes sha256 "source written" source
+  for entry in "${entries[@]}"; do
+    name=${entry%%|*}
+    source=${entry#*|}
+    [ -s "$out/$name" ] || fail "$name is missing or empty"
+    printf '%-28s %10s %-64s %-24s %s\n' "$name" "$(stat -c %s "$out/$name")" \
+      "$(sha256sum "$out/$name" | cut -d' ' -f1)" "$(when "$source")" "${source#$repo/}"
+  done
+} > "$manifest"
 rm -rf "$destination"
 mv "$out" "$destination"
 echo "handoff: $level: views in $destination"

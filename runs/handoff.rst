@@ -1,0 +1,33 @@
+Hand-off set and its check (handoff-2)
+======================================
+
+``make TOOL_THREADS=4 handoff HANDOFF_RUN=handoff-2`` ran on the signed-off builds (sp-eco-9,
+en-route-14, top-eco-16) in about three minutes, with every stage of every level up to date.
+It wrote the GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF and the
+standalone SDC of both modes of every level into ``build/handoff/LEVEL``, and the budgets, the
+bus plan, the interface and the integration notes into ``build/handoff/doc``. Each level's
+manifest now gives every file's size and SHA-256 with its source, under the commit and the run
+that made the set. This run was made from a working tree with the hand-off scripts' changes
+not yet committed, which its manifests say.
+
+``make handoff-check`` then timed the top from the set alone, as chip integration reads it: the
+kit's cells and the bank RAM's view, the partitions' abstracts and timing views, the top's
+netlist, its SPEF and its standalone SDC, each corner and mode in a session of its own::
+
+    handoff_check: slow corner, func mode: setup 0.1 ps, hold 18.2 ps, 0 unconstrained endpoints
+    handoff_check: slow corner, shift mode: setup 4311.5 ps, hold 54.1 ps, 0 unconstrained endpoints
+    handoff_check: fast corner, func mode: setup 97.2 ps, hold 8.5 ps, 0 unconstrained endpoints
+    handoff_check: fast corner, shift mode: setup 4566.3 ps, hold 15.4 ps, 0 unconstrained endpoints
+
+The check fails, as it must, on a set without the entry's slow view (``missing ...
+ntt_entry_slow.lib``) and on one whose functional SDC has a 600 ps clock (setup -113.9 ps).
+
+Setup at the slow corner reads +0.1 ps here against +4.8 ps in the top's sign-off (top-full-4).
+The set's SPEF is the one that the flow's final report writes with the router's own extraction,
+while sign-off extracts with the open extractor, which lumps a long wire's capacitance at its
+far end; the two differed by up to 16 ps on the top's long nets before (``runs/signoff_correlation.rst``).
+The set's SPEF should come from the open extractor, as the flat export's does; until then the
+hand-off timing is 4.7 ps more pessimistic than sign-off on its worst path.
+
+Not run yet: the hand-off from a clean checkout, ``make signoff`` from a clean checkout, and
+``signoff run --release`` on any level.
