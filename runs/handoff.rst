@@ -29,5 +29,15 @@ far end; the two differed by up to 16 ps on the top's long nets before (``runs/s
 The set's SPEF should come from the open extractor, as the flat export's does; until then the
 hand-off timing is 4.7 ps more pessimistic than sign-off on its worst path.
 
-Not run yet: the hand-off from a clean checkout, ``make signoff`` from a clean checkout, and
-``signoff run --release`` on any level.
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` ran on the same builds from the project's folder,
+so that the lock check compares the limits with the specification's copy (the stage pair and
+the entry at four jobs side by side, 36 and 42 minutes, the top at six jobs, 88 minutes)::
+
+    SIGNOFF PASS ntt_stage_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ntt_entry: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS falaise_ntt: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Not run yet: the hand-off from a clean checkout and ``make signoff`` from a clean checkout.

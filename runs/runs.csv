@@ -131,3 +131,6 @@ flat-route-8,flat,6_final/6_final/6_final,func,2.8,0.0,2.2,,not run,,,,,flat_tim
 sp-full-2,ntt_stage_pair,signoff,func,5.8,,10.1,,0,6491,37141,44193,4.7,signoff_correlation.rst
 en-full-2,ntt_entry,signoff,func,2.9,,7.8,,0,6861,26659,39512,13.0,signoff_correlation.rst
 top-full-4,falaise_ntt,signoff,func,4.8,,10.1,,0,5364,14227,35750,14.4,signoff_correlation.rst
+sp-release-1,ntt_stage_pair,signoff,func,5.8,,10.1,,0,6491,37141,44193,4.7,handoff.rst
+en-release-1,ntt_entry,signoff,func,2.9,,7.8,,0,6861,26659,39512,13.0,handoff.rst
+top-release-1,falaise_ntt,signoff,func,4.8,,10.1,,0,5364,14227,35750,14.4,handoff.rst
