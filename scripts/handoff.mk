@@ -1,5 +1,6 @@
 # HAND-OFF VIEWS
 #   make handoff                  every level built to its final stage, then its views
+#                                 (after each level's sign-off run: see below)
 #   make handoff-ntt_entry        one level's views from the final database it has now
 #   make handoff-areas            the area record of every level from the databases it has now
 # Each level's views go to build/handoff/LEVEL (scripts/handoff.sh), with
@@ -15,7 +16,10 @@ handoff_typical = $(or $(call flow_setting,$(1),TYPICAL_LIB_FILES),\
                     $(call flow_setting,$(1),TC_NLDM_LIB_FILES) $(call flow_setting,$(1),ADDITIONAL_LIBS) \
                     $(foreach partition,$(HANDOFF_PARTITIONS),$(CURDIR)/build/$(partition)/views/$(partition)_typical.lib))
 
-handoff_env = LEFS="$(call level_lefs,$(1))" SLOW_LIBS="$(call flow_setting,$(1),SLOW_LIB_FILES)" \
+# The parasitics come from each level's sign-off run in SIGNOFF_RUNS.
+SIGNOFF_RUNS ?= build/signoff/make
+
+handoff_env = SIGNOFF_RUNS=$(SIGNOFF_RUNS) LEFS="$(call level_lefs,$(1))" SLOW_LIBS="$(call flow_setting,$(1),SLOW_LIB_FILES)" \
               FAST_LIBS="$(call flow_setting,$(1),FAST_LIB_FILES)" TYPICAL_LIBS="$(strip $(call handoff_typical,$(1)))" \
               RCX_RULES="$(call flow_setting,$(1),RCX_RULES)" PNR_CMD="$(PNR_CMD)" \
               OWN_VIEWS=$(if $(filter $(1),$(HANDOFF_PARTITIONS)),0,1) \

@@ -71,7 +71,7 @@ for earlier in 2_floorplan 3_place 4_cts 5_1_grt 5_route; do
     fail "6_final.odb is older than $earlier.odb, so it is left from a previous build"
   fi
 done
-for file in 6_final.gds 6_final.v 6_final.spef; do
+for file in 6_final.gds 6_final.v 6_final.def; do
   [ -f "$results/$file" ] || fail "missing $results/$file"
   [ "$results/$file" -ot "$database" ] && fail "$file is older than 6_final.odb"
 done
@@ -98,9 +98,25 @@ cp "$results/6_final.gds" "$out/$level.gds"
 record "$level.gds" "$results/6_final.gds"
 cp "$results/6_final.v" "$out/$level.v"
 record "$level.v" "$results/6_final.v"
-for corner in slow fast typical; do
-  cp "$results/6_final.spef" "$out/${level}_$corner.spef"
-  record "${level}_$corner.spef" "$results/6_final.spef"
+# The parasitics are those that the level's sign-off run extracted and timed
+# with (the open extractor, with the kit's via resistances), not the
+# router's own extraction: on the top the two read setup 4.7 ps apart. The
+# run must have read the same final layout, which its report gives by the
+# DEF's SHA-256.
+case $SIGNOFF_RUNS in /*) signoff_run=$SIGNOFF_RUNS/$level ;; *) signoff_run=$repo/$SIGNOFF_RUNS/$level ;; esac
+report=$signoff_run/report.json
+[ -f "$report" ] || fail "no sign-off run of $level in $SIGNOFF_RUNS/$level: run its sign-off first"
+def_sum=$(sha256sum "$results/6_final.def" | cut -d' ' -f1)
+run_sum=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' \
+  "$report" "${results#$repo/}/6_final.def") || fail "cannot read $report"
+[ "$run_sum" = "$def_sum" ] || fail "the sign-off run in $SIGNOFF_RUNS/$level read another layout than 6_final.def"
+verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' "$report") \
+  || fail "no verdict in $report"
+for corner in slow:SS fast:FF typical:TT; do
+  spef=$signoff_run/parasitics/${corner#*:}.spef
+  [ -s "$spef" ] || fail "missing $spef"
+  cp "$spef" "$out/${level}_${corner%:*}.spef"
+  record "${level}_${corner%:*}.spef" "$spef"
 done
 
 # ABSTRACT AND TIMING VIEWS
@@ -140,7 +156,7 @@ fi
 
 # CONSTRAINTS
 for mode in func shift; do
-  LIBS=$SLOW_LIBS STAGE_DB=$database SPEF=$results/6_final.spef LEVEL_SDC=$repo/constraints/$level.sdc \
+  LIBS=$SLOW_LIBS STAGE_DB=$database SPEF=$out/${level}_slow.spef LEVEL_SDC=$repo/constraints/$level.sdc \
     TIMING_MODE=$mode SDC_OUT=$out/${level}_$mode.sdc \
     $PNR_CMD "$repo/scripts/handoff_sdc.tcl" > "$logs/sdc_$mode.log" 2>&1 \
     || fail "the $mode constraints failed, see $logs/sdc_$mode.log"
@@ -167,6 +183,7 @@ fi
   echo
   echo "commit  $commit"
   echo "run     ${HANDOFF_RUN:-not named}"
+  echo "signoff $SIGNOFF_RUNS/$level, verdict $verdict"
   echo
   printf '%-28s %10s %-64s %-24s %s\n' file bytes sha256 "source written" source
   for entry in "${entries[@]}"; do

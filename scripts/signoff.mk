@@ -1,8 +1,12 @@
 # SIGN-OFF OF EVERY LEVEL
 #   make signoff           every level rebuilt to GDS, signed off, and held to the project's own checks
 #   make -n signoff        the steps, without running them
-# The partitions are built first, with their views written from their final
-# databases, and the top on those views. Every step runs even when an
+# The reference model writes the test vectors that the benches read. The
+# partitions are built first, side by side, with their views written from
+# their final databases, and the top on those views. The partitions' sign-off
+# runs go side by side too, and the top's after them, since its level check
+# reads theirs. The hand-off views come last, with the parasitics of each
+# level's sign-off run. Every step runs even when an
 # earlier one has failed, so that one run lists every miss. Logs go to
 # build/signoff/make/STEP.log and the summary to build/signoff/make/summary.txt.
 
@@ -10,6 +14,13 @@ SIGNOFF_LEVELS     := ntt_stage_pair ntt_entry falaise_ntt
 SIGNOFF_PARTITIONS := ntt_stage_pair ntt_entry
 SIGNOFF_DIR        := build/signoff/make
 SIGNOFF_MAKE        = $(MAKE) --no-print-directory TOOL_THREADS=$(TOOL_THREADS)
+# The layouts are built at TOOL_THREADS, the count they were made with, since
+# a different count can give a different layout. The sign-off command's own
+# thread count changes no result, only its time: each partition's run gets
+# SIGNOFF_THREADS, the two side by side, and the top's run, alone,
+# SIGNOFF_TOP_THREADS.
+SIGNOFF_THREADS     ?= 6
+SIGNOFF_TOP_THREADS ?= 10
 
 # A full sign-off run takes most of the machine's memory, so no two may
 # overlap. Each waits for a lock beside the build folder, which every
@@ -23,27 +34,42 @@ SIGNOFF_UNBUILT := $(filter-out $(patsubst %,signoff/%.toml,$(SIGNOFF_LEVELS)),$
 
 # ONE STEP
 # $(1) name, $(2) command. With $(3), the step passes only when the last
-# line of its log starts with $(3).
+# line of its log starts with $(3). Each step writes one line to the summary,
+# and the run counts the failed steps from there, so that steps may run side
+# by side.
 signoff_step = start=$$(date +%s); echo "=== $(1)"; \
   if { $(2); } > $(SIGNOFF_DIR)/$(1).log 2>&1 $(if $(3),&& tail -1 $(SIGNOFF_DIR)/$(1).log | grep -q '^$(3)'); then \
-    result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+    result=PASS; else result=FAIL; fi; \
   printf '%-28s %-5s %6d s\n' $(1) $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_DIR)/summary.txt;
+
+# One step for each partition, side by side, each in a subshell of its own:
+# $(1) name prefix, $(2) a function of the level that gives the command, $(3)
+# as for signoff_step.
+signoff_partitions = $(foreach level,$(SIGNOFF_PARTITIONS),( $(call signoff_step,$(1)-$(level),$(call $(2),$(level)),$(3)) ) &) wait;
+signoff_build = $(SIGNOFF_MAKE) final-$(1)
 
 signoff_final = build/$(1)/results/asap7/$(1)/base/6_final
 
+# The partitions' sign-off runs share the lock, so that they run side by side
+# but never beside another checkout's top; the top's run holds it alone.
+signoff_run = flock $(if $(filter falaise_ntt,$(1)),,--shared) $(SIGNOFF_LOCK) \
+  signoff run signoff/$(1).toml -j $(if $(filter falaise_ntt,$(1)),$(SIGNOFF_TOP_THREADS),$(SIGNOFF_THREADS)) \
+  --out $(SIGNOFF_DIR)/$(1)
+
 signoff:
-	@mkdir -p $(SIGNOFF_DIR); failed=0; \
+	@mkdir -p $(SIGNOFF_DIR); \
 	echo "make signoff at $$(date -u '+%Y-%m-%d %H:%M UTC') on $$(git rev-parse --short HEAD 2>/dev/null)" \
 	  | tee $(SIGNOFF_DIR)/summary.txt; \
 	$(foreach config,$(SIGNOFF_UNBUILT),$(call signoff_step,unbuilt-$(basename $(notdir $(config))),\
 	  echo "$(config) has no build step in scripts/signoff.mk"; false)) \
 	\
-	$(foreach level,$(SIGNOFF_PARTITIONS),$(call signoff_step,build-$(level),$(SIGNOFF_MAKE) final-$(level))) \
+	$(call signoff_step,model,$(SIGNOFF_MAKE) model) \
+	$(call signoff_partitions,build,signoff_build) \
 	$(call signoff_step,views,$(SIGNOFF_MAKE) ABSTRACT_STAGE=final $(addprefix abstract-,$(SIGNOFF_PARTITIONS))) \
 	$(call signoff_step,build-falaise_ntt,$(SIGNOFF_MAKE) final-falaise_ntt) \
 	\
-	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_step,signoff-$(level),\
-	  flock $(SIGNOFF_LOCK) signoff run signoff/$(level).toml -j $(TOOL_THREADS) --out $(SIGNOFF_DIR)/$(level),SIGNOFF PASS)) \
+	$(call signoff_partitions,signoff,signoff_run,SIGNOFF PASS) \
+	$(call signoff_step,signoff-falaise_ntt,$(call signoff_run,falaise_ntt),SIGNOFF PASS) \
 	\
 	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_step,scan-shift-$(level),\
 	  $(SIGNOFF_MAKE) SCAN_STAGE=6_final SCAN_THREADS=$(TOOL_THREADS) scan-shift-$(level))) \
@@ -54,6 +80,7 @@ signoff:
 	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_step,slvt-$(level),$(PYTHON) scripts/slvt_share.py $(call signoff_final,$(level)).v)) \
 	$(call signoff_step,handoff,$(SIGNOFF_MAKE) $(addprefix handoff-,$(HANDOFF_LEVELS)) handoff-areas) \
 	\
+	failed=$$(grep -c ' FAIL ' $(SIGNOFF_DIR)/summary.txt); \
 	echo "make signoff: $$failed failed, summary in $(SIGNOFF_DIR)/summary.txt" | tee -a $(SIGNOFF_DIR)/summary.txt; \
 	[ $$failed -eq 0 ]
 
