@@ -59,6 +59,14 @@ report-%: $(REPORT_STAGE)-%
 ir-%: $(REPORT_STAGE)-%
 	$(flow_env) bash flow/stage.sh $* ir $(REPORT_STAGE)
 
+# ROUTED PICTURE
+# The final layout as it stands, signal wiring drawn and the supply grid left
+# out, at 0.35 um a pixel (about 950 pixels tall), into doc/images. It builds
+# nothing: the final stage must have run.
+image-routed-%:
+	LEFS="$(call level_lefs,$*)" DEF=build/$*/results/asap7/$*/base/6_final.def IMAGE=doc/images/$*_routed.png \
+	  IMAGE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen $(PNR_VIEW_EXE) -no_init -exit flow/common/image_routed.tcl
+
 # VIEWS
 # LEF and one Liberty view a corner (slow, fast, typical), each corner in a
 # session of its own.

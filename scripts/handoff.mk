@@ -59,9 +59,12 @@ handoff-areas: $(addprefix handoff-area-,$(HANDOFF_LEVELS))
 HANDOFF_DIR ?= build/handoff
 HANDOFF_KIT_LEFS = $(call flow_setting,falaise_ntt,TECH_LEF) $(call flow_setting,falaise_ntt,SC_LEF) \
                    $(filter-out $(CURDIR)/build/%,$(call flow_setting,falaise_ntt,ADDITIONAL_LEFS))
-handoff_check = HANDOFF=$(HANDOFF_DIR) CORNER_NAME=$(1) TIMING_MODE=$(2) KIT_LEFS="$(HANDOFF_KIT_LEFS)" \
-                KIT_LIBS="$(call flow_setting,falaise_ntt,$(3)_NLDM_LIB_FILES) $(call flow_setting,falaise_ntt,ADDITIONAL_LIBS)" \
-                $(PNR_VIEW_EXE) -no_init -exit scripts/handoff_check.tcl
+# The kit's views are read as sign-off reads them, with the clock gates'
+# arcs unconditioned (scripts/clock_gate_libs.py).
+handoff_check = libs=$$($(PYTHON) scripts/clock_gate_libs.py build/handoff/timing_libs \
+                  $(call flow_setting,falaise_ntt,$(3)_NLDM_LIB_FILES) $(call flow_setting,falaise_ntt,ADDITIONAL_LIBS)) && \
+                HANDOFF=$(HANDOFF_DIR) CORNER_NAME=$(1) TIMING_MODE=$(2) KIT_LEFS="$(HANDOFF_KIT_LEFS)" \
+                KIT_LIBS="$$(echo $$libs)" $(PNR_VIEW_EXE) -no_init -exit scripts/handoff_check.tcl
 
 handoff-check:
 	$(call handoff_check,slow,func,WC)

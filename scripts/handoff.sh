@@ -78,6 +78,17 @@ done
 for lib in $SLOW_LIBS $FAST_LIBS $TYPICAL_LIBS; do
   [ -f "$lib" ] || fail "missing library $lib"
 done
+# The views, constraints and check time the clock gates' arcs as sign-off
+# does, without their condition (scripts/clock_gate_libs.py), from run-time
+# copies of the kit's views outside the set.
+timing_libs() {
+  local copies
+  copies=$(python3 "$repo/scripts/clock_gate_libs.py" "$repo/build/handoff/timing_libs" $1) || return 1
+  echo $copies
+}
+SLOW_LIBS=$(timing_libs "$SLOW_LIBS") || fail "the slow views' clock gates could not be prepared"
+FAST_LIBS=$(timing_libs "$FAST_LIBS") || fail "the fast views' clock gates could not be prepared"
+TYPICAL_LIBS=$(timing_libs "$TYPICAL_LIBS") || fail "the typical views' clock gates could not be prepared"
 written=$(stat -c %Y "$database")
 
 # The views are gathered beside the hand-off folder and take its place only

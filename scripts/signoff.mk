@@ -1,12 +1,12 @@
 # SIGN-OFF OF EVERY LEVEL
 #   make signoff           every level rebuilt to GDS, signed off, and held to the project's own checks
 #   make -n signoff        the steps, without running them
-# The reference model writes the test vectors that the benches read. The
-# partitions are built first, side by side, with their views written from
-# their final databases, and the top on those views. The partitions' sign-off
-# runs go side by side too, and the top's after them, since its level check
-# reads theirs. The hand-off views come last, with the parasitics of each
-# level's sign-off run. Every step runs even when an
+# The reference model writes the test vectors that the benches read, beside
+# the partitions' builds. The partitions' views are written from their final
+# databases, and the top is built on them beside the partitions' sign-off
+# runs. The top's sign-off run comes after those, since its level check reads
+# them, beside the project's own checks. The hand-off views come last, with
+# the parasitics of each level's sign-off run. Every step runs even when an
 # earlier one has failed, so that one run lists every miss. Logs go to
 # build/signoff/make/STEP.log and the summary to build/signoff/make/summary.txt.
 
@@ -17,10 +17,10 @@ SIGNOFF_MAKE        = $(MAKE) --no-print-directory TOOL_THREADS=$(TOOL_THREADS)
 # The layouts are built at TOOL_THREADS, the count they were made with, since
 # a different count can give a different layout. The sign-off command's own
 # thread count changes no result, only its time: each partition's run gets
-# SIGNOFF_THREADS, the two side by side, and the top's run, alone,
-# SIGNOFF_TOP_THREADS.
-SIGNOFF_THREADS     ?= 6
-SIGNOFF_TOP_THREADS ?= 10
+# SIGNOFF_THREADS, the two side by side with the top's build, and the top's
+# run SIGNOFF_TOP_THREADS, beside the project's own checks.
+SIGNOFF_THREADS     ?= 5
+SIGNOFF_TOP_THREADS ?= 8
 
 # A full sign-off run takes most of the machine's memory, so no two may
 # overlap. Each waits for a lock beside the build folder, which every
@@ -36,25 +36,37 @@ SIGNOFF_UNBUILT := $(filter-out $(patsubst %,signoff/%.toml,$(SIGNOFF_LEVELS)),$
 # $(1) name, $(2) command. With $(3), the step passes only when the last
 # line of its log starts with $(3). Each step writes one line to the summary,
 # and the run counts the failed steps from there, so that steps may run side
-# by side.
+# by side, each in a subshell: ( step ) & ( step ) & wait.
 signoff_step = start=$$(date +%s); echo "=== $(1)"; \
   if { $(2); } > $(SIGNOFF_DIR)/$(1).log 2>&1 $(if $(3),&& tail -1 $(SIGNOFF_DIR)/$(1).log | grep -q '^$(3)'); then \
     result=PASS; else result=FAIL; fi; \
   printf '%-28s %-5s %6d s\n' $(1) $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_DIR)/summary.txt;
 
-# One step for each partition, side by side, each in a subshell of its own:
-# $(1) name prefix, $(2) a function of the level that gives the command, $(3)
-# as for signoff_step.
-signoff_partitions = $(foreach level,$(SIGNOFF_PARTITIONS),( $(call signoff_step,$(1)-$(level),$(call $(2),$(level)),$(3)) ) &) wait;
+# One step for each partition, each in the background: $(1) name prefix, $(2)
+# a function of the level that gives the command, $(3) as for signoff_step.
+signoff_partitions = $(foreach level,$(SIGNOFF_PARTITIONS),( $(call signoff_step,$(1)-$(level),$(call $(2),$(level)),$(3)) ) &)
 signoff_build = $(SIGNOFF_MAKE) final-$(1)
 
 signoff_final = build/$(1)/results/asap7/$(1)/base/6_final
 
+# The release bars (nothing may be open) unless SIGNOFF_RELEASE=0.
+SIGNOFF_RELEASE ?= 1
+
 # The partitions' sign-off runs share the lock, so that they run side by side
 # but never beside another checkout's top; the top's run holds it alone.
 signoff_run = flock $(if $(filter falaise_ntt,$(1)),,--shared) $(SIGNOFF_LOCK) \
-  signoff run signoff/$(1).toml -j $(if $(filter falaise_ntt,$(1)),$(SIGNOFF_TOP_THREADS),$(SIGNOFF_THREADS)) \
-  --out $(SIGNOFF_DIR)/$(1)
+  signoff run signoff/$(1).toml $(if $(filter 1,$(SIGNOFF_RELEASE)),--release) \
+  -j $(if $(filter falaise_ntt,$(1)),$(SIGNOFF_TOP_THREADS),$(SIGNOFF_THREADS)) --out $(SIGNOFF_DIR)/$(1)
+
+# The project's own checks on the final layouts, one after another.
+signoff_own_checks = \
+	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_step,scan-shift-$(level),\
+	  $(SIGNOFF_MAKE) SCAN_STAGE=6_final SCAN_THREADS=$(TOOL_THREADS) scan-shift-$(level))) \
+	$(call signoff_step,fourstate,$(SIGNOFF_MAKE) fourstate) \
+	$(call signoff_step,flat-timing,$(SIGNOFF_MAKE) STAGE=6_final flat-timing) \
+	$(call signoff_step,latency,$(SIGNOFF_MAKE) check-latency) \
+	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_step,floorplan-$(level),$(SIGNOFF_MAKE) check-floorplan-$(level))) \
+	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_step,slvt-$(level),$(PYTHON) scripts/slvt_share.py $(call signoff_final,$(level)).v))
 
 signoff:
 	@mkdir -p $(SIGNOFF_DIR); \
@@ -63,21 +75,16 @@ signoff:
 	$(foreach config,$(SIGNOFF_UNBUILT),$(call signoff_step,unbuilt-$(basename $(notdir $(config))),\
 	  echo "$(config) has no build step in scripts/signoff.mk"; false)) \
 	\
-	$(call signoff_step,model,$(SIGNOFF_MAKE) model) \
-	$(call signoff_partitions,build,signoff_build) \
+	( $(call signoff_step,model,$(SIGNOFF_MAKE) model) ) & \
+	$(call signoff_partitions,build,signoff_build) wait; \
 	$(call signoff_step,views,$(SIGNOFF_MAKE) ABSTRACT_STAGE=final $(addprefix abstract-,$(SIGNOFF_PARTITIONS))) \
-	$(call signoff_step,build-falaise_ntt,$(SIGNOFF_MAKE) final-falaise_ntt) \
 	\
-	$(call signoff_partitions,signoff,signoff_run,SIGNOFF PASS) \
-	$(call signoff_step,signoff-falaise_ntt,$(call signoff_run,falaise_ntt),SIGNOFF PASS) \
+	( $(call signoff_step,build-falaise_ntt,$(SIGNOFF_MAKE) final-falaise_ntt) ) & \
+	$(call signoff_partitions,signoff,signoff_run,SIGNOFF PASS) wait; \
 	\
-	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_step,scan-shift-$(level),\
-	  $(SIGNOFF_MAKE) SCAN_STAGE=6_final SCAN_THREADS=$(TOOL_THREADS) scan-shift-$(level))) \
-	$(call signoff_step,fourstate,$(SIGNOFF_MAKE) fourstate) \
-	$(call signoff_step,flat-timing,$(SIGNOFF_MAKE) STAGE=6_final flat-timing) \
-	$(call signoff_step,latency,$(SIGNOFF_MAKE) check-latency) \
-	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_step,floorplan-$(level),$(SIGNOFF_MAKE) check-floorplan-$(level))) \
-	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_step,slvt-$(level),$(PYTHON) scripts/slvt_share.py $(call signoff_final,$(level)).v)) \
+	( $(call signoff_step,signoff-falaise_ntt,$(call signoff_run,falaise_ntt),SIGNOFF PASS) ) & \
+	( $(signoff_own_checks) ) & wait; \
+	\
 	$(call signoff_step,handoff,$(SIGNOFF_MAKE) $(addprefix handoff-,$(HANDOFF_LEVELS)) handoff-areas) \
 	\
 	failed=$$(grep -c ' FAIL ' $(SIGNOFF_DIR)/summary.txt); \

@@ -170,10 +170,10 @@ top-ir:
 # PICTURES
 top-image: $(TOP_BUILD)/placed/falaise_ntt.def
 	LEFS="$(call level_lefs,falaise_ntt)" DEF=$< IMAGE=doc/images/falaise_ntt_placed.png QT_QPA_PLATFORM=offscreen \
-	  $(PNR_VIEW_EXE) -no_init -exit $(TOP_DIR)/image.tcl
+	  $(PNR_VIEW_EXE) -no_init -exit flow/common/image_routed.tcl
 
 top-image-routed: $(TOP_RESULTS)/6_final.def
 	LEFS="$(call level_lefs,falaise_ntt)" DEF=$< IMAGE=doc/images/falaise_ntt_routed.png QT_QPA_PLATFORM=offscreen \
-	  $(PNR_VIEW_EXE) -no_init -exit $(TOP_DIR)/image.tcl
+	  $(PNR_VIEW_EXE) -no_init -exit flow/common/image_routed.tcl
 
 .PHONY: top-grt top-timing top-ir top-image top-image-routed test-check-floorplan

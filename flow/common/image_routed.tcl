@@ -1,7 +1,9 @@
-# PICTURE OF THE TOP
+# PICTURE OF A ROUTED LAYOUT
 # Macros, cells, pins and signal wiring, drawn small enough for the
 # documents. The viewer hides nothing without a display, so the supply
 # wiring is left out of a copy of the DEF before it is read.
+#   LEFS=... DEF=... IMAGE=....png [IMAGE_RESOLUTION=um per pixel] openroad image_routed.tcl
+# Without IMAGE_RESOLUTION the picture is 1,000 pixels wide.
 
 set in [open $::env(DEF)]
 set text [read $in]
@@ -17,4 +19,8 @@ foreach lef $::env(LEFS) {
 }
 read_def $copy
 file delete $copy
-save_image -width 1000 $::env(IMAGE)
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE)
+} else {
+  save_image -width 1000 $::env(IMAGE)
+}
