@@ -28,6 +28,10 @@ PNR_VIEW_EXE  ?= $(shell command -v openroad)
 # The flow times routed layouts on the open extractor's parasitics, which
 # sign-off also reads: OpenRCX, run in OpenROAD (flow/common/extraction.tcl).
 export EXTRACT_EXE ?= $(shell command -v openroad)
+# Sign-off times with OpenROAD's own timer, whose choice of the registers'
+# mean clock arrival the router's timer does not always share: the hand-off
+# constraints are written with it (STA_CMD).
+STA_CMD        = $(PNR_VIEW_EXE) -no_init -exit -threads $(TOOL_THREADS)
 PNR_ORFS_ARGS  = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
 PNR_CMD        = $(PNR_EXE) -no_init -exit -threads $(TOOL_THREADS)
 PNR_VERSION    = $(shell $(PNR_EXE) --version 2>/dev/null | head -1)
