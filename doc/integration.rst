@@ -475,11 +475,14 @@ no mixed set.
      - timing views a corner each, written in a session of their own from the final layout on
        its extraction, from the level's constraints without their ``set_driving_cell`` lines
    * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``, ``LEVEL_typical.spef``
-     - the parasitics of the final layout, one extraction under three names, because the kit
-       has one set of extraction rules
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - the level's constraints in one mode, written as the timer holds them after the tree, with
-       the budgets' reference as a fixed pin, so that they need none of the scripts that
+     - the parasitics that the level's sign-off run extracted from the final layout and timed
+       with (the open extractor, with the kit's via resistances), one per corner as sign-off
+       writes them; the kit has one set of extraction rules, so the three are the same
+       extraction. The script checks by the DEF's SHA-256 that the run read this final layout
+   * - ``LEVEL_MODE_CORNER.sdc`` (``func`` and ``shift``; ``slow``, ``fast`` and ``typical``)
+     - the level's constraints in one mode at one corner, written as the timer that sign-off
+       runs holds them after the tree on the final layout and those parasitics, with the
+       budgets' reference as a fixed pin, so that they need none of the scripts that
        ``constraints/LEVEL.sdc`` sources
    * - ``area.txt``
      - cells, macros, core, die and utilization from synthesis to the final layout
@@ -488,6 +491,27 @@ no mixed set.
    * - ``logs/``, ``extract/``
      - the logs of the views, constraints and areas, and for the top the extraction that its
        views were timed on
+
+The set follows sign-off in three points, and each was seen to move the top's slack when it
+did not:
+
+* Parasitics. The router's own extraction spreads a long wire's capacitance along it, where the
+  open extractor that sign-off runs puts most of it at the far end. With the router's SPEF in
+  the set, the top timed from it read setup +0.1 ps against sign-off's +4.8 ps.
+* The budgets' reference. The port budgets count from the register nearest the mean clock
+  arrival, which each timer and each corner finds for itself: the router's timer took
+  ``g_bank[13].u_bank.write_data_q[13]`` at the slow corner where sign-off takes
+  ``g_bank[9].u_bank.captured[17]``, and sign-off takes ``g_bank[22].u_bank.address_q[8]`` at
+  the fast corner and ``g_bank[25].u_bank.write_data_q[24]`` at the typical one. Hence one
+  constraints file a mode and corner, written by sign-off's timer (setup +6.8 ps and fast hold
+  +7.6 ps from one slow-corner file written by the router's timer, against +4.8 and +10.1).
+* Clock gates. The kit's clock gate gives its CLK to GCLK arc the condition
+  ``(ENA) + (!ENA * SE)``, which the timer reads as a state: where scan enable is held at 1 (the
+  shift mode), no clock edge passes and every register behind the gate is untimed. Sign-off
+  times the arc without the condition, and so must integration: ``make handoff-check`` and the
+  script read run-time copies of the kit's sequential views with the condition taken out of
+  that arc alone (``scripts/clock_gate_libs.py``). With the kit's views as they are, the
+  shift mode's worst setup read +4,296.6 ps against sign-off's +3,062.8 ps.
 
 The partitions' Liberty views and abstracts are those that their flows wrote for the top. The
 top's are written by the script itself, and its typical view reads the partitions' typical

@@ -166,12 +166,19 @@ else
 fi
 
 # CONSTRAINTS
+# One file a mode and corner: the port budgets count from the register
+# nearest the mean clock arrival, which sign-off finds at each corner on its
+# own (on the top, three different registers at the slow, fast and typical
+# corners), so a single file would put the fast corner's budgets 1 ps off.
 for mode in func shift; do
-  LIBS=$SLOW_LIBS STAGE_DB=$database SPEF=$out/${level}_slow.spef LEVEL_SDC=$repo/constraints/$level.sdc \
-    TIMING_MODE=$mode SDC_OUT=$out/${level}_$mode.sdc \
-    $PNR_CMD "$repo/scripts/handoff_sdc.tcl" > "$logs/sdc_$mode.log" 2>&1 \
-    || fail "the $mode constraints failed, see $logs/sdc_$mode.log"
-  record "${level}_$mode.sdc" "$repo/constraints/$level.sdc"
+  for corner in slow fast typical; do
+    libs=${corner^^}_LIBS
+    LIBS=${!libs} LEFS=$LEFS DEF=$results/6_final.def SPEF=$out/${level}_$corner.spef \
+      LEVEL_SDC=$repo/constraints/$level.sdc TIMING_MODE=$mode SDC_OUT=$out/${level}_${mode}_$corner.sdc \
+      $STA_CMD "$repo/scripts/handoff_sdc.tcl" > "$logs/sdc_${mode}_$corner.log" 2>&1 \
+      || fail "the $mode constraints at the $corner corner failed, see $logs/sdc_${mode}_$corner.log"
+    record "${level}_${mode}_$corner.sdc" "$repo/constraints/$level.sdc"
+  done
 done
 
 # AREA

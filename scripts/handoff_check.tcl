@@ -36,7 +36,7 @@ read_verilog [need $handoff/falaise_ntt/falaise_ntt.v]
 link_design falaise_ntt
 read_spef [need $handoff/falaise_ntt/falaise_ntt_$corner.spef]
 
-read_sdc [need $handoff/falaise_ntt/falaise_ntt_$mode.sdc]
+read_sdc [need $handoff/falaise_ntt/falaise_ntt_${mode}_$corner.sdc]
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 # In the shift mode, case analysis leaves the functional data pins untimed.

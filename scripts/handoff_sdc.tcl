@@ -1,12 +1,21 @@
-# CONSTRAINTS OF ONE MODE
+# CONSTRAINTS OF ONE MODE AT ONE CORNER
 # Writes the level's constraints as the timer holds them after the tree,
 # for the mode in TIMING_MODE, so that the file needs none of the scripts
 # that the committed SDC sources.
 
+# It runs in the timer that sign-off runs, on the final DEF and the
+# parasitics that sign-off extracted, so that the port budgets count from the
+# same register as in sign-off: the router's timer, reading the same layout,
+# took another register as the one nearest the mean clock arrival, and the
+# top's slack from the set read 2 ps above sign-off's.
+
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
-read_db $::env(STAGE_DB)
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
 read_spef $::env(SPEF)
 
 # The port budgets count from the mean clock arrival, which needs the
