@@ -307,16 +307,51 @@ narrower than the 728.190 um of the top that the entry at 42% gave, and
 Pictures
 --------
 
-.. image:: images/ntt_stage_pair_place.png
-   :alt: placed stage pair, RAM column on the east edge
+Each partition is drawn twice from its final database (``6_final.def``),
+with fill, decap and tap cells left out so that the logic's cells and the
+gaps between them show: once with its signal and clock wiring and without
+the supply grid (``_routed``, 0.35 um a pixel), and once with its cells,
+macros and pins only (``_final``, 0.25 um a pixel, the coarsest scale at
+which the viewer draws cells). North is up in every picture.
+``make image-routed-LEVEL`` writes both (``flow/common/image_routed.tcl``)
+and reduces them to eight colours. The placed pictures come from
+``make report-LEVEL`` (``flow/common/image.tcl``).
 
-.. image:: images/ntt_stage_pair_final.png
-   :alt: routed and filled stage pair
+.. list-table::
+   :widths: 16 16 17 17 17 17
 
-.. image:: images/ntt_entry_place.png
-   :alt: placed entry
+   * - .. image:: images/ntt_stage_pair_place.png
+          :alt: placed stage pair, RAM column on the east edge
+     - .. image:: images/ntt_entry_place.png
+          :alt: placed entry
+     - .. image:: images/ntt_stage_pair_final.png
+          :alt: routed stage pair, cells and macros
+     - .. image:: images/ntt_stage_pair_routed.png
+          :alt: routed stage pair, signal wiring
+     - .. image:: images/ntt_entry_final.png
+          :alt: routed entry, cells
+     - .. image:: images/ntt_entry_routed.png
+          :alt: routed entry, signal wiring
+   * - stage pair, placed
+     - entry, placed
+     - stage pair, routed: cells and RAMs
+     - stage pair, routed: signal wiring
+     - entry, routed: cells
+     - entry, routed: signal wiring
 
-The pictures show the placed and the routed stage pair of run
-``sp-route-6`` and the placed entry of run ``en-route-14``, drawn without
-wires, grid or pins, by ``make report-LEVEL`` (``flow/common/image.tcl``)
-and reduced to eight colours.
+In the stage pair the six RAMs stand in their column on the east edge, each
+with its halo, and the logic fills the core west of the column and the band
+north of it, where the chain pins and the chain's output registers sit. The
+wiring picture is dominated by the horizontal rows that run from the west
+edge's pins across the core and the upright wires of the middle, and the
+pin groups show at the north and south ends of both long edges.
+
+The entry has no macro. Its cells fill the slice from edge to edge, with the
+sparser patches in its southern half. In the wiring picture the upright
+layer (drawn light) covers most of the slice, from the bank ports' pins,
+which run along both long edges, to the read switch's rows between them; the
+horizontal wiring (drawn dark) is densest at the north and south ends, where
+the twiddle pins are, and along the west edge.
+
+The placed stage pair is of run ``sp-route-6`` and the placed entry of ``en-route-14``; the routed pictures of both
+partitions are of the layouts that the release build reproduces (``runs/release.rst``).

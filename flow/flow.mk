@@ -59,13 +59,21 @@ report-%: $(REPORT_STAGE)-%
 ir-%: $(REPORT_STAGE)-%
 	$(flow_env) bash flow/stage.sh $* ir $(REPORT_STAGE)
 
-# ROUTED PICTURE
-# The final layout as it stands, signal wiring drawn and the supply grid left
-# out, at 0.35 um a pixel (about 950 pixels tall), into doc/images. It builds
-# nothing: the final stage must have run.
+# ROUTED PICTURES
+# Two pictures of the final layout as it stands, into doc/images: LEVEL_routed
+# with the signal wiring drawn and the supply grid left out, at 0.35 um a
+# pixel, and LEVEL_final with the cells, macros and pins only, fill left
+# out, at 0.25 um a pixel (the cells are not drawn at a coarser scale), each
+# reduced to eight colours (ImageMagick). They build nothing: the final stage
+# must have run.
+image_routed = LEFS="$(call level_lefs,$(1))" DEF=build/$(1)/results/asap7/$(1)/base/6_final.def \
+  QT_QPA_PLATFORM=offscreen $(2) $(PNR_VIEW_EXE) -no_init -exit flow/common/image_routed.tcl
+
 image-routed-%:
-	LEFS="$(call level_lefs,$*)" DEF=build/$*/results/asap7/$*/base/6_final.def IMAGE=doc/images/$*_routed.png \
-	  IMAGE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen $(PNR_VIEW_EXE) -no_init -exit flow/common/image_routed.tcl
+	$(call image_routed,$*,IMAGE=doc/images/$*_routed.png IMAGE_RESOLUTION=0.35 IMAGE_NO_FILL=1)
+	$(call image_routed,$*,IMAGE=doc/images/$*_final.png IMAGE_RESOLUTION=0.25 IMAGE_NO_FILL=1 IMAGE_NO_WIRES=1)
+	convert doc/images/$*_routed.png -colors 8 doc/images/$*_routed.png
+	convert doc/images/$*_final.png -colors 8 doc/images/$*_final.png
 
 # VIEWS
 # LEF and one Liberty view a corner (slow, fast, typical), each corner in a
