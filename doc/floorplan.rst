@@ -314,7 +314,7 @@ the supply grid (``_routed``, 0.35 um a pixel), and once with its cells,
 macros and pins only (``_final``, 0.25 um a pixel, the coarsest scale at
 which the viewer draws cells). North is up in every picture.
 ``make image-routed-LEVEL`` writes both (``flow/common/image_routed.tcl``)
-and reduces them to eight colours. The placed pictures come from
+and reduces them to eight colours, without date chunks, so that the same layout gives the same files. The placed pictures come from
 ``make report-LEVEL`` (``flow/common/image.tcl``).
 
 .. list-table::

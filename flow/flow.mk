@@ -72,8 +72,8 @@ image_routed = LEFS="$(call level_lefs,$(1))" DEF=build/$(1)/results/asap7/$(1)/
 image-routed-%:
 	$(call image_routed,$*,IMAGE=doc/images/$*_routed.png IMAGE_RESOLUTION=0.35 IMAGE_NO_FILL=1)
 	$(call image_routed,$*,IMAGE=doc/images/$*_final.png IMAGE_RESOLUTION=0.25 IMAGE_NO_FILL=1 IMAGE_NO_WIRES=1)
-	convert doc/images/$*_routed.png -colors 8 doc/images/$*_routed.png
-	convert doc/images/$*_final.png -colors 8 doc/images/$*_final.png
+	convert doc/images/$*_routed.png -colors 8 -define png:exclude-chunks=date,time doc/images/$*_routed.png
+	convert doc/images/$*_final.png -colors 8 -define png:exclude-chunks=date,time doc/images/$*_final.png
 
 # VIEWS
 # LEF and one Liberty view a corner (slow, fast, typical), each corner in a
