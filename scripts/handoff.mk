@@ -21,7 +21,7 @@ SIGNOFF_RUNS ?= build/signoff/make
 
 handoff_env = SIGNOFF_RUNS=$(SIGNOFF_RUNS) LEFS="$(call level_lefs,$(1))" SLOW_LIBS="$(call flow_setting,$(1),SLOW_LIB_FILES)" \
               FAST_LIBS="$(call flow_setting,$(1),FAST_LIB_FILES)" TYPICAL_LIBS="$(strip $(call handoff_typical,$(1)))" \
-              RCX_RULES="$(call flow_setting,$(1),RCX_RULES)" PNR_CMD="$(PNR_CMD)" \
+              RCX_RULES="$(call flow_setting,$(1),RCX_RULES)" PNR_CMD="$(PNR_CMD)" STA_CMD="$(STA_CMD)" \
               OWN_VIEWS=$(if $(filter $(1),$(HANDOFF_PARTITIONS)),0,1) \
               MACRO_FIELD=$(if $(filter $(1),$(HANDOFF_PARTITIONS)),0,1) \
               MACRO_HALO_X=$(firstword $(call flow_setting,$(1),MACRO_PLACE_HALO) 0)
