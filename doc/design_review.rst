@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work started. Each review
 worked concrete cases through the plan and reported only faults it could show. The plan
-was fixed for every finding below. Each row names the test or run that covers it and says
-whether that has run and passed. A second review of the plan added cases S1 to S3, and a review
+was fixed for every finding below. Each row names the test or run that covers it and gives
+its result on the release build ``clean-1`` (``runs/release.rst``), a clean checkout of commit
+8b74642 rebuilt and signed off whole. A second review of the plan added cases S1 to S3, and a review
 of the entry's read crossbar by field row and its aligned bank pins added S4 and S5.
 
 Severity: *blocks* means the design computes wrong results or stops; *costs a target*
@@ -30,7 +31,9 @@ margin than planned.
        the previous one. Its length follows from the stage read offsets.
      - Testbench runs ``mixed`` and ``workload`` (``transform_cycles_alternating``);
        ``python3 -m model.check`` (stream check, a shorter gap refused)
-     - Passed
+     - Passed in clean-1: bench runs ``mixed`` and ``workload`` (32,960 cycles, 33,152
+       alternating) in the sign-off run of every level, and the model's checks in ``make
+       model``
    * - R2
      - Inverse pass-2 blocks were defined for N = 65,536 only. At N = 1,024 block 0 read
        252 elements outside the transform.
@@ -38,7 +41,8 @@ margin than planned.
      - Block j holds j + (N/256)w + 256u at position rev8(u + (N/256)w).
      - ``python3 -m model.check`` (orders and bank map, every length); testbench run
        ``lengths_inverse``
-     - Passed
+     - Passed in clean-1: the model's order and bank-map checks in ``make model``, and bench
+       run ``lengths_inverse`` in every level's sign-off run
    * - R3
      - Reset, then a forward 256-point transform. Block 0 reaches stage 0 before its
        early-stage pages could have been written.
@@ -46,7 +50,8 @@ margin than planned.
      - A lead-in of whole frames before a transform that starts after reset or a flush.
      - Testbench runs ``start`` and ``flush``; ``python3 -m model.check`` (no lead-in
        refused)
-     - Passed
+     - Passed in clean-1: bench runs ``start`` and ``flush`` in every level's sign-off run, and
+       the model's checks in ``make model``
    * - R4
      - The kit's bank model ORs each write into the old word, so pass 1 leaves wrong
        words and check bits.
@@ -54,16 +59,19 @@ margin than planned.
      - Our own simulation models for all three macro types, named in each level's
        sign-off configuration.
      - Testbench run ``mixed`` (``two_pass_b2b``) on RTL and on the netlists
-     - Passed on RTL, and on the routed stage pair's netlist in the sign-off command's
-       gate-level runs (22 of 22, from three random starts and all ones); not run on the
-       entry's or the top's netlists
+     - Passed in clean-1 on RTL (bench run ``mixed``, ``two_pass_b2b``) and in the sign-off
+       command's gate-level runs on the synthesized and final netlists of every level: 22 of 22
+       runs for the stage pair and for the entry, 24 of 24 for the top, each from three random
+       starts and all ones
    * - R5
      - Four active banks in two neighbouring pairs draw 12 mW where an averaged load
        gives 1.5 mW.
      - costs a target
      - Every bank is taken as active at 3.0 mW in the static IR analysis.
      - The top's sign-off IR check
-     - Not run; the floorplan estimate of ``top_first_route`` gives 1.75% against 2.5%
+     - Passed in clean-1: the top's sign-off IR check, every bank at 3.0 mW and each partition
+       at the power of its own sign-off run, 2.22% on VDD and 2.00% on VSS against 2.5% (an
+       estimate, on the RAMs' typical-only views)
    * - R6
      - Engine idle with a tail in the chain and every clock gate closed. A 16-cycle reset
        never reaches the gated registers.
@@ -71,14 +79,15 @@ margin than planned.
      - Clock-gate enable is advance OR reset.
      - Testbench runs ``resets`` and ``random_start``; the four-state reset check
        (``tests/fourstate/run.sh``)
-     - Passed
+     - Passed in clean-1: bench runs ``resets`` and ``random_start`` in every level's sign-off
+       run, and the four-state reset check (8 of 8)
    * - R7
      - A double error in one pass-2 coefficient corrupts all outputs of its block, but
        was flagged on one beat.
      - costs a target
      - Sticky per-block flags, set on every output beat of the block.
      - Testbench run ``secded``
-     - Passed
+     - Passed in clean-1: bench run ``secded`` in every level's sign-off run
    * - R8
      - At one butterfly per stage, forward stage 7 needs 128 pairs a block in a
        64-entry page.
@@ -87,7 +96,8 @@ margin than planned.
        selecting the page, and rewrites it for the next block one cycle after its read.
      - ``make bench-size1`` (``+test=size1 +seed=12`` on ``tests/cases/size1``);
        ``python3 -m model.check --size 1`` (stream check)
-     - Passed
+     - Passed in clean-1: ``make bench-size1`` (86,072 cycles) and ``python3 -m model.check
+       --size 1`` (10 of 10)
    * - R9
      - West-to-east wires over the field reached 85% of the M6 tracks with the entry at
        the field's east side.
@@ -95,22 +105,24 @@ margin than planned.
      - Entry in the middle of the field, no M6 power over the banks, buses past the
        stage pairs in the north and south channels.
      - The top's global route (``top_first_route``, ``top_route``)
-     - Passed: M6 over the half-fields at 43% and 46% of its tracks; on the final
-       floorplan (``make top-grt``, top-place-19) 1,740 and 1,904 of 5,207 tracks (33% and
-       37%), no net through a partition, and the routed top has no router violation
+     - Passed in clean-1: ``make top-grt`` puts M6 over the half-fields at 1,750 and 1,905 of
+       5,207 tracks (33.6% and 36.6%), no net through a partition; the routed top has no router
+       violation (``make route-check-falaise_ntt``)
    * - R10
      - A field 333.2 um tall in a 370 um outline leaves 18.4 um channels.
      - costs a target
      - Partitions as tall as the field, outline about 758 x 357 um.
      - ``scripts/check_floorplan.py`` (channel widths)
-     - Passed on the top's floorplan (``top_first_route``)
+     - Passed in clean-1: the top's floorplan check (``make check-floorplan-falaise_ntt``:
+       widest channel 12.000 um, limit 12.0)
    * - R11
      - The return-bus count started one register late, so 6 planned was 7 of 7.
      - costs margin
      - Entry mid-field and no mid-row station: 5 of 7 from stage 7's output register.
      - A latency count on the netlist; flat timing per station segment
-     - Passed: ``make check-latency`` counts 5 of 7 return registers and 5 of 6 twiddle
-       registers on the synthesized netlists; flat timing per segment runs at placement only
+     - Passed in clean-1: ``make check-latency`` counts 5 of 7 return registers and 5 of 6
+       twiddle registers; flat timing of the final layouts meets every segment, the return bus
+       with +25.5 ps of setup
    * - R12
      - A tagged twiddle bus needed about 305 wires east of the entry in one 12 um channel
        with the clock trunk.
@@ -119,12 +131,9 @@ margin than planned.
        direction, so the bus carries 256 data bits and two control bits, split between
        the north and south channels.
      - The top's global route (``top_first_route``)
-     - Failed at the first route (376 nets crossed the stage pairs); passed after the
-       repeaters were placed in the channels (``top_bus_repeaters``: no net crosses a stage
-       pair, channels at 28% to 60% of their tracks, 7 gcell edges over the derated
-       capacity, all with free tracks); on the final floorplan (top-place-19) the north
-       channel carries 237 and 268 of 424 tracks beside the field and the stage pairs, the
-       south one 269 and 181 of 437, and the top routes with no violation (``top_route``)
+     - Passed in clean-1: ``make top-grt`` routes no net through a stage pair; the north
+       channel carries 257 and 267 of 424 tracks beside the field and the stage pairs, the
+       south one 223 and 179 of 437; the routed top has no router violation
    * - S1
      - Transform A is the last one known. While its last block enters, the twiddle beats
        for the next transform's early stages must be sent, but it is not chosen yet.
@@ -134,7 +143,7 @@ margin than planned.
      - A transform that is not fixed when those beats are sent must be preceded by a
        flush, which gives it a lead-in. The interface states the rule.
      - Testbench run ``flush`` (``flush_between``, the inverse chosen late)
-     - Passed
+     - Passed in clean-1: bench run ``flush`` in every level's sign-off run
    * - S2
      - The top's IR check loaded only the banks, so the drop that the partitions' own
        current causes in the top mesh was budgeted nowhere.
@@ -143,7 +152,8 @@ margin than planned.
        run on the sustained workload, which is how the sign-off command treats a hardened
        block unless told otherwise. The mesh is sized with these loads.
      - The top's sign-off IR check with partition loads
-     - Passed in the top's sign-off on the bump sources: 2.22% on VDD, 2.00% on VSS (top-eco-16)
+     - Passed in clean-1: the top's sign-off IR check on the bump sources, 2.22% on VDD and
+       2.00% on VSS
    * - S3
      - A flush flag read as part of a transform's configuration beat waits for N/4 data
        beats, so the last results never leave, and a following 256-point transform
@@ -152,7 +162,8 @@ margin than planned.
      - A flush is a stand-alone configuration beat with no data beats. It runs a fixed
        number of empty frames, and s_twid_tlast marks its last twiddle beat.
      - Testbench run ``flush`` (``flush_first``, ``flush_between``)
-     - Passed
+     - Passed in clean-1: bench run ``flush`` in every level's sign-off run
+
 
    * - S4
      - On the 716 um die, the stations rule of the top floorplan (east stations at the nearest
@@ -164,7 +175,8 @@ margin than planned.
      - The east stations stand between the field's south and north edges, and the channels'
        soft blockages run on to the die's east edge (``doc/floorplan_top.rst``).
      - Runs top-eco-15 and top-eco-16, ``make route-check-falaise_ntt``
-     - Passed, no router violation
+     - Passed in clean-1: ``make route-check-falaise_ntt``, no router violation, setup +6.6 ps,
+       hold +21.4 ps slow and +10.1 ps fast
    * - S5
      - The budgets and the bus plan were still checked against flat timing and placements of
        the old outline (flat-route-6, top-place-12, top-grt-6), where the return bus had
@@ -174,7 +186,9 @@ margin than planned.
      - The check against flat timing and the slack per segment are restated on the routed
        layouts of the new outline, and the channel tracks on its placement.
      - Runs flat-route-8 (``make flat-timing``) and ``make top-grt``
-     - Passed, every segment meets
+     - Passed in clean-1: flat timing of the final layouts (every segment meets in both modes
+       at both corners) and ``make top-grt``
+
 
 Also noted, not faults of the plan: the forward's exit order is not the inverse's entry
 order, so the interface gives both as element indices and leaves reordering to the

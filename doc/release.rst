@@ -1,0 +1,137 @@
+Falaise-NTT 1.0
+===============
+
+Release 1.0 of Falaise-NTT, the number-theoretic transform engine of one HBM3 pseudo-channel
+of a homomorphic-encryption accelerator: negacyclic forward and inverse transforms of 256 to
+65,536 points on 28-bit prime moduli, four coefficients a cycle, at 1.4 GHz (714 ps) in ASAP7.
+Every figure below comes from the clean-checkout run ``clean-1`` (``runs/release.rst``): a new
+clone of commit 8b74642 with an empty build folder, on which ``make signoff`` rebuilt
+every level from synthesis to GDS, ran the sign-off command with the release bars on each and
+the project's own checks, and ``make handoff`` and ``make handoff-check`` wrote and checked the
+hand-off set.
+
+Contents
+--------
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 18 12 26 16 14 14
+
+   * - level
+     - instances
+     - die (um)
+     - die area (um2)
+     - cells (synthesized / placed)
+     - macros
+   * - ``ntt_stage_pair``
+     - 4
+     - 42.012 x 333.200
+     - 13,998.4
+     - 37,141 / 44,193
+     - 6 register files
+   * - ``ntt_entry``
+     - 1
+     - 30.564 x 333.200
+     - 10,183.9
+     - 26,659 / 39,512
+     - none
+   * - ``falaise_ntt`` (top)
+     - 1
+     - 716.256 x 356.940 (2.01:1)
+     - 255,660.4
+     - 14,227 / 35,750
+     - 32 banks, 5 partitions
+
+The top holds the 32 scratchpad banks (``fakeram7_2048x39``), four ``ntt_stage_pair`` and one
+``ntt_entry``; each stage pair holds six register files (four ``fakeregfile_128x64`` for
+twiddles and two ``fakeregfile_64x64`` for the exchange's delay lines), 56 memories in all.
+The engine holds 189,253 logic cells across its levels.
+
+RTL. The RTL of both sizes (``BUTTERFLIES`` = 2, built here, and 1) was frozen at commit
+05455c3. It has changed once since, at commit 8f065f0: the entry's read switch selects each
+lane's word inside each field row, three banks a first gate in the order of their pins, and
+joins the two rows last. With one selection tree over all 32 banks, synthesis had joined banks
+of both field rows in its first gates, about 1,550 nets crossed the slice's centre line on the
+two upright layers, and global routing failed at the specified 60% starting utilization; the
+slice had been widened to 42% instead. The change keeps every register stage and latency, a
+proof (``tb/formal/read_switch.sh``) shows that every lane gets the selected bank's word for all
+32 banks at both sizes, and the synthesized netlist is equivalent to the old switch's RTL.
+
+Hand-off set. ``make handoff`` writes, for every level, into ``build/handoff/LEVEL``: the GDS,
+the final netlist, the LEF abstract, Liberty views at the slow, fast and typical corners, the
+parasitics that the level's sign-off run extracted and timed with, and the standalone SDC of
+each mode (``func``, ``shift``) at each corner, with the area record and a manifest that gives
+every file's size, SHA-256 and source under the commit and the run that made the set
+(``doc/integration.rst``, Hand-off set). The budgets, the bus plan, the interface and the
+integration notes go beside the views in ``build/handoff/doc``. The set of run
+handoff-3 was written in the clean checkout of clean-1 (at commit 3894533, which changes no
+design file), and ``make handoff-check`` times the top from it alone as sign-off does: setup
++4.8 ps and hold +21.4 ps at the slow corner, +92.1 and +10.1 ps at the fast one
+(``runs/handoff.rst``).
+
+Sign-off
+--------
+
+.. list-table:: Sign-off of run clean-1 (``signoff run --release``, the release bars)
+   :header-rows: 1
+   :widths: 16 14 34 36
+
+   * - level
+     - verdict
+     - checks
+     - figures
+   * - ``ntt_stage_pair``
+     - SIGNOFF PASS
+     - 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+     - setup +5.8 ps, hold +10.1 ps; IR 0.38% VDD, 0.40% VSS; 102.4 mW; 0 router violations,
+       DRC and LVS clean
+   * - ``ntt_entry``
+     - SIGNOFF PASS
+     - 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+     - setup +2.9 ps, hold +7.8 ps; IR 0.31% VDD, 0.28% VSS; 29.5 mW; 0 router violations, DRC
+       and LVS clean
+   * - ``falaise_ntt``
+     - SIGNOFF PASS
+     - 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+     - setup +4.8 ps, hold +10.1 ps; IR 2.22% VDD, 2.00% VSS on the bump sources; 701.9 mW
+       (workload); 0 router violations; DRC of the merged GDS on 519 of 2,592 windows with no
+       judged marker; LVS; levels (both partitions' runs PASS); goals (32,960 cycles, die
+       within 258,160 um2)
+
+The lock check is not applicable in the clean clone, which has no locked copy of the limits
+beside it; ``signoff lock`` in the project's folder on the same limits files passes.
+
+The project's own checks in the same run all pass: scan shift through every chain of the
+three final netlists (8, 6 and 4 chains, every scan flop on a chain that delivers the pattern),
+the four-state reset check (8 of 8), flat timing of the whole engine per station segment in
+both modes at both corners (every segment meets; worst setup +2.8 ps and fast hold +2.2 ps, both
+on the twiddle input pins), the latency count (5 of 7 return registers, 5 of 6 twiddle
+registers), the floorplan and scan targets of every level, and the SLVT share (4.7%, 13.0% and
+14.4% of placed cells, limit 25%). Throughput is 32,960 cycles for back-to-back 65,536-point
+transforms (33,152 alternating directions) against 33,280.
+
+The design is signed off: every level ends in SIGNOFF PASS with the release bars, and
+``signoff/pending`` lists nothing.
+
+Open items and known limits
+---------------------------
+
+* The memories are the kit's fake RAMs, with a typical-only Liberty view and no layout. Every
+  path through a bank or register file is an estimate (their delays and setup times take a 10%
+  derate instead of 5%), and so are the power figures and every IR figure that rests on their
+  views. The hand-off GDS holds them as empty cells, to be replaced by the real memories'
+  layouts on the same footprints and pins.
+* The thinnest margins: flat timing's twiddle input pins (+2.8 ps of setup, +2.2 ps of hold at the
+  fast corner), the entry's setup in sign-off (+2.9 ps) and its fast-corner hold in its
+  routed-layout check (+4.0 ps); every other level and segment keeps more.
+* Activity for power comes from a simulation without cell delays, so glitch power is left out,
+  and the IR analysis is static, with ideal sources at the bump points.
+* At the clock pin the chip's tree must deliver the clock with the insertion delay and the
+  budgets' reference that ``doc/integration.rst`` (Clock) gives: the top's port budgets count
+  from the register nearest the mean clock arrival, and the partitions' views already hold
+  their own trees' insertion delay.
+* Timing the hand-off set, integration must read the kit's clock gates as sign-off does, with
+  the condition of their CLK to GCLK arc taken out (``scripts/clock_gate_libs.py``); with the
+  kit's views as they are, the shift mode leaves every register behind a clock gate untimed.
+* The GDS of two builds of the same commit differ only in their date records (BGNLIB and
+  BGNSTR); their geometry, and every other file of the layouts, are the same.
