@@ -66,7 +66,10 @@ Verdicts
      - 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Every figure of the three runs equals that of the earlier sign-off runs of the same layouts
-(sp-release-1, en-release-1, top-release-1) except the simulators' own run times.
+(sp-release-1, en-release-1, top-release-1) except the simulators' own run times. runs/signoff.csv
+holds these figures; each run's ``record`` check compared it with what the run measured (17 of
+17 items passed on every level), so the file stands for clean-1 unchanged. The run table
+(runs/runs.csv) has the three levels as sp-clean-1, en-clean-1 and top-clean-1.
 
 The same layouts, built again
 -----------------------------
