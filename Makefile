@@ -14,6 +14,7 @@ include scripts/flat.mk
 include scripts/handoff.mk
 include scripts/signoff.mk
 include tb/bench.mk
+include eco/range_check/eco.mk
 
 # REFERENCE MODEL AND VECTORS
 # The larger scenarios (4,096 points and up, and the workloads) are not

@@ -6,7 +6,9 @@
 
 Checks utilization, keep-outs around macros, pin sides, macro orientation,
 routing layers, channel widths and scan chains, prints one line a check and
-exits 1 when any target is missed or any input can't be read.
+exits 1 when any target is missed or any input can't be read. With
+--scan-def, the scan chains are traced on that DEF (a final layout, say)
+and the other targets on --def.
 """
 import argparse
 import fnmatch
@@ -546,6 +548,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--scan-def")
     args = parser.parse_args()
 
     target = TARGETS[args.level]
@@ -554,9 +557,11 @@ def main():
         settings = read_settings(args.config)
         masters = read_lefs(args.lef)
         design = read_def(args.def_file)
-        missing = sorted({c[0] for c in design["components"].values()} - set(masters) - {".sites"})
-        if missing:
-            raise CheckError(f"no LEF for {len(missing)} masters, first: {missing[0]}")
+        scan_design = read_def(args.scan_def) if args.scan_def else design
+        for layout in (design, scan_design):
+            missing = sorted({c[0] for c in layout["components"].values()} - set(masters) - {".sites"})
+            if missing:
+                raise CheckError(f"no LEF for {len(missing)} masters, first: {missing[0]}")
         utilization = target["utilization"]
         for key in ("SLICE_UTILIZATION", "CORE_UTILIZATION"):
             if utilization is not None and key in settings:
@@ -574,7 +579,10 @@ def main():
         if target["channel_um"] is not None:
             limit = float(settings.get("TOP_CHANNEL", target["channel_um"]))
             check_channels(design, masters, min(limit, target["channel_um"]), results)
-        check_scan(design, settings, target, results)
+        check_scan(scan_design, settings, target, results)
+        if args.scan_def:
+            name, ok, detail = results[-1]
+            results[-1] = (name, ok, f"{detail}; traced on {args.scan_def}")
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         results.append(("inputs", False, f"{type(error).__name__}: {error}"))
 

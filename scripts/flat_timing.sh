@@ -5,6 +5,9 @@
 # newest, the database that each level has written last. STAGE_LEVEL
 # overrides it for one level, and the run's folder then names it. The make
 # fragment scripts/flat.mk sets the rest.
+# FLAT_RESULTS_LEVEL takes one level's databases from another folder, and
+# FLAT_OUT_DIR moves the run's folder, so that an ECO's layouts are timed
+# beside the released ones without touching their reports.
 set -uo pipefail
 
 stage=$1
@@ -18,7 +21,7 @@ for level in "${levels[@]}"; do
     run=$run-${level}_${!override}
   fi
 done
-out=$repo/build/flat/$run
+out=${FLAT_OUT_DIR:-$repo/build/flat/$run}
 mkdir -p "$out"
 
 # LEVELS AND PARASITICS
@@ -28,7 +31,8 @@ stale_levels=()
 for level in "${levels[@]}"; do
   override=STAGE_$level
   chosen=${!override:-$stage}
-  results=$repo/build/$level/results/asap7/$level/base
+  results_override=FLAT_RESULTS_$level
+  results=${!results_override:-$repo/build/$level/results/asap7/$level/base}
   # A later stage older than an earlier one is left from a previous run.
   if [ "$chosen" = newest ]; then
     chosen=

@@ -6,7 +6,11 @@
 # databases, and the top is built on them beside the partitions' sign-off
 # runs. The top's sign-off run comes after those, since its level check reads
 # them, beside the project's own checks. The hand-off views come last, with
-# the parasitics of each level's sign-off run. Every step runs even when an
+# the parasitics of each level's sign-off run. The range-check ECO is built
+# on the released levels beside the top's sign-off run, once the entry's run
+# has given the parasitics that its script reads, and its two levels are
+# signed off after that, the top beside the project's checks on the ECO'd
+# chip. Every step runs even when an
 # earlier one has failed, so that one run lists every miss. Logs go to
 # build/signoff/make/STEP.log and the summary to build/signoff/make/summary.txt.
 
@@ -27,10 +31,14 @@ SIGNOFF_TOP_THREADS ?= 8
 # checkout that shares that folder takes too.
 SIGNOFF_LOCK ?= $(if $(realpath build),$(dir $(realpath build)),$(CURDIR)/)signoff.lock
 
+# The range-check ECO's levels, built on the released ones
+# (eco/range_check/eco.mk)
+SIGNOFF_ECO_LEVELS := ntt_entry_range_check falaise_ntt_range_check
+
 # A configuration in signoff/ whose level has no build step here fails the
 # run, so that none (an ECO's, say) is left out unnoticed.
 SIGNOFF_CONFIGS := $(filter-out %.limits.toml %.bumps.toml,$(wildcard signoff/*.toml))
-SIGNOFF_UNBUILT := $(filter-out $(patsubst %,signoff/%.toml,$(SIGNOFF_LEVELS)),$(SIGNOFF_CONFIGS))
+SIGNOFF_UNBUILT := $(filter-out $(patsubst %,signoff/%.toml,$(SIGNOFF_LEVELS) $(SIGNOFF_ECO_LEVELS)),$(SIGNOFF_CONFIGS))
 
 # ONE STEP
 # $(1) name, $(2) command. With $(3), the step passes only when the last
@@ -54,9 +62,9 @@ SIGNOFF_RELEASE ?= 1
 
 # The partitions' sign-off runs share the lock, so that they run side by side
 # but never beside another checkout's top; the top's run holds it alone.
-signoff_run = flock $(if $(filter falaise_ntt,$(1)),,--shared) $(SIGNOFF_LOCK) \
+signoff_run = flock $(if $(filter falaise_ntt%,$(1)),,--shared) $(SIGNOFF_LOCK) \
   signoff run signoff/$(1).toml $(if $(filter 1,$(SIGNOFF_RELEASE)),--release) \
-  -j $(if $(filter falaise_ntt,$(1)),$(SIGNOFF_TOP_THREADS),$(SIGNOFF_THREADS)) --out $(SIGNOFF_DIR)/$(1)
+  -j $(if $(filter falaise_ntt%,$(1)),$(SIGNOFF_TOP_THREADS),$(SIGNOFF_THREADS)) --out $(SIGNOFF_DIR)/$(1)
 
 # The project's own checks on the final layouts, one after another.
 signoff_own_checks = \
@@ -83,7 +91,13 @@ signoff:
 	$(call signoff_partitions,signoff,signoff_run,SIGNOFF PASS) wait; \
 	\
 	( $(call signoff_step,signoff-falaise_ntt,$(call signoff_run,falaise_ntt),SIGNOFF PASS) ) & \
-	( $(signoff_own_checks) ) & wait; \
+	( $(signoff_own_checks) \
+	  $(call signoff_step,eco-released,$(SIGNOFF_MAKE) eco-range_check-released) \
+	  $(call signoff_step,eco-build,$(SIGNOFF_MAKE) SIGNOFF_RUNS=$(SIGNOFF_DIR) eco-range_check) ) & wait; \
+	\
+	$(call signoff_step,signoff-ntt_entry_range_check,$(call signoff_run,ntt_entry_range_check),SIGNOFF PASS) \
+	( $(call signoff_step,signoff-falaise_ntt_range_check,$(call signoff_run,falaise_ntt_range_check),SIGNOFF PASS) ) & \
+	( $(foreach check,$(ECO_RANGE_CHECK_OWN_CHECKS),$(call signoff_step,$(check),$(SIGNOFF_MAKE) $(check))) ) & wait; \
 	\
 	$(call signoff_step,handoff,$(SIGNOFF_MAKE) $(addprefix handoff-,$(HANDOFF_LEVELS)) handoff-areas) \
 	\

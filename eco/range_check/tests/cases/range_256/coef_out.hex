@@ -1,0 +1,576 @@
+1008311a110f8a55ef00d408f701a62dfb
+100af6d0300a84328909d7188f02bde7ca
+10096d32740d0efd8402fb59250b83e636
+1005c6511b0282d5770b4969d80f433f28
+100a06a697072fad9609a1501f01c86d0a
+100e4d86fe078981fc0b6d99b4026a3e6e
+1000661df20e0c9ea40d7bf87507a3e34f
+100989dca8088bacc90acc88300f5ef8e8
+100a9c444504be66ea002beac20bd153a4
+100ba327dc0a56ab580344066a01805a40
+10082f9c560ce7b7520ce61b1901383e42
+1009ad1d13051ed9a105cbc80c0cb27f35
+1005c0a0a80a3552d7037b6724000007e9
+1005be2c220ed4ab000e02665a0abca75a
+100b61453d026d43b203845bcf0116a86e
+100417447d0f9829e00ec1630b0cf839ee
+100f2218710b3124430dae87dc0d42f1f3
+100de1599e0eb6ebd40144c0150169887c
+1009afc9a40807d9e20c6572cf0303cf38
+1008e530c3052576c707d3613f0ef72f93
+100b2884ba0b915e600ac8ff4c0936a369
+100e19f3980008978501d921ae00d20228
+1001cb23ee07d1b790038f2ab50499e5f5
+100370f84700b45d900b831b870ab3eb8d
+1007427f4c0b19a3ca0da4c7eb07003553
+100cd5a2da0a49c3ab014bf7370c2f66fe
+100a2a79f40b80220c0a944be80b627c5d
+100e2e2dc30bf71b2c0dd050060b0b6a04
+100c25b4a90578e1a60f882e960f7c6054
+1003831b7701892e510aee06d90bc57524
+100796c1580e8085b209b6de350f2f7cc1
+100d0f2d510b24d87109bcc2390cadc4dc
+100836439f077ce4ae084bcc080adfe234
+100a0450750c596b920322e335000f1ed0
+100932312c01f707b50af9ade703af192c
+1004983f7405f1db130d9940aa07001d8f
+100bb1c5b90b9d2bfb019a70750045a7fb
+100d61a3950b3fc00a063ee83507097160
+10027a1782064d3d93043670350e1bc142
+100c26aaf50b447d6c0e9407d30047f0c0
+10079dd21d0c6898940fd8e403019df587
+10016849b10f3e102709f91b33012932de
+100b61af0b0713e60300d451810f18fb84
+100123b84f0f7fff8406fe67490addc980
+1000e7ec7f0cb0faec0cd91b7304bff94a
+100eda40140f1f01290f7884c408be1d54
+100251d3f707de207e01ee641d07654949
+100b99c05e01ea1e95011bfa8d0c78709e
+100180a95e0a05729906dbde3e04c0d595
+100580cad6068ccb9508a415670e9082d1
+1006dcc8500038821100dae8410f2b056a
+1005a19cc1003eb3c60cd786db056ebbad
+100c78883800bd735a02f8471307bb898e
+1009b533d30d9c27ed0b2bda490d9a3eb6
+100a3eb237095a00a30708cc830244dca5
+1002b5539f01c5827c0964e52105df7d75
+10059733ae0ecbc412006203990712c556
+10002287df076575f405be1de10b59e43d
+10077d97820abdbdfe0d45760f01a18640
+100d04bedb0b087a87023309cc0c7fec0c
+1006af174e08cc42da0a89972f05b82409
+100718ae8f024e0e73044f1c7c0a726f15
+1001925037021e1b9c0158fbd908b3a812
+180b8f546e00eef10e09e3e3a10a6fdc83
+04013fbb3005e969c10b2d7ecb0259d926
+040ac7816808ab8c100540d5f0028179f1
+0405fd1a270a4e229e054e83600ceed746
+04028b9aca0c06dd53007f88f202af04a6
+040b2dd0b90cce840b0031351201145737
+04001ad2c00596e4830da0940e09e45fdf
+0406f304720f7ffe470fb53fca00ac4393
+04019f75da061b9d1007fa02630a924d0e
+0402bb7c120baa3ae70f74e68e06180118
+04057fd03a0ac330e60077cc000a94b166
+04086a0cd9011bcb720c7061ad02bb8aae
+04053452900d515e25042d9793028d42df
+040beff39c021d53400357072e06ee42f7
+0408583946032040000b0f20850ade343a
+0404bf6d6805b22e15003c126c0061720d
+040672e213040ef50805bb6fd2055171e1
+040faaf7ad0078b158037459750e22dd2d
+04073291570ba58a3e0529edee0f5d18ad
+0405bea54906cd6ed20e55b5d10c7aa142
+040739a27c03abdfe30ae740280c443615
+040ebce16f0f2c3a94003cbe43006fe906
+040c9e0649022cf29b0580337a09c86968
+04090681ea0375cec005dc1af8007c5654
+04073420fc0ef2ecb7014171630f8f9dd1
+0403768ccf00771a350deb3c430a838c7f
+04069cdf7b0345a10e0a314f1104004629
+0406cca7bb0624bfd9096935230331d9ea
+040206c08d0c8ce2bc077403ac05a32360
+0408face9e0c9293fb0238081d0ebf9968
+04026e89120d66a72b0bb350d80be89ef7
+04011dd85e0c2a836305a4dfb504515986
+040df8cf7f029c4137040fe9c9013a1af2
+04047f7df30dcca0b2057c17db03de32ca
+040de9763d0f61c97b033e9729038b26d2
+0404f8a6d006dce604050c107a0e5fc104
+04021e23db07da486807cdf06000e41730
+040ec1fcc3019129060d6f6605091b1432
+040ed765c90aadfa330258acbb041f966a
+040f680d890bcfce0e09d00a5404d175f0
+040b37a3c90e5adc6803e114040ad06cae
+040d99fa260caab27e04b042b308c8bd7d
+040ac8877e0f8da16d09e5018b030d4796
+0403dfc1c30f6f8ac70184de20088abc84
+040bd39a750778ae970221f17a047486ea
+040d2b7456084014240986eb1c0d72d8c3
+040e91aa6701962b2202f51024080f8459
+04074931380a55baca006cd1110abc83fc
+040135e12404e9371407b42bfc01ff7b77
+04028cf3720b2a592004636e6d0121337a
+040576944305702d160619fa4e0462bc1e
+040b84059303d881120aac90230c995ea9
+040ca847430b3a4abd09e43548017fd511
+04032d72400c8d11fd023fd51f0c41f6d9
+04052cfbbc063c072908c297540735cc13
+040fbda2870e7eaeb40402cbe20b8bad83
+040c4fa7e5092a566c036ce3a2093f0f8c
+0402d7dd17004f77250b779758038518ed
+0404acb106032c958e0f78198d02517133
+040fa4c0460036142d05c2717606b333a4
+040f60bf7104ab26ba00ce1d450b398d1f
+0409283f940aa9d4510e67fe5e00a4f4f0
+04062def50031823490cffe4a2030b9ce2
+040bd6ea3504c810fd03634b190e218392
+0c0dd7a0690e679bc707d1b8480c66c138
+1000f6510f0035858d0e0baa3b00a84e54
+100e0ba23c0b7b5a1201f3b47c0565b9d7
+1000a350b60e81243e06bc788e06d9051b
+100be179dd09dab7e907c787c70191e246
+10001afcf90e8a957e0dd89ec404682a23
+100bc3e60e0b58270a0e9103310c6b4efb
+100a4d82700d1fadff01f41e61080c447f
+100a4bbdeb05a10ce80dc6b89d0dc2ca2e
+100d9854510c9e99b5000d7e86074e294b
+1001256b6d00eae0400ad291bf02ceeabd
+100b84e578045163720256deea08e1e1aa
+10081d726a0e712ff105961d0b069f1f33
+100a30107a0e51fa71051c032e0ed8a527
+100f6e016f0283d4f206f1c68b0ac076d3
+100baab39102a1949f0a024300035115f5
+10099764990a2001bd05cc95de0c5b44f9
+10054e0e8a09b8c4b103b797910405b55d
+100510f3f509f780a0062047610b2eb1a3
+100d21b2c40da92902099191770899040e
+100c69c4f60c94673b0dd4d334004659ed
+100318f84e0cb0d9dc022e388f05c8cc30
+10043e8d490b7d83940aec0a95099db226
+10017e3fc0089500ef099349180677aec0
+10022fdaf80ba4bca80c226c630885f6b6
+100985ccb402cbcbb8037199e2036321aa
+10069e0ccc0eb89e1703bc11d90898cfcd
+10065b92c10a5bb1f5025548390fa379e7
+100755aae20f9f478c09c99b9b06f83b22
+1009dd48c40f81cc460f260949052cb078
+100066222808228c9b030f36d306e2d21c
+1007452cd600cf8d520319842908a242f0
+1001abadea0e6829dc0d2b7e8b07c7965c
+100fc2a92d0055477c0fd7d64a0b675735
+100acead1c0f4603990e62012c05bf3ba1
+10027e10310686670e077e7e170a9b20ab
+1008596f0b0235c13f01492974005f6d1a
+1007eb0b7e0f10e77c003be6c4048d4265
+100d7a498007cb6c1101f82bbf0b1fb5df
+100819a9000e1628350790e0c60c0dad12
+100eb6f77d009c8c5406b5bcdf04376715
+100c6b5e6c061160bb005aec8a0b6f495f
+1003e7c5670ab299fb0619ab6c0ea7a702
+100b042a350dc53956066ddee70d9c9f58
+1007dc327d048b93360fa886a800027826
+100ec37629063eb33b0d71e35609e078c1
+100e0602890af5eacd05703e0c0436d382
+10051160b8053e44c10ba4c8ad0a4e38b4
+1005411ad205bfab550b72382203804197
+100cc05dd7073204af0d7d0b410fa0930e
+100ed91267017c08420995c98d0be49332
+1002a7148903940cda097d76d108c6b84b
+100336954d0bd798250446c04c0e14d1ef
+100727d94406581bfd045c88460679d56c
+10093f2e0d03e2d06202aeaa2d07fd7f41
+100758bf0a0a6259f20452b1130234f0f7
+100af495da00c6c1110e72abc20be79653
+100148e15508f347fd050d8e7e0c37f444
+1008ea1cf90521ef40062b1b7400a3928e
+1008b59d6a0454e4810ec8927f0cd1b652
+100e8ed6060cc09cef09adc1c108add9e2
+10037038870448e5bb0f1e2c200c73d64c
+100bf7d3260b855f53004202900cd5578d
+100749bd710cb4a9ca027837c1091fe375
+180998f745046df84d088d436703429857
+040d084cca08c5336901c5ee2a0aa4e6cc
+040124cdb20b00ade804dc43210f35707e
+040ca778460067f8aa0219ffbf03ceabb9
+0400f5d71c027ccb240b8ad36d022f0525
+040a5ae38b0456eeff003f4d4902e5be0c
+0405c3df4b0448dfc10f3dcd57098cf4b1
+040da1bca208b2c2390873c012014bbe91
+040ee0f7f104d0cb4706a52d1d0dc87d55
+040aa15e1f08d4ee5d0179836a0c01259d
+0407511ec405e3a0840a54a6c901b43eff
+040faf2c770744bd7501494e3c0dcb8677
+04016893e60586516b06f1dcff07eab7d2
+04064b550903f560640392edc5023259ab
+0408d986b0075968ef01416f1004c67131
+0404b3b4c6086068bc002322710fcbfa7c
+040fc1eb1f0c4171da061f9798008d5a72
+040b6866830734936b089b95ee0a009a52
+04030823230039030c06bf35260070b9ff
+040a1171e50ede75f503223db8010a1a22
+040bf89434049066e700187fe901784f8c
+040fc3bb5600cd66620492238a0ce2c15f
+040fa3de8a0ed6b50b069faf9b0fb1792e
+040450eafc0b2194ce0350750a024eea55
+040339ec0f02b429840a8453160e8c9db7
+040aadb04300b37ffa057d59e40e27539d
+0402c9e57c05e4407503d4a34201d08a53
+040d8ed1cf0862b7c800387b970d1c838e
+040a5bf7560b31e9c201a1908009bd43f1
+0401e6bd620fba86470489dd1a07c6554a
+0400ca4eb90c52246a0704ac3705b3a61b
+040c294a000f1df8e0056873ef067762ec
+040298722102121e350b1393650b372ffa
+0407aeeddb01df4d9e013ca0f5086bd474
+0408a9d84805c81f6b034aecf50b9145c0
+0402228fdd0cc0369508071ef70da0d4c3
+040f0d8b2b06487b07001bdb4a03bf4d4a
+0403be26d40350c30703f740020d183bbf
+04056697c909273d1306b944e1061dc64c
+040de7df0906fdebae06b6f5630391485e
+0403dd2b0f0ae650210d1a06610f9151b2
+040272bd4e010b0d650a4ad0d3003e0a41
+0401e70a000cf6f66a0ef7444303c93053
+040b936a0a02ef780e0a721dd209902268
+04062df7b60676a06502071d2d0a67912c
+04043df0a40bcfb8f80e60c66e0e5ea28a
+040d4d6e7b05e0faa40e93a6d80ab0334c
+040501819e0ed1299f046624650f60cdb8
+0404660ea10ab1510001dec86f0a66b5c0
+040f406abf06c450da03a9893e0230dc5c
+040b082db80972dcee0bc25cbb0e5ba6c7
+0405cbd3aa0aa1f87a07e4d4ff0563604a
+0407bae81f0ed134d90787cb910042e0bd
+040a5fff14005fb5430dbb8fc2044d421b
+040840d9dd05ca933a0fdd979f0da60361
+0407d0a79b08a644be021d209c099cf938
+0403b8f7f506bd077a06d159e40e465cc8
+0400825a460ba7eae004fbda0702cf023a
+040936e23006f6b1c70693733007313df7
+040ae6b182024bbc0e0dd6e17a0d23ec16
+0403a9f93f02310c75081dfd22042a87f5
+040b3dd3920149c2e20f927ffa0871c1ac
+040779ed5f075f085a07448f1b0897e0a0
+04016ba26709d40a0a07371be8043155ff
+0c01d6558c02a4214e0fd6e5f80b33f202
+0401a5ce750259688201204a2b00befc5f
+04051034aa003423da071674c20172670b
+04054aa66b0299d87f02ac475200c1ecdc
+0405a7998a06db941a00ed14d401e0b326
+0401a471f905044110005433ce03380b00
+0405911a35018224a8041d7218069bd76b
+040197b024021a7ea601030c9d01fede01
+0402bfe855067e05e6042cb94203527517
+04006748ce07815e590499ec5506ba4011
+040601d99506c45646077d4002034416c2
+040121d4e200a9aeef0263ba840533d6f3
+0400ecfc1e000fa05a070e7ca00656af46
+04068b53880524c493049f1dc7038a2694
+04005678ff073122770051dd200213350c
+0405f5e716051ac97802ec153b033eade1
+040188d2e703bf66b707fc0eb30055cf2e
+0400ca01f20006c4a507e6942e0461d18e
+04045672f10500cf5f06cfac300710a86a
+04051cc8bd0750ee1606e4868e06638a3d
+04037784cc06c2deb90711c81700614dab
+0403a6ba180526dfb30747889205327e9a
+040585162e02ae2cd902670225072cb05c
+0400ae815603c1dadf029281fb078f2ae7
+0405bb23c1003c674f04cb0e330126aeb7
+0406b3c031079db1db0352027707184a1f
+0402a99fd401c39f68002a22dc01f71372
+040228dc9a026883e406a362960070fa89
+04068c1ea00489e1580082aae102dad9d8
+04000bac9601c071fc017a8d1702c5df72
+0402d8a3760508b72103b40b7905413aba
+0406d752a2036693a302ec39c7038dc2a7
+04074b317604fee2e606233bff04165ca5
+04037d210200dabe8f013b7c82079cacfe
+0402e869ed07fde23404d5d68d01087e11
+0406b91e230379aeb00081b5ca00b52882
+04040ac160073677700756ef1905df31a7
+04060a29db013cfa2001a5ffe703c09448
+040758ccb0054d1418033896ea04c522a8
+0402312bd502b8439e05f97f72005f77c7
+0400c3660f0034017806b821520705cfbb
+040085cac707bf26c4051cff0506e977ad
+0400a97bd10779033e0404f5bf001a07b9
+04054804fe043b603d03571b0e01939159
+0404bdca8e069a793a04fcda18075e221d
+04018fd420040bd17f034cfd2405f4110a
+0403ea70d403f5a918078d22e004564f09
+04029bd54e06086333063c414d003d5cc3
+040319dda200aea97506b4899902068053
+0404088f5f0343ae9003affd1b0123311f
+0405ac68b3037289fe048c46180490abe0
+04011c612b00cf74ae05d464d807604d5f
+04010f3f1605cee4df07ffa7d8050d7121
+040750671e010110ca034341c90509f7d5
+04023cc57a06bfd9870029c828015e1a58
+0400e0f7cf037b061700eaefb3033c6836
+0402798693037229ca03c0978e079971b6
+04033fdf4801db57dd059fb89b06857641
+0404a85d5006695d9a06ed2d1a01df3274
+0403e79b2202969eb60267264906c20c98
+04026e37d5003bc1c607cd0f6107bcb01d
+040800ac64003b3d91031e470604f90d9c
+0407773f300665e57b01c3f26c04556f05
+0400dca13f046c2ca10775638805424d67
+0c01f7b32602eb64a307505aad008d6d2e
+100a837c5d0160a65c02d08ce70dac5657
+10099683280c14f50f0b83a3cb0d3922d3
+1009ce1f1100decadb03d3bc850e3965b3
+1005a42a3805d03a8b0faab0e50c5cff94
+1001530cbf02a805f70e6eab0e0d0e5382
+1004e756d50d3d673d089473410c2e99cb
+10028415e004dd0f3a04cbcb4106e09e9e
+1006e04a250430c5c90320bc860c4f88da
+10096cc7c00eb5bba70054f71d0e5dcc1d
+100d6b4e220ff5ce1101d222bf0ef3b890
+100c2105ea052ae4db08c549b80f53c2ec
+100d54e1ef0d8a9cb105a6689403959836
+100a474d040f4fb1cc0693a4040c75ced4
+1005c519bf0e0e228f01c98c3a03bd5776
+1005e28e220b9c4e090d7af9020ed47c2e
+10015e16b80e5ad5690c64e4b30e01d9de
+100bd9287d0707b20c0e278f57066073dc
+10059c8dff000754540f72cb6b0893c3bf
+1002078c240f1d3cab0d4a98d00f63979e
+100e1d7e380ecef06005e4d4b40a0457c0
+1007c6a7fb0bf2b51b0467c0040add4a90
+100ab2d1fc0090c0d9058f54700c8be9d9
+100abf05a20da1819308c3df690a92f6e2
+100616359e09c833c907ebd70e0d03b064
+10013187a6051326b00d76284602b7c66c
+1008c936bc0cb6a6ba05f42c7d0f6e8619
+1001c4825f0b0e4913009e1f540fd2b495
+10049074af080a360e010b01b403ed658c
+100e9a87080adb4910087461b008e15268
+100e85a83b01b065280aea83a109c26e18
+1007f9746a04d1fe35068170d500b6d0fb
+10061098730fa95ed20f97a37b04621a5d
+100103642b093b025006ddc2280e0e0c35
+10060e26620d916c5308352cb30233d016
+100c02ac490169e13407a00e8604f20186
+10068b502c0ac2ab6b0b3766ce0d046157
+10006ad25f0126b6f208d7683101ca83b6
+1006455531019338900986ac520793b6b6
+100ab1634403b0a15106b270a2077c35ac
+100fbe15e1095595a90c00cc740d868d90
+100b45abdc0e85db8c05d0a8b5052f12b2
+100409a1380a8e927f06c89ac00dfe9960
+1009426c500ad2f2090bd4db0c077e53e4
+100217cde2057131f102785c650d65221f
+100b2f60c90cbec15403d8ed2008e479e9
+100f1b8f9f0f28186807b42a6b0994c81f
+1006f88bd109ce00520dbd260e0b59d128
+1003832d310cbaff5309e12491033712c5
+10069d601304135e220a349eb30b14b5c7
+10083318dc078607170d22f39903df7952
+100eb127d40374a91f0259ff1f0c6c7c2f
+100c3e33a109ca6a280f6a39c6077644c0
+100599943c0b5ac79108209d7e0d2c2a7b
+100ecd866507815e1d038bac250aab7b15
+100008eac70499b8800d60f9a602e3861f
+10063d9bd4071bdd330c5073020560880b
+1006d4e7f70e3af57d0af457c60c5cbc12
+100d58634108f2ffc80847f48a0abf51dd
+10028803da0ee20b400973e83f067aca49
+10058b0d1a05b35852017a7cdd066ceb47
+100cad81670c935ae40dbbaac0084f466c
+100ad1c307082d9ada03cea7140a0f66a0
+100048b33b0c6dfc5103ac0c4d0327cd4c
+180f08ce8101611b870aef140b0d44a9f6
+04052edc0009a1dda50f333b1604fbfaaf
+040cc1b6dd07e9d6e40f244c92049a8e0b
+040626606f08d1237f080913c10f070816
+0404f4cf8a06a2d4f003aab86e0deeda4a
+0404da911b0598cb210feebbff06a4ee25
+0401a00bf309942d3902164c200289aa95
+04052561bb0a8289080083f50803e78126
+0405bc5ee70da6285f09789dd00d127dcd
+0400ab8bc20e57ba850d3e5716034b855f
+040f5e9ebc022a33080bc56a5000c7e7b5
+04096f4fe1019d55c0013b307c009ffebf
+040f94c0490838ab7e02e25ed406029571
+04086c8d4e0bc6f89703d1906d067b3b76
+04065c13a305f8406201e47f830307dece
+040559473a0ace6e000567fd7a0f9f3ed2
+040e67f143038cac7904fe2d39042f1df5
+0408168313077be16100c3da8306597884
+0400bd93310669950b00f40da90bb588d1
+0406d43c0409467f3c08fb54c80e6722e0
+0407d46cff03ad15ec0dbfe9f5001d2f48
+040fe740cf0d1d0ed70376b83e00693abb
+0409a9662e06b2c42c0169fa150480c301
+040d4e78140edc3b1901bf3070034f8b6b
+04056d2424040beb4e096a231c099500d3
+0407f5150a0e1f3f170fe7f719021478b0
+0405a6060e0fea5cc10b03f708067251cf
+04049595f90dda19ab071dbbb904550f5a
+040f1b7c55033a721b095e59d90f112105
+0404fe91e40fd0d178023349fa0824d660
+0403a34493078a43990b4ae5d504ab2d84
+0401b4b3200bea85ae061d2b990b3675dc
+040f02edb5023ae8600086f8d10e1885d9
+040877e4240f4a16ef0321d9420f8c56c6
+040ac4f72802b49daa03207a510a09c80e
+040f17d20e031048d10e4aba1907938994
+040ac5c5e40f1351d9061e14090a28bccb
+04032d87cd041685180a2bd89a02155da6
+040b994b630a500e3306b5523206a6ab80
+040e2f0b600c85cc8d0c8b60190b6129d0
+04009f396d02757a8009950c990892fad1
+0407ca52b006a807050768521a0df1f5e3
+04083b50550b0f60ca0bcc3e3806e5d5ac
+0404dee38a06464c180210590e0c5e8d25
+04045f576708e7f16c0f38b23900b13cff
+040b9bbded00d12a8d0198a22e002c2803
+0404ad6d2107b1228c0e2a451202707a15
+040d31fce90bb2535d0a350002078ec75d
+040a3c3e8e0bb087570ad514a60c770837
+040601de7303890ccf03f96e0d07701517
+04010492d30002229d0c93984904a6e623
+04040067e502d1d7fd0e922b020ef12384
+040198f08003b9904d0b4b20550f077113
+0407a8743803fbe5a50e3ebb880cc28d96
+040abff7030c69d3fc05289ad203d6ab9c
+04097d478202879d7100bc343e08cc6c9d
+0408c9297c0c498002054af7d50dfe3adb
+040e48e6a503cf46600b76491a0c57c8cb
+04086cf41405b47428025ab11e076441ad
+04042033210985eafe008525a30609c588
+04010bd08b0b25cf5508ea3c9a045c3dc5
+040e84b4590924138d0f7ec38d0012d002
+040db04f4a03e11a1f0d24e8ab07d84a3a
+0405121b4907ade29b0bd5896b053126d1
+0c03e8399400e7b919058bb37a01ff0375
+1002573d9b00824a45039524340607b434
+1008afda5301a627f00c103f1508835f9e
+100833f1b6053291450b8625dc065d1245
+100a96925c0bacb1ec02c6f9b809433495
+100e8ffc130f031e0f0f23c37b032b61d2
+10086b7be6071fc08e0162b6fa0ad5705e
+10003b62f408d849c3053c1ee301416999
+100eca3aa40eaf7c5608752f3707e62c16
+1000afcbd608ef070c0c020a4304a74520
+100f9b859a0af88a450445690201dc1c31
+1005acd7280c0149610892109c0893ca9e
+100e6db18a069401680d8603600b3e365f
+10095884b7021ca90802f4fda5063111d7
+1005ec43110716129901f4b0e50abf19aa
+10087f2ab60365e4df08340c7909c86d97
+1000eb177f04ae8cba0de267e60ab2e89e
+1003eb601f0b4bc84c0ac799ad0a343726
+1002c4f8ab0b9ea99201eadeec0661e345
+1003a04e0b081deee002062e700b8f6a27
+1003f0487f036e7a0905e6243f09007751
+100c036ba700a3073d0b5dc7950054ca01
+100f15513b0a4e72150a7d8b6402b2b313
+10083280be07f398eb06ff88680f896bbb
+1003afdbcf03208775090d83250b65be86
+1006a2f4f906d2a4240497d789085e9a01
+100520765604df23bc0cf158fd026e3dac
+100f0a0cf103815a820facd1dd07e170b0
+100b230bcd03c64db801d27ce60908790e
+1001dbd6d6084263920773f8cc0bd92b88
+100005ca010993e13a0df84f050710828e
+1005e781860a0824be0179fe8e00be64ff
+1005a0290504e8f4d0043708270af5afe1
+100523a37401e8eeb6034458710e066f26
+100efbdf6f0a60db84047fd47d0c4ddaec
+1008c5acf102b290ff00f1bc6a043e731e
+100427964805e7d47d0a70a1920b92a3fd
+10033ceeba00bb234401380262070949a3
+1002ac52ba0925c9080cc4af5700a78b67
+10037ebc1808ed500f09f05b210416ce61
+100653f855052d28080308f5540e3ebe67
+1005c4b0a10cf49f0c06cf50430308da22
+1003ebb1aa001a6e8f006c0fc00c18a15b
+10063fd2d10a90f4360f2ffadf0a9e1009
+1008e8b191094ac70907fee91f08f58dff
+100e11938c05ca3c8f0372ec1702caf1b6
+10022080150d28e2c000dcb42a0037fd8c
+1000a8c4030f949be504c3834d080023ac
+1002b300750754a74906400ce90bc7e2de
+10086ee409055bf81a0281a85308ba7ca3
+1003ca1e130fa63e2507debb3e035561bd
+1008df6f95052f05670e4dae380cb2e2c2
+100a1b7a67058d0c2a071730ad04d64b75
+100624352f061fac39014e12b009802077
+100b445db20c49098309b169510db34b86
+1008ef1063088b21e5039ffe430350151e
+10089a7a2b02085dc000875fa2068066fc
+1007b5268b099ded9a00f59ff20341f295
+1002d0c0860c6f120705bbd3680c92c8c5
+1007e55ab60ae0137b0e59cf5e02df5ea1
+100870ddac02b9132a0b3110a60bfc1635
+10025c02bd0a70e72a00f0dfc501d65d73
+100100ecaa0c5c63ba00afad470df98025
+100ac151bc0c085bda0214d87c074a7971
+180e8c48f70680b52d0da5cc5b050d8953
+04013856e608ea314e03ddda67006cc61e
+040766aa020bf152a70f45f3b50a6211d1
+040051e1220a8435a80c72f29505e3add0
+0409ea0e620391ef470cefca480601e7b5
+040a2f8c2300854ed70527327808702dfa
+04077ac2290b0edc300b28d1de0553b4b9
+040b657b2b0ae984200a64c2ab0acf8b19
+040a24511a0004e9f70087aa04058411ba
+040440da7c0c31da580d2bfc5c0ad22954
+0408dff28a024483c50888b7b30b6afe69
+04013dee6807067bc8083159cd0cc4b170
+0403a9dd3a0e9093ad02680e1a06a59360
+040ac59755012cee040b818422053fd9ec
+040bbcf76a029e66dd03ab689e0b51bace
+04039a749e0aae570300a0da8701f651c3
+040ab8b9270ac199610d78c0d50e60f08a
+040f47b6fc05b2a60301740e430dc19774
+040fa8366600283de20e21b59a0a4da132
+040ef4527403acb62902325121033033b0
+040abdf5180f823cd605586e7300f66e97
+040f9f5e3a0f3132db041fc76a02c2af44
+040d057d130caea78505a6d18d0309025d
+0408055d280bd8fa2d029a60eb06b8377e
+040220918b066474250972b0da02d1e6c0
+0404ab46540035b3b10df9014f0813d118
+040aa0937f02d280b70ad291d70056d51f
+040c08a97501da196d02cc504e0dd51821
+04012b2b6502f70dc10e5ec2ef02bfff0c
+04067141da0e423ab103870fbd06b26354
+0403de89b900bd0327022719af0bc691f2
+040cff5dc20673f469071bbe4f0a61ad09
+040f438c6b00f85e3009f2f2d407eac6a5
+04085a7777058f02a00d0f6d500d7d3d4f
+0408c3be0b06a9d6fb025173580a8e2d10
+040f379eed070bdca00264fb8a04a999a9
+04043d49890ccb6c38050c1dfa06157f24
+0405ea509907b2bac30afb1188051cd2b2
+0402751ab50a7e02a005eb994207da1441
+04034466f50e21293306e24e8c057dc786
+0402386ac5054f1792062c85c000c617c6
+0400ae8c320b25f1520d0b8cc10cc5d24c
+040ba951eb0f7837c90ed33ef70d91fcf8
+04037e96f909377e120b2fe9320db922f0
+040151a3c608dc5702076ff420005e8f9b
+0402c1be3000096ee60de446390d5d39ab
+040e21cca30f499eeb0c502c230a0dd718
+040024ba640f6b7c370eaac6890b7abe94
+040468fd300ea440f202f7354104a9609d
+04096537280321338907c547bf03da7fb5
+040ed90fb20969a73f0a07ff6903d181f2
+040a1a8da406e0e7c3074ac2e8035b37a3
+04064e73630b3c62b109dd04a302532a4e
+04041821570e3180230d60a7f20e248974
+040bdf296e030a73070be76be807b23b9b
+0401acc9a800d88426050df7e30b015a6f
+040b47f63d0efd30c802c386bf0d77a628
+040c038a720b85107703437ed40bbc368a
+0402dbdafd06c93e1503bf6c750cbe3f04
+040addcd080a6b02750925dbfc0ec25952
+040a725b4f071213bd0b09e46a0b6654ed
+040031ee840d94a88602fbf1c008ac5395
+0402d3ec5b0a6ac897077d9d630177471f
+0400565cc10b3fc0b102cad86806629c90
+0c098addb8016b023c05f7bfad07875b2b

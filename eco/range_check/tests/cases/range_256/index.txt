@@ -1,0 +1,8 @@
+coef_in_beats 589
+twid_in_beats 1856
+coef_out_beats 576
+faults 0
+transforms 9
+flushes 4
+frames 29
+schedule_provisional 0

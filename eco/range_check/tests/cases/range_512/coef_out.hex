@@ -1,0 +1,896 @@
+040f5c371b086cf51e0e704cbf0877813b
+040ae11d840c6d97e709bde8a908c55d75
+0400e44a2a0276cf36004f7ae202812d38
+040d6d420b02e8560100fb31cb0894cf2c
+0401e840890855b47e00313bae01bd12ef
+040f561ce101ef48000e3a5a1201abd310
+040e20c7910d6989310aea73a605ccaae0
+040e41d38d0972be7d015623df0aa9e132
+040f81da7f019deb210cf59f100eaad0c5
+040f8c3d4708385aad04254a130323be06
+040a4e45660cd12fe4088bc23f01a270b2
+040c0d1df805cffc0009b25f4b06a2932e
+040016dd31042b3e5a03118851013ca7e6
+040c1a17560b93dd3f0a1f0a6b03f616ad
+0403af706e05744df000e08b7d0bef5231
+0408c9fb870f8d611c0cf809f0084632cf
+040010dd5600b35459033b10490e6184a3
+040be3de240f8bd611097da2670832f820
+040475e9b10d4dd41e09a0157e0c32aa0e
+040340728009d7ac59023192fc01f38683
+04017ed434094f459701f0ed2502b90599
+040941bf17082278c10eb3d306061bde5c
+040562f53406cc698800c48af8081922b6
+040ca26dab05a4fe2c0e9d633d0cf2f672
+04092fbfa900c38df70d14f6df018bb0ae
+04052e8ded01617cbf04133c8c00173b6e
+040a47f55b028fcd9a0b8547a00be35c5f
+0409df8905012b71060ccacf71096a130d
+0405d1945a0a36929303b380b00093602e
+040be6e1d50fb34cb50bbf41070f03ad55
+0406b1a69a078fadab06dbb6b201ecf02b
+04095d1b5d097552620efe6fe502984d57
+040a09b5b200c6b4bf07c07b8e0bc39c58
+0404c084ea0f3dc8540a4c1ffa0cf57eca
+040e46ac860c5c951202da2e620c415b95
+04069c8df301e6a84d0f00ca1c01915205
+04038e3adb09d47d6007fe251902abca5d
+04095447540f4d1f5f042d159c09ff881e
+04072e9d150c5a9bca04d5066607503db3
+040c7205b503b8d8d705ba41b30c227a42
+040f5b7da20cd6059601547daa084f86de
+0401d82ea70bfbcaa3006bd1ed0918d54b
+040d5230100ef7bbe0065ba74105c9cae9
+04014a6cce0a1acc6e034d6eb10a7d5917
+0407f4897007925f4800a0af380d2d1ad0
+04011ec75b05e1b3fa02438e7600435f51
+040ba7a97e066e1e9a008d4df606cc0b74
+040de08fd60c42fb170dd9a85301b7e80b
+04038806f2088f1e3f069a3ea60cd29699
+040844585708e6bed0097f2473033d686e
+040370ca640105ef1d05001d200e3300fc
+040395842c0d95e7030b4ba9000ec59dc8
+040ea1c27008ac18260f9202cd0dc934d7
+04099f75e005c4fb9d036859930bf775a6
+04003c79bb0b077a6f06b075a800574849
+040d812f5001562110095571ef0f04ec31
+0408519a0d09ec9e180411f9720dae2cbe
+0402ef7af40571c640011bb9e10e08ecd6
+040f9275c70cc5f081031590610da7c6b7
+0400aa1e6f0cd3aff907795e080e5311a2
+040d0d08e70b68321f045463d20910cf2b
+040efa9ece02c1ea4c087b1c02096a1273
+0406bf2c2d058b15830d00c2b20501562e
+0403d888bc058a0c11095e72e109ba5981
+040d0ea98d05be947f07709666041e2e02
+0405784ab504ac9b2605b0790c02deea4f
+040c40d8c80cb89efe062146240921df71
+0403aff74904b1c77b07a670920c94ea81
+0405b16d0e06e14c680cbc4d1204f7e8e3
+040f5d04310766ab480ef2d0cd011ac9b7
+040a31a94c0775c9510c21a71804cf18a7
+04019f9f78037bdd7e07c9930100e0c3bf
+040da640070070c3a30b2d2790027c392b
+040bc96c9809136f3808ce677a05b5a818
+040395d98b094c4e8308355185035c7207
+0402040c9f0f2d8334038d65e40183ab08
+0404e4ff130656a209047736230dd94a35
+040914af860986dff90cd048b70f404b4f
+0406bd59570236ff160c0ec54607402f26
+040790d7d10737ea7301f6f89007e0f3cc
+040b3a83020d1edb8301dc00c401c7fa2b
+040dab421d0d0460ef0646c7830ae4cfd8
+0409ecdfa10e189c1807565df6081b25f1
+0406450efd0561978303fa64390e5dde6e
+040c9fbb980a71becd0aa6e6000f5c157c
+0401966dac0982c37906161d1b0e4413ec
+040d5bc223087f02c40c2f73df0efe3f3b
+04061e7d1b0554d4310e5c34f10e970a63
+040283d1d4065876fb0b7f1a0906af178c
+0401cc9e510cfff77a0e4b028605cc0d0f
+04028b1dd70d2ccd2c09120e3c02574b2d
+040538767808bb712101edb7e00193ac41
+040c7b043904b8b5af01900b6408ed12ae
+040e131ba00f57e8c30d674d76006ac36b
+0404f89dab07b37434085a55fc0372061c
+04081452270c8672d703d19a210b75f8fd
+0400c813c20784ff89038d08580be4ec3e
+0401cda35a06694a370b1210ff0702bcbd
+0402dacc0100889f100edac55b03d9f9b2
+0406fb506d0e1c8cd505de29a504d71efd
+040e67a17a0000de12048b557500509875
+040b6c1d3d0bfc39e106610e3408d3df4b
+04088b945a0b1756db0d31ad4d0d2ceb5f
+040a808795079d7da0025229fe0a9657c8
+0402732b870a7be7930565438e07e2aa7a
+04045fef7d09eeb0b101901b65065273dd
+0409ebe5490e70bc450f3f5d8a0bf625e9
+040dad349e02d3670601cd6f76039a8e6d
+040e69baaa03f958b103ea54fe0013f604
+040de5cc4c094f925304b5444e0c8ca67e
+0408e0a8b70efe0b2202b622750f85b862
+040c125e7d04f518e00c1503130c5fdc30
+040929d05f0d13a3f507e23a980358c791
+040b3473d808ffc91f08e84b030fabdcae
+040509dc6c0c3358b203f8c62a0e8a2caf
+0408dd582b0418da750befc7b10758f127
+04068bca720d62f261080420470b7eaf44
+0400af0c21010452b30a46fa0e01f4a094
+040a9e16ff0423e89b0ad3a4120333a1c6
+0402445aa900af0ac100b69cbe0ac7ab9c
+040555e1090f97a7cb095a1f8f0ba37cd3
+04016574a40e67801f00fb66df0157dd35
+040820eaf407d8e35108483beb07a9f0e0
+0400f03e420b0a137007fed31e03493f59
+040ad253f20dd9fd250e133b0d03c24e72
+04062ddf1e07b3454800fd146e0ce9f57a
+040093a9240b7394440c39f86c0309d0f9
+0c02b156110054854d07d847ea031194c0
+1000a5959d0c9da4a70628c90108be086e
+100b7cb01606c98b9b06348b4d0cf44e30
+100d0eaabf049335b70dd30cf40a249c66
+100bfe336606946ee004162e350c7e9ec2
+100ef8c1f90e6f2b2e02d6bf9106c92e0f
+1000f825940782b23400c3e9b5075bee5f
+1006fd8b4f0007cf0301f231fe0d49336a
+1007c196e70934446b0d1b79b001df1f7e
+100ecf5f250d140a5106cb9c8d091ba972
+100163f4640f6f43b50c273a420355ace5
+100f01da060545540a0e93e12907dd30fe
+10067b950e02836eb70a6e163c02ad54cd
+100811adcc010e621d02b5343e05e9fc26
+1002db5eb60ee5b29d0cdfecf70adebe3e
+100f6c81dd0111eac501185c9d06370270
+10029c781702198df502ea9c4000f7e910
+100d02021d0239864d0b84da0a0f57ca21
+100e6136b7092582f50df847ce0f56317a
+10006f240f01996835059a06d90c1e8100
+100fb0e29d081c8ceb02e2af1203dd8af1
+100003243b0d8203e508eb905f0bdb3a8a
+100f8e3669060dc91205280583044a5bbb
+10005f538e044fce760cd9be1b07c8129f
+1000c4297c079411cf0921bc950349bd7f
+100c80313f05bdd8e20552c2560414a543
+1002323a3e0234da1602e0f756099e7807
+100199d66d0eb2ca5b0ef7ba3007d8a3cc
+100a9a3b1b078ca24e00a819b909acd55d
+100013489b04723eb60fb2c35b0c36f844
+100b288f3402c143820a13b66d08ce0893
+1004257f5a0dd4c690099b3e3e037a966b
+10068d2dc404f0a4f102978952011995eb
+100794201a09b85649006a4dcc0d7dbb3c
+10044726250f9b91470ea77523055c2f90
+100276ea2409ef7228092de6df0faac9b3
+100d62b232086426b3028e4aa80a9564ee
+10096369e007ca6c6905b7e84107a9a8ec
+100a2337b900f521260706cabc060955ce
+100085b07b050e63530b681308090eb943
+100fa6537c041630ea04671db10909d29a
+100b1989eb03250a3701e011b502d16739
+1005579456093fa56d03303e8709607a84
+10063db49f0f0a780d0812da5d03385186
+1002c56e8200b758d107e48db701370814
+10079fbb7d0f06b225070259f504945969
+100e72ff370b13c4b9062698c70880bd52
+100117b5170b5eeb5f0d030af306d45228
+10082abf05010b1cf105acc4f0053ff65b
+100962a01e0caed8430dd40de502f4f72c
+1003cb7fb60643924e0f4a971c05bb7487
+1009fe7fe006d1634e0ab0a00800b95c20
+1005d994d3094e4897030f49b102741367
+1008d8ff5a09e4fd5a0bbb3d3c0fa0cf71
+10001ff6ed04d2c9ba0a46975309b4c939
+100d256e250c774c4209dbcc8b0f5dc887
+1007d309fa009ebb9907be36d90b02af92
+1002aae4530c590b8f02e75867077e424a
+1009594e840fb0a2c10104427d05e2ca83
+1004bcedfc03edf0b0044efb610a0ed91e
+10096499e70e8a42da0e271a4a0f94e1fa
+100982b2ad0065ac410a1649a7058f1f69
+100c998a050baa91ad0380f08406ca9a85
+1008abc18500e7a43c082d14cb04a2ccf6
+1001eb6a87097b63390e2544740619debf
+100c706c4d0c75af740680670705d6be89
+10002fdc5507ea33a70aac1d460e23495c
+1007f1a3000dafd3510fa9099d06622638
+1000e3b5050934a2b40dcbab19051bb8ec
+100b54d66608f755a1012366cc0fb38b81
+10030c80fc008ad93403670d67077d6a97
+100038663b0289e3c60614619604004afe
+100cc9079a02ed4af400a50fe70a414ba1
+100b7b4e230d499d95076c1a7a0e28bb3f
+100bcaf76a0db0902100fe97d006dddff3
+1008fdaa660a5bf18304adaf1806fee5a6
+100acda79c0c2a3c860d3e85d1035687bc
+1005685e3b02950cd5096807c1027b2cb7
+100c6d834a025f87d10931d06d0ea54761
+1006c62260086b7ab50c2cc4bf00e5b4b6
+100250761b0048c4ba052d426e01cfccb8
+1003cfd38a095008760c1d540205c035a5
+10018fe2830566d82109d0a58b04c9517d
+100dccbdc00c16d5610f370e48038a140d
+10033d366a00db4f55063508760d034cbd
+1001c2bccb0721348a0f1bfc9a0cf880a1
+100bb20a050d72d4190dd94d790fa317c5
+100aff4dc30e69f9b40244e18407319823
+1002a12bd50b46473f0c2fb2a90d89c013
+10061a20d504bfd6d0082555260ad15ccc
+1002bdc5ec0c4bc0410a539ff9000af029
+1006a5731f0f923ac204b3df4205d46265
+100f44bb8f0d60a6f3088f59aa0e1ea296
+10097b1a6b05ed047d0d3abab20a2606d5
+100c09057202b9519f0dc6fd360246ab1a
+100c12aeb40216658c0bed2257014717f3
+100ef35aef00b7df510a1b762f0baa6cf7
+100c823cd405cf336f0d28ff43097c200d
+10093292c40e0b6d4f046e0232095c7d64
+10052a7b5b07b3636c0a585b380a30a423
+100d6623780719cac806ccd2e4000c11f8
+100f8dfecf0850e3100f1a6383042c5e81
+10090f4e79034ac1df04ca78870f498bbb
+10039827cd09e31a9403b9e19b0c0d71fa
+1004a7a4860ec96ff40a62d4ab080e3487
+1008aa50f60a749ee206f6d9df0e6a4aa0
+100c6aca63042895f6082aa1d80be420ae
+10026f08020482dd730d5e3b4a013c8d2d
+10036530ce0ab8738905b358b10f604ed6
+10056c52460be3d3990d02028c0ab0f265
+1006da91250794724e0cc314c708d8aa8e
+100193133e045674d40356f46f05a72693
+100ec9dcf20895da1c0109415f07709186
+1009b2148c075e62680243f18e052d0d58
+10071145fd07d6f9e8082dd9ab087a7f60
+100b243d890a2a9ba70a40270607621149
+1002d1e4e40c2905b709ee7c3909485d30
+1009e36abf0f1b15ca02a6242e0e2dc877
+100e80f09f0cd31f2f0c4744ea0ac8d542
+100bef1187002a5a0b04ecf91b008965b4
+100ae3b5e804745c9d0d5311cc020e52a3
+1003d5cf7603f4c6e10934fc2804706171
+100e94b9c0018e3f500dc3749300e4be07
+1006eeeaf807b57adc0c2329df08b3d871
+100f138f08019860980e5df2d10c714e53
+100dbc7c3c00cb1a450a4177b602718116
+10084468cc08ce814c02bb5547086f0a28
+100909d07b0007b20501436a6207ebd851
+1802d359540d536b6f09f3645703235d66
+04094475ee0ca99d060d5baedc07a4ae58
+040d4d1b1206d6c62000a8eeef034113ba
+0407d181b80f0998c707e82212028793f2
+04005eb87a0f2611400df7c36a06847b47
+0404e8dd4d0b6e1095086e36c202954bb1
+04096cfb190abcc23b06844acb0e4d612c
+04093b969407d74aa60bcfd1240df26d29
+040a70e81a031c6a4f00321c940f9e2891
+0400e3690302aead89052a57a303e202d1
+040088358c0f0eb6ca0e25f5c507a318bb
+040317f5ba02fc988a059482e10469aafa
+0403f1e7f7023f075b00b4fa8f0d2cc311
+0408cd6e830a9216020dcecefa0ea68afa
+040ce90e260f2e2d2905beb7450fa7ce04
+040ebfeb4a01ef5d8c0e62e23d0c5a8a14
+040e00c0980977223809db4c3c02bb6d02
+0404905b0d0857ae570da41c9f08d3de50
+040119ac2f084ab5bc0d552f5104e595dd
+04088a71300e5bdb1a06ed7ccd0971c4eb
+0408f175260b2423ea0be181cc0e169bf8
+040c7140ad063c43b2026746df0aba16ec
+04042419b30caea6700288be0306ba0efc
+0407db8f7a09831d5902071cc505d91b8e
+040769f3b009ea37fe02c750210821dcc2
+0402c252620276fae3046bde920453a339
+0408d2ff6c01d9c4a4074763bb0c179dee
+0408e1073800661b040a1c1f0e0d0e3739
+0409cc402e012d41e60266b48d05dca8bb
+040d4dacf90f8096350f59e4a303d5da0a
+0406a71d5c0a22abff06851ee407535cba
+0403aa9cfd086bf03b03ddef380700d2cc
+0401682a06094f3d090a7acf41055ce1d2
+0406f2067e0c5bfe370c3dd7ff0c331151
+040eaaba3e00fb51980ea9086c014454cf
+0406c646530f811b480ec734460c791d73
+04051b95a10e92e5bb010a03b302fa0882
+0400d119780e526a1505ba143102e3b9e2
+04084dbe9508d1415d089397b40588ed40
+0408df6b8c00609c1f0b7672d20a06703e
+040b0c86a406cf749309de7d2106c4a8a6
+0407166bce0f429d9601d5f41a0441f5e2
+04000334b500ba31760237baa10764bf9e
+0405af207d0f7020090d31b6610af5fb2f
+040f689c0309f78c41066f206107a1e708
+040c073a4f069ee11704c22b430bb3db34
+04007b9a6603e45ff00573b4b30af4045c
+040d4cd5dc0befdc4b0eeeb52906096162
+0402a229e2066f1a49046193b30e5378fc
+040dfa8ba404f5b34305255b3e0566465e
+040718f0e400c72060058d07b80ad496de
+04009f3bbe099097bd02e82d210462cbb0
+0404e14eb102f68bcd0c769daf014f547c
+040f47b6d409dd4a460eb220d1075ea244
+040d264bea05eb80e800be0b490cbc703e
+04093e372602696db00c048e4503ded4ad
+040276759509c65e8303f4448a057d39bf
+0402db388b0f6c6725040ccfb40a337115
+040d910e43096af6ae03b53123067f1da4
+040b573bab0ca6885504dd37e20c640f57
+040a2a22340abd76e20562f7870f9c55e6
+04075f85ec096307230d2eb20e0bb4fe37
+04024c89ee058ada5c0085ab58070c3c2c
+040d5726480e60af3c0b15c92908023a2f
+040d2fdfd104c07045002f6832097264d2
+040d608cb106c048d208f92f510dfe541f
+0402117c590b7f8c9f014a73de0725a19d
+040f2e7d9304da61bd013913330b35d469
+040ad71e9d073cc7fe074847650ab57174
+040397e769040e670f007aa13a06ba261e
+040c6060d2025ee7d7017d44a90cdfb5a8
+040dfe87c802f12ae90036f5a10d8f2d05
+040e06fdeb0401909008062aac05ddf78f
+040988037508b6b1960f4ad6dd0ab6549e
+040ad74e220dce1b0c08a6750900fdb4f0
+040cf7706304146eaa09fe396f067cf5cc
+040316a9f8042173950bdc238c0d570de2
+040043fefa0f26a40a04447de601ae97ee
+040c06a8520cf53e8703f8425f07e64f9a
+040cf855f706e8ee9c04afb4a60286eca8
+040af38d740e533bf70830cf1506f2548b
+040b70f8df0ca87f9201956e760f4162a4
+0405936b0d0e90ef6702e60a83024c7d57
+040e2758300e64eea70113a51e0ac4eef3
+040a02369e057564a109f355f2089099ca
+040a599d3400df3c4d09565cf30c859c15
+0407666da80a04af9c0b6ad191044baea0
+0409fef5b90e48a8cf0aeff06000f76153
+04044d878503d14f0e034b943f0183098f
+0402be7ad70b59cc490ed7bce1007740c1
+040221531c0b05f147000e1a6e0649e9d8
+0406f97694084fdfcc0627d333053c9eda
+0406f9402408eb94a708c3e6dd0859b8b2
+0408993aff0ca1a1060093fbc7090366ad
+040f0f33e907e64ed8074b34bd00f5412d
+0405d761f50f5b20a30df126b8044cc55d
+04008f8d6209df2b7b02b6ef600898945b
+0403141a120a2e52540675ae250533c0f2
+040ad7a2ab08feebfa0cee25b90141392a
+040107949e04a72404061c7cd409653fb7
+04012381110819f990013998f902879321
+040172f4680c42d4d90531668005743e6c
+040bdd85dd0ce4670a06f21d66068a016f
+040f24b99b02e29cf706a29b4f0401ed75
+0403e4b3000e87936e06a3f312061a09af
+040f42505d00660e800703766b02a7f8c5
+040f3148ae018e787f06df3eac0b931995
+040a6d1cb507bbdc6b0f974de80f2a3eb8
+040f8a4d490e8125f00a0a0b140445ec1d
+040b71dfe902145560017dacdc02e87396
+040ec1e32f0b29e1060e127af407f46ebf
+04008df684044f94770eac822702f2cf9f
+040758cb89068cbec003723ead087df73b
+040c7749dc070c264f060eb9620542041f
+040c0ef860080a7e20053ec55e07115c64
+040c2baff60e2c20eb0cbd97b707a6c8e3
+040c07253c029082b202727294019020e7
+0405b9cc7a03cae83801cbd3be0725ae47
+040a3dcd410e8d08d00b0783f70ef87f07
+040b59fbfc0da0376004ea1a5e00b3a0f1
+0403eb4c560b10733a077e121e037d2c03
+0409fd908b082e0ab40bcf17da0943fa52
+040ad8d0cf0b6ad6660e3585cf06c00aa9
+040b1773800c6412c3024be0bf00ddd2d0
+0409d7410b0bb6c948020284580103867b
+040654608309d1f37608c7d1120282fafb
+0405cfa75007d3e75a081559e7025de3dc
+0401bcd60203911ce20c42dbc50a7a153a
+0c0b6e010d034691b0055982c70d11532c
+100d42d16203b240e5041a643e0c189e1f
+100a6d2993091fca7b061829f20045d675
+100e042b140479cb220298206d0918ab97
+100339780b073514d6025fb3460fc4ecbb
+100f4b478c0111cb4709a02e0e08346b52
+100e68dccb06e576a3069c1d220c29f6e2
+100a39ece50437c523038582430b4174e3
+100909ebf507500bed09ddadc603168cbb
+100de6481405b1d85a054643f30f657e26
+10017bcc1503ccbb890f6da09f052ca828
+100029f15505ab974b08c3e46f0434010b
+100a2848eb0ee48ef900ac9de408cf84cc
+10050c9aee078bcfec0410d35e037ea291
+100291c8c800bfe6e70e01ecd6031f6710
+10061a37e70e1fd09d0c0b887e057a9eb6
+1001c436cb050997430b5bee7f0be60d26
+100e01e45505db970e04c225570b488284
+100190a2f8030fa57d01afb63e0a94c89b
+1001acef950b8e167904cca04e07238908
+100a941b530fcac1ee0cbc154502e38c8a
+1007c39e6f0497776a07daebee060f75d7
+1006f0104609f2317e02a495ae01cb50d2
+100ef4512e0871ca2c0895df97072aad5d
+100ad334de02ca83830a165d1609ba50cb
+100f31481e045683a90060a5de08a8e5a3
+100292468602ef832b0947fe580120f758
+10042e72e70e5164aa02f442740ff87086
+10073b24140c27062e09aa5dec0a92128c
+100b1fcf72066e8b4b0c540ad201172399
+1005af5a8d05a1b8990141a09500329fd7
+10062879aa043f9b9d0720c1da019495d7
+10031c2a43017b7e790b1eba7e09788ad4
+1008793635030533090a8f932c05f5da3b
+1008cc694c0f8093980730e78e0912b849
+1001e25e3f072cc0980f0cefc404aeb833
+100484c9410600d0360b1d09880a733b39
+10077b51a50f94e8c40ca934590982df7a
+10016ba1970588f26e0b2dc704085a6283
+100a54e3030cfb01d60d841d45026290c8
+100be630e7091b07bc0b5397650e821c5c
+1006ad8bd40b6af78808b75bf30814f3cb
+100d7d5f5c07961cf60eef87f40bb30de3
+100dd8dfeb00c5b6310c6e5d3904d295a1
+1000d7aae60070c71004f6d7ba0119d313
+1007e29fa50dad9f1704cf66c8008a43c0
+1000cc0c1503b2c1fb0f2e03f507d5c6ad
+100396007403e786b7018955e30ac00165
+100b8b17da0f148dea0aee09e90982730f
+100e90113f057472920911a96100fd123f
+1009bbf4290dd66006079a625a0f9719c5
+1003e088900bbef192024edcc40730718f
+100c594b1b060792880da007530bec3465
+1008cdc4c402e2f52209a5bb750dbbef67
+100e02b5660e8b43940cfa75c40a019db9
+1007a6dbd503fd65de0f7d957a0971c419
+100030d4b206206ace0841b75c07852eeb
+100e3d57af00dc134803d45bc705e538bd
+1000f4268106eeffaa0084015b0ee0e8f0
+100c16bc5e04bf7f7a0b7860c309eb0153
+100880808e0927864b07930acb0f0ffbc5
+100f8c827009337c390a8b2bd10f36455f
+1000a1b3fd07b409c50c70ffc60468642c
+100a0219670e4e3bfd02c0693001e5e000
+100411af690f0b59fa03ed6e440a43f8f3
+100ce27f370f1e8025083f39430ca3e91b
+100b8e18d90b6016470b3d9df50e047d4e
+10075989e302a26d29029d685e0fee1eb8
+100f9c37e805936cf80a8b4e1e03c6e1d9
+100212e7d50f992d9709a69ca90e74e9d8
+10091f3efc043b95660cf0057007173e6e
+100d2cd3eb04a0db7e058622e9032e4c9e
+100b2e61d009cb95440fdc7ad6064f6932
+1004ff9a590d89d26e0ac7926300155db4
+100733b4030b3577d106b862a801756fd4
+100ed71c350646d4b70cc9754d04d92351
+1005552b52067f1c560cf1df1001c491e9
+100fdd8f8d00e073050b93fcda003ec73d
+100fc79243005a313c0e7ac0a404eeccb0
+100b38737c0d8cdd12059e5a1b0dc8a0cd
+100118aeb30aaf9d5a09b5e4330df3280d
+1004d2bc2b09149321052d03cf00d841dd
+100f3da4670aa0d4a203a5bcba01692fb8
+1008cbf0b00f7cbe2c0a71ef600a991a5a
+10078786440793c2560bc012d004033345
+1007f6ae010179672e0c14ed960fc976fb
+100efd5d590ba7480603c1314a0d42d8fe
+10085015330fd0db5b03c881a70da53af6
+100c51417b0bbc16bb0b0f846303783757
+100658cef508bd6fdb058b4c2a0f85462b
+1002d4f4c4077af7d20c56c7280fc7bbdb
+100f6b277d0f56c9a40852275702418c22
+10000981990461689103b787950f6af169
+1005ab9eb70032d7b804c31b2a02f825f0
+1005d4dcde043e412a032aba7f0d6c5c28
+100d1e2ae302bc77d90b83566a0baa716e
+100714a49e0d5c9cae0fc225b10b3643ba
+100a777a7e0ee4f9c107f0bc8f055b2236
+10049a77ab05aacf950128d26b020f521f
+100bfddf9a03b0f8660c343be60127fcb1
+100fb7840903084e710b3f8f610d5a4424
+1001e1f21b0434b87d01830fa50b54efb9
+1002dc0b3b0d4d16b30caa3add0b759490
+1007b13cc702bea6c7081322c10015c575
+100de184c9099640be0a414e6106c21df3
+10087d62990f1ef44d0fdd3604090cf9be
+10079901e1020494440661826202f4c6e1
+100f55e34e028192980a7ba5b30dd69e5d
+10033a0d1e0bab06340db8ec5a0c2d01b9
+1006230f180f97247b00035e3301a91a20
+100ef750a60e01487b0ed1cb2f0bef56e7
+1007adc33f0c2c0e3f04763e0f012cafc4
+100044e36d0c1ee04d041eec3702d7f629
+1009053f5e05313e920386c9f601f7fd33
+10019309ff0e7e2aef0d3fcbf103c0684a
+1008fe2d0809cb25ec0d88930d0306d787
+1005f4c73b0ed7e63e027d3f880dc6552d
+10073cc3c00cb55490049a72c802941e77
+100247e4c906f4b0dc0f5c3bae0451cbe0
+100f2c98c2087b81b70b2fccfd03bb6753
+100cc43992057b98940df9dc6d003eadbf
+10064d6c3508b4ce260b45efb5059f9ae0
+1009156be003c1cec003fb89ac08e0fb5e
+100a854cb8083af0ef01240d20071d8768
+100c00cc9d05b9c07207994d4f00a644ed
+1006bd8ab40fb4583800089f1e0b43f849
+10070ecb590178e1fb087eaf690272b6b8
+100a8587f40b064df9046bd41500d0457b
+18015360710437519d04e78eb30e8d625d
+04009f4e46029784080d9d8e180a6be86c
+04051d537d0ebe26e3007d084508fc54a1
+040a50c3f8089297000835e4f9060c9b94
+04067b627f0a08ff6c0d8b931d07d5a547
+0406a38a570ed870a306dce9050d0fec10
+0406986c8c0d7b378b02c6055208904fa5
+04091867090b6eb6ae0eb08721087aca2d
+040c4118ee09b8e03d0876d7da05fce3a7
+040665e42c012f2b530a225e230aaccbfc
+04021f03130d7fed7f004151d50ff462a0
+04012d13810b1988d108d747ec0d76202e
+04027c5c8c0026a0d005dea02508914490
+040abfaffd03848adb0765fc6501d79412
+040e65044203bc183f091dadff065053f5
+0407dbeab506846bcf02f13a780e06c191
+04022212aa0d7992140fcd70e60e3c6261
+0409b49b8909cf17c50505853002ee92f6
+040ccfbac601b881f9013067330ac6d035
+040b6eb79f0ed6725506f0fd340a818484
+0407b2733c0a1cf1e3042731ae04c2479b
+04049f093406a03c6c01b7927003634872
+040976aa9400c0a55209d3e12101284d33
+040281342f077467b4011a84fe09f0da69
+040c744c4a0ff3457e06da236b0345ef16
+0404366eb90f2541010880eb7203fa13fc
+0405783314098966cf094e4bbe088e46b4
+040fa8834101da9b4708d154e807f4a785
+04064ac2c9021c6c450dfc483603a8428f
+040d34034d0a7fa8c00028f141090e0faa
+04091fe7db0161312e0c70199c0b5166e2
+040c56298307457a260a11b6ce08ba8d15
+040cebdd9600b705110b94e1bf0d6dd9c5
+040ed0e06205ec5029094023e30e1f943f
+0401cef0e907e90d8805fb01250d84b8f4
+0400cee5ea01091f03067d366d0fde5df1
+040c32e83602aeb391091f56940217d618
+0401de5992064057ca024ab86b0a2d4bf7
+040dd4218705a0a2aa09b64a0b0c6d2aaa
+0408705820091efc7e062895880f9ec891
+040094eda000f72ea9066865830a6ae145
+040fef2cb3060c3d19057f19c00579f52b
+0401b2cdfb024ec84c0e6f45d00ccbb5ef
+0407b554ee0d4ac65d0605d43b0a17d751
+040a123182097e102a02ae5efb0c5505c1
+0400fafce90bbbd573013ae0380dea739c
+040b01da970709ce7703982eb7003864ef
+040aa8f3540e6a83d60e9c14f105676caa
+040aae62420931164c0baef5590c640280
+04089db1ce04176fb90e3dafa708ed2ff8
+0400181e5a04c684d80927e8de0f18756d
+0403649446030942620648b1fd0f5292e5
+04090a6da701c8d6da0ab85010062708bc
+0400a0119e042cecb90e4773c00df92e08
+04022f0073053102e0051a5e3600027b02
+040842bb9e0ae82a4c06401df80f6b3e98
+040a887b890d4eea9e0e775fb60d65f456
+0400ff12d000bb15f308f4f4ee096024de
+040a7c8c8f021dfb6a07cf9f8805ec1a78
+040a84a1d2068ece73088354df0282431f
+040cf855320719693e03844f340e690327
+040fe33d8507c4e5970b92fb2407af7848
+0402e1d190003b5ec409060e000c343d5e
+0403453ac101db870b0af3a2b80da8374d
+0404f0b5b50c21ed530ebf21ec037860e2
+0409a69ada0b3eaf7a0485c8170a04c6e9
+04047b45280b29cbec000b1f390bdd45af
+040cbd3b040a7558b10b3bbe760113dc5d
+0405f258f103690384068231270a225b20
+0404cb28bb0406bfc80c5a5abc09124efb
+040daf8d49092dc0ba0d6c1ad401f76e0e
+04043acbaa096411c80cc4a1e409c9c4da
+0401b1e8e90de6aaa40e93856306ecaa98
+040d5a57fc0bf9f73b03e071660081b7d5
+0401140af7099fa85b0fee1784030ad692
+040b9bfb700fc3a9de0a4dfe7b0b32ddb8
+0402d16eca03ab797f019645f80494c19a
+040b75a5ea0e2a212d051cdc670d04d730
+040d533d2a0e0c56c10823c16204f5c56e
+04038056290d7647e507937bbf0273882f
+0405851a5504200ea10400afff0e470e48
+04029d978f0874e3320225a9fb0a020b53
+040ec5273803e2d3c00d464c2004803c26
+040d51cb3a085a4e9e067ebfaf065c107d
+04025a7d4904ddf5a1076e89560c7f782c
+0404c7647900f57ff0001f34120ccfff87
+04013cd3c30cb9577e07a2d9c305c2eacf
+04046856460669926803b9c0830b006492
+0403cae0180d43a28f0e48c8190b345297
+04056af7bc073d7b2500070985022f432d
+040c36ab2a04b2691c0d8f138903263d25
+0407fd2f66084bd0020a980e580b8f6fd6
+040d5590de06c46b4101f82d020046c1fb
+04064fe44700258f6200d448140438c4a2
+040988205d054673400622d262007ab4a1
+040a11ef97026f3050042718fa0795e7a5
+0409fb1f3900dd62fd0b081d65068ed663
+04021985f3058917bd0712091804b56aa4
+040dd294b80e5e787e0aa5db710875dcdd
+04093b3ba2006d642c050ec39b0ca5d7a9
+04069341910b8a5b880bad57bc00237a15
+040eb556b00926668903aac040081e0f9e
+040cb31b6d0056a13e016245e90d730db7
+040cc3de0206fc60b10e9a1da70296029f
+040e380f8108d5bcd100aa64e607464a0a
+040919f8c004e749f90b3572400b739253
+04057854ab0e75197d0ed3f89b0351b33e
+040ab2bf9c054489f50343b19a01b66a1a
+0404e8397b045a26f40226b88104719b96
+040b8e306d054ffabb0665c87a080bc18c
+040a6d93630b5ac60509f5c44c033d6b5a
+040975b9ff07847c37019957520feb3246
+0407f51593079de1cb0b4063b202beed4f
+040abe76eb0ea6889803a15d55053d9cca
+040a77350109da5cc004f8bd1903c0474f
+040d2ead610a48f07801d3a86307d46d46
+0408fc4973024c3bae0a2d78a40b3e0963
+0408b9c23c00924ef709d5ddc00da57d69
+040ecd22cb021db74405d7d8ac093f028a
+040b723a40093f0005038c6c990fa03acf
+040b0005e10960ef38041b813603923ff9
+0404aae22d080a743d0c9fc462071f4d01
+040a08952809573abb0c73af800b6488d9
+040f2e59c406b32059081ec7d902440954
+040a9274970f71c7e3079075930f512238
+0402ce3c200a62713b0e846f6a0bd17cc9
+040cae18b6088e065f04fd031109d1c5ee
+040860b1810831e55a0f3934140b1cf5e1
+0c019c7f9102a6fad10d215f2f08c25c0d
+1005610521035b72710727cc5e00f11703
+1001be5164005c88f806e46a5501af69ac
+1001e0d1640204c8c802fa915106ee24cd
+1006acb468039259340115bd3403e92f9f
+10036c20cf0364c18c0740b523058766c5
+10003de6640441061f04a94f3d04ddebcc
+1003c365d400d9708b0755381b012f32d3
+10043bf76f035c7ed1063d7bb800ad05d8
+10029faef602be4d77073a36f50295cd14
+10061c484e0670bb3b02a8b0ea0633b6ec
+10045b333a0438242d06ab63dd01fe6f61
+10063f7abd06bb7406067fa418038c0c74
+1006ff0db6048ceb6d029c97dc05ad680d
+1000224f91049de3eb023c2a7b04ef5734
+1001cbf8f406544c7e050b7d62059ac2c7
+1004b85d5b01e8b00c06e5d21d02f4e5bd
+100250d90602662b160247aa3103502b2d
+1006c14dc900ea0a1007bc49a002fe5122
+100420c20001c270800657e25602d5dab5
+10039e1596035558ca02f371ef072e5cbb
+1000782b0f01340477074eea7f06d83f58
+100189f4c7002eeec90395927c06e515e2
+100463b82f05f5479700317db001e5f19a
+1006b8d4af02662de206e444a40060392c
+10026df85e074178a70465872d04e01eb5
+1007a51fc506c7197a06a19f9506809c78
+1000c83b4c0509878e040262da0294604a
+1006316b1906b1dc7f037498c10285c53f
+10001d946d0477e1a6038a78a20538f65e
+100459a3dc05c9efbb0361a3f000dd24d0
+100132ad94007ef661059328620777ce16
+1001cb7ab902cc047f060cae7c033fd1a4
+100058e6fc07c085d606feea910190f6c3
+100477d4d4029b3ad50142eb2b008788f6
+10064bef3d00b7ccbd04f28fcc07783e99
+1001d8df0d072d669407c1d51307ad8537
+1004677e5f055654f20474d05f0301c249
+1006ed5a6800bf117107294ebc058278cc
+100445197504f53dcb058e52ca00fcacae
+1003837544030e2cd205c9d9e60552389b
+1002793e43054195ee071d5d0a0786d5cb
+10049b79e907f965f8049bf1710456d59e
+100380696d00459c70037c122304348413
+10068d6765077b9fff01b3fce407ea52c4
+10073d9b7b05539e4005deb73507de9aba
+10022f88340071d886040a080502264308
+10003be105038e435e0613639902ed16cc
+10032fd9d30268fa3e05b8a298013aa841
+1002e55af405a5b6f900eae05b04213fc2
+100534a63205f3845e06db6a4402f5021d
+1002415e4404cae3c903f9fdfa0481f2e5
+1002f25f1c007afaf207f22c7e027bcf0f
+100177091602ac9c260689e405027368f6
+10034c426103ae2b6007feb6dc05987724
+1003d4aaf700bf4d900171919206f6e2e7
+1005d043930249b9cd021a063502072812
+1002a33d7c0667e0cd067f58a405d8cb06
+1006dcde2b03fab089060f038a035c9fd5
+1004d52fcf02970aac0287cd1501868f06
+1003e6983a00cadad101af4bf905ac4eec
+10031845eb07031bac02d19c7d0309940f
+1005891a3406503ab60599f43e07e7a14e
+10060cca34013fdc15023c0c0e026d2078
+1000142ffa04f83d0e07f17b92004c1fee
+1005952a7e05f670470482b5bd00ec7614
+1000abe0550344dc0a07114ab803ccc572
+1003a03c7602497d6d020ba19f06f107d3
+10055acdae032842c1045ad89b01c77f64
+1003bd07f9061f5f0702e14f7d01c4d8bb
+10007765410645324a01dd0723010ef01f
+100103b106048d6bb703943fca05a54dec
+100395d19f01f7a8c40546c5150416b5af
+1001c516c400308b930200d1d305af4152
+1002f7f820008c8ee8018d6da3052849b0
+10000fe3c700413e57062a5a5600bcd29c
+10016eb3300564c9c204639879007bce0e
+1002df2b0303677ac700aa500e027d323d
+100779cf8500ae9a6c0472343702bb11c1
+1005890e1402235f4a07980c0307610dc9
+1001146d5c03b9b04c0018bbb005fbb53b
+1005c74a530266e7980067048f02d5ab37
+1004abc07d0062206d06acfe04075e305e
+1006cdc6ef06472ef507a1310c00cb87a1
+100302cab203f54f500657c331021c6b64
+10053e5e6b04a130100229a3a203f6df8f
+1006a38878076f4d1d01d1960f017793f7
+1006a4932604da3ce701302fee060a0415
+10028e232d05b93d3c054eb7340541096f
+10064ba09c029b44ef01fe0cd400336d51
+10014ee3b50191069807243f61037e8ea1
+1005cc3c5c05364039022086a000c0c2e9
+10007695d200ebf8bd033ca63a07866dc9
+1003cd62dc0468ad7e00e168cf065d34a6
+100590074d01bb78570522b1df0401f746
+10050c9cba0496f78a00d21010052e1df2
+10057da1f7024d22e40287e3bb02fda45b
+100463f4ab02dc4b730205ec4700d8a033
+1003cf94710076f49501a0d67501aacd27
+1000da9b6c0734fe2e0285cca5054df013
+1007f90e4003f3287303469d7e074256d2
+100690fe2306ffb3bc00bd7be2020524ee
+1004ca2e6602dc7ab800e2d2d507a6a9bd
+100061252d00d885110255ea4106fe69c8
+10012c6d81073f69ef0289784206f57a2e
+10066dbf4006a5a4bd006250690239feb6
+10063070fc00d39297055dd987005683b8
+1006df8b100243263500b4c240069bdbb5
+1001943da404ad2d6d04b17d700497c954
+10025d899c03ba379200d7419f03c2c6c9
+10036f95ba002cc58d01d4aebe02fd67e6
+100093991c079f5adf01f297af00b11a5f
+1003e5208500f630fe035c13ba07165b98
+100334f1c303b4da2d07e1d1ac001d55c0
+100323324b01c74b5d00e6ab5406459a0e
+1002b9259800671434068221e8059a1e39
+1000257ff407ed5ff7019f3e7300f6eb88
+1006448d8a07e04efb033e308200991e45
+1007621b68009d3d7f0750740301ef8f42
+10013f539605fc154801c7a4e701557931
+1005befa7f004deb4b062c20be040794f8
+100593dc4507f8893f048b1ac401562ad2
+1001f52a8b04967f9802a73dfa071f84c6
+100029542b040c743b07907b5304006647
+1007a32e2d002537de0368904901131f74
+10042149e50632f8d603b3c4d907a2af94
+100117079900945bc4028d0c9a025ac7cb
+10042d24f602d2743f071122af0033bb6d
+180123137c072b480c076a5840014947f7
+0405997b7201e9250503efd6db04803596
+0407c7e9b903043f3e0517515501479c6a
+0400f8bb6f04613e9b02e852a80740b9ee
+04071b985c0078c43607ccd0e60664ad44
+040014d59c00a7f635002d40940264411e
+0406480b38017913500568cbdf065698fe
+0405cf065e039960c307b4cdf00345856d
+0404f271010091eef30400f78907039c35
+0406197d64024b2d7b031ce6a90729e2cb
+0401b5f0da0082dcb202e579b4051fa7c1
+0405209faa010bd3d105f2b970037e3b49
+0401b2b827042034f105ee98f0014761c0
+04024fdf4604f1730102bb87d8052a0556
+04060222240356e0d706855f1e03f7f0d1
+040244be6602ed6c3a01e9bc7601e926f7
+0403c348b200138d590541d99b0563c642
+04033a331b05b60670006667b701bf1326
+040394dce3060566d10543fe3c04c71e89
+040305b39b01d61279049fd8ca05220933
+040064231005969ab4064f117205d08c86
+0400f2ded705e8ebec06a36f0901f4c15f
+0406bb766101aae8920220359b01f1ef76
+040269932e007b9ae807c2aab306f59965
+0406393e3d04029efa037f78e004cb4783
+04037acd3400f6adfd0128d90f006db7d2
+040467b70d064079db0348909d0407993f
+04044332f8038da51e05d2605b045fa5b0
+0402d81aa10683708e03c5839603a87335
+040505393305b49016008e6bf706b4339e
+040494ba3102b0f6c4035eff1f04dc1434
+04046c956907780b600268183e06ddc6ee
+04037655e8068b8d1a0033b765043b31f2
+04029f1bcf02b3fce90407232e06a721c7
+04072ec2ce059eaec10490649306168dad
+04069350d806ef7eaa02622f5f013c406a
+040014dc77031ee7db00ac0f27011c13ee
+0401b7f7da06f83f090241ea10053947f0
+04010cebb700ebfd4d0534bd72050d227d
+040517e20706172a10042933bc0623e8ca
+040696ed4401d6cf3e056d7df002e90df5
+0406cdb2c20181d71806807d0201a05c39
+0404e4d5f6069ab0f10147dc9c04ee96a7
+040392e3fe06c44da104217be307e6a89f
+0405b78462011ff421064ac6860230e051
+0402d4c1550192b56907daa98e0329ab12
+040000014a050766c405b8cd2606953496
+0404ac3a14023a85e400408b4306bf899a
+040062f8ed05266c330056aa030059373c
+0404976b3f0162154602921e8d02e1e9d2
+04003971fc02bc891102660f9d0390e0cc
+0404df43e9037ef8e303f707bd01703016
+0400b28b1706e2909b036c09be055f3fd4
+0403fadb9706b3cdc906c61d9e042fe55c
+04055560ce03620040012c8dc00538539a
+0402b461730145b427066f0bbc01bb5c51
+040602518b07eb46d901dd075203269bcd
+04070b2d2901f26d21057283200760e457
+0401e0fb53024a013c04c30d3a028130c1
+040683608805162f66023c12f4038703d3
+04062ce355015c91700037fab0074adf2e
+0400fe115300590c5000db357002a6753b
+04030b2ddd05f032a906ace4de0371eeb2
+0405d0494a0751074606e5ccb206ab20ef
+040619ead2008496be00f83f40032a9cb6
+0403a9440603b94a4905c58ed20045c367
+0401e398a8074d9ff800adcc7c046aad49
+0402186f520410cf8b03864aff0154ea14
+0403b5d08201457fc90123b4700184c1f6
+0402e6fe8d02fd4a6d03e1628900da15b0
+0406eb2fe401acf0a906934f62061c9314
+0402fd3a7e0074ba0a0373c9150363b60a
+04059e2f2d0371ffad040eb3050546736f
+0403a79de801686c8b0739f46002c016ef
+0402461ed204f3b28d013799aa06a267ff
+040689ed9203b00e2c00776bce00aac294
+04043c098602169fc10117db7a01f345c6
+0404674322029ddf5b068c39fc02467bb5
+0404d913ca02b355bf05a4d70e0319deb5
+040333baf6023a9771037fdee80120c79c
+0402b98e0c06928d5b02088cdd0612f06c
+0402fe64910658529801dfa8bd0487683a
+0401b2988004b5df86032a53cc03cf85b1
+04005543d9008a58d10481abc60163023f
+040565c81b0295088401acb0db0257c2bb
+0401886f82001002c80393be5400db6522
+04050922a4004c14a00306542703dd853e
+0403f377f5043fb8dc03b23c1606c3ee3b
+0403778ee20618d4d807ca282301481c8d
+0404ff58be04e7f9b50773505c03d589ef
+04006c172b025171a205a59b9503b19597
+0407a730640516f9ae0404d55101227a48
+0404c870d704164b9407e6705a01eec8dc
+04049553ba037f23f30748544707de0c4d
+0402903c170783bae605ba885b014ee724
+04018f873c070beb2205b8aec20246a8b8
+040672a5c804a4d85d03d69e7607252114
+0406f48c320441bdea01ab4c3101c07234
+0405115f790152051906c67f2d008ade1d
+04007785a000e5f92b05369f6c020011d7
+0405cf9de903bcb89905dbc4d0055d6d73
+04052e2f6f025fe6b900fd92a207a31763
+0404a2183e0236045f0341dc960521f964
+04044c43590421fd16061f1e0802f9ad61
+04006f4ae300d0e02301c6b631014a422b
+04038dc8180190ef8b032756f101f77455
+04060fab5903f32f1f020f4fc103c93525
+0406e8826701ccea6f0318dba5029496a5
+04035df5bf04a4427d05e594f101acf4fa
+0400db689a063227a701ea41ee05bcdbfc
+040044b02d068f195d07a7be3205ee1b07
+0400db7edc00f9e7bb079787dd042b3f65
+0403a05fb3029401a80258a16101797556
+04050761b00747416a0693cef504101a65
+04038659cc030d1af806f52c990426eef5
+04060ac50805749413040c06c3013c2dec
+0403b296d504732e0007412f7e0743aa25
+04010808330604c0b500dba85b010890e7
+040452663701fc1695069c33be03f98e29
+0404d6d531077cfa4c07c9680c07eb579c
+04023ab3da0166ef0f061deda001b396f0
+0402f14d5006ee6d7904b2b11a01ab8cc8
+040674a13d05fb577103d7dc8e07a16c62
+0402e0ea4b023528360080ed900526118c
+04071d5efa069afd8607fcc971061395d9
+04077109c5075a11e603d3447a058cfa4f
+040494719a056822700292e26d0136f8c1
+040104551d04e0e7060173dc29078b873f
+0c05e6063a060f05ea05ab20ac05f14fe2

@@ -1,0 +1,589 @@
+100000000000000000ffa000100000008
+00bfe8ff10c7e5b9a029a3cc50ffa0000
+0003a8ff004aadf3603f6a290055f6470
+00c38316903d159900f3b8ace00c5bf19
+00f39cfcb0d7463540c781102042e0c71
+00f0d39850f24b34d093bed20052a7805
+00711215d0f8f6d631d2579f9061e45c6
+0015766c90174bf6708c8bccc050fa522
+0086d2d990a703de208d71a4c0f128623
+0025bcabc0b141b3d094285430d53c1b2
+00f9ed2970ae82caa044d39c40d9bb4ca
+004e84d2909f2727501a702dc047e5fbf
+0029f18960339ab5d0f896cb8063a7215
+00dc3ffe503bfb279026373cd07969bc4
+003711c8901a255a40176910b06824496
+0049dca33070405660a45ae010005ccd8
+001318f990710198f06451d8d0c67fb2f
+00caab9aa08b8a24200e43eff08ea00da
+003486c4d0ea16ec30b945c95068a9d48
+00cbf683c08e691fe0ddde4ce08a0bdcd
+00b7649ce01bc4486056f49790f021b71
+00894509d01344bcd09c3a8a70075888b
+003941afe013192360c5944170fbc3e01
+00e5cccc2074a8ddb0dc1735c02effe72
+00460bf2b04e728960855573e02fefb9e
+003f8cd4d05438ceb0b63f49b01907d2a
+00031432000045f4f027b4d3106b759ee
+0000cf3f704b20ad109cb26e507f2f03c
+00b1df8440550e2e20cd4dda208494a8d
+00f21771b0a3a057a054307460a6f88cc
+0024622eb01850f1d01ac0875082145c9
+00922e1190168c98705d01c0d0b5cdbfa
+004a772c304712ee7005e4fd50b17a6d8
+00f1d2dea038d800d0f89654706db7ef2
+00a58d6c80b95f6ea02e2aa810f1238e4
+0081b945a0cb7c64a0a499ddd035b5838
+003aa8ccd0311ba850ce9fb38069b96d9
+00dd7602a08910825023bdbf009a890dc
+009ecae39024bce4f001a8849022abd0c
+00f054606085894400d014fcc096b554b
+001ed8bc004151b7c0e4a53d90e73312e
+00fd385c40074bd610c99eb9e0e711aeb
+008783aa70561abe5078128c7035f9796
+00ce251830dd7f9930cca45fe052fdbc9
+0093bb6070b7c19550a4a786b0573ba91
+00534cf53070e6fff0b77a3fd00aa24eb
+0063b8c3803bbbdd10f78e2d804385de9
+005feed190a3c3c17080bc49401d202cd
+00157c0ca0b68b0d70cf842fd0fcc01e6
+005bfc8bc0abf9a370378fc9a046b3fbb
+008f186c00cf930df0cf61ad509892370
+006e4d5700815f3350bc59e470e626961
+0007db1210037c7eb0da4167e059863c1
+00ce7021d0759f34302c1172c0458ac24
+0072eafb70b1fbc0c05830e9d0048b7dc
+00a7b67a306f15e080fd37eee0627396f
+00913ab610808727607d0442808231c65
+003b6a6be087d7a4106173c5b01220ad0
+00c9234a30c1a6a3b055ae5b3070cf535
+0082208c307ffa0c3078563db03b52854
+00c88c8bd078917c207f477b006293bb5
+009884f5e0df224d10f1f2b90034e9c04
+00f33d8a40c5adc8b0ccc3b5406bcfacd
+00f7d3f040cb7579f04805dee0f14fba5
+2fffa000001b85ea80b62ba148d60862c
+100000000000000000ffa000100000008
+009933baa00e720650ca439640ffa0001
+0058b41d70da4b44204d11d71066d5341
+00a24e7c70314b357015fda660e2058d6
+006888724054f3fe60e7c25b80913a5db
+006ea411e0c716c3003e4f4790c1d05ce
+002406dbf0948e4ea00bcfcb80e51fa96
+003191fdb095b63fa0b3e35880a764dd6
+000a0f549041cf73f033179a607e416d9
+00f7f0cae0b1dc67b012fe7d208897fa1
+003498fb1027d3aa901468131095ae07a
+00df27abd0d86b82806fc8d830a233e23
+007a2bbc30b6619370623236f0e743d5a
+0018f62c504381cd401102f5309e4399d
+00739505d00753d090c780e4106f23e8f
+003a20d1801aa11540f3412fc02eb52bd
+00d5dba8b027957de0b26bdd107ee4e13
+00d2884fd012494890087b1440dcb639d
+00a2d2cb10d40c9a8092de8230a3831e0
+00ed056040af0a7d907b34c4508c1dca7
+00e96c5d50a6968c60589bc4201dbfaf7
+00caec5d60aab38fb0ad83c2a0cac80c6
+001b7e40e0046d2c9072fe24d09694f95
+00563ea390cd83b610c2f997d08cffa11
+00321b2270b8bacb10ec9f10f09b340e1
+0096e59d50a9d5dcc0977e8ae0835f5e1
+0008f6b87047de7dc00c003cd0ce32426
+00d844be909c93d340e7c4b620ff72b5a
+008a72e1e04480acc03d795ff0dac761b
+00df28d6507a3d83103e58c6d0e1509f1
+009e62981053caea40b1b07e90372262b
+002ed3ae40716cb57018051470920edc8
+00ad7ec3c0b4905230aadd00508bc253a
+0086db2de03c3eabf0adda5b50d0141bb
+00a65130902aa5d0b0e9eae9c0c4b148c
+0035851a30897adb0019c76b604d96d7f
+00484b3700b0ebd080d15684e080de106
+00ada28ce084243e90427b27202bb959f
+00ed9bd180775e04d0add2a900dcdacb5
+00c4efd0f08e626e90f661da10e81a307
+00c55d45800d1462405cc13640b3014b3
+00505ac3e0c829119076272db0085eaf8
+00993b9dd09a2a94e085aad7205b9077c
+005e248bd023d2c9408978c560eac9c4f
+0068260a80e175c9b02bbc26302a032e7
+00382aad008ae0d56044c0e770b85e1c0
+00b56005e0876013d05ea9e140da7ce86
+00078f789067b40270d992b0c0e0b80f9
+00b579b390d44d3780a57fa6c06b82c71
+0016f4d3600b4f04e04cbd25e03f718b4
+007514ab402dc1d730ea8463a05ebf831
+0055998670301310405562c900e8c8a65
+00a6a842f01a8a82c03c8d70f047f44bc
+00aaa374a05e4773d055107cd093cbae2
+00e04783b0abc88290a95a9100db707c2
+0047babfd057cdb0604be842b0953fc02
+009f97bea0035406f0eaafde20f433b48
+001e9248a00a7579507e0b9300fd6f0d1
+0021ca05d08fcfbb9045503230724a1c8
+000d276180ece9deb025be46c0b2c82f1
+009878ec10434624c0edca7150d369b56
+00f7956fe0a123fc30e9b2a5f0f685a1d
+00efc3a880bd1a8bf0a90526509f55510
+006762e310024b2b2054431690074fd97
+20f16525308ff047404a81b6909a72d5c
+100000000000000000ffa000100000008
+094d034fd0f0a60bd0dd199891707a215
+007a1b88203f1e1060f95acb10ab5eceb
+000611ede03051bdb0a08092108dd5b64
+00b4482200aac0b8602e4f8c306f78612
+007ea626f0ccb3741043259630faedae8
+00ce99df904dab79c0ad630610a72d4c0
+000bf4c76057d9aed0161652c04fd54b8
+004696bd90442ed050ace94a40c0be0e6
+00ce0569e01971d430dd27e7008134bf4
+00aa022c306b6dd7e0a113a3b011c7fb4
+00baee17f007fb99a0ec9dde9052c62cc
+00d25af1e04200fd900cfd0250b78b018
+00a7174a1048c7b3f0c3c5051001905ca
+002909da9043414f0075b637b0386bbb6
+00ae42fd20360a740028f7025084ec0aa
+00e967f5f09d3b2a109af63e20850f501
+005f837550338b3a807f117620c3f27af
+00fd96d380ce390cd054352020bbf3d2a
+0013945930424201f0366d3260017806e
+002323e970e9560680bdd434a0425c3ee
+00d95a6d204dd797a0a85c489083a0455
+003a808d2085e508f0224962d00307a10
+00e79a755047d2255034093b70cb960cd
+009647df90f4a367c0cbbc94301b7f0cf
+00ff4ab9306c83f0c05d53838067b3a52
+004a3bdc601905cfb07c0f8fe02abb346
+00df74f140b09280f099386ff02f104a2
+00eb3fa6f08d62a9701e97c2d0b0e363a
+00e3b70210e3196b203e914f503fbfa14
+00b60aefc077f1628005b9d7000323043
+00f9970bb0e13f1c2002dc2c204f706b5
+00000db9a0f6cd8b10c3fd1110e212286
+00ac79542003c42880cceab9708712092
+00588e986036865980f823a2406f2bd40
+003052e23061aec15010824aa001908f7
+009fde0840c52e264083ea0170fae555f
+002105c6a009b40a10735d9380a3454e2
+00c94af6507885f910b7900990b2e2a05
+00514006d00aecd0103441ede05195a63
+00bdf874300d3600308d63ac101bff1c9
+0041416fd0d5a0f26036affa30caf39bf
+00725e828056fd0920d46277b02a4ce3e
+00707986b078398b80cfb1b1c0c7b0ef5
+00c2926120acc07e805cce1ca0892d2e2
+00e84e7fb060369f30cbba2e10ba82526
+00e2d4e950a63fe6b05669932091d0415
+00538b5030f333db200ad3601037c3c98
+00bafa5b60765662008ebe75c0f78c8eb
+00525ea48036bce690d13f1890935b2d2
+001044b54018ef2ef0b601ffa0c4426d7
+003d5b7de0f6632860b7f24340bc067aa
+00a42fb840e0429780422864208aa061b
+00c6003da0c2e14d507e9d4d20b1f1b4d
+0095572c806da43110e8891610de1dd91
+007f9a5ed06327d1c0d1d8be507d57df2
+005863340083221330e6abd380ff2605a
+002e7893b03994b2e0362f70f0ec9c6a7
+00729e8550c7d10f10e25c4bb0625b0b9
+008e7f4690d59960e0b5980e50f6121be
+00ec5a75e0df681b4018e515b0f675f14
+00a2b8fc90c2b364b01669314013cf222
+007199e4d0374c9dc04af87f60c8b0012
+007cdf541071666d805868e51042fc81d
+20c0f9a120ae880260e265d3e070468c5
+300000000000000000000000000000200
+100000000000000000ffa000100000008
+0081c8b690ed9e0760395ee8907f88570
+008ba76db08d7e7fa0e8ec7850c3b9cbc
+00ecde4ed090841dc028f30ee04592294
+00f1696410b5aa6a80406e97f0e49769a
+00a3b914f02cb93da0cd2242c04e3c374
+0097bb9dc0978ab6902b08ba70aa2aa9d
+0094156dc02c3c61408d00a360ca01dc8
+00256439107aeed210cdc697906a69791
+00a08cb4c0485f4ef0c8127f2018307d2
+00e5fae0d03f3d9cd09c7519608a6ab8b
+00fadd5890d05350704eb75ca081c9666
+0048774190fc4f10f0964b73800f86a5c
+00364ab490ee3997b03bb56e1072d7495
+00426566001c2eece0f2fbbbd0949baea
+00a2a50890dd06ec4012632a20cc49d03
+00975912c080c98910ec84b240539cb8b
+0020726800c0f9dfe0619146e0e089dfe
+000d5a5b204a937fb0f9174370cc60018
+005bc0b510afc3f4e09eb93840a61d0f4
+003ed5def0b5cc1e80c37a0c70379c351
+00d2faac3012b5d790ccd94050b04775b
+00eb872100d44fe9800d47ab70409b1fc
+0066ebcfa0ec9f2bd05c9ce4803d4b296
+00496db7e087a010b0a52e9e905de6c47
+00716a66101483a78095376700429c9d8
+00c68606b023805d804a561bc09b00dbb
+00aa13607040a396a0f5a9e430a5560b4
+007bb4aad0f8c1e4f0626f13f01178197
+00bfca4d90fb276e3065520a404feed6e
+00e3feefe0f0ab6d000a55b9608ccfb5f
+00646bbe2026a3b120da134a306f03ff7
+00aa9afad0ee93c1f051f91940720d87d
+007e0cf1507652cf90d783acf08272fcf
+00073f02c0924c2940d8d60850a32215f
+005ae863b0e7fce63060e83290c72234f
+009d19bcd045bb4410c06ef8903ffbeaa
+006db8a6801d4856708b561db02967a68
+009794b23067fd27700295e620007aab4
+0040eb94308f0f506071968090d3b2afa
+00aa45fbd069715fd06075b92092697a8
+0080ed35a0b26de1c09f9923a093d99c1
+00f4365f408a2b59c09739d8f0441e6b0
+004996feb032f6ce30ec1694e03d46b41
+00e699374092bd04d0a97a98000609475
+0044bc2d30afbfd7b073693bf0e176cca
+004e5df9506cc42620627484f0e11b8af
+00671901506c19d540eba9f3c0e4c990f
+00ea498400be5a07107faec7a0ab86eae
+00f08e783032c88070d13b7f307d2e786
+00df3760606d395950f311cf308a85056
+002e9a4d50d776e0b00e00a0902c05178
+00fc5a50400d62c1503a1491908418427
+007eeaf7107e07fe405a0a0ed0f42e907
+004c9d0940c6124d901a43fcc0bdb2e26
+00606872d04aa75e3010c3f030e6e43b2
+0067fc12201b81bc10fab3641015677d5
+005ebade502fc75fb061816a905ca48aa
+00795eedf033f709b0d98c9370253dcc7
+00135b65c07b80999087ec72a093542a4
+0067df36008b18c0b0d3aea2e0e660648
+001cbedea055c7a860552ada2065911a5
+00ab42ff60b72b40d0626e17404b8f01c
+00eb5a90909a462db04fcecf8077c284c
+20fffffff0e4aa22d0463259407c0daea
+100000000000000000802000100000008
+0080200020047f45c0728809f02bbc1b5
+005d9e932070678910413ab270497ab74
+0033776cc03b90d56052f96eb07ad945c
+004f821ab00c18582014f31a4074ab7cd
+0038961490665be080090d3f6019d3e2a
+000f1c0bb07127ae2047730020017d51c
+002ab98f6040be7d9074f56bc00b3411b
+006c5a3e804235c1602776c51024f9e91
+001e5b48e01befe7404735e4904d7b104
+0024c5390073a6b1703376afe02c3ba48
+006fd65d903006c0503a224320642a39c
+00052eb7b05442dbb06f85c53037e071b
+005bd39a107adb50e058ec63706ea8240
+00404fad5064aec2503334bd2044c8456
+0050ad8ed012b406704baa5ca000c88ce
+005837e7f07ac9567006ba745046a91c0
+0037c66b7051b36200417588707c62a26
+00249cd8c01bc81b2009fea000207afe3
+00452acfc009599df035cb1ab0732b300
+0071e727602099ff80078625d07c94f17
+0021b278300a0ac8201c220af061bcfb1
+0013ef44c00502bda0134ba2a027fa7b1
+001b8303e0743c39d00c3cf5e07b5d858
+006d4044907de14e500f45b2d0189e382
+003a44daf015e140c047972f602de98b2
+006391a6004328e1a0559863f073bc580
+0035937200080d4e70507052a012f1efd
+001fa8f350425847103540c09036ee91b
+00742d567061f5a9104cce0bb079b4328
+005b31e3800ec649f001383ab018ced10
+0062af2ff0233b0f20427317600a56133
+005ec566a039697ce04fc6b8c006f4d30
+004d6430903a1613e038497f001e21d64
+003346f5e065a20e00231785807a0bd93
+002a53c8606a036c906b025fb0797d67e
+0039d1ea302ab96810018dc1e04f70364
+007c22b8101fc74c20701be42031abd65
+0030c13a7066158b1021d67d006b8dc00
+0031d74a40453f67601beb78003a17bee
+0022d42b00053cf3603b9bef8025d50df
+0023a072c0168687d078a40c8061c8b79
+0008b724000d2593606f5619f00ce2994
+005a5e70d01d730b10565e99607bb27c9
+001f53ef007e8d0520256f41a00c13288
+0008e643e00c49e160348a063076b27e5
+0072a49930226714307b550240160a4b6
+002ac0c27018d23e9040b38fb004eafbc
+0075d9384080090930520537700232054
+002c9149b06698341029a4cc30288b081
+00708e8df00354dbb07ae631d06e82f34
+00170ac2b078b8ede03a338e407806d13
+002fb06c20111988406f0d70f0630e2fd
+0004ad4e5028809a1069414460630117a
+007517508041982fb071158a7051e3be7
+0069b3064028c5dd907b447e603530631
+0034a12ce07b4834e06591e6b073ee8ab
+00343062800b7f8d402058a2f04694099
+001d3f621062f6530030df1f400bf6c46
+0079fabac0049edc103ab7458041a0f28
+0025fc040015e429b00302bc407579ef9
+00168f36a055e0c7d07c7c7b200e1e397
+001d98ac001961c200046d44f070232dd
+006df727400f9d320065d9774069ed47c
+20705e2b405ad4bd8021b580a07af2c9f
+100000000000000000ffa000100000008
+00b44afd3070e90a1020440850ffa0000
+00dc37e9707f09abf037c0a9e057e2e74
+006a5fa8d0aa059870fe689fd01c466e4
+00efe060800b7c9650cdf72450699748f
+00cca9429082fb2420b0954c2074b922c
+00c1c85e409c3991c07ce0ae10a94d7fc
+00c91e8eb02239462078257fc0c29c001
+00126d2c50f4bd3b6047a74730858267d
+0000078e70bdb909a00f1f35500f67f8e
+00cfe74b2027c01900ec266480b37bcc5
+0088d7ead0118f5f501e2c0e90e348a58
+00def1a320a7fb6fa048281bb0bf8c8ec
+003afa3a20c438c8a041ad61c0c2cb964
+00ef00cca044c3463050a09310f9f38f0
+00ae62ca2033c5703001e769e09891fb9
+00fb5a9290ae5851c048693be0e01c7aa
+0057f9523080678f50b9a65800354d0b4
+00fe3ef5008a792f2014e04a20d2de19f
+00dff9a1f05ac78570df76e82088d9a45
+00d7a37cd0e6d2b760679ad86082c3515
+008b959d1012074230b05f8b7019c293f
+00a0fa96a020bc9340ccdaa74079b9356
+0059505a202cefc8509fce3e80d1daf84
+00a03ebc203be638b0f1af2530ab2af6a
+00047f33c02a1a8f408f5546b0a60a3fb
+00a06214800ebad1109e24ca40c208037
+00b04001f055697df0b53017c0dfb1085
+00a2dabd40bb24da6022bcfa5082e5ef9
+00095e896001ace5c035df34d00695808
+00e5b23560904f78c0af34eea0709cc37
+0053909eb0a60fb5102a7003b0b438be6
+00cd343ea013150210575157f002ce543
+00a152e13079bb58f08910f6802d09b6b
+0095dbdad08b5bd1c03fac51607a06c59
+008a2dd3307949b040b2c5afc07be66d9
+00547681b027318b80d572163079226ea
+003c7c8ab04bed068019b315d0b43e343
+00db0c76202be42530b7f287408232210
+00ceec69f098b92970d0638b605f821dd
+00da384bd05a8f7660667695a09cda6a4
+000e92abf0d63e95a0bce9b660f37965a
+004888bd90f8ec1bd03821d9b0f138c34
+00612539a0e66d8f201d3007308edb2ed
+003220c0f0c47ef8a0dc8b7ca03b6a034
+0002d567506c0d8c2079595fc034b1fdc
+0047633ef09a3abd90859b34b07b2d5d4
+00a5e6e9f09784118062a7df505dcbacd
+00fd92a12012b023a078ce3d10fd87e30
+009669e68059d247a0c76c805001282a5
+00835915402a0521701e6efff0142093f
+007bd3b800ccd1c4c0188c76b06a0e1e3
+007efd07707d70aee0b468a8d0ad5eebf
+00c2c7c29071bd43800ae2a4f0cb0f285
+00c165e8b0eb74dbc0ace468e01d0a986
+00e941bf802149dd1077fa8890f386497
+00f676ea90cb7ebb2021d83390d7b2383
+00ce23c0804e7e99a0db2594107e81804
+0018294a3017b3d6b047dbf9a01965752
+0037d8d29021ca6f102671603003e1297
+00449a8ba0380c86f0be1dde70bb71109
+00b0594f4052b572f0d67fdbd0402375b
+003edd2e308cb12f40c02522c0347bc9d
+004294f9f074b7ecb018821070ec6b8bd
+20ffa00000b22fabd062f6bce037fd9b4
+300000000000000000000000000000200
+100000000000000000ffa000100000108
+00dd0d6e005efd4a407cf2f51006f40ba
+00fa65e2008153db50861ff2a0adab258
+00b70f67d038269d108ba96bd0166b9c9
+00d3140d2076758aa06dc8f3d0b02229a
+00127f18503628b32088e576b096ed937
+0018a47ff004e499c0eeba3a20c0d5275
+00edf49c20c44ca3e0858646e0fa6d92b
+0045aa89c068c3c7705b2a2a3026905d0
+0019741c906de2b220596a2f701e7996e
+0070e6042077947970eed40ec0381b184
+0078aaebc0ef4b43c0ef867ad0de65bdb
+0079778b50c492e2e0f33ab2209903fa0
+00196b79d07086aa50cd0b6b607e76636
+00809abf8039b79b60a76677b06c72119
+009a590630e47775108551b850a90af37
+002ba817c04f5937f09950989080afd41
+00f7c235106c8908e0eb35bf90e7517fc
+004fd045d021d10030718806105d481d3
+005d9b899083a57a8066ddff40f42c9a0
+00ef12b4a076154f701d4201d0ef034b0
+0004bcaa50ef504b10d796dee0b56e898
+00d5b55f00d83e2a200392a410317cec9
+00a51bf830a7f82080c69fa3b0cc96d59
+008e1d94d0c54db930d54c4a9050ea443
+00b0104280fc6ab1f009f7fb700998e31
+005a52ce400bd5c9608bc90c00d853803
+001144adc0960993e082df60405bdadc7
+00676c2100b5750bf0832bfba0b927efa
+009b6b9740959951b036c01ad0d41dc6e
+00889cae70e3c0d970db688540ad377ac
+00004f0840265c7560d87e25f0e9e7937
+000ba8e7d076dac400009c5830ebd3a45
+007893f6d0d3d68fc03a3be7c093e9765
+002d91a3a05c6fdc00b86c2510bfbc8b3
+006236c0e0fefeffe08a897250ca4512c
+008bfbf380f7c26dc06fd08b203f87df6
+00767778a0709da3c00ba825a0999c72a
+0097fc73d0e7dc7300b4d9f750e7709f2
+008db845f0cdd3da209b4bb030eee3232
+00c4d70800eed3e730f7e48590cfc118c
+0018a6e020c212d5b06b4b8f60fa5a89f
+001904fce092466f40614b3ea01795df1
+007256f6b0124bdb1033ddd9a0f971bfc
+005429fb609fada0d049d4c39036caca3
+00d49019c08851dc00f8b4d10012e1053
+00202b66106c37b560c66b7b204c07f16
+00ea91e2901aa0b010f4a8f370d40abee
+00153106e0971adae0aea3d1f04312ef4
+000d1db200d64fa220c787ff506aae885
+00a2bae820e03eb680725e46e0db4608e
+001818d690d151bbb014d50d30f5e426a
+00b07fa310b842f8d08492c7a0d21cacb
+0032934970d54e0de043ed1c2067aa916
+000dba3ee071ace4309abc7550b8464cb
+009dcd040045a15e303959d590d253700
+00936fe51032b1e5e0c03a95103432f66
+0077ab47300f6c8c50af5bb660e6fd58a
+002a38e590ef3e72e0cf9780d03a70f69
+00bfa2c3204de333905912c3101e0e200
+0059bd45c078b60290434ae580b3bae13
+00eb2074107a2335502c3250c01e2c747
+00710924d0e13714c090a09df0c66b2b7
+00be628f90852373c0c0c8e1702acd206
+20336443e06b6f65e0c608e970ffa0001
+300000000000000000000000000000200
+100000000000000000fd2000100000108
+00e1243480972ac420c551edf0607e5ae
+00f8148f700fe870209c9a65a03feb40c
+0098758ae0ef23a7b0f2796680fcc4e90
+00c363226037516440340e63908663454
+003194f94043b68810cd1eee5002b8699
+00a9d64b2071569520e23461e0c8c5519
+007cd0b6f0f34ee99049c811704b4c02c
+006f5c58002fa20060e6a702c050c2dd4
+0062c8d110a60ab23004d14bf01c30f72
+00a848500079a03e7000620e10efd5c2a
+00e9d287e03dc828a0e6b8d6505e7d02e
+002bacdc2068a58eb09c1158e03c484bf
+000bc9fc50d3627320f4e1cf603da3171
+0013339160fd0999d0078796f026af2e8
+00d160bc50c44056c027419b20f66928d
+0092ab7e90ea4640704aa54b903d74250
+003fbdd8b0091669d013dcd700c7b0869
+0003d7c280c4716b106b7998c09c99afd
+0022684d40344cbcd0d1c41e404b1a107
+00179f3370150a33c083ba65c05ae6a0f
+0094ad82e024102500c0f6e900f3a211d
+00c88798b0abee031043bbe8c0b5a7aa6
+0026b69110ec9cf8f017f38bb060c2347
+009f38f8a0aa84c240bd21ae80ee60f66
+001a19006016624b1092154cd05f63159
+005a1a72b0276a27703d3bdd20cd6f974
+001cdbc340cb8a7eb04e90e940fcb603b
+00d3eedbc0d2f1f9f03d49c4f06ddc3de
+00bc35ce0037a38360055680e08e6b702
+00429727508530cd100525076031b316f
+004bbe213050723780d2b209a0b9ef0d7
+009c11f4a0777a521066df4270cf0dd3a
+0006e6e7f04f1984303a574c100679705
+00e7d2006020c4b43038090510794d785
+007e2f7160322ca6a00c84f4505810b54
+00017397908e1d5350b5b295b0929a93c
+00754643e0274d729032ea865042f2592
+00a912a200abeb4c108fc250a0ebd3a4f
+0043fc4740458c4c90f3533ca069f939e
+00a3236970a1f6a480334d16703201200
+00b08c0ff084ba0fb0ba37f390ddce535
+007a591d80d40b331072fab020c42b24b
+00f622443097b32a00a1084100f0e9819
+00b507dd2068d9f8801f655c50b8cd800
+00cf8cc8c0f2187df08b622a5040c83fd
+00accf931085b48c60394684d06155ba6
+00a4c17f70a30db070c43c6ec0478bd89
+00b91a94d00bf1a09009a724b0b677d33
+0056d39b60aba7007083ec1d50822deae
+00b215a63018aa8fb07dd3e8b02bf595a
+00e6edf9c0024c8f401d04f120dc0bd80
+007994bc90c73c6740e7b764d0076df35
+00da9943f064745df0dc56e150d7067a0
+00bc9edc80427ebb20ed966680befcdb7
+001b4a0780d47a34c054ba0b9069d8af7
+004bbc60104b442b20378b9ff02fc1a36
+00919499705e351470f2c48b100059096
+0087964f6003fd25800c6b58e00f1b77a
+00685134502fb323c0609b73c0aebdd53
+00b6f5eec0208872f049d9fc8028c1c4d
+00d37d33e07f8168d0cec43850a2f9561
+00481f78d05b4f9c30182e5e30b978499
+00aa33bc50b4a030f03f3fdd90e35e330
+20401d2310d0a628301a627d70c1db573
+100000000000000000fd2000100000108
+0ffffffff01168c4307f619af0b2dc1f6
+0063468fa0977e6100ec4a9ac0a2f371f
+00552bbfb0e30c3890041899d0c2ff342
+00f87c4e308c2b9db05bb9ddd0f170722
+0078b56c30eecdf360a2de6c10c99ddd7
+008c6e4e50d35e3e001d682830251c5da
+000dcd9a90d84c5f605c603c407d17d5c
+007ee0274016f0a590983b48702e6b759
+0016eccca06ce47060c2935460bfa096d
+00155da6300fe73f80261785b07baeb49
+003d0e39c0ac8a48d05295ebc06a8e06c
+008681c5903aef5c907e99e02085588fa
+0086fcb5c0400a8750e9e3706070a2740
+00b377ccb0f41283c077cb37b092fac4a
+008b7ba450e1eee1a01d6eff20cb74a6c
+001899a260c2efb3b0de7d9530824eb3f
+004f5abb50ab449590b27c8a90af07c33
+00bd78ad80631a668075a6ceb00315bfb
+00b31d6a70664d123084733f30535fdc0
+00d8605600220215d072a252f0d952775
+00a521f260edfaa38070dd55202c2bcaf
+00840ca410949595b04211f9d00d8266c
+00666453b06594188099dd48a0f8a27a0
+0077f06af0786c5f70a83609402dfb814
+0037bf7c00df720410d4bdbc20b8cbe1a
+00a367d2a0e7b54420d0e1fd501479eeb
+0089daeae090c78de012f05cd0fa9e6a0
+001ba97a0092086c20ba35ef20f2b5a3f
+002f0d9940cb658fb0dd38dd10affb5ea
+00778368d04b65c600d3efc460852d625
+00f9fa5ee038600f60f3156310b1bf9f0
+00a35bcc60efe547e0e2b026c0ad8494a
+00b314ac408ff01730e0a1a8e03d00fae
+00cb864e20e2c50070ebc2a0101cd4fe1
+00592e2d70edaf47105442140058b8535
+00d9becb00421cbc8058ae43c03141e4a
+00896fea80c6c100301e1739a09e3f076
+009908a6b00596d210325858108256f6c
+00049248107557e5f0053ea34098320d7
+0007d67e5089e420d0617a3880969404b
+000a6516f07fb22c2037fb0010c6d4cb0
+0012e872e0a54b5800c3dfa3707345b56
+007d1eefd08b435d006822add03a6970d
+00c36d500045cfebb0bfa6b1e049eec00
+004d0619804109528024b873f0f07bc22
+000f12691034219e30ebbaacc0fcfaa21
+0040eed8d0356326403db19b3090d38d3
+006710bfa0afccc6400b877080d3a7bdf
+00898db7e0ed2a1980fae7c4500c5e5ae
+00b5c8295062171140ed9de7507849d58
+001ff7a8e0c5182510aa4a0580cf23dcf
+00f0f9b0e0985fb27040604380c762d08
+00623a55e078a823308c0ef020042c97a
+002b1a0c20ceea55d0b5891480029c7d3
+0080f4e950238e11b0d236baa0a701d5c
+002fd10c70d678ef500ea1ec603f3743c
+008ddd47504918a87004ed7ae06427683
+00801c9580d6e91770e371b4203b44158
+0074a811c0576e97001c20f63092edbe0
+00339c8af049a72c208a585110f5db878
+00c8602de0031974e0675300e0dd2c9c4
+00f64231806cc057e02097061059a1554
+0085e72f003692a670732df1b057294fb
+20548e7440077721e0891cf710ab29f59
+300000000000000000000000000000200

@@ -1,0 +1,576 @@
+10084bcc080adfe23400d408f701a62dfb
+1006dbde3e04c0d5950dae87dc0d42f1f3
+100fd8e403019df587002beac20bd153a4
+10006203990712c5560da4c7eb07003553
+100836439f077ce4ae08311a110f8a55ef
+100180a95e0a0572990f2218710b312443
+10079dd21d0c6898940a9c444504be66ea
+10059733ae0ecbc41207427f4c0b19a3ca
+10019a70750045a7fb09a1501f01c86d0a
+1002f8471307bb898e0ac8ff4c0936a369
+100cd91b7304bff94a037b6724000007e9
+100a89972f05b824090f882e960f7c6054
+100bb1c5b90b9d2bfb0a06a697072fad96
+100c78883800bd735a0b2884ba0b915e60
+1000e7ec7f0cb0faec05c0a0a80a3552d7
+1006af174e08cc42da0c25b4a90578e1a6
+100af9ade703af192c02fb59250b83e636
+1000dae8410f2b056a0c6572cf0303cf38
+1000d451810f18fb840ce61b1901383e42
+100d45760f01a186400a944be80b627c5d
+100932312c01f707b5096d32740d0efd84
+1006dcc8500038821109afc9a40807d9e2
+100b61af0b0713e603082f9c560ce7b752
+10077d97820abdbdfe0a2a79f40b80220c
+10043670350e1bc1420d7bf87507a3e34f
+100708cc830244dca5038f2ab50499e5f5
+1001ee641d0765494903845bcf0116a86e
+100158fbd908b3a81209b6de350f2f7cc1
+10027a1782064d3d9300661df20e0c9ea4
+100a3eb237095a00a301cb23ee07d1b790
+100251d3f707de207e0b61453d026d43b2
+1001925037021e1b9c0796c1580e8085b2
+100322e335000f1ed009d7188f02bde7ca
+1008a415670e9082d10144c0150169887c
+1009f91b33012932de0344066a01805a40
+1005be1de10b59e43d014bf7370c2f66fe
+100a0450750c596b920af6d0300a843289
+100580cad6068ccb950de1599e0eb6ebd4
+10016849b10f3e10270ba327dc0a56ab58
+10002287df076575f40cd5a2da0a49c3ab
+10063ee835070971600b6d99b4026a3e6e
+100b2bda490d9a3eb601d921ae00d20228
+100f7884c408be1d540e02665a0abca75a
+10044f1c7c0a726f150aee06d90bc57524
+100d61a3950b3fc00a0e4d86fe078981fc
+1009b533d30d9c27ed0e19f39800089785
+100eda40140f1f012905be2c220ed4ab00
+100718ae8f024e0e7303831b7701892e51
+100d9940aa07001d8f0b4969d80f433f28
+100cd786db056ebbad07d3613f0ef72f93
+1006fe67490addc98005cbc80c0cb27f35
+10023309cc0c7fec0c0dd050060b0b6a04
+1004983f7405f1db1305c6511b0282d577
+1005a19cc1003eb3c608e530c3052576c7
+100123b84f0f7fff8409ad1d13051ed9a1
+100d04bedb0b087a870e2e2dc30bf71b2c
+100e9407d30047f0c00acc88300f5ef8e8
+100964e52105df7d750b831b870ab3eb8d
+10011bfa8d0c78709e0ec1630b0cf839ee
+1009e3e3a10a6fdc8309bcc2390cadc4dc
+100c26aaf50b447d6c0989dca8088bacc9
+1002b5539f01c5827c0370f84700b45d90
+100b99c05e01ea1e950417447d0f9829e0
+180b8f546e00eef10e0d0f2d510b24d871
+04057c17db03de32ca0b2d7ecb0259d926
+0404636e6d0121337a037459750e22dd2d
+0404b042b308c8bd7d0f74e68e06180118
+040b779758038518ed0deb3c430a838c7f
+04047f7df30dcca0b2013fbb3005e969c1
+04028cf3720b2a59200faaf7ad0078b158
+040d99fa260caab27e02bb7c120baa3ae7
+0402d7dd17004f772503768ccf00771a35
+040d6f6605091b14320031351201145737
+04023fd51f0c41f6d9003cbe43006fe906
+040986eb1c0d72d8c30357072e06ee42f7
+040e67fe5e00a4f4f00238081d0ebf9968
+040ec1fcc3019129060b2dd0b90cce840b
+04032d72400c8d11fd0ebce16f0f2c3a94
+040d2b7456084014240beff39c021d5340
+0409283f940aa9d45108face9e0c9293fb
+04050c107a0e5fc104054e83600ceed746
+040aac90230c995ea90e55b5d10c7aa142
+040184de20088abc840c7061ad02bb8aae
+0405c2717606b333a4096935230331d9ea
+0404f8a6d006dce60405fd1a270a4e229e
+040b84059303d8811205bea54906cd6ed2
+0403dfc1c30f6f8ac7086a0cd9011bcb72
+040fa4c0460036142d06cca7bb0624bfd9
+0409d00a5404d175f00fb53fca00ac4393
+040402cbe20b8bad8305dc1af8007c5654
+04006cd1110abc83fc003c126c0061720d
+0403634b190e21839205a4dfb504515986
+040f680d890bcfce0e06f304720f7ffe47
+040fbda2870e7eaeb4090681ea0375cec0
+04074931380a55baca04bf6d6805b22e15
+040bd6ea3504c810fd011dd85e0c2a8363
+04033e9729038b26d20540d5f0028179f1
+040619fa4e0462bc1e0529edee0f5d18ad
+0409e5018b030d47960077cc000a94b166
+040f78198d025171330a314f1104004629
+040de9763d0f61c97b0ac7816808ab8c10
+040576944305702d16073291570ba58a3e
+040ac8877e0f8da16d057fd03a0ac330e6
+0404acb106032c958e069cdf7b0345a10e
+040258acbb041f966a0da0940e09e45fdf
+0408c297540735cc130580337a09c86968
+0402f51024080f84590b0f20850ade343a
+040cffe4a2030b9ce20bb350d80be89ef7
+040ed765c90aadfa33001ad2c00596e483
+04052cfbbc063c07290c9e0649022cf29b
+040e91aa6701962b220858394603204000
+04062def5003182349026e89120d66a72b
+0407cdf06000e41730007f88f202af04a6
+0409e43548017fd5110ae740280c443615
+040221f17a047486ea042d9793028d42df
+0400ce1d450b398d1f077403ac05a32360
+04021e23db07da4868028b9aca0c06dd53
+040ca847430b3a4abd0739a27c03abdfe3
+040bd39a750778ae97053452900d515e25
+040f60bf7104ab26ba0206c08d0c8ce2bc
+0403e114040ad06cae07fa02630a924d0e
+04036ce3a2093f0f8c014171630f8f9dd1
+0407b42bfc01ff7b7705bb6fd2055171e1
+0407d1b8480c66c138040fe9c9013a1af2
+040b37a3c90e5adc68019f75da061b9d10
+040c4fa7e5092a566c073420fc0ef2ecb7
+040135e12404e937140672e213040ef508
+0c0dd7a0690e679bc70df8cf7f029c4137
+100fd7d64a0b6757350e0baa3b00a84e54
+100d7d0b410fa0930e03b797910405b55d
+10005aec8a0b6f495f000d7e86074e294b
+10050d8e7e0c37f444037199e2036321aa
+100fc2a92d0055477c00f6510f0035858d
+100cc05dd7073204af054e0e8a09b8c4b1
+100c6b5e6c061160bb0d9854510c9e99b5
+100148e15508f347fd0985ccb402cbcbb8
+10003be6c4048d42650dd89ec404682a23
+10045c88460679d56c022e388f05c8cc30
+100d71e35609e078c1051c032e0ed8a527
+100f1e2c200c73d64c0f260949052cb078
+1007eb0b7e0f10e77c001afcf90e8a957e
+100727d94406581bfd0318f84e0cb0d9dc
+100ec37629063eb33b0a30107a0e51fa71
+10037038870448e5bb09dd48c40f81cc46
+10077e7e170a9b20ab06bc788e06d9051b
+10097d76d108c6b84b099191770899040e
+10066ddee70d9c9f580256deea08e1e1aa
+100ec8927f0cd1b652025548390fa379e7
+10027e10310686670e00a350b60e81243e
+1002a7148903940cda0d21b2c40da92902
+100b042a350dc539560b84e57804516372
+1008b59d6a0454e481065b92c10a5bb1f5
+100790e0c60c0dad1201f41e61080c447f
+100452b1130234f0f7099349180677aec0
+100ba4c8ad0a4e38b40a024300035115f5
+10027837c1091fe3750319842908a242f0
+100819a9000e1628350a4d82700d1fadff
+100758bf0a0a6259f2017e3fc0089500ef
+10051160b8053e44c10baab39102a1949f
+100749bd710cb4a9ca07452cd600cf8d52
+100e62012c05bf3ba101f3b47c0565b9d7
+100995c98d0be49332062047610b2eb1a3
+100619ab6c0ea7a7020ad291bf02ceeabd
+10062b1b7400a3928e03bc11d90898cfcd
+100acead1c0f4603990e0ba23c0b7b5a12
+100ed91267017c08420510f3f509f780a0
+1003e7c5670ab299fb01256b6d00eae040
+1008ea1cf90521ef40069e0ccc0eb89e17
+1001f82bbf0b1fb5df0e9103310c6b4efb
+1002aeaa2d07fd7f410aec0a95099db226
+1005703e0c0436d38206f1c68b0ac076d3
+10004202900cd5578d030f36d306e2d21c
+100d7a498007cb6c110bc3e60e0b58270a
+10093f2e0d03e2d062043e8d490b7d8394
+100e0602890af5eacd0f6e016f0283d4f2
+100bf7d3260b855f530066222808228c9b
+1001492974005f6d1a07c787c70191e246
+100446c04c0e14d1ef0dd4d334004659ed
+100fa886a80002782605961d0b069f1f33
+1009adc1c108add9e209c99b9b06f83b22
+1008596f0b0235c13f0be179dd09dab7e9
+100336954d0bd798250c69c4f60c94673b
+1007dc327d048b9336081d726a0e712ff1
+100e8ed6060cc09cef0755aae20f9f478c
+1006b5bcdf043767150dc6b89d0dc2ca2e
+100e72abc20be796530c226c630885f6b6
+100b7238220380419705cc95de0c5b44f9
+10088d4367034298570d2b7e8b07c7965c
+100eb6f77d009c8c540a4bbdeb05a10ce8
+100af495da00c6c111022fdaf80ba4bca8
+1005411ad205bfab55099764990a2001bd
+180998f745046df84d01abadea0e6829dc
+04013ca0f5086bd47401c5ee2a0aa4e6cc
+0403a9893e0230dc5c089b95ee0a009a52
+040a4ad0d3003e0a410179836a0c01259d
+0404fbda0702cf023a057d59e40e27539d
+0407aeeddb01df4d9e0d084cca08c53369
+040f406abf06c450da0b6866830734936b
+040272bd4e010b0d650aa15e1f08d4ee5d
+0400825a460ba7eae00aadb04300b37ffa
+0403f740020d183bbf003f4d4902e5be0c
+040dbb8fc2044d421b0492238a0ce2c15f
+040e60c66e0e5ea28a0392edc5023259ab
+040f927ffa0871c1ac0489dd1a07c6554a
+0403be26d40350c3070a5ae38b0456eeff
+040a5fff14005fb5430fc3bb5600cd6662
+04043df0a40bcfb8f8064b550903f56064
+040b3dd3920149c2e201e6bd620fba8647
+0408071ef70da0d4c30219ffbf03ceabb9
+0407e4d4ff0563604a03223db8010a1a22
+040a721dd20990226801494e3c0dcb8677
+040dd6e17a0d23ec1600387b970d1c838e
+0402228fdd0cc036950ca778460067f8aa
+0405cbd3aa0aa1f87a0a1171e50ede75f5
+040b936a0a02ef780e0faf2c770744bd75
+040ae6b182024bbc0e0d8ed1cf0862b7c8
+0406b6f5630391485e0873c012014bbe91
+04021d209c099cf9380350750a024eea55
+04046624650f60cdb8002322710fcbfa7c
+0407371be8043155ff056873ef067762ec
+040de7df0906fdebae0da1bca208b2c239
+0407d0a79b08a644be0450eafc0b2194ce
+040501819e0ed1299f04b3b4c6086068bc
+04016ba26709d40a0a0c294a000f1df8e0
+04034aecf50b9145c004dc43210f35707e
+040bc25cbb0e5ba6c706bf35260070b9ff
+040ef7444303c930530a54a6c901b43eff
+040693733007313df703d4a34201d08a53
+0408a9d84805c81f6b0124cdb20b00ade8
+040b082db80972dcee030823230039030c
+0401e70a000cf6f66a07511ec405e3a084
+040936e23006f6b1c702c9e57c05e44075
+0406b944e1061dc64c0f3dcd57098cf4b1
+040fdd979f0da60361069faf9b0fb1792e
+040e93a6d80ab0334c01416f1004c67131
+0407448f1b0897e0a00704ac3705b3a61b
+04056697c909273d1305c3df4b0448dfc1
+040840d9dd05ca933a0fa3de8a0ed6b50b
+040d4d6e7b05e0faa408d986b0075968ef
+040779ed5f075f085a00ca4eb90c52246a
+04001bdb4a03bf4d4a0b8ad36d022f0525
+040787cb910042e0bd00187fe901784f8c
+0402071d2d0a67912c06f1dcff07eab7d2
+04081dfd22042a87f501a1908009bd43f1
+040f0d8b2b06487b0700f5d71c027ccb24
+0407bae81f0ed134d90bf89434049066e7
+04062df7b60676a065016893e60586516b
+0403a9f93f02310c750a5bf7560b31e9c2
+040d1a06610f9151b206a52d1d0dc87d55
+0406d159e40e465cc80a8453160e8c9db7
+0401dec86f0a66b5c0061f9798008d5a72
+040fd6e5f80b33f2020b1393650b372ffa
+0403dd2b0f0ae650210ee0f7f104d0cb47
+0403b8f7f506bd077a0339ec0f02b42984
+0404660ea10ab151000fc1eb1f0c4171da
+0c01d6558c02a4214e0298722102121e35
+04013b7c82079cacfe01204a2b00befc5f
+0403affd1b0123311f07e6942e0461d18e
+04051cff0506e977ad0499ec5506ba4011
+04059fb89b068576410352027707184a1f
+04037d210200dabe8f01a5ce7502596882
+0404088f5f0343ae9000ca01f20006c4a5
+040085cac707bf26c4006748ce07815e59
+04033fdf4801db57dd06b3c031079db1db
+0401a5ffe703c09448005433ce03380b00
+04034341c90509f7d50747889205327e9a
+04034cfd2405f4110a049f1dc7038a2694
+04031e470604f90d9c017a8d1702c5df72
+04060a29db013cfa2001a471f905044110
+040750671e010110ca03a6ba180526dfb3
+04018fd420040bd17f068b53880524c493
+040800ac64003b3d91000bac9601c071fc
+040081b5ca00b5288202ac475200c1ecdc
+0405d464d807604d5f06e4868e06638a3d
+0403571b0e019391590263ba840533d6f3
+040267264906c20c9806a362960070fa89
+0406b91e230379aeb0054aa66b0299d87f
+04011c612b00cf74ae051cc8bd0750ee16
+04054804fe043b603d0121d4e200a9aeef
+0403e79b2202969eb60228dc9a026883e4
+0405f97f72005f77c701030c9d01fede01
+0400eaefb3033c6836029281fb078f2ae7
+04063c414d003d5cc302ec153b033eade1
+040775638805424d6702ec39c7038dc2a7
+0402312bd502b8439e0197b024021a7ea6
+0400e0f7cf037b061700ae815603c1dadf
+04029bd54e0608633305f5e716051ac978
+0400dca13f046c2ca106d752a2036693a3
+0404d5d68d01087e11071674c20172670b
+04048c46180490abe006cfac300710a86a
+040404f5bf001a07b9077d4002034416c2
+0406ed2d1a01df3274002a22dc01f71372
+0402e869ed07fde234051034aa003423da
+0405ac68b3037289fe045672f10500cf5f
+0400a97bd10779033e0601d99506c45646
+0404a85d5006695d9a02a99fd401c39f68
+04033896ea04c522a8041d7218069bd76b
+040029c828015e1a5802670225072cb05c
+04078d22e004564f090051dd200213350c
+0401c3f26c04556f0503b40b7905413aba
+040758ccb0054d141805911a35018224a8
+04023cc57a06bfd9870585162e02ae2cd9
+0403ea70d403f5a918005678ff07312277
+0407773f300665e57b02d8a3760508b721
+040756ef1905df31a700ed14d401e0b326
+0407ffa7d8050d71210711c81700614dab
+0404fcda18075e221d070e7ca00656af46
+0407cd0f6107bcb01d0082aae102dad9d8
+04040ac1600736777005a7998a06db941a
+04010f3f1605cee4df037784cc06c2deb9
+0404bdca8e069a793a00ecfc1e000fa05a
+04026e37d5003bc1c6068c1ea00489e158
+0406b821520705cfbb042cb94203527517
+0403c0978e079971b604cb0e330126aeb7
+0406b489990206805307fc0eb30055cf2e
+0407505aad008d6d2e06233bff04165ca5
+0400c3660f0034017802bfe855067e05e6
+0402798693037229ca05bb23c1003c674f
+040319dda200aea9750188d2e703bf66b7
+0c01f7b32602eb64a3074b317604fee2e6
+1006ddc2280e0e0c3502d08ce70dac5657
+100a349eb30b14b5c70e278f57066073dc
+1005d0a8b5052f12b20054f71d0e5dcc1d
+100af457c60c5cbc120d76284602b7c66c
+100103642b093b02500a837c5d0160a65c
+10069d601304135e220bd9287d0707b20c
+100b45abdc0e85db8c096cc7c00eb5bba7
+1006d4e7f70e3af57d013187a6051326b0
+1008d7683101ca83b60e6eab0e0d0e5382
+1008209d7e0d2c2a7b0467c0040add4a90
+1003d8ed2008e479e90693a4040c75ced4
+100dbbaac0084f466c087461b008e15268
+10006ad25f0126b6f201530cbf02a805f7
+100599943c0b5ac79107c6a7fb0bf2b51b
+100b2f60c90cbec1540a474d040f4fb1cc
+100cad81670c935ae40e9a87080adb4910
+1007a00e8604f2018603d3bc850e3965b3
+100259ff1f0c6c7c2f0d4a98d00f63979e
+100bd4db0c077e53e408c549b80f53c2ec
+100973e83f067aca49009e1f540fd2b495
+100c02ac490169e13409ce1f1100decadb
+100eb127d40374a91f02078c240f1d3cab
+1009426c500ad2f2090c2105ea052ae4db
+10028803da0ee20b4001c4825f0b0e4913
+1006b270a2077c35ac04cbcb4106e09e9e
+100d60f9a602e3861f08c3df690a92f6e2
+100dbd260e0b59d1280d7af9020ed47c2e
+1003ac0c4d0327cd4c068170d500b6d0fb
+100ab1634403b0a151028415e004dd0f3a
+100008eac70499b8800abf05a20da18193
+1006f88bd109ce005205e28e220b9c4e09
+100048b33b0c6dfc5107f9746a04d1fe35
+1008352cb30233d0160b83a3cb0d3922d3
+100d22f39903df79520f72cb6b0893c3bf
+1006c89ac00dfe996001d222bf0ef3b890
+100847f48a0abf51dd05f42c7d0f6e8619
+10060e26620d916c53099683280c14f50f
+10083318dc07860717059c8dff00075454
+100409a1380a8e927f0d6b4e220ff5ce11
+100d58634108f2ffc808c936bc0cb6a6ba
+100986ac520793b6b6089473410c2e99cb
+10038bac250aab7b15058f54700c8be9d9
+1007b42a6b0994c81f01c98c3a03bd5776
+1003cea7140a0f66a00aea83a109c26e18
+10064555310193389004e756d50d3d673d
+100ecd866507815e1d0ab2d1fc0090c0d9
+100f1b8f9f0f28186805c519bf0e0e228f
+100ad1c307082d9ada0e85a83b01b06528
+100b3766ce0d0461570faab0e50c5cff94
+100f6a39c6077644c005e4d4b40a0457c0
+1002785c650d65221f05a6689403959836
+10017a7cdd066ceb47010b01b403ed658c
+10068b502c0ac2ab6b05a42a3805d03a8b
+100c3e33a109ca6a280e1d7e380ecef060
+100217cde2057131f10d54e1ef0d8a9cb1
+10058b0d1a05b35852049074af080a360e
+100c00cc740d868d900320bc860c4f88da
+100c5073020560880b07ebd70e0d03b064
+1009e12491033712c50c64e4b30e01d9de
+100aef140b0d44a9f60f97a37b04621a5d
+100fbe15e1095595a906e04a250430c5c9
+10063d9bd4071bdd330616359e09c833c9
+1003832d310cbaff53015e16b80e5ad569
+180f08ce8101611b87061098730fa95ed2
+040321d9420f8c56c60f333b1604fbfaaf
+0403f96e0d0770151700c3da8306597884
+040768521a0df1f5e30d3e5716034b855f
+040b76491a0c57c8cb0fe7f719021478b0
+040877e4240f4a16ef052edc0009a1dda5
+040601de7303890ccf08168313077be161
+0407ca52b006a8070500ab8bc20e57ba85
+040e48e6a503cf466007f5150a0e1f3f17
+040a2bd89a02155da60feebbff06a4ee25
+040e3ebb880cc28d960376b83e00693abb
+040198a22e002c280303d1906d067b3b76
+040f7ec38d0012d002023349fa0824d660
+04032d87cd0416851804da911b0598cb21
+0407a8743803fbe5a50fe740cf0d1d0ed7
+040b9bbded00d12a8d086c8d4e0bc6f897
+040e84b4590924138d04fe91e40fd0d178
+040e4aba1907938994080913c10f070816
+040e922b020ef1238408fb54c80e6722e0
+040210590e0c5e8d25013b307c009ffebf
+04008525a30609c588071dbbb904550f5a
+040f17d20e031048d10626606f08d1237f
+04040067e502d1d7fd06d43c0409467f3c
+0404dee38a06464c18096f4fe1019d55c0
+04042033210985eafe049595f90dda19ab
+040c8b60190b6129d00083f50803e78126
+0400bc343e08cc6c9d01bf3070034f8b6b
+040a350002078ec75d0567fd7a0f9f3ed2
+040bd5896b053126d1061d2b990b3675dc
+040e2f0b600c85cc8d052561bb0a828908
+04097d478202879d710d4e78140edc3b19
+040d31fce90bb2535d0559473a0ace6e00
+0405121b4907ade29b01b4b3200bea85ae
+0403207a510a09c80e0f244c92049a8e0b
+040c93984904a6e62300f40da90bb588d1
+040bcc3e3806e5d5ac0bc56a5000c7e7b5
+04025ab11e076441ad0b03f708067251cf
+040ac4f72802b49daa0cc1b6dd07e9d6e4
+04010492d30002229d00bd93310669950b
+04083b50550b0f60ca0f5e9ebc022a3308
+04086cf41405b4742805a6060e0fea5cc1
+0406b5523206a6ab8002164c200289aa95
+0405289ad203d6ab9c0169fa150480c301
+040e2a451202707a1501e47f830307dece
+040d24e8ab07d84a3a0b4ae5d504ab2d84
+040b994b630a500e3301a00bf309942d39
+040abff7030c69d3fc09a9662e06b2c42c
+0404ad6d2107b1228c065c13a305f84062
+040db04f4a03e11a1f03a34493078a4399
+04061e14090a28bccb03aab86e0deeda4a
+040b4b20550f0771130dbfe9f5001d2f48
+040f38b23900b13cff02e25ed406029571
+0408ea3c9a045c3dc5095e59d90f112105
+040ac5c5e40f1351d904f4cf8a06a2d4f0
+040198f08003b9904d07d46cff03ad15ec
+04045f576708e7f16c0f94c0490838ab7e
+04010bd08b0b25cf550f1b7c55033a721b
+0409950c990892fad109789dd00d127dcd
+04054af7d50dfe3adb096a231c099500d3
+040ad514a60c77083704fe2d39042f1df5
+04058bb37a01ff03750086f8d10e1885d9
+04009f396d02757a8005bc5ee70da6285f
+0408c9297c0c498002056d2424040beb4e
+040a3c3e8e0bb087570e67f143038cac79
+0c03e8399400e7b9190f02edb5023ae860
+10034458710e066f26039524340607b434
+100281a85308ba7ca30ac799ad0a343726
+1006cf50430308da220c020a4304a74520
+1000f59ff20341f2950497d789085e9a01
+100523a37401e8eeb602573d9b00824a45
+10086ee409055bf81a03eb601f0b4bc84c
+1005c4b0a10cf49f0c00afcbd608ef070c
+1007b5268b099ded9a06a2f4f906d2a424
+1001380262070949a30f23c37b032b61d2
+10014e12b0098020770b5dc7950054ca01
+100372ec1702caf1b602f4fda5063111d7
+1000f0dfc501d65d730773f8cc0bd92b88
+10033ceeba00bb23440e8ffc130f031e0f
+100624352f061fac390c036ba700a3073d
+100e11938c05ca3c8f095884b7021ca908
+10025c02bd0a70e72a01dbd6d608426392
+1000f1bc6a043e731e0b8625dc065d1245
+100e4dae380cb2e2c202062e700b8f6a27
+100f2ffadf0a9e10090892109c0893ca9e
+100e59cf5e02df5ea10facd1dd07e170b0
+1008c5acf102b290ff0833f1b605329145
+1008df6f95052f056703a04e0b081deee0
+10063fd2d10a90f43605acd7280c014961
+1007e55ab60ae0137b0f0a0cf103815a82
+1009f05b210416ce61053c1ee301416999
+10039ffe430350151e06ff88680f896bbb
+1004c3834d080023ac08340c7909c86d97
+100214d87c074a79710179fe8e00be64ff
+10037ebc1808ed500f003b62f408d849c3
+1008ef1063088b21e5083280be07f398eb
+1000a8c4030f949be5087f2ab60365e4df
+100ac151bc0c085bda05e781860a0824be
+10047fd47d0c4ddaec0c103f1508835f9e
+1007debb3e035561bd01eadeec0661e345
+10006c0fc00c18a15b0445690201dc1c31
+1005bbd3680c92c8c50cf158fd026e3dac
+100efbdf6f0a60db8408afda5301a627f0
+1003ca1e130fa63e2502c4f8ab0b9ea992
+1003ebb1aa001a6e8f0f9b859a0af88a45
+1002d0c0860c6f12070520765604df23bc
+100cc4af5700a78b670162b6fa0ad5705e
+1009b169510db34b860a7d8b6402b2b313
+1000dcb42a0037fd8c01f4b0e50abf19aa
+1000afad470df980250df84f050710828e
+1002ac52ba0925c908086b7be6071fc08e
+100b445db20c4909830f15513b0a4e7215
+10022080150d28e2c005ec431107161299
+100100ecaa0c5c63ba0005ca010993e13a
+100a70a1920b92a3fd02c6f9b809433495
+10071730ad04d64b7505e6243f09007751
+1007fee91f08f58dff0d8603600b3e365f
+100b3110a60bfc163501d27ce60908790e
+100427964805e7d47d0a96925c0bacb1ec
+100a1b7a67058d0c2a03f0487f036e7a09
+1008e8b191094ac7090e6db18a06940168
+100870ddac02b9132a0b230bcd03c64db8
+100308f5540e3ebe6708752f3707e62c16
+1000875fa2068066fc090d83250b65be86
+1006400ce90bc7e2de0de267e60ab2e89e
+100da5cc5b050d8953043708270af5afe1
+100653f855052d28080eca3aa40eaf7c56
+10089a7a2b02085dc003afdbcf03208775
+1002b300750754a74900eb177f04ae8cba
+180e8c48f70680b52d05a0290504e8f4d0
+040d0f6d500d7d3d4f03ddda67006cc61e
+0407c547bf03da7fb501740e430dc19774
+040d0b8cc10cc5d24c0d2bfc5c0ad22954
+0403437ed40bbc368a0df9014f0813d118
+04085a7777058f02a0013856e608ea314e
+0409653728032133890f47b6fc05b2a603
+0400ae8c320b25f1520440da7c0c31da58
+040c038a720b85107704ab46540035b3b1
+040afb1188051cd2b20527327808702dfa
+040d60a7f20e248974041fc76a02c2af44
+040de446390d5d39ab0b818422053fd9ec
+0402fbf1c008ac539503870fbd06b26354
+0405ea509907b2bac30a2f8c2300854ed7
+04041821570e3180230f9f5e3a0f3132db
+0402c1be3000096ee60ac59755012cee04
+040031ee840d94a886067141da0e423ab1
+040264fb8a04a999a90c72f29505e3add0
+04074ac2e8035b37a302325121033033b0
+040b2fe9320db922f0083159cd0cc4b170
+040925dbfc0ec2595202cc504e0dd51821
+040f379eed070bdca00051e1220a8435a8
+040a1a8da406e0e7c30ef4527403acb629
+04037e96f909377e12013dee6807067bc8
+040addcd080a6b02750c08a97501da196d
+0406e24e8c057dc7860a64c2ab0acf8b19
+04050df7e30b015a6f029a60eb06b8377e
+040eaac6890b7abe9400a0da8701f651c3
+0402cad86806629c90071bbe4f0a61ad09
+04034466f50e2129330b657b2b0ae98420
+0401acc9a800d8842608055d280bd8fa2d
+040024ba640f6b7c37039a749e0aae5703
+0400565cc10b3fc0b10cff5dc20673f469
+04025173580a8e2d100f45f3b50a6211d1
+040a07ff6903d181f20e21b59a0a4da132
+040ed33ef70d91fcf80888b7b30b6afe69
+0403bf6c750cbe3f040ad291d70056d51f
+0408c3be0b06a9d6fb0766aa020bf152a7
+040ed90fb20969a73f0fa8366600283de2
+040ba951eb0f7837c908dff28a024483c5
+0402dbdafd06c93e150aa0937f02d280b7
+0405eb994207da14410b28d1de0553b4b9
+040be76be807b23b9b05a6d18d0309025d
+040c502c230a0dd71803ab689e0b51bace
+04077d9d630177471f022719af0bc691f2
+0402751ab50a7e02a0077ac2290b0edc30
+040bdf296e030a73070d057d130caea785
+040e21cca30f499eeb0bbcf76a029e66dd
+0402d3ec5b0a6ac89703de89b900bd0327
+04050c1dfa06157f240cefca480601e7b5
+0409dd04a302532a4e05586e7300f66e97
+04076ff420005e8f9b02680e1a06a59360
+040b09e46a0b6654ed0e5ec2ef02bfff0c
+04043d49890ccb6c3809ea0e620391ef47
+04064e73630b3c62b10abdf5180f823cd6
+040151a3c608dc570203a9dd3a0e9093ad
+040a725b4f071213bd012b2b6502f70dc1
+04062c85c000c617c60087aa04058411ba
+0402c386bf0d77a6280972b0da02d1e6c0
+0402f7354104a9609d0d78c0d50e60f08a
+0405f7bfad07875b2b09f2f2d407eac6a5
+0402386ac5054f17920a24511a0004e9f7
+040b47f63d0efd30c80220918b06647425
+040468fd300ea440f20ab8b9270ac19961
+0c098addb8016b023c0f438c6b00f85e30

@@ -1,0 +1,905 @@
+100000000000000000fb4000100000109
+002d9d17c032bd0eb09aa7ce10fb40002
+00ded5c150a54c9d30bf6e6b70aebae8c
+00a9075e0063d78bb0e34c3120ba70202
+00f04aea7022a171505bc878a02c73391
+00c183b770db8cac20769dcce017f382c
+004fbfe88007c0097055575dd03c4c5f0
+007a5ac850db60fbb0530eeb608701ab7
+003bf75e80aa8e4dc0884d58b08d848b9
+004c9073b05dd49c10ddc12fa008b5a63
+00dae831a0dc94d1202371b43037dc065
+004eadab70cdf7ff8033eff8809508e8a
+003fb111f013eab7309fd91d205d655bf
+006a3c8ce097c4ecc083cef12078a54e2
+0026e3d2d0e316f0e02d8e5740a1f1812
+00be88af508c953e3082e4acc004b384f
+0009c753f086bccdb01562ddd0662b8d6
+007e4cf4d036e807309958b0407f103da
+00012913e05fb22b80e302d5801a4f3a6
+0072fb8170dda53b804e698150b0b32c9
+00f6756e0025a8ecd0c4b6df10b027fe0
+003340b4d07f0635708b1756d079d1bb5
+0017d079a010a304e04a3a7be0932a39c
+002ea80ce0dde388f0c0c7dd1099bf684
+000fe1ffc0278665307e660180a713948
+00e76b2cf091c8fe004f145dc07f3e9eb
+007176bdb0033d73302a096d6008a9f99
+00cd95b6100698dcc056a5e79065d0fb4
+00f76838a05800bda0c43ab0b067e55f9
+0070f3252021270ae056bfe1b0b367725
+007d7969d0a90f735042cf654029b172b
+008db020c0a260f6503440c3e068d4123
+005091259006bf9fb0625bdb6041c0778
+0028e15c60f273e430db8073e0fafa8a5
+00b281dee0df1960e078f8e1b0312edef
+00b9db7ce02879aea02a0d8450842e53c
+00e20f4690ac77ab90585c533077e99b1
+00d56250d0e96d9310d5d3cd80a7ded8b
+007b2167d0964efa703abc73c001745ab
+007d0e84a068ca21f08c1fe5f01cd3475
+004962b260aec8cf50b7f51710479d350
+0079a159b0f7686880e46dd8d0084f426
+000a40cf406474e1f0c62880b0bec0779
+009873a8706dae9660016f65e0c40b445
+0043f23d7020a489108dbdcf706f0e71b
+0008e403e01b822d70ac5b03f030034dc
+001243e8a01be89040c039b8e000ba50d
+00e275ca609d5898a0779571503848e48
+00af71ede0b83b5890a5c227f092c11ef
+006d997850e92fc4e0f44b51f037fdf11
+00311c90a0a76d6aa01effe040c93c7f1
+00bc9b68a0f29aee1056d8a89025f8e94
+007ef54c00297340f025fa24f0c41f82d
+00991683309caaeef07d9ded50f44b520
+00d332b0c0133204f04fbae7b04c0705c
+005859d130a9aab81007a66fb0a2ce6d3
+000ac9cdc06a9e5a70a4122990547226a
+004cc29710960f4b500d697fe04477e08
+00f8db56703939b380bb4e6e50e61bed3
+0025f11d900da888c0d56b2f108468523
+008b67724087896780bd652e8010afab9
+00c75c8020dbc41550027eecc0924bbb1
+008818acb069fd2ef0a03aee002677b6d
+00e77c591023fcd4d097a5e69000438cc
+0094d63d907f9ee34044ea15c022c040c
+0026e487f04efa5d80b9a666804c4beb0
+00348560c058c30f801415f860946b0bf
+00a51e16608d0f9280a2bdefa0682a0e9
+00ba0483f0273da5e05f1264f069daacf
+0006460010248f1ad0d2e39a907fdad66
+00be1147b0d1bb85202207c4002620687
+00a48f4140d6e15aa051f746c0c08c77e
+001d6fcb50458c49e053f585c082edb3c
+0063325980faa6c6203e135c404d09314
+00e99ad5509957be00020d51201396056
+00306ab140a65811907e389540bf774c9
+00c2b1fe90ad3961609197df2084411d6
+00971520a006fa28a00ff5fd90781f47f
+00595c5880bf1d7690ab43d9406e74eff
+00649bfb00bb1679709060808080f3e8d
+0004aa5810a50920809ac304e0b646251
+0087b505e0d3fbbf503cecc100c427a66
+002a9be1506212d9a0119c4fe071be825
+00b68e5090774366e0cf863ac02c78f8b
+0018143f5077f465202ed81c00b067132
+00709707d04a5c8cc05d9988602648c72
+009f4c03b070604ca0cf14bdf066197a8
+003ff18100e5e22be053ed4330e12b34f
+00c1c8c390a4ad50d0bfdd0a40b4a6419
+00c79cbe20128aa6b0095235800f3e084
+0056ec0b506f2d10d0dfbcba10b135390
+00f2457c7078bb32e0a8a655e040ecfb2
+0077b62af0c5c319c0f73a93b099e0231
+00016499c0b3eae3e0c483fd80a291dd9
+00642aace09f8bb5e05f59fd80c6113f0
+001d9b39c095580a00ea3f3010ca8cd2b
+00eec42d201ccd12900c912740be18a19
+009c5f02705dbaf3209d25617094389e7
+00f3f08b4023465560e27244c0df515e0
+008e197a4062311d3052fb78407db1fb3
+008ac5a9909e6a65f079bdbe30ea20618
+004e7fdbe0e4fc88207902ff10c933670
+0053042b10f6300f9035992a80225b7a2
+0050b64150a02c5540d3c513207df82cd
+0069a995b0b4743cc0da2cfcd0803a150
+00477f0cb0923ca080841c69b0c960aeb
+0030a49e10bb83379053523a00626611d
+005b8d5a10bb33ac008daa1720675b419
+00a988e51080a3b170515ecf309648d94
+006dea20b09bc51f4046e9bf1092abcff
+00f0ebc4e0f2fe7c808f539950b01d2e3
+00e5f29c80915c74d093b98d4093583c1
+00f293ab50013a24a011c760800e309e5
+005b83a210327e0270141eb7d0cbd2e02
+00841946203492ca200de5043003eb702
+00790c832098e9f3a039c28b70543069e
+0007280d60b66494d0077c9a90385eb69
+0012833660f4b64d60f3f680b090cb3da
+009d2c26e0819d6a00b892fee0e112580
+00c53b8bc032f4e3a0365f8ba02ba862c
+00189631f0a8a4b7606757fbf0f416ad4
+00636df9b0b33acc0070ec4fa0a4c2097
+002a9fd1b00d5d8c70909c9b3021acd67
+00d3868ba0e46be050d4e65fa07e92215
+002a386970353039d0ac3e0900877ea49
+002e23496091f72ec0e74657d00f5f721
+009bdabf20117213a041f8bd0079347e6
+00e2f56ea0d3d00a404ef558205226e77
+204012973078851eb032bfa2e0c10711f
+100000000000000000fb4000100000109
+00d2189340f23f41002c2b1f7fd74e78c
+00f9e47fb055c8b8d09af572c0e3c69df
+00ad5d8e60378dc220ba1970a08941001
+009eadbcb086ba0ed072f3d840f6a860e
+005974f1c0f1f6f48098844080ef865bd
+00913e1aa0c36b41f015ee3e603671d28
+00918483001778a0607a2cd8a03e189d6
+00e7a5025031f6c9d0023ec6103ab4e77
+0066dfcd90417ef84007eb99d018e14e7
+00f4b86a90a10ce81027fa4e409ab754c
+00c3aa43e088d84530229b03203e6e16b
+0052bb998076e43b7059a3b9106295de8
+00769aa46034105bf0a3f06b70dfd1d6e
+009dea6410d1ce4a809a12f190749d245
+003d80d1e0932d16f018ade6b08cd1a5d
+006bbc086093550cd022cabc706f4643b
+001da49a209e9c9ef0096bb6b0f5f54cb
+00faa5d7d0b93b9e207251426025e2fe1
+007b1c37f0102413709b0f7010226fdea
+0099a34b10c3fa1ff0673099903fe011c
+00cc1103a0a9c837109ee7d6002c9b33e
+00eb082bb0f93d1b60ae639100414ec29
+009d8b2f4082550e10a53e3470785f614
+00d54df750454131c03f218cd0c375dd0
+00e2ef3fe01036c5c04cef909025b8819
+00264c9fc03cd1ac008648cdd0ed256d7
+00d78c3880f5b468b0809ada301d2a0a8
+002158fa60e5303240c6b8592045c2a25
+00e5f36800ace41800352e04504b7710b
+0020096f40a78ce6a02af38330e0ec4c0
+00a3b4996054ef6f50dcf830a052b2a5d
+00e94c291064664d902b2d5520b658287
+00d167f2f051818d204ba46fe06cc4101
+00baecc290dd7bdae0a1b560d026cbb4a
+00df18470055d7dd60f6af6840bf28c26
+009ad75f602c60928037c112205b10e11
+0074b9e5e0787369c0501145203a85157
+007b9546907c9db7306ae3a9a06094277
+000f64a0b091bacad00bfe6800ea6f895
+0023458fd0cf583140a8080b80a1ad74b
+00e18c66b05644a2d079939dc0ecb0655
+0079f7bfa07fd13700587424c03a328a2
+0069a2a210dae7ab707015f0c048d74c5
+0017db59d087a8eca0da7d29c07b26f21
+005fde49b0f2805f50b0769ac0ecee865
+00afcc94a020714300767745502946c1b
+00d34275701fda16d0f65c0c3093c9808
+002bd862a0e13e24f0e42b20b0bee09fe
+006dde1ca0db78dd806d798c50fa56411
+000d89f750609d3a0098a358b051f2592
+00d1c0caf0394a44a0da52d7f0b569f61
+0018cb6f300e87d4406bd60ff0e17539d
+006f5758b0be494c10589f0ad0394a87b
+001ded9ff0a3065d80daeb369077481d8
+009576e38099b9df1073346ff031294fa
+003f387320e407c4c029a236c08dac289
+00a902e3a0ed86555028321bb0030987a
+00d50f84c01d16ff108ff2e3706bc2b9e
+008edd147015e8eef00e7eb6e05ffbe7c
+006381eba00d1ccb102236f18029c396a
+0071fe0cd0dedb77d063b6d340b0703b5
+006821dc601308be202c1d0600f18afcd
+00af54700047c236f0716f3450f8c7fae
+000377dec0b06c9e10f7b2fb8079f43ce
+004524f6f005163690cf7902d04b655eb
+00ca23e5b00e20d2c036135000164d033
+002c5fd4b025a21d603f5416c0c626dcf
+00bba39d90517ce41082870650338b408
+0037dd41c0d6c0a4402eb5b77084bb514
+00f66544c0653e9ee0f40c4830e2d9cd1
+00e7d0a170fa317ac0484fb7f020f4034
+000fb4eb3053dd14902f69887033a08dc
+004d8069801acc328001ea3d30ca75369
+0073e0d19066dfc590c2974a3085499c4
+007c8bb7008b8ac9a0d6f770f0d97fc05
+00257c3570df2ae36093dd8c30272b237
+001ec3d850dab8d36095945d90bdf8d9d
+003d0479001227e8a096ac450032df46d
+00580241b008ed1b703822da50d7415d8
+005399ab002bfe18f0efa4e270adf29b7
+0083ffb6b031736b10eca9e740f0117f4
+00ad70a0006829c26041bed37082b56c3
+00a37396e006977dd02a0e6b8017b6cc5
+00134de5a03f3424b01b3141e0008c2fc
+003eb3048037d457e01ebe3e20c4c66da
+00be1e25d0729c9910bc54cf502b722d3
+000226e630cb452ed03d2dcbd07d9f42d
+002f86aa7094dcfab0e434d7a0732fa2a
+002b56bb20b6e8e7d0faa378c05d78b08
+00893c603048548fa076948980685858a
+00a608201052249bc091296f7011caa2c
+00766dd810dd0ca030880de460c45acad
+001fc43580157a5da01e2777b049dd023
+00ac3450c0a65881b09d880420b65faee
+000bd58540a2c04490f5f0ca60ccf3382
+0049e875304721d4b011de01302f9523f
+00a7549320ac5c00d09af66f806eb5e66
+00458ef70008bada2060156fa064c22e9
+005302a2509a07f3d071de9e3097a87b4
+00bfc06ce061b5d1a01f9eeae0045adb3
+000e746d80d05ce0a07c6f759006acdfe
+001caaa3d083859860193d73c07310eed
+007dd456208e586a30d0a866405b05e53
+007f92f250014f9320b9817160f4d3d0f
+0098d0f9c0a2d5b2a04eff40003d7c3d2
+00a17faa6094ef1430c8e23dd064054c4
+00bec5345042e76c006fdd3d20ab02416
+005d272080d4fbc3004e957ec002bc2f4
+00a5206da0734428105b27328095fd9d9
+006dcfd630d12d096090f9c100b119b3c
+0059b19fd05b193a7097e94b00a1bb9b9
+001b1aa6805a5e6710b7eaa7a0e53a187
+00eb3dafc04d5d13b0c30f5ef032e25fa
+00912e9f100def6990e53ae5a0a423666
+00be0d0330b92843702a394a70dd64a66
+00824aa43023757fb0760664c0b353e67
+00e3661d10960a3940516ebfd00f4a1ef
+008fa40800f514f57036aee210bc7cf5c
+009bcbf340d5ea4b306ab73e80b9c9a1c
+0024979a8079e9e2e09e54b350074471a
+0072985300f47bc62085bf6900ed585fe
+0040ba4e300665403059e7fb7086bc750
+00e4f750b0d606d2704b9c5220d9a70d9
+00a89a7c7096f29af0499309f065925df
+0032a83e3062704e90d8ed22804b82046
+001ef05a20720f3a100a5853f041db791
+0044787da0b7c43ba090c92ea011a96fe
+2217b519c076dbcc3040f28a503f925ba
+100000000000000000fb4000100000009
+00b4197c70cf69e510f870abe0db2df02
+0049f29b10a2045200f4c89980ba9f730
+0007143660667970e02bb357d0cf88077
+008f9206f0d92e5370258751b0c374f8a
+00a10fc990dfde36e0d25e7220efbc530
+0036db0af0364a417075b253c0a1a422b
+00e4fa24f01d26fa105a8217009fab314
+003f407fc007e56dd091e8bfe07fdce6c
+0031aff740c118c340f8cecaf01791e6d
+004fe7fb606753e98010874ee0a99dc86
+00c0e5c5507fde1f10a3859c2016dda9a
+005f880ba04a664cf06cb524d0971633f
+00160086304c10cdb0969b44b0651849c
+0083ff58c04359996057c6a72063a9277
+00d8cfe6d01e188040730e5c307f3a735
+00edb00660b6ef87e08df1e6508be83e1
+00491cca20cf3e2df0b17633b0dab2181
+00a732a0f04ce7bae05d16da1038bcd06
+00f12288801b54d0a0b9da6460c95201e
+0054cf5820f69b7ad013147870be5486d
+00b1cfad20f551d2e05e2b1c00aab31cf
+00534990e0c5eba7607ed3af60d4ac898
+00329822a071b712103c31e760b3f7c10
+00896939f04eaaf8903b60fc504069db7
+0098282a20ad5e1f30c3dbcbd03794134
+00983712f021c44190d3edf0e0ae83d5d
+00d1688c707f9242d05ccdc060de6013e
+00e6764ca048dfa600759930f06bdd50b
+00ef1a7ab0db310470313fa930f28fc8d
+00a4c985107e42dbe06d66e550f45da53
+0089d8adc0c4a70d70775aecf0ab8a687
+005bb8faf0da1b2130844e9ac0cb96a47
+00109bc0006152b5d008f2f180b575500
+00740f0bb0ef3a2870616948e0305956a
+00d68eaf006ee7cff06bb9b2d02cd54bd
+00613f10b0566a276010506b504bebdf5
+00e4e43d104c72cce063b55f10db87e83
+0038e755c014bec95041f0fe9089bf944
+00e75e7930d0905560a8adaeb0d09034b
+0073084a9026550fe08f83a7b0309ec89
+00d65ed370c8131cf0b0016e80743fc6e
+000cd83d50770021e05eba2110ec78224
+0021b5dbb0e519bbe0950f60d00f4f510
+009279f52052188a001c5984502ee1b9f
+007e9e400039da95d0a41e914040f26c4
+0091dfaf00f33e93006f32efa05f80a6b
+008005e7f0f0227cf065aa1c90abf45de
+001ed8c10096877540c31b62a0248346c
+00176059b0cde457a0df05f15073a12c2
+00948b4640a2051a10a1b81d504cfa453
+00f589611046c0b7f0a9ea6580194921b
+00363bf58016fb3980a45d6430ba84b0e
+002c3d9b90a4ae55d0303bba901b4b6cf
+00bf3d2c804aac55e0322201206fd0aac
+007336a4f0a12d77f0b6340c1078d5a07
+002bcfdd709c88afb021418c203694265
+00415a7930e810dc101b6f9fa055bb00e
+00b446fcb066ef4f708429c210a67bbf7
+00b19d4060003779e0ecf69740c9d3a3d
+00d4427db0fb1da7c0aff953403a7916d
+0039611c80cc4817809b87d2e04b07391
+0095055db003bbdb600776c800b599d54
+007b96791027131240a47ed3f0a00aa59
+0002de0b80986e4e5053be9f102e1f145
+007280d3807fcfc1f0445d1cd004b2340
+000a9122500e9f9af094df5040c76620c
+002a1c4640bdb429b017c4e720924373b
+009bc222c067ea5260086bc9a01666551
+00cbaa7fe005b40500e518e7d04f15a51
+00be344910e4ca5c50605353a0b166181
+00a2aa5d309b26e2a0df1dd5f02031019
+0091dd8d30e8da0480955696f05a38634
+0058029f60c05efee0d6f93ac0042f05e
+0086dd769048692670b887256073f95cf
+00625e3be09f3c9ec09d8a97c05d5bbaa
+00271de5e05cd65fb056ec40109f01416
+0068b411901f3b393084665920e8a38ab
+00ace98740853da710cc8cc1b0bd5a2a1
+00ead2288010bef1d026ddcf90586d58c
+007f314da042054b5098902b502b614fc
+0011ed4520424c22b023cc9b40c869eb8
+00934db670efbceb20d3ea4a5022a4ecd
+0094d3b210ec95a3808e22997097ea8d0
+0043903230567772209b790160b72587f
+001bd8fc60851c4650dc3f94b06e60cdc
+00d4aa6360f9cfa58011565c2046f39da
+002c71bb70ed2c5890914a00502d0316f
+00b84d50002adffdc034e98a409f1dca5
+00ade64580825a5790c2bbd6c0d270764
+000bc1eea0bc3dbd202721574095b0100
+00a8382f40faa8fa00b02c19703d1a7c5
+00434834707da4ff20b26042e0a9b78a6
+0071f872406935bc408a2c0820aab08af
+00039cc690643cf44044a6b8a008ec480
+009a5d2e30ba9842909432f3a06e696b4
+00a54994c00cb116308a001420d9eac2c
+00eaae32b0bca9c4f0adee0da0d811d67
+000eaedc606aaea5b021178590bdae3a9
+0061d72b60125d45d0b36c7db06bec728
+00f4ce3e60124d906092ad6950bfeff79
+006e368e5086611de01f8e11c077a69b6
+009982f6d09dacb8706ab956900d9cbea
+0087cc34d068bf345051d8920054547cf
+00e2e07fc0358ccdf031c8a7c04c632ad
+00610a1c7075bed5e01e1322c0c4833b5
+00433cbf80597e3580bb7ebe408acd603
+004e33dee07bd24fb0b423f6e0d54025a
+00566ec6803a50f2d019b74c0001ba2f1
+000b82fc00e8301ae0eebced7033512a7
+0040525c507d341c70b328ca508253229
+00f797baa075f9abf006ff3a5011426c0
+00b15866b040ad757055ee799001150d3
+00d8e4bee0a25011000ab991400359852
+00062b693009a54540a5a78b90e329eb8
+00aa4d0f20620a53a02dec5240840c51e
+00c8569ce03060c8d03cc4da60cb96e89
+00ed466f50d7a88ff0924042405f13acb
+00c0aedd20a687ffa045f3f620e489af1
+006c3b9fa05eecd3f0c82c51300026d3d
+00bec69c50d82a691091963170e32795f
+002c26b190e8006d609d3d7bd0572a459
+000ed16c109498156041e45190efa9315
+009fd1db307d2279f0cac526a03ee452a
+00d1e8b5e0f6e919d0d19e24b06ccd95b
+00dcbdee404a250400186a4f304fdccc8
+00b2e7ebc0261212006e0604c0b55cc0d
+00b9688120c14544f038aeeca06612417
+20fb4000103ec2b770adc8a260adc0a87
+100000000000000000ffa000100000009
+00ffa0000020de2a604c45043075e9c1e
+008b2fa980c81c2740ab6384d04815e44
+009b3262f019ca6ee015fd3a902a50f67
+000ea3c0b0bc2569900b68f4f02205640
+001672aa204df73a403b903d905a1e107
+00ac089b7072534af089be96c0bbd9670
+00742416402bb30ad0ce311f009c31258
+00c4ed08403c9dd60069b8c3502df0500
+00cefbe710205831003a373610f8f22c4
+000708d20042593030f8d34600f5bc2d3
+00dff66da065b0bee04c928a90d70d022
+00380bf280c9c8ca602e13f0f0bf74237
+005d606610839d6b007b8e1640cc09c67
+001dde43a0dce97300f689104091d44a9
+0033fe50c0b5574dc040d2fa00038189b
+008dbbda00b22c45006cca7ce0b313f76
+009f0d7030d62fa3f00378c1006823857
+00375d13e036e5e27017658730ad1833f
+00f6314b006778468029a737f0177107f
+00cadf94b057d08e80f8bc12203014668
+00a84f13e04cb08bc05f8980f0c788344
+004c72f110ac4d72f0b2f060a0162a2c4
+00bc0ecae0e118b75074a71c109546f97
+00323f59500e3917e0c7d0eb6025f87ab
+005c1d1ed0e3105fc0a462f2208dcc253
+00ae13cee0713e11b06017c38042723fc
+00dce6b6c0d87e9a8030623b90f13a02a
+00fbe1a8e056cd9300267d50005500503
+00d5882c805c0b7c1051da55f0de8f462
+0031b3f2c08623e220a7fc3c90ca48720
+00260094a0655744f09dec7a90ba7bbb4
+008abe79c027e185904904b5703775431
+0073d0f180a8c452b0c012e3a0aadec2e
+004479e7808290de5071005500496bf4c
+0076b29ac0a60bf760f0268440dbe43f2
+00332aedc0794b9100732f99f0b4dbd43
+0010f962d01e46df00445facb050135f9
+002f53961097505ee08d53fa80a71b68a
+0011430f80ef01e1a01c44668012082a6
+00b77613301c9b29700e05a540448a635
+0025b113c083502f70cc987f7025fc554
+00c89e1f301ef700b095104100c5a8999
+00b3cfb1c001b4fa90fd8600f085960bf
+003a9cd870a69aeba08db4fbb093bff88
+007f739140d3ccdd50e059af30ead6b17
+001670738003c429d0c5b760b0b990fec
+00c08878f0a31200d0fdb748b02f01a5e
+00e14b132020a48870cab17cb0cba9d45
+00050119500bf66b5017bc5c703b679d1
+007ce63cf00aa4e2e06b87af702f7a33f
+002544c520d7aba400061b3a00ba6538e
+0068afc2d02124679024dd5290a0fe12d
+001f6490109cec93202d31d7f0cfb69ae
+007cd243b09dfe95800648f040c322cfa
+00a4a69d4084b42780cc5ee7801685f4d
+00759cf120b450b590f8dd81e0c2e7cce
+00fb8e56e078ac6a70c7de555074cb4b8
+00fb2a4ab0f0b040b0c80812c016e64e3
+00f20e68306e35b280e3caeea0ed3c8c6
+00911cf0109492617047c0f760c71c9ad
+00435374d0c28bf6d04cb66af0af6c094
+00e10c68f073544c500c1d632097df224
+00ae491c2084a6b2901a9648a0a1c0d06
+005817ad80242d53601ad103d0c3cccb9
+00d5fa83602aa6c88078f4dd909a89bd0
+008d9cd5c016c8f090f14880f0525bbd2
+00e1b23b60bf37d4b08ff5515044a11fa
+009b3290501448d590098247201e37d44
+00d5391c50df2c2dd0785053202b34d98
+00c8c28bf0d11b88f0b94018d0b905b97
+00cc2ae28040b5e1701b55a1e045e3d3f
+0059d51850f44a9bf025ff80c089709e1
+0066942e30a7ccf3b0cc11cd2006ff558
+00de567930e4ff17e0df560fb06839cbb
+00d23f2ad03bf560d0a53a4bd06001e5f
+00a43b0e801eacc5b0bcf42c204c8b045
+00aaebcd5053eefe10adbf65d0f82f811
+001edabbc09fa6c9707490d5309d0e47a
+004d170240b52318008619503027cab0e
+00acd74d8079bfbff0f561bc30dccbc0a
+00fc3256e02f1fe9506511bd70b8619ef
+00eeecd180f8be5b10eaa86590672e24e
+00e0bb4dd04d1f56e0753b297061aaa5c
+00aa6caaf08c83b0b06107f2601b8c55d
+00a0304fc0ec73e6a01e3754a07d96a8c
+005ef751303a731ff042bd580091c5b57
+00b7ceccf0833fc1e03ed37e707707e96
+00b43e0a501cfd76707475f98045d38c8
+00a5612c20d9d052700504eab039a2b7e
+0055437d90375598a0a82017205b0c07b
+00c3f8e780d4418f10ce613d60b5bfe9c
+0083cac0e027f445f0baf328b0d5d0689
+0028cac390b5605ab07365062036ae2e3
+008dcb5940e311a270a9c840d08f615ac
+0054b9a220e9401a509943c9d0660e3a2
+0004fb1ad05548dba07c8e2b0072a1a33
+005c4a66b0c2904b6034563740e068597
+007fab84b039b35420e6db4f90c81f338
+005a874020dde6d80018aa3a40c97b0f1
+007eff69f0ccdbdc4089794c10a36e2d8
+00ec37ef70e361da3040fd61408f5af86
+00f546e4602ccd6c708ce367f0044ec5d
+00d2c5ab903ddcd64088246a107cfcfad
+00532267506383ff30b12886a06bd9b2e
+00f27dfb501c2948b0d7a2b6502c06cf3
+004a4354d06f7bdb20692ba73038c47ce
+00d521bd2030eeca80eff4e6f0af38ed6
+00d588c2701d4f8b602bbff080e439f17
+0009a688a000554ba064517590ca5408a
+003c5db5205f23257043637000a18edb2
+006fff8150381188d0dae32800ee468bb
+00c74ec7908827b790b6d83550b3a6bcc
+00d48137801f9a4c3041acd13047701b3
+0002d3881043368f3087c6b56002ed936
+00649d7de0262f3cd02be348f0df7b36c
+00ba4c10909a7e93c0084f38109049185
+00d08a3870d5599b1045fb0c202eb240b
+00dfbac140c08e2160f4cb57f0acebc3e
+0027aeea2004123f90161656e0eda6e59
+00ced652702ce27f900fb063e09f6d82d
+00f22c0e60e7f8a54073dba960efd54f1
+00fb2fc6c05eaadac09156f9d0a3c688d
+00fc87d1d071a297b0262e7370778449f
+009bc8e3501530fa906a2c44c07e0c5e6
+009179ad5059da3d20903ff540f17d1c0
+00ba90b320a50709b02c646580269acf9
+005496ab70f0bf4380ac8a1ad048a3d00
+20c72610e047c6ba807263d990ffa0000
+100000000000000000ffa000100000009
+00aa776e8075eccac013d47c201ae871e
+00d513d3f07f6c9a20f9e1ae10804e490
+00e5896a90140e2c30a0386c30f752b71
+004ec0b690aa675030e33c7d4049a7cac
+00936be580695f56708df3b8a059c983e
+000c5cc6d0ec8297e05e932fa0fd42fad
+00916cd4a0cf3a5d40158c1040b9eaa04
+00b3b60cb065fd1880f33d1f30d9f2b4e
+00d4e673d02ffe42004a3d8450b36f3ba
+0098fed6b0a84a5ff08c3dd6d0e02a0f9
+0002996bb0131df8b0c139180039dd5a7
+001c04c8f0590ff7e0083c2b2065efe36
+00a1b99f60d89df7e0593d7ca0815d4c1
+002a70bd307d56dfe058573860be7d67e
+006c733dc06fe6fff05ed1d63041fb288
+005c24f810c614ce809a1f1af0b389c7b
+00f49d2aa0bd2e05f0e4790960326a5c1
+00b6f59950e441853085766420b661456
+005e356480526bf960544ae9c085620ad
+001624d1602a1b161034090b4047c6fef
+0055047090d9454c40dc4c8c90b85d286
+00167101a047d05cc06ab95f60a4b47fa
+003491df70ee9dbb000dc822105bf8b03
+006eba9670090cba008ad475e0a46e78e
+00074273608bb312e032f322a06133f6d
+003eb0d5e0f3a6df60f2421fd012bd6ae
+00cfec1ae0132e00f0e002f5a08f79259
+0012e96b20bc66b500cf43e9d01a7d412
+00b3adfcb03c512bd0016f21d0f2b3fb6
+00318ebba0121658f0ed48e1804aa18bc
+000ceda820cc0ac00068944130160c48c
+00ec2d73c014c55f90ee2f33c0bb385cb
+00393061c0b3a6f650ade9a3b06ef55f7
+00168064a0cff2f0a015a699102e4ede5
+00d75d75904cf204408a126b7058ed787
+0009f30e208bdac810c89d6660fc0fc58
+0044786370c0d8fc300cd4ea00bac51e3
+00dcc8305078ee5b909561fd904a33e9c
+009548e3e0a1e381d01c58cef06fdd70e
+00253e76806770446062543f20a3e8415
+00d90824005ea64cb0a8a9f25059265a6
+0089bc74a0c6ceb8d0c2b668f01a9e29e
+00ac13f3c067611710e486fb205f104fb
+00756b16c0af6138605c5ec1a0838c63b
+00518212a03621624083730de02f0b905
+0081f3bfb04cc4e000e2e54530b2cad05
+001a605400aa128f50ef145f70dca6059
+00a27ad530566269807c5920c0721cacd
+004a9c5b70bad521900efe5ac03f22d14
+0052bdbd60e1f06fb00a48d3404014528
+00533bbda08cb7ff90f94a413095601b8
+0036e17d904b94f90043a099108eb8bb4
+009e68cc200d036870d6826de056a573d
+00305f278010745a0041c338a0c76fa65
+0047da26f029a54110ac711d2068064ce
+00efb525405c3cbd001f4f7bc0ab9f9fd
+00e21dd4905f03ff70239388506fb3dc9
+004a6342f02e6213109e697430c0f85a7
+0015caecd054cdd5a07a02b7c0f80bbc6
+00ec7deb105da5c3503430301012f051b
+00480b45306d2d51e0814da9404ef3469
+001dbdc2a0802f7100b547a4c0a3a8b20
+00a142d740c6a144f059507470869bda8
+003b177270607494b08269b0408249129
+00c807d490d7bb90f0e82420d0d01aa7b
+0070b8cbd0702dee205f9894601cb7413
+006b19e6906b84ada0025bf1701373c65
+002c9847a0f71520e0c07c6260f8e6046
+00226e709051592a3061e663a0de19c18
+00cfa59e804d955f20b1a42bd0c59e212
+007ef60b20af2bf7400363f1f0d7d16c0
+007fdc5e40deae32f00a054ac0e951557
+00df1f0b3014fe1cf02c5c79605099e0e
+00f28839b0c4995bc05c1bc65070c27b4
+0090c793404e4b72708f8465b045036a1
+00eeea74801405b510e5a9ddc0d49997a
+00a19d3f1036811c30e215e5809346bca
+00f5c7bbb09d2358f0512420600ebbb08
+00102646b03be06a603b2d12008099d33
+00d342c730d835174066bdf9b00b96f5b
+0094c5e0f048db9840bd14c2403c093f7
+00d5aea0c0cd75ae903a5ef5d01bc2a73
+0098e906d0e36988d04e9215b0272dbcb
+0040b7aec0c8655c600aed8380d37fac3
+005f61aec0e6548230bf3e3010907d441
+005a07e130b971add0175111001840819
+00077578803e998b10e22a468047864bf
+0022b00f10b7c98b905a92662003bcfcd
+00d531cd30864deba0e1e83cb0a44ebbe
+0099970f50de8e45f0dc7e4d70382e760
+00cc8d32906796d3701ebb36d0ac97268
+00467bd8f0f4f30d802b038a00d4bd517
+00ceb7a2003057a55009d924f0e86a779
+00d58dfa20d53767e065bef52059dcbb9
+00393dd680a6adc8e06370d570c563d90
+00f2e83d00dbdd7ef05e21c58098bb65d
+001e9ba9d031598fa0fa540310173bac8
+0089eb0b70a47286b00bce68d0a89ff8e
+00c09047206b6d3f30d2b3078085efd76
+00fd3391208b550850d70ce6d0ef9609f
+00260d8010997ca73018f49160cc990ce
+00d26297c0d1fa3af01cd43bf06de9537
+005d62fdc0dcf5f93084c71f502a80ff5
+000c2d59501faa0110411fc79028532cd
+00b2cf25b07c3fd220d2188ee0d4e6160
+007e3943d066ff16b014ff30201f68453
+00c4d928b0c4d6e740341cb270e405e0f
+008955b5304a6416601d3e61f015cfd89
+00d6b73d806930269015821180e581014
+00ad5ed400aa00b2501574634006317d2
+00e94b4f30d6bdd7f07b113470493b181
+00b4307a80c5b9f97066a118802d21b04
+00f23c27f079ad66f0c23a43b0dd31dd9
+00d91a068016f4e10072d19320a7f501d
+00f267f460cccfb280cb3afa00111def8
+00fc24c2801c1299e048cf89209fb32f0
+000e1c03308a27f92096aa4e5031cf01d
+00d4d1ae4028bf26808345dcb0050f1a7
+00f666e60004d50130ed379db09026505
+008805913096c2b1a08c02fb7033bdfbe
+002329d230a723a8e0cc9cc530deabe49
+00fcf00ec0fab6a1e08d34d200f7d9e17
+004973ad60ace686605e492da0476513d
+008883cb40a7e84490bb62af609e85de2
+00ac8c9400eccecc20402ad0f00909156
+0026a36730b7c1b710902084d0a9c47dc
+001bdbbd80fe3757b00cbc6450e796fef
+20fcf8bfe06ba51c20a982f040fffffff
+300000000000000000000000000000200
+100000000000000000802000100000109
+00584219702313ee2074a81ed00fc6cab
+0063584a6024ced1b07a71057033e5dd9
+0030267e50643b5eb0351f33f0596a34b
+0051b2e23000442c6046ff26201f711a2
+007bccb2505ee267005329f6a03242acd
+0004938a406b5cc4606d3826d00169743
+0067f8c6f0071f89404ad58c303528e39
+006f7a64207b969b800f7c36c07732a73
+003c4de57031f4b2800c61a14069a2f8a
+0077952e705da20b00078996a06b42f3d
+00056fb9707961d1700e4686d011826a2
+0046b733d0738018604a7a1690777ad0a
+003651b48017413e3013f9acd06d8eb9e
+0024936c402746c270020e1f300e240f4
+0079f93c2034042e804d3cc24007312a5
+005d609fb0797cd51044145e607e2bad9
+002b19598070d8cfa061d02ee00507986
+0026859fc07edccc606bd12fc062acab4
+0073c85a10176fd5207733301036faaff
+0050cc43302b4d3ea03558ec30468b217
+00643b90e009d09c702ad118c0795f330
+001783abb07878c9603f7209801a954a9
+005a3ef8f06c1d24106e905e30692a6ab
+00512240c07584fbd03a8f35a05c54f94
+006e3a1eb00c7148207e725ce07f3d854
+006a3b37301f71c2e0232a23f06583bc4
+0010b04ca024ad48800cffd8407479588
+001044c9907402da20052406e0600da00
+00214445a06d942b70262978c06171f96
+002b16e39016b241205d134b100402a9f
+004e3dc9c075786b2052b470b067a98b1
+0072eff220160d7ea06f4355602bdfc26
+0010648cc00c0e5690156ba2202d04f61
+0077d6cb801e3da340534aec003f6ca3c
+007bbd4a10491dcd901ee1fb40552c5d7
+006698fd606c3b20d02e0d98905965a2f
+0073229ee07bba4a202433f570776d51a
+00680e78904c13bf301b93d13041e506d
+00075a906012bf3ae053c15fd00268145
+007f657b7055f173404b22def02a9f447
+0022603a307897e7906b2436a06126f3d
+000d7be80056715df0459eb6506ae09c9
+004eb45f707838c7f039a782c01ba20a4
+004dfca25047bd4c004661cfb01629878
+0037a978f0285415a00fb90d503f9bfc9
+006f82357074175d10495576407400605
+0056dddb4040da3e302a3de1d01891c8a
+0068edfb2039c346105e66ff4053e49bd
+000ce56d303300e3803c59e6a021759a3
+00478eafe009257ef038fa57f0431ae5c
+0021a79df03cf795703dd1201019944bd
+0047839f600594d5a03ffd79d00c23528
+005346139064e0960018ecbb2028aef32
+000baecee050b9b0901b7050a0237e474
+002c9fca302cb151803844aa302f2ccbd
+00363d09202f98ab70479800501531f47
+005e257df06f6242d05ed18f20297c59e
+002143ec20369d85f0665f07800e5e27e
+003eaff0b019dc3c305fcbd2602a0d191
+00506e76204315bc90359fa17043f0166
+0065b5a0907298cfb063b9226037420ab
+00645d5d200fc4b9c036bd80a00bb8bbd
+002cb64e300c66ae40764266103b25ea1
+006a6ace0023867c903294141047dca04
+003d6183002e6e1f802918ea307e0a2b5
+006f6728501268be8072145e9018c843c
+002fa7f610531b7960600da5705cbe975
+0014f3c4c03502e4803320a8a0768763a
+006a6758f07c613d804a6110b06ac19f9
+000b531e2078fea5b00d44bef04db38f9
+00430e78107b2bf2107353d0904e612d0
+005d2efbf05ee1b4203a3e95600a7c797
+00240d57b0363d953001fa72c00f782b6
+00093c9a80636a3320691d1da02de11a3
+001852c7a064256a9038513a003ef8cc7
+00576f1c7077fd6ba00ca618400403ee0
+00760d58005f06e7e03ca041c0116dac2
+0011cdce30683b3e5002890a8057814fc
+001fa425e011b6180005a47e00495f7d8
+00636674f048e087a01a3da32002f5e92
+0019c834a07105caa07d5735a03b4a0cd
+003a2ab050208a85b06b9dc590555cab2
+000b200b004475afa064c8a6102da3a33
+0015f1b2b026aff8b05c30df30436f689
+00079602505d7319d053baded0733dde2
+00506be2a0678592d001229c0011b3c35
+0061d0a130548dda703b3b3e3022d883a
+007d2fb92046ab851023f05dd061c386f
+003191f7801c577be05abee0303c47e84
+0047c15320164e20c004db38206e1d5ee
+005bc213001213aec05e5d6eb0360ebf4
+0019f220f06de4bf9037f638006a3fba5
+0064acf27054e41f807d7bbc107d83f10
+0073fa96a045886710321bc4404444ad9
+00420a866057e30b305008a2407992ffa
+00174533b03b8ebd002b01eb1019daf3b
+004e99553034bdb1805051397030d1dfe
+004d51d7805a825da03cf14d103092b8d
+007853b0b023bfbd2011431ea01d20640
+00117893706507e41035d704801b013e3
+006b6046403c3d24d01e2b3230634e659
+006c7b275067d1b5a07fea19206acfe03
+0007646de059c1e36052a62d306c96c02
+00092117f04899248024a3c0707e6ad6d
+00672994b023c7152071fdfd80733e7a7
+0052e24b800136f5a021b04d905e02561
+004e0e03500fc9b46009b4cbb021739c7
+00312d6d100b4842a05a90628012867b2
+005163a4001e8f2b00169be8e02265a1f
+003716412022531c70612ed0902a1ccd9
+004df40830779bf060627232a02ca88c9
+000170ec80038561405fd78ff04e1f403
+007ac5eaa05700cba05998e3b0546fff8
+000ec417a07fa5201026da93306a60432
+0006e223c0518fb22028f586d02a67e97
+0020f924c079b40e0037289b907effc18
+00565bd3d0238a51607cf99a7000ee469
+00776916807de97e804ebbfaa0778b1d8
+0003c98fe01081c9d01e5389007d69e37
+00363a00501426f3f072987cd05d97c03
+001447471025aa166064cab1d0731ce4b
+004cb377f06951c5301c2eec604924367
+00048ab4707cc16a7043e1388052a3726
+0031b84b3022d67ce0686f6d206653f01
+0049ec625068b5608040a76d0062e0e3d
+00070b3aa06d4a3af0395421702aefde0
+006950e38007733930187d1a00796b12a
+201f7acd902b097b10124965c000f5d5c
+100000000000000000802000100000109
+0039a6a0200232a5002dcd19903bcdda2
+0009c4ce205df78a8049241c002b00170
+00045beae04fb174802cf70ee06570d2b
+000a9c174059859fa061b29d006c43471
+007273a1d02aece7a0698edb40544aec6
+00486caf6011bbaad074c8536069c923b
+007bf3e2e0649ad9c05a8dc71020338a3
+000675e9204007ce90441694f0787c35a
+006a3dbe6006fe2ee06526582040ee9c2
+00695ee5100e78ad8062b5a1c0209fb1d
+005025a6e019736b3015146b504a5fed6
+008018ff100ca0f5102122f41076e780b
+004afa0b0047c4cc6026b6a5c0620ec35
+0014030cc0505dcd80176c05203b71a4f
+005d4b63f07e3d1e503dd63650566d6cf
+005469ae80626550e0668ba40009cc07d
+0021eb47903af269c036aa8f101cea4b2
+006c9f65d01cdfa4e03e04b2b05eda255
+002ceb24b00128f6e023ac69c0231d41d
+006cbb49d0655f55c02bdbc0f0776224b
+001ef179301212995054e5cc406f1c66a
+0012de9840546558202368f91028cec70
+004f388d606f48d2c065859010439d4f4
+0065b123806d7002804da00df07e2a56c
+0014fa42f02e57b0e07c62b8a01fbc820
+0040f1ea40027d972045325f907faa4c5
+00513bd47060b0edf04b4cc6705ac5d2f
+007b1b32c007af53506dcee7505bdd1c1
+002ec2912038bd616069f814501fc1913
+00118f4b907ce7cb40207dd8a05c4cb98
+001bdbeb500d2e01d074e5a3100ccbab8
+0035010e90170534c051e8bdd072a49f3
+001f6cadc017d4043050fe0f507df15b6
+006955e1f077d05000323a3ae04478b91
+002955eee07755b0e05473ce805595a07
+0035e7d4e0245ff7a03bb308a02ffbc35
+001033612011f6f9606a3ea66026de92c
+0027167ea079e874c03103832035746d8
+006ff29a807d8c3ba07a7d05203fb7d7a
+00429bb9b072076d301e6bfe5034b9636
+00124d01e04c4843f001c937302181404
+00745399d04caa77e00a7b78405cfedfa
+001e06c89017a144f04155e28061dd968
+0074b931901238b00016041a204a7a919
+005c73e500102ef5206c335ad0747ee42
+004674de9034220c5009b594f05478118
+001fc6595058ef120054c211302d5fe71
+007f851dc00db51f50114e58b067f87e1
+0058a369604b27cfd06e49d240750173e
+001e8cc6e056a4d0106f634ef008d4fec
+0058911d3007f6bde007f958903271f12
+005a9575001c92daa05d2e49a0311a6cf
+005e0a18c05dc8f1a06e2dcb3045d0d31
+0029dba0b01905d0e00ea73ff0529802e
+00313fd6a00e42ca907039b01018c9e1c
+0005770fa028874e30195e7e10365a2b0
+003d9faa807e7d7af04aebba2029c147b
+004a2d1c1059923960275de93003bb275
+0033b52c4001b88ac0776103102c7beb2
+00479d74801af23db0457745402902541
+004f53ed0010d1aef0231cf000631c769
+007fde4e0022aaa0506abce5302e2e896
+00375a8ab04a899dd01c03c360590e3ce
+00687a256038d5e86034910e1053b4067
+0061e73de006c51e307ac3b8f0255f270
+005c669200080b0bc0120c879013341f8
+0019d1efc02cc9fcd052a91b601b8a53e
+00364e5e0041f1d2b0407d646041bd46e
+005c51d9407bc1ed305ff6b31062f26f1
+00716c0fb05dc2bd6003ece0d01f134a4
+00548fb840614810304fd9f7207de5511
+000655e5006170ddd06a151ed03331817
+00589132b04083867017d163c022a51a9
+00394f3d106ce5b700309b59f075979d8
+003c6da7a0738b976039c5bff059a0982
+003bcf1e902d0a521077c24d207ca0c6a
+001c2209102468207000974a8074bc3b9
+0068830730170a1c4025e8082048b8fa2
+00516bdc405e1c832010d848f06404a6a
+005461f6607f26ef800f1318d029aba72
+001d2184f07c05955067a71f407c360ed
+005dcbe1d062c7ea502038fba027b3676
+005a7f4ed030b1d0e0556191d00e156ca
+0042a849203c87a69013b12e80099d399
+005b0253a0780158e00842b920462b066
+000a3fdb702b8abee060c7e410091ffcb
+007611c8904c308a6051e07f1068cbeea
+001ddacab00cf162702bea158052fab76
+003c8757104e49ddb0100b24604272e34
+006ad936802ef806f019d8825044a35c3
+000b784b103d3f05e07be57ec0544e4a4
+0075c25d207316b2205801462016f50ad
+000db92f80139be6c058659bb0116fa31
+003b7a5a9016f019100114a230015339c
+001e9128e02b40264078f3c6702f04683
+00649b8fd037a64e90758c16d06d1c75a
+000970645013905f301a94b00005aa9a6
+0015e8f2305bab3f005bb1b8105f4a043
+002b6605104535b90036132330771663a
+0023aa3e7033470a101fb79c904e98454
+0008652ea02aca0cc046d84920629c9d8
+000da27ad03efe96a05c3aa4304f35523
+00754481e0428543e04d01f8207d296ed
+002540e3203c188b907615958077887c6
+000a9827503bb86ee0749de1e071ddef0
+004fa66310326783f01cdcbb702d0c00f
+00240eea103f3f131035ff41703f76a96
+000b8cd39079a695106b94219046cfcf2
+003ea001f02c68c5d0280a01f0499804d
+0002e5a2c037ceba403f4c952043fdabd
+00125e2d2048324280799c9b90098b1c6
+005fef843067728e702a5c5c204a22deb
+000b94f4d02f3923f00583750057101f1
+0069e330302a6decc04efe440045bc412
+005b6493500b2cf9e051c11470399b7a2
+00362c0110204154b036aa2870018ba69
+001925339012b8519012e5d2102578175
+003ba43220079daba03f27772058676c6
+002a94a210389150b02f94d3d03545fcf
+002b3ce7304feacff0350cb7d0030581f
+001c1194d01d7aa6a02ee7a09077c0f92
+00298d82100b7bd1d0559103905721dae
+0003fec9106e513f804aa53e104759bde
+000eb2df306073135036c7dea049e3f91
+006a3695d0199809307a4c27a05f425b4
+006f6a13f03bc16cf05bec3850656a50d
+00475190e00d804b805a17f67015e6507
+20802000200afa0700117bdb506e52d8e
+300000000000000000000000000000200

@@ -1,0 +1,896 @@
+0407c07b8e0bc39c580e704cbf0877813b
+04069a3ea60cd29699033b10490e6184a3
+0401547daa084f86de0cf59f100eaad0c5
+040411f9720dae2cbe0d14f6df018bb0ae
+040a09b5b200c6b4bf0f5c371b086cf51e
+04038806f2088f1e3f0010dd5600b35459
+040f5b7da20cd605960f81da7f019deb21
+0408519a0d09ec9e18092fbfa900c38df7
+0407fe251902abca5d00313bae01bd12ef
+040f9202cd0dc934d701f0ed2502b90599
+0400a0af380d2d1ad003118851013ca7e6
+04045463d20910cf2b03b380b00093602e
+04038e3adb09d47d6001e840890855b47e
+040ea1c27008ac1826017ed434094f4597
+0407f4897007925f480016dd31042b3e5a
+040d0d08e70b68321f05d1945a0a369293
+0402da2e620c415b95004f7ae202812d38
+0405001d200e3300fc09a0157e0c32aa0e
+04065ba74105c9cae9088bc23f01a270b2
+04031590610da7c6b70b8547a00be35c5f
+040e46ac860c5c951200e44a2a0276cf36
+040370ca640105ef1d0475e9b10d4dd41e
+040d5230100ef7bbe00a4e45660cd12fe4
+040f9275c70cc5f0810a47f55b028fcd9a
+0404d5066607503db30aea73a605ccaae0
+0406b075a80057484900c48af8081922b6
+04008d4df606cc0b7400e08b7d0bef5231
+040d00c2b20501562e06dbb6b201ecf02b
+04072e9d150c5a9bca0e20c7910d698931
+04003c79bb0b077a6f0562f53406cc6988
+040ba7a97e066e1e9a03af706e05744df0
+0406bf2c2d058b158306b1a69a078fadab
+040a4c1ffa0cf57eca09bde8a908c55d75
+04097f2473033d686e097da2670832f820
+04006bd1ed0918d54b04254a130323be06
+04011bb9e10e08ecd604133c8c00173b6e
+0404c084ea0f3dc8540ae11d840c6d97e7
+040844585708e6bed00be3de240f8bd611
+0401d82ea70bfbcaa30f8c3d4708385aad
+0402ef7af40571c640052e8ded01617cbf
+04042d159c09ff881e0e3a5a1201abd310
+04036859930bf775a60eb3d306061bde5c
+0402438e7600435f510a1f0a6b03f616ad
+04087b1c02096a12730bbf41070f03ad55
+04095447540f4d1f5f0f561ce101ef4800
+04099f75e005c4fb9d0941bf17082278c1
+04011ec75b05e1b3fa0c1a17560b93dd3f
+040efa9ece02c1ea4c0be6e1d50fb34cb5
+040f00ca1c0191520500fb31cb0894cf2c
+040b4ba9000ec59dc8023192fc01f38683
+04034d6eb10a7d591709b25f4b06a2932e
+0407795e080e5311a20ccacf71096a130d
+04069c8df301e6a84d0d6d420b02e85601
+040395842c0d95e7030340728009d7ac59
+04014a6cce0a1acc6e0c0d1df805cffc00
+0400aa1e6f0cd3aff909df8905012b7106
+0405ba41b30c227a42015623df0aa9e132
+04095571ef0f04ec310e9d633d0cf2f672
+040dd9a85301b7e80b0cf809f0084632cf
+04095e72e109ba59810efe6fe502984d57
+040c7205b503b8d8d70e41d38d0972be7d
+040d812f50015621100ca26dab05a4fe2c
+040de08fd60c42fb1708c9fb870f8d611c
+0403d888bc058a0c11095d1b5d09755262
+04038d08580be4ec3e07709666041e2e02
+0407e23a980358c79101dc00c401c7fa2b
+040565438e07e2aa7a0b2d2790027c392b
+04095a1f8f0ba37cd30b7f1a0906af178c
+0400c813c20784ff890d0ea98d05be947f
+040929d05f0d13a3f50b3a83020d1edb83
+0402732b870a7be7930da640070070c3a3
+040555e1090f97a7cb0283d1d4065876fb
+04048b5575005098750cbc4d1204f7e8e3
+04080420470b7eaf440aa6e6000f5c157c
+0403ea54fe0013f604047736230dd94a35
+040e133b0d03c24e7201900b6408ed12ae
+040e67a17a0000de1205b16d0e06e14c68
+04068bca720d62f2610c9fbb980a71becd
+040e69baaa03f958b104e4ff130656a209
+040ad253f20dd9fd250c7b043904b8b5af
+040edac55b03d9f9b2062146240921df71
+0403f8c62a0e8a2caf07565df6081b25f1
+040f3f5d8a0bf625e908355185035c7207
+0408483beb07a9f0e009120e3c02574b2d
+0402dacc0100889f100c40d8c80cb89efe
+040509dc6c0c3358b209ecdfa10e189c18
+0409ebe5490e70bc450395d98b094c4e83
+040820eaf407d8e351028b1dd70d2ccd2c
+040d31ad4d0d2ceb5f0c21a71804cf18a7
+040ad3a4120333a1c60c2f73df0efe3f3b
+0402b622750f85b8620c0ec54607402f26
+040c39f86c0309d0f9085a55fc0372061c
+04088b945a0b1756db0a31a94c0775c951
+040a9e16ff0423e89b0d5bc223087f02c4
+0408e0a8b70efe0b2206bd59570236ff16
+040093a9240b73944404f89dab07b37434
+040b1210ff0702bcbd05b0790c02deea4f
+0408e84b030fabdcae0646c7830ae4cfd8
+0401901b65065273dd08ce677a05b5a818
+0400fb66df0157dd350e4b028605cc0d0f
+0401cda35a06694a3705784ab504ac9b26
+040b3473d808ffc91f0dab421d0d0460ef
+04045fef7d09eeb0b10bc96c9809136f38
+04016574a40e67801f01cc9e510cfff77a
+0406610e3408d3df4b0ef2d0cd011ac9b7
+040a46fa0e01f4a09406161d1b0e4413ec
+0404b5444e0c8ca67e0cd048b70f404b4f
+0400fd146e0ce9f57a0d674d76006ac36b
+040b6c1d3d0bfc39e10f5d04310766ab48
+0400af0c21010452b301966dac0982c379
+040de5cc4c094f92530914af860986dff9
+04062ddf1e07b345480e131ba00f57e8c3
+0405de29a504d71efd07a670920c94ea81
+040befc7b10758f12703fa64390e5dde6e
+0401cd6f76039a8e6d038d65e40183ab08
+0407fed31e03493f5901edb7e00193ac41
+0406fb506d0e1c8cd503aff74904b1c77b
+0408dd582b0418da7506450efd05619783
+040dad349e02d3670602040c9f0f2d8334
+0400f03e420b0a13700538767808bb7121
+04025229fe0a9657c807c9930100e0c3bf
+0400b69cbe0ac7ab9c0e5c34f10e970a63
+040c1503130c5fdc3001f6f89007e0f3cc
+0407d847ea031194c003d19a210b75f8fd
+040a808795079d7da0019f9f78037bdd7e
+0402445aa900af0ac1061e7d1b0554d431
+040c125e7d04f518e00790d7d10737ea73
+0c02b156110054854d081452270c8672d7
+10006a4dcc0d7dbb3c0628c90108be086e
+100dd40de502f4f72c0b84da0a0f57ca21
+1001e011b502d1673906cb9c8d091ba972
+1002e75867077e424a0552c2560414a543
+100794201a09b8564900a5959d0c9da4a7
+100962a01e0caed8430d02021d0239864d
+100b1989eb03250a370ecf5f250d140a51
+1002aae4530c590b8f0c80313f05bdd8e2
+1005b7e84107a9a8ec02d6bf9106c92e0f
+100bbb3d3c0fa0cf7108eb905f0bdb3a8a
+10070259f50494596902b5343e05e9fc26
+100a1649a7058f1f690fb2c35b0c36f844
+10096369e007ca6c690ef8c1f90e6f2b2e
+1008d8ff5a09e4fd5a0003243b0d8203e5
+10079fbb7d0f06b2250811adcc010e621d
+100982b2ad0065ac410013489b04723eb6
+10092de6df0faac9b30dd30cf40a249c66
+100ab0a00800b95c20059a06d90c1e8100
+100812da5d033851860e93e12907dd30fe
+10044efb610a0ed91e0ef7ba3007d8a3cc
+100276ea2409ef72280d0eaabf049335b7
+1009fe7fe006d1634e006f240f01996835
+10063db49f0f0a780d0f01da060545540a
+1004bcedfc03edf0b00199d66d0eb2ca5b
+100b681308090eb94301f231fe0d49336a
+1009dbcc8b0f5dc8870cd9be1b07c8129f
+100d030af306d4522801185c9d06370270
+10082d14cb04a2ccf6099b3e3e037a966b
+100085b07b050e635306fd8b4f0007cf03
+100d256e250c774c42005f538e044fce76
+100117b5170b5eeb5f0f6c81dd0111eac5
+1008abc18500e7a43c04257f5a0dd4c690
+100ea77523055c2f9006348b4d0cf44e30
+100f4a971c05bb74870df847ce0f56317a
+1003303e8709607a840c273a420355ace5
+100104427d05e2ca8302e0f756099e7807
+10044726250f9b91470b7cb01606c98b9b
+1003cb7fb60643924e0e6136b7092582f5
+1005579456093fa56d0163f4640f6f43b5
+1009594e840fb0a2c102323a3e0234da16
+100706cabc060955ce00c3e9b5075bee5f
+100a46975309b4c93905280583044a5bbb
+10062698c70880bd520cdfecf70adebe3e
+100380f08406ca9a850a13b66d08ce0893
+100a2337b900f5212600f825940782b234
+10001ff6ed04d2c9ba0f8e3669060dc912
+100e72ff370b13c4b902db5eb60ee5b29d
+100c998a050baa91ad0b288f3402c14382
+10028e4aa80a9564ee04162e350c7e9ec2
+10030f49b10274136702e2af1203dd8af1
+1007e48db7013708140a6e163c02ad54cd
+100e271a4a0f94e1fa00a819b909acd55d
+100d62b232086426b30bfe336606946ee0
+1005d994d3094e48970fb0e29d081c8ceb
+1002c56e8200b758d1067b950e02836eb7
+10096499e70e8a42da0a9a3b1b078ca24e
+1004671db10909d29a0d1b79b001df1f7e
+1007be36d90b02af920921bc950349bd7f
+1005acc4f0053ff65b02ea9c4000f7e910
+100e2544740619debf02978952011995eb
+100fa6537c041630ea07c196e70934446b
+1007d309fa009ebb9900c4297c079411cf
+10082abf05010b1cf1029c781702198df5
+1001eb6a87097b6339068d2dc404f0a4f1
+100d28ff43097c200d0680670705d6be89
+100243f18e052d0d580c1d540205c035a5
+1006f6d9df0e6a4aa0076c1a7a0e28bb3f
+100934fc2804706171082555260ad15ccc
+100c823cd405cf336f0c706c4d0c75af74
+1009b2148c075e626803cfd38a09500876
+1008aa50f60a749ee20b7b4e230d499d95
+1003d5cf7603f4c6e1061a20d504bfd6d0
+100f1a6383042c5e81012366cc0fb38b81
+1002a6242e0e2dc8770f1bfc9a0cf880a1
+100d02028c0ab0f265096807c1027b2cb7
+100a4177b6027181160d3abab20a2606d5
+100f8dfecf0850e3100b54d66608f755a1
+1009e36abf0f1b15ca01c2bccb0721348a
+10056c52460be3d39905685e3b02950cd5
+100dbc7c3c00cb1a45097b1a6b05ed047d
+100a585b380a30a4230fa9099d06622638
+100a402706076211490f370e48038a140d
+100d5e3b4a013c8d2d04adaf1806fee5a6
+100c2329df08b3d87104b3df4205d46265
+10052a7b5b07b3636c07f1a3000dafd351
+100b243d890a2a9ba70dccbdc00c16d561
+10026f08020482dd7308fdaa660a5bf183
+1006eeeaf807b57adc06a5731f0f923ac2
+1003b9e19b0c0d71fa0614619604004afe
+1004ecf91b008965b40244e18407319823
+100356f46f05a726930c2cc4bf00e5b4b6
+1001436a6207ebd8510bed2257014717f3
+10039827cd09e31a940038663b0289e3c6
+100bef1187002a5a0b0aff4dc30e69f9b4
+100193133e045674d406c62260086b7ab5
+100909d07b0007b2050c12aeb40216658c
+10046e0232095c7d640aac1d460e23495c
+10082dd9ab087a7f6009d0a58b04c9517d
+10082aa1d80be420ae00fe97d006dddff3
+100dc3749300e4be070a539ff9000af029
+10093292c40e0b6d4f002fdc5507ea33a7
+10071145fd07d6f9e8018fe2830566d821
+100c6aca63042895f60bcaf76a0db09021
+100e94b9c0018e3f5002bdc5ec0c4bc041
+1004ca78870f498bbb03670d67077d6a97
+100c4744ea0ac8d5420dd94d790fa317c5
+100cc314c708d8aa8e0931d06d0ea54761
+1002bb5547086f0a280dc6fd360246ab1a
+10090f4e79034ac1df030c80fc008ad934
+100e80f09f0cd31f2f0bb20a050d72d419
+1006da91250794724e0c6d834a025f87d1
+10084468cc08ce814c0c09057202b9519f
+1006ccd2e4000c11f80dcbab19051bb8ec
+1009ee7c3909485d30063508760d034cbd
+1005b358b10f604ed60d3e85d1035687bc
+100e5df2d10c714e53088f59aa0e1ea296
+100d6623780719cac800e3b5050934a2b4
+1002d1e4e40c2905b7033d366a00db4f55
+10036530ce0ab873890acda79c0c2a3c86
+100f138f08019860980f44bb8f0d60a6f3
+100a62d4ab080e348700a50fe70a414ba1
+100d5311cc020e52a30c2fb2a90d89c013
+100109415f07709186052d426e01cfccb8
+1009f3645703235d660a1b762f0baa6cf7
+1004a7a4860ec96ff40cc9079a02ed4af4
+100ae3b5e804745c9d02a12bd50b46473f
+100ec9dcf20895da1c0250761b0048c4ba
+1802d359540d536b6f0ef35aef00b7df51
+040c3dd7ff0c3311510d5baedc07a4ae58
+0405255b3e0566465e0da41c9f08d3de50
+0401d5f41a0441f5e2052a57a303e202d1
+04040ccfb40a337115046bde920453a339
+0406f2067e0c5bfe37094475ee0ca99d06
+040dfa8ba404f5b34304905b0d0857ae57
+0407166bce0f429d9600e3690302aead89
+0402db388b0f6c672502c252620276fae3
+0405ba143102e3b9e2086e36c202954bb1
+040eb220d1075ea244026746df0aba16ec
+0404c22b430bb3db340dcecefa0ea68afa
+040d2eb20e0bb4fe370f59e4a303d5da0a
+0400d119780e526a1504e8dd4d0b6e1095
+040f47b6d409dd4a460c7140ad063c43b2
+040c073a4f069ee11708cd6e830a921602
+04075f85ec096307230d4dacf90f809635
+040ec734460c791d7307e82212028793f2
+0402e82d210462cbb006ed7ccd0971c4eb
+040d31b6610af5fb2f059482e10469aafa
+0404dd37e20c640f570a1c1f0e0d0e3739
+0406c646530f811b4807d181b80f0998c7
+04009f3bbe099097bd088a71300e5bdb1a
+0405af207d0f7020090317f5ba02fc988a
+040b573bab0ca6885508e1073800661b04
+040b7672d20a06703e0bcfd1240df26d29
+040c048e4503ded4ad02071cc505d91b8e
+040eeeb529060961620e62e23d0c5a8a14
+040b15c92908023a2f03ddef380700d2cc
+0408df6b8c00609c1f093b969407d74aa6
+04093e372602696db007db8f7a09831d59
+040d4cd5dc0befdc4b0ebfeb4a01ef5d8c
+040d5726480e60af3c03aa9cfd086bf03b
+040ea9086c014454cf00a8eeef034113ba
+04058d07b80ad496de0d552f5104e595dd
+040237baa10764bf9e0e25f5c507a318bb
+0403b53123067f1da4074763bb0c179dee
+040eaaba3e00fb51980d4d1b1206d6c620
+040718f0e400c720600119ac2f084ab5bc
+04000334b500ba31760088358c0f0eb6ca
+040d910e43096af6ae08d2ff6c01d9c4a4
+04089397b40588ed4006844acb0e4d612c
+0400be0b490cbc703e0288be0306ba0efc
+040573b4b30af4045c05beb7450fa7ce04
+040085ab58070c3c2c06851ee407535cba
+04084dbe9508d1415d096cfb190abcc23b
+040d264bea05eb80e8042419b30caea670
+04007b9a6603e45ff00ce90e260f2e2d29
+04024c89ee058ada5c06a71d5c0a22abff
+04010a03b302fa08820df7c36a06847b47
+040c769daf014f547c0be181cc0e169bf8
+04066f206107a1e70800b4fa8f0d2cc311
+040562f7870f9c55e60266b48d05dca8bb
+04051b95a10e92e5bb005eb87a0f261140
+0404e14eb102f68bcd08f175260b2423ea
+040f689c0309f78c4103f1e7f7023f075b
+040a2a22340abd76e209cc402e012d41e6
+0409de7d2106c4a8a600321c940f9e2891
+0403f4448a057d39bf02c750210821dcc2
+04046193b30e5378fc09db4c3c02bb6d02
+04002f6832097264d20a7acf41055ce1d2
+040b0c86a406cf74930a70e81a031c6a4f
+040276759509c65e830769f3b009ea37fe
+0402a229e2066f1a490e00c09809772238
+040d2fdfd104c0704501682a06094f3d09
+040675ae250533c0f208f92f510dfe541f
+04060eb9620542041f01956e760f4162a4
+040703766b02a7f8c50f4ad6dd0ab6549e
+040bcf17da0943fa520ed7bce1007740c1
+0403141a120a2e52540d608cb106c048d2
+040c7749dc070c264f0b70f8df0ca87f92
+040f42505d00660e800988037508b6b196
+0409fd908b082e0ab402be7ad70b59cc49
+040531668005743e6c007aa13a06ba261e
+0401cbd3be0725ae4709565cf30c859c15
+04017dacdc02e8739604447de601ae97ee
+0408c7d1120282fafb0093fbc7090366ad
+040172f4680c42d4d90397e769040e670f
+0405b9cc7a03cae8380a599d3400df3c4d
+040b71dfe9021455600043fefa0f26a40a
+040654608309d1f37608993aff0ca1a106
+04061c7cd409653fb7013913330b35d469
+040cbd97b707a6c8e30113a51e0ac4eef3
+040f974de80f2a3eb809fe396f067cf5cc
+04024be0bf00ddd2d00627d333053c9eda
+040107949e04a724040f2e7d9304da61bd
+040c2baff60e2c20eb0e2758300e64eea7
+040a6d1cb507bbdc6b0cf7706304146eaa
+040b1773800c6412c306f97694084fdfcc
+0406a29b4f0401ed750036f5a10d8f2d05
+0404ea1a5e00b3a0f10aeff06000f76153
+040eac822702f2cf9f04afb4a60286eca8
+040c42dbc50a7a153a0df126b8044cc55d
+040f24b99b02e29cf70dfe87c802f12ae9
+040b59fbfc0da0376009fef5b90e48a8cf
+04008df684044f94770cf855f706e8ee9c
+0401bcd60203911ce205d761f50f5b20a3
+040cee25b90141392a014a73de0725a19d
+04053ec55e07115c6402e60a83024c7d57
+0406df3eac0b93199508a6750900fdb4f0
+040e3585cf06c00aa9000e1a6e0649e9d8
+040ad7a2ab08feebfa02117c590b7f8c9f
+040c0ef860080a7e2005936b0d0e90ef67
+040f3148ae018e787f0ad74e220dce1b0c
+040ad8d0cf0b6ad6660221531c0b05f147
+0406f21d66068a016f017d44a90cdfb5a8
+040b0783f70ef87f070b6ad191044baea0
+040e127af407f46ebf03f8425f07e64f9a
+04081559e7025de3dc074b34bd00f5412d
+040bdd85dd0ce4670a0c6060d2025ee7d7
+040a3dcd410e8d08d007666da80a04af9c
+040ec1e32f0b29e1060c06a8520cf53e87
+0405cfa75007d3e75a0f0f33e907e64ed8
+04013998f902879321074847650ab57174
+0402727294019020e709f355f2089099ca
+040a0a0b140445ec1d0bdc238c0d570de2
+04020284580103867b08c3e6dd0859b8b2
+04012381110819f9900ad71e9d073cc7fe
+040c07253c029082b20a02369e057564a1
+040f8a4d490e8125f00316a9f804217395
+0409d7410b0bb6c94806f9402408eb94a7
+0406a3f312061a09af08062aac05ddf78f
+04077e121e037d2c03034b943f0183098f
+0403723ead087df73b0830cf1506f2548b
+04055982c70d11532c02b6ef600898945b
+0403e4b3000e87936e0e06fdeb04019090
+0403eb4c560b10733a044d878503d14f0e
+040758cb89068cbec00af38d740e533bf7
+0c0b6e010d034691b0008f8d6209df2b7b
+100a8f932c05f5da3b041a643e0c189e1f
+100911a96100fd123f04c225570b488284
+1008b75bf30814f3cb054643f30f657e26
+1003d45bc705e538bd0060a5de08a8e5a3
+1008793635030533090d42d16203b240e5
+100e90113f057472920e01e45505db970e
+1006ad8bd40b6af7880de6481405b1d85a
+100e3d57af00dc13480f31481e045683a9
+100ca934590982df7a09a02e0e08346b52
+1009a5bb750dbbef6707daebee060f75d7
+1004cf66c8008a43c00410d35e037ea291
+100a8b2bd10f36455f0c540ad201172399
+10077b51a50f94e8c40f4b478c0111cb47
+1008cdc4c402e2f52207c39e6f0497776a
+1007e29fa50dad9f17050c9aee078bcfec
+100f8c827009337c390b1fcf72066e8b4b
+100f0cefc404aeb8330298206d0918ab97
+10024edcc40730718f04cca04e07238908
+100c6e5d3904d295a108c3e46f0434010b
+100b7860c309eb015302f442740ff87086
+1001e25e3f072cc0980e042b140479cb22
+1003e088900bbef19201acef950b8e1679
+100dd8dfeb00c5b6310029f15505ab974b
+100c16bc5e04bf7f7a042e72e70e5164aa
+100d841d45026290c8038582430b4174e3
+100f7d957a0971c4190895df97072aad5d
+10018955e30ac001650c0b887e057a9eb6
+1002c0693001e5e0000720c1da019495d7
+100a54e3030cfb01d60a39ece50437c523
+1007a6dbd503fd65de0ef4512e0871ca2c
+100396007403e786b7061a37e70e1fd09d
+100a0219670e4e3bfd062879aa043f9b9d
+100730e78e0912b849061829f20045d675
+10079a625a0f9719c501afb63e0a94c89b
+100eef87f40bb30de30f6da09f052ca828
+100084015b0ee0e8f00947fe580120f758
+1008cc694c0f8093980a6d2993091fca7b
+1009bbf4290dd660060190a2f8030fa57d
+100d7d5f5c07961cf6017bcc1503ccbb89
+1000f4268106eeffaa0292468602ef832b
+100b2dc704085a6283069c1d220c29f6e2
+100cfa75c40a019db902a495ae01cb50d2
+100f2e03f507d5c6ad0e01ecd6031f6710
+100c70ffc60468642c0141a09500329fd7
+10016ba1970588f26e0e68dccb06e576a3
+100e02b5660e8b439406f0104609f2317e
+1000cc0c1503b2c1fb0291c8c800bfe6e7
+1000a1b3fd07b409c505af5a8d05a1b899
+100b1d09880a733b39025fb3460fc4ecbb
+100da007530bec34650cbc154502e38c8a
+1004f6d7ba0119d31300ac9de408cf84cc
+1007930acb0f0ffbc509aa5dec0a92128c
+100484c9410600d0360339780b073514d6
+100c594b1b060792880a941b530fcac1ee
+1000d7aae60070c7100a2848eb0ee48ef9
+100880808e0927864b073b24140c27062e
+100b5397650e821c5c09ddadc603168cbb
+100841b75c07852eeb0a165d1609ba50cb
+100aee09e90982730f0b5bee7f0be60d26
+1003ed6e440a43f8f30b1eba7e09788ad4
+100be630e7091b07bc0909ebf507500bed
+100030d4b206206ace0ad334de02ca8383
+100b8b17da0f148dea01c436cb05099743
+100411af690f0b59fa031c2a43017b7e79
+1007f0bc8f055b2236083f39430ca3e91b
+100386c9f601f7fd33052d03cf00d841dd
+100fdd3604090cf9be0ac7926300155db4
+100b45efb5059f9ae0058b4c2a0f85462b
+100a777a7e0ee4f9c10ce27f370f1e8025
+1009053f5e05313e9204d2bc2b09149321
+10087d62990f1ef44d04ff9a590d89d26e
+10064d6c3508b4ce260658cef508bd6fdb
+1001830fa50b54efb909a69ca90e74e9d8
+10049a72c802941e770c14ed960fc976fb
+1000035e3301a91a200b93fcda003ec73d
+1000089f1e0b43f84904c31b2a02f825f0
+1001e1f21b0434b87d0212e7d50f992d97
+10073cc3c00cb5549007f6ae010179672e
+1006230f180f97247b0fdd8f8d00e07305
+1006bd8ab40fb4583805ab9eb70032d7b8
+100c343be60127fcb1029d685e0fee1eb8
+100d88930d0306d7870a71ef600a991a5a
+100a7ba5b30dd69e5d0cc9754d04d92351
+1001240d20071d87680852275702418c22
+100bfddf9a03b0f866075989e302a26d29
+1008fe2d0809cb25ec08cbf0b00f7cbe2c
+100f55e34e028192980ed71c350646d4b7
+100a854cb8083af0ef0f6b277d0f56c9a4
+10081322c10015c575058622e9032e4c9e
+100b2fccfd03bb675303c881a70da53af6
+1004763e0f012cafc4059e5a1b0dc8a0cd
+10046bd41500d0457b0b83566a0baa716e
+1007b13cc702bea6c70d2cd3eb04a0db7e
+100f2c98c2087b81b7085015330fd0db5b
+1007adc33f0c2c0e3f0b38737c0d8cdd12
+100a8587f40b064df90d1e2ae302bc77d9
+100128d26b020f521f0b3d9df50e047d4e
+100d3fcbf103c0684a03a5bcba01692fb8
+100661826202f4c6e106b862a801756fd4
+1003fb89ac08e0fb5e0c56c7280fc7bbdb
+10049a77ab05aacf950b8e18d90b601647
+10019309ff0e7e2aef0f3da4670aa0d4a2
+10079901e1020494440733b4030b3577d1
+1009156be003c1cec002d4f4c4077af7d2
+100caa3add0b7594900cf0057007173e6e
+100f5c3bae0451cbe003c1314a0d42d8fe
+100ed1cb2f0bef56e70e7ac0a404eeccb0
+10087eaf690272b6b8032aba7f0d6c5c28
+1002dc0b3b0d4d16b3091f3efc043b9566
+100247e4c906f4b0dc0efd5d590ba74806
+100ef750a60e01487b0fc79243005a313c
+10070ecb590178e1fb05d4dcde043e412a
+100b3f8f610d5a44240a8b4e1e03c6e1d9
+10027d3f880dc6552d0bc012d004033345
+100db8ec5a0c2d01b90cf1df1001c491e9
+1007994d4f00a644ed03b787950f6af169
+100fb7840903084e710f9c37e805936cf8
+1005f4c73b0ed7e63e078786440793c256
+10033a0d1e0bab063405552b52067f1c56
+100c00cc9d05b9c0720009819904616891
+100a414e6106c21df30fdc7ad6064f6932
+100df9dc6d003eadbf0b0f846303783757
+10041eec3702d7f62909b5e4330df3280d
+1004e78eb30e8d625d0fc225b10b3643ba
+100de184c9099640be0b2e61d009cb9544
+100cc43992057b98940c51417b0bbc16bb
+100044e36d0c1ee04d0118aeb30aaf9d5a
+18015360710437519d0714a49e0d5c9cae
+04094023e30e1f943f0d9d8e180a6be86c
+040e3dafa708ed2ff80505853002ee92f6
+04057f19c00579f52b0a225e230aaccbfc
+0408f4f4ee096024de0880eb7203fa13fc
+040ed0e06205ec5029009f4e4602978408
+04089db1ce04176fb909b49b8909cf17c5
+040fef2cb3060c3d190665e42c012f2b53
+0400ff12d000bb15f304366eb90f254101
+04024ab86b0a2d4bf706dce9050d0fec10
+040e4773c00df92e0801b7927003634872
+04013ae0380dea739c0765fc6501d79412
+040b92fb2407af78480028f141090e0faa
+0401de5992064057ca06a38a570ed870a3
+0400a0119e042cecb9049f093406a03c6c
+0400fafce90bbbd5730abfaffd03848adb
+040fe33d8507c4e5970d34034d0a7fa8c0
+04067d366d0fde5df10835e4f9060c9b94
+040648b1fd0f5292e506f0fd340a818484
+040605d43b0a17d75108d747ec0d76202e
+04088354df0282431f08d154e807f4a785
+0400cee5ea01091f030a50c3f808929700
+0403649446030942620b6eb79f0ed67255
+0407b554ee0d4ac65d012d13810b1988d1
+040a84a1d2068ece730fa8834101da9b47
+04062895880f9ec8910eb08721087aca2d
+0406401df80f6b3e98011a84fe09f0da69
+040e9c14f105676caa02f13a780e06c191
+040af3a2b80da8374d0a11b6ce08ba8d15
+0408705820091efc7e091867090b6eb6ae
+040842bb9e0ae82a4c0281342f077467b4
+040aa8f3540e6a83d607dbeab506846bcf
+0403453ac101db870b0c56298307457a26
+0405fb01250d84b8f4007d084508fc54a1
+040927e8de0f18756d013067330ac6d035
+040e6f45d00ccbb5ef004151d50ff462a0
+0407cf9f8805ec1a78094e4bbe088e46b4
+0401cef0e907e90d88051d537d0ebe26e3
+0400181e5a04c684d80ccfbac601b881f9
+0401b2cdfb024ec84c021f03130d7fed7f
+040a7c8c8f021dfb6a05783314098966cf
+0409b64a0b0c6d2aaa02c6055208904fa5
+04051a5e3600027b0209d3e12101284d33
+0403982eb7003864ef091dadff065053f5
+0409060e000c343d5e0c70199c0b5166e2
+040dd4218705a0a2aa06986c8c0d7b378b
+04022f0073053102e00976aa9400c0a552
+040b01da970709ce770e65044203bc183f
+0402e1d190003b5ec4091fe7db0161312e
+04091f56940217d6180d8b931d07d5a547
+040ab85010062708bc042731ae04c2479b
+0402ae5efb0c5505c105dea02508914490
+0403844f340e6903270dfc483603a8428f
+040c32e83602aeb391067b627f0a08ff6c
+04090a6da701c8d6da07b2733c0a1cf1e3
+040a123182097e102a027c5c8c0026a0d0
+040cf855320719693e064ac2c9021c6c45
+04066865830a6ae1450876d7da05fce3a7
+040e775fb60d65f45606da236b0345ef16
+040baef5590c6402800fcd70e60e3c6261
+040ebf21ec037860e20b94e1bf0d6dd9c5
+040094eda000f72ea90c4118ee09b8e03d
+040a887b890d4eea9e0c744c4a0ff3457e
+040aae62420931164c022212aa0d799214
+0404f0b5b50c21ed530cebdd9600b70511
+040712091804b56aa40485c8170a04c6e9
+0403a15d55053d9cca0225a9fb0a020b53
+040b3572400b73925303e071660081b7d5
+040c9fc462071f4d0100070985022f432d
+04021985f3058917bd09a69ada0b3eaf7a
+040abe76eb0ea68898029d978f0874e332
+040919f8c004e749f90d5a57fc0bf9f73b
+0404aae22d080a743d056af7bc073d7b25
+0403aac040081e0f9e0c5a5abc09124efb
+0409d5ddc00da57d69001f34120ccfff87
+040665c87a080bc18c051cdc670d04d730
+040e846f6a0bd17cc900d448140438c4a2
+040eb556b00926668904cb28bb0406bfc8
+0408b9c23c00924ef704c7647900f57ff0
+040b8e306d054ffabb0b75a5ea0e2a212d
+0402ce3c200a62713b064fe44700258f62
+04050ec39b0ca5d7a90b3bbe760113dc5d
+0401d3a86307d46d46067ebfaf065c107d
+040343b19a01b66a1a0a4dfe7b0b32ddb8
+04081ec7d9024409540a980e580b8f6fd6
+04093b3ba2006d642c0cbd3b040a7558b1
+040d2ead610a48f0780d51cb3a085a4e9e
+040ab2bf9c054489f50b9bfb700fc3a9de
+040f2e59c406b3205907fd2f66084bd002
+040e9a1da70296029f0cc4a1e409c9c4da
+04038c6c990fa03acf03b9c0830b006492
+04019957520feb324607937bbf0273882f
+040f3934140b1cf5e1042718fa0795e7a5
+040cc3de0206fc60b1043acbaa096411c8
+040b723a40093f00050468564606699268
+040975b9ff07847c37038056290d7647e5
+040860b1810831e55a0a11ef97026f3050
+040aa5db710875dcdd000b1f390bdd45af
+0404f8bd1903c0474f0d464c2004803c26
+040ed3f89b0351b33e0fee1784030ad692
+040c73af800b6488d90d8f138903263d25
+040dd294b80e5e787e047b45280b29cbec
+040a77350109da5cc00ec5273803e2d3c0
+04057854ab0e75197d01140af7099fa85b
+040a08952809573abb0c36ab2a04b2691c
+04016245e90d730db70d6c1ad401f76e0e
+0405d7d8ac093f028a07a2d9c305c2eacf
+0409f5c44c033d6b5a0823c16204f5c56e
+0404fd031109d1c5ee0622d262007ab4a1
+040cb31b6d0056a13e0daf8d49092dc0ba
+040ecd22cb021db744013cd3c30cb9577e
+040a6d93630b5ac6050d533d2a0e0c56c1
+040cae18b6088e065f0988205d05467340
+040bad57bc00237a15068231270a225b20
+040a2d78a40b3e0963076e89560c7f782c
+040226b88104719b96019645f80494c19a
+04079075930f51223801f82d020046c1fb
+04069341910b8a5b8805f258f103690384
+0408fc4973024c3bae025a7d4904ddf5a1
+0404e8397b045a26f402d16eca03ab797f
+040a9274970f71c7e30d5590de06c46b41
+0400aa64e607464a0a0e93856306ecaa98
+04041b813603923ff90e48c8190b345297
+040b4063b202beed4f0400afff0e470e48
+040d215f2f08c25c0d0b081d65068ed663
+040e380f8108d5bcd101b1e8e90de6aaa4
+040b0005e10960ef3803cae0180d43a28f
+0407f51593079de1cb05851a5504200ea1
+0c019c7f9102a6fad109fb1f3900dd62fd
+1006feea910190f6c30727cc5e00f11703
+1000eae05b04213fc20247aa3103502b2d
+10071d5d0a0786d5cb073a36f50295cd14
+10067f58a405d8cb060465872d04e01eb5
+100058e6fc07c085d605610521035b7271
+1002e55af405a5b6f90250d90602662b16
+1002793e43054195ee029faef602be4d77
+1002a33d7c0667e0cd026df85e074178a7
+100474d05f0301c2490740b523058766c5
+100689e405027368f6074eea7f06d83f58
+1005deb73507de9aba029c97dc05ad680d
+1002d19c7d0309940f038a78a20538f65e
+1004677e5f055654f2036c20cf0364c18c
+100177091602ac9c2600782b0f01340477
+10073d9b7b05539e4006ff0db6048ceb6d
+10031845eb07031bac001d946d0477e1a6
+1004f28fcc07783e9902fa915106ee24cd
+1003f9fdfa0481f2e50657e25602d5dab5
+10037c12230434841306ab63dd01fe6f61
+100287cd1501868f06040262da0294604a
+10064bef3d00b7ccbd01e0d1640204c8c8
+1002415e4404cae3c90420c20001c27080
+100380696d00459c70045b333a0438242d
+1004d52fcf02970aac00c83b4c0509878e
+10058e52ca00fcacae0755381b012f32d3
+100171919206f6e2e700317db001e5f19a
+100613639902ed16cc050b7d62059ac2c7
+10023c0c0e026d2078059328620777ce16
+100445197504f53dcb03c365d400d9708b
+1003d4aaf700bf4d900463b82f05f54797
+10003be105038e435e01cbf8f406544c7e
+10060cca34013fdc150132ad94007ef661
+100142eb2b008788f606e46a5501af69ac
+1006db6a4402f5021d07bc49a002fe5122
+10049bf1710456d59e02a8b0ea0633b6ec
+10060f038a035c9fd506a19f9506809c78
+100477d4d4029b3ad501be5164005c88f8
+100534a63205f3845e06c14dc900ea0a10
+10049b79e907f965f8061c484e0670bb3b
+1006dcde2b03fab08907a51fc506c7197a
+1007294ebc058278cc04a94f3d04ddebcc
+1007feb6dc059877240395927c06e515e2
+10040a080502264308023c2a7b04ef5734
+100599f43e07e7a14e0361a3f000dd24d0
+1006ed5a6800bf1171003de6640441061f
+10034c426103ae2b600189f4c7002eeec9
+10022f88340071d88600224f91049de3eb
+1005891a3406503ab60459a3dc05c9efbb
+1007c1d51307ad85370115bd3403e92f9f
+1007f22c7e027bcf0f02f371ef072e5cbb
+1001b3fce407ea52c4067fa418038c0c74
+1001af4bf905ac4eec037498c10285c53f
+1001d8df0d072d669406acb46803925934
+1002f25f1c007afaf2039e1596035558ca
+10068d6765077b9fff063f7abd06bb7406
+1003e6983a00cadad106316b1906b1dc7f
+1005c9d9e60552389b063d7bb800ad05d8
+10021a06350207281206e444a40060392c
+1005b8a298013aa84106e5d21d02f4e5bd
+1007f17b92004c1fee060cae7c033fd1a4
+1003837544030e2cd2043bf76f035c7ed1
+1005d043930249b9cd06b8d4af02662de2
+10032fd9d30268fa3e04b85d5b01e8b00c
+1000142ffa04f83d0e01cb7ab902cc047f
+100205ec4700d8a0330482b5bd00ec7614
+1007e1d1ac001d55c00067048f02d5ab37
+10006250690239feb60200d1d305af4152
+10048b1ac401562ad201fe0cd400336d51
+100463f4ab02dc4b7305952a7e05f67047
+100334f1c303b4da2d05c74a530266e798
+10066dbf4006a5a4bd01c516c400308b93
+100593dc4507f8893f064ba09c029b44ef
+1000bd7be2020524ee02e14f7d01c4d8bb
+10033e308200991e450229a3a203f6df8f
+1000d7419f03c2c6c900aa500e027d323d
+1003b3c4d907a2af9400e168cf065d34a6
+100690fe2306ffb3bc03bd07f9061f5f07
+1006448d8a07e04efb053e5e6b04a13010
+10025d899c03ba379202df2b0303677ac7
+10042149e50632f8d603cd62dc0468ad7e
+100285cca5054df013020ba19f06f107d3
+10068221e8059a1e3907a1310c00cb87a1
+1000b4c240069bdbb5062a5a5600bcd29c
+1007907b5304006647022086a000c0c2e9
+1000da9b6c0734fe2e03a03c7602497d6d
+1002b925980067143406cdc6ef06472ef5
+1006df8b1002432635000fe3c700413e57
+100029542b040c743b05cc3c5c05364039
+100255ea4106fe69c803943fca05a54dec
+1001c7a4e70155793101302fee060a0415
+1001f297af00b11a5f07980c0307610dc9
+10071122af0033bb6d00d21010052e1df2
+100061252d00d885110103b106048d6bb7
+10013f539605fc154806a4932604da3ce7
+100093991c079f5adf05890e1402235f4a
+10042d24f602d2743f050c9cba0496f78a
+1001a0d67501aacd2707114ab803ccc572
+1000e6ab5406459a0e06acfe04075e305e
+10055dd987005683b8018d6da3052849b0
+1002a73dfa071f84c607243f61037e8ea1
+1003cf94710076f49500abe0550344dc0a
+100323324b01c74b5d04abc07d0062206d
+10063070fc00d3929702f7f820008c8ee8
+1001f52a8b04967f98014ee3b501910698
+1000e2d2d507a6a9bd01dd0723010ef01f
+100750740301ef8f4201d1960f017793f7
+1001d4aebe02fd67e60472343702bb11c1
+10028d0c9a025ac7cb0522b1df0401f746
+1004ca2e6602dc7ab8007765410645324a
+1007621b68009d3d7f06a38878076f4d1d
+10036f95ba002cc58d0779cf8500ae9a6c
+100117079900945bc40590074d01bb7857
+1003469d7e074256d2045ad89b01c77f64
+10019f3e7300f6eb880657c331021c6b64
+1004b17d700497c95404639879007bce0e
+100368904901131f74033ca63a07866dc9
+1007f90e4003f32873055acdae032842c1
+1000257ff407ed5ff70302cab203f54f50
+1001943da404ad2d6d016eb3300564c9c2
+1007a32e2d002537de007695d200ebf8bd
+100289784206f57a2e0546c5150416b5af
+10062c20be040794f8054eb7340541096f
+10035c13ba07165b980018bbb005fbb53b
+10076a5840014947f70287e3bb02fda45b
+10012c6d81073f69ef0395d19f01f7a8c4
+1005befa7f004deb4b028e232d05b93d3c
+1003e5208500f630fe01146d5c03b9b04c
+180123137c072b480c057da1f7024d22e4
+040407232e06a721c703efd6db04803596
+0402921e8d02e1e9d2006667b701bf1326
+0406807d0201a05c39031ce6a90729e2cb
+04057283200760e4570128d90f006db7d2
+04029f1bcf02b3fce905997b7201e92505
+0404976b3f01621546033a331b05b60670
+0406cdb2c20181d71806197d64024b2d7b
+04070b2d2901f26d21037acd3400f6adfd
+040241ea10053947f0002d40940264411e
+0406c61d9e042fe55c06a36f0901f4c15f
+0407daa98e0329ab1202bb87d8052a0556
+0400db357002a6753b008e6bf706b4339e
+0401b7f7da06f83f090014d59c00a7f635
+0403fadb9706b3cdc900f2ded705e8ebec
+0402d4c1550192b569024fdf4604f17301
+0400fe115300590c500505393305b49016
+0402622f5f013c406a02e852a80740b9ee
+0403f707bd01703016049fd8ca05220933
+0404217be307e6a89f05f2b970037e3b49
+04023c12f4038703d305d2605b045fa5b0
+04069350d806ef7eaa00f8bb6f04613e9b
+0404df43e9037ef8e30305b39b01d61279
+040392e3fe06c44da105209faa010bd3d1
+040683608805162f66044332f8038da51e
+04042933bc0623e8ca07b4cdf00345856d
+04066f0bbc01bb5c5107c2aab306f59965
+0400408b4306bf899a01e9bc7601e926f7
+0406e5ccb206ab20ef0268183e06ddc6ee
+040517e20706172a1005cf065e039960c3
+0402b461730145b4270269932e007b9ae8
+0404ac3a14023a85e40244be6602ed6c3a
+0405d0494a07510746046c956907780b60
+040490649306168dad0517515501479c6a
+0402660f9d0390e0cc0543fe3c04c71e89
+040147dc9c04ee96a702e579b4051fa7c1
+0404c30d3a028130c10348909d0407993f
+04072ec2ce059eaec107c7e9b903043f3e
+04003971fc02bc89110394dce3060566d1
+0404e4d5f6069ab0f101b5f0da0082dcb2
+0401e0fb53024a013c0467b70d064079db
+040534bd72050d227d0568cbdf065698fe
+04012c8dc00538539a0220359b01f1ef76
+0405b8cd260695349606855f1e03f7f0d1
+0406ace4de0371eeb2035eff1f04dc1434
+04010cebb700ebfd4d06480b3801791350
+04055560ce0362004006bb766101aae892
+040000014a050766c4060222240356e0d7
+04030b2ddd05f032a90494ba3102b0f6c4
+0400ac0f27011c13ee07ccd0e60664ad44
+04036c09be055f3fd4064f117205d08c86
+04064ac6860230e05105ee98f0014761c0
+040037fab0074adf2e03c5839603a87335
+040014dc77031ee7db071b985c0078c436
+0400b28b1706e2909b0064231005969ab4
+0405b78462011ff42101b2b827042034f1
+04062ce355015c917002d81aa10683708e
+04056d7df002e90df50400f78907039c35
+0401dd075203269bcd037f78e004cb4783
+040056aa030059373c0541d99b0563c642
+0400f83f40032a9cb60033b765043b31f2
+040696ed4401d6cf3e04f271010091eef3
+040602518b07eb46d906393e3d04029efa
+040062f8ed05266c3303c348b200138d59
+040619ead2008496be037655e8068b8d1a
+0401ab4c3101c0723405c58ed20045c367
+040693cef504101a6501dfa8bd0487683a
+04032756f101f774550739f46002c016ef
+0404b2b11a01ab8cc80773505c03d589ef
+0406f48c320441bdea03a9440603b94a49
+04050761b00747416a02fe649106585298
+04038dc8180190ef8b03a79de801686c8b
+0402f14d5006ee6d7904ff58be04e7f9b5
+0400fd92a207a3176303e1628900da15b0
+0400dba85b010890e70393be5400db6522
+0401ea41ee05bcdbfc068c39fc02467bb5
+0403d3447a058cfa4f0748544707de0c4d
+04052e2f6f025fe6b902e6fe8d02fd4a6d
+04010808330604c0b501886f82001002c8
+0400db689a063227a704674322029ddf5b
+04077109c5075a11e6049553ba037f23f3
+0405369f6c020011d703864aff0154ea14
+04040c06c3013c2dec0481abc60163023f
+040318dba5029496a500776bce00aac294
+040080ed900526118c0404d55101227a48
+04007785a000e5f92b02186f520410cf8b
+04060ac50805749413005543d9008a58d1
+0406e8826701ccea6f0689ed9203b00e2c
+0402e0ea4b0235283607a730640516f9ae
+04061f1e0802f9ad610373c9150363b60a
+0407c9680c07eb579c03b23c1606c3ee3b
+04079787dd042b3f65037fdee80120c79c
+040173dc29078b873f05b8aec20246a8b8
+04044c43590421fd1602fd3a7e0074ba0a
+0404d6d531077cfa4c03f377f5043fb8dc
+0400db7edc00f9e7bb0333baf6023a9771
+040104551d04e0e706018f873c070beb22
+0406c67f2d008ade1d00adcc7c046aad49
+0406f52c990426eef5032a53cc03cf85b1
+04020f4fc103c93525013799aa06a267ff
+0403d7dc8e07a16c6205a59b9503b19597
+0405115f790152051901e398a8074d9ff8
+04038659cc030d1af801b2988004b5df86
+04060fab5903f32f1f02461ed204f3b28d
+040674a13d05fb5771006c172b025171a2
+040341dc960521f96406934f62061c9314
+04069c33be03f98e290306542703dd853e
+0407a7be3205ee1b0705a4d70e0319deb5
+040292e26d0136f8c105ba885b014ee724
+0404a2183e0236045f06eb2fe401acf0a9
+040452663701fc1695050922a4004c14a0
+040044b02d068f195d04d913ca02b355bf
+040494719a0568227002903c170783bae6
+0405dbc4d0055d6d730123b4700184c1f6
+0407412f7e0743aa2501acb0db0257c2bb
+0405e594f101acf4fa0117db7a01f345c6
+0407fcc971061395d907e6705a01eec8dc
+0405cf9de903bcb89903b5d08201457fc9
+0403b296d504732e000565c81b02950884
+04035df5bf04a4427d043c098602169fc1
+04071d5efa069afd8604c870d704164b94
+0401c6b631014a422b040eb3050546736f
+04061deda001b396f007ca282301481c8d
+040258a1610179755602088cdd0612f06c
+0405ab20ac05f14fe203d69e7607252114
+04006f4ae300d0e023059e2f2d0371ffad
+04023ab3da0166ef0f03778ee20618d4d8
+0403a05fb3029401a802b98e0c06928d5b
+0c05e6063a060f05ea0672a5c804a4d85d
