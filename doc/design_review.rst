@@ -6,7 +6,8 @@ worked concrete cases through the plan and reported only faults it could show. T
 was fixed for every finding below. Each row names the test or run that covers it and gives
 its result on the release build ``clean-1`` (``runs/release.rst``), a clean checkout of commit
 8b74642 rebuilt and signed off whole. A second review of the plan added cases S1 to S3, and a review
-of the entry's read crossbar by field row and its aligned bank pins added S4 and S5.
+of the entry's read crossbar by field row and its aligned bank pins added S4 and S5. The review of the
+range-check ECO added E1 to E4.
 
 Severity: *blocks* means the design computes wrong results or stops; *costs a target*
 means a locked target would be missed; *costs margin* means a target holds with less
@@ -188,7 +189,42 @@ margin than planned.
      - Runs flat-route-8 (``make flat-timing``) and ``make top-grt``
      - Passed in clean-1: flat timing of the final layouts (every segment meets in both modes
        at both corners) and ``make top-grt``
-
+   * - E1
+     - The range-check ECO (release 1.1): a coefficient not below q in a beat taken as data must
+       flag its whole transform, at both sizes, and the flag of one transform must not reach the
+       next, also across a flush.
+     - costs a target
+     - The entry compares each pass-1 beat in its chain output register and keeps a sticky bit
+       per transform (``doc/eco_range_check.rst``).
+     - ``make eco-range_check-bench`` (the testbench's ``range_check`` run at both sizes) and the
+       ECO sign-off configurations
+     - The range run passes at both sizes and fails on the 1.0 RTL at both; the ECO'd layout
+       does not meet setup yet (``runs/eco_range_check.rst``)
+   * - E2
+     - An ECO that rewires a register's input leaves released gates of the old cone unloaded;
+       kept, they are dead cells, and removed, the frozen placement check counts them.
+     - costs a target
+     - The ECO script removes them and lists them, and the entry's ECO configuration names
+       them under ``[frozen] except`` with the reason.
+     - ``frozen`` of ``signoff/ntt_entry_range_check.toml``
+     - Passed for placement and clock tree on the ECO'd entry (``runs/eco_range_check.rst``)
+   * - E3
+     - The floorplan and scan targets read a placed database, which the ECO'd layout does not
+       have: the ECO places cells only into the routed one.
+     - costs margin
+     - The floorplan targets are judged on the 1.0 placed databases, which the ECO does not
+       change, and the scan targets on the ECO's final netlist (``eco/range_check/checks.mk``).
+     - ``make eco-range_check-floorplan-LEVEL``
+     - Not run on the ECO'd chip yet
+   * - E4
+     - A new load on an entry output can break a boundary path that the top's frozen layout
+       can no longer repair (the twiddle inputs hold +2.2 ps at the fast corner in flat timing).
+     - costs a target
+     - New loads on released nets with little slack go through a buffer of their own at the
+       driver, and a miss at the boundary is repaired inside the entry's ECO.
+     - Flat timing with the ECO'd entry (``make eco-range_check-flat-timing``) and the top's
+       ECO sign-off
+     - Not run yet: the entry's ECO misses setup inside the entry first
 
 Also noted, not faults of the plan: the forward's exit order is not the inverse's entry
 order, so the interface gives both as element indices and leaves reordering to the

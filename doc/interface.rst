@@ -115,8 +115,8 @@ without data beats.
      - ignored
 
 Lane i of a data beat holds one coefficient in bits 32i+27 to 32i; bits 32i+31 to 32i+28 are ignored.
-Every coefficient must be below q. A larger one gives unspecified results for its transform and is not
-flagged. The engine uses the modulus as given and does not check that it is prime. The twiddle stream
+Every coefficient must be below q. A larger one gives unspecified results for its transform. From
+release 1.1 such a transform is flagged (see Protocol errors); release 1.0 does not flag it. The engine uses the modulus as given and does not check that it is prime. The twiddle stream
 must carry the pairs of that modulus (see Twiddle input).
 
 Data orders
@@ -440,9 +440,18 @@ column.
    * - ``s_twid_tlast`` differs from the rule above
      - runs on
      - every beat of every final-pass block launched in a frame that ends at or after the mismatch, until reset
+   * - a coefficient (bits 32i+27 to 32i) not below the transform's q in a beat taken as data
+       (release 1.1 on; 1.0 does not flag it)
+     - takes N/4 data beats as usual
+     - every beat of the transform
 
 A flag owed to the next transform survives flushes. Data of a flagged transform are computed from the
 beats taken and are still specified, except where a coefficient is not below q.
+
+The coefficient check compares the four lanes of every beat that is taken as data, a configuration beat
+taken as data included, with the q of the transform that it belongs to. A coefficient of q - 1 passes.
+Bits 32i+31 to 32i+28 are not compared, and discarded beats are not compared. At ``BUTTERFLIES`` = 1
+the four lanes of a beat are compared when the beat is taken, as at 2.
 
 Hold
 ----

@@ -429,7 +429,19 @@ every output of its block, so the flags are sticky per block: the entry ORs them
 reads and sends them, with the transform's protocol flag, to the output station, which sets them on
 all 64 output beats of the block. The status of a final-pass block is sent in the clock cycle after
 the first advance cycle that follows the one in which its last beat entered the entry's chain output
-register. The top queues it and pops it after the block's last output beat.
+register (from release 1.1, one clock cycle later). The top queues it and pops it after the block's
+last output beat.
+
+Range check
+~~~~~~~~~~~
+
+From release 1.1 the entry also flags a transform with a coefficient that is not below its q. Each
+pass-1 beat is compared lane by lane with the modulus in the chain output register, where both are
+registered and lie together at the slice's north edge. A hit flags the status of its own block and,
+through a sticky bit, of every later block of the transform. The status of the transform's last block
+clears the sticky bit. The compare takes a cycle of its own, so the block status leaves one cycle
+later than in 1.0, well ahead of the block's output beats. The change went in as a functional ECO on
+the released layout (``eco_range_check.rst``).
 
 Hold and advance
 ----------------

@@ -1,0 +1,145 @@
+Range check ECO runs
+====================
+
+The range-check ECO (``doc/eco_range_check.rst``) on the released ``ntt_entry`` (6_final DEF
+716ac9422707), with the parasitics of the entry's sign-off run. Each run below went through the ECO
+script as far as the line says, at four threads; the script grew between them, and each entry gives
+what decided the next step. The released layout reads +1.1 ps of setup and +3.2 ps of fast-corner
+hold in the router's timer on those parasitics.
+
+Rebuild of 1.0
+--------------
+
+A new clone of commit e053ac4 with an empty build folder rebuilt the stage pair, the entry, their
+views and the top (``make final-LEVEL``, 1,548 s). The three final DEFs have the SHA-256 of clean-1
+(``eco/range_check/released.sha256``; ``make eco-range_check-released`` checks them).
+
+Where the compare goes
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 16 42
+
+   * - run
+     - compare
+     - reached
+     - finding
+   * - eco-1
+     - in the sequencer's beat error, the whole fan-in cones of the two changed registers copied
+       (442 cells, 769 nets)
+     - detailed route, stopped
+     - 24,735 router violations after the first pass, 15,004 after seven; the copied cones
+       duplicated the advance logic
+   * - eco-2
+     - as eco-1, cones cut at signals the layout carries (196 cells)
+     - global route
+     - -752 ps: a 20-gate ripple compare from the head register to the protocol flag, with wires
+       across the slice
+   * - eco-3
+     - one stage later, tree of 4-bit digits, new record bit for a transform's first beat
+     - detailed route
+     - -9.6 ps repaired on estimates, but 23,000 router violations: the new cells sat in the
+       crowded band y 180 to 240 um (global route asked 321% of the tracks near (11.4, 218.9) um;
+       130% in the released layout). Rerouting every net of that band (8,256 nets) started at 47,307
+       violations, every net of the die at 87,662; both fell slowly and were stopped
+   * - eco-4
+     - in the chain output register at the north edge, flag into the status in the same cycle,
+       registers on the flags gate
+     - extracted
+     - 0 router violations, -99.9 ps: the compare, 58 ps of skew between the chain and flags
+       gates, and the wire to the status register at the south edge
+   * - eco-5
+     - at the chain register's input (the launch lanes), registered beside it
+     - detailed route
+     - -2.2 ps repaired on estimates, but 56 launch-lane nets cross the crowded band to their new
+       pins; 15,291 router violations after ten passes
+   * - eco-6
+     - as eco-4, the status one register later and the flag registered on the chain gate
+     - extracted
+     - 0 router violations, -148.4 ps: 14 gates of compare from the released synthesis figures,
+       and new registers placed among unrelated registers on the plain clock
+   * - eco-7
+     - the final RTL: hit registered when the next beat enters, status one register later
+     - extracted
+     - -219.2 ps (0 router violations, hold +27.9/+4.7 ps after the second round): 471 new cells,
+       183 of them isolation buffers, packed into the north band; the legalizer moved them 11.9 um
+       on average, and the chain register's output took 196 ps
+   * - eco-8
+     - as eco-7, with the new registers named as the flow names registers (brackets escaped)
+     - sign-off
+     - the make flow's run (``make eco-range_check``), judged below
+
+In eco-7 the new registers kept unescaped brackets in their names, which the DEF reads as bus
+bits: sign-off's extraction then found 17 nets with partial parasitics and its power run could not
+fit the parasitics to the layout. eco-8 names them as the flow does.
+
+Sign-off of eco-8
+-----------------
+
+``signoff run signoff/ntt_entry_range_check.toml`` on the ECO'd entry (0 router violations, 471 new
+cells, 7 released gates removed, no released cell moved or resized, 707 nets rerouted):
+
+.. code-block:: text
+
+   PASS  equiv        5 of 5 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 28 pins over; worst range_error$_DFF_P_/SE 0.6359 ns (at most 0.32)
+   FAIL  slack        24 of 30 items passed
+         fail setup/func/SS: -0.21905 ns, chain_out[12]$_DFF_P_/QN to range_hit_q$_DFF_P_/D
+         fail output_setup/func/SS: -0.092903 ns, chain_out[12]$_DFF_P_/QN to chain_out[12]
+         fail pulse_width/func/SS: -0.096805 ns, range_error$_DFF_P_/CLK
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/TT: 428.88 ps (at most 60), range_error$_DFF_P_/CLK
+   FAIL  goals        4 of 5 items passed
+         fail nets_rerouted: 6882 (at most 707)
+   ERROR record       runs/signoff.csv has no row for ntt_entry-range_check
+   SIGNOFF FAIL ntt_entry-range_check (not signed off): 24 passed; failed: slack, clocks,
+   electrical, goals, record
+
+The other checks pass, among them bench (15 runs, the range run with them), coverage, mutants,
+gate-level runs, power (30.1 mW), IR drop, DRC, placement, grid, routing and crossings. The goals
+on cells added (at most 546, 1.5 times the 364 cells of the patched cones as synthesized), cells
+removed (at most 25, the replaced cones' cells in the released layout) and cells moved (0) pass.
+The ECO counted 707 rerouted nets, the nets that it hands to the router; sign-off counts 6,882
+nets whose wires differ from the released layout, because the router moved the wires of the
+neighbours in the crowded north band to make way.
+
+The top's ECO configuration reads the entry's views: its own layout is the released one, and its
+setup and hold pass, but the entry's timing model carries the entry's miss (min_period -0.2192 ns
+and pulse width on ``u_entry/clk``).
+
+Causes, as read from the paths and the placement:
+
+* The compare's cells and the 183 isolation buffers stand in the north band beside the chain
+  output register (445 of the 471 new cells above y = 280 um), the legalizer moved them
+  11.9 um on average, and the chain register ``chain_out[12]`` drives 29.1 fF with a 381 ps slew
+  into its isolation buffer; the capturing clock of ``range_hit_q`` comes 74 ps before the
+  launching one.
+* ``range_error`` and ``range_clear_q`` start at the mean place of the signals that they read
+  (70 and 144 um up the slice), but take their clock and scan enable from the chain register's
+  nets at the north edge: their clock and scan-enable wires run over 150 um, hence the slew and
+  the pulse width.
+* The extra loads on the chain register's outputs cost its port path 93 ps.
+
+The project's checks on the ECO'd chip (``eco/range_check/checks.mk``) pass: scan shift through
+every chain of the three levels (the entry's 10,647 scan flops, the eight new ones on its chains
+1, 2 and 4), the four-state check, flat timing in every station segment (entry to S0 now +8.1 ps
+against +76.4, twiddle buffer to ``twid_out`` +19.2 against +68.4, twiddle pins +2.4 against +2.8),
+latency 5 of 7 and 5 of 6, floorplan and scan targets, SLVT 4.7%, 12.9% and 14.4%. Flat timing
+shows the entry's internal miss (-219.2 ps) as an information row. The four-state check was seen
+to pass on a copy in which the output valid register is not cleared in reset; that weakness is
+open.
+
+Next steps
+----------
+
+* Give the new registers the clock and scan enable of the place where they stand, or place them
+  among the registers of their clock gate, so that no clock or scan-enable wire crosses the slice.
+* Take the compare's operands from copies of the chain register's bits made for it, so that the
+  chain's ports keep their loads, and spread the compare over the free rows below the north band.
+* Then sign off both configurations, and run the ECO'd chip's hand-off set.
+
