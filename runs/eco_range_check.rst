@@ -108,9 +108,20 @@ The ECO counted 707 rerouted nets, the nets that it hands to the router; sign-of
 nets whose wires differ from the released layout, because the router moved the wires of the
 neighbours in the crowded north band to make way.
 
-The top's ECO configuration reads the entry's views: its own layout is the released one, and its
-setup and hold pass, but the entry's timing model carries the entry's miss (min_period -0.2192 ns
-and pulse width on ``u_entry/clk``).
+``signoff run signoff/falaise_ntt_range_check.toml`` on the ECO'd chip (the released top's layout,
+its GDS merged again with the ECO'd entry's) passes 28 checks, DRC of the merged GDS, LVS, IR and
+frozen among them; its own setup and hold read +4.8 and +10.1 ps, as in 1.0. It fails ``slack``,
+because the entry's timing model carries the entry's miss (min_period -0.2192 ns and pulse width
+on ``u_entry/clk``), ``levels``, because no passing run of the entry has judged the entry's GDS,
+and ``record``, which has no row for the ECO yet:
+
+.. code-block:: text
+
+   FAIL  slack        32 of 36 items passed
+         fail min_period/func/SS: -0.2192 ns (at least 0), u_entry/clk
+   FAIL  levels       1 of 2 items passed
+         fail ntt_entry: no run of its own has judged this GDS
+   SIGNOFF FAIL falaise_ntt-range_check (not signed off): 28 passed; failed: slack, levels, record
 
 Causes, as read from the paths and the placement:
 
