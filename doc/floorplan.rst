@@ -216,7 +216,10 @@ We record every level's area from synthesis to the final layout, so that
 the outlines can join the specification's limits. ``make handoff-areas``
 reads the figures from each level's saved databases into
 ``build/handoff/areas.txt``, and ``make handoff`` writes the same record
-beside each level's hand-off views. Standard cells leave out taps, fill
+beside each level's hand-off views. For a level of the range-check ECO
+the record reads synthesis, floorplan and placement from the released
+databases and the final layout from the ECO, and names both folders.
+Standard cells leave out taps, fill
 and decap. Utilization is the floorplans' own: standard cells over the
 core less the macro column in a partition, and over the core less its
 macros at the top, whose macros are the 32 banks and the five partitions.

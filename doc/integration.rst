@@ -453,11 +453,14 @@ the three layouts meets every station segment in both modes at both corners (fla
 Hand-off set
 ------------
 
-``make handoff`` builds every level to its final layout (stages that are up to date are not
-run again), writes the partitions' views from their routed layouts, and then runs
-``scripts/handoff.sh`` on each level. That script gathers the set beside
-``build/handoff/LEVEL`` and moves it in only once every file is written, so a failed run leaves
-no mixed set.
+``make handoff`` writes the set of the range-check ECO's chip (release 1.1,
+``doc/eco_range_check.rst``) into ``build/handoff``: the stage pair as released in 1.0, and the
+entry and top from the ECO. It builds every level to its final layout and runs the ECO's steps
+(stages and steps that are up to date are not run again), writes the partitions' views from
+their routed layouts, and then runs ``scripts/handoff.sh`` on each level. ``make handoff-1.0``
+writes the set of release 1.0 into ``build/handoff-1.0`` in the same way. The script gathers
+the set beside ``HANDOFF_OUT/LEVEL`` and moves it in only once every file is written, so a
+failed run leaves no mixed set.
 
 .. list-table:: Files in ``build/handoff/LEVEL``
    :header-rows: 1
@@ -487,7 +490,9 @@ no mixed set.
    * - ``area.txt``
      - cells, macros, core, die and utilization from synthesis to the final layout
    * - ``manifest.txt``
-     - each file with the source that it was taken from and when that was written
+     - the chip, the sign-off run, the partitions' views that the top's own views and
+       constraints were written against (with their SHA-256), and each file with the source
+       that it was taken from and when that was written
    * - ``logs/``, ``extract/``
      - the logs of the views, constraints and areas, and for the top the extraction that its
        views were timed on
@@ -518,6 +523,77 @@ top's are written by the script itself, and its typical view reads the partition
 views. ``build/handoff/areas.txt`` joins the area records of the three levels. The last whole
 run on the signed-off builds rebuilt no stage and found the partitions' views unchanged
 (``runs/signoff_correlation.rst``).
+
+In the ECO'd chip's set the entry's final layout and views come from
+``build/eco/range_check/ntt_entry`` and the top's final layout from
+``build/eco/range_check/falaise_ntt``, with the parasitics of the sign-off runs
+``ntt_entry_range_check`` and ``falaise_ntt_range_check``. The top's layout is the released one
+byte for byte, and its GDS is merged with the ECO'd entry's. The top's own views and
+constraints are written against the ECO'd entry's views and the released stage pair's, never the
+released entry's. The area record takes synthesis, floorplan and placement from the released
+databases, which it names. The script fails when:
+
+* the level's sign-off run did not read its final DEF and GDS, or any project view that the
+  script reads, with the same SHA-256 (so a released entry view fails against the top ECO's
+  run, which read the ECO'd entry's);
+* a saved stage is newer than the final database beside it;
+* an ECO'd level's starting database (``released.odb``, or the top's copied ``6_final.odb``) is
+  not the released final database, or that is older than a stage beside it.
+
+Hand-off check
+--------------
+
+``make handoff-check`` times the top from ``build/handoff`` alone (another set through
+``HANDOFF_DIR``), each corner and mode in a session of its own. A session reports the worst
+setup and hold slack, the unconstrained endpoints of the functional mode, and the worst
+minimum-period and minimum-pulse-width slack of the design as loaded. The last two take in the
+checks that the partitions' timing views place on their clock pins (``u_entry/clk``), which is
+how a partition's internal miss reaches the top. A negative slack, an unconstrained endpoint or
+a report that cannot be read fails the session, and every session runs even when one fails.
+
+Then ``scripts/handoff_compare.py`` compares every setup and hold figure with the top's sign-off
+run of the same chip in ``SIGNOFF_RUNS`` (``falaise_ntt_range_check``; ``make handoff-1.0-check``
+compares ``build/handoff-1.0`` with ``falaise_ntt``). The figures must agree within 0.1 ps,
+because the set of release 1.0 read the released top's sign-off figures to the 0.1 ps printed at
+every corner and mode (handoff-3, ``runs/handoff.rst``). A figure, session or report that is
+missing, or a run of another level, fails the comparison, and ``make test-handoff-compare``
+shows it failing on such cases (``tests/cases/handoff``), a figures line without its minimum
+period and pulse width among them. The minimum period and pulse width are read but not
+compared, because the run's ``report.json`` has no figures for them. Its slack check states them
+only in the text of its items.
+
+``make handoff-check`` fails on eco-8's set (handoff-eco-8) as the top ECO's sign-off run does,
+while setup and hold still read that run's figures exactly, and ``make handoff-1.0-check``
+passes on release 1.0's set (``build/handoff-1.0``):
+
+.. list-table:: Minimum period and pulse width of the hand-off check, worst slack in ps
+   :header-rows: 1
+
+   * - Set
+     - Corner, mode
+     - Min period
+     - Min pulse width
+   * - handoff-eco-8
+     - slow, func
+     - -219.203 (``u_entry/clk``)
+     - -176.184 (``u_entry/clk``, low)
+   * - handoff-eco-8
+     - fast, func
+     - +163.469 (``u_entry/clk``)
+     - -134.817 (``u_entry/clk``, low)
+   * - release 1.0
+     - slow, func
+     - +5.932 (``u_stage_pair0/clk``)
+     - +216.446 (``u_entry/clk``, low)
+   * - release 1.0
+     - fast, func
+     - +252.936 (``u_entry/clk``)
+     - +263.043 (``u_entry/clk``, low)
+
+The shift mode passes on both sets with more than 1.9 ns of slack in each. Sign-off gives the
+same minimum periods to the digits it prints (-0.2192 ns on eco-8 at the slow corner). Its
+functional pulse width is its own figure and differs from the timer's by 0.03 ps (-0.17621 ns
+against -176.184 ps).
 
 Estimates and open items
 ------------------------

@@ -67,7 +67,8 @@ integration notes go beside the views in ``build/handoff/doc``. The set of run
 handoff-3 was written in the clean checkout of clean-1 (at commit 3894533, which changes no
 design file), and ``make handoff-check`` times the top from it alone as sign-off does: setup
 +4.8 ps and hold +21.4 ps at the slow corner, +92.1 and +10.1 ps at the fast one
-(``runs/handoff.rst``).
+(``runs/handoff.rst``). Since the range-check ECO, ``make handoff`` writes the ECO'd chip's set,
+and ``make handoff-1.0`` writes this release's set into ``build/handoff-1.0``.
 
 Sign-off
 --------

@@ -79,3 +79,99 @@ ntt_entry_slow.lib``) and on one whose slow functional SDC has a 600 ps clock (s
 
 ``make signoff`` itself ended with the hand-off scripts of 8b74642 (step ``handoff``, PASS in
 110 s); that set, with one SDC a mode from the router's timer, was replaced by handoff-3.
+
+Hand-off of the range-check ECO's chip (handoff-eco-8)
+------------------------------------------------------
+
+``make handoff`` now writes the set of the ECO'd chip (release 1.1): the stage pair as released in
+1.0, and the entry and top of the range-check ECO, each with the parasitics of its own sign-off
+run. ``make handoff-1.0`` writes the released set into ``build/handoff-1.0``. On the working
+build, with the ECO run eco-8 and its sign-off runs in ``build/signoff``
+(``runs/eco_range_check.rst``), we ran::
+
+    make TOOL_THREADS=4 SIGNOFF_RUNS=build/signoff HANDOFF_OUT=build/handoff-eco-8 HANDOFF_RUN=handoff-eco-8 \
+      handoff-ntt_stage_pair handoff-ntt_entry handoff-falaise_ntt handoff-areas handoff-docs
+    make TOOL_THREADS=4 SIGNOFF_RUNS=build/signoff HANDOFF_DIR=build/handoff-eco-8 handoff-check
+
+The set went to a scratch folder, so that the released set in ``build/handoff`` stayed. It was
+written twice, the second time after the area record's note on the released stages was
+reworded, and the second run took 23 minutes with its check. ``make handoff`` itself was not
+run, because it runs the ECO's steps first and the entry's step would have run again on a
+changed ECO script.
+
+.. list-table:: Sources named by the manifests of handoff-eco-8
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - level
+     - sign-off run (verdict)
+     - layout and views
+   * - ``ntt_stage_pair``
+     - ``ntt_stage_pair`` (PASS)
+     - the released layout and views in ``build/ntt_stage_pair``
+   * - ``ntt_entry``
+     - ``ntt_entry_range_check`` (FAIL)
+     - the ECO's final layout and views in ``build/eco/range_check/ntt_entry``
+   * - ``falaise_ntt``
+     - ``falaise_ntt_range_check`` (FAIL)
+     - the released layout as the ECO copied it, the GDS merged with the ECO'd entry's, and the
+       top's own views and constraints written against the ECO'd entry's views and the released
+       stage pair's
+
+Every run had read the level's final DEF and GDS, and the top ECO's run the eight partition views
+that the top's manifest lists, by their SHA-256. The entry's and top's area records take
+synthesis, floorplan and placement from the released databases and say so. The top timed from
+the set reads the top ECO's sign-off figures at every corner and mode::
+
+    corner  mode   figure    hand-off (ps)  sign-off (ps)  difference
+    slow    func   setup             4.815          4.815       0.000
+    slow    func   hold             21.422         21.422       0.000
+    slow    shift  setup          3062.815       3062.815       0.000
+    slow    shift  hold             21.422         21.422       0.000
+    fast    func   setup            92.606         92.606       0.000
+    fast    func   hold             10.109         10.109       0.000
+    fast    shift  setup          3545.041       3545.041       0.000
+    fast    shift  hold             10.109         10.109       0.000
+    handoff_compare: PASS: 8 figures within 0.1 ps of build/signoff/falaise_ntt_range_check/report.json
+
+Setup and hold pass on eco-8, although the entry misses setup by 219.1 ps in its own sign-off.
+That path lies inside the entry, and the top reads it only from the entry's slow view, as the
+minimum period of ``u_entry/clk`` (933.2 ps against the 714 ps clock, -219.2 ps) and a low pulse
+width of -176.2 ps. The check as first written reported neither and passed. It now times the
+minimum period and pulse width in every session as well, and on the same set it fails as the
+top's sign-off does: -219.203 ps of minimum period and -176.184 ps of low pulse width at
+``u_entry/clk`` in the slow functional session, and -134.817 ps of pulse width in the fast one.
+The released set still passes, with +5.932 ps of minimum period at ``u_stage_pair0/clk``.
+
+The released set, written with the same scripts into ``build/handoff-1.0``
+(``make handoff-1.0-LEVEL`` for the three levels and ``handoff-1.0-areas``, 23 minutes), has the
+same GDS, netlists, abstracts, Liberty views and area records as the older set in
+``build/handoff``, and the top's SDC differ from those only in their date lines. The partitions'
+SDC there are older, one a mode, and its SPEF come from another sign-off run of the same
+layouts. The stage pair of handoff-eco-8 equals that of ``build/handoff-1.0`` but for the SDC
+dates. ``make handoff-1.0-check`` read the released top's sign-off figures with no difference
+(fast functional setup +92.107 ps).
+
+The comparison fails, as it must:
+
+* ``make test-handoff-compare`` passes its case and fails each variant on its finding: a
+  tolerance of 0 on a figure 0.030 ps off, a report figure moved by 0.2 ps, a missing figure, a
+  run of the entry, a missing report, a missing session, a figure that is not a number and a
+  line that is not read;
+* ``scripts/handoff_compare.py`` on eco-8's session logs against a copy of the top ECO's report
+  with the slow shift hold lowered by 0.2 ps: ``hold at the slow corner, shift mode: 21.422 ps
+  against 21.222 ps in sign-off``;
+* ``make handoff-check HANDOFF_DIR=build/handoff-1.0``, the released set against the ECO's top
+  run: ``setup at the fast corner, func mode: 92.107 ps against 92.606 ps in sign-off, 0.499 ps
+  apart``, and make stopped with an error.
+
+The hand-off script failed, as it must, on the ECO's top with the released entry's views (``the
+sign-off run did not read build/ntt_entry/views/ntt_entry.lef`` and the three Liberty views), on
+a copy of the top ECO's report that gives the top's GDS the released top's SHA-256 (``6_final.gds
+is not the file that the sign-off run read``), and on the entry with the stage pair's folder for
+its earlier stages (``released.odb is not ... 6_final.odb``).
+
+Not run: ``make handoff`` and ``make handoff-1.0``, which build first, the set in
+``build/handoff``, and ``make signoff``, whose last steps now write the ECO'd chip's set and run
+the hand-off check on it (seen only in ``make -n signoff``). The released set is not written by
+``make signoff`` any more, because its top takes as long as the ECO'd chip's.

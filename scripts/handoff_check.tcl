@@ -39,6 +39,28 @@ read_spef [need $handoff/falaise_ntt/falaise_ntt_$corner.spef]
 read_sdc [need $handoff/falaise_ntt/falaise_ntt_${mode}_$corner.sdc]
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+
+# MINIMUM PERIOD AND PULSE WIDTH
+# The partitions' timing views carry these at their clock pins. The timer
+# prints only the worst check of a kind, as one row that ends in its slack.
+# The capture runs its command in a scope of its own and swallows an error,
+# so the command is substituted here and an empty report fails as unread.
+proc worst_check {kind} {
+  set result [with_output_to_variable report "report_check_types -$kind -digits 3 -no_line_splits"]
+  set row ""
+  regexp {\n-+\n(.*)$} $report -> row
+  set row [string trim [regsub -all {\s+} $row " "]]
+  set number {-?[0-9]+\.[0-9]+}
+  if {![regexp "^(\\S+(?: \\((?:high|low)\\))?) $number $number ($number) \\((?:MET|VIOLATED)\\)\$" $row -> pin slack]} {
+    puts "$report\n$result"
+    puts "handoff_check: FAIL: unread $kind report"
+    exit 1
+  }
+  return [list [expr {[sta::time_ui_sta $slack] * 1e12}] $pin]
+}
+lassign [worst_check min_period] period period_pin
+lassign [worst_check min_pulse_width] pulse pulse_pin
+
 # In the shift mode, case analysis leaves the functional data pins untimed.
 set unconstrained ""
 set open_ends 0
@@ -46,12 +68,20 @@ if {$mode eq "func"} {
   with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
   set open_ends [regexp -all -line {^\s+\S+} $unconstrained]
 }
-puts [format "handoff_check: %s corner, %s mode: setup %.1f ps, hold %.1f ps, %d unconstrained endpoints" \
-  $corner $mode $setup $hold $open_ends]
-if {$setup < 0 || $hold < 0 || $open_ends > 0} {
+puts [format "handoff_check: %s corner, %s mode: setup %.3f ps, hold %.3f ps, min period %.3f ps at %s, min pulse width %.3f ps at %s, %d unconstrained endpoints" \
+  $corner $mode $setup $hold $period $period_pin $pulse $pulse_pin $open_ends]
+
+set misses {}
+if {$setup < 0} {lappend misses setup}
+if {$hold < 0} {lappend misses hold}
+if {$period < 0} {lappend misses "min period"}
+if {$pulse < 0} {lappend misses "min pulse width"}
+if {$open_ends > 0} {lappend misses "unconstrained endpoints"}
+if {[llength $misses] > 0} {
   puts $unconstrained
   report_checks -path_delay min_max -digits 1
-  puts "handoff_check: FAIL: $corner corner, $mode mode"
+  report_check_types -min_period -min_pulse_width -violators -digits 1
+  puts "handoff_check: FAIL: $corner corner, $mode mode: [join $misses {, }]"
   exit 1
 }
 puts "handoff_check: PASS: $corner corner, $mode mode"

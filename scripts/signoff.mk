@@ -5,13 +5,16 @@
 # the partitions' builds. The partitions' views are written from their final
 # databases, and the top is built on them beside the partitions' sign-off
 # runs. The top's sign-off run comes after those, since its level check reads
-# them, beside the project's own checks. The hand-off views come last, with
-# the parasitics of each level's sign-off run. The range-check ECO is built
-# on the released levels beside the top's sign-off run, once the entry's run
-# has given the parasitics that its script reads, and its two levels are
-# signed off after that, the top beside the project's checks on the ECO'd
-# chip. Every step runs even when an
-# earlier one has failed, so that one run lists every miss. Logs go to
+# them, beside the project's own checks. The range-check ECO is built on the
+# released levels beside the top's sign-off run, once the entry's run has
+# given the parasitics that its script reads, and its two levels are signed
+# off after that, the top beside the project's checks on the ECO'd chip. The
+# hand-off set of the ECO'd chip (the released stage pair, the ECO's entry
+# and top) comes last, with the parasitics of each level's sign-off run, and
+# then the top is timed from it alone against the top ECO's sign-off run;
+# the two run one after the other, so that no two top sessions overlap.
+# Every step runs even when an earlier one has failed, so that one run lists
+# every miss. Logs go to
 # build/signoff/make/STEP.log and the summary to build/signoff/make/summary.txt.
 
 SIGNOFF_LEVELS     := ntt_stage_pair ntt_entry falaise_ntt
@@ -99,7 +102,9 @@ signoff:
 	( $(call signoff_step,signoff-falaise_ntt_range_check,$(call signoff_run,falaise_ntt_range_check),SIGNOFF PASS) ) & \
 	( $(foreach check,$(ECO_RANGE_CHECK_OWN_CHECKS),$(call signoff_step,$(check),$(SIGNOFF_MAKE) $(check))) ) & wait; \
 	\
-	$(call signoff_step,handoff,$(SIGNOFF_MAKE) $(addprefix handoff-,$(HANDOFF_LEVELS)) handoff-areas) \
+	$(call signoff_step,handoff,$(SIGNOFF_MAKE) SIGNOFF_RUNS=$(SIGNOFF_DIR) $(addprefix handoff-,$(HANDOFF_LEVELS)) \
+	  handoff-areas handoff-docs) \
+	$(call signoff_step,handoff-check,$(SIGNOFF_MAKE) SIGNOFF_RUNS=$(SIGNOFF_DIR) handoff-check) \
 	\
 	failed=$$(grep -c ' FAIL ' $(SIGNOFF_DIR)/summary.txt); \
 	echo "make signoff: $$failed failed, summary in $(SIGNOFF_DIR)/summary.txt" | tee -a $(SIGNOFF_DIR)/summary.txt; \
