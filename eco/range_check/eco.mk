@@ -86,3 +86,14 @@ test-eco-cones:
 .PHONY: eco-range_check-released eco-range_check-src eco-range_check-lint eco-range_check-bench \
         eco-range_check-model test-eco-range_check-model \
         eco-range_check-synth eco-range_check-entry eco-range_check test-eco-cones
+
+# PICTURE
+# The ECO'd entry's north end, where the new logic stands, drawn from its DEF
+# against the released one (doc/images/ntt_entry_range_check.png).
+eco-range_check-picture:
+	$(PYTHON) scripts/eco_picture.py --lef $(call level_lefs,ntt_entry) \
+	  --start build/ntt_entry/results/asap7/ntt_entry/base/6_final.def \
+	  --final $(ECO_ENTRY_RESULTS)/6_final.def --area 0 240 30.5 333 --scale 14 \
+	  --png doc/images/ntt_entry_range_check.png
+
+.PHONY: eco-range_check-picture

@@ -65,6 +65,22 @@ foreach net [$block getNets] {
   }
 }
 
+# A net's wire, as its length and the count of its shapes and points
+proc wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  return [list [$wire getLength] [$wire count] [$wire length]]
+}
+
+set start_wires [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set start_wires [$net getName] [wire_print $net]
+  }
+}
+
 proc released_changes {label} {
   set moved {}
   set resized {}
@@ -255,9 +271,13 @@ proc resolve_net {reference} {
   }
 }
 
-# A new register starts at the mean place of the drivers of the released
-# signals that its cone reads, and the new logic gathers around the new
-# registers.
+# A new register stands among the released registers of its clock gate, at
+# the one nearest the mean place of the drivers of the released signals that
+# its cone reads, so that its clock and scan enable come from a leaf beside
+# it: the chain output register's gate has its leaves at the slice's north
+# edge only, and a register of that gate placed at its data sources took a
+# clock wire of 230 um (428.9 ps of clock slew). The new logic gathers around
+# the new registers.
 set register_points {}
 set register_anchor [dict create]
 set source_anchor [dict create]
@@ -275,9 +295,23 @@ foreach entry $eco_new_registers {
     error "eco: the cone of $name reads no released signal"
   }
   set point [mean_of $points]
-  note [format "anchor of %s: (%.1f, %.1f) um from %d sources" $name [expr {[lindex $point 0] / $dbu}] [expr {[lindex $point 1] / $dbu}] [llength $points]]
-  dict set register_anchor [string map {[ \\[ ] \\]} $name] $point
-  lappend register_points $point
+  set nearest {}
+  foreach sibling $siblings {
+    set center [pin_center [[find_register $sibling] findITerm CLK]]
+    set distance [expr {abs([lindex $center 0] - [lindex $point 0]) + abs([lindex $center 1] - [lindex $point 1])}]
+    if {[llength $nearest] == 0 || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $center $sibling]
+    }
+  }
+  if {[llength $nearest] == 0} {
+    error "eco: no released register shares the clock of $name"
+  }
+  lassign $nearest distance sibling_point sibling
+  note [format "anchor of %s: (%.1f, %.1f) um, at %s, %.1f um from the mean of its %d sources (%.1f, %.1f) um" \
+    $name [expr {[lindex $sibling_point 0] / $dbu}] [expr {[lindex $sibling_point 1] / $dbu}] $sibling \
+    [expr {$distance / $dbu}] [llength $points] [expr {[lindex $point 0] / $dbu}] [expr {[lindex $point 1] / $dbu}]]
+  dict set register_anchor [string map {[ \\[ ] \\]} $name] $sibling_point
+  lappend register_points $sibling_point
 }
 set anchor [expr {[llength $register_points] > 0 ? [mean_of $register_points] : $sink_center}]
 
@@ -328,11 +362,14 @@ set replaced [database_cone $old_nets]
 note "replaced cones in the released layout: [dict size $replaced] cells"
 note "patched cones from synthesis: [llength $eco_cone_cells] cells"
 
-# LATE LEAF NETS
+# LATE AND FAR LEAF NETS
 # Released nets that at least ECO_ISOLATION_LOADS new pins read and whose
 # worst path has less than ECO_ISOLATION_SLACK (ps) of setup slack, on
-# sign-off's parasitics
+# sign-off's parasitics, and those whose pins all lie more than
+# ECO_ISOLATION_REACH (um) from the new register that reads them: a
+# register of the flags gate took 43 fF of new wire to loads 150 um away.
 set late_leaf_nets {}
+set far_leaf_nets 0
 set new_loads [dict create]
 foreach entry $eco_cone_cells {
   foreach connection [lindex $entry 3] {
@@ -354,9 +391,16 @@ dict for {name count} $new_loads {
                       -path_delay max -corner slow] 0]
   if {$path ne "" && [get_property $path slack] < $::env(ECO_ISOLATION_SLACK)} {
     lappend late_leaf_nets $name
+  } elseif {[dict exists $leaf_point $name]} {
+    set point [dict get $leaf_point $name]
+    lassign [nearest_pin [$block findNet $name] $point] x y
+    if {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) > $::env(ECO_ISOLATION_REACH) * $dbu} {
+      lappend late_leaf_nets $name
+      incr far_leaf_nets
+    }
   }
 }
-note "late released nets that the new cones read: [llength $late_leaf_nets]"
+note "late or far released nets that the new cones read: [llength $late_leaf_nets], $far_leaf_nets of them far"
 
 # EDITS
 # The router's incremental session starts before any net changes, so that
@@ -408,27 +452,131 @@ foreach sink $eco_cone_sinks {
 # The chain output register's bits drive the chain's ports with a few ps to
 # spare, and their new loads alone cost one of them 31 ps.
 set isolated 0
+set tap_nets [dict create]
 foreach name $late_leaf_nets {
   set net [$block findNet $name]
-  set driver [$net getFirstOutput]
-  set loads {}
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_ISOLATION_BUFFER)] eco_isolation_$isolated]
+  set output [odb::dbNet_create $block eco_isolation_net_$isolated]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [lsearch -exact $new_insts [$iterm getInst]] >= 0} {
-      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      $iterm disconnect
+      $iterm connect $output
     }
   }
-  lassign [pin_center $driver] x y
-  insert_buffer -buffer_cell [lindex [get_lib_cells */$::env(ECO_ISOLATION_BUFFER)] 0] -net [get_nets [$net getName]] \
-    -load_pins $loads -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-    -buffer_name eco_isolation -net_name eco_isolation
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  lappend new_insts $buffer
+  dict set tap_nets $name [list [$buffer getName] [$output getName]]
   incr isolated
 }
-foreach inst [$block getInsts] {
-  if {[string match eco_isolation* [$inst getName]] && [lsearch -exact $new_insts $inst] < 0} {
-    lappend new_insts $inst
+
+# Tapped nets that are a register's inverted output behind an inverter, with
+# the register's own output tapped as well
+set tap_pairs [dict create]
+dict for {name tap} $tap_nets {
+  set driver [[$block findNet $name] getFirstOutput]
+  if {![regexp {^INV} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set input [[[$driver getInst] findITerm A] getNet]
+  set source [$input getFirstOutput]
+  if {[dict exists $tap_nets [$input getName]] && $source ne "NULL"
+      && [regexp {^(SDF|DFF)} [[[$source getInst] getMaster] getName]]} {
+    dict set tap_pairs $name [$input getName]
   }
 }
 note "released nets read through an isolation buffer: $isolated"
+
+# FREE SITES FOR THE ISOLATION BUFFERS
+# Each isolation buffer takes the free sites nearest its driver before the
+# other new cells are placed, and keeps them. Legalized with the rest, they
+# had been pushed 13 to 16 um from the chain output register's bits, whose
+# port paths then lost 40 ps to the wires.
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  set row_height [expr {[$box yMax] - [$box yMin]}]
+}
+set rows [lsort -integer -index 0 $rows]
+set spans [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE" || [string match eco_isolation* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    dict lappend spans $y [list [$box xMin] [$box xMax]]
+  }
+}
+
+# The nearest place in a row's free spans, rows taken outwards from y
+proc free_site {width x y} {
+  set best {}
+  set first [lindex $::rows 0 0]
+  set middle [expr {max(0, min([llength $::rows] - 1, int(round(($y - $first) / double($::row_height)))))}]
+  for {set step 0} {$step < [llength $::rows]} {incr step} {
+    if {[llength $best] > 0 && ($step - 1) * $::row_height > [lindex $best 0]} {
+      break
+    }
+    foreach index [lsort -unique [list [expr {$middle - $step}] [expr {$middle + $step}]]] {
+      if {$index < 0 || $index >= [llength $::rows]} {
+        continue
+      }
+      lassign [lindex $::rows $index] row_y row_x0 row_x1 orient site
+      set dy [expr {abs($row_y - $y)}]
+      set taken [expr {[dict exists $::spans $row_y] ? [lsort -integer -index 0 [dict get $::spans $row_y]] : {}}]
+      set start $row_x0
+      foreach span [concat $taken [list [list $row_x1 $row_x1]]] {
+        lassign $span x0 x1
+        set low [expr {$row_x0 + int(ceil(($start - $row_x0) / double($site))) * $site}]
+        set high [expr {$row_x0 + int(floor(($x0 - $width - $row_x0) / double($site))) * $site}]
+        if {$low <= $high} {
+          set place [expr {$row_x0 + int(round((min(max($x, $low), $high) - $row_x0) / double($site))) * $site}]
+          set place [expr {min(max($place, $low), $high)}]
+          set cost [expr {abs($place - $x) + $dy}]
+          if {[llength $best] == 0 || $cost < [lindex $best 0]} {
+            set best [list $cost $place $row_y $orient]
+          }
+        }
+        set start [expr {max($start, $x1)}]
+      }
+    }
+  }
+  if {[llength $best] == 0} {
+    error "eco: no free site of width $width in the rows"
+  }
+  return [lrange $best 1 end]
+}
+
+set held_cells [dict create]
+foreach inst $new_insts {
+  if {![string match eco_isolation* [$inst getName]]} {
+    continue
+  }
+  set input {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    }
+  }
+  lassign [pin_center [$input getFirstOutput]] x y
+  set box [[$inst getMaster] getWidth]
+  lassign [free_site $box [expr {int($x - $box / 2)}] [expr {int($y)}]] place row_y orient
+  $inst setOrient $orient
+  $inst setLocation $place $row_y
+  $inst setPlacementStatus PLACED
+  dict lappend spans $row_y [list $place [expr {$place + $box}]]
+  dict set held_cells [$inst getName] [pin_center [$inst findITerm A]]
+}
+set distances {}
+dict for {name point} $held_cells {
+  set driver [[[[$block findInst $name] findITerm A] getNet] getFirstOutput]
+  lassign [pin_center $driver] x y
+  lappend distances [expr {(abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)) / double($dbu)}]
+}
+note [format "isolation buffers placed %.1f um from their drivers on average, %.1f um at most" \
+  [expr {[::tcl::mathop::+ {*}$distances] / max(1, [llength $distances])}] [lindex [lsort -real $distances] end]]
 
 # DEAD GATES
 # Released gates of the replaced cones that nothing reads any more, swept
@@ -511,8 +659,10 @@ foreach inst $new_insts {
   dict set new_neighbours [$inst getName] $movable
 }
 
-# A cell of a new register's cone starts at that register, and the rest
-# settle between them.
+# A cell of a new register's cone starts at that register, and every new
+# cell then settles between its neighbours, with the registers held: the
+# compare's 250 cells, held at their register, had more nets than tracks
+# there.
 set owners [dict create]
 foreach entry $eco_cone_cells {
   if {[lindex $entry 4] ne ""} {
@@ -521,6 +671,10 @@ foreach entry $eco_cone_cells {
 }
 foreach inst $new_insts {
   set name [$inst getName]
+  if {[dict exists $held_cells $name]} {
+    dict set positions $name [dict get $held_cells $name]
+    continue
+  }
   if {[dict exists $register_anchor $name]} {
     dict set positions $name [dict get $register_anchor $name]
     continue
@@ -536,7 +690,7 @@ for {set round 0} {$round < 50} {incr round} {
   set next [dict create]
   foreach inst $new_insts {
     set name [$inst getName]
-    if {[dict exists $register_anchor $name] || [dict exists $owners $name]} {
+    if {[dict exists $register_anchor $name] || [dict exists $held_cells $name]} {
       dict set next $name [dict get $positions $name]
       continue
     }
@@ -550,17 +704,23 @@ for {set round 0} {$round < 50} {incr round} {
 }
 
 foreach inst $new_insts {
+  if {[dict exists $held_cells [$inst getName]]} {
+    continue
+  }
   lassign [dict get $positions [$inst getName]] x y
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
 }
 
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_insts $inst] < 0} {
+  if {[lsearch -exact $new_insts $inst] < 0 || [dict exists $held_cells [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
+dict for {name point} $held_cells {
+  [$block findInst $name] setPlacementStatus PLACED
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_status $name]} {
@@ -602,6 +762,40 @@ foreach entry $eco_new_registers {
 }
 
 # REPAIR OF THE NEW LOGIC
+# The repair sets apart an end that misses by a large share of the period
+# and leaves it as it is. The ends of the new and changed registers are
+# therefore given a longer limit first (set_max_delay), which the steps
+# take back 50 ps at a time, down to the clock's own check.
+proc point_ends {} {
+  set ends {}
+  foreach entry $::eco_new_registers {
+    lappend ends [[find_register [lindex $entry 0]] getName]/D
+  }
+  foreach sink $::eco_cone_sinks {
+    lappend ends [[find_register [lindex $sink 0]] getName]/[lindex $sink 1]
+  }
+  return [get_pins [lsort -unique $ends]]
+}
+
+proc repair_in_steps {margin} {
+  set ends [point_ends]
+  set period [get_property [get_clocks clk] period]
+  set worst 0
+  foreach end $ends {
+    set path [lindex [find_timing_paths -to $end -path_delay max -corner slow] 0]
+    if {$path ne "" && [get_property $path slack] < $worst} {
+      set worst [get_property $path slack]
+    }
+  }
+  for {set credit [expr {int(ceil(-$worst / 50.0)) * 50 - 50}]} {$credit > 0} {incr credit -50} {
+    note [format "repair with %d ps more on the new ends (worst %.1f ps)" $credit $worst]
+    set_max_delay [expr {$period + $credit}] -to $ends
+    repair_timing -setup -setup_margin $margin -verbose
+    unset_path_exceptions -to $ends
+  }
+  repair_timing -setup -setup_margin $margin -verbose
+}
+
 # Slew, load and setup of the new cells and nets, on placement estimates,
 # with every released cell kept as it is.
 set released_cells {}
@@ -628,16 +822,78 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-# The repair works on placement estimates. The released nets take sign-off's
-# parasitics again, and the timer estimates those that are new or have new
-# pins: on estimates alone the released paths read up to 160 ps worse.
+# The repair works on placement estimates. The released nets whose pins are
+# unchanged take sign-off's parasitics again, and the timer estimates those
+# that are new or have new pins: on estimates alone the released paths read
+# up to 160 ps worse. A net whose pins changed is left out of the parasitics
+# read back, since their network lacks its new pins: read whole, they had
+# hidden a 130 um scan wire on the chain output register's bit 12.
+proc spef_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc filtered_spef {in out drop} {
+  set source [open $in r]
+  set sink [open $out w]
+  fconfigure $source -buffering full
+  fconfigure $sink -buffering full
+  set indices [dict create]
+  set section header
+  set skip 0
+  set dropped 0
+  while {[gets $source line] >= 0} {
+    if {$section eq "header" && [string match {\*NAME_MAP*} $line]} {
+      set section map
+    } elseif {$section eq "map" && [regexp {^\*([0-9]+) (.*)$} $line -> index name]} {
+      if {[dict exists $drop [spef_name $name]]} {
+        dict set indices "*$index" 1
+      }
+    } elseif {[regexp {^\*D_NET (\S+)} $line -> index]} {
+      set section nets
+      set skip [expr {[dict exists $indices $index] || [dict exists $drop [spef_name $index]]}]
+      incr dropped $skip
+    }
+    if {!$skip} {
+      puts $sink $line
+    }
+    if {$skip && [string match {\*END*} $line]} {
+      set skip 0
+    }
+  }
+  close $source
+  close $sink
+  return $dropped
+}
+
+set changed_nets [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $start_pins $name] && [dict get $start_pins $name] ne [net_pins $net]} {
+    dict set changed_nets [spef_name $name] 1
+  }
+}
+foreach corner {slow fast} {
+  set kept($corner) $::env(ECO_REPORT_DIR)/released_unchanged_$corner.spef
+  set dropped [filtered_spef $::env(ECO_SPEF_[string toupper $corner]) $kept($corner) $changed_nets]
+  note "$corner parasitics read back: all but $dropped nets whose pins changed ([dict size $changed_nets])"
+  if {$dropped != [dict size $changed_nets]} {
+    error "eco: $dropped nets were left out of the $corner parasitics, for [dict size $changed_nets] changed nets"
+  }
+}
 estimate_parasitics -placement
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+read_spef -corner slow $kept(slow)
+read_spef -corner fast $kept(fast)
 slack_line "placed, estimated"
 repair_design -verbose
 released_changes "after repair_design"
-repair_timing -setup -setup_margin 0 -verbose
+# The output ports are left out of this repair. Their paths are the
+# released cells' alone, which it may not change, and on estimates the
+# chain's ports read up to 39 ps short, so that the repair set the compare's
+# end apart as far behind them and left it. They are timed again, with the
+# rest, on the extracted wires after routing.
+set_false_path -to [all_outputs]
+repair_in_steps 0
+unset_path_exceptions -to [all_outputs]
 released_changes "after repair_timing"
 foreach inst [$block getInsts] {
   if {[dict exists $start_status [$inst getName]]} {
@@ -667,7 +923,8 @@ foreach inst $new_insts {
 }
 note "new cells by height (um, 40 um bands): [lsort -integer -stride 2 -index 0 $heights]"
 slack_line "repaired, estimated"
-report_checks -path_delay max -corner slow -digits 1 -fields {cap slew fanout}
+report_checks -path_delay max -corner slow -digits 1 -fields {cap slew fanout} -group_path_count 3
+report_checks -path_delay max -corner slow -digits 1 -format end -group_path_count 20
 # ECO_STOP_AFTER=repair ends the run here, to judge a change on the
 # repaired placement before routing it.
 if {[info exists ::env(ECO_STOP_AFTER)] && $::env(ECO_STOP_AFTER) eq "repair"} {
@@ -769,6 +1026,8 @@ proc route_changes {round} {
     $::env(LEVEL_SDC)
   slack_line "round $round, routed and extracted"
   report_checks -path_delay max -format full_clock_expanded -digits 1 -corner slow
+  report_checks -path_delay max -format end -digits 1 -corner slow -group_path_count 12
+  report_checks -path_delay max -format end -digits 1 -corner slow -group_path_count 5 -to [all_outputs]
   report_checks -path_delay min -digits 1 -corner fast
 }
 
@@ -802,7 +1061,14 @@ if {[worst_slack slow max] < 0 || [worst_slack fast min] < 0 || [worst_slack slo
       $inst setPlacementStatus LOCKED
     }
   }
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  # The extracted wires of new nets can break the slew limit that sign-off
+  # holds (0.32 ns), which the repair on estimates did not see coming; the
+  # repair aims under it by ECO_SLEW_LIMIT (ps).
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  repair_design -verbose
+  set_false_path -to [all_outputs]
+  repair_in_steps $::env(ECO_SETUP_MARGIN)
+  unset_path_exceptions -to [all_outputs]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   detailed_placement
   foreach inst [$block getInsts] {
@@ -816,7 +1082,259 @@ if {[worst_slack slow max] < 0 || [worst_slack fast min] < 0 || [worst_slack slo
   check_placement -verbose
   route_changes 2
 }
+
+# RELEASED PATHS
+# The taps of the chain output register's bits load its port paths, which
+# had a few ps to spare, and the router's moves of released wires cost
+# some released paths a few ps. Where a path has less than ECO_PORT_MARGIN
+# (ps), its released cells take the SLVT cell of the same footprint, in
+# place: their pins and wires stay as they are, so nothing is routed again.
+set swapped {}
+proc swap_late_paths {} {
+  global block db start_places swapped
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 400 \
+                 -endpoint_path_count 1 -slack_max $::env(ECO_PORT_MARGIN)]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set changed 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[sta::Pin_is_top_level_port $pin] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {$inst eq "NULL" || ![dict exists $start_places [$inst getName]]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} {
+          continue
+        }
+        set faster [$db findMaster ${base}_ASAP7_75t_SL]
+        if {$faster eq "NULL" || [$faster getWidth] != [[$inst getMaster] getWidth]} {
+          continue
+        }
+        $inst swapMaster $faster
+        lappend swapped "[$inst getName] $master"
+        incr changed
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+}
+swap_late_paths
+note "released cells on late paths swapped to SLVT in place: [llength $swapped]"
+
+# A released net that the router led round the new wires can break the slew
+# limit (a launch lane into the chain output register went from 122 to 154 um
+# of wire). Its driver takes the SLVT cell of the same footprint in place.
+proc swap_slow_slews {} {
+  global block db start_places swapped
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  set drivers {}
+  foreach corner {slow fast} {
+    with_output_to_variable text {report_check_types -max_slew -violators -corner $corner -digits 1}
+    foreach line [split $text \n] {
+      if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        lappend drivers [get_full_name [$driver instance]]
+      }
+    }
+  }
+  set count 0
+  foreach name [lsort -unique $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![dict exists $start_places $name]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} {
+      continue
+    }
+    set faster [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$faster eq "NULL" || [$faster getWidth] != [[$inst getMaster] getWidth]} {
+      continue
+    }
+    $inst swapMaster $faster
+    lappend swapped "$name $master"
+    incr count
+  }
+  note "released drivers of nets over [expr {$::env(ECO_SLEW_LIMIT)}] ps of slew swapped to SLVT in place: $count"
+  report_check_types -max_slew -violators -digits 1
+}
+swap_slow_slews
+
+# A released net still over the limit gets a buffer from repair_design, with
+# every other released net and every released cell kept, and a round of
+# routing of its own.
+proc slow_slew_nets {} {
+  set nets {}
+  foreach corner {slow fast} {
+    with_output_to_variable text {report_check_types -max_slew -violators -corner $corner -digits 1}
+    foreach line [split $text \n] {
+      if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+          lappend nets [get_full_name [get_nets -of_objects $pin]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+set slew_nets [slow_slew_nets]
+if {[llength $slew_nets] > 0} {
+  note "nets over [expr {$::env(ECO_SLEW_LIMIT)}] ps of slew after the swaps: [llength $slew_nets] ([lrange $slew_nets 0 9])"
+  take_snapshot
+  remove_fillers
+  global_route -start_incremental
+  set kept_cells {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]] || [string match eco_isolation* [$inst getName]]} {
+      lappend kept_cells [$inst getName]
+    }
+  }
+  set kept_nets {}
+  foreach name $released_nets {
+    if {[lsearch -exact $slew_nets $name] < 0} {
+      lappend kept_nets $name
+    }
+  }
+  set_dont_touch [get_cells $kept_cells]
+  set_dont_touch [get_nets $kept_nets]
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  repair_design -verbose
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_status $name]} {
+      $inst setPlacementStatus [dict get $start_status $name]
+    }
+  }
+  unset_dont_touch [get_cells $kept_cells]
+  unset_dont_touch [get_nets $kept_nets]
+  check_placement -verbose
+  route_changes 3
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  swap_late_paths
+  note "released cells swapped to SLVT in place: [llength $swapped]"
+  slack_line "slews repaired"
+  report_check_types -max_slew -violators -digits 1
+  report_checks -path_delay max -format end -digits 1 -corner slow -group_path_count 5
+}
+slack_line "late paths swapped"
+report_checks -path_delay max -format end -digits 1 -corner slow -group_path_count 5 -to [all_outputs]
+report_checks -path_delay min -format end -digits 1 -corner fast -group_path_count 5 -to [all_outputs]
+
+# SECOND TAPS
+# A port path that still misses, and whose register output and inverted
+# output are both tapped, loses the tap behind its inverter: a new inverter
+# in the freed site takes the other tap's buffered signal to those loads.
+set second_taps {}
+foreach path [find_timing_paths -path_delay max -corner slow -to [all_outputs] -group_path_count 400 \
+                -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[sta::Pin_is_top_level_port $pin] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set name [get_full_name [get_nets -of_objects $pin]]
+    if {[dict exists $tap_pairs $name] && [lsearch -exact $second_taps $name] < 0} {
+      lappend second_taps $name
+    }
+  }
+}
+if {[llength $second_taps] > 0} {
+  take_snapshot
+  remove_fillers
+  global_route -start_incremental
+  set complements 0
+  foreach name $second_taps {
+    lassign [dict get $tap_nets $name] buffer_name output_name
+    lassign [dict get $tap_nets [dict get $tap_pairs $name]] other_buffer other_output
+    set buffer [$block findInst $buffer_name]
+    set location [$buffer getLocation]
+    set orient [$buffer getOrient]
+    set output [$block findNet $output_name]
+    [$buffer findITerm Y] disconnect
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    set inverter [odb::dbInst_create $block [$db findMaster $::env(ECO_COMPLEMENT_INVERTER)] eco_complement_$complements]
+    [$inverter findITerm A] connect [$block findNet $other_output]
+    [$inverter findITerm Y] connect $output
+    $inverter setOrient $orient
+    $inverter setLocation {*}$location
+    $inverter setPlacementStatus PLACED
+    incr complements
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_status $name]} {
+      $inst setPlacementStatus [dict get $start_status $name]
+    }
+  }
+  check_placement -verbose
+  note "second taps taken off missed port paths, an inverter behind the other tap in each: $complements"
+  route_changes 4
+  swap_late_paths
+  swap_slow_slews
+  note "released cells swapped to SLVT in place: [llength $swapped]"
+  slack_line "second taps taken off"
+  report_checks -path_delay max -format end -digits 1 -corner slow -group_path_count 5 -to [all_outputs]
+}
+set channel [open $::env(ECO_REPORT_DIR)/swapped_cells.txt w]
+puts $channel [join $swapped \n]
+close $channel
+
 note "nets rerouted in all: [llength [lsort -unique $rerouted]]"
+
+# Released nets whose wires differ from the start, the router's moves
+# included
+set changed_wires {}
+dict for {name print} $start_wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [wire_print $net] ne $print} {
+    lappend changed_wires $name
+  }
+}
+set channel [open $::env(ECO_REPORT_DIR)/rerouted_nets.txt w]
+puts $channel [join $changed_wires \n]
+close $channel
+set moved_only 0
+foreach name $changed_wires {
+  if {[lsearch -exact $rerouted $name] < 0} {
+    incr moved_only
+  }
+}
+set added_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $start_wires [$net getName]]} {
+    incr added_nets
+  }
+}
+note "released nets whose wires changed: [llength $changed_wires], $moved_only of them only moved by the router;\
+  new nets: $added_nets; rerouted in all: [expr {[llength $changed_wires] + $added_nets}]"
 
 # CHANGES
 released_changes final

@@ -147,7 +147,8 @@ case $step in
     cp "$released/6_final.odb" "$entry_results/released.odb"
     cp "$released/6_final.sdc" "$entry_results/released.sdc"
     ECO_CONES=$entry/cones.tcl ECO_REPORT_DIR=$entry/eco ECO_SPEF_SLOW=$spef/SS.spef ECO_SPEF_FAST=$spef/FF.spef \
-      ECO_ISOLATION_SLACK=30 ECO_ISOLATION_LOADS=1 ECO_ISOLATION_BUFFER=BUFx2_ASAP7_75t_R ECO_DROUTE_END_ITER=64 \
+      ECO_ISOLATION_SLACK=30 ECO_ISOLATION_REACH=20 ECO_ISOLATION_LOADS=1 ECO_ISOLATION_BUFFER=BUFx2_ASAP7_75t_R \
+      ECO_COMPLEMENT_INVERTER=INVx1_ASAP7_75t_R ECO_PORT_MARGIN=3 ECO_SLEW_LIMIT=290 ECO_DROUTE_END_ITER=64 \
       FLOW_COMMON_DIR=$repo/flow/common \
       orfs ntt_entry "$entry" DONT_USE_CELLS="$(setting ntt_entry SYNTH_DONT_USE)" \
       run RUN_SCRIPT="$eco/entry_eco.tcl" RUN_LOG_NAME_STEM=5_5_range_check
