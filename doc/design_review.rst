@@ -198,8 +198,9 @@ margin than planned.
        per transform (``doc/eco_range_check.rst``).
      - ``make eco-range_check-bench`` (the testbench's ``range_check`` run at both sizes) and the
        ECO sign-off configurations
-     - The range run passes at both sizes and fails on the 1.0 RTL at both; the ECO'd layout
-       does not meet setup yet (``runs/eco_range_check.rst``)
+     - The range run passes at both sizes. It fails on the 1.0 RTL at both, and on every gate
+       of the compare tree held at 0 or 1 in one lane of an RTL copy. The ECO'd layout does not
+       meet setup yet (``runs/eco_range_check.rst``)
    * - E2
      - An ECO that rewires a register's input leaves released gates of the old cone unloaded;
        kept, they are dead cells, and removed, the frozen placement check counts them.

@@ -75,9 +75,18 @@ index 2baa846..f1c6dfd 100644
  
  
 diff --git a/model/vectors.py b/model/vectors.py
-index cfc72cc..3b9f673 100644
+index cfc72cc..3a91277 100644
 --- a/model/vectors.py
 +++ b/model/vectors.py
+@@ -6,7 +6,7 @@ from collections import Counter
+ from functools import lru_cache
+ from pathlib import Path
+ 
+-from .arith import MODULI, STAND_IN_MODULI
++from .arith import COEF_BITS, MODULI, STAND_IN_MODULI
+ from .bankmap import bank_of, row_of
+ from .constants import schedule_constants, check_constants, PackageError
+ from .ntt import forward_stages, inverse_stages, twiddle_tables
 @@ -61,7 +61,25 @@ class Scenario:
          q = MODULI[modulus] if modulus < len(MODULI) else modulus
          data = [self.random.randrange(q) for _ in range(1 << log2n)]
@@ -115,7 +124,7 @@ index cfc72cc..3b9f673 100644
      return items, frames, stream, outputs, fault_words
  
  
-@@ -297,12 +316,52 @@ def size1_scenarios():
+@@ -297,12 +316,87 @@ def size1_scenarios():
      return cases
  
  
@@ -155,7 +164,42 @@ index cfc72cc..3b9f673 100644
 +    case.transform(9, 1, 1)
 +    case.transform(9, 1, 1).lane(-1, 3, q[1] + 1)
 +    cases.append(case.flush())
++
++    # The compare is a tree over the seven 4-bit digits of a coefficient, and each of its gates
++    # decides only for a coefficient that equals q above some digit and differs from it there.
++    # The values below q share one clean transform per modulus, each in all four lanes of a beat.
++    # Every value above q, and q itself, flags a transform of its own, so that a missing flag
++    # points to one lane and one digit. q0 to q3 are 1 mod 2^17, so their digits 1 to 3 are zero
++    # and the values below q on those digits come from the stand-in moduli. q1 has no digit at 15.
++    walk = [(modulus, [(beat, lane, value) for beat, value in enumerate(digit_steps(modulus, -1))
++                       for lane in range(4)])
++            for modulus in (*MODULI, *STAND_IN_MODULI)]
++    above = [(lane, value) for lane in range(4) for value in [q[1]] + digit_steps(q[1], 1)]
++    walk += [(q[1], [(21 * number, lane, value)]) for number, (lane, value) in enumerate(above)]
++    case = Scenario("range_digits", size=size)
++    for first in range(0, len(walk), 3):
++        for modulus, placed in walk[first:first + 3]:
++            case.transform(8, 0, modulus)
++            for beat, lane, value in placed:
++                case.lane(beat, lane, value)
++        case.flush()
++    cases.append(case)
 +    return cases
++
++
++def digit_steps(q, step):
++    """Coefficients equal to q above a digit k and one step (+1 or -1) from it in digit k.
++
++    Of every digit that can take the step, the first value has the digits below all ones (step -1)
++    or all zeros (step +1), the second has them as in q. At digit 0 the two are q + step.
++    """
++    values = []
++    for digit in range(COEF_BITS // 4):
++        if 0 <= ((q >> 4 * digit) & 0xF) + step <= 0xF:
++            moved = q + step * (1 << 4 * digit)
++            low = (1 << 4 * digit) - 1
++            values.extend(dict.fromkeys((moved | low if step < 0 else moved & ~low, moved)))
++    return values
 +
 +
  def parse_arguments(argv):
@@ -169,7 +213,7 @@ index cfc72cc..3b9f673 100644
      parser.add_argument("--only", nargs="*")
      parser.add_argument("--list", action="store_true")
      parser.add_argument("--workload-transforms", type=int, default=4)
-@@ -326,7 +385,9 @@ def main(argv=None):
+@@ -326,7 +420,9 @@ def main(argv=None):
          "FLUSH_FRAMES": arguments.flush_frames,
      }
      if arguments.out is None:
@@ -180,7 +224,7 @@ index cfc72cc..3b9f673 100644
      try:
          constants, sources = schedule_constants(overrides, size=arguments.size)
      except PackageError as error:
-@@ -342,11 +403,14 @@ def main(argv=None):
+@@ -342,11 +438,14 @@ def main(argv=None):
          return 1
      provisional = any(source != "package" for name, source in sources.items())
      selected = []
@@ -288,7 +332,7 @@ index 102722c..ad35208 100644
    end
  
 diff --git a/tb/README.rst b/tb/README.rst
-index e88f390..51fa9d2 100644
+index e88f390..492ba0f 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -58,8 +58,11 @@ two throughput figures exactly: (512 + LOOP_GAP_FRAMES) x 64 and
@@ -304,33 +348,37 @@ index e88f390..51fa9d2 100644
  
  .. list-table::
     :header-rows: 1
-@@ -122,6 +125,14 @@ up are not kept in the repository and must be written first with ``python3 -m mo
+@@ -122,6 +125,17 @@ up are not kept in the repository and must be written first with ``python3 -m mo
       - ``reset_fwd256``, ``flush_first``, ``len08_fwd``, ``mixed_b2b``, ``flush_between`` and
         ``two_pass_b2b``, all ready, schedule checked to the cycle
       - R3, throughput
 +   * - ``+test=range_check +seed=13 +case_dir=eco/range_check/tests/cases``
-+     - ``range_256`` and ``range_512`` with stalls, then both again with sources and sink always
-+       ready and the schedule checked to the cycle. Coefficients q - 1, q, q + 1 and 2^28 - 1 sit in
-+       lanes 0 and 3 of first and last data beats, in both directions, and some lanes carry ones in
-+       bits 31:28. Flags are compared on every beat, and the data of a flagged transform are not
-+       compared. The same run at size 1 reads ``eco/range_check/tests/cases/size1``
-+       (``make bench-range-size1``).
++     - ``range_256``, ``range_512`` and ``range_digits`` with stalls, then all three again with
++       sources and sink always ready and the schedule checked to the cycle. Coefficients q - 1, q,
++       q + 1 and 2^28 - 1 sit in lanes 0 and 3 of first and last data beats, in both directions,
++       and some lanes carry ones in bits 31:28. ``range_digits`` walks the compare's digit tree in
++       all four lanes with values that equal q above one digit and lie one below or above it in
++       that digit. The values below q share clean transforms, and q and each value above it flag a
++       transform of their own. Flags are compared on every beat, and the data of a flagged
++       transform are not compared. The same run at size 1 reads
++       ``eco/range_check/tests/cases/size1`` (``make eco-range_check-bench`` runs both sizes).
 +     - protocol errors
  
  The 65,536-point transforms are checked beat by beat in the workload run: the first of
  ``workload_fwd`` and the forward and inverse ones at the start of ``workload_alt``.
-@@ -180,6 +191,10 @@ configuration after a 256-point transform at the frame boundary. The twelve sign
+@@ -180,6 +194,11 @@ configuration after a 256-point transform at the frame boundary. The twelve sign
  On commit 9dc6ecc, with ``odd_moduli`` and ``secded_lanes`` added, the ``mixed`` run takes 40,043
  cycles and the ``secded`` run 144,154. Their times were not measured again.
  
 +With the range check in the RTL, the twelve runs keep the cycle counts above and took 31.7 s
-+together on a machine shared with other jobs. The range run took 19,287 cycles and 0.8 s there,
-+and 26,026 cycles and 0.6 s at size 1.
++together on a machine shared with other jobs. The range run, with ``range_digits``, takes 46,636
++cycles and 2.9 s, and 67,026 cycles and 2.2 s at size 1. ``make eco-range_check-bench``, which
++builds the bench at both sizes with four threads, took 80 s on a shared machine.
 +
  About 2 s of the workload run go into reading its two scenarios. The workload run gives
  ``FIGURE transform_cycles 32960`` and ``FIGURE transform_cycles_alternating 33152``, which are
  (512 + LOOP_GAP_FRAMES) x 64 and that plus DIR_GAP_FRAMES x 64 with the package's 3 and 3 frames.
-@@ -429,7 +444,7 @@ The bench reads the size of the design from the package (``ntt_pkg::BUTTERFLIES`
+@@ -429,7 +448,7 @@ The bench reads the size of the design from the package (``ntt_pkg::BUTTERFLIES`
  define ``NTT_BUTTERFLIES`` sets. At size 1 a frame is 128 cycles and the beats of a transform leave
  every second cycle when the sink is always ready, so the schedule checks use those figures. The
  vectors come from ``tests/cases/size1`` (``python3 -m model.vectors --size 1``), and only
@@ -339,26 +387,34 @@ index e88f390..51fa9d2 100644
  
  The sign-off command builds the bench at size 2 alone, so the size-1 run stands outside its list.
  ``make bench-size1`` builds the bench with ``+define+NTT_BUTTERFLIES=1`` as the sign-off command
-@@ -500,6 +515,18 @@ configuration it takes, with every data beat still right: ``mixed`` reported a b
+@@ -500,6 +519,26 @@ configuration it takes, with every data beat still right: ``mixed`` reported a b
  4 cycles after the one before it and spacings of 774 cycles for 768, and ``workload`` reported
  32,963 cycles between its first two transforms for 32,960.
  
 +The range run was seen to fail at both sizes on the release 1.0 RTL, which has no range check,
-+with 1,664 errors, each a missing flag:
++with 8,832 errors, each a missing flag:
 +
 +.. code-block:: text
 +
 +   case range_256: beat 64 (transform 1, N=256 forward, beat 0): expected tlast 0 tuser 4 tdata (not compared), seen tlast 0 tuser 0 tdata 013fbb3005e969c10b2d7ecb0259d926
 +
-+It also failed on four RTL copies of the check: a compare for greater only (512 errors), the last
-+lane of each chain beat left out (896 errors at either size), a flag raised only on the beat that
-+holds the coefficient (1,408) and a flag that the transform's end does not clear, which flags the
-+clean transform after each flagged one (1,152).
++Before ``range_digits`` was added, the run also failed on four RTL copies of the check: a compare
++for greater only (512 errors), the last lane of each chain beat left out (896 errors at either
++size), a flag raised only on the beat that holds the coefficient (1,408) and a flag that the
++transform's end does not clear, which flags the clean transform after each flagged one (1,152).
++
++The compare tree has six nodes a lane, each with three gates: the AND of the equal terms, and the
++AND and the OR of the greater term. Each gate was held at 0 and at 1 in one lane at a time, in an
++RTL copy that takes gate, lane and value from plusargs, with the bench built as
++``eco/range_check/bench.sh`` builds it. All 144 such faults at size 2 and 72 at size 1 (two lanes)
++fail the range run, with 128 to 3,968 errors. Played with ``range_256`` and ``range_512`` alone,
++60 of them passed at size 2 and 6 at size 1, among them the equal AND of digits 2 and 3 held at 1
++in every lane.
 +
  Not covered
  -----------
  
-@@ -512,7 +539,8 @@ Not covered
+@@ -512,7 +551,9 @@ Not covered
  * No run plays a run of 256-point transforms long enough to empty the input FIFO, after which the
    interface allows 65 cycles a transform.
  * ``s_coef_tready`` and ``s_twid_tready`` are not checked against the FIFO depths during a hold.
@@ -366,15 +422,16 @@ index e88f390..51fa9d2 100644
 -  Bits 1 to 16 of q are set only in ``odd_moduli``, whose twiddles are powers of a primitive root
 -  instead of a 512th root of unity, so its results are the stages' arithmetic and no transform.
 +* Coefficients at or above q are played only in the range run, one or two a transform. Moduli
-+  that are odd and in range but not prime are not played. Bits 1 to 16 of q are set only in
-+  ``odd_moduli``, whose twiddles are powers of a primitive root instead of a 512th root of unity,
-+  so its results are the stages' arithmetic and no transform.
++  that are odd and in range but not prime are not played. Bits 1 to 16 of q are set only in the
++  stand-in moduli of ``odd_moduli`` and ``range_digits``, whose twiddles are powers of a primitive
++  root instead of a 512th root of unity, so their results are the stages' arithmetic and no
++  transform.
  * Scan shift is not exercised here.
 diff --git a/tb/falaise_ntt_tb.sv b/tb/falaise_ntt_tb.sv
-index d82148f..b9fe10e 100644
+index d82148f..bb713b5 100644
 --- a/tb/falaise_ntt_tb.sv
 +++ b/tb/falaise_ntt_tb.sv
-@@ -756,6 +756,13 @@ module falaise_ntt_tb;
+@@ -756,6 +756,15 @@ module falaise_ntt_tb;
          add_ready_step("mixed_b2b");
          add_ready_step("flush_between");
        end
@@ -382,13 +439,15 @@ index d82148f..b9fe10e 100644
 +        strict_timing = 1'b1;
 +        add_step("range_256", END_COMPLETE, 0);
 +        add_step("range_512", END_COMPLETE, 0);
++        add_step("range_digits", END_COMPLETE, 0);
 +        add_ready_step("range_256");
 +        add_ready_step("range_512");
++        add_ready_step("range_digits");
 +      end
        "case": begin
          if (!$value$plusargs("case=%s", single_case)) fail("+test=case needs +case=NAME");
          add_step(single_case, END_COMPLETE, 0);
-@@ -765,8 +772,9 @@ module falaise_ntt_tb;
+@@ -765,8 +774,9 @@ module falaise_ntt_tb;
        end
      endcase
  
