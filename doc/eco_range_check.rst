@@ -36,13 +36,18 @@ Patch
    * - ``model/check.py``
      - six range cases in the model's protocol self-check
    * - ``model/vectors.py``
-     - the scenarios ``range_256`` and ``range_512`` at both sizes (``--set range_check``)
+     - the scenarios ``range_256``, ``range_512`` and ``range_digits`` at both sizes
+       (``--set range_check``)
    * - ``tb/falaise_ntt_tb.sv``, ``tb/README.rst``
      - the run ``+test=range_check`` at either size
 
 The vectors are in ``eco/range_check/tests/cases`` and ``eco/range_check/tests/cases/size1``,
 written by the patched generator. ``eco/range_check/tests/cases/README.rst`` lists what each
-transform holds.
+transform holds. ``range_digits`` walks the compare's digit tree in all four lanes with values that
+equal q above one digit and lie one below or above it in that digit, each value at or above q in a
+transform of its own. Every gate of the tree, held at 0 or at 1 in one lane of an RTL copy (144
+faults at size 2 and 72 at size 1), fails the range run. Without ``range_digits``, 60 and 6 of them
+passed (``tb/README.rst`` of the patch).
 
 The check sits where the record's lanes and modulus meet in registers that lie together. Each
 pass-1 beat in the chain output register is compared lane by lane with the modulus beside it, and
@@ -78,20 +83,39 @@ what it reads:
 #. ``entry``: ``eco/range_check/entry_eco.tcl`` on the released ``ntt_entry`` 6_final database with
    the parasitics of its sign-off run (checked against the released DEF's SHA-256):
 
-   * new cells and nets for the cones; a released signal is taken from its copy nearest the new
-     register that reads it, a port's own net never; released nets with four or more new loads and
-     under 30 ps of setup slack feed them through a buffer of their own;
+   * new cells and nets for the cones. A cell that the cones of two registers share is built once
+     for each (``eco_cones.py``), so that each copy can stand by its own register. A released
+     signal is taken from its copy nearest the new register that reads it, a port's own net never;
+   * a released net that the cones read feeds them through a buffer of its own (``eco_isolation``)
+     where its worst path has under 30 ps of setup slack or all its pins lie over 20 um from the
+     register that reads it. Each such buffer takes the free site nearest its driver before any
+     other new cell is placed;
    * the changed registers' inputs move to the new cones; released gates left unloaded are removed;
-   * new registers are scan flops, clocked from the nearest released register on their clock gate
-     and put into its scan chain just ahead of it, with its scan enable;
-   * placement: a cone's cells start at the mean place of the released signals that the cone reads,
-     and the legalizer takes them to free sites with every released cell locked;
+   * a new register stands among the released registers of its clock gate, at the one nearest the
+     mean place of the signals that its cone reads, and takes that register's clock leaf, scan
+     enable and place in the scan chain (just ahead of it). The chain output register's gate has
+     its leaves at the slice's north edge only, so the four new registers on that gate stand there;
+   * the other new cells start at their registers and settle between the pins that they are wired
+     to, with the registers and buffers held; the legalizer then takes them to free sites with
+     every released cell locked;
    * repair of the new cells and nets only (released cells and nets ``dont_touch``), on placement
-     estimates for the new nets and sign-off's parasitics for the rest;
+     estimates for the nets that are new or whose pins changed and on sign-off's parasitics for the
+     rest. The output ports, whose paths are the released cells' alone, are left out of this
+     repair. The repair sets apart an end that misses by a large share of the period, so the new
+     registers' ends get a longer limit first (``set_max_delay``), taken back 50 ps a step;
    * incremental global route, detailed route of the changed nets (a released net that only gained
      pins keeps its wires), fill, extraction, and a second round of repair and routing where the
-     extracted wires leave setup or hold short;
-   * the stock flow's final report and GDS merge.
+     extracted wires leave setup or hold short, with the new nets repaired under 290 ps of slew
+     (sign-off allows 320);
+   * released cells on paths left with under 3 ps of setup slack, and released drivers of nets
+     over 290 ps of slew, take the SLVT cell of the same footprint in place, which changes no pin
+     or wire. A released net still over that slew gets a buffer, in a routing round of its own
+     (the router had led a launch lane from 122 to 154 um of wire). Where an output port's path
+     still misses and both the chain output register's bit and its inverse are tapped, the tap
+     behind the inverter goes, and a new inverter in the freed site takes the other tap's signal,
+     in a last routing round;
+   * counts of the nets handed to the router, of the new nets and of the released nets whose wires
+     differ from the start, and the stock flow's final report and GDS merge.
 #. ``views``: LEF and Liberty of the ECO'd entry, one corner a session, as the released ones.
 #. ``top``: the released top's layout, unchanged, merged again with the released stage pair's GDS and
    the ECO'd entry's.
@@ -125,7 +149,7 @@ Before and after
 ----------------
 
 Sign-off figures of the released entry (its run on the layout of clean-1) and of the ECO'd entry
-(run eco-8, ``runs/eco_range_check.rst``). The ECO'd entry is not signed off.
+(run eco-21, ``runs/eco_range_check.rst``), which passes sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -133,34 +157,34 @@ Sign-off figures of the released entry (its run on the layout of clean-1) and of
 
    * - figure
      - released
-     - eco-8
+     - eco-21
    * - placed cells
      - 39,512
-     - 39,997 (492 added, 7 removed, none moved or resized)
+     - 40,000 (495 added, 7 removed, 67 resized in place to SLVT, none moved)
    * - cell area
      - 6,860.9 um2
-     - 6,908.4 um2
+     - 6,908.5 um2
    * - setup, slow / fast corner (func)
      - +2.9 / +69.5 ps
-     - -219.1 / +41.5 ps
+     - +2.7 / +67.8 ps
    * - hold, slow / fast corner (func)
      - +24.5 / +7.8 ps
-     - +27.6 / +7.8 ps
+     - +25.2 / +7.8 ps
    * - clock skew
      - 50.0 ps
-     - 162.8 ps
+     - 51.1 ps
    * - power (sustained workload)
      - 29.5 mW
-     - 30.1 mW
+     - 29.9 mW
    * - static IR drop
      - 0.31%
-     - 0.46%
+     - 0.31%
    * - wire length
      - 435,557 um
-     - 454,185 um
+     - 446,145 um
    * - frozen: placement, clock tree, pins, pin order, outline, ports
      - 
      - kept (the new registers as new sinks)
-   * - rerouted nets (ECO's count / sign-off's count)
+   * - rerouted nets (ECO's count / sign-off's count / bound)
      - 
-     - 707 / 6,882
+     - 5,639 / 6,262 / 6,767

@@ -145,12 +145,127 @@ shows the entry's internal miss (-219.2 ps) as an information row. The four-stat
 to pass on a copy in which the output valid register is not cleared in reset; that weakness is
 open.
 
-Next steps
-----------
+Closing the ECO's timing
+------------------------
 
-* Give the new registers the clock and scan enable of the place where they stand, or place them
-  among the registers of their clock gate, so that no clock or scan-enable wire crosses the slice.
-* Take the compare's operands from copies of the chain register's bits made for it, so that the
-  chain's ports keep their loads, and spread the compare over the free rows below the north band.
-* Then sign off both configurations, and run the ECO'd chip's hand-off set.
+Runs eco-9 to eco-19 keep the RTL of eco-7 and change the script. Each went through the whole
+script at four threads unless the line says otherwise (``ECO_STOP_AFTER=repair`` ends a run after
+the placement's repair). Slacks are the router's timer on the open extractor's parasitics, setup at
+the slow corner.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 52
+
+   * - run
+     - change
+     - finding
+   * - eco-9
+     - parasitics of nets whose pins changed left out of those read back, so that the timer
+       estimates them (repair only)
+     - the repair's view fell from +1.1 to -173.4 ps: read back whole, sign-off's parasitics had
+       hidden eco-8's worst wire, 130 um from ``chain_out[12]`` to the scan input of
+       ``beat_pass1_q``, which stood at its data 106 um south of its scan neighbour. A new register
+       now stands at the released register of its gate nearest its sources, and takes that one's
+       clock leaf and scan place. A shared inverter of two cones stood by one register and was
+       wired 200 um to the other, so shared cells are now built once for each cone
+   * - eco-10
+     - every released net that the cones read behind an isolation buffer
+     - -32.1 ps after the repair on estimates, but 3,272 router violations, "more nets than tracks"
+       around (26, 291) um: the compare's 250 cells were held at their register
+   * - eco-11
+     - cells settle between their neighbours, registers held
+     - 0 router violations; -270.1 ps extracted. The repair had left the compare's end as it was
+       (RSZ-9934, "a few ends lie far behind all others; they were set apart"), also with
+       ``-close_reachable`` and with the output ports, whose released cells it may not change, left
+       out
+   * - eco-12
+     - the new registers' ends first given 150, 100 and 50 ps more by ``set_max_delay``, repaired
+       at each step
+     - the new ends met on estimates (+12.5 ps); extracted -153.8 ps on a long wire to
+       ``range_clear_q``, then -42.4 ps after the second round, on the chain's ports. With the
+       untouched released nets ``dont_touch`` in routing, the router still moved 5,186 of them
+   * - eco-13
+     - isolation buffers placed first, each at the free site nearest its driver
+     - buffers 5.2 um from their drivers on average (about 12 um when legalized with the rest);
+       -80.2 ps after the first round, on cones tied to isolation buffers at far drivers
+   * - eco-14
+     - isolation only for late nets and for nets whose pins lie over 20 um from their reader
+     - 0 router violations in both rounds, -15.9 ps on ``chain_out[123]``: its register output and
+       its inverse were both tapped (released path: 58.8, 13.2 and 33.4 ps; now 78.0, 28.1 and
+       39.0 ps)
+   * - eco-15
+     - only the inverter's output tapped, a new inverter behind the buffer for the other
+     - 83 and 195 router violations: the buffers stood by the ports at the slice's east edge
+   * - eco-16
+     - as eco-15, the new registers of the chain gate spread over emptier bins within 30 um
+     - 1,413 router violations; as eco-14 with the spread, 83. Both stopped
+   * - eco-17
+     - as eco-14, with released cells on missed port paths swapped to SLVT in place
+     - 47 cells swapped, -1.1 ps: ``chain_out[82]`` (-0.9 ps) had all its cells in SLVT and two
+       taps
+   * - eco-18
+     - as eco-15 with the taps on the register's output, or with LVT isolation buffers
+     - 25 to 283 router violations in every variant with the inverters placed up front; stopped
+   * - eco-19
+     - as eco-17, then the second tap taken off each port path that still misses, and a third
+       round
+     - one tap taken off, 66 cells swapped, every output port +3.1 ps or more; one released path
+       inside the slice at -1.1 ps (``return_lanes_q[70]`` to ``g_bank_port[13].check_q[1]``),
+       whose wires the router had moved
+   * - eco-20
+     - as eco-19, with every released path under 3 ps swapped, not only the ports' (``make
+       eco-range_check``)
+     - 72 cells swapped, one tap taken off, 0 router violations in all three rounds: +3.2 ps of
+       setup and +19.4 ps of hold at the slow corner, +68.2 and +3.8 ps at the fast one. Sign-off
+       passed slack, clocks, equivalence, frozen, LVS, DRC, IR, power, bench, coverage, gate-level
+       runs and mutants, and failed slew (``eco_cell_47/B`` 0.407 ns at the slow corner, a new net
+       that the repair on estimates had left, and ``chain_out[139]/D`` 0.340 ns at the typical
+       one, a released launch lane that the router had led from 122 to 154 um) and the rerouted
+       nets' bound (6,294 against 5,753: sign-off counts the new nets too). Its mutation test left
+       one mutant of the digit tree alive
+   * - eco-21
+     - as eco-20, with repair_design on the extracted wires of the second round under 290 ps of
+       slew, released drivers over that swapped to SLVT, and a buffer on a released net still
+       over it, routed in a round of its own; the ECO counts new nets among the rerouted ones
+     - judged by sign-off below
+
+Sign-off of eco-21
+------------------
+
+``signoff run signoff/ntt_entry_range_check.toml --record`` on the ECO'd entry of eco-21 (its ECO
+report: 0 router violations in all three rounds, 495 cells added, 7 released gates removed, 67
+released cells swapped to SLVT in place, none moved):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        5 of 5 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        5 of 5 items passed
+   N/A   record       15 figures were written
+   SIGNOFF PASS ntt_entry-range_check: 28 passed; not applicable: macros, antenna, rebuilt, levels,
+   faults, record
+
+The other checks pass as well: bench (15 runs, the range run with its digit walk among them),
+coverage, gate-level runs, power (29.9 mW), IR drop (0.31%), DRC, LVS, parasitics, placement, grid,
+routing and crossings. Setup is +2.7 ps at the slow corner and +67.8 ps at the fast one, hold +25.2
+and +7.8 ps, clock skew 51.1 ps. The goals: 495 cells added (at most 546), 7 removed (at most 25),
+none moved, 6,262 rerouted nets (at most 6,767). The figures went into ``runs/signoff.csv``. The
+mutant of the digit tree that survived eco-20's draw is caught; the one survivor left
+(``u_sequencer.since_launch[6]`` stuck at 0) is in the released logic and is answered in
+``tb/README.rst``.
+
+The top's configuration on the ECO'd chip of eco-21 (``signoff run
+signoff/falaise_ntt_range_check.toml --record``) had passed every check up to LVS when this record
+was written, slack (36 of 36 items, the entry's view among them) and mutants included.
+
+The project's checks on the ECO'd chip of eco-21 (``eco/range_check/checks.mk``, each make target
+alone) pass: scan shift through every chain of the three levels (the entry's 10,647 scan flops, the
+eight new ones among them), the four-state check, flat timing in every station segment in both
+modes at both corners (entry to S0 +53.3 ps, twiddle buffer to ``twid_out`` +66.0 ps, and the
+twiddle input pins +0.7 ps of setup at the slow corner, the thinnest), latency 5 of 7 and 5 of 6,
+floorplan and scan targets, and SLVT 4.7%, 13.1% and 14.4%.

@@ -139,3 +139,5 @@ en-clean-1,ntt_entry,signoff,func,2.9,,7.8,,0,6861,26659,39512,13.0,release.rst
 top-clean-1,falaise_ntt,signoff,func,4.8,,10.1,,0,5364,14227,35750,14.4,release.rst
 en-eco-7,ntt_entry,eco,func,-219.2,,27.9,,0,,,,,eco_range_check.rst
 en-eco-8,ntt_entry,signoff,func,-219.1,,,,0,,,,12.9,eco_range_check.rst
+en-eco-20,ntt_entry,signoff,func,3.9,,7.8,,0,6908,26963,,,eco_range_check.rst
+en-eco-21,ntt_entry,signoff,func,2.7,,7.8,,0,6908,26963,40000,13.1,eco_range_check.rst

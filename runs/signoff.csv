@@ -29,6 +29,21 @@ ntt_entry,setup_slack_ns,0.002938
 ntt_entry,synth_cells,26659
 ntt_entry,timed_endpoints,46610
 ntt_entry,wire_length_um,435557
+ntt_entry-range_check,bench_cycles,132896
+ntt_entry-range_check,bench_transform_cycles,32960
+ntt_entry-range_check,bench_transform_cycles_alternating,33152
+ntt_entry-range_check,cell_area_um2,6908.47
+ntt_entry-range_check,core_area_um2,9402.29
+ntt_entry-range_check,die_area_um2,10183.9
+ntt_entry-range_check,excepted_endpoints,0
+ntt_entry-range_check,exceptions,2
+ntt_entry-range_check,hold_slack_ns,0.007839
+ntt_entry-range_check,period_ns,0.714
+ntt_entry-range_check,power_mw,29.9433
+ntt_entry-range_check,setup_slack_ns,0.002708
+ntt_entry-range_check,synth_cells,26963
+ntt_entry-range_check,timed_endpoints,46642
+ntt_entry-range_check,wire_length_um,446145
 ntt_stage_pair,bench_cycles,132896
 ntt_stage_pair,bench_transform_cycles,32960
 ntt_stage_pair,bench_transform_cycles_alternating,33152
