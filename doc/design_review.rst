@@ -199,8 +199,8 @@ margin than planned.
      - ``make eco-range_check-bench`` (the testbench's ``range_check`` run at both sizes) and the
        ECO sign-off configurations
      - The range run passes at both sizes. It fails on the 1.0 RTL at both, and on every gate
-       of the compare tree held at 0 or 1 in one lane of an RTL copy. The ECO'd layout does not
-       meet setup yet (``runs/eco_range_check.rst``)
+       of the compare tree held at 0 or 1 in one lane of an RTL copy. The ECO'd entry passes
+       sign-off (run eco-21, ``runs/eco_range_check.rst``)
    * - E2
      - An ECO that rewires a register's input leaves released gates of the old cone unloaded;
        kept, they are dead cells, and removed, the frozen placement check counts them.
@@ -208,7 +208,8 @@ margin than planned.
      - The ECO script removes them and lists them, and the entry's ECO configuration names
        them under ``[frozen] except`` with the reason.
      - ``frozen`` of ``signoff/ntt_entry_range_check.toml``
-     - Passed for placement and clock tree on the ECO'd entry (``runs/eco_range_check.rst``)
+     - Passed for placement and clock tree on the ECO'd entry of eco-21, with the seven removed
+       gates listed (``runs/eco_range_check.rst``)
    * - E3
      - The floorplan and scan targets read a placed database, which the ECO'd layout does not
        have: the ECO places cells only into the routed one.
@@ -216,7 +217,8 @@ margin than planned.
      - The floorplan targets are judged on the 1.0 placed databases, which the ECO does not
        change, and the scan targets on the ECO's final netlist (``eco/range_check/checks.mk``).
      - ``make eco-range_check-floorplan-LEVEL``
-     - Not run on the ECO'd chip yet
+     - Passed at the three levels on the ECO'd chip of eco-21, every chain traced and within its
+       length, the eight new registers on chains (``runs/eco_range_check.rst``)
    * - E4
      - A new load on an entry output can break a boundary path that the top's frozen layout
        can no longer repair (the twiddle inputs hold +2.2 ps at the fast corner in flat timing).
@@ -225,7 +227,8 @@ margin than planned.
        driver, and a miss at the boundary is repaired inside the entry's ECO.
      - Flat timing with the ECO'd entry (``make eco-range_check-flat-timing``) and the top's
        ECO sign-off
-     - Not run yet: the entry's ECO misses setup inside the entry first
+     - Flat timing on eco-21 passes in every segment, the twiddle input pins with +0.7 ps of
+       setup at the slow corner; the top's ECO sign-off passed slack (``runs/eco_range_check.rst``)
 
 Also noted, not faults of the plan: the forward's exit order is not the inverse's entry
 order, so the interface gives both as element indices and leaves reordering to the
