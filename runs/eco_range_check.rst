@@ -260,8 +260,17 @@ mutant of the digit tree that survived eco-20's draw is caught; the one survivor
 ``tb/README.rst``.
 
 The top's configuration on the ECO'd chip of eco-21 (``signoff run
-signoff/falaise_ntt_range_check.toml --record``) had passed every check up to LVS when this record
-was written, slack (36 of 36 items, the entry's view among them) and mutants included.
+signoff/falaise_ntt_range_check.toml --record``, 73 minutes beside the entry's run) passed 29
+checks, slack (36 of 36 items, the entry's view among them), DRC of the merged GDS, LVS, IR, power,
+goals and mutants included, with the top's own setup and hold as in 1.0 (+4.8 and +10.1 ps). It
+wrote its figures to ``runs/signoff.csv`` and failed ``levels``: the check looks for the entry's
+run by the entry's name, and the ECO'd entry's run is named ``ntt_entry-range_check``. The entry's
+``[[macro]]`` now names that run's report (``$runs/ntt_entry_range_check/report.json``, where
+``make signoff`` writes it), and ``--only levels -D runs=build/signoff`` then passed (2 of 2
+items). No full run of the top has passed in one piece yet; the release run is the first.
+
+The entry's run with the release bars (``--release``, after its figures were recorded) passed 29
+checks, ``record`` among them.
 
 The project's checks on the ECO'd chip of eco-21 (``eco/range_check/checks.mk``, each make target
 alone) pass: scan shift through every chain of the three levels (the entry's 10,647 scan flops, the

@@ -141,3 +141,4 @@ en-eco-7,ntt_entry,eco,func,-219.2,,27.9,,0,,,,,eco_range_check.rst
 en-eco-8,ntt_entry,signoff,func,-219.1,,,,0,,,,12.9,eco_range_check.rst
 en-eco-20,ntt_entry,signoff,func,3.9,,7.8,,0,6908,26963,,,eco_range_check.rst
 en-eco-21,ntt_entry,signoff,func,2.7,,7.8,,0,6908,26963,40000,13.1,eco_range_check.rst
+top-eco-21,falaise_ntt,signoff,func,4.8,,10.1,,0,5364,14224,,14.4,eco_range_check.rst

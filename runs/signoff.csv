@@ -14,6 +14,21 @@ falaise_ntt,setup_slack_ns,0.004815
 falaise_ntt,synth_cells,14227
 falaise_ntt,timed_endpoints,37048
 falaise_ntt,wire_length_um,1.41532e+06
+falaise_ntt-range_check,bench_cycles,132896
+falaise_ntt-range_check,bench_transform_cycles,32960
+falaise_ntt-range_check,bench_transform_cycles_alternating,33152
+falaise_ntt-range_check,cell_area_um2,5364.23
+falaise_ntt-range_check,core_area_um2,255660
+falaise_ntt-range_check,die_area_um2,255660
+falaise_ntt-range_check,excepted_endpoints,0
+falaise_ntt-range_check,exceptions,3
+falaise_ntt-range_check,hold_slack_ns,0.010109
+falaise_ntt-range_check,period_ns,0.714
+falaise_ntt-range_check,power_mw,672.405
+falaise_ntt-range_check,setup_slack_ns,0.004815
+falaise_ntt-range_check,synth_cells,14224
+falaise_ntt-range_check,timed_endpoints,37048
+falaise_ntt-range_check,wire_length_um,1.41532e+06
 ntt_entry,bench_cycles,132896
 ntt_entry,bench_transform_cycles,32960
 ntt_entry,bench_transform_cycles_alternating,33152

@@ -9,6 +9,9 @@ patience = 2.0
 top = "build/eco/range_check/falaise_ntt"
 views = "build"
 entry = "build/eco/range_check/ntt_entry"
+# The ECO'd entry's sign-off run, which the level check reads: make signoff writes it here, and
+# a run by hand names its own folder with -D runs=FOLDER.
+runs = "build/signoff/make"
 
 [files]
 synth = "$top/synth/synth.v"
@@ -65,6 +68,7 @@ lib = { slow = "$views/ntt_stage_pair/views/ntt_stage_pair_slow.lib", fast = "$v
 
 [[macro]]
 name = "ntt_entry"
+report = "$runs/ntt_entry_range_check/report.json"
 lef = "$entry/views/ntt_entry.lef"
 gds = "$entry/results/asap7/ntt_entry/range_check/6_final.gds"
 lib = { slow = "$entry/views/ntt_entry_slow.lib", fast = "$entry/views/ntt_entry_fast.lib", typical = "$entry/views/ntt_entry_typical.lib" }
