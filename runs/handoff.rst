@@ -175,3 +175,20 @@ Not run: ``make handoff`` and ``make handoff-1.0``, which build first, the set i
 ``build/handoff``, and ``make signoff``, whose last steps now write the ECO'd chip's set and run
 the hand-off check on it (seen only in ``make -n signoff``). The released set is not written by
 ``make signoff`` any more, because its top takes as long as the ECO'd chip's.
+
+handoff-eco-21
+--------------
+
+The ECO'd chip's set of run eco-21 (``make handoff-LEVEL`` for the three levels, ``handoff-areas``
+and ``handoff-docs`` with ``SIGNOFF_RUNS=build/signoff``, into ``build/handoff``, about 18
+minutes), from the entry's and the top's sign-off runs of eco-21. ``make handoff-check`` timed the
+top from it alone and read the top ECO's sign-off figures at every corner and mode within 0.1 ps::
+
+    corner  mode   setup (ps)  hold (ps)  min period (ps)          min pulse width (ps)
+    slow    func        4.815     21.422  5.932 u_stage_pair0/clk  215.594 u_entry/clk
+    slow    shift    3062.815     21.422  4291.932                 2358.594
+    fast    func       91.389     10.109  226.632 u_entry/clk      261.863
+    fast    shift    3545.041     10.109  4512.632                 2404.863
+    handoff_compare: PASS: 8 figures within 0.1 ps of build/signoff/falaise_ntt_range_check/report.json
+
+The set was written from a working build, not from the clean checkout of a release run.
