@@ -24,7 +24,7 @@ falaise_ntt-range_check,excepted_endpoints,0
 falaise_ntt-range_check,exceptions,3
 falaise_ntt-range_check,hold_slack_ns,0.010109
 falaise_ntt-range_check,period_ns,0.714
-falaise_ntt-range_check,power_mw,672.405
+falaise_ntt-range_check,power_mw,702.348
 falaise_ntt-range_check,setup_slack_ns,0.004815
 falaise_ntt-range_check,synth_cells,14224
 falaise_ntt-range_check,timed_endpoints,37048
