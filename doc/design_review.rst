@@ -7,7 +7,8 @@ was fixed for every finding below. Each row names the test or run that covers it
 its result on the release build ``clean-1`` (``runs/release.rst``), a clean checkout of commit
 8b74642 rebuilt and signed off whole. A second review of the plan added cases S1 to S3, and a review
 of the entry's read crossbar by field row and its aligned bank pins added S4 and S5. The review of the
-range-check ECO added E1 to E4.
+range-check ECO added E1 to E4, whose results are also given on ``clean-2``, the release build
+of 1.1 (a clean checkout of commit 29659b3 rebuilt and signed off whole, with the ECO).
 
 Severity: *blocks* means the design computes wrong results or stops; *costs a target*
 means a locked target would be missed; *costs margin* means a target holds with less
@@ -200,7 +201,7 @@ margin than planned.
        ECO sign-off configurations
      - The range run passes at both sizes. It fails on the 1.0 RTL at both, and on every gate
        of the compare tree held at 0 or 1 in one lane of an RTL copy. The ECO'd entry passes
-       sign-off (run eco-21, ``runs/eco_range_check.rst``)
+       sign-off (run eco-21, ``runs/eco_range_check.rst``). In clean-2: the range run at both sizes (46,636 and 67,026 cycles), and SIGNOFF PASS of the ECO'd entry and top with the release bars
    * - E2
      - An ECO that rewires a register's input leaves released gates of the old cone unloaded;
        kept, they are dead cells, and removed, the frozen placement check counts them.
@@ -209,7 +210,7 @@ margin than planned.
        them under ``[frozen] except`` with the reason.
      - ``frozen`` of ``signoff/ntt_entry_range_check.toml``
      - Passed for placement and clock tree on the ECO'd entry of eco-21, with the seven removed
-       gates listed (``runs/eco_range_check.rst``)
+       gates listed (``runs/eco_range_check.rst``); passed again in clean-2 with the same seven
    * - E3
      - The floorplan and scan targets read a placed database, which the ECO'd layout does not
        have: the ECO places cells only into the routed one.
@@ -218,7 +219,8 @@ margin than planned.
        change, and the scan targets on the ECO's final netlist (``eco/range_check/checks.mk``).
      - ``make eco-range_check-floorplan-LEVEL``
      - Passed at the three levels on the ECO'd chip of eco-21, every chain traced and within its
-       length, the eight new registers on chains (``runs/eco_range_check.rst``)
+       length, the eight new registers on chains (``runs/eco_range_check.rst``); passed again in
+       clean-2
    * - E4
      - A new load on an entry output can break a boundary path that the top's frozen layout
        can no longer repair (the twiddle inputs hold +2.2 ps at the fast corner in flat timing).
@@ -228,7 +230,8 @@ margin than planned.
      - Flat timing with the ECO'd entry (``make eco-range_check-flat-timing``) and the top's
        ECO sign-off
      - Flat timing on eco-21 passes in every segment, the twiddle input pins with +0.7 ps of
-       setup at the slow corner; the top's ECO sign-off passed slack (``runs/eco_range_check.rst``)
+       setup at the slow corner; the top's ECO sign-off passed slack (``runs/eco_range_check.rst``).
+       The same figures in clean-2, where the top's ECO sign-off passed slack (36 of 36 items)
 
 Also noted, not faults of the plan: the forward's exit order is not the inverse's entry
 order, so the interface gives both as element indices and leaves reordering to the

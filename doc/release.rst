@@ -1,5 +1,87 @@
-Falaise-NTT 1.0
-===============
+Falaise-NTT releases
+====================
+
+Falaise-NTT is the number-theoretic transform engine of one HBM3 pseudo-channel of a
+homomorphic-encryption accelerator: negacyclic forward and inverse transforms of 256 to 65,536
+points on 28-bit prime moduli, four coefficients a cycle, at 1.4 GHz (714 ps) in ASAP7. Release
+1.1 is the shipping chip; release 1.0 still rebuilds from ``make`` to the same layouts.
+
+Release 1.1
+-----------
+
+Release 1.1 flags a transform in which a coefficient is not below the transform's modulus: a data
+beat that the entry takes as a data beat of a transform, with any lane's coefficient (bits 32i+27
+to 32i) at or above q, sets ``m_coef_tuser[2]`` on every output beat of that transform, as a
+misplaced tlast does (``doc/interface.rst``, Protocol errors; ``doc/spec.rst``, Range check). No
+port, latency, frame count or throughput changes, and every other flag rule stays as in 1.0.
+
+The change is a functional ECO on the released layout (``doc/eco_range_check.rst``): the stage pair
+is the released one; the entry is the released entry's routed database with 495 cells added, 7
+removed, 67 resized in place and none moved; the top is the released top's own layout, merged with
+the ECO'd entry's GDS and timed with its views. Every figure below comes from the clean-checkout
+run ``clean-2`` (``runs/release.rst``): a new clone of commit 29659b3 with an empty build folder,
+on which ``make signoff`` rebuilt release 1.0 from synthesis to GDS, built the ECO on it, ran the
+sign-off command with the release bars on all five configurations and the project's own checks
+on both chips, and wrote and checked the ECO'd chip's hand-off set. The ECO'd top's run in it
+failed its ``record`` check alone, on a recorded power figure that an earlier run had made without
+the entry's power; the figure was renewed by the sign-off command (commit 495e803), and the ECO'd
+top's configuration then ran again whole in the same clone and ended in SIGNOFF PASS (30 checks).
+
+.. list-table:: Sign-off of release 1.1 in run clean-2 (``signoff run --release``)
+   :header-rows: 1
+   :widths: 22 14 30 34
+
+   * - level
+     - verdict
+     - checks
+     - figures
+   * - ``ntt_stage_pair`` (released layout)
+     - SIGNOFF PASS
+     - 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+     - setup +5.8 ps, hold +10.1 ps; IR 0.38% VDD, 0.40% VSS; 102.4 mW; 0 router violations,
+       DRC and LVS clean
+   * - ``ntt_entry`` with the ECO (``ntt_entry_range_check``)
+     - SIGNOFF PASS
+     - 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+     - setup +2.7 ps, hold +7.8 ps; IR 0.31% VDD, 0.30% VSS; 29.9 mW; 0 router violations, DRC
+       and LVS clean; frozen ports, pins, pin order, outline, placement and clock tree; 495
+       cells added (goal at most 546), 7 removed (at most 25), none moved, 6,262 nets rerouted
+       (at most 6,767)
+   * - ``falaise_ntt`` with the ECO (``falaise_ntt_range_check``)
+     - SIGNOFF PASS
+     - 30 passed; not applicable: lock, antenna, rebuilt, faults (the second run, on 495e803)
+     - setup +4.8 ps, hold +10.1 ps; IR 2.22% VDD, 2.00% VSS on the bump sources; 702.3 mW
+       (workload); 0 router violations; DRC of the merged GDS on 519 of 2,592 windows with no
+       judged marker; LVS; levels (the stage pair's and the ECO'd entry's runs PASS); frozen
+       ports and netlist; goals (32,960 cycles, die within 258,160 um2)
+
+The project's own checks on the ECO'd chip in the same run all pass: scan shift through every
+chain of the three final netlists (the entry's 10,647 scan flops, the ECO's eight new ones among
+them, on chains that deliver the pattern), the four-state reset check on the ECO's RTL (8 of 8),
+flat timing of the whole engine per station segment in both modes at both corners (every segment
+meets; worst setup +0.7 ps and fast hold +2.1 ps, both on the twiddle input pins), the latency
+count (5 of 7 return registers, 5 of 6 twiddle registers), the floorplan and scan targets of
+every level, and the SLVT share (4.7%, 13.1% and 14.4% of placed cells, limit 25%). Throughput
+stays 32,960 cycles for back-to-back 65,536-point transforms (33,152 alternating directions).
+
+Hand-off set. ``make handoff`` writes the ECO'd chip's set into ``build/handoff`` (the released
+stage pair, the ECO's entry and top), with the files and manifests described under release 1.0;
+``make handoff-check`` timed the top from the clean-2 set alone and read the ECO'd top's sign-off
+figures at both corners in both modes with no difference (``runs/release.rst``). ``make
+handoff-1.0`` writes release 1.0's set into ``build/handoff-1.0``.
+
+Open items and known limits of 1.1, beside those of 1.0 below:
+
+* The thinnest margins: flat timing's twiddle input pins (+0.7 ps of setup at the slow corner,
+  against +2.8 ps on the released chip, and +2.1 ps of hold at the fast one) and the entry's setup
+  in sign-off (+2.7 ps). The top's own sign-off reads +4.8 ps on the same pins, as in 1.0; what
+  takes the 2.1 ps in flat timing was not traced.
+* The bound on rerouted nets rests on one run's calibration: sign-off counted 11% more rerouted
+  nets than the ECO's own count on the layout of eco-21.
+* Release 1.0 does not flag a coefficient at or above q.
+
+Release 1.0
+-----------
 
 Release 1.0 of Falaise-NTT, the number-theoretic transform engine of one HBM3 pseudo-channel
 of a homomorphic-encryption accelerator: negacyclic forward and inverse transforms of 256 to
@@ -11,7 +93,7 @@ the project's own checks, and ``make handoff`` and ``make handoff-check`` wrote 
 hand-off set.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table:: Levels
    :header-rows: 1
@@ -71,7 +153,7 @@ design file), and ``make handoff-check`` times the top from it alone as sign-off
 and ``make handoff-1.0`` writes this release's set into ``build/handoff-1.0``.
 
 Sign-off
---------
+~~~~~~~~
 
 .. list-table:: Sign-off of run clean-1 (``signoff run --release``, the release bars)
    :header-rows: 1
@@ -115,7 +197,7 @@ The design is signed off: every level ends in SIGNOFF PASS with the release bars
 ``signoff/pending`` lists nothing.
 
 Open items and known limits
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The memories are the kit's fake RAMs, with a typical-only Liberty view and no layout. Every
   path through a bank or register file is an estimate (their delays and setup times take a 10%

@@ -268,6 +268,11 @@ run by the entry's name, and the ECO'd entry's run is named ``ntt_entry-range_ch
 ``[[macro]]`` now names that run's report (``$runs/ntt_entry_range_check/report.json``, where
 ``make signoff`` writes it), and ``--only levels -D runs=build/signoff`` then passed (2 of 2
 items). No full run of the top has passed in one piece yet; the release run is the first.
+The power check of that run had missed the entry's run for the same reason: it counted each stage
+pair with the power of its own run and the entry only by its Liberty view, which holds no power,
+and recorded 672.4 mW. The release run (clean-2, ``runs/release.rst``) found both partitions' runs,
+measured 702.3 mW and failed its record check on that figure; the record was renewed by the
+sign-off command's power check at 702.348 mW.
 
 The entry's run with the release bars (``--release``, after its figures were recorded) passed 29
 checks, ``record`` among them.

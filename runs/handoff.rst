@@ -192,3 +192,15 @@ top from it alone and read the top ECO's sign-off figures at every corner and mo
     handoff_compare: PASS: 8 figures within 0.1 ps of build/signoff/falaise_ntt_range_check/report.json
 
 The set was written from a working build, not from the clean checkout of a release run.
+
+handoff-clean-2
+---------------
+
+The ECO'd chip's set of the release run clean-2 (``runs/release.rst``), written by ``make signoff``
+in a clean checkout of 29659b3 from the sign-off runs of that checkout (step ``handoff``, 847 s).
+Its netlists, LEF abstracts and Liberty views are the files of handoff-eco-21; its GDS, SPEF, SDC
+and area records differ from them only in their date lines and records, and the stage pair's
+typical-corner SDC lists the same three register-file derates in another order. ``make
+handoff-check`` (step ``handoff-check``, 94 s) timed the top from it alone and read the first top
+ECO run's figures of clean-2 at every corner and mode with no difference (4.815 ps of setup and
+21.422 ps of hold at the slow corner in the functional mode, 91.389 and 10.109 ps at the fast one).
