@@ -142,8 +142,9 @@ every chain of the three levels (the entry's 10,647 scan flops, the eight new on
 against +76.4, twiddle buffer to ``twid_out`` +19.2 against +68.4, twiddle pins +2.4 against +2.8),
 latency 5 of 7 and 5 of 6, floorplan and scan targets, SLVT 4.7%, 12.9% and 14.4%. Flat timing
 shows the entry's internal miss (-219.2 ps) as an information row. The four-state check was seen
-to pass on a copy in which the output valid register is not cleared in reset; that weakness is
-open.
+to pass on a copy in which the output valid register is not cleared in reset. Since release 1.1
+the check's sink holds ``m_coef_tready`` low through the reset, and that copy fails it (6 of 8;
+``tb/README.rst``, Four-state check), while the released and the ECO's RTL pass 8 of 8.
 
 Closing the ECO's timing
 ------------------------

@@ -148,9 +148,13 @@ module falaise_ntt_fourstate_tb;
 
   // RESET, SOURCES AND SINK
   // Driven on the falling edge. The sources offer their first beats from the fifth cycle of the
-  // reset on and stay valid, so the first cycle after reset is an access.
+  // reset on and stay valid, so the first cycle after reset is an access. The sink holds
+  // m_coef_tready low while rst_n is low, so that an output register that holds its value
+  // while the sink is not ready shows an unknown it was not cleared of; it is ready from the
+  // edge that first samples rst_n high on.
   always @(negedge clk) begin
     rst_n <= edge_count >= RESET_CYCLES;
+    m_coef_tready <= edge_count >= RESET_CYCLES;
     s_coef_tvalid <= edge_count >= 4 && coef_index < COEF_BEATS;
     if (coef_index < COEF_BEATS) begin
       s_coef_tdata <= coef_mem[coef_index][127:0];
@@ -174,7 +178,7 @@ module falaise_ntt_fourstate_tb;
     $readmemh({CASE_DIR, "/coef_out.hex"}, out_mem);
     for (int i = 0; i < CHECKS; i++) check_failures[i] = 0;
     rst_n = 1'b0;
-    m_coef_tready = 1'b1;
+    m_coef_tready = 1'b0;
     s_coef_tvalid = 1'b0;
     s_twid_tvalid = 1'b0;
 
