@@ -74,8 +74,11 @@ Open items and known limits of 1.1, beside those of 1.0 below:
 
 * The thinnest margins: flat timing's twiddle input pins (+0.7 ps of setup at the slow corner,
   against +2.8 ps on the released chip, and +2.1 ps of hold at the fast one) and the entry's setup
-  in sign-off (+2.7 ps). The top's own sign-off reads +4.8 ps on the same pins, as in 1.0; what
-  takes the 2.1 ps in flat timing was not traced.
+  in sign-off (+2.7 ps). The top's own sign-off reads +4.8 ps on the same pins, as in 1.0. In flat
+  timing the path is the same cell for cell; its input budget is launched from the register
+  nearest the mean clock arrival over the whole engine, and with the ECO'd entry's registers that
+  mean moves by 0.5 ps and the register taken arrives 2.1 ps later (498.7 against 496.6 ps at the
+  slow corner).
 * The bound on rerouted nets rests on one run's calibration: sign-off counted 11% more rerouted
   nets than the ECO's own count on the layout of eco-21.
 * Release 1.0 does not flag a coefficient at or above q.
