@@ -126,7 +126,12 @@ was read, so these stages need no page toggle. Every other stage has at most 64 
 keeps the two pages of size 2. Slot 0 of a step feeds the 128-pair stage, and slot 1 the other seven
 stages by the packing rule. Because the 128-pair stage's window closes two steps later, the twiddle
 bus takes the new direction at DIR_FLIP_OFFSET = TWID_READ_OFFSET[7] = 198 cycles after the old
-direction's last launch.
+direction's last launch. Stage 7 then still reads the last inverse block's one pair at {page, 0}
+until cycle 325, while the forward schedule writes all of its 128 addresses. The 128-pair schedule
+therefore writes only while its stage reads beats of its own direction. Stage 0 ends its inverse
+reads at cycle 129. After a forward block, stage 7's one inverse pair is written at stream phase 8
+of the next frame, when the forward block has already read addresses 0 and 64 (the size-1 runs
+``fwd256_inv256`` and ``fwd65536_inv256``).
 
 .. list-table:: Cells at BUTTERFLIES = 1, trial synthesis
    :header-rows: 1

@@ -293,6 +293,12 @@ def size1_scenarios():
         .fault(1, 0, FLIP_SINGLE_CHECK).fault(1, 1, FLIP_DOUBLE_MIXED),
         Scenario("err_twid_tlast", size=1).transform(8, 0, 0).flush().transform(8, 0, 1).flush()
         .move_flush_tlast(0, -1),
+
+        # direction change after reset
+        Scenario("inv256_fwd256", size=1).transform(8, 1, 0).transform(8, 0, 1).flush(),
+        Scenario("fwd256_inv256", size=1).transform(8, 0, 0).transform(8, 1, 1).flush(),
+        Scenario("inv65536_fwd256", large=True, size=1).transform(16, 1, 2).transform(8, 0, 3).flush(),
+        Scenario("fwd65536_inv256", large=True, size=1).transform(16, 0, 2).transform(8, 1, 3).flush(),
     ]
     return cases
 
@@ -350,6 +356,8 @@ def main(argv=None):
                 and case.large != (arguments.set == "large"):
             continue
         selected.append(case)
+    if not arguments.only and arguments.size == 1 and arguments.set != "all":
+        selected = [case for case in selected if case.large == (arguments.set == "large")]
     if arguments.only and len(selected) != len(arguments.only):
         print("error: unknown scenario in --only", file=sys.stderr)
         return 1

@@ -323,6 +323,7 @@ module ntt_twiddle_pages
     logic [6:0]             write_address;
     logic [6:0]             read_address;
     logic [TWID_PAIR_W-1:0] read_data;
+    logic                   write_enable;
 
     assign write_control_one = WRITE_SCHEDULE_ONE[{strap, stream_inverse, 1'(half), stream_phase} * ONE_ENTRY_W +: ONE_ENTRY_W];
     assign write_full = (strap == (stream_inverse ? 2'd0 : 2'd3)) && (half == (stream_inverse ? 0 : 1));
@@ -334,13 +335,18 @@ module ntt_twiddle_pages
     assign read_full = (strap == (read_inverse ? 2'd0 : 2'd3)) && (half == (read_inverse ? 0 : 1));
     assign read_address = read_full ? 7'(read_beat) : {page[half], read_group_one(strap, 1'(half), read_inverse, 7'(read_beat))};
 
+    // After a change of direction the bus can already carry the 128-pair schedule while this
+    // RAM still serves the old direction's one-pair stage at {page, 0}. That schedule writes
+    // every address, so it waits until the stage reads beats of the new direction.
+    assign write_enable = write_control_one[ONE_ENTRY_W-1] && (!write_full || read_full);
+
     ntt_ram_twiddle #(
       .READ_MASK (TWIDDLE_MASK)
     ) u_ram (
       .clk           (clk),
       .advance       (advance),
       .scan_en       (scan_en),
-      .write_enable  (write_control_one[ONE_ENTRY_W-1]),
+      .write_enable  (write_enable),
       .write_address (write_address),
       .write_data    (write_data),
       .read_enable   (1'b1),

@@ -4,7 +4,6 @@ set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 work=${BENCH_WORK:-build/bench/size1}
-run_args="+test=size1 +seed=12"
 models="tests/models/ram_fault_pkg.sv $(ls tests/models/*.sv | grep -v ram_fault_pkg)"
 design=$(python3 -c 'import json; print(" ".join(json.load(open("designs/falaise_ntt.json"))["files"]))')
 
@@ -18,14 +17,34 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "${BENCH_THREADS:
   exit 1
 }
 
-status=0
-"$work/obj/sim" $run_args +period_ns=0.714 > "$work/run.log" 2>&1 || status=$?
-grep -m1 '^FIGURE cycles' "$work/run.log" || true
-if [ "$status" -eq 0 ] && [ "$(grep -v '^- ' "$work/run.log" | tail -1)" = "BENCH PASS" ] \
-   && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$work/run.log"; then
-  echo "SIZE1 PASS: $run_args"
-else
-  grep -E 'BENCH FAIL|%Error|Assertion failed' "$work/run.log" | head -12 || tail -12 "$work/run.log"
-  echo "SIZE1 FAIL: $run_args (log in $work/run.log)"
+# The 65,536-point scenarios are not committed, so they are written afresh for every run.
+python3 -m model.vectors --size 1 --set large > "$work/vectors.log" 2>&1 || {
+  tail -5 "$work/vectors.log"
+  echo "SIZE1 FAIL: the large size-1 scenarios cannot be written"
   exit 1
-fi
+}
+
+failed=0
+bench_run() {
+  log=$1
+  shift
+  status=0
+  "$work/obj/sim" "$@" +period_ns=0.714 > "$log" 2>&1 || status=$?
+  grep -m1 '^FIGURE cycles' "$log" || true
+  if [ "$status" -eq 0 ] && [ "$(grep -v '^- ' "$log" | tail -1)" = "BENCH PASS" ] \
+     && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$log"; then
+    echo "SIZE1 PASS: $*"
+  else
+    grep -E 'BENCH FAIL|%Error|Assertion failed' "$log" | head -12 || tail -12 "$log"
+    echo "SIZE1 FAIL: $* (log in $log)"
+    failed=1
+  fi
+}
+
+bench_run "$work/run.log" +test=size1 +seed=12
+
+# direction changes with every stream ready
+for name in inv256_fwd256 inv65536_fwd256 fwd256_inv256 fwd65536_inv256; do
+  bench_run "$work/$name.log" +test=case +case=$name +coef_gap=0 +twid_gap=0 +sink_gap=0 +burst_max=0
+done
+exit $failed
