@@ -137,10 +137,13 @@ if [ "$stage" = check ]; then
       failed=1
     fi
   done
-  for corner in slow fast; do
-    CORNER_NAME=$corner LIBS="$(setting "${corner^^}_LIB_FILES")" EXTRACT_DIR=$build/reports/extract_check \
-      $PNR_CMD "$common/route_check.tcl" > "$build/reports/route_check_$corner.log" 2>&1 || failed=1
-    grep '^route check' "$build/reports/route_check_$corner.log" || failed=1
+  for view in slow:func fast:func slow:shift fast:shift; do
+    corner=${view%:*}
+    mode=${view#*:}
+    log=$build/reports/route_check_${corner}_$mode.log
+    CORNER_NAME=$corner TIMING_MODE=$mode LIBS="$(setting "${corner^^}_LIB_FILES")" \
+      EXTRACT_DIR=$build/reports/extract_check $PNR_CMD "$common/route_check.tcl" > "$log" 2>&1 || failed=1
+    grep '^route check' "$log" || failed=1
   done
   if [ "$failed" -ne 0 ]; then
     echo "route check of $level: FAIL" >&2

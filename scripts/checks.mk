@@ -61,3 +61,18 @@ test-scan-out-zero:
 	else echo "test-scan-out-zero: FAIL (exit $$status without a failed proof)" >&2; exit 1; fi
 
 .PHONY: $(addprefix scan-out-zero-,$(SCAN_OUT_LEVELS)) test-scan-out-zero
+
+# ROUTER VIOLATIONS
+# A route check's log must count both router reports with no violation
+# (scripts/router_violations.sh). The clean case passes, and a violation in
+# either report or a missing ECO report fails.
+ROUTER_CASES := tests/cases/router_violations
+
+test-router-violations:
+	sh scripts/router_violations.sh $(ROUTER_CASES)/clean.log
+	@for case in eco_violations route_violations eco_missing; do \
+	  if sh scripts/router_violations.sh $(ROUTER_CASES)/$$case.log; then \
+	    echo "test-router-violations: FAIL ($$case passed)" >&2; exit 1; fi; \
+	done; echo "test-router-violations: PASS (the three bad logs fail the check)"
+
+.PHONY: test-router-violations

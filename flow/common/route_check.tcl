@@ -1,6 +1,6 @@
 # ROUTED LAYOUT CHECK
 # Worst setup and hold slack of the routed layout at one corner, on
-# extracted parasitics, in the functional mode. Exits 1 on a negative one.
+# extracted parasitics, in one mode (TIMING_MODE). Exits 1 on a negative one.
 
 foreach lef $::env(LEFS) {
   read_lef $lef
@@ -20,12 +20,12 @@ set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 set failed 0
 if {$::env(CORNER_NAME) eq "slow"} {
-  puts [format "route check: setup at the slow corner %.1f ps" $setup]
+  puts [format "route check: setup at the slow corner, mode %s %.1f ps" $::env(TIMING_MODE) $setup]
   if {$setup < 0} {
     set failed 1
   }
 }
-puts [format "route check: hold at the %s corner %.1f ps" $::env(CORNER_NAME) $hold]
+puts [format "route check: hold at the %s corner, mode %s %.1f ps" $::env(CORNER_NAME) $::env(TIMING_MODE) $hold]
 if {$hold < 0} {
   set failed 1
 }
