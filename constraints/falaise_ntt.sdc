@@ -27,10 +27,6 @@ if {$timing_mode eq "func"} {
   # the constant out. scripts/scan_out_zero.sh proves it on each partition's netlist.
   set_case_analysis 0 [get_pins {u_stage_pair*/scan_out[*] u_entry/scan_out[*]}]
 }
-if {$timing_mode eq "shift"} {
-  # Every flop shifts and the RAM enables are off in shift mode.
-  set_case_analysis 1 [get_ports scan_en]
-}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -68,6 +64,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 if {$timing_mode eq "shift"} {
+  # scan_en is timed here with the other inputs, to every scan enable, clock gate test enable
+  # and RAM enable.
   set_input_delay {*}$budget_clock -max 1000 [all_inputs -no_clocks]
   set_input_delay {*}$budget_clock -min 0 [all_inputs -no_clocks]
   set_output_delay {*}$budget_clock -max 1000 [all_outputs]
@@ -117,8 +115,8 @@ if {$timing_mode eq "shift"} {
   set_output_delay {*}$budget_clock -max 250 [get_ports scan_out*]
   set_output_delay {*}$budget_clock -min 0 [get_ports scan_out*]
 
-  # Only shift mode times scan_en, with most of 5 ns. The flow, which stands for both
-  # modes, lets it arrive at the edge, so that repair does not build its tree for 714 ps.
+  # The functional mode holds scan_en at 0. The flow, which stands for both modes, lets it
+  # arrive at the edge, so that repair does not build its tree for 714 ps.
   if {$timing_mode eq "flow"} {
     set_input_delay {*}$budget_clock -max 0 [get_ports scan_en]
   } else {

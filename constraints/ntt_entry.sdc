@@ -23,10 +23,6 @@ if {$timing_mode eq "func"} {
   # Scan is off in functional mode.
   set_case_analysis 0 [get_ports scan_en]
 }
-if {$timing_mode eq "shift"} {
-  # Every flop shifts and the RAM enables are off in shift mode.
-  set_case_analysis 1 [get_ports scan_en]
-}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -139,7 +135,8 @@ set_input_delay {*}$budget_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$budget_clock -max [expr {$scan_output * $clock_period}] [get_ports scan_out*]
 set_output_delay {*}$budget_clock -min 0 [get_ports scan_out*]
 
-# Only shift mode times scan_en, with most of 5 ns. The flow, which stands for both
+# The functional mode holds scan_en at 0, and the shift mode times it from this budget to
+# every scan enable, clock gate test enable and RAM enable. The flow, which stands for both
 # modes, lets it arrive at the edge, so that repair does not build its tree for 714 ps.
 if {$timing_mode eq "flow"} {
   set_input_delay {*}$budget_clock -max 0 [get_ports scan_en]

@@ -293,12 +293,13 @@ flops and inverters, and ``scan_chains.txt`` in each level's reports gives the o
      - 1,667 (three) and 1,664
      - 41:38
 
-In the shift mode the clock runs at 5 ns and every scan port has 1.0 ns in and out at the top's
-pins. Sign-off holds ``scan_en`` constant in each mode (0 in the functional mode, 1 in shift),
-so neither mode times a change of ``scan_en``. Only the flow's repair mode times it, arriving
-at the clock edge, which builds its buffer tree to reach every scan flop within one 714 ps
-period. The tester must therefore change ``scan_en`` only between edges of the 200 MHz shift
-clock. A change of ``scan_en`` within a 1.4 GHz cycle (capture at speed) is not signed off.
+In the shift mode the clock runs at 5 ns and every scan port, ``scan_en`` included, has 1.0 ns
+in and out at the top's pins (2.0 ns at a partition's). The functional mode holds ``scan_en`` at
+0. The shift mode leaves it free, so sign-off times its setup and hold at both corners to every
+scan enable, clock gate test enable and RAM enable, and the tester may change it between 0 and
+1.0 ns after an edge of the 200 MHz shift clock. The flow's design repair lifts the functional
+mode's case analysis only to bound the slew and load of its tree. A change of ``scan_en`` within
+a 1.4 GHz cycle (capture at speed) is not signed off.
 
 The shift simulation passed on earlier routed layouts of both partitions
 (``runs/stage_pair_closure.rst``, ``runs/stage_pair_route.rst``) and on the top's placed
