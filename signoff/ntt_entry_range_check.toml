@@ -26,11 +26,8 @@ reason = "the released gates listed are those of the replaced cones that the new
 
 # ECO TARGETS
 # The patched cones hold 364 cells as synthesized and the replaced cones 25 cells in the
-# released layout (build/eco/range_check/ntt_entry/cones.txt and eco/entry_eco.txt). The ECO
-# counts 5,639 rerouted nets (eco/entry_eco.txt, run eco-21): 495 new nets and 5,144 released
-# nets whose wires differ from the start by length or shape count, of which 4,922 the router
-# moved to make way for the new wires. Sign-off counted a tenth more than that way of counting
-# on run eco-20, so the bound is the ECO's count and a fifth more.
+# released layout (build/eco/range_check/ntt_entry/cones.txt and eco/entry_eco.txt). The
+# rerouted nets are bounded by the ECO's planned count, 707.
 [[goal]]
 figure = "cells_added"
 max = 546
@@ -45,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6767
+max = 707
 
 # MODES
 [[mode]]
