@@ -249,7 +249,8 @@ last transfer at edge 3.
      - 0 in the functional mode
 
 Reset clears the edge FIFOs, the sequencer, the frame phase, every valid bit and flag of the
-chain and the output, and the sticky twiddle alignment error. It reaches every register during
+chain and the output, the sticky twiddle alignment error and any flag owed to the next
+transform. It reaches every register during
 a hold, because each clock gate is enabled by advance or reset. It leaves the scratchpad, the
 twiddle pages and the delay lines as they are, and none of them is read for a result before it
 is written again. Beats taken up to edge 3 and every result not yet delivered are lost.

@@ -116,8 +116,9 @@ without data beats.
 
 Lane i of a data beat holds one coefficient in bits 32i+27 to 32i; bits 32i+31 to 32i+28 are ignored.
 Every coefficient must be below q. A larger one gives unspecified results for its transform. From
-release 1.1 such a transform is flagged (see Protocol errors); release 1.0 does not flag it. The engine uses the modulus as given and does not check that it is prime. The twiddle stream
-must carry the pairs of that modulus (see Twiddle input).
+release 1.1 such a transform is flagged (see Protocol errors); release 1.0 does not flag it. q must
+be prime. The engine does not check it, and the results for a composite q are not specified. The
+twiddle stream must carry the pairs of that modulus (see Twiddle input).
 
 Data orders
 -----------
@@ -208,9 +209,9 @@ configuration taken fills a fixed number of frames:
 
    * - configuration
      - frames, in order
-   * - transform on an empty chain
+   * - transform on an empty chain, in either direction
      - LEAD_IN_FRAMES, then its passes
-   * - transform of the other direction
+   * - transform of the other direction on a chain that is not empty
      - DIR_GAP_FRAMES, then its passes
    * - other transform
      - its passes
@@ -294,7 +295,8 @@ Here b is the block number within the pass, and a 256-point transform has only p
 stages (forward pass 2 below stage 16 - n, inverse pass 2 from stage n - 8 on) the pairs are not used
 and are sent as zero, as are slots whose window holds no block. The model takes psi as
 g^((q-1)/2^17) raised to the power 65,536/N, with g the smallest primitive root of q, and the vectors
-use that choice. The engine itself works with any psi for which the stream is consistent.
+use that choice. The engine itself works with any primitive 2N-th root of unity psi of the prime q
+for which the stream is consistent.
 
 Each window serves the block that enters the stage next. Because the windows of a block's early
 stages open before the block is launched, the last frames of a transform carry pairs of the first
@@ -319,18 +321,20 @@ never sets them. ``m_coef_tuser[2]`` marks a protocol error, for the whole trans
 Latency and throughput
 ----------------------
 
-In advance cycles, a final-pass block launched in cycle L leaves the chain at L + CHAIN_EXIT_LATENCY,
-when it is in stage pair 3's output register. A beat loaded there at a clock edge is on
-``m_coef_tdata`` OUTPUT_LATENCY (3) edges later if the output FIFO is empty, and the beats then leave
-as ``m_coef_tready`` allows. The block launches follow from the frame table above.
+A block launched in advance cycle L has beat 0 loaded into the entry's chain output register by the
+edge that ends cycle L, and beat c into stage pair 3's output register by the edge that ends advance
+cycle L + CHAIN_EXIT_LATENCY + c. A final-pass beat loaded there is on ``m_coef_tdata``
+OUTPUT_LATENCY (3) edges later if the output FIFO is empty, and the beats then leave as
+``m_coef_tready`` allows. The block launches follow from the frame table above.
 
 Back to back in one direction, with both sources and the sink always ready, a transform of N > 256
 points takes (2N/256 + LOOP_GAP_FRAMES) x 64 cycles, so 32,768 + 64 x LOOP_GAP_FRAMES cycles at
 65,536 points. Alternating directions add DIR_GAP_FRAMES x 64 cycles a transform. A 256-point
-transform takes 64 cycles. The configuration after it is taken at the frame boundary when it is in
-the input FIFO by then. Note that a 256-point transform needs 65 input beats (its configuration and 64
-data beats), so in a long run of them the input FIFO loses one beat a transform. Once it is empty,
-the coefficient input limits the run to 65 cycles a transform.
+transform takes 64 cycles when the next configuration and the data beat after it are both in the
+input FIFO at the frame boundary, and otherwise waits for them. The data beat is not needed when the
+next configuration is a flush or of the other direction. A 256-point transform needs 65 input beats
+(its configuration and 64 data beats), so a long run of them at one input beat a cycle takes 65
+cycles a transform.
 
 Latencies
 ---------
@@ -369,7 +373,7 @@ the table says otherwise.
      - frames before a transform on an empty chain
    * - ``DIR_GAP_FRAMES``
      - 3
-     - frames before a transform of the other direction
+     - frames before a transform of the other direction on a chain that is not empty
    * - ``LOOP_GAP_FRAMES``
      - 3
      - frames between pass 1 and pass 2
@@ -512,9 +516,9 @@ behind the ports is in reset after edge RESET_DEPTH (3: pin, regional and local 
 level. The ports close from their region's register at that same edge, so a port takes or presents
 its last transfer while the logic behind it is still out of reset. The 16 cycles cover that
 pipeline, the hold distribution and the edge FIFOs. Reset clears the FIFOs, the sequencer, the
-frame phase, every valid bit and flag of the chain and the output, and the sticky twiddle alignment
-error. It leaves the contents of the scratchpad, twiddle pages and delay lines, which are never read
-for a result before they are written again.
+frame phase, every valid bit and flag of the chain and the output, the sticky twiddle alignment
+error and any flag owed to the next transform. It leaves the contents of the scratchpad, twiddle
+pages and delay lines, which are never read for a result before they are written again.
 
 .. list-table::
    :header-rows: 1
@@ -669,10 +673,10 @@ FLUSH_FRAMES x 64 twiddle beats, with ``s_twid_tlast`` on the last of them.
 Output, latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An output beat joins two consecutive chain beats of a block: the even one in lanes 0 and 1 and the
-odd one in lanes 2 and 3. It is on ``m_coef_tdata`` OUTPUT_LATENCY edges after the edge that loads the
-odd chain beat into stage pair 3's output register, if the output FIFO is empty. Flags, tlast and
-the order of blocks and transforms are as at size 2.
+Port beat t of a block joins chain beats 2t (lanes 0 and 1) and 2t + 1 (lanes 2 and 3). The beat c
+of Latency and throughput is a chain beat (0 to 127), and port beat t is on ``m_coef_tdata``
+OUTPUT_LATENCY edges after the edge that loads chain beat 2t + 1 into stage pair 3's output register,
+if the output FIFO is empty. Flags, tlast and the order of blocks and transforms are as at size 2.
 
 Back to back in one direction, a transform of N > 256 points takes (2N/256 + LOOP_GAP_FRAMES) x 128
 cycles, 65,792 cycles at 65,536 points, and alternating directions add DIR_GAP_FRAMES x 128 cycles a

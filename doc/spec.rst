@@ -333,10 +333,11 @@ Sequencer and frames
 The entry launches a block only at a frame boundary (every 64 advance cycles) and takes configuration
 beats only there. The frame sequence follows from the configurations alone:
 
-* A transform on an empty chain (after reset or a flush) gets LEAD_IN_FRAMES empty frames, so that its
-  first block's early-stage pages are loaded.
-* A transform whose direction differs from the previous one gets DIR_GAP_FRAMES empty frames, because
-  the stream cannot carry forward stage 7 and inverse stage 0 (128 pairs a block each) in one window.
+* A transform on an empty chain (after reset or a flush), in either direction, gets LEAD_IN_FRAMES
+  empty frames, so that its first block's early-stage pages are loaded.
+* A transform of the other direction on a chain that is not empty gets DIR_GAP_FRAMES empty frames,
+  because the stream cannot carry forward stage 7 and inverse stage 0 (128 pairs a block each) in one
+  window.
 * Pass 1 takes N/256 frames. Longer transforms then wait LOOP_GAP_FRAMES, so that every pass-1 result
   is in the scratchpad, and run pass 2 in N/256 frames.
 * A flush is FLUSH_FRAMES empty frames, long enough for every block in the chain to leave.
