@@ -149,7 +149,8 @@ Before and after
 ----------------
 
 Sign-off figures of the released entry (its run on the layout of clean-1) and of the ECO'd entry
-(run eco-21, ``runs/eco_range_check.rst``), which passes sign-off.
+(run eco-21, ``runs/eco_range_check.rst``). The ECO'd entry misses one goal, the rerouted nets,
+and passes every other check.
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +186,6 @@ Sign-off figures of the released entry (its run on the layout of clean-1) and of
    * - frozen: placement, clock tree, pins, pin order, outline, ports
      - 
      - kept (the new registers as new sinks)
-   * - rerouted nets (ECO's count / sign-off's count / bound)
+   * - rerouted nets (ECO's count / sign-off's count / goal)
      - 
-     - 5,639 / 6,262 / 6,767
+     - 5,639 / 6,262 / at most 707, missed (``signoff/pending``)
