@@ -4,7 +4,46 @@ Falaise-NTT releases
 Falaise-NTT is the number-theoretic transform engine of one HBM3 pseudo-channel of a
 homomorphic-encryption accelerator: negacyclic forward and inverse transforms of 256 to 65,536
 points on 28-bit prime moduli, four coefficients a cycle, at 1.4 GHz (714 ps) in ASAP7. Release
-1.1 is the shipping chip; release 1.0 still rebuilds from ``make`` to the same layouts.
+1.2 is the shipping chip. It keeps the layouts of release 1.1, and release 1.0 still rebuilds from
+``make`` to the same layouts.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps every layout of release 1.1 file for file. It changes the following.
+
+* Size 1. At ``BUTTERFLIES`` = 1, an inverse transform followed by a forward one with no flush
+  between them gave wrong coefficients in lanes 1 and 3 of the inverse transform's last block
+  (beats 33 to 63 of a 256-point transform, beats 1 to 63 of the last pass-2 block of a
+  65,536-point one). The twiddle schedule of the 128-pair stage now writes only while its stage
+  reads beats of its own direction (``doc/spec.rst``, Size 1). ``make bench-size1`` plays four
+  changes of direction after reset (inverse then forward and forward then inverse, at 256 and
+  65,536 points), and the first two fail on the RTL of 1.1. Size-2 logic is unchanged: the three
+  levels rebuild to the DEFs of 1.1, and their final netlists are proved equal to the 1.2 RTL.
+* Scan enable. The shift mode's constraints no longer hold ``scan_en`` at 1, so sign-off times
+  it at both corners from its budget (1.0 ns at the top's pin, 2.0 ns at a partition's) to every
+  scan enable, clock gate test enable, RAM enable and scan output gate (``doc/integration.rst``,
+  Scan). The tester may change it between 0 and 1.0 ns after an edge of the shift clock.
+* Rerouted nets. The range-check ECO's goal on rerouted nets is the planned 707 again. Sign-off
+  counts 6,262 and the miss is listed in ``signoff/pending``. Because the ECO'd top's level check
+  reads the ECO'd entry's run, both ECO configurations end in SIGNOFF FAIL with the release bars.
+* Checks. The landing check on router violations needs both router reports of each level
+  (detailed routing and the routed-layout ECO) with none, and the routed-layout check times the
+  shift mode as well as the functional one.
+* Interface notes. ``doc/interface.rst`` now gives the 256-point rate as the design runs it, the
+  edge that loads a launched block's first beat, the frames after a flush in the other direction,
+  the flag that reset clears, and that q must be prime.
+
+Every figure of 1.2 comes from the clean-checkout run ``clean-3`` (``runs/release.rst``), a new
+clone of commit 1eed268 with an empty build folder, on which ``make signoff`` rebuilt every level
+to the DEFs of 1.1 and built the ECO on them bit for bit. Release 1.0's three configurations
+ended in SIGNOFF PASS with the release bars (28, 27 and 29 checks) and the same setup, hold, power
+and IR figures as in clean-2. The ECO'd entry ended in SIGNOFF FAIL on the rerouted-net goal
+alone, with 27 checks passed and every other figure as in 1.1 (setup +2.7 ps, hold +7.8 ps). The
+ECO'd top's run had not ended when these notes were written. The worst shift-mode setup from
+``scan_en`` at the slow corner is +763 ps in the stage pair and +590 ps in the entry (to a scan
+output gate) and +793 ps at the top (to the entry's ``scan_en`` pin). The project's checks on
+both chips passed, flat timing with the figures of 1.1.
 
 Release 1.1
 -----------
@@ -46,7 +85,7 @@ top's configuration then ran again whole in the same clone and ended in SIGNOFF 
      - setup +2.7 ps, hold +7.8 ps; IR 0.31% VDD, 0.30% VSS; 29.9 mW; 0 router violations, DRC
        and LVS clean; frozen ports, pins, pin order, outline, placement and clock tree; 495
        cells added (goal at most 546), 7 removed (at most 25), none moved, 6,262 nets rerouted
-       (at most 6,767)
+       (judged then against a bound of 6,767; the planned goal of 707 is missed, see 1.2)
    * - ``falaise_ntt`` with the ECO (``falaise_ntt_range_check``)
      - SIGNOFF PASS
      - 30 passed; not applicable: lock, antenna, rebuilt, faults (the second run, on 495e803)
@@ -79,8 +118,6 @@ Open items and known limits of 1.1, beside those of 1.0 below:
   nearest the mean clock arrival over the whole engine, and with the ECO'd entry's registers that
   mean moves by 0.5 ps and the register taken arrives 2.1 ps later (498.7 against 496.6 ps at the
   slow corner).
-* The bound on rerouted nets rests on one run's calibration: sign-off counted 11% more rerouted
-  nets than the ECO's own count on the layout of eco-21.
 * Release 1.0 does not flag a coefficient at or above q.
 
 Release 1.0

@@ -7,6 +7,146 @@ links to a new, empty folder, at the thread count that the layouts were made wit
 jobs a partition and eight for a top, and with the release bars (``--release``) on every
 sign-off run.
 
+clean-3: release 1.2
+--------------------
+
+The run
+~~~~~~~
+
+Commit 1eed268 was cloned into a new folder, and ``make signoff`` ran there whole from
+2026-12-28 05:52 UTC, with every change of 1.2 in: the size-1 twiddle write rule (6e83f99),
+the landing checks on both router reports and the shift mode (57bb3e1), ``scan_en`` timed in the
+shift mode (64d35b9), the rerouted-net goal back at 707 with its miss listed (f327a64), the
+interface notes (46648d9) and the sign-off records renewed for the shift mode's new endpoints
+(1eed268). The steps, from ``build/signoff/make/summary.txt``::
+
+    make signoff at 2026-12-28 05:52 UTC on 1eed268
+    build-ntt_stage_pair         PASS     163 s
+    build-ntt_entry              PASS     406 s
+    model                        PASS    1277 s
+    views                        PASS     116 s
+    build-falaise_ntt            PASS     527 s
+    signoff-ntt_stage_pair       PASS    1948 s
+    signoff-ntt_entry            PASS    2485 s
+    scan-shift-ntt_stage_pair    PASS      10 s
+    scan-shift-ntt_entry         PASS      11 s
+    scan-shift-falaise_ntt       PASS      11 s
+    fourstate                    PASS       1 s
+    flat-timing                  PASS     190 s
+    latency                      PASS      16 s
+    floorplan-ntt_stage_pair     PASS       7 s
+    floorplan-ntt_entry          PASS       7 s
+    floorplan-falaise_ntt        PASS       8 s
+    slvt-ntt_stage_pair          PASS       1 s
+    slvt-ntt_entry               PASS       0 s
+    slvt-falaise_ntt             PASS       0 s
+    eco-released                 PASS       1 s
+    eco-build                    PASS     744 s
+    signoff-falaise_ntt          PASS    4930 s
+    signoff-ntt_entry_range_check FAIL    2151 s
+    eco-range_check-scan-shift-ntt_stage_pair PASS       9 s
+    eco-range_check-scan-shift-ntt_entry PASS       8 s
+    eco-range_check-scan-shift-falaise_ntt PASS       9 s
+    eco-range_check-fourstate    PASS       1 s
+    eco-range_check-flat-timing  PASS     235 s
+    eco-range_check-latency      PASS      19 s
+    eco-range_check-floorplan-ntt_stage_pair PASS      12 s
+    eco-range_check-floorplan-ntt_entry PASS      14 s
+    eco-range_check-floorplan-falaise_ntt PASS      19 s
+    eco-range_check-slvt-ntt_stage_pair PASS       1 s
+    eco-range_check-slvt-ntt_entry PASS       0 s
+    eco-range_check-slvt-falaise_ntt PASS       1 s
+
+When this record was written, the ECO'd top's sign-off run (``signoff-falaise_ntt_range_check``)
+and the two hand-off steps after it were still running in the clone; their results are not in
+this record. Every step above passed but ``signoff-ntt_entry_range_check``, which failed its
+``goals`` check alone, on the listed rerouted-net goal.
+
+The layouts
+~~~~~~~~~~~
+
+The three levels rebuilt to the DEFs of clean-1 (step ``eco-released``: ``6_final.def`` of the
+stage pair e7c0ea18920a, of the entry 716ac9422707, of the top edfbed29a051), and the ECO to
+those of eco-21 and clean-2 (entry ``6_final.def`` dbe46dac8b28 and ``6_final.v`` 634dad08cb2f, top
+``6_final.v`` aa5dfb7f1f94). The size-1 change and the constraints' shift mode therefore left
+every layout as it was. On the working build, whose final DEFs have the same SHA-256, ``make
+equiv-LEVEL`` proved the three final netlists equal to the 1.2 RTL (EQUIVALENT in 17, 13 and
+11 s).
+
+The shift mode
+~~~~~~~~~~~~~~
+
+With ``scan_en`` free in the shift mode, sign-off times about a fifth more endpoints (37,105
+against 29,890 in the stage pair, 57,319 against 46,610 in the entry, 43,906 against 37,048 at the
+top) and counts one exception fewer, because the case analysis is gone. Commit 1eed268 renewed
+those two figures in ``runs/signoff.csv`` from ``--only timing,record --record`` runs on the
+working build; setup and hold slack were those recorded before. The worst shift-mode paths from
+``scan_en`` in clean-3, slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - level
+     - setup
+     - path
+   * - ``ntt_stage_pair``
+     - +763.4 ps, +1,914.8 ps
+     - ``scan_en`` to ``scan_out[7]`` (its output gate), to a clock gate's ``SE``
+   * - ``ntt_entry``
+     - +589.9 ps, +1,470.4 ps
+     - ``scan_en`` to ``scan_out[4]``, to ``u_select_gate.u_cell/SE``
+   * - ``falaise_ntt``
+     - +924.6 ps, +793.2 ps
+     - ``scan_en`` to ``scan_out[36]``, to the entry's ``scan_en`` pin
+
+Shift-mode hold stays where it was (+10.1, +7.8 and +10.1 ps at the fast corner, on scan and
+port paths). The routed-layout check of the working build read the worst hold through
+``scan_en`` in the stage pair at +20.9 ps (fast corner, through four hold buffers to a scan
+enable), padded by the flow's shift-mode hold repair, which had always left ``scan_en`` free.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - configuration
+     - verdict
+     - checks
+   * - ``ntt_stage_pair``
+     - SIGNOFF PASS
+     - 28 passed (``record`` 17 of 17); not applicable: lock, frozen, antenna, rebuilt, levels,
+       faults. Setup +5.768 ps, hold +10.075 ps, 102.4 mW
+   * - ``ntt_entry``
+     - SIGNOFF PASS
+     - 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults. Setup
+       +2.938 ps, hold +7.839 ps, 29.5 mW
+   * - ``falaise_ntt``
+     - SIGNOFF PASS
+     - 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults. Setup +4.815 ps, hold
+       +10.109 ps, 701.9 mW
+   * - ``ntt_entry_range_check``
+     - SIGNOFF FAIL
+     - 27 passed, among them frozen, equiv, rtl, bench, mutants and ``record`` (17 of 17); failed:
+       goals, on ``nets_rerouted`` alone (6,262, at most 707; listed in ``signoff/pending``, which
+       the release bars do not accept); not applicable: lock, macros, antenna, rebuilt, levels,
+       faults. Setup +2.708 ps, hold +7.839 ps, 29.9 mW; 495 cells added, 7 removed, none moved
+   * - ``falaise_ntt_range_check``
+     - not ended when this record was written
+     - its ``levels`` check reads the ECO'd entry's run, so it is listed in ``signoff/pending``
+
+The project's checks on the ECO'd chip passed as on release 1.1: scan shift on every level, the
+four-state reset check, flat timing (every segment meets in both modes at both corners; twiddle
+input pins +0.7 ps of setup at the slow corner and +2.1 ps of hold at the fast one, as in clean-2),
+the latency count, the floorplan targets and the SLVT share.
+
+The landing checks ran whole on commit 46648d9 in a fresh clone with an empty HOME: 51 passed, 0
+failed, among them the router-violation check of each level on both reports, the shift-mode
+route check, ``make bench-size1`` with the four direction changes, and the range run at both
+sizes. Commit 1eed268 changes only ``runs/signoff.csv`` and one document after it.
+
 clean-2: release 1.1
 --------------------
 
