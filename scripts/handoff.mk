@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 #   make handoff                  the ECO'd chip: the stage pair of release 1.0, the entry
-#                                 and top of the range-check ECO (release 1.1), each level
+#                                 and top of the range-check ECO (the shipping chip, release 1.2), each level
 #                                 built first (after each level's sign-off run: see below)
 #   make handoff-1.0              release 1.0 alone, into build/handoff-1.0
 #   make handoff-ntt_entry        one level's views from the final database it has now
@@ -34,7 +34,7 @@ SIGNOFF_RUNS ?= build/signoff/make
 # constraints read the ECO'd entry's views in place of the released ones
 # (eco_views), and scripts/handoff.sh holds every project view that they read
 # to the top's sign-off run.
-HANDOFF_CHIP     := release 1.1 (the range-check ECO on release 1.0)
+HANDOFF_CHIP     := release 1.2 (the range-check ECO on release 1.0)
 HANDOFF_1.0_CHIP := release 1.0
 
 handoff_views_1.0 = $(1)
