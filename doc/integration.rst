@@ -455,8 +455,8 @@ the three layouts meets every station segment in both modes at both corners (fla
 Hand-off set
 ------------
 
-``make handoff`` writes the set of the range-check ECO's chip (release 1.1,
-``doc/eco_range_check.rst``) into ``build/handoff``: the stage pair as released in 1.0, and the
+``make handoff`` writes the set of the shipping chip, release 1.2 (the range-check ECO's chip,
+``doc/eco_range_check.rst``), into ``build/handoff``: the stage pair as released in 1.0, and the
 entry and top from the ECO. It builds every level to its final layout and runs the ECO's steps
 (stages and steps that are up to date are not run again), writes the partitions' views from
 their routed layouts, and then runs ``scripts/handoff.sh`` on each level. ``make handoff-1.0``
@@ -566,7 +566,7 @@ only in the text of its items.
 
 ``make handoff-check`` fails on eco-8's set (handoff-eco-8) as the top ECO's sign-off run does,
 while setup and hold still read that run's figures exactly, and ``make handoff-1.0-check``
-passes on release 1.0's set (``build/handoff-1.0``):
+passes on release 1.0's set (``build/handoff-1.0``) and on the shipping chip's (handoff-clean-3):
 
 .. list-table:: Minimum period and pulse width of the hand-off check, worst slack in ps
    :header-rows: 1
@@ -591,8 +591,16 @@ passes on release 1.0's set (``build/handoff-1.0``):
      - fast, func
      - +252.936 (``u_entry/clk``)
      - +263.043 (``u_entry/clk``, low)
+   * - release 1.2
+     - slow, func
+     - +5.932 (``u_stage_pair0/clk``)
+     - +215.594 (``u_entry/clk``, low)
+   * - release 1.2
+     - fast, func
+     - +226.632 (``u_entry/clk``)
+     - +261.863 (``u_entry/clk``, low)
 
-The shift mode passes on both sets with more than 1.9 ns of slack in each. Sign-off gives the
+The shift mode passes on all three sets with more than 1.9 ns of slack in each. Sign-off gives the
 same minimum periods to the digits it prints (-0.2192 ns on eco-8 at the slow corner). Its
 functional pulse width is its own figure and differs from the timer's by 0.03 ps (-0.17621 ns
 against -176.184 ps).

@@ -36,14 +36,20 @@ Release 1.2 keeps every layout of release 1.1 file for file. It changes the foll
 
 Every figure of 1.2 comes from the clean-checkout run ``clean-3`` (``runs/release.rst``), a new
 clone of commit 1eed268 with an empty build folder, on which ``make signoff`` rebuilt every level
-to the DEFs of 1.1 and built the ECO on them bit for bit. Release 1.0's three configurations
-ended in SIGNOFF PASS with the release bars (28, 27 and 29 checks) and the same setup, hold, power
-and IR figures as in clean-2. The ECO'd entry ended in SIGNOFF FAIL on the rerouted-net goal
-alone, with 27 checks passed and every other figure as in 1.1 (setup +2.7 ps, hold +7.8 ps). The
-ECO'd top's run had not ended when these notes were written. The worst shift-mode setup from
-``scan_en`` at the slow corner is +763 ps in the stage pair and +590 ps in the entry (to a scan
-output gate) and +793 ps at the top (to the entry's ``scan_en`` pin). The project's checks on
-both chips passed, flat timing with the figures of 1.1.
+to the DEFs of 1.1 and built the ECO on them bit for bit; its last three steps (the ECO'd top's
+sign-off run and the hand-off steps) ran in the same clone and folder at commit 3c0637b, which
+changes no design, constraint or flow file. Release 1.0's three configurations ended in SIGNOFF
+PASS with the release bars (28, 27 and 29 checks) and the same setup, hold, power and IR figures
+as in clean-2. The two ECO configurations, the shipping chip's entry and top, ended in SIGNOFF
+FAIL, each on one listed check alone: the entry on the rerouted-net goal (27 checks passed;
+setup +2.7 ps, hold +7.8 ps), the top on its level check, which reads the entry's run (29 checks
+passed, the merged GDS's DRC and LVS among them; setup +4.8 ps, hold +10.1 ps, 702.4 mW). The
+worst shift-mode setup from ``scan_en`` at the slow corner is +763 ps in the stage pair and +590
+ps in the entry (to a scan output gate) and +792 ps at the shipping chip's top (to the entry's
+``scan_en`` pin). The project's checks on both chips passed, flat timing with the figures of
+1.1. The 1.2 hand-off set (handoff-clean-3, ``runs/handoff.rst``) carries the new shift-mode SDC
+of every level, and the top timed from it alone reads the top's sign-off figures at every
+corner and mode with no difference.
 
 Release 1.1
 -----------

@@ -204,3 +204,36 @@ typical-corner SDC lists the same three register-file derates in another order. 
 handoff-check`` (step ``handoff-check``, 94 s) timed the top from it alone and read the first top
 ECO run's figures of clean-2 at every corner and mode with no difference (4.815 ps of setup and
 21.422 ps of hold at the slow corner in the functional mode, 91.389 and 10.109 ps at the fast one).
+
+handoff-clean-3
+---------------
+
+The shipping chip's set of release 1.2, written in the clone of the release run clean-3
+(``runs/release.rst``) at commit 3c0637b by the ``handoff`` step of ``make signoff`` with
+``HANDOFF_RUN=handoff-clean-3`` (980 s), from the sign-off runs of that clone. Every manifest
+names the chip ``release 1.2 (the range-check ECO on release 1.0)``, the commit and the run; the
+stage pair's names its run ``ntt_stage_pair`` (PASS), the entry's ``ntt_entry_range_check``
+(FAIL, on the listed rerouted-net goal) and the top's ``falaise_ntt_range_check`` (FAIL, on the
+listed level check).
+
+The netlists, LEF abstracts and Liberty views are the files of release 1.1 (netlists of the top
+aa5dfb7f1f94, the entry 634dad08cb2f). The shift mode's standalone SDC of every level now times
+``scan_en`` from its budget, 1.0 ns at the top's port and 2.0 ns at a partition's, and hold from 0
+ns, with no case analysis on it; the functional SDC still hold it at 0. The top's area record
+takes synthesis, floorplan and placement from the released databases and the final layout from
+the ECO's folder, and says so. Its ``doc`` folder holds the documents of 3c0637b, whose
+integration notes still named the set release 1.1; the commit that records this set corrects them.
+
+``make handoff-check`` (step ``handoff-check``, 129 s) timed the top from the set alone and read
+the top's sign-off run of the same clone at every corner and mode with no difference::
+
+    corner  mode   setup (ps)  hold (ps)  min period (ps)          min pulse width (ps)
+    slow    func        4.815     21.422  5.932 u_stage_pair0/clk  215.594 u_entry/clk
+    slow    shift     792.427     21.422  4291.932                 2358.594
+    fast    func       91.389     10.109  226.632 u_entry/clk      261.863
+    fast    shift    1938.064     10.109  4512.632                 2404.863
+    handoff_compare: PASS: 8 figures within 0.1 ps of build/signoff/make/falaise_ntt_range_check/report.json
+
+Shift-mode setup reads +792.4 ps at the slow corner and +1,938.1 ps at the fast one, from
+``scan_en`` to the entry's ``scan_en`` pin and to ``scan_out[37]``; the sets of 1.1, with
+``scan_en`` held at 1, read +3,062.8 and +3,545.0 ps.

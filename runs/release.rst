@@ -57,10 +57,24 @@ interface notes (46648d9) and the sign-off records renewed for the shift mode's 
     eco-range_check-slvt-ntt_entry PASS       0 s
     eco-range_check-slvt-falaise_ntt PASS       1 s
 
-When this record was written, the ECO'd top's sign-off run (``signoff-falaise_ntt_range_check``)
-and the two hand-off steps after it were still running in the clone; their results are not in
-this record. Every step above passed but ``signoff-ntt_entry_range_check``, which failed its
-``goals`` check alone, on the listed rerouted-net goal.
+The session that ran it stopped at 09:10 UTC, during ``signoff-falaise_ntt_range_check``; that
+run was lost and the hand-off steps after it had not started. The next session fast-forwarded the
+same clone to commit 3c0637b, which differs from 1eed268 in documents, run records, one
+``signoff/pending`` reason's wording and the chip's name in the hand-off manifests
+(``scripts/handoff.mk``), and ran the last three steps of ``make signoff`` in the same build
+folder from 15:06 UTC, with the commands that ``make -n signoff`` gives and
+``HANDOFF_RUN=handoff-clean-3``. A first try on f56b9b8 was stopped in its first minute, before
+any result, so that the set would carry the 1.2 name; its line stays in the summary::
+
+    resumed at 2026-12-28 15:05 UTC on f56b9b8: the steps below
+    resumed at 2026-12-28 15:06 UTC on 3c0637b: the steps below
+    signoff-falaise_ntt_range_check FAIL    4021 s
+    handoff                      PASS     980 s
+    handoff-check                PASS     129 s
+
+Every step passed but the two ECO configurations' sign-off runs, each of which failed one
+listed check: ``goals`` in the entry (the rerouted-net goal) and ``levels`` at the top, which
+reads the entry's run.
 
 The layouts
 ~~~~~~~~~~~
@@ -99,6 +113,9 @@ working build; setup and hold slack were those recorded before. The worst shift-
    * - ``falaise_ntt``
      - +924.6 ps, +793.2 ps
      - ``scan_en`` to ``scan_out[36]``, to the entry's ``scan_en`` pin
+   * - ``falaise_ntt_range_check``
+     - +924.5 ps, +792.4 ps
+     - the same two paths on the shipping chip's top, with the ECO'd entry's views
 
 Shift-mode hold stays where it was (+10.1, +7.8 and +10.1 ps at the fast corner, on scan and
 port paths). The routed-layout check of the working build read the worst hold through
@@ -134,8 +151,11 @@ Verdicts
        the release bars do not accept); not applicable: lock, macros, antenna, rebuilt, levels,
        faults. Setup +2.708 ps, hold +7.839 ps, 29.9 mW; 495 cells added, 7 removed, none moved
    * - ``falaise_ntt_range_check``
-     - not ended when this record was written
-     - its ``levels`` check reads the ECO'd entry's run, so it is listed in ``signoff/pending``
+     - SIGNOFF FAIL
+     - 29 passed, among them frozen (0 changes to ports and netlist), drc of the merged GDS, lvs,
+       ir, goals and ``record`` (17 of 17); failed: levels, on the ECO'd entry's run alone
+       (``says FAIL``, listed in ``signoff/pending``); not applicable: lock, antenna, rebuilt,
+       faults. Setup +4.815 ps, hold +10.109 ps, 702.4 mW, IR drop 2.22% (VDD) and 2.00% (VSS)
 
 The project's checks on the ECO'd chip passed as on release 1.1: scan shift on every level, the
 four-state reset check, flat timing (every segment meets in both modes at both corners; twiddle
@@ -146,6 +166,24 @@ The landing checks ran whole on commit 46648d9 in a fresh clone with an empty HO
 failed, among them the router-violation check of each level on both reports, the shift-mode
 route check, ``make bench-size1`` with the four direction changes, and the range run at both
 sizes. Commit 1eed268 changes only ``runs/signoff.csv`` and one document after it.
+
+The hand-off set
+~~~~~~~~~~~~~~~~
+
+Step ``handoff`` wrote the shipping chip's set (run handoff-clean-3, ``runs/handoff.rst``) from
+the sign-off runs of this clone, and step ``handoff-check`` timed the top from it alone. It read
+the ECO'd top's sign-off figures at every corner and mode with no difference::
+
+    corner  mode   figure    hand-off (ps)  sign-off (ps)  difference
+    slow    func   setup             4.815          4.815       0.000
+    slow    func   hold             21.422         21.422       0.000
+    slow    shift  setup           792.427        792.427       0.000
+    slow    shift  hold             21.422         21.422       0.000
+    fast    func   setup            91.389         91.389       0.000
+    fast    func   hold             10.109         10.109       0.000
+    fast    shift  setup          1938.064       1938.064       0.000
+    fast    shift  hold             10.109         10.109       0.000
+    handoff_compare: PASS: 8 figures within 0.1 ps of build/signoff/make/falaise_ntt_range_check/report.json, min period and pulse width read but not compared
 
 clean-2: release 1.1
 --------------------

@@ -151,3 +151,4 @@ sp-clean-3,ntt_stage_pair,signoff,func,5.8,,10.1,,0,6491,37141,44193,4.7,release
 en-clean-3,ntt_entry,signoff,func,2.9,,7.8,,0,6861,26659,39512,13.0,release.rst
 top-clean-3,falaise_ntt,signoff,func,4.8,,10.1,,0,5364,14227,35750,14.4,release.rst
 en-eco-clean-3,ntt_entry,signoff,func,2.7,,7.8,,0,6908,26963,40000,13.1,release.rst
+top-eco-clean-3,falaise_ntt,signoff,func,4.8,,10.1,,0,5364,14224,35750,14.4,release.rst
